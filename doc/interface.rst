@@ -1,0 +1,182 @@
+Torun-PBE interface
+===================
+
+Torun-PBE takes the vertices of one writer tile at a time on its input stream and returns the boundary of the union of the tile's polygons on its output stream. Every port is synchronous to ``clk`` except the register port, which is synchronous to ``cfg_clk``. This document gives what is seen at the ports and in the registers. The algorithm and the internal organisation are in the plan.
+
+Ports
+-----
+
+=================  ====  =====  ======  ==========================================
+Port               Dir   Width  Edge    Description
+=================  ====  =====  ======  ==========================================
+``clk``            in    1      south   core clock, 869.5 ps
+``rst_n``          in    1      south   core reset, active low, asynchronous at the pin
+``vertex_valid``   in    1      west    input beat valid
+``vertex_ready``   out   1      west    input beat accepted, driven from a register
+``vertex_data``    in    128    west    two vertex slots, slot 0 in bits 63:0
+``union_valid``    out   1      east    output beat valid, driven from a register
+``union_ready``    in    1      east    output beat accepted
+``union_data``     out   128    east    two union records, slot 0 in bits 63:0, driven from registers
+``cfg_clk``        in    1      south   register-port clock, 20 ns, asynchronous to ``clk``
+``cfg_rst_n``      in    1      south   register-port reset, active low, asynchronous at the pin
+``cfg_req``        in    1      south   access request, a level
+``cfg_write``      in    1      south   1 for a write, 0 for a read
+``cfg_addr``       in    12     south   byte address, word aligned
+``cfg_wdata``      in    32     south   write data
+``cfg_ack``        out   1      south   access done, a one-cycle pulse, driven from a register
+``cfg_rdata``      out   32     south   read data, valid with ``cfg_ack``, driven from registers
+``scan_en``        in    1      south   scan shift enable, 0 in functional mode
+``scan_in``        in    16     south   scan chain inputs
+``scan_out``       out   16     south   scan chain outputs
+=================  ====  =====  ======  ==========================================
+
+Streams
+-------
+
+Both streams use a valid/ready handshake on ``clk``. A beat is transferred in a cycle in which valid and ready are both high. Once valid is raised it must stay high, with the data unchanged, until the beat is transferred. Ready may be raised or lowered in any cycle and may depend on valid. Slot 0 of a beat comes before slot 1.
+
+Vertex slots
+~~~~~~~~~~~~
+
+A vertex slot is 64 bits. Bits 61:26 must be zero and are ignored.
+
+=======  =====  ==============================================================
+Bits     Name   Meaning
+=======  =====  ==============================================================
+15:0     x      vertex x on the writer grid, unsigned
+25:16    y      vertex y (scanline), unsigned, 0 to 1023
+63:62    kind   0 empty slot, 1 vertex, 2 last vertex of a polygon, 3 end of tile
+=======  =====  ==============================================================
+
+A polygon is a sequence of vertices. The edge builder joins each vertex to the one before it in the same polygon, and a vertex of kind 2 also joins back to the polygon's first vertex, which closes the polygon. An end-of-tile slot (kind 3) closes any open polygon in the same way and ends the tile. Its x and y are ignored. A polygon may run over any number of beats, and a beat may hold the end of one tile in slot 0 and the start of the next tile in slot 1. An empty slot (kind 0) is skipped.
+
+Edges are directed. An edge whose end points have equal y is horizontal and is dropped. The others are counted against the tile's limit of 2,048 edges. An edge that runs towards smaller y has winding +1 and one that runs towards larger y has winding -1, so the inside of a counter-clockwise polygon has a winding count of +1 and of a clockwise one -1. A polygon with fewer than three vertices gives no area but its edges are kept.
+
+Union records
+~~~~~~~~~~~~~
+
+A union record is 64 bits. Kind 0 marks an empty slot of an output beat, which carries no record. Slot 1 is empty only in the last beat of a group, and slot 0 is never empty when ``union_valid`` is high.
+
+Kind 1 is a boundary segment:
+
+=======  =====  ==============================================================
+Bits     Name   Meaning
+=======  =====  ==============================================================
+16:0     x0     x at scanline y0, unsigned, 1 fraction bit (half grid units)
+33:17    x1     x at scanline y1, same format
+43:34    y0     first scanline of the segment
+53:44    y1     first scanline after the segment, y1 > y0
+54       sign   winding of the edge: 0 for +1, 1 for -1
+61:55    zero   always 0
+63:62    kind   1
+=======  =====  ==============================================================
+
+The segment lies on one input edge and covers the scanlines y0 to y1 - 1. Its end points x0 and x1 are the edge's x at scanlines y0 and y1, rounded to the nearest half grid unit (ties upwards) and limited to 0 and 65535.5. A rasterizer that fills each scanline from every segment of even rank to the next one, in the order of their x at that scanline, writes the union of the tile's polygons.
+
+Kind 2 is the end-of-tile record. It is the last record of its tile, and every tile gives exactly one.
+
+=======  ================  ====================================================
+Bits     Name              Meaning
+=======  ================  ====================================================
+11:0     edges             edges accepted into the tile, at most 2,048
+12       edge_overflow     the tile had more than 2,048 edges
+13       active_overflow   more than 512 edges were active on one scanline
+15:14    zero              always 0
+31:16    records           boundary segments of the tile, saturating at 65,535
+47:32    tile              tile number, counted from 0 after the core reset, modulo 65,536
+61:48    zero              always 0
+63:62    kind              2
+=======  ================  ====================================================
+
+A tile with either overflow bit set is not merged. Its segment records, if any came out before the end-of-tile record, are not defined and must be discarded. The vertices of the rest of the tile are still consumed.
+
+Result of a tile
+~~~~~~~~~~~~~~~~
+
+The segments of a tile are defined scanline by scanline. An edge from vertex (xa, ya) to vertex (xb, yb) starts at scanline y_start, the smaller of ya and yb, and ends at y_end, the larger. Its x_end is the x of the vertex at y_end, and with dx the x at y_end less the x at y_start and dy = y_end - y_start its slope is
+
+    slope = sign(dx) * floor((abs(dx) * 2048 + dy) / (2 * dy))
+
+that is dx / dy in units of 2^-10 grid unit, rounded to the nearest with ties away from zero. On scanline y the active edges are those with y_start <= y < y_end. Each has the exact x, in units of 2^-10 grid unit,
+
+    x(y) = x_end * 1024 - slope * (y_end - y)
+
+The active edges are ordered by the key (x(y), winding with +1 first, slope, y_end), ascending. Edges that agree on the whole key lie on one line and end together, and keep the order in which they became active, the earlier y_start first. A running winding count is formed from left to right, starting at 0. An edge is on the boundary at scanline y when exactly one of the counts just before it and just after it is zero.
+
+A segment record is sent for every maximal run of scanlines y0 to y1 - 1 on which one edge is on the boundary. Abutting polygons therefore merge: for the rectangles 0 to 10 and 10 to 20 on the same scanlines the edges at x = 10 cancel and two segments come out, at x = 0 and x = 20.
+
+The order of the segment records within a tile is free. The records of one tile all leave before any record of the next, and tiles leave in the order in which they arrived.
+
+Read latency bound
+~~~~~~~~~~~~~~~~~~
+
+A segment record whose active-list chunk is read at cycle c reaches ``union_data`` at cycle c + 8 at the latest, provided the output queue is empty, ``union_ready`` is high, and the record is one of the first two that its chunk emits. Further records of the same chunk follow at two a beat while the sweep waits.
+
+Throughput
+~~~~~~~~~~
+
+The sweep moves up to eight active edges a cycle through the lanes. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. The sustained workload is a tile in which at least 80 edges, averaged over the sweep's passes, are active, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high.
+
+Register port
+-------------
+
+A requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid, and holds all four unchanged until it sees ``cfg_ack`` high. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle per access, and for a read ``cfg_rdata`` holds the data in that cycle. For a write ``cfg_rdata`` is 0. The requester then lowers ``cfg_req`` for at least one cycle before the next access. The port takes a new access only after it has seen ``cfg_req`` low since the last acknowledge, so a request that stays high is performed once.
+
+An access is performed in the ``clk`` domain, after the request has crossed through a synchronizer. It takes about three ``clk`` cycles and six ``cfg_clk`` cycles from the capture of the request to ``cfg_ack``. Address and write data are captured on ``cfg_clk`` when the port takes the request and are held while they cross. Read data are sampled in the ``clk`` cycle in which the access is performed.
+
+Addresses are byte addresses, and bits 1:0 are ignored. An address that the map does not name reads as 0 and ignores writes.
+
+Register map
+~~~~~~~~~~~~
+
+=======  ==============  ======  ===========  ===========================================================
+Address  Name            Access  Reset        Fields
+=======  ==============  ======  ===========  ===========================================================
+0x000    ID              RO      0x5042_0008  bits 7:0 the lane count, bits 31:8 0x504200
+0x004    CONTROL         RW      0x0000_0001  bit 0 ENABLE, bit 1 COUNTER_CLEAR (write 1, reads 0)
+0x008    STATUS          RO/W1C  0x0000_0000  bit 0 EDGE_OVERFLOW, bit 1 ACTIVE_OVERFLOW (sticky, write 1 to clear), bit 2 BUSY (read only)
+0x00C    TILES           RO      0            tiles whose end-of-tile record has been sent, modulo 2^32
+0x010    LAST_EDGES      RO      0            bits 11:0 the edges field of the last end-of-tile record
+0x014    LAST_RECORDS    RO      0            bits 15:0 the records field of the last end-of-tile record
+0x018    PEAK_ACTIVE     RO      0            bits 9:0 the largest active list of the last tile, saturating at 512 (bit 9 then set alone)
+0x01C    EDGES_MOVED     RO      0            active edges moved through the lanes since the last clear, modulo 2^32
+0x020    SWEEP_CYCLES    RO      0            cycles with a tile in the sweep since the last clear, modulo 2^32
+0x024    SCRATCH         RW      0            32 bits, no effect
+=======  ==============  ======  ===========  ===========================================================
+
+ENABLE is sampled when the first slot of a tile reaches the edge builder. While it is 0, the engine finishes the tile in progress and then holds ``vertex_ready`` low. BUSY is 1 while any vertex, edge or record of an unfinished tile is in the engine. SWEEP_CYCLES counts the cycles in which the sweep holds a tile that it has started to sweep, except cycles in which the output is stalled by ``union_ready``. EDGES_MOVED counts each active edge each time it passes through a lane, so the ratio of the two is the sweep's rate in edges a cycle.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A write of 1 to a STATUS bit in the cycle in which the engine sets the same bit leaves the bit set.
+- A write of COUNTER_CLEAR in the cycle in which a counter counts leaves the counter at 0.
+- A read of a counter or of a last-tile register in the cycle in which it changes returns either the old or the new value, and the order is free.
+- CONTROL.ENABLE written to 0 while a tile is being loaded takes effect at the next tile.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and acts through a two-stage synchronizer of its own clock, so its clock must run during the reset. The minimum lengths are:
+
+============  =========================================  ==============================================
+Reset         Minimum length                             Reason
+============  =========================================  ==============================================
+``rst_n``     100 ns (5 ``cfg_clk`` cycles, 115 ``clk``)  the core-in-reset flag must cross into ``cfg_clk``
+``cfg_rst_n`` 4 ``cfg_clk`` cycles                       synchronizer and the port's handshake state
+============  =========================================  ==============================================
+
+While ``rst_n`` is low and for two ``clk`` cycles after it rises, ``vertex_ready`` and ``union_valid`` are low. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
+
+Register access and the core reset
+    While the core is in reset the register port takes no new request and holds ``cfg_ack`` low. A request that the port had taken is dropped and not acknowledged. When the core leaves reset, a ``cfg_req`` that is still high is taken as a new access, with the address and data present then, and is performed once and acknowledged. A write that the core had performed before its reset is undone by the reset, so every write is seen exactly once or not at all, and a read returns the values after the reset.
+
+Register access and the register-port reset
+    ``cfg_rst_n`` resets only the port: ``cfg_ack`` and ``cfg_rdata`` go to 0, and a request in flight is dropped and not acknowledged. An access that the core had started is completed in the core, so its write takes effect. The port takes no new request until the core's acknowledge of that access has returned low. A ``cfg_req`` that is high after the port's reset ends is then taken as a new access.
+
+An access in the first ``cfg_clk`` cycle after either reset ends is taken normally.
+
+Scan
+----
+
+Scan is full scan with muxed scan flip-flops, 16 chains. ``scan_en`` high shifts every chain by one bit on each rising edge of its clock, from ``scan_in[i]`` to ``scan_out[i]``. The ``cfg_clk`` registers form chain 15 alone, and chains 0 to 14 hold the ``clk`` registers. In scan shift both clocks run at 10 ns. Lane clock gates are forced on while ``scan_en`` is high. The chain order and length follow the layout and are given in the hand-off netlist. In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.

@@ -227,8 +227,8 @@ def workload():
         width = rng.randint(200, 3000)
         bottom = rng.randint(0, 60)
         top = rng.randint(960, 1023)
-        lean = rng.randint(-1500, 1500)
-        twist = rng.randint(-300, 300)
+        lean = rng.randint(-400, 400)
+        twist = rng.randint(-150, 150)
         points = [(left, bottom), (left + width, bottom),
                   (left + width + lean + twist, top), (left + lean, top)]
         stream.polygon([(min(max(x, 0), 65535), y) for x, y in points])

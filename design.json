@@ -1,0 +1,42 @@
+{
+  "top": "torun_pbe",
+  "files": [
+    "rtl/torun_sync.sv",
+    "rtl/torun_reset_sync.sv",
+    "rtl/torun_clock_gate.sv",
+    "rtl/torun_sram_edge.sv",
+    "rtl/torun_sram_active.sv",
+    "rtl/torun_vertex_in.sv",
+    "rtl/torun_edge_builder.sv",
+    "rtl/torun_edge_table.sv",
+    "rtl/torun_edge_sort.sv",
+    "rtl/torun_insert_sorter.sv",
+    "rtl/torun_active_list.sv",
+    "rtl/torun_sweep.sv",
+    "rtl/torun_cfg_port.sv",
+    "rtl/torun_registers.sv",
+    "rtl/torun_pbe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8695, "target_ns": 0.8695},
+    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "torun_pbe_tb",
+    "files": ["tb/torun_pbe_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=directed"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/torun_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "lane_throughput", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -103,7 +103,7 @@ that is dx / dy in units of 2^-10 grid unit, rounded to the nearest with ties aw
 
 The active edges are ordered by the key (x(y), winding with +1 first, slope, y_end), ascending. Edges that agree on the whole key lie on one line and end together, and keep the order in which they became active, the earlier y_start first. A running winding count is formed from left to right, starting at 0. An edge is on the boundary at scanline y when exactly one of the counts just before it and just after it is zero.
 
-A segment record is sent for every maximal run of scanlines y0 to y1 - 1 on which one edge is on the boundary. Abutting polygons therefore merge: for the rectangles 0 to 10 and 10 to 20 on the same scanlines the edges at x = 10 cancel and two segments come out, at x = 0 and x = 20.
+A segment record is sent for every maximal run of scanlines y0 to y1 - 1 on which one edge is on the boundary. Abutting counter-clockwise polygons therefore merge: for the rectangles 0 to 10 and 10 to 20 on the same scanlines the edges at x = 10 cancel and two segments come out, at x = 0 and x = 20. Abutting clockwise polygons keep a pair of segments at the shared edge, which the rasterizer fills with zero width, so the covered area is the same.
 
 The order of the segment records within a tile is free. The records of one tile all leave before any record of the next, and tiles leave in the order in which they arrived.
 
@@ -115,7 +115,7 @@ A segment record whose active-list chunk is read at cycle c reaches ``union_data
 Throughput
 ~~~~~~~~~~
 
-The sweep moves up to eight active edges a cycle through the lanes. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. The sustained workload is a tile in which at least 80 edges, averaged over the sweep's passes, are active, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high.
+The sweep moves up to eight active edges a cycle through the lanes. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. A pass over n chunks of eight takes about n + 5 cycles when it is clean, because the next pass waits for its last compare, and about n cycles otherwise, so the rate depends on the length of the list. The sustained workload is a tile whose active list holds at least 360 edges on average over the sweep's passes, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high. A list of 80 edges reaches about two thirds of the lane count.
 
 Register port
 -------------
@@ -169,7 +169,7 @@ Reset         Minimum length                             Reason
 While ``rst_n`` is low and for two ``clk`` cycles after it rises, ``vertex_ready`` and ``union_valid`` are low. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
 
 Register access and the core reset
-    While the core is in reset the register port takes no new request and holds ``cfg_ack`` low. A request that the port had taken is dropped and not acknowledged. When the core leaves reset, a ``cfg_req`` that is still high is taken as a new access, with the address and data present then, and is performed once and acknowledged. A write that the core had performed before its reset is undone by the reset, so every write is seen exactly once or not at all, and a read returns the values after the reset.
+    While the core is in reset the register port takes no new request and holds ``cfg_ack`` low. A request that the port had taken is dropped and not acknowledged, with one exception: an access that the core performed before ``rst_n`` fell can still be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles of the fall, because its acknowledge may already be crossing. When the core leaves reset, a ``cfg_req`` that is still high is taken as a new access, with the address and data present then, and is performed once and acknowledged. A write that the core had performed before its reset is undone by the reset, so every write is seen exactly once or not at all, and a read returns the values after the reset.
 
 Register access and the register-port reset
     ``cfg_rst_n`` resets only the port: ``cfg_ack`` and ``cfg_rdata`` go to 0, and a request in flight is dropped and not acknowledged. An access that the core had started is completed in the core, so its write takes effect. The port takes no new request until the core's acknowledge of that access has returned low. A ``cfg_req`` that is high after the port's reset ends is then taken as a new access.

@@ -2,7 +2,7 @@
 # make -C tests/unit [SEEDS="1 2 3"]
 
 ROOT := $(abspath ../..)
-OUT := $(ROOT)/build/unit
+OUT := $(ROOT)/build/cfg/unit
 SEEDS ?= 1 2 3 4
 
 CFG_SOURCES := $(ROOT)/tests/unit/cfg_port_tb.sv \
@@ -27,6 +27,7 @@ lint:
 	verilator --lint-only -Wall --top-module torun_clock_gate $(ROOT)/rtl/torun_clock_gate.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv
 
 $(OUT)/cfg_port/Vcfg_port_tb: $(CFG_SOURCES)
+	mkdir -p $(OUT)/cfg_port
 	verilator $(VERILATOR_FLAGS) -Mdir $(OUT)/cfg_port --top-module cfg_port_tb $(CFG_SOURCES)
 
 cfg_port: $(OUT)/cfg_port/Vcfg_port_tb
@@ -41,6 +42,7 @@ cfg_port_icarus: $(CFG_SOURCES)
 	vvp -n $(OUT)/cfg_port_tb.vvp +seed=5 | grep "^PASS"
 
 $(OUT)/insert_sorter/Vinsert_sorter_tb: $(SORTER_SOURCES)
+	mkdir -p $(OUT)/insert_sorter
 	verilator $(VERILATOR_FLAGS) --assert -Mdir $(OUT)/insert_sorter --top-module insert_sorter_tb $(SORTER_SOURCES)
 
 insert_sorter: $(OUT)/insert_sorter/Vinsert_sorter_tb

@@ -131,6 +131,18 @@ def directed():
     stream.polygon(rectangle(300, 0, 400, 50))
     stream.polygon(rectangle(300, 20, 400, 50))
     stream.end_tile("duplicates")
+
+    # a new edge with the key of an active one, at a scanline where a third
+    # edge has just crossed the pair, must still go behind the older edge
+    stream.polygon(rectangle(50, 3, 200, 40))
+    stream.polygon(rectangle(100, 20, 200, 40))
+    stream.polygon([(0, 15), (862, 35), (820, 35)])
+    stream.end_tile("equal key behind a crossing")
+
+    stream.polygon(rectangle(100, 0, 200, 40))
+    stream.polygon(rectangle(100, 20, 150, 40))
+    stream.polygon([(81, 10), (121, 30), (171, 30), (131, 10)])
+    stream.end_tile("equal key behind a crossing, clockwise")
     return stream
 
 

@@ -251,6 +251,18 @@ def test_duplicates():
         (300, 300, 0, 50, 0), (400, 400, 0, 20, 1), (400, 400, 20, 50, 1)]
 
 
+def test_equal_key_behind_crossing():
+    polygons = [rectangle(50, 3, 200, 40), rectangle(100, 20, 200, 40), [(0, 15), (862, 35), (820, 35)]]
+    assert segments_of(run_polygons(polygons)) == [
+        (0, 82, 15, 17, 0), (0, 86, 15, 17, 1), (50, 50, 3, 40, 0), (200, 200, 3, 20, 1),
+        (200, 200, 20, 40, 1), (205, 820, 20, 35, 0), (215.5, 862, 20, 35, 1)]
+    polygons = [rectangle(100, 0, 200, 40), rectangle(100, 20, 150, 40),
+                [(81, 10), (121, 30), (171, 30), (131, 10)]]
+    assert segments_of(run_polygons(polygons)) == [
+        (81, 101, 10, 20, 1), (100, 100, 0, 40, 0), (131, 171, 10, 30, 0),
+        (150, 150, 20, 30, 1), (200, 200, 0, 40, 1)]
+
+
 def test_empty_tile():
     assert run_polygons([], 7) == [model.end_of_tile(0, False, False, 0, 7)]
 

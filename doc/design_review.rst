@@ -104,26 +104,26 @@ Before design work the plan was reviewed against the specification by reviewers 
      - tiles ``abutting``, ``duplicates``
      - open
    * - F1
-     - Rectangles 40 scanlines high, one starting on every scanline at an x of its own, keep 80 edges active without a crossing, so every scanline takes a pass and every pass is clean and waits for its last bound. A pass over 10 chunks then takes about 15 cycles, 5.3 edges a cycle or 67% of eight lanes, against the 90% that the interface states from 80 active edges. 90% is reached only from about 45 chunks (360 edges).
+     - Rectangles 40 scanlines high, one starting on every scanline at an x of its own, keep 80 edges active without a crossing, so every scanline takes a pass and every pass is clean and waits for its last bound. A pass over 10 chunks then takes about 15 cycles, 5.3 edges a cycle or 67% of eight lanes, against the 90% first planned from 80 active edges. 90% is reached only from about 45 chunks (360 edges).
      - serious
-     - None settled. Either the next pass starts before the last bound is known and is cancelled on a late inversion, or the interface states the list length from which 90% holds.
-     - throughput run on 80 active edges; ``tests/cases/workload`` (437 active on average)
+     - The interface states the rate against list length, a clean pass of n chunks taking about n + 5 cycles, and defines the sustained workload from 360 active edges on average (interface, Throughput).
+     - throughput runs on 80 and 512 active edges; ``tests/cases/workload`` (437 active on average)
      - open
    * - F2
-     - The abutting rectangles of S6 entered clockwise give -1 at 0, +1 and -1 at 10 and +1 at 20. With +1 first the count runs -1, 0, -1, 0, so four segments come out with a seam at 10, although the interface says that abutting polygons merge.
+     - The abutting rectangles of S6 entered clockwise give -1 at 0, +1 and -1 at 10 and +1 at 20. With +1 first the count runs -1, 0, -1, 0, so four segments come out with a seam at 10, which a statement that abutting polygons merge does not allow.
      - minor
-     - None in the design, since no fixed order merges both orientations and the rasterizer still fills the right area. The interface should state that only abutting counter-clockwise polygons merge.
+     - None in the design, since no fixed order merges both orientations and the rasterizer still fills the right area. The interface states that only abutting counter-clockwise polygons merge (interface, Result of a tile).
      - a clockwise copy of tile ``abutting``, still to be written
      - open
    * - F3
-     - The core performs a read just before ``rst_n`` falls. Its acknowledge level can already be in the ``cfg_clk`` synchronizer when the core-in-reset flag arrives, so ``cfg_ack`` can come out up to three ``cfg_clk`` cycles into the reset, although the interface says that it stays low during a core reset.
+     - The core performs a read just before ``rst_n`` falls. Its acknowledge level can already be in the ``cfg_clk`` synchronizer when the core-in-reset flag arrives, so ``cfg_ack`` can come out up to three ``cfg_clk`` cycles into the reset, while the port is meant to hold it low during a core reset.
      - minor
-     - The interface should allow an access that the core performed before ``rst_n`` fell to be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles of the fall.
+     - An access that the core performed before ``rst_n`` fell may be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles of the fall (interface, Resets).
      - reset sweep of the testbench over every ``clk`` cycle of a read
      - open
    * - F4
      - A requester outside the ``cfg_rst_n`` domain holds a write of 1 to STATUS bit 0 through a port reset. The core completes the clear, a new overflow sets the bit, and the port then takes the held request as a new access and clears it again.
      - minor
-     - The outcome is as the interface defines it. The integration notes require the requester to be reset with ``cfg_rst_n``.
+     - The outcome is as the interface defines it. The integration notes require the requester to be reset with ``cfg_rst_n`` (integration, Clocks and resets).
      - register-port unit testbench, a write held across ``cfg_rst_n``
      - open

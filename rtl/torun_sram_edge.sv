@@ -1,11 +1,32 @@
 module torun_sram_edge (
   input  logic        clk,
-  input  logic        enable,
-  input  logic        write,
-  input  logic [7:0]  address,
-  input  logic [63:0] wdata,
+  input  logic        rst_n,
+
+  input  logic        load_enable,
+  input  logic [7:0]  load_address,
+  input  logic [63:0] load_wdata,
+
+  input  logic        sort_enable,
+  input  logic        sort_write,
+  input  logic [7:0]  sort_address,
+  input  logic [63:0] sort_wdata,
+
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+
   output logic [63:0] rdata
 );
+
+  logic        enable;
+  logic        write;
+  logic [7:0]  address;
+  logic [63:0] wdata;
+
+  // one owner a cycle, so an and-or select is enough
+  assign enable = load_enable || sort_enable || read_enable;
+  assign write = load_enable || (sort_enable && sort_write);
+  assign address = ({8{load_enable}} & load_address) | ({8{sort_enable}} & sort_address) | ({8{read_enable}} & read_address);
+  assign wdata = ({64{load_enable}} & load_wdata) | ({64{sort_enable}} & sort_wdata);
 
   fakeram_256x64 u_macro (
     .clk     (clk),
@@ -15,5 +36,13 @@ module torun_sram_edge (
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
+
+  // single port
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot0({load_enable, sort_enable, read_enable}))
+        else $error("torun_sram_edge: two accesses in one cycle");
+    end
+  end
 
 endmodule

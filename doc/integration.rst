@@ -99,7 +99,7 @@ Estimates
 
 These figures are estimates, and each is replaced by the run named with it.
 
-- The die of about 317 x 160 um follows from the planned cell count. The first synthesis sets it.
+- The die of about 317 x 161 um follows from the planned cell count. The first synthesis sets it.
 - The power of 236 to 336 mW rests on an estimate of the logic. Sign-off's power check on the sustained workload replaces it.
 - The insertion delay of about 300 ps is replaced by the clock tree of the first full run.
 - Every figure that involves the memories' timing or power is an estimate, because their Liberty models are typical-only views (0.7 V, 25 C), timed at the other corners with a 10% derate.

@@ -147,3 +147,162 @@ Scan
 ----
 
 Every register is a muxed scan flip-flop, swapped in after the floorplan and stitched by location after the first global placement into 16 chains. The ``cfg_clk`` registers form chain 15. No chain mixes clocks or ends on a synchronizer's first stage. The scan ports are declared in the RTL with ``scan_out`` tied low, and the stitching drives them.
+
+Size
+----
+
+The estimates below are for eight lanes, before scan and repair. The synthesized columns are filled from the first synthesis run and are not yet measured.
+
+===========================================  ==============  ==================  ==================  ======================
+Unit                                         Cells, planned  Registers, planned  Cells, synthesized  Registers, synthesized
+===========================================  ==============  ==================  ==================  ======================
+lane and solver, each                        4,300           1,000               not yet measured    not yet measured
+edge builder with two slope dividers         9,000           2,500               not yet measured    not yet measured
+edge sort and insertion sorter               9,000           2,600               not yet measured    not yet measured
+winding, union output and output queue       5,000           2,200               not yet measured    not yet measured
+sweep control, active list, memory wrappers  4,000           1,300               not yet measured    not yet measured
+register port and register file              2,000           600                 not yet measured    not yet measured
+total at eight lanes                         63,400          17,200              not yet measured    not yet measured
+===========================================  ==============  ==================  ==================  ======================
+
+Scan replaces flip-flops without adding cells. The clock tree, hold buffers and timing repair are expected to bring the 63,400 cells to about 80,000 as placed, near the specification's 82,000. ``LANES`` is chosen after the first synthesis, as 8 or 4, whichever comes nearer to 82,000 placed cells. If neither does, the planned size is corrected here, and the design is neither padded nor cut.
+
+The core is sized at 62% utilization, counting cells, taps and macros, from the netlist at the floorplan. The mean logic cell is taken as 0.14 um2, an estimate, and every register as the kit's scan flip-flop ``SDFHx1_ASAP7_75t_L`` (1.35 x 0.27 um). The macro sizes are those of the kit's LEF.
+
+=================================  ==========  ===========  ==========
+Item                               Count       Area, each   Area
+=================================  ==========  ===========  ==========
+logic cells                        46,200      0.14 um2     6,470 um2
+scan flip-flops                    17,200      0.3645 um2   6,270 um2
+``fakeram_256x64``, 16.72 x 42.0   16          702.2 um2    11,236 um2
+``fakeram7_64x256``, 33.25 x 46.8  4           1,556.1 um2  6,224 um2
+taps and end caps                  4,800       0.029 um2    140 um2
+total                              --          --           30,340 um2
+=================================  ==========  ===========  ==========
+
+At 62% the core is 48,900 um2, which as a 2:1 rectangle is about 313 x 156 um. The die adds the floorplan margin on each side. The clock tree, hold and repair cells add about 2,400 um2, so the placed utilization is expected near 67%.
+
+A macro row holds four edge-table pairs with 8 um channels and the active-list pair with a 35 um channel, 4 x (2 x 16.72 + 8) + 2 x 33.25 + 35 = 267.3 um. With 2 um to the keep-out and the keep-out's 27.8 um inside the core, the north row needs 297.1 um of the 313 um. The middle band between the rows is 156 - 2 x 46.8 = 62.4 um high at the active-list pairs and 72 um at the edge-table pairs.
+
+Floorplan
+---------
+
+Two macro rows lie flush with the north and south core edges, so no short row of cells is left beside them. Each row runs from the west core edge with four edge-table pairs and then the active-list pair. The fakeram pins are all on the west edge of the macro, on M4, so each pair stands as an ``MY`` macro followed by an ``R0`` macro, with their pins facing across a pin channel that opens into the middle band. No macro is rotated, so the M4 pins keep the layer's preferred direction.
+
+===========  ======================================================  ===============================
+Memory       North row                                               South row
+===========  ======================================================  ===============================
+edge table   buffer 0, banks 0 to 7, bank b at place b of the row    buffer 1, banks 8 to 15
+active list  half 0 (lanes 0 to 3), copy 0 ``MY`` and copy 1 ``R0``  half 1 (lanes 4 to 7), the same
+===========  ======================================================  ===============================
+
+The edge-table channels carry 278 signals each and the active-list channels 1,042. The middle band carries the data flow from west to east:
+
+1. vertex input, at the west edge
+2. edge builder and edge sort, under the edge-table channel mouths
+3. insertion sorter and sweep control
+4. lanes and solvers, around the mouths of the active-list channels, lanes 0 to 3 towards the north pair and lanes 4 to 7 towards the south pair, with the lane order folded so that every neighbour pair and the chunk carry are adjacent
+5. winding and union output, at the east edge
+
+The register port and the register file sit at the south edge, east of the south macro row. The vertex pins are on the west edge and the union pins on the east edge, both within the middle band. Clocks, resets and the register port enter on the south edge east of the south macro row, and the scan pins at the south mouths of the pin channels.
+
+The keep-out is the 30 x 30 um square at the northeast corner of the die. It carries a placement blockage and obstructions on M1 to M7, and the supply grid below M8 stops at its edge. The north macro row ends 2 um west of it.
+
+Power
+-----
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps at 5.4 um, and M8 and M9 straps of 1.6 um at 21.6 um for each net. M8 runs east to west like M6, so short M7 straps at the M8 pitch join the two. Over every memory, M5 straps cross the macro's M4 supply pins, with at least two straps of each net on the narrowest memory. The block's supply pins are its M9 straps.
+
+Each memory's Liberty view gives 1.345 pJ on each clock edge and 0.13 mW of leakage. Every memory is clocked in every cycle, so at 1.15 GHz it draws 2 x 1.345 pJ x 1.15 GHz + 0.13 mW = 3.2 mW. Sign-off adds 3 mW to each ``fakeram_256x64`` and 6 mW to each ``fakeram7_64x256``, so the memories draw 16 x (3 + 3.2) + 4 x (6 + 3.2) = 136 mW. The logic is estimated at 100 to 200 mW, so the block draws 236 to 336 mW, and at the upper figure over the 48,900 um2 core the density is 6.9 W/mm2.
+
+The strap pitch is derived from a simple resistive model with these assumptions:
+
+- The power is spread evenly over the core at 6.9 W/mm2, which at 0.7 V, sign-off's typical power corner, is 9.8 uA/um2 on each rail.
+- The M9 straps are the block's pins and are fed along their length, so they add no drop.
+- M8 has the sheet resistance of 0.4 ohm a square that sign-off uses for M9.
+- Each M8 strap carries the current of a band one pitch p high and is fed at both ends by M9 straps one pitch apart.
+
+The drop at the middle of an M8 strap is then J x R x p^3 / (8 w). With w = 1.6 um, 1% of the supply (7 mV) is reached at p = 28.3 um. At the chosen 21.6 um, four M5 and M6 pitches, the M8 drop is 3.1 mV (0.44%), which leaves about 2.5% of the 3% for the M7 links, the M5 and M6 straps, the rails and the vias. Those are not estimated here, and sign-off's static drop check on the first placed grid measures the whole.
+
+Clocking
+--------
+
+``clk`` is the only fast clock. Its tree root is placed at the centre of the datapath band, and a trunk runs to it from the south clock pin. Each lane has its own ``torun_clock_gate`` at the root of the lane's subtree, enabled while the lane holds a record and the sweep is not stalled, with ``scan_en`` on its test enable. The memories' clock pins hang on the register tree rather than on a separate macro tree, so that a memory and the registers around it see nearly the same clock arrival, because its inputs need 50 ps of hold. The ``cfg_clk`` tree is small and stays in the south-east corner with the register port.
+
+Port registers sit next to their pins. Sign-off allows them the larger of 5% of the period and 30 ps from the mean clock arrival, which is 43.5 ps for ``clk``. The plan holds them within 30 ps, to leave the rest for the difference between the tree at placement and after routing. The insertion delay of ``clk`` is planned at about 300 ps at the slow corner, an estimate until the first clock tree.
+
+Timing plan
+-----------
+
+The clock period is 869.5 ps at SS, 0.63 V, 100 C, with 26 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. These paths are expected to bind, and each is registered at both ends:
+
+- the compare-and-swap, a 66-bit key compare of neighbouring records steering the 64-bit record mux in one cycle, with wires between lanes and to the chunk carry
+- x(y), the 27-bit slope times the 10-bit scanline difference, in two stages with a 28-bit final add
+- the winding prefix across the lanes with the carry from the previous chunk, which must close in one cycle
+- the insertion sorter's compare of a new key against its 32 entries
+- the solver bound and its minimum across the lanes
+- memory read data, 218 ps from the clock in the typical-only view and 240 ps with its 10% derate, into the lane input registers across the active-list channel
+- the vertex and union port paths, with 493.5 ps and 453.5 ps inside the block
+
+Each stage of the flow is timed with a setup margin as its uncertainty in place of sign-off's 26 ps. The margin covers what the stage cannot see yet, and it steps down to the 26 ps of sign-off at global route. The values below are starting values. After the first routed run each is calibrated so that the stage's slack lies within 20 ps of the extracted slack.
+
+============  ======  ========================================================================================================================================
+Stage         Margin  Reason for the starting value
+============  ======  ========================================================================================================================================
+synthesis     130 ps  26 ps of uncertainty, about 60 ps for wires and their buffers across the lanes and channels, 30 ps of clock skew, 18 ps for the scan mux
+placement     80 ps   26 ps of uncertainty, 30 ps of clock skew, about 25 ps lost in legalization and repair
+clock tree    50 ps   26 ps of uncertainty, about 25 ps for detours and coupling that global routing adds at the channel mouths
+global route  26 ps   sign-off's uncertainty alone, since the per-layer R and C are calibrated to extraction
+============  ======  ========================================================================================================================================
+
+Verification
+------------
+
+The testbench is self-checking and compares every output record with the reference model. Its scoreboard also checks every segment record against the read latency bound of the interface document.
+
+=============  ==========================================================================================================================================================================================================
+Testbench run  Covers
+=============  ==========================================================================================================================================================================================================
+directed       every tile of ``tests/cases/directed``, each finding of the design review that has a tile
+random         ``tests/cases/random1`` to ``random4``, with mixed orientations and snapped vertices
+contract       ``tests/cases/contract_active`` and ``contract_edges``, the tile contract at and past its limits
+workload       ``tests/cases/workload``, the sustained rate (``FIGURE edges_per_cycle``, ``FIGURE lanes``) and the activity for power
+throughput     active lists of 80, 128 and 512 edges, the rate against list length
+backpressure   ``union_ready`` and ``vertex_valid`` toggled at random over the directed and random cases
+resets         each reset alone and both together at their minimum length, from a random state, in mid-traffic and in every ``clk`` cycle of a register read and write, and an access in the first cycle after each reset
+register port  the unit testbench of ``torun_cfg_port``, with requests held across each reset
+=============  ==========================================================================================================================================================================================================
+
+The same runs are repeated on the synthesized and the routed netlists.
+
+=======================  ===========================================================================================================
+RTL assertion            Checks
+=======================  ===========================================================================================================
+``torun_sram_active``    no macro is read and written in the same cycle
+``torun_active_list``    no chunk is read before the previous pass has written it
+``torun_insert_sorter``  start scanlines never decrease
+sweep                    a segment record reaches ``union_data`` within 8 cycles of its chunk read, under the interface's conditions
+sweep                    an edge that ends on the boundary emits exactly one closing segment
+elaboration              ``LANES`` is 8 or 4
+=======================  ===========================================================================================================
+
+The reference model has its own check, which rasterizes every tile's polygons by their winding count scanline by scanline and compares the covered spans with those of the model's segment records. It also holds the model to hand-written results for the directed tiles, and the case files are regenerated and compared with the committed ones.
+
+The project's own scripts cover what the sign-off command does not:
+
+==============================  ==================================================================================================================
+Script                          Holds
+==============================  ==================================================================================================================
+scan shift                      a pattern shifted through every one of the 16 chains of the routed netlist
+four-state reset                no control output unknown after both resets, in a four-state simulation
+utilization                     cells, taps and macros over the core, 62% at the floorplan
+placed cells                    the placed cell count against the planned 82,000
+SLVT share                      at most 35% of instances
+clock skew and insertion delay  port registers within 30 ps of the mean arrival, and the tree's insertion delay
+keep-out and pin sides          no cell or M1 to M7 shape in the keep-out, every pin on its edge, no signal above M7
+macro orientation               every memory in ``R0`` or ``MY``, flush with its core edge, in its planned place
+scan chains                     16 chains, chain 15 alone on ``cfg_clk``, no chain ending on a synchronizer's first stage
+RC correlation                  mean wire-delay error on the 1,000 worst setup paths within 5%, and global-route WNS within 20 ps of extracted WNS
+margin correlation              each stage's WNS less its margin within 20 ps of the extracted WNS
+latency                         the worst read-to-port latency of the testbench runs at most 8 cycles
+==============================  ==================================================================================================================

@@ -50,12 +50,12 @@ Bits     Name   Meaning
 
 A polygon is a sequence of vertices. The edge builder joins each vertex to the one before it in the same polygon, and a vertex of kind 2 also joins back to the polygon's first vertex, which closes the polygon. An end-of-tile slot (kind 3) closes any open polygon in the same way and ends the tile. Its x and y are ignored. A polygon may run over any number of beats, and a beat may hold the end of one tile in slot 0 and the start of the next tile in slot 1. An empty slot (kind 0) is skipped.
 
-Edges are directed. An edge whose end points have equal y is horizontal and is dropped. The others are counted against the tile's limit of 2,048 edges. An edge that runs towards smaller y has winding +1 and one that runs towards larger y has winding -1, so the inside of a counter-clockwise polygon has a winding count of +1 and of a clockwise one -1. A polygon with fewer than three vertices gives no area but its edges are kept.
+Edges are directed. An edge whose end points have equal y is horizontal and is dropped. The others are counted against the tile's limit of 2,048 edges. An edge that runs towards smaller y has winding +1 and one that runs towards larger y has winding -1, so the inside of a counter-clockwise polygon has a winding count of +1 and of a clockwise one -1. A polygon with fewer than three vertices gives no area but its edges are kept, so outside other polygons its two edges give a pair of segments of zero width.
 
 Union records
 ~~~~~~~~~~~~~
 
-A union record is 64 bits. Kind 0 marks an empty slot of an output beat, which carries no record. Slot 1 is empty only in the last beat of a group, and slot 0 is never empty when ``union_valid`` is high.
+A union record is 64 bits. Kind 0 marks an empty slot of an output beat, which carries no record. Slot 0 is never empty when ``union_valid`` is high, and slot 1 may be.
 
 Kind 1 is a boundary segment:
 
@@ -71,7 +71,7 @@ Bits     Name   Meaning
 63:62    kind   1
 =======  =====  ==============================================================
 
-The segment lies on one input edge and covers the scanlines y0 to y1 - 1. Its end points x0 and x1 are the edge's x at scanlines y0 and y1, rounded to the nearest half grid unit (ties upwards) and limited to 0 and 65535.5. A rasterizer that fills each scanline from every segment of even rank to the next one, in the order of their x at that scanline, writes the union of the tile's polygons.
+The segment lies on one input edge and covers the scanlines y0 to y1 - 1. Its end points x0 and x1 are the edge's x at scanlines y0 and y1, rounded to the nearest half grid unit (ties upwards) and limited to 0 and 65535.5. A rasterizer that fills each scanline from every segment of even rank to the next one, in the order of their x at that scanline, writes the area whose winding count is not zero, which is the union of the tile's polygons when they all have one orientation.
 
 Kind 2 is the end-of-tile record. It is the last record of its tile, and every tile gives exactly one.
 
@@ -138,7 +138,7 @@ Address  Name            Access  Reset        Fields
 0x00C    TILES           RO      0            tiles whose end-of-tile record has been sent, modulo 2^32
 0x010    LAST_EDGES      RO      0            bits 11:0 the edges field of the last end-of-tile record
 0x014    LAST_RECORDS    RO      0            bits 15:0 the records field of the last end-of-tile record
-0x018    PEAK_ACTIVE     RO      0            bits 9:0 the largest active list of the last tile, saturating at 512 (bit 9 then set alone)
+0x018    PEAK_ACTIVE     RO      0            bits 9:0 the largest active list of the last tile, saturating at 512 (bit 9 then set alone), 0 after a tile with edge_overflow
 0x01C    EDGES_MOVED     RO      0            active edges moved through the lanes since the last clear, modulo 2^32
 0x020    SWEEP_CYCLES    RO      0            cycles with a tile in the sweep since the last clear, modulo 2^32
 0x024    SCRATCH         RW      0            32 bits, no effect

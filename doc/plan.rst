@@ -41,7 +41,7 @@ The start scanline is not needed once an edge is active.
 Sort key
 ~~~~~~~~
 
-Records are compared on the 66-bit key {x(y), sign, slope, y_end}, taken as a signed x, then the sign bit, then a signed slope, then an unsigned y_end, most significant field first. The compare-and-swap exchanges a pair only when the left key is strictly greater, so records with equal keys, which lie on one line and end together, never pass each other. A new edge is merged behind every active record whose key is less than or equal to its own. Together these keep equal records in order of activation, which the interface document states as the result.
+Records are compared on the 66-bit key {x(y), sign, slope, y_end}, taken as a signed x, then the sign bit, then a signed slope, then an unsigned y_end, most significant field first. The compare-and-swap exchanges a pair only when the left key is strictly greater, so records with equal keys, which lie on one line and end together, never pass each other. A new edge is merged behind every active record whose key is less than or equal to its own. Together these keep equal records in order of activation, which the interface document states as the result, but only if the list is in order at the new edge's start scanline when it is merged. A list read at a new scanline is in order at the previous one, and a pair may have crossed in the step. A new edge merged ahead of its equal twin behind such a crossing would stay ahead of it, since equal keys never swap.
 
 Algorithm
 ---------
@@ -50,8 +50,8 @@ The sweep works in passes. A pass reads the whole active list once, in chunks of
 
 1. The winding count is formed over the records in the order in which they were read. It gives the boundary state at the scanline of the previous pass.
 2. If this pass steps to a new scanline, that boundary state is applied: an edge that is on the boundary and not marked gets join = y of the previous pass, and an edge that is marked and not on the boundary emits the segment [join, y of the previous pass) and gets join = y_end. A pass at the same scanline as the one before applies nothing.
-3. x(y) is computed for every record. A record with y_end <= y has ended and leaves the list, and emits the segment [join, y_end) if it is marked after step 2.
-4. The new edges that start at y are merged from the insertion sorter, at most one into each chunk cycle.
+3. x(y) is computed for every record. A record with y_end <= y has ended and leaves the list, and emits the segment [join, y_end) if it is marked after step 2. A segment record needs x at both of its scanlines, so the emission path computes x(join) and x at the closing scanline for each record it emits.
+4. The new edges that start at y are merged from the insertion sorter, at most one into each chunk cycle, but only into a list that is in order at y. That is the case in a pass at the same scanline as a clean pass, and in a pass whose step was smaller than the smallest pair bound of the clean pass before it. Otherwise the merge waits for the first clean pass at y.
 5. Every neighbouring pair of the merged list, across chunk boundaries too, is compared. Inverted pairs of one parity are swapped: pairs (2i, 2i+1) on even passes and (2i+1, 2i+2) on odd passes, counted by position in the merged list. A pass in which no pair was inverted is clean, and its output is sorted at y.
 6. On a clean pass every neighbouring pair (a, b) gives a bound on the scanlines before the pair can cross. With ds = slope(a) - slope(b) and dx = x(b) - x(a), the bound is dx >> ceil(log2(ds)) when ds > 0, and none otherwise. The shift stands in for a division by a power of two at least ds, so the bound never exceeds the true distance.
 

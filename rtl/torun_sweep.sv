@@ -28,15 +28,273 @@ module torun_sweep #(
   output logic         sweep_busy
 );
 
-  assign head_pop = 1'b0;
-  assign token_take = 1'b0;
-  assign union_valid = 1'b0;
-  assign union_data = '0;
-  assign tile_done = 1'b0;
-  assign tile_record = '0;
-  assign peak_active = '0;
-  assign moved = '0;
-  assign sweep_cycle = 1'b0;
-  assign sweep_busy = 1'b0;
+  lanes_supported : assert final (LANES == 8 || LANES == 4)
+    else $error("LANES must be 8 or 4");
+
+  logic                      advance;
+  logic                      stall_next;
+
+  logic                      read_enable;
+  logic                      read_copy;
+  logic [5:0]                read_word;
+  logic [LANES*64-1:0]       read_data;
+  logic                      push;
+  logic                      push_chunk;
+  logic                      push_end;
+  logic                      push_pass;
+  logic                      push_copy;
+  logic [5:0]                push_word;
+  logic [LANES*64-1:0]       push_data;
+  logic [9:0]                push_records;
+  logic                      wrote;
+  logic                      wrote_pass;
+  logic                      ended;
+  logic                      ended_pass;
+  logic [9:0]                ended_records;
+  logic                      queue_empty;
+
+  logic                      lane_enable;
+  logic                      chunk_valid;
+  logic                      chunk_first;
+  logic [LANES-1:0]          step_valid;
+  logic [9:0]                step_y;
+  logic [9:0]                step_y_prev;
+  logic                      step_apply;
+  logic [LANES-1:0]          step_alive;
+  logic [LANES-1:0]          read_sign;
+  logic [LANES-1:0]          on_boundary;
+  logic                      emit_enable;
+  logic [LANES-1:0]          emit;
+  logic [LANES*74-1:0]       emit_segment;
+  logic [15:0]               cycle_stamp;
+  logic [15:0]               chunk_stamp;
+
+  logic [63:0]               head_active;
+  logic [27:0]               head_active_x;
+  logic [LANES-1:0]          head_before;
+  logic [LANES*64-1:0]       x_records;
+  logic [LANES*28-1:0]       x_values;
+  logic [LANES*64-1:0]       merge_records;
+  logic [LANES*28-1:0]       merge_xs;
+  logic [63:0]               insert_record;
+  logic [27:0]               insert_x;
+  logic [LANES*(LANES+2)-1:0] order_select;
+  logic [LANES*(LANES+2)-1:0] residue_select;
+  logic                      residue_load;
+
+  logic [LANES*64-1:0]       order_records;
+  logic [LANES*28-1:0]       order_xs;
+  logic [LANES*64-1:0]       pair_records;
+  logic [LANES*28-1:0]       pair_xs;
+  logic [LANES-1:0]          pair_valid;
+  logic [LANES-1:0]          swap_allowed;
+  logic [LANES-1:0]          inverted;
+  logic [LANES-1:0]          swap_left;
+  logic                      pair_load;
+  logic                      bound_clear;
+  logic [LANES*11-1:0]       bound_mins;
+
+  logic                      end_valid;
+  logic [63:0]               end_record;
+  logic                      end_accept;
+  logic                      drained;
+
+  torun_sweep_control #(
+    .LANES (LANES)
+  ) u_control (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .advance            (advance),
+    .stall_next         (stall_next),
+    .head_valid         (head_valid),
+    .head_record        (head_record),
+    .head_x             (head_x),
+    .head_pop           (head_pop),
+    .next_valid         (next_valid),
+    .next_y             (next_y),
+    .tile_end           (tile_end),
+    .tile_edges         (tile_edges),
+    .tile_edge_overflow (tile_edge_overflow),
+    .token_take         (token_take),
+    .read_enable        (read_enable),
+    .read_copy          (read_copy),
+    .read_word          (read_word),
+    .push               (push),
+    .push_chunk         (push_chunk),
+    .push_end           (push_end),
+    .push_pass          (push_pass),
+    .push_copy          (push_copy),
+    .push_word          (push_word),
+    .push_records       (push_records),
+    .wrote              (wrote),
+    .wrote_pass         (wrote_pass),
+    .ended              (ended),
+    .ended_pass         (ended_pass),
+    .ended_records      (ended_records),
+    .queue_empty        (queue_empty),
+    .lane_enable        (lane_enable),
+    .chunk_valid        (chunk_valid),
+    .chunk_first        (chunk_first),
+    .step_valid         (step_valid),
+    .step_y             (step_y),
+    .step_y_prev        (step_y_prev),
+    .step_apply         (step_apply),
+    .step_alive         (step_alive),
+    .emit_enable        (emit_enable),
+    .cycle_stamp        (cycle_stamp),
+    .chunk_stamp        (chunk_stamp),
+    .head_active        (head_active),
+    .head_active_x      (head_active_x),
+    .head_before        (head_before),
+    .x_records          (x_records),
+    .x_values           (x_values),
+    .insert_record      (insert_record),
+    .insert_x           (insert_x),
+    .order_select       (order_select),
+    .residue_select     (residue_select),
+    .residue_load       (residue_load),
+    .order_records      (order_records),
+    .pair_valid         (pair_valid),
+    .swap_allowed       (swap_allowed),
+    .inverted           (inverted),
+    .pair_load          (pair_load),
+    .bound_clear        (bound_clear),
+    .bound_mins         (bound_mins),
+    .end_valid          (end_valid),
+    .end_record         (end_record),
+    .end_accept         (end_accept),
+    .tile_done          (tile_done),
+    .output_stalled     (union_valid && !union_ready),
+    .peak_active        (peak_active),
+    .moved              (moved),
+    .sweep_cycle        (sweep_cycle),
+    .sweep_busy         (sweep_busy)
+  );
+
+  torun_active_list #(
+    .LANES (LANES)
+  ) u_active (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .read_enable   (read_enable),
+    .read_copy     (read_copy),
+    .read_word     (read_word),
+    .read_data     (read_data),
+    .push          (push),
+    .push_chunk    (push_chunk),
+    .push_end      (push_end),
+    .push_pass     (push_pass),
+    .push_copy     (push_copy),
+    .push_word     (push_word),
+    .push_data     (push_data),
+    .push_records  (push_records),
+    .wrote         (wrote),
+    .wrote_pass    (wrote_pass),
+    .ended         (ended),
+    .ended_pass    (ended_pass),
+    .ended_records (ended_records),
+    .queue_empty   (queue_empty)
+  );
+
+  torun_winding #(
+    .LANES (LANES)
+  ) u_winding (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .advance      (advance),
+    .chunk_valid  (chunk_valid),
+    .chunk_first  (chunk_first),
+    .record_valid (step_valid),
+    .record_sign  (read_sign),
+    .on_boundary  (on_boundary)
+  );
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic lane_clk;
+
+    torun_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (advance && lane_enable)),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    torun_sweep_lane #(
+      .LANES (LANES)
+    ) u_lane (
+      .clk              (lane_clk),
+      .rst_n            (rst_n),
+      .read_record      (read_data[i * 64 +: 64]),
+      .read_sign        (read_sign[i]),
+      .step_valid       (step_valid[i]),
+      .step_y           (step_y),
+      .step_y_prev      (step_y_prev),
+      .step_apply       (step_apply),
+      .step_on_boundary (on_boundary[i]),
+      .step_alive       (step_alive[i]),
+      .emit             (emit[i]),
+      .emit_segment     (emit_segment[i * 74 +: 74]),
+      .head_record      (head_active),
+      .head_x           (head_active_x),
+      .head_before      (head_before[i]),
+      .x_record         (x_records[i * 64 +: 64]),
+      .x_value          (x_values[i * 28 +: 28]),
+      .merge_record     (merge_records[i * 64 +: 64]),
+      .merge_x          (merge_xs[i * 28 +: 28]),
+      .merge_records    (merge_records),
+      .merge_xs         (merge_xs),
+      .insert_record    (insert_record),
+      .insert_x         (insert_x),
+      .order_select     (order_select[i * (LANES + 2) +: LANES + 2]),
+      .residue_select   (residue_select[i * (LANES + 2) +: LANES + 2]),
+      .residue_load     (residue_load),
+      .order_record     (order_records[i * 64 +: 64]),
+      .order_x          (order_xs[i * 28 +: 28]),
+      .left_record      (i == 0 ? pair_records[(LANES - 1) * 64 +: 64] : order_records[(i + LANES - 1) % LANES * 64 +: 64]),
+      .left_x           (i == 0 ? pair_xs[(LANES - 1) * 28 +: 28] : order_xs[(i + LANES - 1) % LANES * 28 +: 28]),
+      .right_record     (order_records[(i + 1) % LANES * 64 +: 64]),
+      .right_x          (order_xs[(i + 1) % LANES * 28 +: 28]),
+      .pair_valid       (pair_valid[i]),
+      .swap_allowed     (swap_allowed[i]),
+      .inverted         (inverted[i]),
+      .swap_left        (swap_left[i]),
+      .swap_right       (i == LANES - 1 ? 1'b0 : swap_left[(i + 1) % LANES]),
+      .pair_load        (pair_load),
+      .pair_record      (pair_records[i * 64 +: 64]),
+      .pair_x           (pair_xs[i * 28 +: 28]),
+      .bound_clear      (bound_clear),
+      .bound_min        (bound_mins[i * 11 +: 11])
+    );
+  end
+
+  // the held chunk is written with its last record swapped against the next chunk's first
+  always_comb begin
+    push_data = pair_records;
+    if (swap_left[0]) begin
+      push_data[(LANES - 1) * 64 +: 64] = order_records[63:0];
+    end
+  end
+
+  torun_union_out #(
+    .LANES (LANES)
+  ) u_union (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .chunk_emit    (emit_enable ? emit : '0),
+    .chunk_segment (emit_segment),
+    .chunk_stamp   (chunk_stamp),
+    .cycle_stamp   (cycle_stamp),
+    .advance       (advance),
+    .stall_next    (stall_next),
+    .end_valid     (end_valid),
+    .end_record    (end_record),
+    .end_accept    (end_accept),
+    .drained       (drained),
+    .union_valid   (union_valid),
+    .union_ready   (union_ready),
+    .union_data    (union_data),
+    .tile_done     (tile_done),
+    .tile_record   (tile_record)
+  );
 
 endmodule

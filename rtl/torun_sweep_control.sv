@@ -1,0 +1,826 @@
+module torun_sweep_control #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   advance,
+  input  logic                   stall_next,
+
+  // insertion sorter
+  input  logic                   head_valid,
+  input  logic [63:0]            head_record,
+  input  logic [27:0]            head_x,
+  output logic                   head_pop,
+  input  logic                   next_valid,
+  input  logic [9:0]             next_y,
+  input  logic                   tile_end,
+  input  logic [11:0]            tile_edges,
+  input  logic                   tile_edge_overflow,
+  output logic                   token_take,
+
+  // active list
+  output logic                   read_enable,
+  output logic                   read_copy,
+  output logic [5:0]             read_word,
+  output logic                   push,
+  output logic                   push_chunk,
+  output logic                   push_end,
+  output logic                   push_pass,
+  output logic                   push_copy,
+  output logic [5:0]             push_word,
+  output logic [9:0]             push_records,
+  input  logic                   wrote,
+  input  logic                   wrote_pass,
+  input  logic                   ended,
+  input  logic                   ended_pass,
+  input  logic [9:0]             ended_records,
+  input  logic                   queue_empty,
+
+  // lanes, read and step stages
+  output logic                   lane_enable,
+  output logic                   chunk_valid,
+  output logic                   chunk_first,
+  output logic [LANES-1:0]       step_valid,
+  output logic [9:0]             step_y,
+  output logic [9:0]             step_y_prev,
+  output logic                   step_apply,
+  input  logic [LANES-1:0]       step_alive,
+  output logic                   emit_enable,
+  output logic [15:0]            cycle_stamp,
+  output logic [15:0]            chunk_stamp,
+
+  // lanes, merge and realignment
+  output logic [63:0]            head_active,
+  output logic [27:0]            head_active_x,
+  input  logic [LANES-1:0]       head_before,
+  input  logic [LANES*64-1:0]    x_records,
+  input  logic [LANES*28-1:0]    x_values,
+  output logic [63:0]            insert_record,
+  output logic [27:0]            insert_x,
+  output logic [LANES*(LANES+2)-1:0] order_select,
+  output logic [LANES*(LANES+2)-1:0] residue_select,
+  output logic                   residue_load,
+
+  // lanes, compare and swap
+  input  logic [LANES*64-1:0]    order_records,
+  output logic [LANES-1:0]       pair_valid,
+  output logic [LANES-1:0]       swap_allowed,
+  input  logic [LANES-1:0]       inverted,
+  output logic                   pair_load,
+  output logic                   bound_clear,
+  input  logic [LANES*11-1:0]    bound_mins,
+
+  // union output
+  output logic                   end_valid,
+  output logic [63:0]            end_record,
+  input  logic                   end_accept,
+  input  logic                   tile_done,
+  input  logic                   output_stalled,
+
+  // counters
+  output logic [9:0]             peak_active,
+  output logic [3:0]             moved,
+  output logic                   sweep_cycle,
+  output logic                   sweep_busy
+);
+
+  localparam int STAGES = 8;
+  localparam logic [10:0] FAR = 11'd1024;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ISSUE,
+    WAIT,
+    DRAIN,
+    FINISH
+  } state_t;
+
+  function automatic logic [65:0] sort_key(input logic [63:0] record, input logic [27:0] x);
+    sort_key = {~x[27], x[26:0], record[53], ~record[52], record[51:26], record[25:16]};
+  endfunction
+
+  function automatic logic [63:0] edge_to_active(input logic [63:0] edge_record);
+    edge_to_active = {edge_record[19:10], edge_record[63], edge_record[62:36], edge_record[19:10],
+                      edge_record[35:20]};
+  endfunction
+
+  state_t state_q;
+
+  // pass being issued
+  logic [1:0]  pass_seq_q;
+  logic [9:0]  pass_y_q;
+  logic [9:0]  pass_y_prev_q;
+  logic        pass_apply_q;
+  logic        pass_merge_ok_q;
+  logic [6:0]  issue_chunk_q;
+  logic [15:0] cycle_q;
+
+  // output of each pass, counted as it is written
+  logic [6:0]  written_q [2];
+  logic        written_done_q [2];
+  logic [9:0]  written_records_q [2];
+
+  // pipeline slots, input side
+  logic             slot_valid_q [STAGES];
+  logic             slot_tail_q  [STAGES];
+  logic [LANES-1:0] slot_mask_q  [STAGES];
+  logic             slot_last_q  [STAGES];
+  logic             slot_first_q [STAGES];
+  logic [1:0]       slot_seq_q   [STAGES];
+  logic             slot_apply_q [STAGES];
+  logic             slot_merge_q [STAGES];
+  logic [9:0]       slot_y_q     [STAGES];
+  logic [9:0]       slot_y_prev_q [STAGES];
+  logic [15:0]      slot_stamp_q [STAGES];
+
+  // realignment and output side
+  logic             realign_out_q;
+  logic [3:0]       realign_count_q;
+  logic             realign_last_q;
+  logic [2:0]       residue_q;
+  logic [6:0]       out_index_q;
+  logic             order_out_q;
+  logic [3:0]       order_count_q;
+  logic [6:0]       order_index_q;
+  logic             order_last_q;
+
+  logic             pair_valid_q;
+  logic             pair_last_q;
+  logic [1:0]       pair_seq_q;
+  logic [6:0]       pair_index_q;
+
+  // merge buffer
+  logic             buffer_valid_q [2];
+  logic [63:0]      buffer_record_q [2];
+  logic [27:0]      buffer_x_q [2];
+  logic             prev_valid_q;
+  logic [63:0]      prev_record_q;
+  logic [27:0]      prev_x_q;
+
+  // pass results
+  logic             dirty_q;
+  logic [9:0]       end_min_q;
+  logic [9:0]       records_q;
+  logic             result_ended_q;
+  logic [1:0]       result_seq_q;
+  logic [1:0]       summary_seq_q;
+  logic             result_dirty_q;
+  logic [9:0]       result_end_min_q;
+  logic [9:0]       result_records_q;
+  logic             summary_valid_q;
+  logic [10:0]      summary_bound_q;
+  logic             overflow_q;
+  logic [9:0]       peak_q;
+  logic [9:0]       peak_done_q;
+  logic [15:0]      tile_count_q;
+  logic             end_pending_q;
+
+  logic pipe_busy;
+
+  always_comb begin
+    pipe_busy = pair_valid_q;
+    for (int s = 0; s < STAGES; s++) begin
+      pipe_busy = pipe_busy || slot_valid_q[s];
+    end
+  end
+
+  assign lane_enable = pipe_busy;
+  assign cycle_stamp = cycle_q;
+
+  // source list of the pass being issued
+  logic       source;
+  logic [6:0] source_chunks;
+  logic [3:0] source_last_count;
+  logic       source_ready;
+  logic       source_complete;
+  logic       chunk_is_last;
+
+  assign source = !pass_seq_q[0];
+  assign source_chunks = 7'((11'(written_records_q[source]) + 11'd7) >> 3);
+  assign source_last_count = 4'(((written_records_q[source] - 10'd1) & 10'd7) + 10'd1);
+  assign source_ready = issue_chunk_q < written_q[source];
+  assign source_complete = written_done_q[source];
+  assign chunk_is_last = source_complete && issue_chunk_q + 7'd1 == source_chunks;
+
+  // issue
+  logic             issue;
+  logic             issue_read;
+  logic             issue_tail;
+  logic [LANES-1:0] issue_mask;
+  logic             issue_last;
+  logic             pass_start;
+
+  always_comb begin
+    issue_read = 1'b0;
+    issue_tail = 1'b0;
+    issue_mask = '1;
+    issue_last = 1'b0;
+    if (state_q == ISSUE && !stall_next) begin
+      if (source_ready) begin
+        issue_read = 1'b1;
+        issue_last = chunk_is_last;
+        if (chunk_is_last) begin
+          for (int i = 0; i < LANES; i++) begin
+            issue_mask[i] = 4'(i) < source_last_count;
+          end
+        end
+      end else if (source_complete && source_chunks == '0 && issue_chunk_q == '0) begin
+        issue_mask = '0;
+        issue_last = 1'b1;
+      end else if (source_complete && issue_chunk_q >= source_chunks) begin
+        issue_tail = 1'b1;
+        issue_mask = '0;
+      end
+    end
+  end
+
+  assign issue = state_q == ISSUE && !stall_next
+                 && (source_ready || (source_complete && (source_chunks == '0 || issue_chunk_q >= source_chunks)));
+  assign read_enable = issue_read;
+  assign read_copy = issue_chunk_q[0] ^ pass_seq_q[0];
+  assign read_word = issue_chunk_q[5:0];
+
+  // pipeline slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STAGES; s++) begin
+        slot_valid_q[s] <= 1'b0;
+        slot_tail_q[s] <= 1'b0;
+      end
+    end else begin
+      if (advance) begin
+        for (int s = 1; s < STAGES; s++) begin
+          slot_valid_q[s] <= slot_valid_q[s - 1];
+          slot_tail_q[s] <= slot_tail_q[s - 1];
+          slot_mask_q[s] <= slot_mask_q[s - 1];
+          slot_last_q[s] <= slot_last_q[s - 1];
+          slot_first_q[s] <= slot_first_q[s - 1];
+          slot_seq_q[s] <= slot_seq_q[s - 1];
+          slot_apply_q[s] <= slot_apply_q[s - 1];
+          slot_merge_q[s] <= slot_merge_q[s - 1];
+          slot_y_q[s] <= slot_y_q[s - 1];
+          slot_y_prev_q[s] <= slot_y_prev_q[s - 1];
+          slot_stamp_q[s] <= slot_stamp_q[s - 1];
+        end
+        slot_mask_q[2] <= slot_mask_q[1] & step_alive;
+        slot_valid_q[0] <= 1'b0;
+      end
+      if (issue) begin
+        slot_valid_q[0] <= 1'b1;
+        slot_tail_q[0] <= issue_tail;
+        slot_mask_q[0] <= issue_mask;
+        slot_last_q[0] <= issue_last;
+        slot_first_q[0] <= issue_chunk_q == '0;
+        slot_seq_q[0] <= pass_seq_q;
+        slot_apply_q[0] <= pass_apply_q;
+        slot_merge_q[0] <= pass_merge_ok_q;
+        slot_y_q[0] <= pass_y_q;
+        slot_y_prev_q[0] <= pass_y_prev_q;
+        slot_stamp_q[0] <= cycle_q;
+      end
+    end
+  end
+
+  // step stage
+  assign chunk_valid = slot_valid_q[1] && !slot_tail_q[1];
+  assign chunk_first = slot_first_q[1];
+  assign step_valid = chunk_valid ? slot_mask_q[1] : '0;
+  assign step_y = slot_y_q[1];
+  assign step_y_prev = slot_y_prev_q[1];
+  assign step_apply = slot_apply_q[1];
+  assign emit_enable = slot_valid_q[2] && !slot_tail_q[2] && !overflow_q;
+  assign chunk_stamp = slot_stamp_q[2];
+
+  // merge decision, on the x registers
+  logic             merge_slot;
+  logic             candidate;
+  logic [LANES-1:0] alive;
+  logic [LANES-1:0] after;
+  logic [3:0]       rank [LANES];
+  logic [3:0]       alive_count;
+  logic [3:0]       insert_rank;
+  logic             found;
+  logic             before_ok;
+  logic             room;
+  logic             merge;
+  logic [4:0]       destination [LANES];
+  logic [4:0]       insert_destination;
+  logic [4:0]       total;
+  logic             realign_out;
+  logic [LANES-1:0] last_alive;
+
+  assign merge_slot = slot_valid_q[3] && !slot_tail_q[3];
+  assign alive = slot_mask_q[3];
+  assign head_active = edge_to_active(buffer_record_q[0]);
+  assign head_active_x = buffer_x_q[0];
+  assign candidate = merge_slot && slot_merge_q[3] && !overflow_q && buffer_valid_q[0]
+                     && buffer_record_q[0][9:0] == slot_y_q[3];
+
+  always_comb begin
+    logic [3:0] count;
+    logic       seen;
+    count = '0;
+    seen = 1'b0;
+    insert_rank = '0;
+    last_alive = '0;
+    for (int i = 0; i < LANES; i++) begin
+      rank[i] = count;
+      if (alive[i] && head_before[i] && !seen) begin
+        insert_rank = count;
+      end
+      seen = seen || (alive[i] && head_before[i]);
+      after[i] = seen;
+      if (alive[i]) begin
+        count = count + 4'd1;
+        last_alive = '0;
+        last_alive[i] = 1'b1;
+      end
+    end
+    alive_count = count;
+    found = seen;
+    if (!seen) begin
+      insert_rank = count;
+    end
+  end
+
+  assign before_ok = !prev_valid_q
+                     || sort_key(prev_record_q, prev_x_q) <= sort_key(head_active, head_active_x);
+  assign room = !(residue_q == 3'(LANES - 1) && alive_count == 4'(LANES));
+  assign merge = candidate && before_ok && (found || slot_last_q[3]) && room;
+  assign total = 5'(residue_q) + 5'(alive_count) + 5'(merge);
+  assign realign_out = total >= 5'(LANES);
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      destination[i] = 5'(residue_q) + 5'(rank[i]) + 5'(merge && after[i]);
+    end
+    insert_destination = 5'(residue_q) + 5'(insert_rank);
+  end
+
+  // one-hot source of every output and residue position
+  logic [LANES+1:0] order_source [LANES];
+  logic [LANES+1:0] residue_source [LANES];
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      order_source[j] = '0;
+      residue_source[j] = '0;
+      if (slot_tail_q[3]) begin
+        order_source[j][LANES + 1] = 3'(j) < residue_q;
+      end else begin
+        order_source[j][LANES + 1] = 3'(j) < residue_q;
+        for (int i = 0; i < LANES; i++) begin
+          order_source[j][i] = alive[i] && destination[i] == 5'(j);
+          residue_source[j][i] = alive[i] && destination[i] == (realign_out ? 5'(j + LANES) : 5'(j));
+        end
+        order_source[j][LANES] = merge && insert_destination == 5'(j);
+        residue_source[j][LANES] = merge && insert_destination == (realign_out ? 5'(j + LANES) : 5'(j));
+        residue_source[j][LANES + 1] = !realign_out && 3'(j) < residue_q;
+      end
+    end
+  end
+
+  // merge buffer, filled from the sorter while the tile sweeps
+  logic consume;
+  logic [1:0] buffer_count;
+
+  assign consume = merge && advance;
+  assign buffer_count = 2'(buffer_valid_q[0]) + 2'(buffer_valid_q[1]);
+  assign head_pop = (state_q == DRAIN && head_valid && !tile_end)
+                    || ((state_q == ISSUE || state_q == WAIT) && !overflow_q && head_valid && next_valid
+                        && !tile_end && buffer_count != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid_q[0] <= 1'b0;
+      buffer_valid_q[1] <= 1'b0;
+    end else if (state_q == DRAIN || state_q == IDLE) begin
+      buffer_valid_q[0] <= 1'b0;
+      buffer_valid_q[1] <= 1'b0;
+    end else begin
+      if (consume) begin
+        buffer_valid_q[0] <= buffer_valid_q[1];
+        buffer_record_q[0] <= buffer_record_q[1];
+        buffer_x_q[0] <= buffer_x_q[1];
+        buffer_valid_q[1] <= 1'b0;
+      end
+      if (head_pop) begin
+        if (!buffer_valid_q[0] || (consume && !buffer_valid_q[1])) begin
+          buffer_valid_q[0] <= 1'b1;
+          buffer_record_q[0] <= head_record;
+          buffer_x_q[0] <= head_x;
+        end else begin
+          buffer_valid_q[1] <= 1'b1;
+          buffer_record_q[1] <= head_record;
+          buffer_x_q[1] <= head_x;
+        end
+      end
+    end
+  end
+
+  // realignment control, registered with the merge registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      residue_q <= '0;
+      realign_out_q <= 1'b0;
+      prev_valid_q <= 1'b0;
+    end else if (advance) begin
+      realign_out_q <= 1'b0;
+      realign_last_q <= 1'b0;
+      if (slot_valid_q[3] && slot_tail_q[3]) begin
+        realign_out_q <= residue_q != '0;
+        realign_count_q <= 4'(residue_q);
+        realign_last_q <= 1'b1;
+        residue_q <= '0;
+        prev_valid_q <= 1'b0;
+      end else if (merge_slot) begin
+        realign_out_q <= realign_out;
+        realign_count_q <= 4'(LANES);
+        residue_q <= 3'(realign_out ? total - 5'(LANES) : total);
+        if (alive != '0) begin
+          prev_valid_q <= 1'b1;
+          for (int i = 0; i < LANES; i++) begin
+            if (last_alive[i]) begin
+              prev_record_q <= x_records[i * 64 +: 64];
+              prev_x_q <= x_values[i * 28 +: 28];
+            end
+          end
+        end
+      end
+      for (int j = 0; j < LANES; j++) begin
+        order_select[j * (LANES + 2) +: LANES + 2] <= order_source[j];
+        residue_select[j * (LANES + 2) +: LANES + 2] <= residue_source[j];
+      end
+      residue_load <= merge_slot;
+      if (merge) begin
+        insert_record <= head_active;
+        insert_x <= head_active_x;
+      end
+    end
+  end
+
+  // output chunk numbering and the compare stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_index_q <= '0;
+      order_out_q <= 1'b0;
+    end else if (advance) begin
+      order_out_q <= realign_out_q;
+      order_count_q <= realign_count_q;
+      order_index_q <= out_index_q;
+      order_last_q <= realign_last_q;
+      if (realign_out_q) begin
+        out_index_q <= out_index_q + 7'd1;
+      end
+      if (slot_valid_q[4] && slot_tail_q[4]) begin
+        out_index_q <= '0;
+      end
+    end
+  end
+
+  // pairs: lane i compares with lane i-1, lane 0 with the last record of the previous chunk
+  logic order_tail;
+  logic arrival;
+  logic cross_pair;
+  logic [LANES-1:0] order_mask;
+  logic any_inverted;
+
+  assign order_tail = slot_valid_q[5] && slot_tail_q[5];
+  assign arrival = order_out_q;
+  assign cross_pair = arrival && pair_valid_q && !pair_last_q && pair_seq_q == slot_seq_q[5];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      order_mask[i] = arrival && 4'(i) < order_count_q;
+    end
+    pair_valid = '0;
+    swap_allowed = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (i == 0) begin
+        pair_valid[i] = order_mask[0] && cross_pair;
+      end else begin
+        pair_valid[i] = order_mask[i];
+      end
+      // even passes swap pairs (2m, 2m+1), odd passes (2m+1, 2m+2), counted in the list
+      swap_allowed[i] = pair_valid[i] && ((i % 2 == 0) == slot_seq_q[5][0]);
+    end
+    any_inverted = (pair_valid & inverted) != '0;
+  end
+
+  assign pair_load = arrival;
+
+  // write of the held chunk
+  logic pair_push;
+  logic end_only;
+
+  assign pair_push = pair_valid_q && (arrival || order_tail || pair_last_q);
+  assign end_only = order_tail && !arrival && !pair_valid_q;
+  assign push = advance && (pair_push || end_only);
+  assign push_chunk = pair_push && pair_index_q < 7'd64;
+  assign push_end = end_only || (pair_push && (pair_last_q || (order_tail && !arrival)));
+  assign push_pass = pair_push ? pair_seq_q[0] : slot_seq_q[5][0];
+  assign push_copy = pair_index_q[0] ^ pair_seq_q[0] ^ 1'b1;
+  assign push_word = pair_index_q[5:0];
+  assign push_records = records_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid_q <= 1'b0;
+    end else if (advance) begin
+      if (arrival) begin
+        pair_valid_q <= 1'b1;
+        pair_last_q <= order_last_q;
+        pair_seq_q <= slot_seq_q[5];
+        pair_index_q <= order_index_q;
+      end else if (pair_push) begin
+        pair_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // results of the pass, collected at the compare stage
+  logic [9:0] order_end_min;
+
+  always_comb begin
+    order_end_min = 10'h3FF;
+    for (int i = 0; i < LANES; i++) begin
+      if (order_mask[i] && order_records[i * 64 + 16 +: 10] < order_end_min) begin
+        order_end_min = order_records[i * 64 + 16 +: 10];
+      end
+    end
+  end
+
+  logic pass_end;
+  logic [10:0] lane_bound_min;
+
+  assign pass_end = push && push_end;
+
+  always_comb begin
+    lane_bound_min = FAR;
+    for (int i = 0; i < LANES; i++) begin
+      if (bound_mins[i * 11 +: 11] < lane_bound_min) begin
+        lane_bound_min = bound_mins[i * 11 +: 11];
+      end
+    end
+  end
+
+  assign bound_clear = slot_valid_q[7] && slot_tail_q[7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dirty_q <= 1'b0;
+      end_min_q <= 10'h3FF;
+      records_q <= '0;
+      result_ended_q <= 1'b0;
+      summary_valid_q <= 1'b0;
+    end else begin
+      if (advance) begin
+        if (pass_end) begin
+          result_ended_q <= 1'b1;
+          result_seq_q <= pair_push ? pair_seq_q : slot_seq_q[5];
+          result_dirty_q <= dirty_q;
+          result_end_min_q <= end_min_q;
+          result_records_q <= records_q;
+          dirty_q <= 1'b0;
+          end_min_q <= 10'h3FF;
+          records_q <= '0;
+        end
+        if (arrival) begin
+          dirty_q <= (pass_end ? 1'b0 : dirty_q) || any_inverted;
+          if (pass_end || order_end_min < end_min_q) begin
+            end_min_q <= order_end_min;
+          end
+          records_q <= (pass_end ? 10'd0 : records_q) + 10'(order_count_q);
+        end
+        if (bound_clear) begin
+          summary_valid_q <= 1'b1;
+          summary_bound_q <= lane_bound_min;
+          summary_seq_q <= slot_seq_q[7];
+        end
+      end
+      if (pass_start) begin
+        summary_valid_q <= 1'b0;
+        result_ended_q <= 1'b0;
+      end
+    end
+  end
+
+  // next pass
+  logic       heads_at_y;
+  logic       next_unknown;
+  logic       no_more_edges;
+  logic [10:0] next_start;
+  logic [10:0] end_gap;
+  logic [10:0] start_gap;
+  logic [10:0] step;
+  logic       pass_dirty;
+  logic       decide;
+  logic       step_pass;
+  logic       same_pass;
+  logic       finish_tile;
+  logic       sorter_batch;
+  logic       result_current;
+  logic       summary_current;
+
+  assign sorter_batch = next_valid && head_valid && !tile_end;
+  assign heads_at_y = buffer_valid_q[0] ? buffer_record_q[0][9:0] == pass_y_q
+                                         : sorter_batch && next_y == pass_y_q;
+  assign next_unknown = !buffer_valid_q[0] && !tile_end && !sorter_batch;
+  assign no_more_edges = !buffer_valid_q[0] && tile_end;
+  assign next_start = buffer_valid_q[0] ? 11'(buffer_record_q[0][9:0])
+                                         : sorter_batch ? 11'(next_y) : 11'd2047;
+  assign end_gap = result_records_q == '0 ? 11'd2047 : 11'(result_end_min_q) - 11'(pass_y_q);
+  assign start_gap = next_start - 11'(pass_y_q);
+
+  always_comb begin
+    step = summary_bound_q;
+    if (end_gap < step) begin
+      step = end_gap;
+    end
+    if (start_gap < step) begin
+      step = start_gap;
+    end
+    if (step == '0) begin
+      step = 11'd1;
+    end
+  end
+
+  assign result_current = result_ended_q && result_seq_q == pass_seq_q;
+  assign summary_current = summary_valid_q && summary_seq_q == pass_seq_q && result_current;
+  assign pass_dirty = dirty_q || (result_current && result_dirty_q);
+  assign decide = state_q == WAIT && !overflow_q;
+  assign same_pass = decide && (pass_dirty || (summary_current && heads_at_y));
+  assign finish_tile = decide && !same_pass && summary_current && result_records_q == '0 && no_more_edges;
+  assign step_pass = decide && !same_pass && !finish_tile && summary_current && !next_unknown;
+
+  // tile start
+  logic tile_start;
+  logic tile_empty;
+  logic pipe_empty;
+
+  assign pipe_empty = !pipe_busy && queue_empty;
+  assign tile_start = state_q == IDLE && pipe_empty && !end_pending_q && sorter_batch;
+  assign tile_empty = state_q == IDLE && pipe_empty && !end_pending_q && tile_end;
+  assign pass_start = tile_start || same_pass || step_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      pass_seq_q <= '0;
+      issue_chunk_q <= '0;
+      overflow_q <= 1'b0;
+      peak_q <= '0;
+      for (int b = 0; b < 2; b++) begin
+        written_q[b] <= '0;
+        written_done_q[b] <= 1'b0;
+        written_records_q[b] <= '0;
+      end
+    end else begin
+      if (issue) begin
+        issue_chunk_q <= issue_chunk_q + 7'd1;
+        if (issue_tail) begin
+          state_q <= WAIT;
+        end
+      end
+
+      // pass output, counted as the write queue retires it
+      if (wrote) begin
+        written_q[wrote_pass] <= written_q[wrote_pass] + 7'd1;
+      end
+      if (ended) begin
+        written_done_q[ended_pass] <= 1'b1;
+        written_records_q[ended_pass] <= ended_records;
+      end
+
+      if (tile_start) begin
+        pass_y_q <= next_y;
+        pass_y_prev_q <= next_y;
+        pass_apply_q <= 1'b0;
+        pass_merge_ok_q <= 1'b1;
+        written_done_q[pass_seq_q[0]] <= 1'b1;
+        written_records_q[pass_seq_q[0]] <= '0;
+        written_q[pass_seq_q[0]] <= '0;
+        overflow_q <= 1'b0;
+        peak_q <= '0;
+      end
+      if (same_pass) begin
+        pass_apply_q <= 1'b0;
+        pass_merge_ok_q <= !pass_dirty;
+      end
+      if (step_pass) begin
+        pass_y_prev_q <= pass_y_q;
+        pass_y_q <= pass_y_q + step[9:0];
+        pass_apply_q <= 1'b1;
+        pass_merge_ok_q <= step < summary_bound_q;
+      end
+      if (pass_start) begin
+        state_q <= ISSUE;
+        pass_seq_q <= pass_seq_q + 2'd1;
+        issue_chunk_q <= '0;
+        written_q[!pass_seq_q[0]] <= '0;
+        written_done_q[!pass_seq_q[0]] <= 1'b0;
+      end
+
+      if (advance && pass_end && records_q > peak_q) begin
+        peak_q <= records_q > 10'd512 ? 10'd512 : records_q;
+      end
+
+      // a pass whose output holds more than the list's 512 records
+      if (advance && realign_out_q && out_index_q == 7'd64) begin
+        overflow_q <= 1'b1;
+      end
+      if (state_q == WAIT && overflow_q) begin
+        state_q <= DRAIN;
+      end
+      if (state_q == DRAIN && pipe_empty && tile_end) begin
+        state_q <= FINISH;
+      end
+      if (finish_tile || tile_empty) begin
+        state_q <= FINISH;
+      end
+      if (tile_empty) begin
+        peak_q <= '0;
+        overflow_q <= 1'b0;
+      end
+      if (state_q == FINISH && end_accept) begin
+        state_q <= IDLE;
+      end
+    end
+  end
+
+  // end of tile
+  assign end_valid = state_q == FINISH;
+  assign end_record = {2'd2, 14'd0, tile_count_q, 16'd0, 2'd0, overflow_q, tile_edge_overflow, tile_edges};
+  assign token_take = state_q == FINISH && end_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_count_q <= '0;
+      end_pending_q <= 1'b0;
+      peak_done_q <= '0;
+    end else begin
+      if (end_accept) begin
+        tile_count_q <= tile_count_q + 16'd1;
+        end_pending_q <= 1'b1;
+        if (tile_edge_overflow) begin
+          peak_done_q <= '0;
+        end else if (overflow_q) begin
+          peak_done_q <= 10'd512;
+        end else begin
+          peak_done_q <= peak_q;
+        end
+      end else if (tile_done) begin
+        end_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  assign peak_active = peak_done_q;
+
+  // counters
+  always_comb begin
+    moved = '0;
+    if (advance && chunk_valid) begin
+      for (int i = 0; i < LANES; i++) begin
+        moved = moved + 4'(slot_mask_q[1][i]);
+      end
+    end
+  end
+
+  assign sweep_cycle = state_q != IDLE && !output_stalled;
+  assign sweep_busy = state_q != IDLE || end_pending_q || pipe_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_q <= '0;
+    end else begin
+      cycle_q <= cycle_q + 16'd1;
+    end
+  end
+
+  // checks
+  logic [9:0] last_next_y_q;
+  logic       next_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state_q == IDLE) begin
+      next_seen_q <= 1'b0;
+    end else if (sorter_batch) begin
+      next_seen_q <= 1'b1;
+      last_next_y_q <= next_y;
+    end
+  end
+
+  start_order : assert property (@(posedge clk) disable iff (!rst_n)
+                                 sorter_batch && next_seen_q |-> next_y >= last_next_y_q)
+    else $error("insertion sorter start scanline went back from %0d to %0d", last_next_y_q, next_y);
+
+  slot_moves : assert property (@(posedge clk) disable iff (!rst_n)
+                                slot_valid_q[0] |-> advance)
+    else $error("read data arrived while the sweep was stalled");
+
+  merge_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+                                    head_pop && state_q != DRAIN |-> head_record[9:0] >= pass_y_q)
+    else $error("edge starting at %0d taken at scanline %0d", head_record[9:0], pass_y_q);
+
+endmodule

@@ -1,0 +1,406 @@
+module torun_union_out #(
+  parameter int LANES = 8
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic [LANES-1:0]    chunk_emit,
+  input  logic [LANES*74-1:0] chunk_segment,
+  input  logic [15:0]         chunk_stamp,
+  input  logic [15:0]         cycle_stamp,
+  output logic                advance,
+  output logic                stall_next,
+
+  input  logic                end_valid,
+  input  logic [63:0]         end_record,
+  output logic                end_accept,
+  output logic                drained,
+
+  output logic                union_valid,
+  input  logic                union_ready,
+  output logic [127:0]        union_data,
+
+  output logic                tile_done,
+  output logic [63:0]         tile_record
+);
+
+  localparam int DEPTH = 8;
+
+  // segment fields: x_end 15:0, slope 42:16, y_end 52:43, y0 62:53, y1 72:63, sign 73
+  function automatic logic [16:0] half_unit(input logic [27:0] x);
+    logic signed [28:0] rounded;
+    rounded = (29'(signed'(x)) + 29'sd256) >>> 9;
+    if (rounded < 0) begin
+      half_unit = 17'd0;
+    end else if (rounded > 29'sd131071) begin
+      half_unit = 17'd131071;
+    end else begin
+      half_unit = rounded[16:0];
+    end
+  endfunction
+
+  // emission slots
+  logic [LANES-1:0] pending_q;
+  logic [73:0]      segment_q [LANES];
+  logic [LANES-1:0] bounded_q;
+  logic [15:0]      stamp_q;
+  logic             stall_q;
+  logic             room_q;
+
+  logic [LANES-1:0] take_first;
+  logic [LANES-1:0] take_second;
+  logic [LANES-1:0] remaining;
+  logic [LANES-1:0] pending_next;
+  logic [3:0]       pending_count;
+  logic             room_next;
+
+  always_comb begin
+    take_first = '0;
+    take_second = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (pending_q[i]) begin
+        take_second = take_first;
+        take_first = '0;
+        take_first[i] = 1'b1;
+      end
+    end
+    if (!room_q) begin
+      take_first = '0;
+      take_second = '0;
+    end
+  end
+
+  assign remaining = pending_q & ~take_first & ~take_second;
+  assign advance = !stall_q;
+  assign pending_next = advance ? chunk_emit : remaining;
+
+  always_comb begin
+    pending_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      pending_count = pending_count + 4'(pending_next[i]);
+    end
+  end
+
+  assign stall_next = pending_count > 4'd2 || !room_next;
+
+  // the first two records of a chunk are the ones held to the read latency bound
+  logic [LANES-1:0] first_two;
+
+  always_comb begin
+    logic [1:0] seen;
+    seen = '0;
+    first_two = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (chunk_emit[i] && seen != 2'd2) begin
+        first_two[i] = 1'b1;
+        seen = seen + 2'd1;
+      end
+    end
+  end
+
+  // selected records
+  logic        select_valid_q [2];
+  logic        select_end_q   [2];
+  logic [73:0] select_q       [2];
+  logic [63:0] select_raw_q   [2];
+  logic        select_bounded_q [2];
+  logic [15:0] select_stamp_q [2];
+  logic [73:0] chosen [2];
+  logic        chosen_bounded [2];
+
+  always_comb begin
+    chosen[0] = '0;
+    chosen[1] = '0;
+    chosen_bounded[0] = 1'b0;
+    chosen_bounded[1] = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      if (take_first[i]) begin
+        chosen[0] = segment_q[i];
+        chosen_bounded[0] = bounded_q[i];
+      end
+      if (take_second[i]) begin
+        chosen[1] = segment_q[i];
+        chosen_bounded[1] = bounded_q[i];
+      end
+    end
+  end
+
+  // products of slope and distance from the end scanline, in two halves
+  logic        product_valid_q [2];
+  logic        product_end_q   [2];
+  logic [63:0] product_raw_q   [2];
+  logic [15:0] product_x_end_q [2];
+  logic [9:0]  product_y0_q    [2];
+  logic [9:0]  product_y1_q    [2];
+  logic        product_sign_q  [2];
+  logic [27:0] product0_low_q  [2];
+  logic [27:0] product0_high_q [2];
+  logic [27:0] product1_low_q  [2];
+  logic [27:0] product1_high_q [2];
+  logic        product_bounded_q [2];
+  logic [15:0] product_stamp_q [2];
+
+  // finished records
+  logic        record_valid_q [2];
+  logic        record_end_q   [2];
+  logic [63:0] record_q       [2];
+  logic        record_bounded_q [2];
+  logic [15:0] record_stamp_q [2];
+
+  // output queue, skid and port registers
+  logic [63:0] queue_q     [DEPTH];
+  logic        queue_end_q [DEPTH];
+  logic [3:0]  queue_count_q;
+  logic        skid_valid_q;
+  logic [127:0] skid_data_q;
+  logic [1:0]  skid_end_q;
+  logic [1:0]  port_end_q;
+
+  logic [3:0]  inflight_next;
+  logic [3:0]  queue_count_next;
+  logic        inject;
+  logic [15:0] segment_count_q;
+
+  assign inject = end_valid && pending_q == '0 && room_q && !select_valid_q[0];
+  assign end_accept = inject;
+  assign drained = pending_q == '0 && !select_valid_q[0] && !select_valid_q[1]
+                   && !product_valid_q[0] && !product_valid_q[1]
+                   && !record_valid_q[0] && !record_valid_q[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+      bounded_q <= '0;
+      stall_q <= 1'b0;
+      segment_count_q <= '0;
+    end else begin
+      pending_q <= pending_next;
+      stall_q <= stall_next;
+      if (advance) begin
+        for (int i = 0; i < LANES; i++) begin
+          segment_q[i] <= chunk_segment[i * 74 +: 74];
+        end
+        stamp_q <= chunk_stamp;
+        bounded_q <= '0;
+        if (drained && queue_count_q == '0 && !skid_valid_q) begin
+          bounded_q <= first_two;
+        end
+      end
+      if (advance) begin
+        if (segment_count_q + 16'(pending_count) < segment_count_q) begin
+          segment_count_q <= 16'hFFFF;
+        end else begin
+          segment_count_q <= segment_count_q + 16'(pending_count);
+        end
+      end
+      if (inject) begin
+        segment_count_q <= '0;
+      end
+    end
+  end
+
+  // selection stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid_q[0] <= 1'b0;
+      select_valid_q[1] <= 1'b0;
+    end else begin
+      select_valid_q[0] <= take_first != '0 || inject;
+      select_valid_q[1] <= take_second != '0;
+      select_end_q[0] <= inject;
+      select_end_q[1] <= 1'b0;
+      select_q[0] <= chosen[0];
+      select_q[1] <= chosen[1];
+      select_raw_q[0] <= end_record;
+      if (end_record[13:12] == 2'b00) begin
+        select_raw_q[0][31:16] <= segment_count_q;
+      end
+      select_bounded_q[0] <= chosen_bounded[0] && !inject;
+      select_bounded_q[1] <= chosen_bounded[1];
+      select_stamp_q[0] <= stamp_q;
+      select_stamp_q[1] <= stamp_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid_q[0] <= 1'b0;
+      product_valid_q[1] <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        logic [9:0]  gap0;
+        logic [9:0]  gap1;
+        logic [27:0] slope;
+        gap0 = select_q[s][52:43] - select_q[s][62:53];
+        gap1 = select_q[s][52:43] - select_q[s][72:63];
+        slope = 28'(signed'(select_q[s][42:16]));
+        product_valid_q[s] <= select_valid_q[s];
+        product_end_q[s] <= select_end_q[s];
+        product_raw_q[s] <= select_raw_q[s];
+        product_x_end_q[s] <= select_q[s][15:0];
+        product_y0_q[s] <= select_q[s][62:53];
+        product_y1_q[s] <= select_q[s][72:63];
+        product_sign_q[s] <= select_q[s][73];
+        product0_low_q[s] <= slope * 28'(gap0[4:0]);
+        product0_high_q[s] <= slope * 28'(gap0[9:5]);
+        product1_low_q[s] <= slope * 28'(gap1[4:0]);
+        product1_high_q[s] <= slope * 28'(gap1[9:5]);
+        product_bounded_q[s] <= select_bounded_q[s];
+        product_stamp_q[s] <= select_stamp_q[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid_q[0] <= 1'b0;
+      record_valid_q[1] <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        logic [27:0] x0;
+        logic [27:0] x1;
+        x0 = {product_x_end_q[s][15:0], 10'd0} - product0_low_q[s] - (product0_high_q[s] << 5);
+        x1 = {product_x_end_q[s][15:0], 10'd0} - product1_low_q[s] - (product1_high_q[s] << 5);
+        record_valid_q[s] <= product_valid_q[s];
+        record_end_q[s] <= product_end_q[s];
+        if (product_end_q[s]) begin
+          record_q[s] <= product_raw_q[s];
+        end else begin
+          record_q[s] <= {2'd1, 7'd0, product_sign_q[s], product_y1_q[s], product_y0_q[s],
+                          half_unit(x1), half_unit(x0)};
+        end
+        record_bounded_q[s] <= product_bounded_q[s];
+        record_stamp_q[s] <= product_stamp_q[s];
+      end
+    end
+  end
+
+  // beat forming: the queue in order, then the records of this cycle
+  // an end-of-tile record closes its beat, so a beat never holds two tiles
+  logic [63:0] source [DEPTH+2];
+  logic        source_end [DEPTH+2];
+  logic        source_bounded [DEPTH+2];
+  logic [15:0] source_stamp [DEPTH+2];
+  logic [4:0]  source_count;
+  logic [1:0]  beat_count;
+  logic        beat_offer;
+  logic [127:0] beat_data;
+  logic [1:0]  beat_end;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH + 2; i++) begin
+      source[i] = '0;
+      source_end[i] = 1'b0;
+      source_bounded[i] = 1'b0;
+      source_stamp[i] = '0;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (4'(i) < queue_count_q) begin
+        source[i] = queue_q[i];
+        source_end[i] = queue_end_q[i];
+      end
+    end
+    source_count = 5'(queue_count_q);
+    for (int s = 0; s < 2; s++) begin
+      if (record_valid_q[s]) begin
+        source[source_count] = record_q[s];
+        source_end[source_count] = record_end_q[s];
+        source_bounded[source_count] = record_bounded_q[s] && queue_count_q == '0;
+        source_stamp[source_count] = record_stamp_q[s];
+        source_count = source_count + 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    beat_offer = !skid_valid_q && source_count != '0;
+    if (!beat_offer) begin
+      beat_count = 2'd0;
+    end else if (source_count == 5'd1 || source_end[0]) begin
+      beat_count = 2'd1;
+    end else begin
+      beat_count = 2'd2;
+    end
+    beat_data = {beat_count == 2'd2 ? source[1] : 64'd0, source[0]};
+    beat_end = {beat_count == 2'd2 && source_end[1], source_end[0]};
+  end
+
+  assign queue_count_next = 4'(source_count - 5'(beat_count));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count_q <= '0;
+    end else begin
+      queue_count_q <= queue_count_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_q[i] <= source[i + 32'(beat_count)];
+        queue_end_q[i] <= source_end[i + 32'(beat_count)];
+      end
+    end
+  end
+
+  // skid buffer in front of the port registers, so union_ready reaches only their enables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      union_valid <= 1'b0;
+      skid_valid_q <= 1'b0;
+      port_end_q <= '0;
+      union_data <= '0;
+    end else if (!union_valid || union_ready) begin
+      if (skid_valid_q) begin
+        union_valid <= 1'b1;
+        union_data <= skid_data_q;
+        port_end_q <= skid_end_q;
+        skid_valid_q <= 1'b0;
+      end else begin
+        union_valid <= beat_offer;
+        union_data <= beat_data;
+        port_end_q <= beat_offer ? beat_end : 2'b00;
+      end
+    end else if (beat_offer) begin
+      skid_valid_q <= 1'b1;
+      skid_data_q <= beat_data;
+      skid_end_q <= beat_end;
+    end
+  end
+
+  assign tile_done = union_valid && union_ready && port_end_q != 2'b00;
+  assign tile_record = port_end_q[1] ? union_data[127:64] : union_data[63:0];
+
+  // room for two more records, counting every record in flight and none leaving
+  assign inflight_next = 4'(take_first != '0 || inject) + 4'(take_second != '0)
+                         + 4'(select_valid_q[0]) + 4'(select_valid_q[1])
+                         + 4'(product_valid_q[0]) + 4'(product_valid_q[1]);
+  assign room_next = 5'(queue_count_next) + 5'(inflight_next) + 5'd2 <= 5'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= 1'b0;
+    end else begin
+      room_q <= room_next;
+    end
+  end
+
+  // checks
+  drained_on_advance : assert property (@(posedge clk) disable iff (!rst_n)
+                                        advance |-> remaining == '0)
+    else $error("emission slots overwritten before they were taken");
+
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+                                5'(queue_count_next) <= 5'(DEPTH))
+    else $error("union output queue overflow");
+
+  // a record that went straight to the port arrives within 8 cycles of its chunk's read
+  always_ff @(posedge clk) begin
+    if (rst_n && (!union_valid || union_ready) && !skid_valid_q && beat_offer) begin
+      for (int b = 0; b < 2; b++) begin
+        if (32'(b) < 32'(beat_count) && source_bounded[b]) begin
+          read_to_port : assert (16'(cycle_stamp + 16'd1 - source_stamp[b]) <= 16'd8)
+            else $error("segment reached union_data %0d cycles after its read",
+                        16'(cycle_stamp + 16'd1 - source_stamp[b]));
+        end
+      end
+    end
+  end
+
+endmodule

@@ -324,9 +324,6 @@ module torun_edge_sort (
         if (counting_q) begin
           count_word_q <= count_word_q + 8'd1;
         end
-        pair_q <= '0;
-        pair_primed_q <= 1'b0;
-        base_q <= range_start_q;
       end
       PERMUTE: begin
         if (permute_done) begin
@@ -361,6 +358,9 @@ module torun_edge_sort (
         end_q[i] <= '0;
       end
     end else if (phase_q == COUNT) begin
+      pair_q <= '0;
+      pair_primed_q <= 1'b0;
+      base_q <= range_start_q;
       if (count3_valid_q) begin
         for (int i = 0; i < BUCKETS; i++) begin
           end_q[i] <= end_q[i] + 12'(increment_q[i]);

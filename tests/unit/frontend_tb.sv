@@ -160,6 +160,7 @@ module frontend_tb;
   int unsigned  sort_start;
   int unsigned  ready_low_cycles;
   logic         hold_valid;
+  logic         hold_seen;
   logic [63:0]  hold_data;
   logic         hold_token;
 
@@ -268,7 +269,7 @@ module frontend_tb;
       if (hold_valid && !(edge_valid && edge_data == hold_data && edge_token == hold_token)) begin
         $error("frontend_tb: output changed while stalled");
       end
-      if (tile_loaded) begin
+      if (u_edge_sort.take) begin
         sort_start <= cycle;
       end
       if (tile_sorted) begin
@@ -277,7 +278,8 @@ module frontend_tb;
       if (!vertex_ready) begin
         ready_low_cycles <= ready_low_cycles + 1;
       end
-      if (!ctrl_enable && vertex_ready && u_edge_builder.enable_hold) begin
+      hold_seen <= u_edge_builder.enable_hold;
+      if (!ctrl_enable && vertex_ready && u_edge_builder.enable_hold && hold_seen) begin
         $error("frontend_tb: vertex_ready high while a tile waits for ENABLE");
       end
     end

@@ -1,0 +1,81 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD := build
+KIT := $(BUILD)/kit
+SYNTH := $(BUILD)/synth
+FLOW := $(BUILD)/flow
+RESULTS := $(FLOW)/results/asap7/torun_pbe/base
+LAYOUTS := $(FLOW)/layouts
+NUM_CORES := 8
+
+include tools/flow.mk
+
+.PHONY: all kit synth floorplan place check-floorplan check-floorplan-fails clean
+all: place check-floorplan
+
+# kit restrictions
+kit: $(KIT)/kit.mk
+$(KIT)/kit.mk: scripts/kit_setup.py
+	python3 scripts/kit_setup.py --out $(KIT)
+-include $(KIT)/kit.mk
+export KIT_SYNTH_LIBS KIT_MACRO_LIBS KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_DONT_USE KIT_TIE_HIGH KIT_TIE_LOW
+
+# synthesis
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+synth: $(SYNTH)/torun_pbe.v
+$(SYNTH)/torun_pbe.v: $(KIT)/kit.mk tools/synth.tcl constraints/func.sdc $(RTL_FILES) scripts/unit_cells.py
+	mkdir -p $(SYNTH)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.f
+	$(call run_synthesis,$@,$(SYNTH)/stages,constraints/func.sdc,$(SYNTH)/files.f,$(SYNTH)/synth.log)
+	python3 scripts/unit_cells.py $@ | tee $(SYNTH)/unit_cells.txt
+
+# die size from the netlist
+FLOORPLAN_SETTINGS = FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_MARGIN EDGE_CHANNEL ACTIVE_CHANNEL KEEPOUT
+$(FLOW)/outline.mk: $(SYNTH)/torun_pbe.v scripts/outline.py flow/config.mk
+	mkdir -p $(FLOW)
+	$(foreach name,$(FLOORPLAN_SETTINGS),$(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk)) \
+	    python3 scripts/outline.py $< --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --out $@
+
+# the stock flow, with the project's hooks
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(ROUTER) \
+    DONT_USE_CELLS="$(KIT_DONT_USE)" SKIP_REPORT_METRICS=1
+
+# DEF and picture of a stage's database
+define save_layout
+	mkdir -p $(LAYOUTS)
+	LAYOUT_ODB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(LAYOUTS)/$(1).def $(call run_router,flow/write_def.tcl,$(LAYOUTS)/$(1).def.log)
+	LAYOUT_DEF=$(LAYOUTS)/$(1).def LAYOUT_PICTURE=$(LAYOUTS)/$(1).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(LAYOUTS)/$(1).png.log 2>&1 || tail -5 $(LAYOUTS)/$(1).png.log
+endef
+
+FLOORPLAN_HOOKS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
+    flow/scan_swap.tcl flow/dont_use.tcl flow/rc.tcl
+floorplan: $(LAYOUTS)/2_floorplan.def
+$(LAYOUTS)/2_floorplan.def: $(SYNTH)/torun_pbe.v $(FLOW)/outline.mk constraints/func.sdc $(FLOORPLAN_HOOKS)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH)/torun_pbe.v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call save_layout,2_1_floorplan)
+	$(call save_layout,2_floorplan)
+
+place: $(LAYOUTS)/3_place.def
+$(LAYOUTS)/3_place.def: $(LAYOUTS)/2_floorplan.def flow/scan_stitch.tcl
+	$(ORFS) do-place
+	$(call save_layout,3_3_place_gp)
+	$(call save_layout,3_place)
+
+# floorplan and scan targets on the placed layout, and once on a layout that must fail them
+check-floorplan: $(LAYOUTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --chains $(RESULTS)/scan_chains.txt --config flow/config.mk $(FLOW)/outline.mk \
+	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+
+check-floorplan-fails:
+	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --chains tests/cases/bad_chains.txt \
+	    --config flow/config.mk tests/cases/bad_outline.mk --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS); \
+	    test $$? -eq 1 && echo "check-floorplan: the bad case failed, as it must"
+
+clean:
+	rm -rf $(SYNTH) $(FLOW) $(KIT)

@@ -1,0 +1,51 @@
+export DESIGN_NAME = torun_pbe
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)..)
+include $(PROJECT_DIR)/build/kit/kit.mk
+include $(PROJECT_DIR)/build/flow/outline.mk
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/torun_pbe.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export PROJECT_SDC = $(SDC_FILE)
+
+# kit: slow corner, LVT first, SLVT for repair
+export CORNER = WC
+export ASAP7_USE_VT = $(KIT_VT)
+export ADDITIONAL_LEFS = $(KIT_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(KIT_MACRO_LIBS)
+export TIEHI_CELL_AND_PORT = $(KIT_TIE_HIGH)
+export TIELO_CELL_AND_PORT = $(KIT_TIE_LOW)
+export TAP_CELL_NAME = $(KIT_TAP)
+export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
+export CTS_BUF_CELL = $(KIT_CLOCK_ROOT)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/rc.tcl
+export SET_RC_TCL = $(PROJECT_DIR)/flow/rc.tcl
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.62
+export FLOORPLAN_ASPECT = 2
+export FLOORPLAN_MARGIN = 2.16
+export EDGE_CHANNEL = 8
+export ACTIVE_CHANNEL = 35
+export KEEPOUT = 30
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

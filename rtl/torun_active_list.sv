@@ -23,7 +23,9 @@ module torun_active_list #(
   output logic                ended,
   output logic                ended_pass,
   output logic [9:0]          ended_records,
-  output logic                queue_empty
+  output logic                queue_empty,
+  output logic                queue_full,
+  output logic                queue_copy_head
 );
 
   localparam int HALVES = LANES / 4;
@@ -94,6 +96,8 @@ module torun_active_list #(
   assign ended_pass = queue_pass[0];
   assign ended_records = queue_records[0];
   assign queue_empty = !queue_valid[0];
+  assign queue_full = queue_valid[1];
+  assign queue_copy_head = queue_copy[0];
 
   // macros
   logic [255:0] macro_data [4];

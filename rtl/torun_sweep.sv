@@ -52,6 +52,8 @@ module torun_sweep #(
   logic                      ended_pass;
   logic [9:0]                ended_records;
   logic                      queue_empty;
+  logic                      queue_full;
+  logic                      queue_copy_head;
 
   logic                      lane_enable;
   logic                      chunk_valid;
@@ -132,6 +134,8 @@ module torun_sweep #(
     .ended_pass         (ended_pass),
     .ended_records      (ended_records),
     .queue_empty        (queue_empty),
+    .queue_full         (queue_full),
+    .queue_copy_head    (queue_copy_head),
     .lane_enable        (lane_enable),
     .chunk_valid        (chunk_valid),
     .chunk_first        (chunk_first),
@@ -193,7 +197,9 @@ module torun_sweep #(
     .ended         (ended),
     .ended_pass    (ended_pass),
     .ended_records (ended_records),
-    .queue_empty   (queue_empty)
+    .queue_empty   (queue_empty),
+    .queue_full    (queue_full),
+    .queue_copy_head (queue_copy_head)
   );
 
   torun_winding #(

@@ -35,6 +35,8 @@ module torun_sweep_control #(
   input  logic                   ended_pass,
   input  logic [9:0]             ended_records,
   input  logic                   queue_empty,
+  input  logic                   queue_full,
+  input  logic                   queue_copy_head,
 
   // lanes, read and step stages
   output logic                   lane_enable,
@@ -198,7 +200,9 @@ module torun_sweep_control #(
   assign source = !pass_seq_q[0];
   assign source_chunks = 7'((11'(written_records_q[source]) + 11'd7) >> 3);
   assign source_last_count = 4'(((written_records_q[source] - 10'd1) & 10'd7) + 10'd1);
-  assign source_ready = issue_chunk_q < written_q[source];
+  // a full write queue takes the cycle from a read of its head's copy, so it never overflows
+  assign source_ready = issue_chunk_q < written_q[source]
+                        && !(queue_full && queue_copy_head == (issue_chunk_q[0] ^ pass_seq_q[0]));
   assign source_complete = written_done_q[source];
   assign chunk_is_last = source_complete && issue_chunk_q + 7'd1 == source_chunks;
 

@@ -98,7 +98,9 @@ module torun_vertex_in (
     end
   end
 
-  assign vertex_ready = ready_q;
+  // The reset is synchronous, so ready_q falls only at the first edge of the reset.
+  // Gating it with rst_n keeps a beat from being taken in that cycle and lost.
+  assign vertex_ready = ready_q && rst_n;
 
   assign beat_valid = head_valid_q;
   assign beat_kind0 = head_q[1:0];

@@ -192,10 +192,36 @@ module frontend_tb;
     out_file = $fopen(out_path, "w");
   end
 
-  // reset, then an access in the first cycle after it
+  // reset at the start and once in mid-traffic, with beats offered from the first cycle after each
+  int unsigned reset_at;
+  int unsigned reset_left;
+  int unsigned clock_count = 0;
+  int unsigned resets;
+
   initial begin
-    repeat (5) @(posedge clk);
-    rst_n = 1'b1;
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clock_count <= clock_count + 1;
+    if (clock_count == 0) begin
+      reset_left <= 5;
+      resets <= 0;
+    end else if (reset_at != 0 && clock_count == reset_at) begin
+      rst_n <= 1'b0;
+      reset_left <= 1 + ($urandom % 8);
+      resets <= resets + 1;
+      $fwrite(out_file, "# reset\n");
+    end else if (reset_left != 0) begin
+      reset_left <= reset_left - 1;
+    end else begin
+      rst_n <= 1'b1;
+    end
+    if (!rst_n && vertex_ready) begin
+      $error("frontend_tb: vertex_ready high in reset");
+    end
   end
 
   // input driver: valid stays up with its data until taken
@@ -288,6 +314,7 @@ module frontend_tb;
   // end of run
   initial begin
     wait (rst_n);
+    wait (clock_count > reset_at + 20);
     wait (tokens == tiles && sent == beat_count);
     repeat (4) @(posedge clk);
     if (fe_busy) begin

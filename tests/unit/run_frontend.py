@@ -167,6 +167,9 @@ def check(name, beats, lines):
     got = []
     records = []
     sorts = []
+    resets = [i for i, line in enumerate(lines) if line.startswith("# reset")]
+    if resets:
+        lines = lines[resets[-1] + 1:]
     for line in lines:
         if line.startswith("# sort"):
             parts = line.split()
@@ -220,12 +223,13 @@ def main():
             f.write("%032x\n" % len(beats))
             for beat in beats:
                 f.write("%032x\n" % beat)
-        runs = [(0, 0, 0), (1, 30, 0), (2, 10, 1)]
-        for stall, gap, enable in runs:
-            out_file = os.path.join(args.work, "%s_s%d.out" % (name, stall))
-            seed = args.seed * 1000 + stall
+        runs = [(0, 0, 0, 0), (1, 30, 0, 0), (2, 10, 1, 0), (1, 5, 0, rng.randrange(20, 3000))]
+        for stall, gap, enable, reset_at in runs:
+            out_file = os.path.join(args.work, "%s_s%d_r%d.out" % (name, stall, reset_at))
+            seed = args.seed * 1000 + stall * 10 + (1 if reset_at else 0)
             command = [binary, "+beats=" + beats_file, "+out=" + out_file, "+tiles=%d" % tiles,
-                       "+stall=%d" % stall, "+gap=%d" % gap, "+enable=%d" % enable, "+seed=%d" % seed]
+                       "+stall=%d" % stall, "+gap=%d" % gap, "+enable=%d" % enable, "+seed=%d" % seed,
+                       "+reset_at=%d" % reset_at]
             result = subprocess.run(command, capture_output=True, text=True)
             errors = []
             if result.returncode != 0 or "Error" in result.stdout + result.stderr:
@@ -234,7 +238,7 @@ def main():
             check_errors, sorts, _ = check(name, beats, lines)
             errors += check_errors
             full_sorts += [cycles / edges for edges, cycles in sorts if edges == 2048]
-            label = "%s stall=%d gap=%d enable=%d" % (name, stall, gap, enable)
+            label = "%s stall=%d gap=%d enable=%d reset_at=%d" % (name, stall, gap, enable, reset_at)
             if errors:
                 failed += 1
                 print("FAIL " + label + ": " + "; ".join(errors[:5]))

@@ -12,6 +12,11 @@
     "rtl/torun_edge_sort.sv",
     "rtl/torun_insert_sorter.sv",
     "rtl/torun_active_list.sv",
+    "rtl/torun_winding.sv",
+    "rtl/torun_solver.sv",
+    "rtl/torun_sweep_lane.sv",
+    "rtl/torun_sweep_control.sv",
+    "rtl/torun_union_out.sv",
     "rtl/torun_sweep.sv",
     "rtl/torun_cfg_port.sv",
     "rtl/torun_registers.sv",
@@ -19,24 +24,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8695, "target_ns": 0.8695},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8695,
+      "target_ns": 0.8695
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "torun_pbe_tb",
-    "files": ["tb/torun_pbe_tb.sv"],
+    "files": [
+      "tb/torun_pbe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=directed"]
+    "plusargs": [
+      "+test=directed"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/torun_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "lane_throughput", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_throughput",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

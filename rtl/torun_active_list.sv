@@ -106,10 +106,10 @@ module torun_active_list #(
     if (m % 2 < HALVES) begin : g_used
       torun_sram_active u_ram (
         .clk           (clk),
-        .read_enable   (read_enable && read_copy == m / 2),
+        .read_enable   (read_enable && read_copy == 1'(m / 2)),
         .read_address  (read_word),
         .read_data     (macro_data[m]),
-        .write_enable  (head_write && queue_copy[0] == m / 2),
+        .write_enable  (head_write && queue_copy[0] == 1'(m / 2)),
         .write_address (queue_word[0]),
         .write_data    (queue_data[0][(m % 2) * 256 +: 256])
       );

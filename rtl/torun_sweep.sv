@@ -71,7 +71,7 @@ module torun_sweep #(
   logic [15:0]               cycle_stamp;
   logic [15:0]               chunk_stamp;
 
-  logic [63:0]               head_active;
+  logic [53:16]              head_active;
   logic [27:0]               head_active_x;
   logic [LANES-1:0]          head_before;
   logic [LANES*64-1:0]       x_records;
@@ -87,7 +87,10 @@ module torun_sweep #(
   logic [LANES*64-1:0]       order_records;
   logic [LANES*28-1:0]       order_xs;
   logic [LANES*64-1:0]       pair_records;
+  // only the last lane's x is compared across chunks
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES*28-1:0]       pair_xs;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0]          pair_valid;
   logic [LANES-1:0]          swap_allowed;
   logic [LANES-1:0]          inverted;
@@ -99,7 +102,6 @@ module torun_sweep #(
   logic                      end_valid;
   logic [63:0]               end_record;
   logic                      end_accept;
-  logic                      drained;
 
   torun_sweep_control #(
     .LANES (LANES)
@@ -295,7 +297,6 @@ module torun_sweep #(
     .end_valid     (end_valid),
     .end_record    (end_record),
     .end_accept    (end_accept),
-    .drained       (drained),
     .union_valid   (union_valid),
     .union_ready   (union_ready),
     .union_data    (union_data),

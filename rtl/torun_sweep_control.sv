@@ -52,7 +52,7 @@ module torun_sweep_control #(
   output logic [15:0]            chunk_stamp,
 
   // lanes, merge and realignment
-  output logic [63:0]            head_active,
+  output logic [53:16]           head_active,
   output logic [27:0]            head_active_x,
   input  logic [LANES-1:0]       head_before,
   input  logic [LANES*64-1:0]    x_records,
@@ -97,11 +97,12 @@ module torun_sweep_control #(
     FINISH
   } state_t;
 
-  function automatic logic [65:0] sort_key(input logic [63:0] record, input logic [27:0] x);
-    sort_key = {~x[27], x[26:0], record[53], ~record[52], record[51:26], record[25:16]};
+  // sign, slope and y_end are bits 53:16 of the active record
+  function automatic logic [65:0] sort_key(input logic [37:0] rest, input logic [27:0] x);
+    sort_key = {~x[27], x[26:0], rest[37], ~rest[36], rest[35:0]};
   endfunction
 
-  function automatic logic [63:0] edge_to_active(input logic [63:0] edge_record);
+  function automatic logic [63:0] edge_to_active(input logic [63:10] edge_record);
     edge_to_active = {edge_record[19:10], edge_record[63], edge_record[62:36], edge_record[19:10],
                       edge_record[35:20]};
   endfunction
@@ -156,7 +157,7 @@ module torun_sweep_control #(
   logic [63:0]      buffer_record_q [2];
   logic [27:0]      buffer_x_q [2];
   logic             prev_valid_q;
-  logic [63:0]      prev_record_q;
+  logic [53:16]     prev_record_q;
   logic [27:0]      prev_x_q;
 
   // pass results
@@ -296,6 +297,7 @@ module torun_sweep_control #(
   assign chunk_stamp = slot_stamp_q[2];
 
   // merge decision, on the x registers
+  logic [63:0]      head_entry;
   logic             merge_slot;
   logic             candidate;
   logic [LANES-1:0] alive;
@@ -315,7 +317,8 @@ module torun_sweep_control #(
 
   assign merge_slot = slot_valid_q[3] && !slot_tail_q[3];
   assign alive = slot_mask_q[3];
-  assign head_active = edge_to_active(buffer_record_q[0]);
+  assign head_entry = edge_to_active(buffer_record_q[0][63:10]);
+  assign head_active = head_entry[53:16];
   assign head_active_x = buffer_x_q[0];
   assign candidate = merge_slot && slot_merge_q[3] && !overflow_q && buffer_valid_q[0]
                      && buffer_record_q[0][9:0] == slot_y_q[3];
@@ -445,7 +448,7 @@ module torun_sweep_control #(
           prev_valid_q <= 1'b1;
           for (int i = 0; i < LANES; i++) begin
             if (last_alive[i]) begin
-              prev_record_q <= x_records[i * 64 +: 64];
+              prev_record_q <= x_records[i * 64 + 16 +: 38];
               prev_x_q <= x_values[i * 28 +: 28];
             end
           end
@@ -457,7 +460,7 @@ module torun_sweep_control #(
       end
       residue_load <= merge_slot;
       if (merge) begin
-        insert_record <= head_active;
+        insert_record <= head_entry;
         insert_x <= head_active_x;
       end
     end

@@ -19,7 +19,7 @@ module torun_sweep_lane #(
   output logic [73:0]          emit_segment,
 
   // compare with the edge to be merged
-  input  logic [63:0]          head_record,
+  input  logic [53:16]         head_record,
   input  logic [27:0]          head_x,
   output logic                 head_before,
   output logic [63:0]          x_record,
@@ -57,8 +57,9 @@ module torun_sweep_lane #(
 );
 
   // active record: x_end 15:0, y_end 25:16, slope 52:26, sign 53, join 63:54
-  function automatic logic [65:0] sort_key(input logic [63:0] record, input logic [27:0] x);
-    sort_key = {~x[27], x[26:0], record[53], ~record[52], record[51:26], record[25:16]};
+  // sign, slope and y_end are bits 53:16 of the active record
+  function automatic logic [65:0] sort_key(input logic [37:0] rest, input logic [27:0] x);
+    sort_key = {~x[27], x[26:0], rest[37], ~rest[36], rest[35:0]};
   endfunction
 
   logic [63:0] read_q;
@@ -143,7 +144,7 @@ module torun_sweep_lane #(
 
   assign x_record = x_record_q;
   assign x_value = x_q;
-  assign head_before = sort_key(head_record, head_x) < sort_key(x_record_q, x_q);
+  assign head_before = sort_key(head_record, head_x) < sort_key(x_record_q[53:16], x_q);
 
   // merge
   always_ff @(posedge clk) begin
@@ -206,7 +207,7 @@ module torun_sweep_lane #(
   assign order_x = order_x_q;
 
   // compare and swap
-  assign inverted = sort_key(left_record, left_x) > sort_key(order_record_q, order_x_q);
+  assign inverted = sort_key(left_record[53:16], left_x) > sort_key(order_record_q[53:16], order_x_q);
   assign swap_left = inverted && swap_allowed;
 
   always_ff @(posedge clk) begin

@@ -14,7 +14,6 @@ module torun_union_out #(
   input  logic                end_valid,
   input  logic [63:0]         end_record,
   output logic                end_accept,
-  output logic                drained,
 
   output logic                union_valid,
   input  logic                union_ready,
@@ -160,6 +159,7 @@ module torun_union_out #(
   logic [3:0]  queue_count_next;
   logic        inject;
   logic [15:0] segment_count_q;
+  logic        drained;
 
   assign inject = end_valid && pending_q == '0 && room_q && !select_valid_q[0];
   assign end_accept = inject;
@@ -259,8 +259,8 @@ module torun_union_out #(
       for (int s = 0; s < 2; s++) begin
         logic [27:0] x0;
         logic [27:0] x1;
-        x0 = {product_x_end_q[s][15:0], 10'd0} - product0_low_q[s] - (product0_high_q[s] << 5);
-        x1 = {product_x_end_q[s][15:0], 10'd0} - product1_low_q[s] - (product1_high_q[s] << 5);
+        x0 = {2'd0, product_x_end_q[s], 10'd0} - product0_low_q[s] - (product0_high_q[s] << 5);
+        x1 = {2'd0, product_x_end_q[s], 10'd0} - product1_low_q[s] - (product1_high_q[s] << 5);
         record_valid_q[s] <= product_valid_q[s];
         record_end_q[s] <= product_end_q[s];
         if (product_end_q[s]) begin
@@ -303,10 +303,10 @@ module torun_union_out #(
     source_count = 5'(queue_count_q);
     for (int s = 0; s < 2; s++) begin
       if (record_valid_q[s]) begin
-        source[source_count] = record_q[s];
-        source_end[source_count] = record_end_q[s];
-        source_bounded[source_count] = record_bounded_q[s] && queue_count_q == '0;
-        source_stamp[source_count] = record_stamp_q[s];
+        source[4'(source_count)] = record_q[s];
+        source_end[4'(source_count)] = record_end_q[s];
+        source_bounded[4'(source_count)] = record_bounded_q[s] && queue_count_q == '0;
+        source_stamp[4'(source_count)] = record_stamp_q[s];
         source_count = source_count + 5'd1;
       end
     end

@@ -3,6 +3,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 BENCH_DIR := build/bench
+BENCH_JSON ?= design.json
 BENCH_TOP := torun_pbe_tb
 BENCH_FILES := tb/torun_pbe_tb.sv
 BENCH_MODELS := $(wildcard tb/models/*.v tb/models/*.sv)
@@ -25,7 +26,7 @@ $(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_DIR)/fakera
 # every run of design.json, as sign-off runs them, from the project's root
 bench: $(BENCH_BINARY)
 	mkdir -p $(BENCH_DIR)/runs
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))' \
 		> $(BENCH_DIR)/runs.txt
 	status=0; \
 	while read -r plusargs; do \

@@ -129,8 +129,11 @@ module torun_active_list #(
     assign read_data[h * 256 +: 256] = read_copy_q ? macro_data[2 + h] : macro_data[h];
   end
 
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
-                                push |-> !(queue_valid[1] && !retire))
-    else $error("active-list write queue overflow");
+  always_ff @(posedge clk) begin
+    if (rst_n && push) begin
+      queue_room : assert (!queue_valid[1] || retire)
+        else $error("active-list write queue overflow");
+    end
+  end
 
 endmodule

@@ -28,8 +28,9 @@ module torun_sweep #(
   output logic         sweep_busy
 );
 
-  lanes_supported : assert final (LANES == 8 || LANES == 4)
-    else $error("LANES must be 8 or 4");
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("LANES must be 8 or 4");
+  end
 
   logic                      advance;
   logic                      stall_next;

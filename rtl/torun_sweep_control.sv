@@ -190,7 +190,27 @@ module torun_sweep_control #(
   assign lane_enable = pipe_busy;
   assign cycle_stamp = cycle_q;
 
-  // source list of the pass being issued
+  // the pass that issues in this cycle, a new one when a decision launches it at once
+  logic             launch;
+  logic [1:0]       issue_seq;
+  logic [6:0]       issue_chunk;
+  logic [9:0]       issue_y;
+  logic [9:0]       issue_y_prev;
+  logic             issue_apply;
+  logic             issue_merge_ok;
+  logic [9:0]       new_y;
+  logic [9:0]       new_y_prev;
+  logic             new_apply;
+  logic             new_merge_ok;
+
+  assign issue_seq = launch ? pass_seq_q + 2'd1 : pass_seq_q;
+  assign issue_chunk = launch ? 7'd0 : issue_chunk_q;
+  assign issue_y = launch ? new_y : pass_y_q;
+  assign issue_y_prev = launch ? new_y_prev : pass_y_prev_q;
+  assign issue_apply = launch ? new_apply : pass_apply_q;
+  assign issue_merge_ok = launch ? new_merge_ok : pass_merge_ok_q;
+
+  // source list of that pass
   logic       source;
   logic [6:0] source_chunks;
   logic [3:0] source_last_count;
@@ -198,14 +218,14 @@ module torun_sweep_control #(
   logic       source_complete;
   logic       chunk_is_last;
 
-  assign source = !pass_seq_q[0];
+  assign source = !issue_seq[0];
   assign source_chunks = 7'((11'(written_records_q[source]) + 11'd7) >> 3);
   assign source_last_count = 4'(((written_records_q[source] - 10'd1) & 10'd7) + 10'd1);
   // a full write queue takes the cycle from a read of its head's copy, so it never overflows
-  assign source_ready = issue_chunk_q < written_q[source]
-                        && !(queue_full && queue_copy_head == (issue_chunk_q[0] ^ pass_seq_q[0]));
+  assign source_ready = issue_chunk < written_q[source]
+                        && !(queue_full && queue_copy_head == (issue_chunk[0] ^ issue_seq[0]));
   assign source_complete = written_done_q[source];
-  assign chunk_is_last = source_complete && issue_chunk_q + 7'd1 == source_chunks;
+  assign chunk_is_last = source_complete && issue_chunk + 7'd1 == source_chunks;
 
   // issue
   logic             issue;
@@ -213,14 +233,17 @@ module torun_sweep_control #(
   logic             issue_tail;
   logic [LANES-1:0] issue_mask;
   logic             issue_last;
+  logic             issuing;
   logic             pass_start;
+
+  assign issuing = (state_q == ISSUE || launch) && !stall_next;
 
   always_comb begin
     issue_read = 1'b0;
     issue_tail = 1'b0;
     issue_mask = '1;
     issue_last = 1'b0;
-    if (state_q == ISSUE && !stall_next) begin
+    if (issuing) begin
       if (source_ready) begin
         issue_read = 1'b1;
         issue_last = chunk_is_last;
@@ -229,21 +252,21 @@ module torun_sweep_control #(
             issue_mask[i] = 4'(i) < source_last_count;
           end
         end
-      end else if (source_complete && source_chunks == '0 && issue_chunk_q == '0) begin
+      end else if (source_complete && source_chunks == '0 && issue_chunk == '0) begin
         issue_mask = '0;
         issue_last = 1'b1;
-      end else if (source_complete && issue_chunk_q >= source_chunks) begin
+      end else if (source_complete && issue_chunk >= source_chunks) begin
         issue_tail = 1'b1;
         issue_mask = '0;
       end
     end
   end
 
-  assign issue = state_q == ISSUE && !stall_next
-                 && (source_ready || (source_complete && (source_chunks == '0 || issue_chunk_q >= source_chunks)));
+  assign issue = issuing
+                 && (source_ready || (source_complete && (source_chunks == '0 || issue_chunk >= source_chunks)));
   assign read_enable = issue_read;
-  assign read_copy = issue_chunk_q[0] ^ pass_seq_q[0];
-  assign read_word = issue_chunk_q[5:0];
+  assign read_copy = issue_chunk[0] ^ issue_seq[0];
+  assign read_word = issue_chunk[5:0];
 
   // pipeline slots
   always_ff @(posedge clk) begin
@@ -275,12 +298,12 @@ module torun_sweep_control #(
         slot_tail_q[0] <= issue_tail;
         slot_mask_q[0] <= issue_mask;
         slot_last_q[0] <= issue_last;
-        slot_first_q[0] <= issue_chunk_q == '0;
-        slot_seq_q[0] <= pass_seq_q;
-        slot_apply_q[0] <= pass_apply_q;
-        slot_merge_q[0] <= pass_merge_ok_q;
-        slot_y_q[0] <= pass_y_q;
-        slot_y_prev_q[0] <= pass_y_prev_q;
+        slot_first_q[0] <= issue_chunk == '0;
+        slot_seq_q[0] <= issue_seq;
+        slot_apply_q[0] <= issue_apply;
+        slot_merge_q[0] <= issue_merge_ok;
+        slot_y_q[0] <= issue_y;
+        slot_y_prev_q[0] <= issue_y_prev;
         slot_stamp_q[0] <= cycle_q;
       end
     end
@@ -628,6 +651,9 @@ module torun_sweep_control #(
   logic       sorter_batch;
   logic       result_current;
   logic       summary_current;
+  logic       tile_start;
+  logic       tile_empty;
+  logic       pipe_empty;
 
   assign sorter_batch = next_valid && head_valid && !tile_end;
   assign heads_at_y = buffer_valid_q[0] ? buffer_record_q[0][9:0] == pass_y_q
@@ -655,16 +681,33 @@ module torun_sweep_control #(
   assign result_current = result_ended_q && result_seq_q == pass_seq_q;
   assign summary_current = summary_valid_q && summary_seq_q == pass_seq_q && result_current;
   assign pass_dirty = dirty_q || (result_current && result_dirty_q);
+  // a pass known to have an inverted pair is followed at once, even in the cycle of its tail
   assign decide = state_q == WAIT && !overflow_q;
-  assign same_pass = decide && (pass_dirty || (summary_current && heads_at_y));
-  assign finish_tile = decide && !same_pass && summary_current && result_records_q == '0 && no_more_edges;
-  assign step_pass = decide && !same_pass && !finish_tile && summary_current && !next_unknown;
+  assign same_pass = (decide || (state_q == ISSUE && issue_tail && !overflow_q)) && pass_dirty
+                     || decide && summary_current && heads_at_y;
+  assign finish_tile = decide && !pass_dirty && !heads_at_y && summary_current && result_records_q == '0
+                       && no_more_edges;
+  assign step_pass = decide && !pass_dirty && !heads_at_y && !finish_tile && summary_current && !next_unknown;
+  assign launch = decide && (pass_dirty || summary_current && (heads_at_y || !next_unknown && !finish_tile));
+
+  always_comb begin
+    new_y = pass_y_q;
+    new_y_prev = pass_y_prev_q;
+    new_apply = 1'b0;
+    new_merge_ok = !pass_dirty;
+    if (tile_start) begin
+      new_y = next_y;
+      new_y_prev = next_y;
+      new_merge_ok = 1'b1;
+    end else if (step_pass) begin
+      new_y = pass_y_q + step[9:0];
+      new_y_prev = pass_y_q;
+      new_apply = 1'b1;
+      new_merge_ok = step < summary_bound_q;
+    end
+  end
 
   // tile start
-  logic tile_start;
-  logic tile_empty;
-  logic pipe_empty;
-
   assign pipe_empty = !pipe_busy && queue_empty;
   assign tile_start = state_q == IDLE && pipe_empty && !end_pending_q && sorter_batch;
   assign tile_empty = state_q == IDLE && pipe_empty && !end_pending_q && tile_end;
@@ -700,30 +743,20 @@ module torun_sweep_control #(
       end
 
       if (tile_start) begin
-        pass_y_q <= next_y;
-        pass_y_prev_q <= next_y;
-        pass_apply_q <= 1'b0;
-        pass_merge_ok_q <= 1'b1;
         written_done_q[pass_seq_q[0]] <= 1'b1;
         written_records_q[pass_seq_q[0]] <= '0;
         written_q[pass_seq_q[0]] <= '0;
         overflow_q <= 1'b0;
         peak_q <= '0;
       end
-      if (same_pass) begin
-        pass_apply_q <= 1'b0;
-        pass_merge_ok_q <= !pass_dirty;
-      end
-      if (step_pass) begin
-        pass_y_prev_q <= pass_y_q;
-        pass_y_q <= pass_y_q + step[9:0];
-        pass_apply_q <= 1'b1;
-        pass_merge_ok_q <= step < summary_bound_q;
-      end
       if (pass_start) begin
         state_q <= ISSUE;
         pass_seq_q <= pass_seq_q + 2'd1;
-        issue_chunk_q <= '0;
+        pass_y_q <= new_y;
+        pass_y_prev_q <= new_y_prev;
+        pass_apply_q <= new_apply;
+        pass_merge_ok_q <= new_merge_ok;
+        issue_chunk_q <= launch && issue ? 7'd1 : 7'd0;
         written_q[!pass_seq_q[0]] <= '0;
         written_done_q[!pass_seq_q[0]] <= 1'b0;
       end
@@ -818,16 +851,21 @@ module torun_sweep_control #(
     end
   end
 
-  start_order : assert property (@(posedge clk) disable iff (!rst_n)
-                                 sorter_batch && next_seen_q |-> next_y >= last_next_y_q)
-    else $error("insertion sorter start scanline went back from %0d to %0d", last_next_y_q, next_y);
-
-  slot_moves : assert property (@(posedge clk) disable iff (!rst_n)
-                                slot_valid_q[0] |-> advance)
-    else $error("read data arrived while the sweep was stalled");
-
-  merge_in_order : assert property (@(posedge clk) disable iff (!rst_n)
-                                    head_pop && state_q != DRAIN |-> head_record[9:0] >= pass_y_q)
-    else $error("edge starting at %0d taken at scanline %0d", head_record[9:0], pass_y_q);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (sorter_batch && next_seen_q) begin
+        start_order : assert (next_y >= last_next_y_q)
+          else $error("insertion sorter start scanline went back from %0d to %0d", last_next_y_q, next_y);
+      end
+      if (slot_valid_q[0]) begin
+        slot_moves : assert (advance)
+          else $error("read data arrived while the sweep was stalled");
+      end
+      if (head_pop && state_q != DRAIN) begin
+        merge_in_order : assert (head_record[9:0] >= pass_y_q)
+          else $error("edge starting at %0d taken at scanline %0d", head_record[9:0], pass_y_q);
+      end
+    end
+  end
 
 endmodule

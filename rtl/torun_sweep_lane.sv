@@ -101,6 +101,7 @@ module torun_sweep_lane #(
   logic        leave;
   logic        marked_after;
   logic [9:0]  join_after;
+  logic        segment_y_end_ok;
 
   assign y_end = read_q[25:16];
   assign join_line = read_q[63:54];
@@ -110,6 +111,7 @@ module torun_sweep_lane #(
   assign marked = join_line != y_end;
   assign leave = step_apply && marked && !step_on_boundary;
   assign marked_after = step_apply ? step_on_boundary : marked;
+  assign segment_y_end_ok = (marked ? join_line : step_y_prev) < y_end;
 
   always_comb begin
     if (!step_apply) begin
@@ -133,6 +135,14 @@ module torun_sweep_lane #(
   end
 
   assign emit = emit_q;
+
+  // an edge that ends on the boundary closes its segment at its end scanline, once
+  always_ff @(posedge clk) begin
+    if (rst_n && step_valid && !step_alive) begin
+      closing_record : assert (!marked_after || (!leave && segment_y_end_ok))
+        else $error("edge ending at %0d on the boundary closed no segment", y_end);
+    end
+  end
   assign emit_segment = {step_record_q[53], segment_y1_q, segment_y0_q, step_record_q[25:16],
                          step_record_q[52:26], step_record_q[15:0]};
 

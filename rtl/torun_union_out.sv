@@ -382,23 +382,30 @@ module torun_union_out #(
   end
 
   // checks
-  drained_on_advance : assert property (@(posedge clk) disable iff (!rst_n)
-                                        advance |-> remaining == '0)
-    else $error("emission slots overwritten before they were taken");
-
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
-                                5'(queue_count_next) <= 5'(DEPTH))
-    else $error("union output queue overflow");
+  logic late;
+  logic [15:0] late_cycles;
 
   // a record that went straight to the port arrives within 8 cycles of its chunk's read
+  always_comb begin
+    late = 1'b0;
+    late_cycles = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (32'(b) < 32'(beat_count) && source_bounded[b] && 16'(cycle_stamp + 16'd1 - source_stamp[b]) > 16'd8) begin
+        late = 1'b1;
+        late_cycles = 16'(cycle_stamp + 16'd1 - source_stamp[b]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && (!union_valid || union_ready) && !skid_valid_q && beat_offer) begin
-      for (int b = 0; b < 2; b++) begin
-        if (32'(b) < 32'(beat_count) && source_bounded[b]) begin
-          read_to_port : assert (16'(cycle_stamp + 16'd1 - source_stamp[b]) <= 16'd8)
-            else $error("segment reached union_data %0d cycles after its read",
-                        16'(cycle_stamp + 16'd1 - source_stamp[b]));
-        end
+    if (rst_n) begin
+      drained_on_advance : assert (!advance || remaining == '0)
+        else $error("emission slots overwritten before they were taken");
+      queue_room : assert (5'(queue_count_next) <= 5'(DEPTH))
+        else $error("union output queue overflow");
+      if ((!union_valid || union_ready) && !skid_valid_q && beat_offer) begin
+        read_to_port : assert (!late)
+          else $error("segment reached union_data %0d cycles after its read", late_cycles);
       end
     end
   end

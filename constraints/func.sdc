@@ -81,10 +81,11 @@ set_max_delay 869.5 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # register port crossings
-# Every level that crosses between clk and cfg_clk enters the first stage of a torun_sync. The bound of one
-# clk period, the faster clock, limits the skew between a request or acknowledge level and the data that it
-# qualifies to less than the one extra cycle that the second synchronizer stage adds.
-set sync_first [get_cells -hierarchical *stage1_q*]
+# Every level that crosses between clk and cfg_clk enters the D pin of a first stage, in torun_sync or
+# torun_reset_sync. The bound of one clk period, the faster clock, limits the skew between a request or
+# acknowledge level and the data that it qualifies to less than the extra cycle of the second stage. The
+# scan input of the same register stays a plain timed path.
+set sync_first [get_pins -of_objects [get_cells -hierarchical *stage1_q*] -filter "lib_pin_name == D"]
 set_max_delay 869.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to $sync_first
 set_max_delay 869.5 -ignore_clock_latency -from [get_clocks clk] -to $sync_first
 # the synchronizer resolves the crossing, so no hold check applies
@@ -94,8 +95,8 @@ set_false_path -hold -from [get_clocks clk] -to $sync_first
 # Address, write data and the write flag are held in u_cfg_port from before the request is raised until the
 # acknowledge returns, and read data in u_registers from before the acknowledge is raised until the request
 # drops. The same one-period bound keeps them ahead of the synchronized level that qualifies them.
-set held_to_core [get_cells -hierarchical {*u_cfg_port*hold_addr_q* *u_cfg_port*hold_wdata_q* *u_cfg_port*hold_write_q*}]
-set held_to_port [get_cells -hierarchical {*u_registers*rdata_hold_q*}]
+set held_to_core [get_cells -hierarchical {*hold_addr_q* *hold_wdata_q* *hold_write_q*}]
+set held_to_port [get_cells -hierarchical {*rdata_hold_q*}]
 set_max_delay 869.5 -ignore_clock_latency -from $held_to_core -to [get_clocks clk]
 set_max_delay 869.5 -ignore_clock_latency -from $held_to_port -to [get_clocks cfg_clk]
 # held data is stable while the qualifying level crosses, so no hold check applies

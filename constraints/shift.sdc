@@ -77,19 +77,4 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # register port crossings
-# The functional crossings stay bounded in shift, at one shift period, for paths that the scan muxes leave
-# open. The synchronizers and held registers are those of the functional mode.
-set sync_first [get_cells -hierarchical *stage1_q*]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $sync_first
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $sync_first
-# the synchronizer resolves the crossing, so no hold check applies
-set_false_path -hold -from [get_clocks cfg_clk] -to $sync_first
-set_false_path -hold -from [get_clocks clk] -to $sync_first
-
-set held_to_core [get_cells -hierarchical {*u_cfg_port*hold_addr_q* *u_cfg_port*hold_wdata_q* *u_cfg_port*hold_write_q*}]
-set held_to_port [get_cells -hierarchical {*u_registers*rdata_hold_q*}]
-set_max_delay 10000 -ignore_clock_latency -from $held_to_core -to [get_clocks clk]
-set_max_delay 10000 -ignore_clock_latency -from $held_to_port -to [get_clocks cfg_clk]
-# held data is stable while the qualifying level crosses, so no hold check applies
-set_false_path -hold -from $held_to_core -to [get_clocks clk]
-set_false_path -hold -from $held_to_port -to [get_clocks cfg_clk]
+# none: scan_en selects the scan input of every synchronizer first stage, so no level crosses between the clocks

@@ -19,7 +19,7 @@ kit: $(KIT)/kit.mk
 $(KIT)/kit.mk: scripts/kit_setup.py
 	python3 scripts/kit_setup.py --out $(KIT)
 -include $(KIT)/kit.mk
-export KIT_SYNTH_LIBS KIT_MACRO_LIBS KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_DONT_USE KIT_TIE_HIGH KIT_TIE_LOW
+export KIT_SYNTH_LIBS KIT_SLOW_LIBS KIT_MACRO_LIBS KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_DONT_USE KIT_TIE_HIGH KIT_TIE_LOW
 
 # synthesis
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -66,6 +66,8 @@ $(LAYOUTS)/3_place.def: $(LAYOUTS)/2_floorplan.def flow/scan_stitch.tcl
 	$(ORFS) do-place
 	$(call save_layout,3_3_place_gp)
 	$(call save_layout,3_place)
+	LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_SDC=$(RESULTS)/3_place.sdc \
+	    $(call run_router,flow/report_timing.tcl,$(LAYOUTS)/3_place.timing.rpt)
 
 # floorplan and scan targets on the placed layout, and once on a layout that must fail them
 check-floorplan: $(LAYOUTS)/3_place.def
@@ -79,3 +81,12 @@ check-floorplan-fails:
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(KIT)
+
+# model, vectors and testbench
+include model/model.mk
+include tb/bench.mk
+
+# continuous integration, as the README gives it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -40,7 +40,11 @@ if {$placed != 20} {
 # northeast keep-out for the process and thermal monitor: no cells, no M1 to M7 wires
 set keepout [list [expr {round($keepout_lx * $dbu)}] [expr {round($keepout_ly * $dbu)}] [$die xMax] [$die yMax]]
 odb::dbBlockage_create $block {*}$keepout
+
+# the grid generator let M6 straps reach 16 nm into an obstruction, so the wire blockage is 1 um wider
+set margin [expr {$dbu}]
+set wires [list [expr {[lindex $keepout 0] - $margin}] [expr {[lindex $keepout 1] - $margin}] [$die xMax] [$die yMax]]
 set tech [[ord::get_db] getTech]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$wires
 }

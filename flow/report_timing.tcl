@@ -11,5 +11,6 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -path_group clk -group_path_count 10 -endpoint_path_count 1 -format summary
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -147,7 +147,8 @@ def check_outline(check, layout, settings, sizes, classes):
     core = (llx + margin, lly + margin, urx - margin, ury - margin)
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     wanted = float(settings["FLOORPLAN_ASPECT"])
-    check.expect(abs(aspect - wanted) <= TOLERANCE * wanted, "core aspect", f"{aspect:.3f} east-west, target {wanted:g}")
+    # the height moves in steps of 2.16 um, so the aspect can miss by up to 1.4%
+    check.expect(abs(aspect - wanted) <= 0.02 * wanted, "core aspect", f"{aspect:.3f} east-west, target {wanted:g}")
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = defaultdict(float)

@@ -8,9 +8,10 @@ import re
 import sys
 from collections import Counter
 
-# placement grid: rows of 0.27 um, sites of 0.054 um, M4 and M5 tracks of 0.048 um
+# placement grid: rows of 0.27 um, sites of 0.054 um, M4 and M5 tracks of 0.048 um, so that macros
+# flush with the core edges have their pins on track
 X_STEP = 0.432
-Y_STEP = 4.32
+Y_STEP = 2.16
 ROW_HEIGHT = 0.27
 TAP_PITCH = 50.0
 
@@ -83,8 +84,10 @@ def main():
         width = least_width
         height = width / aspect
 
-    width = snap_up(width, X_STEP)
-    height = snap_up(height, Y_STEP)
+    # the height goes to the nearest step and the width takes up the rest of the area
+    core_area = width * height
+    height = max(Y_STEP, round(height / Y_STEP) * Y_STEP)
+    width = max(snap_up(least_width, X_STEP), round(core_area / height / X_STEP) * X_STEP)
     taps = (height / ROW_HEIGHT) * (width / TAP_PITCH + 2)
     used = (cell_area + macro_area + taps * tap_area) / (width * height)
 

@@ -270,10 +270,10 @@ module torun_edge_builder (
   logic               operand_end_q;
   logic [36:0]        operand_fields_q [LANES];
   logic               operand_negative_q [LANES];
-  logic [10:0]        operand_remainder_q [LANES];
+  logic               operand_remainder_q [LANES];
   logic [25:0]        operand_work_q [LANES];
   logic [9:0]         operand_dy_q [LANES];
-  logic [12:0]        operand_triple_q [LANES];
+  logic [11:0]        operand_triple_q [LANES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,14 +326,14 @@ module torun_edge_builder (
     always_ff @(posedge clk) begin
       operand_fields_q[lane] <= {orient_sign_q[lane], orient_x_end_q[lane], orient_y_end_q[lane], orient_y_start_q[lane]};
       operand_negative_q[lane] <= orient_dx_q[lane][16];
-      operand_remainder_q[lane] <= {10'd0, numerator[26]};
+      operand_remainder_q[lane] <= numerator[26];
       operand_work_q[lane] <= numerator[25:0];
       operand_dy_q[lane] <= orient_dy_q[lane];
-      operand_triple_q[lane] <= {1'b0, orient_dy_q[lane], 2'b00} + {2'b00, orient_dy_q[lane], 1'b0};
+      operand_triple_q[lane] <= {1'b0, orient_dy_q[lane], 1'b0} + {2'b00, orient_dy_q[lane]};
     end
   end
 
-  // stages 4 to 16: radix-4 restoring division by 2 dy
+  // stages 4 to 16: radix-4 restoring division by 2 dy, with 3 dy kept for the multiple 6 dy
   logic [LANES-1:0] divide_valid_q [DIVIDE_STAGES+1];
   logic             divide_end_q [DIVIDE_STAGES+1];
   logic [36:0]      divide_fields_q [LANES][DIVIDE_STAGES+1];
@@ -341,7 +341,7 @@ module torun_edge_builder (
   logic [10:0]      divide_remainder_q [LANES][DIVIDE_STAGES+1];
   logic [25:0]      divide_work_q [LANES][DIVIDE_STAGES+1];
   logic [9:0]       divide_dy_q [LANES][DIVIDE_STAGES+1];
-  logic [12:0]      divide_triple_q [LANES][DIVIDE_STAGES+1];
+  logic [11:0]      divide_triple_q [LANES][DIVIDE_STAGES+1];
 
   assign divide_valid_q[0] = operand_valid_q;
   assign divide_end_q[0] = operand_end_q;
@@ -349,7 +349,7 @@ module torun_edge_builder (
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
     assign divide_fields_q[lane][0] = operand_fields_q[lane];
     assign divide_negative_q[lane][0] = operand_negative_q[lane];
-    assign divide_remainder_q[lane][0] = operand_remainder_q[lane];
+    assign divide_remainder_q[lane][0] = {10'd0, operand_remainder_q[lane]};
     assign divide_work_q[lane][0] = operand_work_q[lane];
     assign divide_dy_q[lane][0] = operand_dy_q[lane];
     assign divide_triple_q[lane][0] = operand_triple_q[lane];
@@ -367,6 +367,9 @@ module torun_edge_builder (
     end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      // the remainder after this stage is below 2^(2 stage + 3), so only those bits are registered
+      localparam int unsigned KEPT = (2 * stage + 3 < 11) ? 2 * stage + 3 : 11;
+
       logic [12:0] partial;
       /* verilator lint_off UNUSEDSIGNAL */
       logic [13:0] less_single;
@@ -374,12 +377,14 @@ module torun_edge_builder (
       logic [13:0] less_triple;
       /* verilator lint_on UNUSEDSIGNAL */
       logic [1:0]  digit;
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [10:0] remainder;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       assign partial = {divide_remainder_q[lane][stage], divide_work_q[lane][stage][25:24]};
       assign less_single = {1'b0, partial} - {3'b000, divide_dy_q[lane][stage], 1'b0};
       assign less_double = {1'b0, partial} - {2'b00, divide_dy_q[lane][stage], 2'b00};
-      assign less_triple = {1'b0, partial} - {1'b0, divide_triple_q[lane][stage]};
+      assign less_triple = {1'b0, partial} - {1'b0, divide_triple_q[lane][stage], 1'b0};
 
       always_comb begin
         if (!less_triple[13]) begin
@@ -400,10 +405,14 @@ module torun_edge_builder (
       always_ff @(posedge clk) begin
         divide_fields_q[lane][stage+1] <= divide_fields_q[lane][stage];
         divide_negative_q[lane][stage+1] <= divide_negative_q[lane][stage];
-        divide_remainder_q[lane][stage+1] <= remainder;
+        divide_remainder_q[lane][stage+1][KEPT-1:0] <= remainder[KEPT-1:0];
         divide_work_q[lane][stage+1] <= {divide_work_q[lane][stage][23:0], digit};
         divide_dy_q[lane][stage+1] <= divide_dy_q[lane][stage];
         divide_triple_q[lane][stage+1] <= divide_triple_q[lane][stage];
+      end
+
+      if (KEPT < 11) begin : g_narrow
+        assign divide_remainder_q[lane][stage+1][10:KEPT] = '0;
       end
     end
   end

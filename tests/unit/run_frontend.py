@@ -47,10 +47,11 @@ def stairs(edges_wanted, rng):
     slots = []
     count = 0
     while count + 3 <= edges_wanted:
-        y = rng.randrange(0, 1000)
+        y = rng.randrange(0, 980)
         x = rng.randrange(0, 60000)
-        slots += polygon([(x, y), (x + rng.randrange(1, 5000), y + rng.randrange(1, 23)),
-                          (x + rng.randrange(0, 300), y + rng.randrange(1, 23) + 1)])
+        rise = rng.randrange(1, 22)
+        slots += polygon([(x, y), (x + rng.randrange(1, 5000), y + rise),
+                          (x + rng.randrange(0, 300), y + rise + rng.randrange(1, 22))])
         count += 3
     while count < edges_wanted:
         y = rng.randrange(0, 1000)
@@ -116,6 +117,8 @@ def cases(rng):
     out.append(("edges_2048", pack(s)))
     s = stairs(2049, rng) + [slot(END)]
     out.append(("edges_2049", pack(s)))
+    s = stairs(2047, rng) + [slot(END)] + stairs(2050, rng) + [slot(END)]
+    out.append(("full_then_overflow", pack(s)))
     s = stairs(2048, rng) + rectangle(0, 0, 10, 10) * 50 + [slot(END)] + stairs(30, rng) + [slot(END)]
     out.append(("edges_overflow_then_small", pack(s)))
     s = []
@@ -218,6 +221,8 @@ def main():
         if args.only and args.only not in name:
             continue
         tiles = len(model.decode_beats(beats))
+        counts = [len(records) + int(overflow) for records, overflow in expected(beats)]
+        print("case %s: %d tiles, edges %s" % (name, tiles, counts if len(counts) <= 8 else counts[:8] + ["..."]))
         beats_file = os.path.join(args.work, name + ".hex")
         with open(beats_file, "w") as f:
             f.write("%032x\n" % len(beats))

@@ -9,9 +9,14 @@ BENCH_FILES := tb/torun_pbe_tb.sv
 BENCH_MODELS := $(wildcard tb/models/*.v tb/models/*.sv)
 BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-list
 
 bench-build: $(BENCH_BINARY)
+
+# rebuilt whenever the file list changes, not only when a file does
+$(BENCH_DIR)/files.txt: bench-list
+	@mkdir -p $(@D)
+	@echo $(RTL_FILES) $(BENCH_MODELS) | cmp -s - $@ || echo $(RTL_FILES) $(BENCH_MODELS) > $@
 
 # the kit's model ORs each write into the old word, so the bench builds a copy that stores it
 $(BENCH_DIR)/fakeram_256x64.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
@@ -19,9 +24,9 @@ $(BENCH_DIR)/fakeram_256x64.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x
 	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
-$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_DIR)/fakeram_256x64.v
+$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_DIR)/fakeram_256x64.v $(BENCH_DIR)/files.txt
 	verilator --binary --timing --timescale 1ns/1ps -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
-		-Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $^
+		-Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(filter-out $(BENCH_DIR)/files.txt,$^)
 
 # every run of design.json, as sign-off runs them, from the project's root
 bench: $(BENCH_BINARY)
@@ -39,7 +44,7 @@ bench: $(BENCH_BINARY)
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/runs/$$name.log; then \
 			printf 'pass  %6.2f s  %s\n' $$seconds "$$name"; \
 		else \
-			printf 'FAIL  %6.2f s  %s: %s\n' $$seconds "$$name" "$$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/runs/$$name.log)"; \
+			printf 'FAIL  %6.2f s  %s: %s\n' $$seconds "$$name" "$$(grep -m 1 -E 'BENCH FAIL|%Error' $(BENCH_DIR)/runs/$$name.log)"; \
 			status=1; \
 		fi; \
 	done < $(BENCH_DIR)/runs.txt; \

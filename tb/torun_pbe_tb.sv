@@ -28,7 +28,7 @@ module torun_pbe_tb;
   int unsigned seed = 1;
   int gap_percent = -1;
   int ready_percent = -1;
-  int offset_step_ps = 2222;
+  int offset_step_ps = 0;
   real period_ns = 0.8695;
   real timeout_us = 20000.0;
   real late_ack_ns = 63.5;
@@ -729,6 +729,14 @@ module torun_pbe_tb;
     clear_status($sformatf("case %s", case_name));
   endtask
 
+  // a read that meets an end-of-tile record may return the count before or after it
+  task automatic check_tiles_in_traffic(input string what);
+    logic [31:0] value;
+    register_read(AddrTiles, value);
+    if (int'(value) < request_tiles || int'(value) > ack_tiles)
+      fail($sformatf("%s: TILES reads %0d while %0d to %0d tiles had been sent", what, value, request_tiles, ack_tiles));
+  endtask
+
   // register map, reset values and requests that meet
   task automatic run_registers();
     logic [31:0] value;
@@ -788,9 +796,7 @@ module torun_pbe_tb;
     // tiles counted, busy, while the stream runs
     stream_passes = 1;
     while (board_pass < stream_passes) begin
-      register_read(AddrTiles, value);
-      if (int'(value) < request_tiles || int'(value) > ack_tiles)
-        fail($sformatf("TILES reads %0d while %0d to %0d tiles had been sent", value, request_tiles, ack_tiles));
+      check_tiles_in_traffic("TILES while the stream runs");
       register_read(AddrStatus, value);
       if (busy_window_open && !value[2]) fail("STATUS.BUSY is 0 while a tile was in the engine");
       if (busy_window_idle && value[2]) fail("STATUS.BUSY is 1 with the engine empty");
@@ -860,7 +866,7 @@ module torun_pbe_tb;
     if (longint'(value) > longint'(cycle - clear_request) * lanes)
       fail($sformatf("EDGES_MOVED reads %0d, %0d cycles after COUNTER_CLEAR", value, cycle - clear_request));
     expect_register(AddrControl, 32'h1, "CONTROL after COUNTER_CLEAR");
-    expect_register(AddrTiles, tiles_received, "TILES after COUNTER_CLEAR");
+    check_tiles_in_traffic("TILES after COUNTER_CLEAR");
     clear_cycle = clear_request;
     merged_edges_valid = 1'b0;
     wait_stream_done();
@@ -960,6 +966,7 @@ module torun_pbe_tb;
     string kind_name;
 
     write = access_kind == "write";
+    if (offset_step_ps <= 0) offset_step_ps = int'(period_ns * 1000.0);
     register_write(AddrScratch, 32'h1357_9BDF);
     span_ns = ack_time - request_time + 60.0;
     $display("register write took %0.1f ns, offsets %0.1f to %0.1f ns in steps of %0d ps", ack_time - request_time,
@@ -992,7 +999,7 @@ module torun_pbe_tb;
           end
         join
         early_ack = ack_time <= fall_time + late_ack_ns;
-        if (early_ack) early++;
+        if (early_ack && core_acted) early++;
         if (!write) begin
           expected = core_acted && !early_ack ? 32'h0 : old_value;
           if (value !== expected)
@@ -1011,7 +1018,7 @@ module torun_pbe_tb;
         offset_ns += offset_step_ps / 1000.0;
       end
     end
-    $display("%0d resets across a %s, %0d acknowledged before the reset acted", iterations, access_kind, early);
+    $display("%0d resets across a %s, %0d acknowledged before a core reset acted", iterations, access_kind, early);
     expect_register(AddrStatus, 32'h0, "STATUS after the reset sweep");
     expect_register(AddrTiles, 32'h0, "TILES after the reset sweep");
   endtask

@@ -144,7 +144,7 @@ Address  Name            Access  Reset        Fields
 0x024    SCRATCH         RW      0            32 bits, no effect
 =======  ==============  ======  ===========  ===========================================================
 
-ENABLE is sampled when the first slot of a tile reaches the edge builder. While it is 0, the engine finishes the tile in progress and then holds ``vertex_ready`` low. BUSY is 1 while any vertex, edge or record of an unfinished tile is in the engine. SWEEP_CYCLES counts the cycles in which the sweep holds a tile that it has started to sweep, except cycles in which the output is stalled by ``union_ready``. EDGES_MOVED counts each active edge each time it passes through a lane, so the ratio of the two is the sweep's rate in edges a cycle.
+ENABLE is sampled when the first slot of a tile, the first slot that is not empty after an end-of-tile slot, reaches the edge builder. While it is 0, the engine finishes the tile in progress and then holds ``vertex_ready`` low. Up to two beats of the next tile may already have been taken, and they wait inside until ENABLE is 1 again. BUSY is 1 while any vertex, edge or record of an unfinished tile is in the engine. SWEEP_CYCLES counts the cycles in which the sweep holds a tile that it has started to sweep, except cycles in which the output is stalled by ``union_ready``. EDGES_MOVED counts each active edge each time it passes through a lane, so the ratio of the two is the sweep's rate in edges a cycle.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -166,7 +166,7 @@ Reset         Minimum length                             Reason
 ``cfg_rst_n`` 4 ``cfg_clk`` cycles                       synchronizer and the port's handshake state
 ============  =========================================  ==============================================
 
-While ``rst_n`` is low and for two ``clk`` cycles after it rises, ``vertex_ready`` and ``union_valid`` are low. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
+From the second rising edge of ``clk`` after ``rst_n`` falls until two cycles after it rises, ``vertex_ready`` and ``union_valid`` are low. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
 
 Register access and the core reset
     While the core is in reset the register port takes no new request and holds ``cfg_ack`` low. A request that the port had taken is dropped and not acknowledged, with one exception: an access that the core performed before ``rst_n`` fell can still be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles of the fall, because its acknowledge may already be crossing. When the core leaves reset, a ``cfg_req`` that is still high is taken as a new access, with the address and data present then, and is performed once and acknowledged. A write that the core had performed before its reset is undone by the reset, so every write is seen exactly once or not at all, and a read returns the values after the reset.

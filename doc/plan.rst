@@ -64,7 +64,7 @@ The in-place edge sort is not stable, and it need not be: new edges with equal k
 Tile contract
 ~~~~~~~~~~~~~
 
-A tile has at most 1,024 scanlines, 2,048 edges and 512 edges active on one scanline. The 2,049th edge sets edge_overflow. The edge builder then drops the rest of the tile's edges, and the sweep sends the tile's end-of-tile record alone. A pass whose output would hold more than 512 records sets active_overflow. The sweep then stops merging and emitting, drains the rest of the tile's edges, and sends the end-of-tile record. Both bits are also set in STATUS.
+A tile has at most 1,024 scanlines, 2,048 edges and 512 edges active on one scanline. The 2,049th edge sets edge_overflow. The edge builder then drops the rest of the tile's edges. The front end still hands the first 2,048 edges over in order, and the sweep's segments of that tile are not defined, so the testbench discards them. A pass whose output would hold more than 512 records sets active_overflow. The sweep then stops merging and emitting, drains the rest of the tile's edges, and sends the end-of-tile record. Both bits are also set in STATUS.
 
 Units and data flow
 -------------------
@@ -95,7 +95,7 @@ Unit                       Function
 Front end
 ~~~~~~~~~
 
-The edge table holds two buffers of 2,048 edges. Edge i of a tile is written to bank i mod 8, word i / 8, of the load buffer, so the two edges that a beat can give always go to different banks. After the tile's last edge the sort runs in place in the load buffer. The buffers then swap, and the sorted buffer is read out in order to the insertion sorter while the next tile loads into the other.
+The edge table holds two buffers of 2,048 edges. Edge i of a tile is written to bank i mod 8, word i / 8, of the load buffer, so two edges written in one cycle always go to different banks. A beat gives up to three edges (a vertex of an open polygon in slot 0, then that polygon's last vertex in slot 1). The edge builder writes at most two a cycle and takes such a beat, or one that ends a tile in slot 0 and starts the next in slot 1, in two cycles. After the tile's last edge the sort runs in place in the load buffer. The buffers then swap, and the sorted buffer is read out in order to the insertion sorter while the next tile loads into the other.
 
 The sort is an American flag sort on two digits. A counting pass histograms the high five bits of y_start, the permutation pass moves each record into its bucket by cycle leading, and each high bucket is then sorted the same way by the low five bits, reusing the 32 counters and offsets. Sorting by the high digit first is required, because a second in-place pass would not preserve the order of the first.
 

@@ -1059,6 +1059,10 @@ module torun_pbe_tb;
     if ($value$plusargs("gap_percent=%d", gap_percent)) ;
     if ($value$plusargs("ready_percent=%d", ready_percent)) ;
     if ($value$plusargs("offset_step_ps=%d", offset_step_ps)) ;
+    if (case_name == "" && !(test_name inside {"stream", "registers", "resets", "reset_sweep", "workload"})) begin
+      case_name = test_name;
+      test_name = "stream";
+    end
     if (test_name == "workload") begin
       if (case_name == "") case_name = "workload";
       gap_percent = 0;

@@ -23,7 +23,7 @@ sim-bench: $(BENCH_DIR)/fakeram_256x64.v
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
 			echo "pass  $$name"; \
 		else \
-			echo "FAIL  $$name: $$(grep -m 1 -E 'BENCH FAIL|rror' $(BENCH_DIR)/sim/$$name.log)"; \
+			echo "FAIL  $$name: $$(grep -m 1 -i -E 'BENCH FAIL|error' $(BENCH_DIR)/sim/$$name.log)"; \
 			status=1; \
 		fi; \
 	done < $(BENCH_DIR)/sim/runs.txt; \

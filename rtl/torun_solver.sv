@@ -32,11 +32,21 @@ module torun_solver (
   assign slope_gap_less_one = 28'(left_slope) + ~28'(right_slope);
   assign x_gap = 29'(right_x) - 29'(left_x);
 
+  // thermometer of the leading one, then its count in binary
+  logic [31:0] reach;
+
   always_comb begin
-    shift = 5'd0;
+    reach = '0;
     for (int i = 0; i < 27; i++) begin
-      if (slope_gap_less_one[i]) begin
-        shift = 5'(i + 1);
+      reach[i] = slope_gap_less_one[26:0] >> i != '0;
+    end
+    for (int k = 0; k < 5; k++) begin
+      shift[k] = 1'b0;
+      for (int a = 0; a < 32; a++) begin
+        if (a * (2 << k) + (1 << k) - 1 < 27) begin
+          shift[k] = shift[k] || (reach[a * (2 << k) + (1 << k) - 1]
+                                  && !(((a + 1) * (2 << k) - 1 < 32) && reach[((a + 1) * (2 << k) - 1) % 32]));
+        end
       end
     end
   end

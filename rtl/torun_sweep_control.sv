@@ -87,7 +87,6 @@ module torun_sweep_control #(
 );
 
   localparam int STAGES = 8;
-  localparam logic [10:0] FAR = 11'd1024;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -100,6 +99,19 @@ module torun_sweep_control #(
   // sign, slope and y_end are bits 53:16 of the active record
   function automatic logic [65:0] sort_key(input logic [37:0] rest, input logic [27:0] x);
     sort_key = {~x[27], x[26:0], rest[37], ~rest[36], rest[35:0]};
+  endfunction
+
+  function automatic logic [3:0] count_ones(input logic [LANES-1:0] mask);
+    logic [3:0] pair [LANES];
+    for (int i = 0; i < LANES; i++) begin
+      pair[i] = 4'(mask[i]);
+    end
+    for (int width = 1; width < LANES; width = width * 2) begin
+      for (int i = 0; i + width < LANES; i = i + 2 * width) begin
+        pair[i] = pair[i] + pair[i + width];
+      end
+    end
+    count_ones = pair[0];
   endfunction
 
   function automatic logic [63:0] edge_to_active(input logic [63:10] edge_record);
@@ -135,6 +147,8 @@ module torun_sweep_control #(
   logic [9:0]       slot_y_q     [STAGES];
   logic [9:0]       slot_y_prev_q [STAGES];
   logic [15:0]      slot_stamp_q [STAGES];
+  logic [3:0]       slot_rank_q [LANES];
+  logic [3:0]       slot_count_q;
 
   // realignment and output side
   logic             realign_out_q;
@@ -291,6 +305,8 @@ module torun_sweep_control #(
           slot_stamp_q[s] <= slot_stamp_q[s - 1];
         end
         slot_mask_q[2] <= slot_mask_q[1] & step_alive;
+        slot_rank_q <= alive_rank;
+        slot_count_q <= alive_total;
         slot_valid_q[0] <= 1'b0;
       end
       if (issue) begin
@@ -309,7 +325,33 @@ module torun_sweep_control #(
     end
   end
 
-  // step stage
+  // step stage, and the rank of every record that stays in the list
+  localparam int LEVELS = $clog2(LANES);
+
+  logic [3:0] rank_partial [LEVELS+1][LANES];
+  logic [3:0] alive_rank [LANES];
+  logic [3:0] alive_total;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      rank_partial[0][i] = 4'(slot_mask_q[2][i]);
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (i >= (1 << level)) begin
+          rank_partial[level + 1][i] = rank_partial[level][i] + rank_partial[level][i - (1 << level)];
+        end else begin
+          rank_partial[level + 1][i] = rank_partial[level][i];
+        end
+      end
+    end
+    alive_rank[0] = '0;
+    for (int i = 1; i < LANES; i++) begin
+      alive_rank[i] = rank_partial[LEVELS][i - 1];
+    end
+    alive_total = rank_partial[LEVELS][LANES - 1];
+  end
+
   assign chunk_valid = slot_valid_q[1] && !slot_tail_q[1];
   assign chunk_first = slot_first_q[1];
   assign step_valid = chunk_valid ? slot_mask_q[1] : '0;
@@ -325,18 +367,14 @@ module torun_sweep_control #(
   logic             candidate;
   logic [LANES-1:0] alive;
   logic [LANES-1:0] after;
-  logic [3:0]       rank [LANES];
-  logic [3:0]       alive_count;
-  logic [3:0]       insert_rank;
+  logic [LANES-1:0] first_after;
   logic             found;
   logic             before_ok;
   logic             room;
   logic             merge;
-  logic [4:0]       destination [LANES];
-  logic [4:0]       insert_destination;
-  logic [4:0]       total;
+  logic [4:0]       base [LANES];
+  logic [4:0]       base_end;
   logic             realign_out;
-  logic [LANES-1:0] last_alive;
 
   assign merge_slot = slot_valid_q[3] && !slot_tail_q[3];
   assign alive = slot_mask_q[3];
@@ -346,46 +384,32 @@ module torun_sweep_control #(
   assign candidate = merge_slot && slot_merge_q[3] && !overflow_q && buffer_valid_q[0]
                      && buffer_record_q[0][9:0] == slot_y_q[3];
 
+  // the new edge goes before the first record with a greater key
   always_comb begin
-    logic [3:0] count;
-    logic       seen;
-    count = '0;
+    logic seen;
     seen = 1'b0;
-    insert_rank = '0;
-    last_alive = '0;
     for (int i = 0; i < LANES; i++) begin
-      rank[i] = count;
-      if (alive[i] && head_before[i] && !seen) begin
-        insert_rank = count;
-      end
+      first_after[i] = alive[i] && head_before[i] && !seen;
       seen = seen || (alive[i] && head_before[i]);
       after[i] = seen;
-      if (alive[i]) begin
-        count = count + 4'd1;
-        last_alive = '0;
-        last_alive[i] = 1'b1;
-      end
     end
-    alive_count = count;
     found = seen;
-    if (!seen) begin
-      insert_rank = count;
-    end
   end
 
   assign before_ok = !prev_valid_q
                      || sort_key(prev_record_q, prev_x_q) <= sort_key(head_active, head_active_x);
-  assign room = !(residue_q == 3'(LANES - 1) && alive_count == 4'(LANES));
+  assign room = !(residue_q == 3'(LANES - 1) && slot_count_q == 4'(LANES));
   assign merge = candidate && before_ok && (found || slot_last_q[3]) && room;
-  assign total = 5'(residue_q) + 5'(alive_count) + 5'(merge);
-  assign realign_out = total >= 5'(LANES);
 
+  // window positions before the merge is known: residue first, then the records in order
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      destination[i] = 5'(residue_q) + 5'(rank[i]) + 5'(merge && after[i]);
+      base[i] = 5'(residue_q) + 5'(slot_rank_q[i]);
     end
-    insert_destination = 5'(residue_q) + 5'(insert_rank);
+    base_end = 5'(residue_q) + 5'(slot_count_q);
   end
+
+  assign realign_out = base_end >= 5'(LANES) || (base_end == 5'(LANES - 1) && merge);
 
   // one-hot source of every output and residue position
   logic [LANES+1:0] order_source [LANES];
@@ -393,18 +417,29 @@ module torun_sweep_control #(
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
+      logic [4:0] kept;
+      logic       insert_here;
+      logic       insert_kept;
+      kept = realign_out ? 5'(j + LANES) : 5'(j);
       order_source[j] = '0;
       residue_source[j] = '0;
-      if (slot_tail_q[3]) begin
-        order_source[j][LANES + 1] = 3'(j) < residue_q;
-      end else begin
-        order_source[j][LANES + 1] = 3'(j) < residue_q;
+      order_source[j][LANES + 1] = 3'(j) < residue_q;
+      insert_here = 1'b0;
+      insert_kept = 1'b0;
+      if (!slot_tail_q[3]) begin
         for (int i = 0; i < LANES; i++) begin
-          order_source[j][i] = alive[i] && destination[i] == 5'(j);
-          residue_source[j][i] = alive[i] && destination[i] == (realign_out ? 5'(j + LANES) : 5'(j));
+          if (merge && after[i]) begin
+            order_source[j][i] = alive[i] && base[i] + 5'd1 == 5'(j);
+            residue_source[j][i] = alive[i] && base[i] + 5'd1 == kept;
+          end else begin
+            order_source[j][i] = alive[i] && base[i] == 5'(j);
+            residue_source[j][i] = alive[i] && base[i] == kept;
+          end
+          insert_here = insert_here || (first_after[i] && base[i] == 5'(j));
+          insert_kept = insert_kept || (first_after[i] && base[i] == kept);
         end
-        order_source[j][LANES] = merge && insert_destination == 5'(j);
-        residue_source[j][LANES] = merge && insert_destination == (realign_out ? 5'(j + LANES) : 5'(j));
+        order_source[j][LANES] = merge && (found ? insert_here : base_end == 5'(j));
+        residue_source[j][LANES] = merge && (found ? insert_kept : base_end == kept);
         residue_source[j][LANES + 1] = !realign_out && 3'(j) < residue_q;
       end
     end
@@ -466,11 +501,11 @@ module torun_sweep_control #(
       end else if (merge_slot) begin
         realign_out_q <= realign_out;
         realign_count_q <= 4'(LANES);
-        residue_q <= 3'(realign_out ? total - 5'(LANES) : total);
+        residue_q <= base_end[2:0] + 3'(merge);
         if (alive != '0) begin
           prev_valid_q <= 1'b1;
           for (int i = 0; i < LANES; i++) begin
-            if (last_alive[i]) begin
+            if (slot_count_q == slot_rank_q[i] + 4'd1 && alive[i]) begin
               prev_record_q <= x_records[i * 64 + 16 +: 38];
               prev_x_q <= x_values[i * 28 +: 28];
             end
@@ -571,13 +606,22 @@ module torun_sweep_control #(
   // results of the pass, collected at the compare stage
   logic [9:0] order_end_min;
 
+  logic [9:0] end_tree [LEVELS+1][LANES];
+
   always_comb begin
-    order_end_min = 10'h3FF;
     for (int i = 0; i < LANES; i++) begin
-      if (order_mask[i] && order_records[i * 64 + 16 +: 10] < order_end_min) begin
-        order_end_min = order_records[i * 64 + 16 +: 10];
+      end_tree[0][i] = order_mask[i] ? order_records[i * 64 + 16 +: 10] : 10'h3FF;
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i < LANES; i++) begin
+        end_tree[level + 1][i] = end_tree[level][i];
+      end
+      for (int i = 0; i < (LANES >> (level + 1)); i++) begin
+        end_tree[level + 1][i] = end_tree[level][2 * i] < end_tree[level][2 * i + 1]
+                                 ? end_tree[level][2 * i] : end_tree[level][2 * i + 1];
       end
     end
+    order_end_min = end_tree[LEVELS][0];
   end
 
   logic pass_end;
@@ -585,13 +629,22 @@ module torun_sweep_control #(
 
   assign pass_end = push && push_end;
 
+  logic [10:0] bound_tree [LEVELS+1][LANES];
+
   always_comb begin
-    lane_bound_min = FAR;
     for (int i = 0; i < LANES; i++) begin
-      if (bound_mins[i * 11 +: 11] < lane_bound_min) begin
-        lane_bound_min = bound_mins[i * 11 +: 11];
+      bound_tree[0][i] = bound_mins[i * 11 +: 11];
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i < LANES; i++) begin
+        bound_tree[level + 1][i] = bound_tree[level][i];
+      end
+      for (int i = 0; i < (LANES >> (level + 1)); i++) begin
+        bound_tree[level + 1][i] = bound_tree[level][2 * i] < bound_tree[level][2 * i + 1]
+                                   ? bound_tree[level][2 * i] : bound_tree[level][2 * i + 1];
       end
     end
+    lane_bound_min = bound_tree[LEVELS][0];
   end
 
   assign bound_clear = slot_valid_q[7] && slot_tail_q[7];
@@ -818,16 +871,15 @@ module torun_sweep_control #(
   assign peak_active = peak_done_q;
 
   // counters
-  always_comb begin
-    moved = '0;
-    if (advance && chunk_valid) begin
-      for (int i = 0; i < LANES; i++) begin
-        moved = moved + 4'(slot_mask_q[1][i]);
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved <= '0;
+      sweep_cycle <= 1'b0;
+    end else begin
+      moved <= advance && chunk_valid ? count_ones(slot_mask_q[1]) : 4'd0;
+      sweep_cycle <= state_q != IDLE && !output_stalled;
     end
   end
-
-  assign sweep_cycle = state_q != IDLE && !output_stalled;
   assign sweep_busy = state_q != IDLE || end_pending_q || pipe_busy;
 
   always_ff @(posedge clk) begin

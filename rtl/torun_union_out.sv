@@ -25,6 +25,19 @@ module torun_union_out #(
 
   localparam int DEPTH = 8;
 
+  function automatic logic [3:0] count_ones(input logic [LANES-1:0] mask);
+    logic [3:0] sum [LANES];
+    for (int i = 0; i < LANES; i++) begin
+      sum[i] = 4'(mask[i]);
+    end
+    for (int width = 1; width < LANES; width = width * 2) begin
+      for (int i = 0; i + width < LANES; i = i + 2 * width) begin
+        sum[i] = sum[i] + sum[i + width];
+      end
+    end
+    count_ones = sum[0];
+  endfunction
+
   // segment fields: x_end 15:0, slope 42:16, y_end 52:43, y0 62:53, y1 72:63, sign 73
   function automatic logic [16:0] half_unit(input logic [27:0] x);
     logic signed [28:0] rounded;
@@ -73,14 +86,15 @@ module torun_union_out #(
   assign advance = !stall_q;
   assign pending_next = advance ? chunk_emit : remaining;
 
-  always_comb begin
-    pending_count = '0;
-    for (int i = 0; i < LANES; i++) begin
-      pending_count = pending_count + 4'(pending_next[i]);
-    end
-  end
+  // counted on registers only, so the stall is known early in the cycle
+  logic [3:0] emit_count;
+  logic [3:0] pending_total;
 
-  assign stall_next = pending_count > 4'd2 || !room_next;
+  assign emit_count = count_ones(chunk_emit);
+  assign pending_total = count_ones(pending_q);
+  assign pending_count = advance ? emit_count : 4'(count_ones(remaining));
+  assign stall_next = !room_next || (advance ? emit_count > 4'd2
+                                             : pending_total > (room_q ? 4'd4 : 4'd2));
 
   // the first two records of a chunk are the ones held to the read latency bound
   logic [LANES-1:0] first_two;

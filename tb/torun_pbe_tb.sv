@@ -475,15 +475,17 @@ module torun_pbe_tb;
     in_reset = !rst_n || core_high_edges <= 3;
 
     // reset acts
-    if (!rst_n && core_low_edges == 4) begin
+    if (!rst_n && core_low_edges == 3) begin
       stream_checks = 1'b1;
       core_resets++;
       restart_stream();
     end
 
-    if (stream_checks && ((!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges <= 3))) begin
-      if (vertex_ready !== 1'b0) fail($sformatf("vertex_ready is %b during the core reset", vertex_ready));
-      if (union_valid !== 1'b0) fail($sformatf("union_valid is %b during the core reset", union_valid));
+    if (stream_checks && ((!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= 3))) begin
+      if (vertex_ready !== 1'b0 || union_valid !== 1'b0)
+        fail($sformatf("vertex_ready %b union_valid %b at clk edge %0d after rst_n %s at %0.3f ns", vertex_ready,
+                       union_valid, rst_n ? core_high_edges : core_low_edges, rst_n ? "rose" : "fell",
+                       rst_n ? core_rise_time : core_fall_time));
     end
 
     // output stream
@@ -552,7 +554,7 @@ module torun_pbe_tb;
       accepted_pass = presented_pass;
       accepted_position = presented_position;
     end
-    if (!rst_n && core_low_edges >= 4) begin
+    if (!rst_n && core_low_edges >= 3) begin
       vertex_valid <= 1'b0;
     end else if (!vertex_valid || taken) begin
       if (driver_position >= beat_count && driver_pass + 1 < stream_passes) begin
@@ -822,7 +824,7 @@ module torun_pbe_tb;
     if (board_pass != 1 || board_tile != hold_tile + 1 || board_segments != 0)
       fail($sformatf("records of tile %0d came out with CONTROL.ENABLE at 0", hold_tile + 1));
     extra = accepted_position - tile_last_beat[hold_tile];
-    if (accepted_pass != 1 || extra > 4)
+    if (accepted_pass != 1 || extra > 2)
       fail($sformatf("%0d beats beyond tile %0d accepted with CONTROL.ENABLE at 0", extra, hold_tile));
     expect_register(AddrControl, 32'h0, "CONTROL while disabled");
     register_write(AddrControl, 32'h1);

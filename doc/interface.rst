@@ -124,7 +124,7 @@ A requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`
 
 An access is performed in the ``clk`` domain, after the request has crossed through a synchronizer. It takes about three ``clk`` cycles and six ``cfg_clk`` cycles from the capture of the request to ``cfg_ack``. Address and write data are captured on ``cfg_clk`` when the port takes the request and are held while they cross. Read data are sampled in the ``clk`` cycle in which the access is performed.
 
-Addresses are byte addresses, and bits 1:0 are ignored. An address that the map does not name reads as 0 and ignores writes.
+Addresses are byte addresses, and bits 1:0 are ignored. An address that the map does not name reads as 0 and ignores writes, and so do the bits that the map does not name.
 
 Register map
 ~~~~~~~~~~~~
@@ -133,12 +133,12 @@ Register map
 Address  Name            Access  Reset        Fields
 =======  ==============  ======  ===========  ===========================================================
 0x000    ID              RO      0x5042_0008  bits 7:0 the lane count, bits 31:8 0x504200
-0x004    CONTROL         RW      0x0000_0001  bit 0 ENABLE, bit 1 COUNTER_CLEAR (write 1, reads 0)
+0x004    CONTROL         RW      0x0000_0001  bit 0 ENABLE, bit 1 COUNTER_CLEAR (write 1 clears EDGES_MOVED and SWEEP_CYCLES, reads 0)
 0x008    STATUS          RO/W1C  0x0000_0000  bit 0 EDGE_OVERFLOW, bit 1 ACTIVE_OVERFLOW (sticky, write 1 to clear), bit 2 BUSY (read only)
 0x00C    TILES           RO      0            tiles whose end-of-tile record has been sent, modulo 2^32
 0x010    LAST_EDGES      RO      0            bits 11:0 the edges field of the last end-of-tile record
 0x014    LAST_RECORDS    RO      0            bits 15:0 the records field of the last end-of-tile record
-0x018    PEAK_ACTIVE     RO      0            bits 9:0 the largest active list of the last tile, saturating at 512 (bit 9 then set alone), 0 after a tile with edge_overflow
+0x018    PEAK_ACTIVE     RO      0            bits 9:0 the largest number of edges active on one scanline of the last tile, saturating at 512 (bit 9 then set alone), 0 after a tile with edge_overflow
 0x01C    EDGES_MOVED     RO      0            active edges moved through the lanes since the last clear, modulo 2^32
 0x020    SWEEP_CYCLES    RO      0            cycles with a tile in the sweep since the last clear, modulo 2^32
 0x024    SCRATCH         RW      0            32 bits, no effect
@@ -169,10 +169,10 @@ Reset         Minimum length                             Reason
 From the second rising edge of ``clk`` after ``rst_n`` falls until two cycles after it rises, ``vertex_ready`` and ``union_valid`` are low. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
 
 Register access and the core reset
-    While the core is in reset the register port takes no new request and holds ``cfg_ack`` low. A request that the port had taken is dropped and not acknowledged, with one exception: an access that the core performed before ``rst_n`` fell can still be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles of the fall, because its acknowledge may already be crossing. When the core leaves reset, a ``cfg_req`` that is still high is taken as a new access, with the address and data present then, and is performed once and acknowledged. A write that the core had performed before its reset is undone by the reset, so every write is seen exactly once or not at all, and a read returns the values after the reset.
+    While the core is in reset the register port takes no new request and holds ``cfg_ack`` low. A request that the port had taken is dropped and not acknowledged, with one exception: an access that the core performed before ``rst_n`` fell can still be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles and four ``clk`` cycles of the fall, because its acknowledge may already be crossing. When the core leaves reset, a ``cfg_req`` that is still high is taken as a new access, with the address and data present then, and is performed once and acknowledged. A write that the core had performed before its reset is undone by the reset, so every write is seen exactly once or not at all, and a read returns the values after the reset.
 
 Register access and the register-port reset
-    ``cfg_rst_n`` resets only the port: ``cfg_ack`` and ``cfg_rdata`` go to 0, and a request in flight is dropped and not acknowledged. An access that the core had started is completed in the core, so its write takes effect. The port takes no new request until the core's acknowledge of that access has returned low. A ``cfg_req`` that is high after the port's reset ends is then taken as a new access.
+    ``cfg_rst_n`` resets only the port: ``cfg_ack`` and ``cfg_rdata`` are 0 from the fourth rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls, and a request in flight is dropped and not acknowledged. An access that the core had started is completed in the core, so its write takes effect. The port takes no new request until the core's acknowledge of that access has returned low. A ``cfg_req`` that is high after the port's reset ends is then taken as a new access.
 
 An access in the first ``cfg_clk`` cycle after either reset ends is taken normally.
 

@@ -58,7 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
+      "+test=stream +case=directed +seed=1",
+      "+test=stream +case=random1 +seed=2",
+      "+test=stream +case=random2 +seed=3",
+      "+test=stream +case=random3 +seed=4",
+      "+test=stream +case=random4 +seed=5",
+      "+test=stream +case=contract_active +seed=6",
+      "+test=stream +case=contract_edges +seed=7",
+      "+test=registers +case=directed +seed=8",
+      "+test=resets +case=random1 +seed=9",
+      "+test=reset_sweep +access=read +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_sweep +access=write +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -282,6 +282,33 @@ module torun_sweep_control #(
   assign read_copy = issue_chunk[0] ^ issue_seq[0];
   assign read_word = issue_chunk[5:0];
 
+  // rank of every record that stays in the list, for the merge stage
+  localparam int LEVELS = $clog2(LANES);
+
+  logic [3:0] rank_partial [LEVELS+1][LANES];
+  logic [3:0] alive_rank [LANES];
+  logic [3:0] alive_total;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      rank_partial[0][i] = 4'(slot_mask_q[2][i]);
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (i >= (1 << level)) begin
+          rank_partial[level + 1][i] = rank_partial[level][i] + rank_partial[level][i - (1 << level)];
+        end else begin
+          rank_partial[level + 1][i] = rank_partial[level][i];
+        end
+      end
+    end
+    alive_rank[0] = '0;
+    for (int i = 1; i < LANES; i++) begin
+      alive_rank[i] = rank_partial[LEVELS][i - 1];
+    end
+    alive_total = rank_partial[LEVELS][LANES - 1];
+  end
+
   // pipeline slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,33 +352,7 @@ module torun_sweep_control #(
     end
   end
 
-  // step stage, and the rank of every record that stays in the list
-  localparam int LEVELS = $clog2(LANES);
-
-  logic [3:0] rank_partial [LEVELS+1][LANES];
-  logic [3:0] alive_rank [LANES];
-  logic [3:0] alive_total;
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      rank_partial[0][i] = 4'(slot_mask_q[2][i]);
-    end
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int i = 0; i < LANES; i++) begin
-        if (i >= (1 << level)) begin
-          rank_partial[level + 1][i] = rank_partial[level][i] + rank_partial[level][i - (1 << level)];
-        end else begin
-          rank_partial[level + 1][i] = rank_partial[level][i];
-        end
-      end
-    end
-    alive_rank[0] = '0;
-    for (int i = 1; i < LANES; i++) begin
-      alive_rank[i] = rank_partial[LEVELS][i - 1];
-    end
-    alive_total = rank_partial[LEVELS][LANES - 1];
-  end
-
+  // step stage
   assign chunk_valid = slot_valid_q[1] && !slot_tail_q[1];
   assign chunk_first = slot_first_q[1];
   assign step_valid = chunk_valid ? slot_mask_q[1] : '0;

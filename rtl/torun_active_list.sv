@@ -102,20 +102,19 @@ module torun_active_list #(
   // macros
   logic [255:0] macro_data [4];
 
+  // with four lanes the second half of each copy stays idle
   for (genvar m = 0; m < 4; m++) begin : g_macro
-    if (m % 2 < HALVES) begin : g_used
-      torun_sram_active u_ram (
-        .clk           (clk),
-        .read_enable   (read_enable && read_copy == 1'(m / 2)),
-        .read_address  (read_word),
-        .read_data     (macro_data[m]),
-        .write_enable  (head_write && queue_copy[0] == 1'(m / 2)),
-        .write_address (queue_word[0]),
-        .write_data    (queue_data[0][(m % 2) * 256 +: 256])
-      );
-    end else begin : g_unused
-      assign macro_data[m] = '0;
-    end
+    localparam logic USED = m % 2 < HALVES;
+
+    torun_sram_active u_ram (
+      .clk           (clk),
+      .read_enable   (USED && read_enable && read_copy == 1'(m / 2)),
+      .read_address  (read_word),
+      .read_data     (macro_data[m]),
+      .write_enable  (USED && head_write && queue_copy[0] == 1'(m / 2)),
+      .write_address (queue_word[0]),
+      .write_data    (queue_data[0][(m % 2) * 256 % (LANES * 64) +: 256])
+    );
   end
 
   // read data of the copy read in the cycle before

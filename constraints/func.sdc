@@ -81,16 +81,27 @@ set_max_delay 869.5 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # register port crossings
-# Every level that crosses between clk and cfg_clk enters the D pin of a first stage, in torun_sync or
-# torun_reset_sync. The bound of one clk period, the faster clock, limits the skew between a request or
-# acknowledge level and the data that it qualifies to less than the extra cycle of the second stage. The
-# scan input of the same register stays a plain timed path.
-set sync_first [get_pins -of_objects [get_cells -hierarchical *stage1_q*] -filter "lib_pin_name == D"]
-set_max_delay 869.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to $sync_first
-set_max_delay 869.5 -ignore_clock_latency -from [get_clocks clk] -to $sync_first
+# Every level that crosses between clk and cfg_clk enters the D pin of a synchronizer first stage, found
+# by its clock and name. The bound of one clk period, the faster clock, limits the skew between a request
+# or acknowledge level and the data that it qualifies to less than the extra cycle of the second stage.
+# Paths from the stage's own clock, such as its reset, and its scan input stay plainly timed.
+set core_first {}
+foreach pin [all_registers -clock [get_clocks clk] -data_pins] {
+    if {[string match {*stage1_q*/D} [get_full_name $pin]]} {
+        lappend core_first $pin
+    }
+}
+set port_first {}
+foreach pin [all_registers -clock [get_clocks cfg_clk] -data_pins] {
+    if {[string match {*stage1_q*/D} [get_full_name $pin]]} {
+        lappend port_first $pin
+    }
+}
+set_max_delay 869.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_first
+set_max_delay 869.5 -ignore_clock_latency -from [get_clocks clk] -to $port_first
 # the synchronizer resolves the crossing, so no hold check applies
-set_false_path -hold -from [get_clocks cfg_clk] -to $sync_first
-set_false_path -hold -from [get_clocks clk] -to $sync_first
+set_false_path -hold -from [get_clocks cfg_clk] -to $core_first
+set_false_path -hold -from [get_clocks clk] -to $port_first
 
 # Address, write data and the write flag are held in u_cfg_port from before the request is raised until the
 # acknowledge returns, and read data in u_registers from before the acknowledge is raised until the request

@@ -23,86 +23,58 @@ module torun_active_list #(
   output logic                ended,
   output logic                ended_pass,
   output logic [9:0]          ended_records,
-  output logic                queue_empty,
-  output logic                queue_full,
-  output logic                queue_copy_head
+  output logic                write_pending,
+  output logic                write_copy
 );
 
   localparam int HALVES = LANES / 4;
-  localparam int DEPTH = 2;
 
-  logic                queue_valid   [DEPTH];
-  logic                queue_chunk   [DEPTH];
-  logic                queue_end     [DEPTH];
-  logic                queue_pass    [DEPTH];
-  logic                queue_copy    [DEPTH];
-  logic [5:0]          queue_word    [DEPTH];
-  logic [LANES*64-1:0] queue_data    [DEPTH];
-  logic [9:0]          queue_records [DEPTH];
+  logic                write_valid_q;
+  logic                write_chunk_q;
+  logic                write_end_q;
+  logic                write_pass_q;
+  logic                write_copy_q;
+  logic [5:0]          write_word_q;
+  logic [LANES*64-1:0] write_data_q;
+  logic [9:0]          write_records_q;
+  logic                read_copy_q;
+  logic                write_now;
 
-  logic read_copy_q;
-  logic retire;
-  logic head_write;
-
-  // write queue
-  // the head writes when the read of this cycle uses the other copy
-  assign retire = queue_valid[0] && (!queue_chunk[0] || !read_enable || read_copy != queue_copy[0]);
-  assign head_write = retire && queue_chunk[0];
-
+  // write register
+  // a pushed chunk is written in the next cycle, and the sweep holds back a read of its copy then
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        queue_valid[i] <= 1'b0;
-      end
+      write_valid_q <= 1'b0;
     end else begin
-      if (retire) begin
-        queue_valid[0] <= queue_valid[1];
-        queue_chunk[0] <= queue_chunk[1];
-        queue_end[0] <= queue_end[1];
-        queue_pass[0] <= queue_pass[1];
-        queue_copy[0] <= queue_copy[1];
-        queue_word[0] <= queue_word[1];
-        queue_data[0] <= queue_data[1];
-        queue_records[0] <= queue_records[1];
-        queue_valid[1] <= 1'b0;
-      end
-      if (push) begin
-        if (!queue_valid[0] || (retire && !queue_valid[1])) begin
-          queue_valid[0] <= 1'b1;
-          queue_chunk[0] <= push_chunk;
-          queue_end[0] <= push_end;
-          queue_pass[0] <= push_pass;
-          queue_copy[0] <= push_copy;
-          queue_word[0] <= push_word;
-          queue_data[0] <= push_data;
-          queue_records[0] <= push_records;
-        end else begin
-          queue_valid[1] <= 1'b1;
-          queue_chunk[1] <= push_chunk;
-          queue_end[1] <= push_end;
-          queue_pass[1] <= push_pass;
-          queue_copy[1] <= push_copy;
-          queue_word[1] <= push_word;
-          queue_data[1] <= push_data;
-          queue_records[1] <= push_records;
-        end
-      end
+      write_valid_q <= push;
     end
   end
 
-  assign wrote = head_write;
-  assign wrote_pass = queue_pass[0];
-  assign ended = retire && queue_end[0];
-  assign ended_pass = queue_pass[0];
-  assign ended_records = queue_records[0];
-  assign queue_empty = !queue_valid[0];
-  assign queue_full = queue_valid[1];
-  assign queue_copy_head = queue_copy[0];
+  always_ff @(posedge clk) begin
+    if (push) begin
+      write_chunk_q <= push_chunk;
+      write_end_q <= push_end;
+      write_pass_q <= push_pass;
+      write_copy_q <= push_copy;
+      write_word_q <= push_word;
+      write_data_q <= push_data;
+      write_records_q <= push_records;
+    end
+  end
+
+  assign write_now = write_valid_q && write_chunk_q;
+  assign wrote = write_now;
+  assign wrote_pass = write_pass_q;
+  assign ended = write_valid_q && write_end_q;
+  assign ended_pass = write_pass_q;
+  assign ended_records = write_records_q;
+  assign write_pending = write_valid_q;
+  assign write_copy = write_copy_q;
 
   // macros
+  // with four lanes the second half of each copy stays idle
   logic [255:0] macro_data [4];
 
-  // with four lanes the second half of each copy stays idle
   for (genvar m = 0; m < 4; m++) begin : g_macro
     localparam logic USED = m % 2 < HALVES;
 
@@ -111,9 +83,9 @@ module torun_active_list #(
       .read_enable   (USED && read_enable && read_copy == 1'(m / 2)),
       .read_address  (read_word),
       .read_data     (macro_data[m]),
-      .write_enable  (USED && head_write && queue_copy[0] == 1'(m / 2)),
-      .write_address (queue_word[0]),
-      .write_data    (queue_data[0][(m % 2) * 256 % (LANES * 64) +: 256])
+      .write_enable  (USED && write_now && write_copy_q == 1'(m / 2)),
+      .write_address (write_word_q),
+      .write_data    (write_data_q[(m % 2) * 256 % (LANES * 64) +: 256])
     );
   end
 
@@ -129,9 +101,9 @@ module torun_active_list #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && push) begin
-      queue_room : assert (!queue_valid[1] || retire)
-        else $error("active-list write queue overflow");
+    if (rst_n && write_now && read_enable) begin
+      write_first : assert (read_copy != write_copy_q)
+        else $error("read of copy %0d while its chunk %0d waits to be written", read_copy, write_word_q);
     end
   end
 

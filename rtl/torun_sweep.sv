@@ -52,9 +52,8 @@ module torun_sweep #(
   logic                      ended;
   logic                      ended_pass;
   logic [9:0]                ended_records;
-  logic                      queue_empty;
-  logic                      queue_full;
-  logic                      queue_copy_head;
+  logic                      write_pending;
+  logic                      write_copy;
 
   logic                      lane_enable;
   logic                      chunk_valid;
@@ -136,9 +135,8 @@ module torun_sweep #(
     .ended              (ended),
     .ended_pass         (ended_pass),
     .ended_records      (ended_records),
-    .queue_empty        (queue_empty),
-    .queue_full         (queue_full),
-    .queue_copy_head    (queue_copy_head),
+    .write_pending      (write_pending),
+    .write_copy         (write_copy),
     .lane_enable        (lane_enable),
     .chunk_valid        (chunk_valid),
     .chunk_first        (chunk_first),
@@ -200,9 +198,8 @@ module torun_sweep #(
     .ended         (ended),
     .ended_pass    (ended_pass),
     .ended_records (ended_records),
-    .queue_empty   (queue_empty),
-    .queue_full    (queue_full),
-    .queue_copy_head (queue_copy_head)
+    .write_pending (write_pending),
+    .write_copy    (write_copy)
   );
 
   torun_winding #(

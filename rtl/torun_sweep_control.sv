@@ -34,9 +34,8 @@ module torun_sweep_control #(
   input  logic                   ended,
   input  logic                   ended_pass,
   input  logic [9:0]             ended_records,
-  input  logic                   queue_empty,
-  input  logic                   queue_full,
-  input  logic                   queue_copy_head,
+  input  logic                   write_pending,
+  input  logic                   write_copy,
 
   // lanes, read and step stages
   output logic                   lane_enable,
@@ -235,9 +234,9 @@ module torun_sweep_control #(
   assign source = !issue_seq[0];
   assign source_chunks = 7'((11'(written_records_q[source]) + 11'd7) >> 3);
   assign source_last_count = 4'(((written_records_q[source] - 10'd1) & 10'd7) + 10'd1);
-  // a full write queue takes the cycle from a read of its head's copy, so it never overflows
+  // a chunk waiting to be written takes the cycle from a read of its copy
   assign source_ready = issue_chunk < written_q[source]
-                        && !(queue_full && queue_copy_head == (issue_chunk[0] ^ issue_seq[0]));
+                        && !(write_pending && write_copy == (issue_chunk[0] ^ issue_seq[0]));
   assign source_complete = written_done_q[source];
   assign chunk_is_last = source_complete && issue_chunk + 7'd1 == source_chunks;
 
@@ -762,7 +761,7 @@ module torun_sweep_control #(
   end
 
   // tile start
-  assign pipe_empty = !pipe_busy && queue_empty;
+  assign pipe_empty = !pipe_busy && !write_pending;
   assign tile_start = state_q == IDLE && pipe_empty && !end_pending_q && sorter_batch;
   assign tile_empty = state_q == IDLE && pipe_empty && !end_pending_q && tile_end;
   assign pass_start = tile_start || same_pass || step_pass;

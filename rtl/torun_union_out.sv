@@ -291,64 +291,81 @@ module torun_union_out #(
 
   // beat forming: the queue in order, then the records of this cycle
   // an end-of-tile record closes its beat, so a beat never holds two tiles
-  logic [63:0] source [DEPTH+2];
-  logic        source_end [DEPTH+2];
-  logic        source_bounded [DEPTH+2];
-  logic [15:0] source_stamp [DEPTH+2];
-  logic [4:0]  source_count;
+  logic [63:0] source [2];
+  logic        source_end [2];
+  logic        source_bounded [2];
+  logic [15:0] source_stamp [2];
+  logic [2:0]  source_count;
+  logic [1:0]  record_count;
   logic [1:0]  beat_count;
+  logic [1:0]  from_queue;
+  logic [1:0]  from_records;
   logic        beat_offer;
   logic [127:0] beat_data;
   logic [1:0]  beat_end;
+  logic [2:0]  queue_read_q;
+  logic [2:0]  queue_write_q;
 
   always_comb begin
-    for (int i = 0; i < DEPTH + 2; i++) begin
-      source[i] = '0;
-      source_end[i] = 1'b0;
-      source_bounded[i] = 1'b0;
-      source_stamp[i] = '0;
+    logic [2:0] next_read;
+    next_read = queue_read_q + 3'd1;
+    record_count = 2'(record_valid_q[0]) + 2'(record_valid_q[1]);
+    source[0] = queue_q[queue_read_q];
+    source_end[0] = queue_end_q[queue_read_q];
+    source[1] = queue_q[next_read];
+    source_end[1] = queue_end_q[next_read];
+    source_bounded[0] = 1'b0;
+    source_bounded[1] = 1'b0;
+    source_stamp[0] = record_stamp_q[0];
+    source_stamp[1] = record_stamp_q[1];
+    if (queue_count_q == '0) begin
+      source[0] = record_q[0];
+      source_end[0] = record_end_q[0];
+      source[1] = record_q[1];
+      source_end[1] = record_end_q[1];
+      source_bounded[0] = record_bounded_q[0];
+      source_bounded[1] = record_bounded_q[1];
+    end else if (queue_count_q == 4'd1) begin
+      source[1] = record_q[0];
+      source_end[1] = record_end_q[0];
     end
-    for (int i = 0; i < DEPTH; i++) begin
-      if (4'(i) < queue_count_q) begin
-        source[i] = queue_q[i];
-        source_end[i] = queue_end_q[i];
-      end
-    end
-    source_count = 5'(queue_count_q);
-    for (int s = 0; s < 2; s++) begin
-      if (record_valid_q[s]) begin
-        source[4'(source_count)] = record_q[s];
-        source_end[4'(source_count)] = record_end_q[s];
-        source_bounded[4'(source_count)] = record_bounded_q[s] && queue_count_q == '0;
-        source_stamp[4'(source_count)] = record_stamp_q[s];
-        source_count = source_count + 5'd1;
-      end
-    end
+    source_count = queue_count_q > 4'd1 ? 3'd2 : 3'(queue_count_q) + 3'(record_count);
   end
 
   always_comb begin
     beat_offer = !skid_valid_q && source_count != '0;
     if (!beat_offer) begin
       beat_count = 2'd0;
-    end else if (source_count == 5'd1 || source_end[0]) begin
+    end else if (source_count == 3'd1 || source_end[0]) begin
       beat_count = 2'd1;
     end else begin
       beat_count = 2'd2;
     end
     beat_data = {beat_count == 2'd2 ? source[1] : 64'd0, source[0]};
     beat_end = {beat_count == 2'd2 && source_end[1], source_end[0]};
+    from_queue = queue_count_q < 4'(beat_count) ? 2'(queue_count_q) : beat_count;
+    from_records = beat_count - from_queue;
   end
 
-  assign queue_count_next = 4'(source_count - 5'(beat_count));
+  assign queue_count_next = queue_count_q + 4'(record_count) - 4'(beat_count);
 
+  // the records of this cycle that the beat did not take are queued
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count_q <= '0;
+      queue_read_q <= '0;
+      queue_write_q <= '0;
     end else begin
       queue_count_q <= queue_count_next;
-      for (int i = 0; i < DEPTH; i++) begin
-        queue_q[i] <= source[i + 32'(beat_count)];
-        queue_end_q[i] <= source_end[i + 32'(beat_count)];
+      queue_read_q <= queue_read_q + 3'(from_queue);
+      queue_write_q <= queue_write_q + 3'(record_count - from_records);
+      if (record_count > from_records) begin
+        queue_q[queue_write_q] <= from_records == 2'd0 ? record_q[0] : record_q[1];
+        queue_end_q[queue_write_q] <= from_records == 2'd0 ? record_end_q[0] : record_end_q[1];
+      end
+      if (record_count == 2'd2 && from_records == 2'd0) begin
+        queue_q[queue_write_q + 3'd1] <= record_q[1];
+        queue_end_q[queue_write_q + 3'd1] <= record_end_q[1];
       end
     end
   end

@@ -32,7 +32,7 @@ $(OUT)/cfg_port/Vcfg_port_tb: $(CFG_SOURCES)
 
 cfg_port: $(OUT)/cfg_port/Vcfg_port_tb
 	for seed in $(SEEDS); do \
-		$< +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed | grep -q "^PASS" || exit 1; \
+		$< +seed=$$seed +phase=$$((seed * 7919)) +verilator+rand+reset+2 +verilator+seed+$$seed | grep -q "^PASS" || exit 1; \
 	done
 	@echo "cfg_port: PASS for seeds $(SEEDS)"
 

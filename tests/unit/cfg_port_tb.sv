@@ -119,13 +119,17 @@ module cfg_port_tb;
   always #(CLK_HALF) clk = !clk;
 
   initial begin
-    #($urandom_range(19999));
+    int unsigned phase;
+    if (!$value$plusargs("phase=%d", phase)) phase = 7000;
+    #(phase % 20000);
     forever #(CFG_HALF) cfg_clk = !cfg_clk;
   end
 
   // acknowledge monitor
   // An acknowledge may still leave in the first cfg_clk cycles after a reset
-  // pin falls, before the reset has crossed, so each window opens late.
+  // pin falls, before the reset has crossed, so each window opens late. For
+  // the core reset that is three cfg_clk cycles after the core-in-reset flag
+  // rises, and the flag rises three clk cycles after the pin falls.
   always @(posedge cfg_clk) begin
     if (cfg_ack) begin
       acks++;
@@ -234,7 +238,7 @@ module cfg_port_tb;
     core_reset_seen = 1'b1;
     fork
       begin
-        #70000;
+        #(3 * 2 * CFG_HALF + 3 * 2 * CLK_HALF + 1.0);
         core_reset_window = 1'b1;
       end
     join_none

@@ -357,16 +357,13 @@ module torun_insert_sorter (
     end
   end
 
-  start_order : assert property (@(posedge clk) disable iff (!rst_n)
-    !(accept_edge && tile_started_q) || edge_data[9:0] >= last_y_q);
-
-  pop_when_ready : assert property (@(posedge clk) disable iff (!rst_n)
-    !head_pop || head_valid);
-
-  no_overfill : assert property (@(posedge clk) disable iff (!rst_n)
-    !d_valid_q || !valid_q[DEPTH - 1]);
-
-  no_shift_in_load : assert property (@(posedge clk) disable iff (!rst_n)
-    !shift_q || !(d_valid_q || insert_done_q));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      start_order : assert (!(accept_edge && tile_started_q) || edge_data[9:0] >= last_y_q);
+      pop_when_ready : assert (!head_pop || head_valid);
+      no_overfill : assert (!d_valid_q || !valid_q[DEPTH - 1]);
+      no_shift_in_load : assert (!shift_q || !(d_valid_q || insert_done_q));
+    end
+  end
 
 endmodule

@@ -24,7 +24,7 @@ module insert_sorter_tb;
   logic        token_take = 1'b0;
 
   // stream of one tile: records, then the token
-  typedef struct {
+  typedef struct packed {
     bit        token;
     bit [63:0] data;
   } item_t;
@@ -157,7 +157,7 @@ module insert_sorter_tb;
     // batches: equal starts, at most DEPTH each, sorted stably
     for (int unsigned i = 0; i < edges.size(); i++) begin
       record = edges[i];
-      stimulus.push_back('{token: 1'b0, data: record});
+      stimulus.push_back({1'b0, record});
       batch.push_back(record);
       if (i + 1 == edges.size() || edges[i + 1][9:0] != record[9:0] || batch.size() == DEPTH) begin
         // stable insertion sort
@@ -178,7 +178,7 @@ module insert_sorter_tb;
         batch.delete();
       end
     end
-    stimulus.push_back('{token: 1'b1, data: {51'd0, 1'(tile % 5 == 4), 12'(edges.size())}});
+    stimulus.push_back({1'b1, 51'd0, 1'(tile % 5 == 4), 12'(edges.size())});
     expected_tokens.push_back({1'(tile % 5 == 4), 12'(edges.size())});
   endtask
 

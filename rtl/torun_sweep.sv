@@ -96,8 +96,7 @@ module torun_sweep #(
   logic [LANES-1:0]          inverted;
   logic [LANES-1:0]          swap_left;
   logic                      pair_load;
-  logic                      bound_clear;
-  logic [LANES*11-1:0]       bound_mins;
+  logic [LANES*11-1:0]       bounds;
 
   logic                      end_valid;
   logic [63:0]               end_record;
@@ -163,8 +162,7 @@ module torun_sweep #(
     .swap_allowed       (swap_allowed),
     .inverted           (inverted),
     .pair_load          (pair_load),
-    .bound_clear        (bound_clear),
-    .bound_mins         (bound_mins),
+    .bounds             (bounds),
     .end_valid          (end_valid),
     .end_record         (end_record),
     .end_accept         (end_accept),
@@ -268,8 +266,7 @@ module torun_sweep #(
       .pair_load        (pair_load),
       .pair_record      (pair_records[i * 64 +: 64]),
       .pair_x           (pair_xs[i * 28 +: 28]),
-      .bound_clear      (bound_clear),
-      .bound_min        (bound_mins[i * 11 +: 11])
+      .bound            (bounds[i * 11 +: 11])
     );
   end
 

@@ -68,8 +68,7 @@ module torun_sweep_control #(
   output logic [LANES-1:0]       swap_allowed,
   input  logic [LANES-1:0]       inverted,
   output logic                   pair_load,
-  output logic                   bound_clear,
-  input  logic [LANES*11-1:0]    bound_mins,
+  input  logic [LANES*11-1:0]    bounds,
 
   // union output
   output logic                   end_valid,
@@ -633,7 +632,7 @@ module torun_sweep_control #(
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      bound_tree[0][i] = bound_mins[i * 11 +: 11];
+      bound_tree[0][i] = bounds[i * 11 +: 11];
     end
     for (int level = 0; level < LEVELS; level++) begin
       for (int i = 0; i < LANES; i++) begin
@@ -647,7 +646,25 @@ module torun_sweep_control #(
     lane_bound_min = bound_tree[LEVELS][0];
   end
 
-  assign bound_clear = slot_valid_q[7] && slot_tail_q[7];
+  // smallest crossing bound of the pass, complete when its tail is in the last slot
+  logic        tail_done;
+  logic [10:0] chunk_bound_q;
+  logic [10:0] running_bound_q;
+  logic [10:0] final_bound;
+
+  assign tail_done = slot_valid_q[7] && slot_tail_q[7];
+  assign final_bound = chunk_bound_q < running_bound_q ? chunk_bound_q : running_bound_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_bound_q <= 11'd1024;
+      running_bound_q <= 11'd1024;
+    end else if (advance) begin
+      chunk_bound_q <= lane_bound_min;
+      running_bound_q <= tail_done ? 11'd1024 : final_bound;
+    end
+  end
+
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -675,9 +692,9 @@ module torun_sweep_control #(
           end
           records_q <= (pass_end ? 10'd0 : records_q) + 10'(order_count_q);
         end
-        if (bound_clear) begin
+        if (tail_done) begin
           summary_valid_q <= 1'b1;
-          summary_bound_q <= lane_bound_min;
+          summary_bound_q <= final_bound;
           summary_seq_q <= slot_seq_q[7];
         end
       end
@@ -704,6 +721,7 @@ module torun_sweep_control #(
   logic       sorter_batch;
   logic       result_current;
   logic       summary_current;
+  logic [10:0] pass_bound;
   logic       tile_start;
   logic       tile_empty;
   logic       pipe_empty;
@@ -719,7 +737,7 @@ module torun_sweep_control #(
   assign start_gap = next_start - 11'(pass_y_q);
 
   always_comb begin
-    step = summary_bound_q;
+    step = pass_bound;
     if (end_gap < step) begin
       step = end_gap;
     end
@@ -732,7 +750,9 @@ module torun_sweep_control #(
   end
 
   assign result_current = result_ended_q && result_seq_q == pass_seq_q;
-  assign summary_current = summary_valid_q && summary_seq_q == pass_seq_q && result_current;
+  assign summary_current = result_current && (summary_valid_q && summary_seq_q == pass_seq_q
+                                               || tail_done && slot_seq_q[7] == pass_seq_q);
+  assign pass_bound = summary_valid_q && summary_seq_q == pass_seq_q ? summary_bound_q : final_bound;
   assign pass_dirty = dirty_q || (result_current && result_dirty_q);
   // a pass known to have an inverted pair is followed at once, even in the cycle of its tail
   assign decide = state_q == WAIT && !overflow_q;
@@ -756,7 +776,7 @@ module torun_sweep_control #(
       new_y = pass_y_q + step[9:0];
       new_y_prev = pass_y_q;
       new_apply = 1'b1;
-      new_merge_ok = step < summary_bound_q;
+      new_merge_ok = step < pass_bound;
     end
   end
 

@@ -52,8 +52,7 @@ module torun_sweep_lane #(
   output logic [63:0]          pair_record,
   output logic [27:0]          pair_x,
 
-  input  logic                 bound_clear,
-  output logic [10:0]          bound_min
+  output logic [10:0]          bound
 );
 
   // active record: x_end 15:0, y_end 25:16, slope 52:26, sign 53, join 63:54
@@ -240,15 +239,12 @@ module torun_sweep_lane #(
 
   torun_solver u_solver (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .advance     (1'b1),
     .pair_valid  (pair_valid),
     .left_slope  (left_record[52:26]),
     .left_x      (left_x),
     .right_slope (order_record_q[52:26]),
     .right_x     (order_x_q),
-    .clear       (bound_clear),
-    .bound_min   (bound_min)
+    .bound       (bound)
   );
 
 endmodule

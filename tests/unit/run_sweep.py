@@ -125,9 +125,28 @@ def random_case(seed):
                                    mixed=rng.random() < 0.5, grid=rng.choice([None, None, 10, 20]))
 
 
+def throughput_case(edges):
+    """Tall leaning quadrilaterals like the sustained workload, giving about EDGES active edges."""
+    rng = random.Random(7000 + edges)
+    stream = make_cases.Stream()
+    for _ in range(edges // 2):
+        left = rng.randint(0, 30000)
+        width = rng.randint(200, 3000)
+        bottom = rng.randint(0, 60)
+        top = rng.randint(960, 1023)
+        lean = rng.randint(-400, 400)
+        twist = rng.randint(-150, 150)
+        points = [(left, bottom), (left + width, bottom),
+                  (left + width + lean + twist, top), (left + lean, top)]
+        stream.polygon([(min(max(x, 0), 65535), y) for x, y in points])
+    stream.end_tile("throughput %d" % edges)
+    return stream
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("cases", nargs="*", help="case names from tests/cases, or random:SEED")
+    parser.add_argument("cases", nargs="*",
+                        help="case names from tests/cases, random:SEED or throughput:EDGES")
     parser.add_argument("--ready", type=int, default=0, help="percent of cycles with union_ready high, 0 for always")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "sweep"))
@@ -140,6 +159,8 @@ def main(argv):
         os.makedirs(directory, exist_ok=True)
         if name.startswith("random:"):
             tiles = model.decode_beats(random_case(int(name.split(":")[1])).beats())
+        elif name.startswith("throughput:"):
+            tiles = model.decode_beats(throughput_case(int(name.split(":")[1])).beats())
         else:
             tiles = model.decode_beats(model.read_hex(os.path.join(ROOT, "tests", "cases", name + ".in.hex")))
         expected = stimulus(tiles, directory)

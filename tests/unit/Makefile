@@ -1,4 +1,4 @@
-# unit benches of the register port and the insertion sorter
+# unit benches of the register port, the insertion sorter and the clock gate
 # make -C tests/unit [SEEDS="1 2 3"]
 
 ROOT := $(abspath ../..)
@@ -16,9 +16,9 @@ SORTER_SOURCES := $(ROOT)/tests/unit/insert_sorter_tb.sv \
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal --x-initial unique --x-assign unique
 
-.PHONY: all cfg_port cfg_port_icarus insert_sorter lint clean
+.PHONY: all cfg_port cfg_port_icarus insert_sorter clock_gate lint clean
 
-all: lint cfg_port cfg_port_icarus insert_sorter
+all: lint cfg_port cfg_port_icarus insert_sorter clock_gate
 
 lint:
 	for module in torun_sync torun_reset_sync torun_cfg_port torun_registers torun_insert_sorter; do \
@@ -50,6 +50,17 @@ insert_sorter: $(OUT)/insert_sorter/Vinsert_sorter_tb
 		$< +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed | grep -q "^PASS" || exit 1; \
 	done
 	@echo "insert_sorter: PASS for seeds $(SEEDS)"
+
+GATE_SOURCES := $(ROOT)/tests/unit/clock_gate_tb.sv \
+	$(ROOT)/rtl/torun_clock_gate.sv \
+	$(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv
+
+clock_gate: $(GATE_SOURCES)
+	mkdir -p $(OUT)/clock_gate
+	verilator --binary --timing -Wno-fatal -Mdir $(OUT)/clock_gate --top-module clock_gate_tb $(GATE_SOURCES)
+	$(OUT)/clock_gate/Vclock_gate_tb | grep "^PASS"
+	iverilog -g2012 -o $(OUT)/clock_gate_tb.vvp $(GATE_SOURCES)
+	vvp -n $(OUT)/clock_gate_tb.vvp | grep "^PASS"
 
 clean:
 	rm -rf $(OUT)

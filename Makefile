@@ -62,7 +62,7 @@ $(LAYOUTS)/2_floorplan.def: $(SYNTH)/torun_pbe.v $(FLOW)/outline.mk constraints/
 	$(call save_layout,2_floorplan)
 
 place: $(LAYOUTS)/3_place.def
-$(LAYOUTS)/3_place.def: $(LAYOUTS)/2_floorplan.def flow/scan_stitch.tcl
+$(LAYOUTS)/3_place.def: $(LAYOUTS)/2_floorplan.def flow/scan_stitch.tcl flow/place_repair.tcl
 	$(ORFS) do-place
 	$(call save_layout,3_3_place_gp)
 	$(call save_layout,3_place)
@@ -90,3 +90,4 @@ include tb/bench.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+include tools/equiv.mk

@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

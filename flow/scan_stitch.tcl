@@ -143,7 +143,8 @@ dict for {chain insts} [lsort -stride 2 -integer -index 0 $chains] {
 }
 close $record
 
-# scan_en tree: leaf buffers for 24 enables each, then levels of 24 until one root remains at the port
+# scan_en tree: leaf buffers for 24 enables each, then levels of 24 until one root remains at the port.
+# Timing repair sees scan_en as a constant and would take the tree apart, so it is kept from touching it.
 proc cluster {iterms size} {
     set points [lmap iterm $iterms { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
     set columns [expr {max(1, int(ceil(sqrt([llength $points] / double($size)))))}]
@@ -180,6 +181,7 @@ foreach inst [$block getInsts] {
 }
 
 set level 0
+set tree {}
 set tree_master [$db findMaster BUFx4_ASAP7_75t_L]
 while {[llength $sinks] > 1} {
     set drivers {}
@@ -193,6 +195,7 @@ while {[llength $sinks] > 1} {
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm Y] connect $net
+        lappend tree $buffer $net
         foreach point $group {
             set iterm [lindex $point 0]
             $iterm disconnect
@@ -204,6 +207,9 @@ while {[llength $sinks] > 1} {
     }
     set sinks $drivers
     incr level
+}
+foreach object $tree {
+    $object setDoNotTouch 1
 }
 
 # the port buffer that fed the enables before is left without loads

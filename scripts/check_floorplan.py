@@ -14,6 +14,7 @@ SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 EDGE_MACRO = "fakeram_256x64"
 ACTIVE_MACRO = "fakeram7_64x256"
 PLACED_UTILIZATION_LIMIT = 0.75
+SLVT_LIMIT = 0.35
 ENABLE_FANOUT_LIMIT = 32
 TOLERANCE = 0.01
 OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L"}
@@ -163,6 +164,9 @@ def check_outline(check, layout, settings, sizes, classes):
     widened = core[2] - core[0] <= float(settings["FLOORPLAN_LEAST_WIDTH"]) + 0.5
     check.expect(abs(start - target) <= TOLERANCE or (start < target and widened), "starting utilization",
                  f"{100 * start:.1f}% of the core from the netlist, target {100 * target:g}%" + (" (core set by the macro row)" if widened else ""))
+    logic = [master for master, _ in layout.components.values() if classes[master] != "BLOCK" and not re.match(r"(TAPCELL|FILLER|DECAP)", master)]
+    fast = sum(1 for master in logic if master.endswith("_SL"))
+    check.expect(fast <= SLVT_LIMIT * len(logic), "SLVT share", f"{100 * fast / max(1, len(logic)):.1f}% of {len(logic)} cells, at most {100 * SLVT_LIMIT:g}%")
     check.expect(placed <= PLACED_UTILIZATION_LIMIT, "placed utilization", f"{100 * placed:.1f}%, at most {100 * PLACED_UTILIZATION_LIMIT:g}%")
     return core
 
@@ -286,6 +290,22 @@ def check_chains(check, layout, chains_path, settings):
                 found.add(owner)
         return found
 
+    def following(net, chain, seen):
+        """The next register of a chain, or its end, through the buffers and inverters that repair adds."""
+        frontier = [net]
+        for _ in range(6):
+            ahead = []
+            for wire in frontier:
+                if ("PIN", f"scan_out[{chain}]") in layout.nets.get(wire, []):
+                    return wire, True
+                for owner, pin in sinks(wire):
+                    if pin == "SI" and owner in scan and owner not in seen:
+                        return owner, False
+                    if pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(owner, "")):
+                        ahead.append(layout.net_of.get((owner, "Y")))
+            frontier = [wire for wire in ahead if wire]
+        return None, False
+
     recorded = {}
     for line in open(chains_path):
         words = line.split()
@@ -295,19 +315,13 @@ def check_chains(check, layout, chains_path, settings):
     traced, faults = {}, []
     for port in sorted((name for name in layout.pins if name.startswith("scan_in")), key=lambda name: int(re.sub(r"\D", "", name))):
         chain = int(re.sub(r"\D", "", port))
-        net, order, seen = layout.net_of.get(("PIN", port)), [], set()
-        while net is not None and ("PIN", f"scan_out[{chain}]") not in layout.nets.get(net, []):
-            following = None
-            for owner, pin in sinks(net):
-                if pin == "SI" and owner in scan and owner not in seen:
-                    order.append(owner)
-                    seen.add(owner)
-                    following = layout.net_of.get((owner, "QN"))
-                    break
-                if pin == "A" and masters.get(owner, "").startswith("BUF"):
-                    following = layout.net_of.get((owner, "Y"))
-            net = following
-        if net is None:
+        net, order, ended = layout.net_of.get(("PIN", port)), [], False
+        while net is not None and not ended:
+            net, ended = following(net, chain, set(order))
+            if net is not None and not ended:
+                order.append(net)
+                net = layout.net_of.get((net, "QN"))
+        if not ended:
             faults.append(f"{port} does not reach scan_out[{chain}]")
         traced[chain] = order
 

@@ -136,6 +136,7 @@ module torun_sweep_control #(
   // pipeline slots, input side
   logic             slot_valid_q [STAGES];
   logic             slot_tail_q  [STAGES];
+  logic             slot_end_q   [STAGES];
   logic [LANES-1:0] slot_mask_q  [STAGES];
   logic             slot_last_q  [STAGES];
   logic             slot_first_q [STAGES];
@@ -243,6 +244,7 @@ module torun_sweep_control #(
   logic             issue;
   logic             issue_read;
   logic             issue_tail;
+  logic             issue_end;
   logic [LANES-1:0] issue_mask;
   logic             issue_last;
   logic             issuing;
@@ -273,6 +275,10 @@ module torun_sweep_control #(
       end
     end
   end
+
+  // a pass that neither removes nor merges records keeps its chunks aligned, so its last chunk
+  // ends it without a tail cycle
+  assign issue_end = issue_tail || (issue_read && issue_last && !issue_apply && !issue_merge_ok);
 
   assign issue = issuing
                  && (source_ready || (source_complete && (source_chunks == '0 || issue_chunk >= source_chunks)));
@@ -313,12 +319,14 @@ module torun_sweep_control #(
       for (int s = 0; s < STAGES; s++) begin
         slot_valid_q[s] <= 1'b0;
         slot_tail_q[s] <= 1'b0;
+        slot_end_q[s] <= 1'b0;
       end
     end else begin
       if (advance) begin
         for (int s = 1; s < STAGES; s++) begin
           slot_valid_q[s] <= slot_valid_q[s - 1];
           slot_tail_q[s] <= slot_tail_q[s - 1];
+          slot_end_q[s] <= slot_end_q[s - 1];
           slot_mask_q[s] <= slot_mask_q[s - 1];
           slot_last_q[s] <= slot_last_q[s - 1];
           slot_first_q[s] <= slot_first_q[s - 1];
@@ -337,6 +345,7 @@ module torun_sweep_control #(
       if (issue) begin
         slot_valid_q[0] <= 1'b1;
         slot_tail_q[0] <= issue_tail;
+        slot_end_q[0] <= issue_end;
         slot_mask_q[0] <= issue_mask;
         slot_last_q[0] <= issue_last;
         slot_first_q[0] <= issue_chunk == '0;
@@ -497,6 +506,12 @@ module torun_sweep_control #(
         realign_last_q <= 1'b1;
         residue_q <= '0;
         prev_valid_q <= 1'b0;
+      end else if (merge_slot && slot_end_q[3]) begin
+        realign_out_q <= base_end != '0;
+        realign_count_q <= 4'(base_end);
+        realign_last_q <= 1'b1;
+        residue_q <= '0;
+        prev_valid_q <= 1'b0;
       end else if (merge_slot) begin
         realign_out_q <= realign_out;
         realign_count_q <= 4'(LANES);
@@ -536,7 +551,7 @@ module torun_sweep_control #(
       if (realign_out_q) begin
         out_index_q <= out_index_q + 7'd1;
       end
-      if (slot_valid_q[4] && slot_tail_q[4]) begin
+      if (slot_valid_q[4] && slot_end_q[4]) begin
         out_index_q <= '0;
       end
     end
@@ -652,7 +667,7 @@ module torun_sweep_control #(
   logic [10:0] running_bound_q;
   logic [10:0] final_bound;
 
-  assign tail_done = slot_valid_q[7] && slot_tail_q[7];
+  assign tail_done = slot_valid_q[7] && slot_end_q[7];
   assign final_bound = chunk_bound_q < running_bound_q ? chunk_bound_q : running_bound_q;
 
   always_ff @(posedge clk) begin
@@ -756,7 +771,7 @@ module torun_sweep_control #(
   assign pass_dirty = dirty_q || (result_current && result_dirty_q);
   // a pass known to have an inverted pair is followed at once, even in the cycle of its tail
   assign decide = state_q == WAIT && !overflow_q;
-  assign same_pass = (decide || (state_q == ISSUE && issue_tail && !overflow_q)) && pass_dirty
+  assign same_pass = (decide || (state_q == ISSUE && issue && issue_end && !overflow_q)) && pass_dirty
                      || decide && summary_current && heads_at_y;
   assign finish_tile = decide && !pass_dirty && !heads_at_y && summary_current && result_records_q == '0
                        && no_more_edges;
@@ -801,7 +816,7 @@ module torun_sweep_control #(
     end else begin
       if (issue) begin
         issue_chunk_q <= issue_chunk_q + 7'd1;
-        if (issue_tail) begin
+        if (issue_end) begin
           state_q <= WAIT;
         end
       end
@@ -932,6 +947,10 @@ module torun_sweep_control #(
       if (slot_valid_q[0]) begin
         slot_moves : assert (advance)
           else $error("read data arrived while the sweep was stalled");
+      end
+      if (merge_slot && slot_end_q[3]) begin
+        aligned_end : assert (residue_q == '0 && !merge)
+          else $error("a pass without tail ended with %0d records left to realign", residue_q);
       end
       if (head_pop && state_q != DRAIN) begin
         merge_in_order : assert (head_record[9:0] >= pass_y_q)

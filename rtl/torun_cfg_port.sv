@@ -33,8 +33,8 @@ module torun_cfg_port (
   logic        done;
 
   // core crossings
-  // Both synchronizers leave reset at 1, so that after a port reset nothing is
-  // taken until the core is seen out of reset with its acknowledge low.
+  // both synchronizers leave reset at 1, so that after a port reset nothing is
+  // taken until the core is seen out of reset with its acknowledge low
   torun_sync #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
@@ -67,7 +67,7 @@ module torun_cfg_port (
     end
   end
 
-  // a request dropped by a core reset was never acknowledged, so it is taken again
+  // only an acknowledge clears this, so a request dropped by a core reset is taken again
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       take_ok_q <= 1'b1;

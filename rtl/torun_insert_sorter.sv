@@ -23,8 +23,8 @@ module torun_insert_sorter (
 
   localparam int unsigned DEPTH = 32;
 
-  // The key orders signed x, then the winding sign, then signed slope, then
-  // y_end. Sign bits are inverted so that one unsigned compare does it.
+  // the key orders signed x, then the winding sign, then signed slope, then
+  // y_end; the sign bits are inverted so that one unsigned compare does it
   function automatic logic [65:0] sort_key(input logic [27:0] x, input logic [27:0] sign_slope, input logic [9:0] y_end);
     return {~x[27], x[26:0], sign_slope[27], ~sign_slope[26], sign_slope[25:0], y_end};
   endfunction
@@ -38,8 +38,7 @@ module torun_insert_sorter (
   endfunction
 
   // array
-  // Every entry of a batch starts on the batch scanline, so y_start is not
-  // kept in the entries.
+  // every entry of a batch starts on the batch scanline, so y_start is not kept
   logic [63:10]     record_q [DEPTH];
   logic [27:0]      x_q [DEPTH];
   logic [DEPTH-1:0] valid_q;
@@ -153,9 +152,9 @@ module torun_insert_sorter (
   end
 
   // stage b: slope times height, kept in carry-save form
-  // Only the low 28 bits of the product are kept, because x at the start
-  // scanline always fits 28 bits. The tree is written out so that the stage
-  // has five adder levels whatever the synthesis does with a multiply.
+  // only the low 28 bits of the product are kept, because x at the start
+  // scanline always fits 28 bits; the tree is written out so that the stage
+  // has five adder levels whatever synthesis does with a multiply
   assign a_slope = 28'(signed'(a_record_q[62:36]));
 
   for (genvar k = 0; k < 10; k++) begin : g_row
@@ -213,9 +212,9 @@ module torun_insert_sorter (
   end
 
   // stage d: broadcast compare
-  // The compare sees the array before the insertion of the edge one stage
-  // ahead. That edge's own compare is registered too, so stage d can correct
-  // the result without a second pass over the array.
+  // the compare sees the array before the insertion of the edge one stage
+  // ahead; the compare against that edge is registered too, so the insert
+  // stage can correct the result without a second pass over the array
   assign c_key = sort_key(c_x_q, c_record_q[63:36], c_record_q[19:10]);
   assign d_key = sort_key(d_x_q, d_record_q[63:36], d_record_q[19:10]);
 
@@ -243,7 +242,7 @@ module torun_insert_sorter (
 
   // stage e: insertion
   // previous_greater_q marks the entries behind the edge inserted in the
-  // cycle before, which moved one place back after this edge was compared.
+  // cycle before, which moved one place back after this edge was compared
   for (genvar i = 0; i < DEPTH; i++) begin : g_correct
     if (i == 0) begin : g_first
       assign d_greater[i] = previous_greater_q[i] ? d_behind_previous_q : d_greater_q[i];
@@ -254,8 +253,8 @@ module torun_insert_sorter (
     end
   end
 
-  // The array shifts for a pop one cycle later, so that head_pop only
-  // reaches the head registers and not every entry.
+  // the array shifts for a pop one cycle later, so that head_pop only
+  // reaches the head registers and not every entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       insert_done_q <= 1'b0;

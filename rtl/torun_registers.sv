@@ -67,8 +67,8 @@ module torun_registers #(
   logic [31:0] read_data;
 
   // request crossing
-  // This synchronizer has no reset, so that the read data stays held while the
-  // port still holds a request that was taken before the core reset.
+  // this synchronizer has no reset, so that the read data stay held while the
+  // port still holds a request that it took before the core reset
   torun_sync u_req_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -124,8 +124,8 @@ module torun_registers #(
     endcase
   end
 
-  // The holding register is cleared in reset only once the request has gone,
-  // because the port may be sampling it across the start of the core reset.
+  // the holding register is cleared in reset only once the request has gone,
+  // because the port may be sampling it across the start of the core reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       if (!req_synced) begin

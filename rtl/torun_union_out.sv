@@ -115,7 +115,6 @@ module torun_union_out #(
   logic        select_valid_q [2];
   logic        select_end_q   [2];
   logic [73:0] select_q       [2];
-  logic [63:0] select_raw_q   [2];
   logic        select_bounded_q [2];
   logic [15:0] select_stamp_q [2];
   logic [73:0] chosen [2];
@@ -138,18 +137,15 @@ module torun_union_out #(
     end
   end
 
-  // products of slope and distance from the end scanline, in two halves
+  // products of slope and distance from the end scanline
   logic        product_valid_q [2];
   logic        product_end_q   [2];
-  logic [63:0] product_raw_q   [2];
   logic [15:0] product_x_end_q [2];
   logic [9:0]  product_y0_q    [2];
   logic [9:0]  product_y1_q    [2];
   logic        product_sign_q  [2];
-  logic [27:0] product0_low_q  [2];
-  logic [27:0] product0_high_q [2];
-  logic [27:0] product1_low_q  [2];
-  logic [27:0] product1_high_q [2];
+  logic [27:0] product0_q      [2];
+  logic [27:0] product1_q      [2];
   logic        product_bounded_q [2];
   logic [15:0] product_stamp_q [2];
 
@@ -173,6 +169,7 @@ module torun_union_out #(
   logic [3:0]  queue_count_next;
   logic        inject;
   logic [15:0] segment_count_q;
+  logic [63:0] end_record_q;
   logic        drained;
 
   assign inject = end_valid && pending_q == '0 && room_q && !select_valid_q[0];
@@ -209,6 +206,10 @@ module torun_union_out #(
       end
       if (inject) begin
         segment_count_q <= '0;
+        end_record_q <= end_record;
+        if (end_record[13:12] == 2'b00) begin
+          end_record_q[31:16] <= segment_count_q;
+        end
       end
     end
   end
@@ -225,10 +226,6 @@ module torun_union_out #(
       select_end_q[1] <= 1'b0;
       select_q[0] <= chosen[0];
       select_q[1] <= chosen[1];
-      select_raw_q[0] <= end_record;
-      if (end_record[13:12] == 2'b00) begin
-        select_raw_q[0][31:16] <= segment_count_q;
-      end
       select_bounded_q[0] <= chosen_bounded[0] && !inject;
       select_bounded_q[1] <= chosen_bounded[1];
       select_stamp_q[0] <= stamp_q;
@@ -250,15 +247,12 @@ module torun_union_out #(
         slope = 28'(signed'(select_q[s][42:16]));
         product_valid_q[s] <= select_valid_q[s];
         product_end_q[s] <= select_end_q[s];
-        product_raw_q[s] <= select_raw_q[s];
         product_x_end_q[s] <= select_q[s][15:0];
         product_y0_q[s] <= select_q[s][62:53];
         product_y1_q[s] <= select_q[s][72:63];
         product_sign_q[s] <= select_q[s][73];
-        product0_low_q[s] <= slope * 28'(gap0[4:0]);
-        product0_high_q[s] <= slope * 28'(gap0[9:5]);
-        product1_low_q[s] <= slope * 28'(gap1[4:0]);
-        product1_high_q[s] <= slope * 28'(gap1[9:5]);
+        product0_q[s] <= slope * 28'(gap0);
+        product1_q[s] <= slope * 28'(gap1);
         product_bounded_q[s] <= select_bounded_q[s];
         product_stamp_q[s] <= select_stamp_q[s];
       end
@@ -273,12 +267,12 @@ module torun_union_out #(
       for (int s = 0; s < 2; s++) begin
         logic [27:0] x0;
         logic [27:0] x1;
-        x0 = {2'd0, product_x_end_q[s], 10'd0} - product0_low_q[s] - (product0_high_q[s] << 5);
-        x1 = {2'd0, product_x_end_q[s], 10'd0} - product1_low_q[s] - (product1_high_q[s] << 5);
+        x0 = {2'd0, product_x_end_q[s], 10'd0} - product0_q[s];
+        x1 = {2'd0, product_x_end_q[s], 10'd0} - product1_q[s];
         record_valid_q[s] <= product_valid_q[s];
         record_end_q[s] <= product_end_q[s];
         if (product_end_q[s]) begin
-          record_q[s] <= product_raw_q[s];
+          record_q[s] <= end_record_q;
         end else begin
           record_q[s] <= {2'd1, 7'd0, product_sign_q[s], product_y1_q[s], product_y0_q[s],
                           half_unit(x1), half_unit(x0)};

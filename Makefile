@@ -59,12 +59,15 @@ $(LAYOUTS)/2_floorplan.def: $(SYNTH)/torun_pbe.v $(FLOW)/outline.mk constraints/
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	$(call save_layout,2_1_floorplan)
+	$(call save_layout,2_2_floorplan_macro)
+	$(call save_layout,2_3_floorplan_tapcell)
 	$(call save_layout,2_floorplan)
 
 place: $(LAYOUTS)/3_place.def
 $(LAYOUTS)/3_place.def: $(LAYOUTS)/2_floorplan.def flow/scan_stitch.tcl flow/place_repair.tcl
 	$(ORFS) do-place
 	$(call save_layout,3_3_place_gp)
+	$(call save_layout,3_4_place_resized)
 	$(call save_layout,3_place)
 	LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_SDC=$(RESULTS)/3_place.sdc \
 	    $(call run_router,flow/report_timing.tcl,$(LAYOUTS)/3_place.timing.rpt)

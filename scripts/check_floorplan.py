@@ -293,7 +293,7 @@ def check_chains(check, layout, chains_path, settings):
     def following(net, chain, seen):
         """The next register of a chain, or its end, through the buffers and inverters that repair adds."""
         frontier = [net]
-        for _ in range(6):
+        for _ in range(16):
             ahead = []
             for wire in frontier:
                 if ("PIN", f"scan_out[{chain}]") in layout.nets.get(wire, []):

@@ -356,8 +356,17 @@ module torun_insert_sorter (
     end
   end
 
+  // checks start after two cycles of reset, because the state is random before
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       start_order : assert (!(accept_edge && tile_started_q) || edge_data[9:0] >= last_y_q);
       pop_when_ready : assert (!head_pop || head_valid);
       no_overfill : assert (!d_valid_q || !valid_q[DEPTH - 1]);

@@ -37,9 +37,18 @@ module torun_sram_edge (
     .rd_out  (rdata)
   );
 
+  // checks start after two cycles of reset, because the state is random before
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // single port
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       assert ($onehot0({load_enable, sort_enable, read_enable}))
         else $error("torun_sram_edge: two accesses in one cycle");
     end

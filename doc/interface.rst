@@ -122,7 +122,7 @@ Register port
 
 A requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid, and holds all four unchanged until it sees ``cfg_ack`` high. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle per access, and for a read ``cfg_rdata`` holds the data in that cycle. For a write ``cfg_rdata`` is 0. The requester then lowers ``cfg_req`` for at least one cycle before the next access. The port takes a new access only after it has seen ``cfg_req`` low since the last acknowledge, so a request that stays high is performed once.
 
-An access is performed in the ``clk`` domain, after the request has crossed through a synchronizer. It takes about three ``clk`` cycles and six ``cfg_clk`` cycles from the capture of the request to ``cfg_ack``. Address and write data are captured on ``cfg_clk`` when the port takes the request and are held while they cross. Read data are sampled in the ``clk`` cycle in which the access is performed.
+An access is performed in the ``clk`` domain, after the request has crossed through a synchronizer, about three ``clk`` cycles after the ``cfg_clk`` edge that takes the request. ``cfg_ack`` is high at the fourth rising edge of ``cfg_clk`` after that edge. Address and write data are captured on ``cfg_clk`` when the port takes the request and are held while they cross. Read data are sampled in the ``clk`` cycle in which the access is performed.
 
 Addresses are byte addresses, and bits 1:0 are ignored. An address that the map does not name reads as 0 and ignores writes, and so do the bits that the map does not name.
 
@@ -169,12 +169,12 @@ Reset         Minimum length                             Reason
 From the second rising edge of ``clk`` after ``rst_n`` falls until two cycles after it rises, ``vertex_ready`` and ``union_valid`` are low. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
 
 Register access and the core reset
-    While the core is in reset the register port takes no new request and holds ``cfg_ack`` low. A request that the port had taken is dropped and not acknowledged, with one exception: an access that the core performed before ``rst_n`` fell can still be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles and four ``clk`` cycles of the fall, because its acknowledge may already be crossing. When the core leaves reset, a ``cfg_req`` that is still high is taken as a new access, with the address and data present then, and is performed once and acknowledged. A write that the core had performed before its reset is undone by the reset, so every write is seen exactly once or not at all, and a read returns the values after the reset.
+    While the core is in reset the register port takes no new request and holds ``cfg_ack`` low. A request that the port had taken is dropped and not acknowledged, with one exception: an access that the core performed before ``rst_n`` fell can still be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles and four ``clk`` cycles of the fall, or one ``cfg_clk`` cycle more when a synchronizer resolves late, because its acknowledge may already be crossing. When the core leaves reset, a ``cfg_req`` that is still high is taken as a new access, with the address and data present then, and is performed once and acknowledged. A write that the core had performed before its reset is undone by the reset, so every write is seen exactly once or not at all, and a read returns the values after the reset.
 
 Register access and the register-port reset
     ``cfg_rst_n`` resets only the port: ``cfg_ack`` and ``cfg_rdata`` are 0 from the fourth rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls, and a request in flight is dropped and not acknowledged. An access that the core had started is completed in the core, so its write takes effect. The port takes no new request until the core's acknowledge of that access has returned low. A ``cfg_req`` that is high after the port's reset ends is then taken as a new access.
 
-An access in the first ``cfg_clk`` cycle after either reset ends is taken normally.
+An access raised in the first ``cfg_clk`` cycle after either reset ends is performed once and acknowledged. The port takes it at the fifth rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, or at the third after the core-in-reset flag falls, which is three ``clk`` cycles after ``rst_n`` rises.
 
 Scan
 ----

@@ -141,7 +141,7 @@ Clocking and reset
 
 ``clk`` runs the whole engine except the register port's ``cfg_clk`` side. Each lane has its own clock gate, enabled while the lane's pipeline holds a record and the sweep is not stalled. The clock gates take ``scan_en`` on their test enable. The register port crosses by a four-phase handshake: the request level crosses through ``torun_sync`` into ``clk``, the core performs the access and raises an acknowledge level, which crosses back. Address, write data and read data are held stable while they cross. A core-in-reset flag crosses into ``cfg_clk`` through ``torun_sync``.
 
-Each reset pin drives a ``torun_reset_sync`` of its own clock, whose output resets every register of the domain synchronously. The minimum reset lengths and the register port's behaviour around each reset are in the interface document.
+Each reset pin drives a ``torun_reset_sync`` of its own clock, whose output resets every register of the domain synchronously, except the core's request synchronizer. That one keeps following the port's request level through a core reset, so that the read holding register is not cleared while the port may still sample it. The minimum reset lengths and the register port's behaviour around each reset are in the interface document.
 
 Scan
 ----

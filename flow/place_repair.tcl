@@ -4,4 +4,5 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
+global_connect
 estimate_parasitics -placement

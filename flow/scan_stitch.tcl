@@ -211,6 +211,7 @@ while {[llength $sinks] > 1} {
 foreach object $tree {
     $object setDoNotTouch 1
 }
+global_connect
 
 # the port buffer that fed the enables before is left without loads
 dict for {name inst} $old_buffers {

@@ -1,10 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# rows end at the keep-out, so that neither cells nor rails enter it
+# rows end 1 um short of the keep-out, where its wire blockage starts, so that neither cells nor rails enter it
 set die [$block getDieArea]
-set keepout_lx [expr {[$die xMax] - round($::env(KEEPOUT) * $dbu)}]
-set keepout_ly [expr {[$die yMax] - round($::env(KEEPOUT) * $dbu)}]
+set keepout_lx [expr {[$die xMax] - round(($::env(KEEPOUT) + 1.0) * $dbu)}]
+set keepout_ly [expr {[$die yMax] - round(($::env(KEEPOUT) + 1.0) * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $keepout_ly || [$box xMax] <= $keepout_lx} {

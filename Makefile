@@ -94,3 +94,18 @@ include tb/bench.mk
 ci:
 	bash scripts/ci.sh
 include tools/equiv.mk
+
+# placed design against its constraints, taps, macros and grid
+PLACED_DEF := $(LAYOUTS)/3_place.def
+.PHONY: early placed-signoff check-slack check-slack-fails
+early: $(PLACED_DEF)
+	signoff run signoff/torun_pbe.toml --early $(PLACED_DEF) --out build/signoff-early
+
+placed-signoff: $(PLACED_DEF)
+	signoff run signoff/torun_pbe.toml --only placement,macros,grid -D layout=$(PLACED_DEF) --out build/signoff-placed
+
+check-slack: $(PLACED_DEF)
+	python3 scripts/check_slack.py $(LAYOUTS)/3_place.timing.rpt --stage placed
+
+check-slack-fails:
+	! python3 scripts/check_slack.py tests/cases/bad_timing.rpt --stage placed

@@ -1,9 +1,12 @@
 include = "signoff/torun_pbe.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/final/torun_pbe.def"
+
 [files]
 synth = "build/synth/torun_pbe.v"
-def = "build/flow/final/torun_pbe.def"
+def = "$layout"
 gds = "build/flow/final/torun_pbe.gds"
 
 [[mode]]

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
+        tail -25 "build/ci/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+step model-test make model-test
+step cases make cases-check
+step signoff-function signoff run signoff/torun_pbe.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench}" --out build/signoff-function
+step place make place
+step floorplan make check-floorplan
+step floorplan-fails make check-floorplan-fails
+step early make early
+step placed-slack make check-slack
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -100,6 +100,31 @@ module torun_active_list #(
     assign read_data[h * 256 +: 256] = read_copy_q ? macro_data[2 + h] : macro_data[h];
   end
 
+  // checks
+  // every word read was written since its previous read, so no pass reads a chunk before it is written
+  logic [63:0] fresh_q [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_q[0] <= '0;
+      fresh_q[1] <= '0;
+    end else begin
+      if (read_enable) begin
+        fresh_q[read_copy][read_word] <= 1'b0;
+      end
+      if (write_now) begin
+        fresh_q[write_copy_q][write_word_q] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && read_enable) begin
+      written_before_read : assert (fresh_q[read_copy][read_word])
+        else $error("word %0d of copy %0d read before it was written", read_word, read_copy);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && write_now && read_enable) begin
       write_first : assert (read_copy != write_copy_q)

@@ -42,14 +42,14 @@ module torun_solver (
     end
   end
 
-  // scanlines before the pair can cross
+  // scanlines before the pair can cross, at least one, since every step moves at least one scanline
   assign distance = 29'(x_gap) >> shift;
 
   always_comb begin
     if (!pair_valid || slope_gap_less_one[27]) begin
       bound_next = FAR;
-    end else if (x_gap < 0) begin
-      bound_next = 11'd0;
+    end else if (x_gap < 0 || distance == '0) begin
+      bound_next = 11'd1;
     end else if (distance >= 29'(FAR)) begin
       bound_next = FAR;
     end else begin

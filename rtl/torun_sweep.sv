@@ -157,7 +157,6 @@ module torun_sweep #(
     .order_select       (order_select),
     .residue_select     (residue_select),
     .residue_load       (residue_load),
-    .order_records      (order_records),
     .pair_valid         (pair_valid),
     .swap_allowed       (swap_allowed),
     .inverted           (inverted),

@@ -63,7 +63,6 @@ module torun_sweep_control #(
   output logic                   residue_load,
 
   // lanes, compare and swap
-  input  logic [LANES*64-1:0]    order_records,
   output logic [LANES-1:0]       pair_valid,
   output logic [LANES-1:0]       swap_allowed,
   input  logic [LANES-1:0]       inverted,
@@ -191,7 +190,11 @@ module torun_sweep_control #(
   logic [15:0]      tile_count_q;
   logic             end_pending_q;
 
-  logic pipe_busy;
+  logic             pipe_busy;
+  logic             capture;
+  logic             pass_dirty_now;
+  logic [9:0]       pass_end_min_now;
+  logic [9:0]       pass_records_now;
 
   always_comb begin
     pipe_busy = pair_valid_q;
@@ -205,6 +208,7 @@ module torun_sweep_control #(
 
   // the pass that issues in this cycle, a new one when a decision launches it at once
   logic             launch;
+  logic             pass_dirty;
   logic [1:0]       issue_seq;
   logic [6:0]       issue_chunk;
   logic [9:0]       issue_y;
@@ -278,7 +282,7 @@ module torun_sweep_control #(
 
   // a pass that neither removes nor merges records keeps its chunks aligned, so its last chunk
   // ends it without a tail cycle
-  assign issue_end = issue_tail || (issue_read && issue_last && !issue_apply && !issue_merge_ok);
+  assign issue_end = issue_tail || (issue_read && issue_last && (launch ? pass_dirty : !pass_apply_q && !pass_merge_ok_q));
 
   assign issue = issuing
                  && (source_ready || (source_complete && (source_chunks == '0 || issue_chunk >= source_chunks)));
@@ -491,6 +495,49 @@ module torun_sweep_control #(
     end
   end
 
+  // smallest end scanline of the list, taken from the records that stay and the merged edge
+  logic [9:0] end_tree [LEVELS+1][LANES];
+  logic [9:0] chunk_end_min_q;
+  logic [9:0] merged_end_q;
+  logic [9:0] end_min_next;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      end_tree[0][i] = merge_slot && alive[i] ? x_records[i * 64 + 16 +: 10] : 10'h3FF;
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i < LANES; i++) begin
+        end_tree[level + 1][i] = end_tree[level][i];
+      end
+      for (int i = 0; i < (LANES >> (level + 1)); i++) begin
+        end_tree[level + 1][i] = end_tree[level][2 * i] < end_tree[level][2 * i + 1]
+                                 ? end_tree[level][2 * i] : end_tree[level][2 * i + 1];
+      end
+    end
+  end
+
+  always_comb begin
+    end_min_next = capture ? 10'h3FF : end_min_q;
+    if (chunk_end_min_q < end_min_next) begin
+      end_min_next = chunk_end_min_q;
+    end
+    if (merged_end_q < end_min_next) begin
+      end_min_next = merged_end_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_end_min_q <= 10'h3FF;
+      merged_end_q <= 10'h3FF;
+      end_min_q <= 10'h3FF;
+    end else if (advance) begin
+      chunk_end_min_q <= end_tree[LEVELS][0];
+      merged_end_q <= merge ? head_entry[25:16] : 10'h3FF;
+      end_min_q <= end_min_next;
+    end
+  end
+
   // realignment control, registered with the merge registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -600,7 +647,7 @@ module torun_sweep_control #(
   assign push_pass = pair_push ? pair_seq_q[0] : slot_seq_q[5][0];
   assign push_copy = pair_index_q[0] ^ pair_seq_q[0] ^ 1'b1;
   assign push_word = pair_index_q[5:0];
-  assign push_records = records_q;
+  assign push_records = pair_push && pair_last_q ? result_records_q : pass_records_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -618,30 +665,8 @@ module torun_sweep_control #(
   end
 
   // results of the pass, collected at the compare stage
-  logic [9:0] order_end_min;
 
-  logic [9:0] end_tree [LEVELS+1][LANES];
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      end_tree[0][i] = order_mask[i] ? order_records[i * 64 + 16 +: 10] : 10'h3FF;
-    end
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int i = 0; i < LANES; i++) begin
-        end_tree[level + 1][i] = end_tree[level][i];
-      end
-      for (int i = 0; i < (LANES >> (level + 1)); i++) begin
-        end_tree[level + 1][i] = end_tree[level][2 * i] < end_tree[level][2 * i + 1]
-                                 ? end_tree[level][2 * i] : end_tree[level][2 * i + 1];
-      end
-    end
-    order_end_min = end_tree[LEVELS][0];
-  end
-
-  logic pass_end;
   logic [10:0] lane_bound_min;
-
-  assign pass_end = push && push_end;
 
   logic [10:0] bound_tree [LEVELS+1][LANES];
 
@@ -681,31 +706,31 @@ module torun_sweep_control #(
   end
 
 
+  // results of the pass, complete in the compare cycle of its last slot
+  assign capture = slot_valid_q[5] && slot_end_q[5];
+  assign pass_dirty_now = dirty_q || (arrival && any_inverted);
+  assign pass_end_min_now = end_min_q;
+  assign pass_records_now = records_q + (arrival ? 10'(order_count_q) : 10'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dirty_q <= 1'b0;
-      end_min_q <= 10'h3FF;
       records_q <= '0;
       result_ended_q <= 1'b0;
       summary_valid_q <= 1'b0;
     end else begin
       if (advance) begin
-        if (pass_end) begin
+        if (capture) begin
           result_ended_q <= 1'b1;
-          result_seq_q <= pair_push ? pair_seq_q : slot_seq_q[5];
-          result_dirty_q <= dirty_q;
-          result_end_min_q <= end_min_q;
-          result_records_q <= records_q;
+          result_seq_q <= slot_seq_q[5];
+          result_dirty_q <= pass_dirty_now;
+          result_end_min_q <= pass_end_min_now;
+          result_records_q <= pass_records_now;
           dirty_q <= 1'b0;
-          end_min_q <= 10'h3FF;
           records_q <= '0;
-        end
-        if (arrival) begin
-          dirty_q <= (pass_end ? 1'b0 : dirty_q) || any_inverted;
-          if (pass_end || order_end_min < end_min_q) begin
-            end_min_q <= order_end_min;
-          end
-          records_q <= (pass_end ? 10'd0 : records_q) + 10'(order_count_q);
+        end else begin
+          dirty_q <= pass_dirty_now;
+          records_q <= pass_records_now;
         end
         if (tail_done) begin
           summary_valid_q <= 1'b1;
@@ -721,25 +746,32 @@ module torun_sweep_control #(
   end
 
   // next pass
-  logic       heads_at_y;
-  logic       next_unknown;
-  logic       no_more_edges;
+  logic        heads_at_y;
+  logic        next_unknown;
+  logic        no_more_edges;
   logic [10:0] next_start;
   logic [10:0] end_gap;
   logic [10:0] start_gap;
-  logic [10:0] step;
-  logic       pass_dirty;
-  logic       decide;
-  logic       step_pass;
-  logic       same_pass;
-  logic       finish_tile;
-  logic       sorter_batch;
-  logic       result_current;
-  logic       summary_current;
-  logic [10:0] pass_bound;
-  logic       tile_start;
-  logic       tile_empty;
-  logic       pipe_empty;
+  logic [10:0] limit;
+  logic        heads_at_y_q;
+  logic        next_unknown_q;
+  logic        no_more_edges_q;
+  logic [10:0] limit_q;
+  logic [9:0]  limit_y_q;
+  logic        limit_current_q;
+  logic        decide;
+  logic        step_pass;
+  logic        same_pass;
+  logic        finish_tile;
+  logic        sorter_batch;
+  logic        result_current;
+  logic        summary_current;
+  logic        summary_held;
+  logic        limit_first;
+  logic [9:0]  bound_y;
+  logic        tile_start;
+  logic        tile_empty;
+  logic        pipe_empty;
 
   assign sorter_batch = next_valid && head_valid && !tile_end;
   assign heads_at_y = buffer_valid_q[0] ? buffer_record_q[0][9:0] == pass_y_q
@@ -750,33 +782,48 @@ module torun_sweep_control #(
                                          : sorter_batch ? 11'(next_y) : 11'd2047;
   assign end_gap = result_records_q == '0 ? 11'd2047 : 11'(result_end_min_q) - 11'(pass_y_q);
   assign start_gap = next_start - 11'(pass_y_q);
+  assign limit = end_gap < start_gap ? end_gap : start_gap;
 
-  always_comb begin
-    step = pass_bound;
-    if (end_gap < step) begin
-      step = end_gap;
+  // the sorter and the merge buffer are seen a cycle late, which is safe: a batch at the current
+  // scanline appears only after a cycle in which the next start was unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      heads_at_y_q <= 1'b0;
+      next_unknown_q <= 1'b1;
+      no_more_edges_q <= 1'b0;
+      limit_current_q <= 1'b0;
+    end else begin
+      heads_at_y_q <= heads_at_y;
+      next_unknown_q <= next_unknown;
+      no_more_edges_q <= no_more_edges;
+      limit_current_q <= result_current && !pass_start;
     end
-    if (start_gap < step) begin
-      step = start_gap;
-    end
-    if (step == '0) begin
-      step = 11'd1;
-    end
+    limit_q <= limit;
+    limit_y_q <= pass_y_q + limit[9:0];
   end
 
+  // the step is the smaller of the pass's crossing bound and the next start or end
   assign result_current = result_ended_q && result_seq_q == pass_seq_q;
-  assign summary_current = result_current && (summary_valid_q && summary_seq_q == pass_seq_q
-                                               || tail_done && slot_seq_q[7] == pass_seq_q);
-  assign pass_bound = summary_valid_q && summary_seq_q == pass_seq_q ? summary_bound_q : final_bound;
+  assign summary_held = summary_valid_q && summary_seq_q == pass_seq_q;
+  assign summary_current = result_current && limit_current_q
+                           && (summary_held || tail_done && slot_seq_q[7] == pass_seq_q);
+  assign bound_y = summary_held ? pass_y_q + summary_bound_q[9:0]
+                   : chunk_bound_q < running_bound_q ? pass_y_q + chunk_bound_q[9:0]
+                   : pass_y_q + running_bound_q[9:0];
+  assign limit_first = summary_held ? limit_q < summary_bound_q
+                       : chunk_bound_q < running_bound_q ? limit_q < chunk_bound_q
+                       : limit_q < running_bound_q;
   assign pass_dirty = dirty_q || (result_current && result_dirty_q);
+
   // a pass known to have an inverted pair is followed at once, even in the cycle of its tail
   assign decide = state_q == WAIT && !overflow_q;
   assign same_pass = (decide || (state_q == ISSUE && issue && issue_end && !overflow_q)) && pass_dirty
-                     || decide && summary_current && heads_at_y;
-  assign finish_tile = decide && !pass_dirty && !heads_at_y && summary_current && result_records_q == '0
-                       && no_more_edges;
-  assign step_pass = decide && !pass_dirty && !heads_at_y && !finish_tile && summary_current && !next_unknown;
-  assign launch = decide && (pass_dirty || summary_current && (heads_at_y || !next_unknown && !finish_tile));
+                     || decide && summary_current && heads_at_y_q;
+  assign finish_tile = decide && !pass_dirty && !heads_at_y_q && summary_current && result_records_q == '0
+                       && no_more_edges_q;
+  assign step_pass = decide && !pass_dirty && !heads_at_y_q && !finish_tile && summary_current
+                     && !next_unknown_q;
+  assign launch = decide && (pass_dirty || summary_current && (heads_at_y_q || !next_unknown_q && !finish_tile));
 
   always_comb begin
     new_y = pass_y_q;
@@ -788,10 +835,10 @@ module torun_sweep_control #(
       new_y_prev = next_y;
       new_merge_ok = 1'b1;
     end else if (step_pass) begin
-      new_y = pass_y_q + step[9:0];
+      new_y = limit_first ? limit_y_q : bound_y;
       new_y_prev = pass_y_q;
       new_apply = 1'b1;
-      new_merge_ok = step < pass_bound;
+      new_merge_ok = limit_first;
     end
   end
 
@@ -849,8 +896,8 @@ module torun_sweep_control #(
         written_done_q[!pass_seq_q[0]] <= 1'b0;
       end
 
-      if (advance && pass_end && records_q > peak_q) begin
-        peak_q <= records_q > 10'd512 ? 10'd512 : records_q;
+      if (advance && capture && pass_records_now > peak_q) begin
+        peak_q <= pass_records_now > 10'd512 ? 10'd512 : pass_records_now;
       end
 
       // a pass whose output holds more than the list's 512 records

@@ -39,15 +39,14 @@ module torun_union_out #(
   endfunction
 
   // segment fields: x_end 15:0, slope 42:16, y_end 52:43, y0 62:53, y1 72:63, sign 73
-  function automatic logic [16:0] half_unit(input logic [27:0] x);
-    logic signed [28:0] rounded;
-    rounded = (29'(signed'(x)) + 29'sd256) >>> 9;
-    if (rounded < 0) begin
+  // takes x + 256, so the rounding is a shift, and limits it to 0 and 131071 half units
+  function automatic logic [16:0] half_unit(input logic [27:9] x_rounding);
+    if (x_rounding[27]) begin
       half_unit = 17'd0;
-    end else if (rounded > 29'sd131071) begin
+    end else if (x_rounding[26]) begin
       half_unit = 17'd131071;
     end else begin
-      half_unit = rounded[16:0];
+      half_unit = x_rounding[25:9];
     end
   endfunction
 
@@ -63,7 +62,6 @@ module torun_union_out #(
   logic [LANES-1:0] take_second;
   logic [LANES-1:0] remaining;
   logic [LANES-1:0] pending_next;
-  logic [3:0]       pending_count;
   logic             room_next;
 
   always_comb begin
@@ -92,7 +90,6 @@ module torun_union_out #(
 
   assign emit_count = count_ones(chunk_emit);
   assign pending_total = count_ones(pending_q);
-  assign pending_count = advance ? emit_count : 4'(count_ones(remaining));
   assign stall_next = !room_next || (advance ? emit_count > 4'd2
                                              : pending_total > (room_q ? 4'd4 : 4'd2));
 
@@ -115,6 +112,8 @@ module torun_union_out #(
   logic        select_valid_q [2];
   logic        select_end_q   [2];
   logic [73:0] select_q       [2];
+  logic [9:0]  select_gap0_q  [2];
+  logic [9:0]  select_gap1_q  [2];
   logic        select_bounded_q [2];
   logic [15:0] select_stamp_q [2];
   logic [73:0] chosen [2];
@@ -137,15 +136,17 @@ module torun_union_out #(
     end
   end
 
-  // products of slope and distance from the end scanline
+  // products of slope and distance from the end scanline, in two halves
   logic        product_valid_q [2];
   logic        product_end_q   [2];
   logic [15:0] product_x_end_q [2];
   logic [9:0]  product_y0_q    [2];
   logic [9:0]  product_y1_q    [2];
   logic        product_sign_q  [2];
-  logic [27:0] product0_q      [2];
-  logic [27:0] product1_q      [2];
+  logic [27:0] product0_low_q  [2];
+  logic [27:0] product0_high_q [2];
+  logic [27:0] product1_low_q  [2];
+  logic [27:0] product1_high_q [2];
   logic        product_bounded_q [2];
   logic [15:0] product_stamp_q [2];
 
@@ -169,11 +170,13 @@ module torun_union_out #(
   logic [3:0]  queue_count_next;
   logic        inject;
   logic [15:0] segment_count_q;
+  logic [16:0] segment_sum;
   logic [63:0] end_record_q;
   logic        drained;
 
   assign inject = end_valid && pending_q == '0 && room_q && !select_valid_q[0];
   assign end_accept = inject;
+  assign segment_sum = 17'(segment_count_q) + 17'(emit_count);
   assign drained = pending_q == '0 && !select_valid_q[0] && !select_valid_q[1]
                    && !product_valid_q[0] && !product_valid_q[1]
                    && !record_valid_q[0] && !record_valid_q[1];
@@ -198,11 +201,7 @@ module torun_union_out #(
         end
       end
       if (advance) begin
-        if (segment_count_q + 16'(pending_count) < segment_count_q) begin
-          segment_count_q <= 16'hFFFF;
-        end else begin
-          segment_count_q <= segment_count_q + 16'(pending_count);
-        end
+        segment_count_q <= segment_sum[16] ? 16'hFFFF : segment_sum[15:0];
       end
       if (inject) begin
         segment_count_q <= '0;
@@ -226,6 +225,10 @@ module torun_union_out #(
       select_end_q[1] <= 1'b0;
       select_q[0] <= chosen[0];
       select_q[1] <= chosen[1];
+      for (int s = 0; s < 2; s++) begin
+        select_gap0_q[s] <= chosen[s][52:43] - chosen[s][62:53];
+        select_gap1_q[s] <= chosen[s][52:43] - chosen[s][72:63];
+      end
       select_bounded_q[0] <= chosen_bounded[0] && !inject;
       select_bounded_q[1] <= chosen_bounded[1];
       select_stamp_q[0] <= stamp_q;
@@ -239,11 +242,7 @@ module torun_union_out #(
       product_valid_q[1] <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        logic [9:0]  gap0;
-        logic [9:0]  gap1;
         logic [27:0] slope;
-        gap0 = select_q[s][52:43] - select_q[s][62:53];
-        gap1 = select_q[s][52:43] - select_q[s][72:63];
         slope = 28'(signed'(select_q[s][42:16]));
         product_valid_q[s] <= select_valid_q[s];
         product_end_q[s] <= select_end_q[s];
@@ -251,8 +250,10 @@ module torun_union_out #(
         product_y0_q[s] <= select_q[s][62:53];
         product_y1_q[s] <= select_q[s][72:63];
         product_sign_q[s] <= select_q[s][73];
-        product0_q[s] <= slope * 28'(gap0);
-        product1_q[s] <= slope * 28'(gap1);
+        product0_low_q[s] <= slope * 28'(select_gap0_q[s][4:0]);
+        product0_high_q[s] <= slope * 28'(select_gap0_q[s][9:5]);
+        product1_low_q[s] <= slope * 28'(select_gap1_q[s][4:0]);
+        product1_high_q[s] <= slope * 28'(select_gap1_q[s][9:5]);
         product_bounded_q[s] <= select_bounded_q[s];
         product_stamp_q[s] <= select_stamp_q[s];
       end
@@ -265,10 +266,10 @@ module torun_union_out #(
       record_valid_q[1] <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        logic [27:0] x0;
-        logic [27:0] x1;
-        x0 = {2'd0, product_x_end_q[s], 10'd0} - product0_q[s];
-        x1 = {2'd0, product_x_end_q[s], 10'd0} - product1_q[s];
+        logic [27:9] x0;
+        logic [27:9] x1;
+        x0 = 19'(({2'd0, product_x_end_q[s], 10'd256} - product0_low_q[s] - (product0_high_q[s] << 5)) >> 9);
+        x1 = 19'(({2'd0, product_x_end_q[s], 10'd256} - product1_low_q[s] - (product1_high_q[s] << 5)) >> 9);
         record_valid_q[s] <= product_valid_q[s];
         record_end_q[s] <= product_end_q[s];
         if (product_end_q[s]) begin

@@ -13,6 +13,7 @@ import make_cases  # noqa: E402
 
 SOURCES = [
     "tests/unit/sweep_tb.sv",
+    "rtl/torun_insert_sorter.sv",
     "rtl/torun_sweep.sv",
     "rtl/torun_sweep_control.sv",
     "rtl/torun_active_list.sv",
@@ -149,6 +150,8 @@ def main(argv):
                         help="case names from tests/cases, random:SEED or throughput:EDGES")
     parser.add_argument("--ready", type=int, default=0, help="percent of cycles with union_ready high, 0 for always")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--sorter", action="store_true",
+                        help="feed the sweep through the insertion sorter instead of its behavioural model")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "sweep"))
     args = parser.parse_args(argv[1:])
     os.makedirs(args.work, exist_ok=True)
@@ -164,7 +167,7 @@ def main(argv):
         else:
             tiles = model.decode_beats(model.read_hex(os.path.join(ROOT, "tests", "cases", name + ".in.hex")))
         expected = stimulus(tiles, directory)
-        run = subprocess.run([binary, "+ready=%d" % args.ready, "+seed=%d" % args.seed, "+out=sweep_out.txt",
+        run = subprocess.run([binary, "+ready=%d" % args.ready, "+seed=%d" % args.seed, "+out=sweep_out.txt", "+sorter=%d" % args.sorter,
                               "+tiles=%d" % len(tiles)],
                              cwd=directory, capture_output=True, text=True)
         figures = [line for line in run.stdout.splitlines() if line.startswith("FIGURE")]

@@ -19,6 +19,8 @@ module sweep_tb;
   int          seed;
   string       out_path;
 
+  int          use_sorter;
+
   logic         head_valid;
   logic [63:0]  head_record;
   logic [27:0]  head_x;
@@ -29,6 +31,27 @@ module sweep_tb;
   logic [11:0]  tile_edges;
   logic         tile_edge_overflow;
   logic         token_take;
+
+  logic         model_head_valid;
+  logic [63:0]  model_head_record;
+  logic [27:0]  model_head_x;
+  logic         model_next_valid;
+  logic [9:0]   model_next_y;
+  logic         model_tile_end;
+  logic [11:0]  model_tile_edges;
+  logic         model_tile_edge_overflow;
+  logic         sorter_head_valid;
+  logic [63:0]  sorter_head_record;
+  logic [27:0]  sorter_head_x;
+  logic         sorter_next_valid;
+  logic [9:0]   sorter_next_y;
+  logic         sorter_tile_end;
+  logic [11:0]  sorter_tile_edges;
+  logic         sorter_tile_edge_overflow;
+  logic         edge_valid;
+  logic         edge_ready;
+  logic         edge_token;
+  logic [63:0]  edge_data;
   logic         union_valid;
   logic         union_ready;
   logic [127:0] union_data;
@@ -86,15 +109,77 @@ module sweep_tb;
 
   always_comb begin
     tile_count_edges = tile_index < tile_total ? int'(tile_words[tile_index][11:0]) : 0;
-    head_valid = tile_index < tile_total && gap == 0 && load_wait == 0 && edge_index < batch_end;
-    head_record = edge_words[tile_base + edge_index][63:0];
-    head_x = edge_words[tile_base + edge_index][91:64];
-    next_valid = tile_index < tile_total && gap == 0 && load_wait == 0;
-    next_y = edge_words[tile_base + edge_index][9:0];
-    tile_end = tile_index < tile_total && gap == 0 && load_wait == 0 && edge_index >= tile_count_edges;
-    tile_edges = tile_words[tile_index][11:0];
-    tile_edge_overflow = tile_words[tile_index][12];
+    model_head_valid = tile_index < tile_total && gap == 0 && load_wait == 0 && edge_index < batch_end;
+    model_head_record = edge_words[tile_base + edge_index][63:0];
+    model_head_x = edge_words[tile_base + edge_index][91:64];
+    model_next_valid = tile_index < tile_total && gap == 0 && load_wait == 0;
+    model_next_y = edge_words[tile_base + edge_index][9:0];
+    model_tile_end = tile_index < tile_total && gap == 0 && load_wait == 0 && edge_index >= tile_count_edges;
+    model_tile_edges = tile_words[tile_index][11:0];
+    model_tile_edge_overflow = tile_words[tile_index][12];
   end
+
+  // the insertion sorter itself, fed with each tile's edges and then its token
+  int stream_tile;
+  int stream_base;
+  int stream_index;
+  int stream_gap;
+
+  always_comb begin
+    int count;
+    count = stream_tile < tile_total ? int'(tile_words[stream_tile][11:0]) : 0;
+    edge_valid = use_sorter != 0 && stream_tile < tile_total && stream_gap == 0;
+    edge_token = stream_index >= count;
+    edge_data = edge_token ? {51'd0, tile_words[stream_tile][12:0]} : edge_words[stream_base + stream_index][63:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_tile <= 0;
+      stream_base <= 0;
+      stream_index <= 0;
+      stream_gap <= 0;
+    end else if (stream_gap > 0) begin
+      stream_gap <= stream_gap - 1;
+    end else if (edge_valid && edge_ready) begin
+      if (edge_token) begin
+        stream_base <= stream_base + int'(tile_words[stream_tile][11:0]);
+        stream_tile <= stream_tile + 1;
+        stream_index <= 0;
+      end else begin
+        stream_index <= stream_index + 1;
+      end
+      stream_gap <= $urandom_range(0, 3) == 0 ? $urandom_range(1, 4) : 0;
+    end
+  end
+
+  torun_insert_sorter u_sorter (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .edge_valid         (edge_valid),
+    .edge_ready         (edge_ready),
+    .edge_token         (edge_token),
+    .edge_data          (edge_data),
+    .head_valid         (sorter_head_valid),
+    .head_record        (sorter_head_record),
+    .head_x             (sorter_head_x),
+    .head_pop           (use_sorter != 0 && head_pop),
+    .next_valid         (sorter_next_valid),
+    .next_y             (sorter_next_y),
+    .tile_end           (sorter_tile_end),
+    .tile_edges         (sorter_tile_edges),
+    .tile_edge_overflow (sorter_tile_edge_overflow),
+    .token_take         (use_sorter != 0 && token_take)
+  );
+
+  assign head_valid = use_sorter != 0 ? sorter_head_valid : model_head_valid;
+  assign head_record = use_sorter != 0 ? sorter_head_record : model_head_record;
+  assign head_x = use_sorter != 0 ? sorter_head_x : model_head_x;
+  assign next_valid = use_sorter != 0 ? sorter_next_valid : model_next_valid;
+  assign next_y = use_sorter != 0 ? sorter_next_y : model_next_y;
+  assign tile_end = use_sorter != 0 ? sorter_tile_end : model_tile_end;
+  assign tile_edges = use_sorter != 0 ? sorter_tile_edges : model_tile_edges;
+  assign tile_edge_overflow = use_sorter != 0 ? sorter_tile_edge_overflow : model_tile_edge_overflow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,12 +197,12 @@ module sweep_tb;
         if (load_wait == 1 && edge_index < tile_count_edges) begin
           batch_end <= find_batch_end(tile_base + edge_index, tile_base + tile_count_edges) - tile_base;
         end
-      end else if (head_pop) begin
+      end else if (head_pop && use_sorter == 0) begin
         if (edge_index + 1 >= batch_end) begin
           load_wait <= 1 + $urandom_range(0, 3);
         end
         edge_index <= edge_index + 1;
-      end else if (token_take) begin
+      end else if (token_take && use_sorter == 0) begin
         tile_base <= tile_base + tile_count_edges;
         tile_index <= tile_index + 1;
         edge_index <= 0;
@@ -175,6 +260,7 @@ module sweep_tb;
   initial begin
     if (!$value$plusargs("ready=%d", ready_mode)) ready_mode = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("sorter=%d", use_sorter)) use_sorter = 0;
     if (!$value$plusargs("out=%s", out_path)) out_path = "sweep_out.txt";
     void'($urandom(seed));
     $readmemh("edges.hex", edge_words);

@@ -110,3 +110,4 @@ check-slack: $(PLACED_DEF)
 check-slack-fails:
 	! python3 scripts/check_slack.py tests/cases/bad_timing.rpt --stage placed
 include tools/resetx.mk
+include tools/equiv.mk

@@ -80,6 +80,7 @@ module torun_active_list #(
 
     torun_sram_active u_ram (
       .clk           (clk),
+      .rst_n         (rst_n),
       .read_enable   (USED && read_enable && read_copy == 1'(m / 2)),
       .read_address  (read_word),
       .read_data     (macro_data[m]),
@@ -101,6 +102,17 @@ module torun_active_list #(
   end
 
   // checks
+  // checks start after two cycles of reset, because the state is random before
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_seen = 2'b00;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // every word read was written since its previous read, so no pass reads a chunk before it is written
   logic [63:0] fresh_q [2];
 
@@ -119,14 +131,14 @@ module torun_active_list #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && read_enable) begin
+    if (rst_n && reset_seen[1] && read_enable) begin
       written_before_read : assert (fresh_q[read_copy][read_word])
         else $error("word %0d of copy %0d read before it was written", read_word, read_copy);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && write_now && read_enable) begin
+    if (rst_n && reset_seen[1] && write_now && read_enable) begin
       write_first : assert (read_copy != write_copy_q)
         else $error("read of copy %0d while its chunk %0d waits to be written", read_copy, write_word_q);
     end

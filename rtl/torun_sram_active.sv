@@ -1,5 +1,6 @@
 module torun_sram_active (
   input  logic         clk,
+  input  logic         rst_n,
 
   input  logic         read_enable,
   input  logic [5:0]   read_address,
@@ -19,7 +20,22 @@ module torun_sram_active (
     .rd_out  (read_data)
   );
 
-  single_access : assert property (@(posedge clk) !(read_enable && write_enable))
-    else $error("active-list macro asked to read and write in one cycle");
+  // checks start after two cycles of reset, because the state is random before
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_seen = 2'b00;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen[1]) begin
+      single_access : assert (!(read_enable && write_enable))
+        else $error("active-list macro asked to read and write in one cycle");
+    end
+  end
 
 endmodule

@@ -985,8 +985,19 @@ module torun_sweep_control #(
     end
   end
 
+  // checks start after two cycles of reset, because the state is random before
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_seen = 2'b00;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen[1]) begin
       if (sorter_batch && next_seen_q) begin
         start_order : assert (next_y >= last_next_y_q)
           else $error("insertion sorter start scanline went back from %0d to %0d", last_next_y_q, next_y);

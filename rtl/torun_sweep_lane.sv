@@ -135,9 +135,20 @@ module torun_sweep_lane #(
 
   assign emit = emit_q;
 
+  // checks start after two cycles of reset, because the state is random before
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_seen = 2'b00;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // an edge that ends on the boundary closes its segment at its end scanline, once
   always_ff @(posedge clk) begin
-    if (rst_n && step_valid && !step_alive) begin
+    if (rst_n && reset_seen[1] && step_valid && !step_alive) begin
       closing_record : assert (!marked_after || (!leave && segment_y_end_ok))
         else $error("edge ending at %0d on the boundary closed no segment", y_end);
     end

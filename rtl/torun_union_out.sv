@@ -411,6 +411,17 @@ module torun_union_out #(
   logic late;
   logic [15:0] late_cycles;
 
+  // checks start after two cycles of reset, because the state is random before
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_seen = 2'b00;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // a record that went straight to the port arrives within 8 cycles of its chunk's read
   always_comb begin
     late = 1'b0;
@@ -424,7 +435,7 @@ module torun_union_out #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       drained_on_advance : assert (!advance || remaining == '0)
         else $error("emission slots overwritten before they were taken");
       queue_room : assert (5'(queue_count_next) <= 5'(DEPTH))

@@ -30,7 +30,9 @@ step place make place
 step floorplan make check-floorplan
 step floorplan-fails make check-floorplan-fails
 step early make early
+step placed-signoff make placed-signoff
 step placed-slack make check-slack
+step placed-slack-fails make check-slack-fails
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

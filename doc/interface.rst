@@ -73,7 +73,7 @@ Bits     Name   Meaning
 
 The segment lies on one input edge and covers the scanlines y0 to y1 - 1. Its end points x0 and x1 are the edge's x at scanlines y0 and y1, rounded to the nearest half grid unit (ties upwards) and limited to 0 and 65535.5. A rasterizer that fills each scanline from every segment of even rank to the next one, in the order of their x at that scanline, writes the area whose winding count is not zero, which is the union of the tile's polygons when they all have one orientation.
 
-Kind 2 is the end-of-tile record. It is the last record of its tile, and every tile gives exactly one.
+Kind 2 is the end-of-tile record. It is the last record of its tile, every tile gives exactly one, and it closes its beat, so a beat never holds records of two tiles.
 
 =======  ================  ====================================================
 Bits     Name              Meaning
@@ -115,7 +115,7 @@ A segment record whose active-list chunk is read at cycle c reaches ``union_data
 Throughput
 ~~~~~~~~~~
 
-The sweep moves up to eight active edges a cycle through the lanes. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. A pass over n chunks of eight takes about n + 5 cycles when it is clean, because the next pass waits for its last compare, and about n cycles otherwise, so the rate depends on the length of the list. The sustained workload is a tile whose active list holds at least 360 edges on average over the sweep's passes, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high. A list of 80 edges reaches about two thirds of the lane count.
+The sweep moves up to eight active edges a cycle through the lanes. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. A pass over n chunks of eight takes about n + 8 cycles when it is clean, because the next pass waits for its last compare, and about n cycles otherwise, so the rate depends on the length of the list. The sustained workload is a tile whose active list holds at least 360 edges on average over the sweep's passes, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high. A list of 80 edges reaches about half of the lane count and one of 128 edges about two thirds.
 
 Register port
 -------------

@@ -77,6 +77,7 @@ Unit                       Function
 ``torun_edge_table``       16 ``fakeram_256x64`` behind ``torun_sram_edge``, two buffers of 8 banks
 ``torun_edge_sort``        in-place sort of the load buffer by start scanline, high 5 bits first, then each high bucket by the low 5 bits
 ``torun_insert_sorter``    takes the sorted edges of the next start scanline, up to 32, and keeps them sorted by key
+``torun_sweep``            holds the units of the sweep below and the lanes' clock gates
 ``torun_sweep_control``    pass sequencing, scanline and step, chunk addressing, tile start and end, counters
 ``torun_active_list``      4 ``fakeram7_64x256`` behind ``torun_sram_active``, two copies of two macros
 ``torun_sweep_lane``       one lane: x(y), end detect, its slice of merge, compare-and-swap and emission
@@ -115,7 +116,7 @@ Active list
 
 Each copy of the list is two macros at the same address, which hold 4 records a word each, so a copy delivers a chunk of 8 records a cycle and 512 records in 64 words. Macro m belongs to copy m / 2 and holds lanes 4 (m mod 2) to 4 (m mod 2) + 3.
 
-The macros are single-port. Pass p reads chunk k from copy (k + p) mod 2 at word k, and writes output chunk j to copy (j + p + 1) mod 2 at word j. A write waits in a short queue while a read uses its copy, and since the reads and the writes each alternate between the copies, the queue settles into the opposite phase after at most one wait. A word j is always read from one copy and written to the other, so no pass can overwrite a chunk that is still to be read. The next pass may read chunk k as soon as output chunk k of the pass before has been written. The wrapper asserts that no macro is read and written in the same cycle.
+The macros are single-port. Pass p reads chunk k from copy (k + p) mod 2 at word k, and writes output chunk j to copy (j + p + 1) mod 2 at word j. Each chunk is written from a register in the cycle after it leaves the compare stage, and a read of the same copy waits that cycle. A queue that only waited for a free cycle would not settle, because every gap in the output chunks can turn its phase again. A word j is always read from one copy and written to the other, so no pass can overwrite a chunk that is still to be read. The next pass may read chunk k as soon as output chunk k of the pass before has been written. The wrapper asserts that no macro is read and written in the same cycle.
 
 Sweep pipeline
 ~~~~~~~~~~~~~~
@@ -124,17 +125,21 @@ Sweep pipeline
 Cycle       Stage
 ==========  =================================================================
 0           active-list address and enable registered into the macros
-1           read data registered at the lane inputs
-2           winding prefix on the read order; partial products of slope x (y_end - y)
-3           x(y) final add; end detect; boundary update and emission
-4           merge of one new edge, removal of ended records
-5           realignment into chunks of eight
-6           compare and swap, inversion detect; solver difference and leading one
-7           solver bound, minimum across the lanes; write queue
+1           read data registered at the lane inputs, through the copy select
+2           winding prefix on the read order, end detect, boundary update and emission decision; partial products of slope x (y_end - y)
+3           x(y) final add; emitted records enter the output slots
+4           merge decision for one new edge
+5           merge, removal of ended records and realignment, in one select
+6           compare and swap, inversion detect; pair bound
+7           minimum bound across the lanes; chunk held for the pair across chunks
 8           write of the chunk into the other copy
 ==========  =================================================================
 
-Emitted records go from cycle 3 into the output selection, which places up to two a cycle into the ``union_data`` register. A chunk that emits more than two stalls the sweep until they have left. The next pass starts at once after an inverted pair has been seen, at the same scanline. Otherwise it waits until the last chunk's compare and bound are final, a few cycles, since its scanline depends on them.
+An emitted record is selected at cycle 4, its end points x(join) and x at the closing scanline are multiplied at cycle 5 and rounded at cycle 6, and it is in the ``union_data`` register at the end of cycle 7. Up to two records a cycle leave this way, and a chunk that emits more stalls the sweep until they have left. The 8-cycle read-to-emit bound therefore holds with no cycle to spare.
+
+A new edge is merged into a chunk only if the last record before that chunk is not greater than it and some record of the chunk is, or the chunk is the last. It is not merged if the chunk is full and seven merged records already wait for realignment, and it then waits for the next pass at the same scanline. Every pair bound is at least 1.
+
+The next pass starts at once after an inverted pair has been seen, at the same scanline. Otherwise it waits until the last chunk's compare and bound are final, since its scanline depends on them, so a clean pass over n chunks takes about n + 8 cycles. A pass that neither steps nor merges ends on its last chunk, and other passes end with one more cycle that flushes the realignment. A list of fewer than about 10 chunks also waits for its first chunk to be written back.
 
 Clocking and reset
 ------------------

@@ -96,6 +96,16 @@ def directed():
     stream.polygon(rectangle(10, 0, 20, 10))
     stream.end_tile("abutting")
 
+    stream.polygon(clockwise(rectangle(0, 0, 10, 10)))
+    stream.polygon(clockwise(rectangle(10, 0, 20, 10)))
+    stream.end_tile("abutting clockwise")
+
+    # 88 active edges, 11 chunks, whose only crossings are in the last chunk
+    for column in range(43):
+        stream.polygon(rectangle(20 * column, 0, 20 * column + 10, 200))
+    stream.polygon([(860, 0), (900, 0), (840, 200), (800, 200)])
+    stream.end_tile("inversion in the last of 11 chunks")
+
     stream.end_tile("no edges")
 
     # slot packing, a degenerate polygon and an end of tile in slot 0

@@ -1,7 +1,7 @@
 Torun-PBE design review
 =======================
 
-Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model, and a state stays open until its test has run and passed.
+Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 needs the first routed sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -18,49 +18,49 @@ Before design work the plan was reviewed against the specification by reviewers 
      - serious
      - Two copies. Pass p reads chunk k from copy (k + p) mod 2 and writes every output chunk to the other copy of its word (plan, Active list).
      - assertion in ``torun_sram_active``; throughput runs on 80, 128 and 512 active edges
-     - open
+     - passed
    * - R2
      - The last edge of a chunk is compared with the next chunk's first edge a cycle late and reached ``union_data`` at cycle 9. Four rectangles closing in one chunk leave over cycles 8 to 11, because a beat carries two records.
      - serious
      - Emission moved to cycle 3, ahead of the compare. The bound of 8 cycles is stated for the first two records of a chunk, with the output queue empty and ``union_ready`` high (interface, Read latency bound).
      - latency assertion in the sweep; testbench scoreboard on every record; tiles ``ninth edge``, ``four close together``
-     - open
+     - passed
    * - R3
      - An 8-bit x fraction stepped once a scanline drifted by almost four grid units along a long edge, and a 15-bit slope with 12 fraction bits cannot hold a slope of 10.
      - serious
      - Tile of 1,024 scanlines, 27-bit slope with 10 fraction bits, and x recomputed from the exact end point on every pass, so the error stays below 1,023 x 2^-11 (plan, Edge record).
      - tiles ``slopes``, ``slope 65535``; the model's slope-error check
-     - open
+     - passed
    * - R4
      - Four rectangles with bottoms at 64, 1, 65 and 2, sent in that order, left an in-place low-digit then high-digit sort as 2, 2, 1, 1, 64, 65, 65, 64.
      - serious
      - High digit first, then each high bucket by its low digit (plan, Front end).
      - tile ``start order``; assertion in ``torun_insert_sorter`` that start scanlines never decrease
-     - open
+     - passed
    * - R5
      - Boundary state was written back before the winding count had decided it, and ended edges left before the emit stage. For the squares [0,100]^2 and [50,150]^2 none of the four union segments came out right.
      - serious
      - The boundary of a scanline is decided in the pass that leaves it, from the count over the order as read, and an ended edge emits its closing segment as it leaves (plan, Algorithm, steps 1 to 3).
      - tile ``two squares``; assertion in the sweep that an edge ending on the boundary emits exactly one closing segment
-     - open
+     - passed
    * - R6
      - A core reset of 16 ``clk`` cycles is shorter than one ``cfg_clk`` period, so a read in flight was acknowledged with ``cfg_rdata`` = 0 during the reset. With both resets at their minimum, a write captured before them was performed after them.
      - serious
      - ``rst_n`` at least 100 ns. A core-in-reset flag in ``cfg_clk`` drops the port's request and holds ``cfg_ack`` low, and read data are not cleared while a request is high (interface, Resets).
      - reset sweep of the testbench, each reset alone and both together at minimum length over every ``clk`` cycle of a read and of a write; register-port unit testbench
-     - open
+     - passed
    * - R7
      - 1,024 one-unit rectangles give 2,048 edges, all active on scanline 0, against 512 places in a copy. A tile of 2,049 edges had no defined outcome either.
      - serious
      - Tile contract of 2,048 edges and 512 active. An overflow is flagged in STATUS and in the end-of-tile record, and the rest of the tile is consumed (interface, Union records).
      - ``tests/cases/contract_active`` (512 and 514 active); ``tests/cases/contract_edges`` (2,048 and 2,049 edges)
-     - open
+     - passed
    * - R8
      - One copy delivers 8 edges a cycle, so 12 lanes would reach 67% of their count, and 6 or 10 lanes straddle the 4-edge words.
      - serious
      - ``LANES`` is 8 or 4, chosen after the first synthesis (plan, Size).
      - elaboration assertion on ``LANES``; throughput run at the chosen count
-     - open
+     - passed
    * - R9
      - The memories' own Liberty power, about 3.2 mW each, comes on top of the 3 and 6 mW that sign-off adds, so the memories draw 136 mW, not 72.
      - minor
@@ -70,60 +70,60 @@ Before design work the plan was reviewed against the specification by reviewers 
    * - S1
      - In a pass over 17 chunks whose chunk 0 ends entirely, the next chunk moves up and reaches write-back in cycle 9, when chunk 9 is read from the same copy. A single ended edge is enough to shift every later chunk.
      - serious
-     - Writes go through a queue that waits while a read uses their copy, and output chunk j of pass p goes to copy (j + p + 1) mod 2, the copy that pass p + 1 reads it from (plan, Active list).
+     - Each output chunk is written from a register in the cycle after the compare stage, a read of the same copy waits that cycle, and output chunk j of pass p goes to copy (j + p + 1) mod 2, the copy that pass p + 1 reads it from (plan, Active list). A queue that only waited for a free cycle did not settle and overflowed on the workload.
      - assertion of R1 over every directed, random and workload case
-     - open
+     - passed
    * - S2
      - With 11 chunks the last compare is in cycle 15, but a next pass started at once needs its scanline in cycle 13. An inversion found only in the last chunk is then handled a scanline late, and the boundary on that scanline is wrong.
      - serious
      - The next pass starts at once only after an inversion has been seen. Otherwise it waits until the last compare and bound are final (plan, Sweep pipeline). The cost is F1.
-     - random cases; a tile with an inversion only in the last chunk of 11 is still to be written
-     - open
+     - random cases; tile ``inversion in the last of 11 chunks``
+     - passed
    * - S3
      - Left edges (0,0)-(1000,10) and (1600,0)-(0,8) cross at (533.3, 5.33). Finding that point needs a division, and an active record can keep only the join scanline, so one segment ended at 533 and the other started at 600.
      - serious
      - None needed. Segments are defined scanline by scanline on the input edges, with end points at the edge's own x on y0 and y1, so no crossing point is computed (interface, Result of a tile).
      - tile ``crossing left edges``
-     - open
+     - passed
    * - S4
      - A rectangle with edges at x = 500 and 600 is on the boundary when a triangle starts at x = 50 on scanline 100. Merging one triangle edge leaves the count at 1 under the rectangle, which closes and reopens both of its edges, and 250 rectangles further right would give 500 false records.
      - serious
      - Boundary state is applied only by a pass that steps to a new scanline, from the winding of a clean pass that left nothing to merge (plan, Algorithm, step 2).
      - tile ``insert left of boundary``
-     - open
+     - passed
    * - S5
      - A requester holds ``cfg_req`` high for a write through a 100 ns core reset. Depending on the port's design, ``cfg_ack`` never comes or the write is performed again after the reset.
      - serious
      - A ``cfg_req`` still high when the core leaves reset is a new access, performed once and acknowledged, and a write performed before the reset is undone by it (interface, Resets).
      - register-port unit testbench; reset sweep of the testbench
-     - open
+     - passed
    * - S6
      - Rectangles 0 to 10 and 10 to 20 give edges -1 and +1 at x = 10 in whatever order the unstable sort leaves, so the seam at 10 is emitted or not depending on the input order.
      - serious
      - Sort key {x(y), sign, slope, y_end} with +1 before -1 at equal x, and equal keys in order of activation, so abutting shapes merge (plan, Sort key).
      - tiles ``abutting``, ``duplicates``
-     - open
+     - passed
    * - F1
      - Rectangles 40 scanlines high, one starting on every scanline at an x of its own, keep 80 edges active without a crossing, so every scanline takes a pass and every pass is clean and waits for its last bound. A pass over 10 chunks then takes about 15 cycles, 5.3 edges a cycle or 67% of eight lanes, against the 90% first planned from 80 active edges. 90% is reached only from about 45 chunks (360 edges).
      - serious
-     - The interface states the rate against list length, a clean pass of n chunks taking about n + 5 cycles, and defines the sustained workload from 360 active edges on average (interface, Throughput).
+     - The interface states the rate against list length, a clean pass of n chunks taking about n + 8 cycles as built, and defines the sustained workload from 360 active edges on average (interface, Throughput). A unit run on 80 active edges measured 4.13 edges a cycle.
      - throughput runs on 80 and 512 active edges; ``tests/cases/workload`` (437 active on average)
-     - open
+     - passed
    * - F2
      - The abutting rectangles of S6 entered clockwise give -1 at 0, +1 and -1 at 10 and +1 at 20. With +1 first the count runs -1, 0, -1, 0, so four segments come out with a seam at 10, which a statement that abutting polygons merge does not allow.
      - minor
      - None in the design, since no fixed order merges both orientations and the rasterizer still fills the right area. The interface states that only abutting counter-clockwise polygons merge (interface, Result of a tile).
-     - a clockwise copy of tile ``abutting``, still to be written
-     - open
+     - tile ``abutting clockwise`` (four segments, as stated)
+     - passed
    * - F3
      - The core performs a read just before ``rst_n`` falls. Its acknowledge level can already be in the ``cfg_clk`` synchronizer when the core-in-reset flag arrives, so ``cfg_ack`` can come out up to three ``cfg_clk`` cycles into the reset, while the port is meant to hold it low during a core reset.
      - minor
      - An access that the core performed before ``rst_n`` fell may be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles of the fall (interface, Resets).
      - reset sweep of the testbench over every ``clk`` cycle of a read
-     - open
+     - passed
    * - F4
      - A requester outside the ``cfg_rst_n`` domain holds a write of 1 to STATUS bit 0 through a port reset. The core completes the clear, a new overflow sets the bit, and the port then takes the held request as a new access and clears it again.
      - minor
      - The outcome is as the interface defines it. The integration notes require the requester to be reset with ``cfg_rst_n`` (integration, Clocks and resets).
      - register-port unit testbench, a write held across ``cfg_rst_n``
-     - open
+     - passed

@@ -23,6 +23,11 @@ module torun_union_out #(
   output logic [63:0]         tile_record
 );
 
+  // the port follows the synchronized reset at once, a cycle ahead of its register
+  logic valid_q;
+
+  assign union_valid = valid_q && rst_n;
+
   localparam int DEPTH = 8;
 
   function automatic logic [3:0] count_ones(input logic [LANES-1:0] mask);
@@ -368,18 +373,18 @@ module torun_union_out #(
   // skid buffer in front of the port registers, so union_ready reaches only their enables
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      union_valid <= 1'b0;
+      valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
       port_end_q <= '0;
       union_data <= '0;
-    end else if (!union_valid || union_ready) begin
+    end else if (!valid_q || union_ready) begin
       if (skid_valid_q) begin
-        union_valid <= 1'b1;
+        valid_q <= 1'b1;
         union_data <= skid_data_q;
         port_end_q <= skid_end_q;
         skid_valid_q <= 1'b0;
       end else begin
-        union_valid <= beat_offer;
+        valid_q <= beat_offer;
         union_data <= beat_data;
         port_end_q <= beat_offer ? beat_end : 2'b00;
       end
@@ -390,7 +395,7 @@ module torun_union_out #(
     end
   end
 
-  assign tile_done = union_valid && union_ready && port_end_q != 2'b00;
+  assign tile_done = valid_q && union_ready && port_end_q != 2'b00;
   assign tile_record = port_end_q[1] ? union_data[127:64] : union_data[63:0];
 
   // room for two more records, counting every record in flight and none leaving
@@ -440,7 +445,7 @@ module torun_union_out #(
         else $error("emission slots overwritten before they were taken");
       queue_room : assert (5'(queue_count_next) <= 5'(DEPTH))
         else $error("union output queue overflow");
-      if ((!union_valid || union_ready) && !skid_valid_q && beat_offer) begin
+      if ((!valid_q || union_ready) && !skid_valid_q && beat_offer) begin
         read_to_port : assert (!late)
           else $error("segment reached union_data %0d cycles after its read", late_cycles);
       end

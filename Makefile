@@ -11,7 +11,7 @@ NUM_CORES := 8
 
 include tools/flow.mk
 
-.PHONY: all kit synth floorplan place check-floorplan check-floorplan-fails clean
+.PHONY: all kit synth floorplan place cts check-floorplan check-floorplan-fails clean
 all: place check-floorplan
 
 # kit restrictions
@@ -19,7 +19,7 @@ kit: $(KIT)/kit.mk
 $(KIT)/kit.mk: scripts/kit_setup.py
 	python3 scripts/kit_setup.py --out $(KIT)
 -include $(KIT)/kit.mk
-export KIT_SYNTH_LIBS KIT_SLOW_LIBS KIT_MACRO_LIBS KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_DONT_USE KIT_TIE_HIGH KIT_TIE_LOW
+export KIT_SYNTH_LIBS KIT_SLOW_LIBS KIT_FAST_LIBS KIT_MACRO_LIBS KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_DONT_USE KIT_TIE_HIGH KIT_TIE_LOW
 
 # synthesis
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -50,6 +50,11 @@ define save_layout
 	    openroad -no_init -exit flow/picture.tcl > $(LAYOUTS)/$(1).png.log 2>&1 || tail -5 $(LAYOUTS)/$(1).png.log
 endef
 
+# timing of a stage's database in func, setup at the slow corner and hold at the fast one
+define report_stage
+	LAYOUT_ODB=$(RESULTS)/$(1).odb $(2) $(call run_router,flow/report_timing.tcl,$(LAYOUTS)/$(1).timing.rpt)
+endef
+
 FLOORPLAN_HOOKS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
     flow/scan_swap.tcl flow/dont_use.tcl flow/rc.tcl
 floorplan: $(LAYOUTS)/2_floorplan.def
@@ -69,8 +74,13 @@ $(LAYOUTS)/3_place.def: $(LAYOUTS)/2_floorplan.def flow/scan_stitch.tcl flow/pla
 	$(call save_layout,3_3_place_gp)
 	$(call save_layout,3_4_place_resized)
 	$(call save_layout,3_place)
-	LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_SDC=$(RESULTS)/3_place.sdc \
-	    $(call run_router,flow/report_timing.tcl,$(LAYOUTS)/3_place.timing.rpt)
+	$(call report_stage,3_place,LAYOUT_SDC=$(RESULTS)/3_place.sdc)
+
+cts: $(LAYOUTS)/4_cts.def
+$(LAYOUTS)/4_cts.def: $(LAYOUTS)/3_place.def flow/clock_prepare.tcl flow/clock_repair.tcl flow/report_clocks.tcl
+	$(ORFS) do-cts
+	$(call save_layout,4_cts)
+	$(call report_stage,4_cts,LAYOUT_SDC=constraints/func.sdc LAYOUT_TREE=1)
 
 # floorplan and scan targets on the placed layout, and once on a layout that must fail them
 check-floorplan: $(LAYOUTS)/3_place.def

@@ -24,6 +24,11 @@ export CTS_BUF_CELL = $(KIT_CLOCK_ROOT)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/rc.tcl
 export SET_RC_TCL = $(PROJECT_DIR)/flow/rc.tcl
 
+# both corners in every step, the fast one for hold
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)
+export FAST_LIB_FILES = $(KIT_FAST_LIBS) $(KIT_MACRO_LIBS)
+
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.62
 export FLOORPLAN_ASPECT = 2
@@ -45,6 +50,15 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_BUFFERS = $(KIT_HOLD_BUFFERS)
+# setup margin behind the tree: 50 ps, of which the SDC's uncertainty holds 26
+export CTS_SETUP_MARGIN = 24
+export HOLD_SLACK_MARGIN = 10
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

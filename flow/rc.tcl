@@ -16,7 +16,10 @@ set_layer_rc -layer M9 -resistance 8.9E-03
 
 # wires before layer assignment
 set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
-set_wire_rc -clock -resistance 5.13971E-02 -capacitance 1.44549E-01
+
+# The clock tree routes on M4 and above, mostly M4 and M5, whose resistance is 40% of the platform's
+# clock estimate.
+set_wire_rc -clock -layers {M4 M5}
 
 # vias
 set_layer_rc -via V1 -resistance 1.72E-02

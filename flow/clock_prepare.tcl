@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+proc sink_centre {net skip} {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $skip || ![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            incr count
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    list [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]
+}
+
+# lane clock gates at the centre of their own lane's registers
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L" || ![string match "u_sweep.g_lane*" [$inst getName]]} {
+        continue
+    }
+    lassign [sink_centre [[$inst findITerm GCLK] getNet] $inst] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr gates
+}
+puts "clock prepare: $gates lane clock gates moved to their lanes"
+
+# The memories' clock pins leave the tree until it is built. The tree builder would otherwise give them a
+# tree of their own, balanced apart from the registers that they talk to.
+set clock_net [[$block findBTerm clk] getNet]
+set memories 0
+foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+        $iterm disconnect
+        incr memories
+    }
+}
+puts "clock prepare: $memories memory clock pins taken off $clock_net"
+
+# tree root in the middle of the datapath band, between the memory rows
+set root_x [expr {round(($core_lx + $core_ux) / 2 * $dbu)}]
+set root_y [expr {round(($band_ly + $band_uy) / 2 * $dbu)}]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_CELL)] clock_root]
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+$root setDoNotTouch 1
+
+detailed_placement

@@ -1,0 +1,90 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Leaf buffers of the register tree: clock buffers whose nets reach registers, found from the root down
+# without entering the lane clock gates.
+proc leaf_buffers {net} {
+    set leaves {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "BUF*" $master] || [string match "INV*" $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[leaf_buffers $output]
+            }
+        } elseif {![string match "ICG*" $master]} {
+            incr sinks
+        }
+    }
+    if {$sinks > 0} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend leaves [$driver getInst]
+        }
+    }
+    return $leaves
+}
+
+proc distance {x1 y1 x2 y2} {
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+# Each memory clock pin hangs on a buffer of its own, fed from the net that feeds the nearest leaf buffer,
+# so that the memory is clocked at the same level of the tree as the registers around it.
+set root_net [[$block findInst clock_root] findITerm Y]
+set leaves [leaf_buffers [$root_net getNet]]
+set hung 0
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm clk]
+    if {[$clock_pin getNet] ne "NULL"} {
+        continue
+    }
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set nearest ""
+    set best 1e30
+    foreach leaf $leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found x y
+        set gap [distance $x $y $pin_x $pin_y]
+        if {$gap < $best} {
+            set best $gap
+            set nearest $leaf
+        }
+    }
+    set name "memory_clock_[string map {\\ {} . _ [ _ ] _} [$inst getName]]"
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr hung
+}
+puts "clock repair: $hung memory clock pins hung on the register tree"
+detailed_placement
+
+# Port delays count from the mean clock arrival, which exists only now that the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup and hold at both corners, with the delay cells freed for hold alone
+unset_dont_use $::env(HOLD_BUFFERS)
+repair_timing -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min

@@ -11,7 +11,7 @@ NUM_CORES := 8
 
 include tools/flow.mk
 
-.PHONY: all kit synth floorplan place cts check-floorplan check-floorplan-fails clean
+.PHONY: all kit synth floorplan place cts route eco final check-floorplan check-floorplan-fails clean
 all: place check-floorplan
 
 # kit restrictions
@@ -81,6 +81,43 @@ $(LAYOUTS)/4_cts.def: $(LAYOUTS)/3_place.def flow/clock_prepare.tcl flow/clock_r
 	$(ORFS) do-cts
 	$(call save_layout,4_cts)
 	$(call report_stage,4_cts,LAYOUT_SDC=constraints/func.sdc LAYOUT_TREE=1)
+
+RC_RULES = $(KIT_PLATFORM)/rcx_patterns.rules
+
+route: $(LAYOUTS)/5_2_route.def
+$(LAYOUTS)/5_1_grt.def: $(LAYOUTS)/4_cts.def
+	$(ORFS) do-5_1_grt
+	$(call save_layout,5_1_grt)
+	$(call report_stage,5_1_grt,LAYOUT_SDC=constraints/func.sdc LAYOUT_TREE=1 \
+	    LAYOUT_PARASITICS=global_routing LAYOUT_GUIDES=$(RESULTS)/route.guide)
+
+$(LAYOUTS)/5_2_route.def: $(LAYOUTS)/5_1_grt.def
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(call save_layout,5_2_route)
+	$(call report_stage,5_2_route,LAYOUT_SDC=constraints/func.sdc LAYOUT_TREE=1 \
+	    LAYOUT_PARASITICS=extraction LAYOUT_RC_RULES=$(RC_RULES) LAYOUT_SPEF=$(LAYOUTS)/5_2_route.spef)
+
+# last fixes on the routed database, on sign-off's parasitics where ECO_PARASITICS names them
+ECO_PARASITICS ?=
+eco: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(LAYOUTS)/5_2_route.def flow/eco.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS) > /dev/null
+	test -f $@ || (tail -30 $(FLOW)/logs/asap7/torun_pbe/base/5_4_eco.log; false)
+
+# GDS merged from the routed database, with the DEF, netlist and parasitics beside it
+FINAL := $(FLOW)/final
+final: $(FINAL)/torun_pbe.gds
+$(FINAL)/torun_pbe.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/torun_pbe.def
+	cp $(RESULTS)/6_final.v $(FINAL)/torun_pbe.v
+	cp $(RESULTS)/6_final.spef $(FINAL)/torun_pbe.spef
+	cp $(RESULTS)/6_final.gds $@
+	LAYOUT_DEF=$(FINAL)/torun_pbe.def LAYOUT_PICTURE=$(FINAL)/torun_pbe.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FINAL)/torun_pbe.png.log 2>&1 || tail -5 $(FINAL)/torun_pbe.png.log
 
 # floorplan and scan targets on the placed layout, and once on a layout that must fail them
 check-floorplan: $(LAYOUTS)/3_place.def

@@ -60,7 +60,10 @@ export HOLD_BUFFERS = $(KIT_HOLD_BUFFERS)
 export CTS_SETUP_MARGIN = 24
 export HOLD_SLACK_MARGIN = 10
 
-# routing layers
+# routing layers, M8 and M9 for the grid alone
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# fill
+export FILL_CELLS = $(KIT_FILLERS)

@@ -1,0 +1,92 @@
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(LAYER_PARASITICS_FILE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# parasitics of sign-off where a run left them, else the router's own extraction
+proc read_parasitics {} {
+    set folder [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
+    if {$folder ne "" && [file exists $folder/SS.spef] && [file exists $folder/FF.spef]} {
+        read_spef -corner slow $folder/SS.spef
+        read_spef -corner fast $folder/FF.spef
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+        read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    }
+}
+read_parasitics
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "eco: setup %.1f ps, hold %.1f ps before" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+
+# place and pins of every cell, to find the nets that the repair touched
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+    }
+    return $cells
+}
+
+proc touched_nets {before} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName] [lmap iterm [$inst getITerms] { $iterm getNet }]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    dict values $nets
+}
+
+# One round: repair on sign-off's wires, legalize, take the wires off every net whose pins changed or
+# moved, route those again and fill the rows.
+if {$setup < 0 || $hold < 0} {
+    set before [snapshot]
+    remove_fillers
+    global_route -start_incremental
+    unset_dont_use $::env(HOLD_BUFFERS)
+    repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    set_dont_use $::env(DONT_USE_CELLS)
+    detailed_placement
+    set touched [touched_nets $before]
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $touched] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    read_parasitics
+    puts [format "eco: setup %.1f ps, hold %.1f ps after" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+} else {
+    puts "eco: nothing to repair"
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -77,4 +77,25 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # register port crossings
-# none: scan_en selects the scan input of every synchronizer first stage, so no level crosses between the clocks
+# The register port's held data and its request level still reach D pins in the core, whose hold checks the
+# kit's scan flops keep although scan_en has deselected those pins. Nothing crosses through them while the
+# chains shift, so they get no hold check, as in func. Their setup stays checked at the shift period.
+set core_first {}
+foreach pin [all_registers -clock [get_clocks clk] -data_pins] {
+    if {[string match {*stage1_q*/D} [get_full_name $pin]]} {
+        lappend core_first $pin
+    }
+}
+set port_first {}
+foreach pin [all_registers -clock [get_clocks cfg_clk] -data_pins] {
+    if {[string match {*stage1_q*/D} [get_full_name $pin]]} {
+        lappend port_first $pin
+    }
+}
+set held_to_core [get_cells -hierarchical {*hold_addr_q* *hold_wdata_q* *hold_write_q*}]
+set held_to_port [get_cells -hierarchical {*rdata_hold_q*}]
+# deselected D pins across the clocks, see above
+set_false_path -hold -from [get_clocks cfg_clk] -to $core_first
+set_false_path -hold -from [get_clocks clk] -to $port_first
+set_false_path -hold -from $held_to_core -to [get_clocks clk]
+set_false_path -hold -from $held_to_port -to [get_clocks cfg_clk]

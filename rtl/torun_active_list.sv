@@ -6,7 +6,7 @@ module torun_active_list #(
 
   input  logic                read_enable,
   input  logic                read_copy,
-  input  logic [5:0]          read_word,
+  input  logic [$clog2(512/LANES)-1:0] read_word,
   output logic [LANES*64-1:0] read_data,
 
   input  logic                push,
@@ -14,7 +14,7 @@ module torun_active_list #(
   input  logic                push_end,
   input  logic                push_pass,
   input  logic                push_copy,
-  input  logic [5:0]          push_word,
+  input  logic [$clog2(512/LANES)-1:0] push_word,
   input  logic [LANES*64-1:0] push_data,
   input  logic [9:0]          push_records,
 
@@ -24,17 +24,18 @@ module torun_active_list #(
   output logic                ended_pass,
   output logic [9:0]          ended_records,
   output logic                write_pending,
-  output logic                write_copy
+  output logic                read_blocked
 );
 
   localparam int HALVES = LANES / 4;
+  localparam int WORDS = 512 / LANES;
 
   logic                write_valid_q;
   logic                write_chunk_q;
   logic                write_end_q;
   logic                write_pass_q;
   logic                write_copy_q;
-  logic [5:0]          write_word_q;
+  logic [$clog2(WORDS)-1:0] write_word_q;
   logic [LANES*64-1:0] write_data_q;
   logic [9:0]          write_records_q;
   logic                read_copy_q;
@@ -69,36 +70,64 @@ module torun_active_list #(
   assign ended_pass = write_pass_q;
   assign ended_records = write_records_q;
   assign write_pending = write_valid_q;
-  assign write_copy = write_copy_q;
 
   // macros
-  // with four lanes the second half of each copy stays idle
   logic [255:0] macro_data [4];
 
-  for (genvar m = 0; m < 4; m++) begin : g_macro
-    localparam logic USED = m % 2 < HALVES;
+  if (HALVES == 2) begin : g_wide
+    // a chunk spans both macros of its copy, one half each
+    assign read_blocked = write_valid_q && write_copy_q == read_copy;
 
-    torun_sram_active u_ram (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .read_enable   (USED && read_enable && read_copy == 1'(m / 2)),
-      .read_address  (read_word),
-      .read_data     (macro_data[m]),
-      .write_enable  (USED && write_now && write_copy_q == 1'(m / 2)),
-      .write_address (write_word_q),
-      .write_data    (write_data_q[(m % 2) * 256 % (LANES * 64) +: 256])
-    );
-  end
-
-  // read data of the copy read in the cycle before
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      read_copy_q <= read_copy;
+    for (genvar m = 0; m < 4; m++) begin : g_macro
+      torun_sram_active u_ram (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .read_enable   (read_enable && read_copy == 1'(m / 2)),
+        .read_address  (read_word),
+        .read_data     (macro_data[m]),
+        .write_enable  (write_now && write_copy_q == 1'(m / 2)),
+        .write_address (write_word_q),
+        .write_data    (write_data_q[(m % 2) * 256 +: 256])
+      );
     end
-  end
 
-  for (genvar h = 0; h < HALVES; h++) begin : g_half
-    assign read_data[h * 256 +: 256] = read_copy_q ? macro_data[2 + h] : macro_data[h];
+    always_ff @(posedge clk) begin
+      if (read_enable) begin
+        read_copy_q <= read_copy;
+      end
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign read_data[h * 256 +: 256] = read_copy_q ? macro_data[2 + h] : macro_data[h];
+    end
+  end else begin : g_narrow
+    // a chunk fills one macro word, and the words of a copy alternate between its two macros,
+    // so a 512-record copy fits and a pass reads and writes different macros
+    logic read_odd_q;
+
+    assign read_blocked = write_valid_q && write_copy_q == read_copy && write_word_q[0] == read_word[0];
+
+    for (genvar m = 0; m < 4; m++) begin : g_macro
+      torun_sram_active u_ram (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .read_enable   (read_enable && read_copy == 1'(m / 2) && read_word[0] == 1'(m % 2)),
+        .read_address  (read_word[$clog2(WORDS)-1:1]),
+        .read_data     (macro_data[m]),
+        .write_enable  (write_now && write_copy_q == 1'(m / 2) && write_word_q[0] == 1'(m % 2)),
+        .write_address (write_word_q[$clog2(WORDS)-1:1]),
+        .write_data    (write_data_q)
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_enable) begin
+        read_copy_q <= read_copy;
+        read_odd_q <= read_word[0];
+      end
+    end
+
+    assign read_data = macro_data[{read_copy_q, read_odd_q}];
   end
 
   // checks
@@ -114,7 +143,7 @@ module torun_active_list #(
   end
 
   // every word read was written since its previous read, so no pass reads a chunk before it is written
-  logic [63:0] fresh_q [2];
+  logic [WORDS-1:0] fresh_q [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,8 +168,8 @@ module torun_active_list #(
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen[1] && write_now && read_enable) begin
-      write_first : assert (read_copy != write_copy_q)
-        else $error("read of copy %0d while its chunk %0d waits to be written", read_copy, write_word_q);
+      write_first : assert (!read_blocked)
+        else $error("read of copy %0d word %0d while word %0d waits to be written", read_copy, read_word, write_word_q);
     end
   end
 

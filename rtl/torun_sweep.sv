@@ -37,14 +37,14 @@ module torun_sweep #(
 
   logic                      read_enable;
   logic                      read_copy;
-  logic [5:0]                read_word;
+  logic [$clog2(512/LANES)-1:0] read_word;
   logic [LANES*64-1:0]       read_data;
   logic                      push;
   logic                      push_chunk;
   logic                      push_end;
   logic                      push_pass;
   logic                      push_copy;
-  logic [5:0]                push_word;
+  logic [$clog2(512/LANES)-1:0] push_word;
   logic [LANES*64-1:0]       push_data;
   logic [9:0]                push_records;
   logic                      wrote;
@@ -53,7 +53,7 @@ module torun_sweep #(
   logic                      ended_pass;
   logic [9:0]                ended_records;
   logic                      write_pending;
-  logic                      write_copy;
+  logic                      read_blocked;
 
   logic                      lane_enable;
   logic                      chunk_valid;
@@ -135,7 +135,7 @@ module torun_sweep #(
     .ended_pass         (ended_pass),
     .ended_records      (ended_records),
     .write_pending      (write_pending),
-    .write_copy         (write_copy),
+    .read_blocked       (read_blocked),
     .lane_enable        (lane_enable),
     .chunk_valid        (chunk_valid),
     .chunk_first        (chunk_first),
@@ -196,7 +196,7 @@ module torun_sweep #(
     .ended_pass    (ended_pass),
     .ended_records (ended_records),
     .write_pending (write_pending),
-    .write_copy    (write_copy)
+    .read_blocked  (read_blocked)
   );
 
   torun_winding #(

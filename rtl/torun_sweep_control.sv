@@ -21,13 +21,13 @@ module torun_sweep_control #(
   // active list
   output logic                   read_enable,
   output logic                   read_copy,
-  output logic [5:0]             read_word,
+  output logic [$clog2(512/LANES)-1:0] read_word,
   output logic                   push,
   output logic                   push_chunk,
   output logic                   push_end,
   output logic                   push_pass,
   output logic                   push_copy,
-  output logic [5:0]             push_word,
+  output logic [$clog2(512/LANES)-1:0] push_word,
   output logic [9:0]             push_records,
   input  logic                   wrote,
   input  logic                   wrote_pass,
@@ -35,7 +35,7 @@ module torun_sweep_control #(
   input  logic                   ended_pass,
   input  logic [9:0]             ended_records,
   input  logic                   write_pending,
-  input  logic                   write_copy,
+  input  logic                   read_blocked,
 
   // lanes, read and step stages
   output logic                   lane_enable,
@@ -85,6 +85,11 @@ module torun_sweep_control #(
 
   localparam int STAGES = 8;
 
+  // chunks in a full list, and a chunk index that also counts one past it
+  localparam int CHUNKS = 512 / LANES;
+  localparam int WORD_BITS = $clog2(CHUNKS);
+  localparam int INDEX_BITS = WORD_BITS + 1;
+
   typedef enum logic [2:0] {
     IDLE,
     ISSUE,
@@ -124,11 +129,11 @@ module torun_sweep_control #(
   logic [9:0]  pass_y_prev_q;
   logic        pass_apply_q;
   logic        pass_merge_ok_q;
-  logic [6:0]  issue_chunk_q;
+  logic [INDEX_BITS-1:0] issue_chunk_q;
   logic [15:0] cycle_q;
 
   // output of each pass, counted as it is written
-  logic [6:0]  written_q [2];
+  logic [INDEX_BITS-1:0] written_q [2];
   logic        written_done_q [2];
   logic [9:0]  written_records_q [2];
 
@@ -153,16 +158,16 @@ module torun_sweep_control #(
   logic [3:0]       realign_count_q;
   logic             realign_last_q;
   logic [2:0]       residue_q;
-  logic [6:0]       out_index_q;
+  logic [INDEX_BITS-1:0] out_index_q;
   logic             order_out_q;
   logic [3:0]       order_count_q;
-  logic [6:0]       order_index_q;
+  logic [INDEX_BITS-1:0] order_index_q;
   logic             order_last_q;
 
   logic             pair_valid_q;
   logic             pair_last_q;
   logic [1:0]       pair_seq_q;
-  logic [6:0]       pair_index_q;
+  logic [INDEX_BITS-1:0] pair_index_q;
 
   // merge buffer
   logic             buffer_valid_q [2];
@@ -210,7 +215,7 @@ module torun_sweep_control #(
   logic             launch;
   logic             pass_dirty;
   logic [1:0]       issue_seq;
-  logic [6:0]       issue_chunk;
+  logic [INDEX_BITS-1:0] issue_chunk;
   logic [9:0]       issue_y;
   logic [9:0]       issue_y_prev;
   logic             issue_apply;
@@ -221,7 +226,7 @@ module torun_sweep_control #(
   logic             new_merge_ok;
 
   assign issue_seq = launch ? pass_seq_q + 2'd1 : pass_seq_q;
-  assign issue_chunk = launch ? 7'd0 : issue_chunk_q;
+  assign issue_chunk = launch ? '0 : issue_chunk_q;
   assign issue_y = launch ? new_y : pass_y_q;
   assign issue_y_prev = launch ? new_y_prev : pass_y_prev_q;
   assign issue_apply = launch ? new_apply : pass_apply_q;
@@ -229,20 +234,19 @@ module torun_sweep_control #(
 
   // source list of that pass
   logic       source;
-  logic [6:0] source_chunks;
+  logic [INDEX_BITS-1:0] source_chunks;
   logic [3:0] source_last_count;
   logic       source_ready;
   logic       source_complete;
   logic       chunk_is_last;
 
   assign source = !issue_seq[0];
-  assign source_chunks = 7'((11'(written_records_q[source]) + 11'd7) >> 3);
-  assign source_last_count = 4'(((written_records_q[source] - 10'd1) & 10'd7) + 10'd1);
-  // a chunk waiting to be written takes the cycle from a read of its copy
-  assign source_ready = issue_chunk < written_q[source]
-                        && !(write_pending && write_copy == (issue_chunk[0] ^ issue_seq[0]));
+  assign source_chunks = INDEX_BITS'((11'(written_records_q[source]) + 11'(LANES - 1)) >> $clog2(LANES));
+  assign source_last_count = 4'(((written_records_q[source] - 10'd1) & 10'(LANES - 1)) + 10'd1);
+  // a chunk waiting to be written takes the cycle from a read of its macro
+  assign source_ready = issue_chunk < written_q[source] && !read_blocked;
   assign source_complete = written_done_q[source];
-  assign chunk_is_last = source_complete && issue_chunk + 7'd1 == source_chunks;
+  assign chunk_is_last = source_complete && issue_chunk + INDEX_BITS'(1) == source_chunks;
 
   // issue
   logic             issue;
@@ -288,7 +292,7 @@ module torun_sweep_control #(
                  && (source_ready || (source_complete && (source_chunks == '0 || issue_chunk >= source_chunks)));
   assign read_enable = issue_read;
   assign read_copy = issue_chunk[0] ^ issue_seq[0];
-  assign read_word = issue_chunk[5:0];
+  assign read_word = issue_chunk[WORD_BITS-1:0];
 
   // rank of every record that stays in the list, for the merge stage
   localparam int LEVELS = $clog2(LANES);
@@ -562,7 +566,7 @@ module torun_sweep_control #(
       end else if (merge_slot) begin
         realign_out_q <= realign_out;
         realign_count_q <= 4'(LANES);
-        residue_q <= base_end[2:0] + 3'(merge);
+        residue_q <= 3'((base_end + 5'(merge)) & 5'(LANES - 1));
         if (alive != '0) begin
           prev_valid_q <= 1'b1;
           for (int i = 0; i < LANES; i++) begin
@@ -596,7 +600,7 @@ module torun_sweep_control #(
       order_index_q <= out_index_q;
       order_last_q <= realign_last_q;
       if (realign_out_q) begin
-        out_index_q <= out_index_q + 7'd1;
+        out_index_q <= out_index_q + INDEX_BITS'(1);
       end
       if (slot_valid_q[4] && slot_end_q[4]) begin
         out_index_q <= '0;
@@ -642,11 +646,11 @@ module torun_sweep_control #(
   assign pair_push = pair_valid_q && (arrival || order_tail || pair_last_q);
   assign end_only = order_tail && !arrival && !pair_valid_q;
   assign push = advance && (pair_push || end_only);
-  assign push_chunk = pair_push && pair_index_q < 7'd64;
+  assign push_chunk = pair_push && pair_index_q < INDEX_BITS'(CHUNKS);
   assign push_end = end_only || (pair_push && (pair_last_q || (order_tail && !arrival)));
   assign push_pass = pair_push ? pair_seq_q[0] : slot_seq_q[5][0];
   assign push_copy = pair_index_q[0] ^ pair_seq_q[0] ^ 1'b1;
-  assign push_word = pair_index_q[5:0];
+  assign push_word = pair_index_q[WORD_BITS-1:0];
   assign push_records = pair_push && pair_last_q ? result_records_q : pass_records_now;
 
   always_ff @(posedge clk) begin
@@ -862,7 +866,7 @@ module torun_sweep_control #(
       end
     end else begin
       if (issue) begin
-        issue_chunk_q <= issue_chunk_q + 7'd1;
+        issue_chunk_q <= issue_chunk_q + INDEX_BITS'(1);
         if (issue_end) begin
           state_q <= WAIT;
         end
@@ -870,7 +874,7 @@ module torun_sweep_control #(
 
       // pass output, counted as the write queue retires it
       if (wrote) begin
-        written_q[wrote_pass] <= written_q[wrote_pass] + 7'd1;
+        written_q[wrote_pass] <= written_q[wrote_pass] + INDEX_BITS'(1);
       end
       if (ended) begin
         written_done_q[ended_pass] <= 1'b1;
@@ -891,7 +895,7 @@ module torun_sweep_control #(
         pass_y_prev_q <= new_y_prev;
         pass_apply_q <= new_apply;
         pass_merge_ok_q <= new_merge_ok;
-        issue_chunk_q <= launch && issue ? 7'd1 : 7'd0;
+        issue_chunk_q <= launch && issue ? INDEX_BITS'(1) : '0;
         written_q[!pass_seq_q[0]] <= '0;
         written_done_q[!pass_seq_q[0]] <= 1'b0;
       end
@@ -901,7 +905,7 @@ module torun_sweep_control #(
       end
 
       // a pass whose output holds more than the list's 512 records
-      if (advance && realign_out_q && out_index_q == 7'd64) begin
+      if (advance && realign_out_q && out_index_q == INDEX_BITS'(CHUNKS)) begin
         overflow_q <= 1'b1;
       end
       if (state_q == WAIT && overflow_q) begin

@@ -29,11 +29,11 @@ SOURCES = [
 BATCH = 32
 
 
-def build(work):
+def build(work, lanes):
     obj = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-O2", "--x-assign", "unique", "--x-initial", "unique",
-               "--top-module", "sweep_tb", "-Mdir", obj, "-o", "sweep_tb"]
+               "--top-module", "sweep_tb", "-GLANES=%d" % lanes, "-Mdir", obj, "-o", "sweep_tb"]
     command += [os.path.join(ROOT, source) for source in SOURCES]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(obj, "sweep_tb")
@@ -150,12 +150,13 @@ def main(argv):
                         help="case names from tests/cases, random:SEED or throughput:EDGES")
     parser.add_argument("--ready", type=int, default=0, help="percent of cycles with union_ready high, 0 for always")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, default=8, choices=(8, 4), help="LANES of the sweep")
     parser.add_argument("--sorter", action="store_true",
                         help="feed the sweep through the insertion sorter instead of its behavioural model")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "sweep"))
     args = parser.parse_args(argv[1:])
     os.makedirs(args.work, exist_ok=True)
-    binary = build(args.work)
+    binary = build(args.work, args.lanes)
     failures = 0
     for name in args.cases:
         directory = os.path.join(args.work, name.replace(":", "_"))

@@ -1,8 +1,9 @@
 `timescale 1ps / 1ps
 
-module sweep_tb;
+module sweep_tb #(
+  parameter int LANES = 8
+);
 
-  localparam int LANES = 8;
   localparam int MAX_EDGES = 65536;
   localparam int MAX_TILES = 256;
 

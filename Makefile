@@ -158,3 +158,4 @@ check-slack-fails:
 	! python3 scripts/check_slack.py tests/cases/bad_timing.rpt --stage placed
 include tools/resetx.mk
 include tools/equiv.mk
+include scripts/checks.mk

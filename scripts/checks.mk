@@ -1,0 +1,29 @@
+CHECKS_DIR := $(BUILD)/checks
+FINAL_NETLIST := $(FLOW)/final/torun_pbe.v
+FINAL_DEF := $(FLOW)/final/torun_pbe.def
+FINAL_SPEF := $(FLOW)/final/torun_pbe.spef
+FINAL_ODB := $(RESULTS)/6_final.odb
+CHAIN_LIST := $(RESULTS)/scan_chains.txt
+LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+
+include tools/scan.mk
+
+.PHONY: scan-shift scan-shift-fails
+
+# scan shift through the routed netlist
+SCAN_PREPARE = python3 scripts/scan_shift.py prepare --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) \
+    --cells $(KIT_PLATFORM)/verilog/stdcell --models tests/scan/fakeram_256x64.v tests/scan/fakeram7_64x256.v \
+    --bench tests/scan/torun_scan_tb.sv
+
+scan-shift:
+	$(SCAN_PREPARE) --out $(CHECKS_DIR)/scan
+	$(call simulate_scan,$(CHECKS_DIR)/scan); \
+	    python3 scripts/scan_shift.py judge $(CHECKS_DIR)/scan/sim.log --status $$?
+
+# a copy with the inputs of the first and last registers of chain 5 swapped, which leaves it one register long
+scan-shift-fails:
+	$(SCAN_PREPARE) --out $(CHECKS_DIR)/scan-broken --swap-ends 5
+	$(call simulate_scan,$(CHECKS_DIR)/scan-broken); \
+	    python3 scripts/scan_shift.py judge $(CHECKS_DIR)/scan-broken/sim.log --status $$?; \
+	    if [ $$? -eq 1 ]; then echo "scan-shift-fails: the broken chain failed, as it must"; \
+	    else echo "scan-shift-fails: the broken chain was not caught"; exit 1; fi

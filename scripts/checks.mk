@@ -8,7 +8,7 @@ LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 include tools/scan.mk
 
-.PHONY: scan-shift scan-shift-fails
+.PHONY: scan-shift scan-shift-fails check-size check-size-fails
 
 # scan shift through the routed netlist
 SCAN_PREPARE = python3 scripts/scan_shift.py prepare --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) \
@@ -27,3 +27,12 @@ scan-shift-fails:
 	    python3 scripts/scan_shift.py judge $(CHECKS_DIR)/scan-broken/sim.log --status $$?; \
 	    if [ $$? -eq 1 ]; then echo "scan-shift-fails: the broken chain failed, as it must"; \
 	    else echo "scan-shift-fails: the broken chain was not caught"; exit 1; fi
+
+# cells, utilization and SLVT share, placed and routed
+check-size:
+	python3 scripts/check_size.py placed=$(LAYOUTS)/3_place.def final=$(FINAL_DEF) --config flow/config.mk --lef $(LEFS)
+
+check-size-fails:
+	python3 scripts/check_size.py bad=tests/cases/bad_size.def --config flow/config.mk --lef $(LEFS); \
+	    if [ $$? -eq 1 ]; then echo "check-size-fails: 40% SLVT failed, as it must"; \
+	    else echo "check-size-fails: 40% SLVT was not caught"; exit 1; fi

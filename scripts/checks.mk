@@ -8,7 +8,7 @@ LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 include tools/scan.mk
 
-.PHONY: scan-shift scan-shift-fails check-size check-size-fails
+.PHONY: scan-shift scan-shift-fails check-size check-size-fails check-clocks check-clocks-fails
 
 # scan shift through the routed netlist
 SCAN_PREPARE = python3 scripts/scan_shift.py prepare --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) \
@@ -36,3 +36,18 @@ check-size-fails:
 	python3 scripts/check_size.py bad=tests/cases/bad_size.def --config flow/config.mk --lef $(LEFS); \
 	    if [ $$? -eq 1 ]; then echo "check-size-fails: 40% SLVT failed, as it must"; \
 	    else echo "check-size-fails: 40% SLVT was not caught"; exit 1; fi
+
+# clock trees of the routed database at both corners, on the final parasitics
+CLOCK_REPORT = timeout 900 env LAYOUT_ODB=$(FINAL_ODB) LAYOUT_SPEF=$(FINAL_SPEF) LAYOUT_SDC=constraints/func.sdc
+
+check-clocks:
+	mkdir -p $(CHECKS_DIR)
+	$(CLOCK_REPORT) $(call run_router,scripts/check_clocks.tcl,$(CHECKS_DIR)/clocks.log)
+	python3 scripts/check_clocks.py $(CHECKS_DIR)/clocks.log
+
+check-clocks-fails:
+	mkdir -p $(CHECKS_DIR)
+	$(CLOCK_REPORT) LATE_PORT=union_valid $(call run_router,scripts/check_clocks.tcl,$(CHECKS_DIR)/clocks-late.log)
+	python3 scripts/check_clocks.py $(CHECKS_DIR)/clocks-late.log; \
+	    if [ $$? -eq 1 ]; then echo "check-clocks-fails: the late port register failed, as it must"; \
+	    else echo "check-clocks-fails: the late port register was not caught"; exit 1; fi

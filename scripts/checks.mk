@@ -8,7 +8,7 @@ LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 include tools/scan.mk
 
-.PHONY: scan-shift scan-shift-fails check-size check-size-fails check-clocks check-clocks-fails
+.PHONY: scan-shift scan-shift-fails check-size check-size-fails check-clocks check-clocks-fails check-latency check-latency-fails
 
 # scan shift through the routed netlist
 SCAN_PREPARE = python3 scripts/scan_shift.py prepare --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) \
@@ -51,3 +51,29 @@ check-clocks-fails:
 	python3 scripts/check_clocks.py $(CHECKS_DIR)/clocks-late.log; \
 	    if [ $$? -eq 1 ]; then echo "check-clocks-fails: the late port register failed, as it must"; \
 	    else echo "check-clocks-fails: the late port register was not caught"; exit 1; fi
+
+# The bench builds with eight jobs, so its builds here are held to four processors.
+LATENCY_DIR := $(CHECKS_DIR)/latency
+
+define latency_copy
+	mkdir -p $(LATENCY_DIR)/bound-$(1)
+	python3 scripts/check_latency.py copy --bound $(1) --out $(LATENCY_DIR)/bound-$(1)/rtl > $(LATENCY_DIR)/bound-$(1)/files.txt
+	taskset -c 0-3 $(MAKE) --no-print-directory bench-build BENCH_DIR=$(LATENCY_DIR)/bound-$(1) \
+	    RTL_FILES="$$(cat $(LATENCY_DIR)/bound-$(1)/files.txt)" > $(LATENCY_DIR)/bound-$(1)/build.log 2>&1 \
+	    || (tail -20 $(LATENCY_DIR)/bound-$(1)/build.log; false)
+endef
+
+# stream runs and workload as built for sign-off, then with the bound at 0 for the worst latency
+check-latency:
+	taskset -c 0-3 $(MAKE) --no-print-directory bench-build
+	python3 scripts/check_latency.py run --binary $(BENCH_BINARY) --logs $(LATENCY_DIR)/runs
+	$(call latency_copy,0)
+	python3 scripts/check_latency.py run --binary $(LATENCY_DIR)/bound-0/obj/$(BENCH_TOP) --logs $(LATENCY_DIR)/bound-0/runs --measure
+
+# the bound tightened from 8 to 6 cycles, which the assertion must report
+check-latency-fails:
+	$(call latency_copy,6)
+	python3 scripts/check_latency.py run --binary $(LATENCY_DIR)/bound-6/obj/$(BENCH_TOP) --logs $(LATENCY_DIR)/bound-6/runs; \
+	    if [ $$? -eq 1 ] && grep -q 'segment reached union_data' $(LATENCY_DIR)/bound-6/runs/*.log; then \
+	        echo "check-latency-fails: the assertion fired on the bound of 6, as it must"; \
+	    else echo "check-latency-fails: the bound of 6 was not reported"; exit 1; fi

@@ -8,7 +8,20 @@ LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 include tools/scan.mk
 
-.PHONY: scan-shift scan-shift-fails check-size check-size-fails check-clocks check-clocks-fails check-latency check-latency-fails
+OWN_CHECKS := scan-shift scan-shift-fails check-size check-size-fails check-clocks check-clocks-fails \
+    check-latency check-latency-fails
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# every check and its failing case, one after the other
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
+	    echo "own-checks: $$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
 
 # scan shift through the routed netlist
 SCAN_PREPARE = python3 scripts/scan_shift.py prepare --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) \

@@ -115,7 +115,7 @@ A segment record whose active-list chunk is read at cycle c reaches ``union_data
 Throughput
 ~~~~~~~~~~
 
-The sweep moves up to eight active edges a cycle through the lanes. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. A pass over n chunks of eight takes about n + 8 cycles when it is clean, because the next pass waits for its last compare, and about n cycles otherwise, so the rate depends on the length of the list. The sustained workload is a tile whose active list holds at least 360 edges on average over the sweep's passes, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high. A list of 80 edges reaches about half of the lane count and one of 128 edges about two thirds.
+The sweep moves up to one active edge a cycle in each lane, four a cycle with the four lanes that the block is built with. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. A pass over n chunks, of one record for each lane, takes about n + 8 cycles when it is clean, because the next pass waits for its last compare, and about n cycles otherwise, so the rate depends on the length of the list. The sustained workload is a tile whose active list holds at least 360 edges on average over the sweep's passes, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high. With four lanes a list of 80 edges reaches about 69% of the lane count and one of 128 edges about 81%.
 
 Register port
 -------------
@@ -132,7 +132,7 @@ Register map
 =======  ==============  ======  ===========  ===========================================================
 Address  Name            Access  Reset        Fields
 =======  ==============  ======  ===========  ===========================================================
-0x000    ID              RO      0x5042_0008  bits 7:0 the lane count, bits 31:8 0x504200
+0x000    ID              RO      0x5042_0004  bits 7:0 the lane count, bits 31:8 0x504200
 0x004    CONTROL         RW      0x0000_0001  bit 0 ENABLE, bit 1 COUNTER_CLEAR (write 1 clears EDGES_MOVED and SWEEP_CYCLES, reads 0)
 0x008    STATUS          RO/W1C  0x0000_0000  bit 0 EDGE_OVERFLOW, bit 1 ACTIVE_OVERFLOW (sticky, write 1 to clear), bit 2 BUSY (read only)
 0x00C    TILES           RO      0            tiles whose end-of-tile record has been sent, modulo 2^32

@@ -1,7 +1,7 @@
 Torun-PBE plan
 ==============
 
-Torun-PBE is the polygon union engine of one writer stripe. It turns the vertices of a tile into directed edges, sorts them by start scanline into a double-buffered edge table, and sweeps the tile's scanlines with eight parallel lanes. The lanes keep the active edges in x order by a neighbour compare-and-swap and count winding across the list, and the edges on which the count leaves or returns to zero leave as boundary segments. The result at the ports is defined in the interface document. This document gives the organisation that produces it. The block is one hardened level, ``torun_pbe``, implemented flat on ASAP7 at 869.5 ps.
+Torun-PBE is the polygon union engine of one writer stripe. It turns the vertices of a tile into directed edges, sorts them by start scanline into a double-buffered edge table, and sweeps the tile's scanlines with parallel lanes, four in this block (``LANES`` = 4). The lanes keep the active edges in x order by a neighbour compare-and-swap and count winding across the list, and the edges on which the count leaves or returns to zero leave as boundary segments. The result at the ports is defined in the interface document. This document gives the organisation that produces it. The block is one hardened level, ``torun_pbe``, implemented flat on ASAP7 at 869.5 ps.
 
 Records
 -------
@@ -46,7 +46,7 @@ Records are compared on the 66-bit key {x(y), sign, slope, y_end}, taken as a si
 Algorithm
 ---------
 
-The sweep works in passes. A pass reads the whole active list once, in chunks of eight records, at one scanline y, and writes the new list to the other copy of the active list. In each pass, in this order:
+The sweep works in passes. A pass reads the whole active list once, in chunks of ``LANES`` records, at one scanline y, and writes the new list to the other copy of the active list. In each pass, in this order:
 
 1. The winding count is formed over the records in the order in which they were read. It gives the boundary state at the scanline of the previous pass.
 2. If this pass steps to a new scanline, that boundary state is applied: an edge that is on the boundary and not marked gets join = y of the previous pass, and an edge that is marked and not on the boundary emits the segment [join, y of the previous pass) and gets join = y_end. A pass at the same scanline as the one before applies nothing.
@@ -114,7 +114,7 @@ Signal             Width  Meaning
 Active list
 ~~~~~~~~~~~
 
-Each copy of the list is two macros at the same address, which hold 4 records a word each, so a copy delivers a chunk of 8 records a cycle and 512 records in 64 words. Macro m belongs to copy m / 2 and holds lanes 4 (m mod 2) to 4 (m mod 2) + 3.
+Each copy of the list is two macros of 4 records a word, 512 records in all. With four lanes a chunk is one word: chunk k of a copy is in macro k mod 2 of that copy at word k / 2, so a copy delivers 4 records a cycle and one macro is read and one written in a cycle. With eight lanes a chunk is the same word of both macros of the copy, and macro m then holds lanes 4 (m mod 2) to 4 (m mod 2) + 3. Macro m belongs to copy m / 2 in both cases. A read waits a cycle only when the write of that cycle goes to the same macro.
 
 The macros are single-port. Pass p reads chunk k from copy (k + p) mod 2 at word k, and writes output chunk j to copy (j + p + 1) mod 2 at word j. Each chunk is written from a register in the cycle after it leaves the compare stage, and a read of the same copy waits that cycle. A queue that only waited for a free cycle would not settle, because every gap in the output chunks can turn its phase again. A word j is always read from one copy and written to the other, so no pass can overwrite a chunk that is still to be read. The next pass may read chunk k as soon as output chunk k of the pass before has been written. The wrapper asserts that no macro is read and written in the same cycle.
 
@@ -137,7 +137,7 @@ Cycle       Stage
 
 An emitted record is selected at cycle 4, its end points x(join) and x at the closing scanline are multiplied at cycle 5 and rounded at cycle 6, and it is in the ``union_data`` register at the end of cycle 7. Up to two records a cycle leave this way, and a chunk that emits more stalls the sweep until they have left. The 8-cycle read-to-emit bound therefore holds with no cycle to spare.
 
-A new edge is merged into a chunk only if the last record before that chunk is not greater than it and some record of the chunk is, or the chunk is the last. It is not merged if the chunk is full and seven merged records already wait for realignment, and it then waits for the next pass at the same scanline. Every pair bound is at least 1.
+A new edge is merged into a chunk only if the last record before that chunk is not greater than it and some record of the chunk is, or the chunk is the last. It is not merged if the chunk is full and ``LANES`` - 1 merged records already wait for realignment, and it then waits for the next pass at the same scanline. Every pair bound is at least 1.
 
 The next pass starts at once after an inverted pair has been seen, at the same scanline. Otherwise it waits until the last chunk's compare and bound are final, since its scanline depends on them, so a clean pass over n chunks takes about n + 8 cycles. A pass that neither steps nor merges ends on its last chunk, and other passes end with one more cycle that flushes the realignment. A list of fewer than about 10 chunks also waits for its first chunk to be written back.
 
@@ -156,21 +156,24 @@ Every register is a muxed scan flip-flop, swapped in after the floorplan and sti
 Size
 ----
 
-The estimates below are for eight lanes, before scan and repair. The synthesized columns are filled from the first synthesis run and are not yet measured.
+The estimates below are for eight lanes, before scan and repair. The synthesized columns come from synthesis of commit 34c42c8 at 869.5 ps with ``LANES`` = 8, counted per unit by ``scripts/unit_cells.py``.
 
 ===========================================  ==============  ==================  ==================  ======================
 Unit                                         Cells, planned  Registers, planned  Cells, synthesized  Registers, synthesized
 ===========================================  ==============  ==================  ==================  ======================
-lane and solver, each                        4,300           1,000               not yet measured    not yet measured
-edge builder with two slope dividers         9,000           2,500               not yet measured    not yet measured
-edge sort and insertion sorter               9,000           2,600               not yet measured    not yet measured
-winding, union output and output queue       5,000           2,200               not yet measured    not yet measured
-sweep control, active list, memory wrappers  4,000           1,300               not yet measured    not yet measured
-register port and register file              2,000           600                 not yet measured    not yet measured
-total at eight lanes                         63,400          17,200              not yet measured    not yet measured
+lane and solver, each                        4,300           1,000               3,111               647
+edge builder with two slope dividers         9,000           2,500               8,587               3,213
+edge sort and insertion sorter               9,000           2,600               23,177              4,732
+winding, union output and output queue       5,000           2,200               9,675               2,072
+sweep control, active list, memory wrappers  4,000           1,300               11,031              1,828
+vertex input and top-level glue              --              --                  1,490               116
+register port and register file              2,000           600                 1,011               292
+total at eight lanes                         63,400          17,200              83,240              17,425
 ===========================================  ==============  ==================  ==================  ======================
 
-Scan replaces flip-flops without adding cells. The clock tree, hold buffers and timing repair are expected to bring the 63,400 cells to about 80,000 as placed, near the specification's 82,000. ``LANES`` is chosen after the first synthesis, as 8 or 4, whichever comes nearer to 82,000 placed cells. If neither does, the planned size is corrected here, and the design is neither padded nor cut.
+The insertion sorter is the largest departure from the estimate: its 32 entries each hold a record, its key and a comparator, 15,100 cells. The union output holds four products of 27 x 10 bits for the segment end points, which the estimate left out.
+
+Scan replaces flip-flops without adding cells. Timing repair brought the placed design to about 90,500 cells, and the clock tree and hold repair to about 99,500 in the first routed layout, so eight lanes end about 17,500 cells above the specification's 82,000. With four lanes the lanes lose about 12,400 cells and the merge and output networks about 3,900, about 67,000 synthesized and, with the same growth, about 80,000 routed. Four lanes therefore come nearer to 82,000, and ``LANES`` is 4. Synthesis at four lanes gave 64,957 cells (commit c252351 with the top's default set to 4). The design is neither padded nor cut to reach the figure. Four lanes move half as many edges a cycle, and the sustained workload still reaches 96% of the lane count (3.84 edges a cycle).
 
 The core is sized at 62% utilization, counting cells, taps and macros, from the netlist at the floorplan. The mean logic cell is taken as 0.14 um2, an estimate, and every register as the kit's scan flip-flop ``SDFHx1_ASAP7_75t_L`` (1.35 x 0.27 um). The macro sizes are those of the kit's LEF.
 
@@ -198,7 +201,7 @@ Two macro rows lie flush with the north and south core edges, so no short row of
 Memory       North row                                               South row
 ===========  ======================================================  ===============================
 edge table   buffer 0, banks 0 to 7, bank b at place b of the row    buffer 1, banks 8 to 15
-active list  half 0 (lanes 0 to 3), copy 0 ``MY`` and copy 1 ``R0``  half 1 (lanes 4 to 7), the same
+active list  macros 0 and 2 (even words), copy 0 ``MY``, copy 1 ``R0``  macros 1 and 3 (odd words), the same
 ===========  ======================================================  ===============================
 
 The edge-table channels carry 278 signals each and the active-list channels 1,042. The middle band carries the data flow from west to east:
@@ -206,7 +209,7 @@ The edge-table channels carry 278 signals each and the active-list channels 1,04
 1. vertex input, at the west edge
 2. edge builder and edge sort, under the edge-table channel mouths
 3. insertion sorter and sweep control
-4. lanes and solvers, around the mouths of the active-list channels, lanes 0 to 3 towards the north pair and lanes 4 to 7 towards the south pair, with the lane order folded so that every neighbour pair and the chunk carry are adjacent
+4. lanes and solvers, between the mouths of the north and south active-list channels, since with four lanes every lane reads both pairs (even words from the north, odd words from the south), in lane order so that every neighbour pair and the chunk carry are adjacent
 5. winding and union output, at the east edge
 
 The register port and the register file sit at the south edge, east of the south macro row. The vertex pins are on the west edge and the union pins on the east edge, both within the middle band. Clocks, resets and the register port enter on the south edge east of the south macro row, and the scan pins at the south mouths of the pin channels.

@@ -1,5 +1,5 @@
 module torun_pbe #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -19,7 +19,7 @@ kit: $(KIT)/kit.mk
 $(KIT)/kit.mk: scripts/kit_setup.py
 	python3 scripts/kit_setup.py --out $(KIT)
 -include $(KIT)/kit.mk
-export KIT_SYNTH_LIBS KIT_SLOW_LIBS KIT_FAST_LIBS KIT_MACRO_LIBS KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_DONT_USE KIT_TIE_HIGH KIT_TIE_LOW
+export KIT_SYNTH_LIBS KIT_SLOW_LIBS KIT_TYPICAL_LIBS KIT_FAST_LIBS KIT_MACRO_LIBS KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_DONT_USE KIT_TIE_HIGH KIT_TIE_LOW
 
 # synthesis
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -118,6 +118,39 @@ $(FINAL)/torun_pbe.gds: $(RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.gds $@
 	LAYOUT_DEF=$(FINAL)/torun_pbe.def LAYOUT_PICTURE=$(FINAL)/torun_pbe.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FINAL)/torun_pbe.png.log 2>&1 || tail -5 $(FINAL)/torun_pbe.png.log
+
+# hand-off views of the routed block, each Liberty view from a session that holds its own corner alone
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_LIBS_SS = $(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)
+VIEW_LIBS_TT = $(KIT_TYPICAL_LIBS) $(KIT_MACRO_LIBS)
+VIEW_LIBS_FF = $(KIT_FAST_LIBS) $(KIT_MACRO_LIBS)
+VIEW_SESSION = VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL)/torun_pbe.spef
+VIEW_FILES := torun_pbe.gds torun_pbe.lef torun_pbe.v torun_pbe.spef torun_pbe_func.sdc torun_pbe_shift.sdc \
+    $(foreach corner,$(VIEW_CORNERS),torun_pbe_$(corner).lib)
+
+.PHONY: views
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+$(VIEWS)/torun_pbe.gds $(VIEWS)/torun_pbe.v $(VIEWS)/torun_pbe.spef: $(VIEWS)/%: $(FINAL)/torun_pbe.gds
+	mkdir -p $(VIEWS)
+	cp $(FINAL)/$* $@
+
+# the timing views leave out the driving cell of the inputs, which would add its delay to every arc
+$(VIEWS)/torun_pbe_%.lib: $(FINAL)/torun_pbe.gds flow/views.tcl constraints/func.sdc
+	mkdir -p $(VIEWS)
+	WRITE_VIEWS=1 VIEW=liberty VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=constraints/func.sdc \
+	VIEW_OUTPUT=$@ $(VIEW_SESSION) $(call run_router,flow/views.tcl,$@.log)
+
+$(VIEWS)/torun_pbe_%.sdc: $(FINAL)/torun_pbe.gds flow/views.tcl constraints/%.sdc
+	mkdir -p $(VIEWS)
+	VIEW=constraints VIEW_LIBS="$(VIEW_LIBS_SS)" VIEW_SDC=constraints/$*.sdc VIEW_OUTPUT=$@ $(VIEW_SESSION) \
+	    $(call run_router,flow/views.tcl,$@.log)
+
+$(VIEWS)/torun_pbe.lef: $(FINAL)/torun_pbe.gds flow/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW=abstract VIEW_LIBS="$(VIEW_LIBS_SS)" VIEW_SDC=constraints/func.sdc VIEW_OUTPUT=$@ $(VIEW_SESSION) \
+	    $(call run_router,flow/views.tcl,$@.log)
 
 # floorplan and scan targets on the placed layout, and once on a layout that must fail them
 check-floorplan: $(LAYOUTS)/3_place.def

@@ -173,7 +173,6 @@ include tb/bench.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
-include tools/equiv.mk
 
 # placed design against its constraints, taps, macros and grid
 PLACED_DEF := $(LAYOUTS)/3_place.def

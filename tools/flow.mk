@@ -8,7 +8,8 @@ define run_synthesis
 	$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 || (tail -30 $(5); false)
 endef
 
-# a script of plain OpenROAD commands in the router
+# a script of plain OpenROAD commands in the router, on the flow's share of the cores
+ROUTER_THREADS ?= $(if $(NUM_CORES),$(NUM_CORES),8)
 define run_router
-	$(ROUTER) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
+	$(ROUTER) -threads $(ROUTER_THREADS) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 endef

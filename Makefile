@@ -118,6 +118,7 @@ $(FINAL)/torun_pbe.gds: $(RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.gds $@
 	LAYOUT_DEF=$(FINAL)/torun_pbe.def LAYOUT_PICTURE=$(FINAL)/torun_pbe.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FINAL)/torun_pbe.png.log 2>&1 || tail -5 $(FINAL)/torun_pbe.png.log
+	$(ORFS) elapsed > $(FINAL)/runtimes.txt
 
 # hand-off views of the routed block, each Liberty view from a session that holds its own corner alone
 VIEWS := $(BUILD)/views

@@ -37,6 +37,21 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# cells and area, without taps, end caps and fill
+set cells 0
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[$inst isBlock]} {
+        incr macros
+    } elseif {$type ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        incr cells
+    }
+}
+puts "cells $cells"
+puts "macros $macros"
+report_design_area
+
 report_tns
 report_wns
 report_worst_slack -max

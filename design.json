@@ -59,9 +59,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=stream +case=directed +seed=1",
-      "+test=stream +case=random1 +seed=2",
+      "+test=stream +case=random1 +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=stream +case=random2 +seed=3",
-      "+test=stream +case=random3 +seed=4",
+      "+test=stream +case=random3 +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=stream +case=random4 +seed=5",
       "+test=stream +case=contract_active +seed=6",
       "+test=stream +case=contract_edges +seed=7",

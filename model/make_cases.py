@@ -96,6 +96,16 @@ def directed():
     stream.polygon(rectangle(10, 0, 20, 10))
     stream.end_tile("abutting")
 
+    # winding counts up to 200, past every low bit of the count
+    for depth in range(200):
+        stream.polygon(rectangle(3 * depth, 2 * depth, 1000 - 3 * depth, 600 - depth))
+    stream.end_tile("deep winding")
+
+    # 200 boundary edges close on one scanline, more than the output queue holds
+    for column in range(100):
+        stream.polygon(rectangle(12 * column, column % 7, 12 * column + 8, 50))
+    stream.end_tile("many close together")
+
     stream.polygon(clockwise(rectangle(0, 0, 10, 10)))
     stream.polygon(clockwise(rectangle(10, 0, 20, 10)))
     stream.end_tile("abutting clockwise")

@@ -68,7 +68,22 @@ if {$setup < 0 || $hold < 0} {
     unset_dont_use $::env(HOLD_BUFFERS)
     repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     set_dont_use $::env(DONT_USE_CELLS)
+
+    # only new and resized cells move
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
     detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
     set touched [touched_nets $before]
     foreach net $touched {
         set wire [$net getWire]

@@ -104,6 +104,7 @@ $(RESULTS)/5_route.odb: $(LAYOUTS)/5_2_route.def flow/eco.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS) > /dev/null
 	test -f $@ || (tail -30 $(FLOW)/logs/asap7/torun_pbe/base/5_4_eco.log; false)
+	$(call save_layout,5_route)
 
 # GDS merged from the routed database, with the DEF, netlist and parasitics beside it
 FINAL := $(FLOW)/final

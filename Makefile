@@ -121,6 +121,16 @@ $(FINAL)/torun_pbe.gds: $(RESULTS)/5_route.odb
 	    openroad -no_init -exit flow/picture.tcl > $(FINAL)/torun_pbe.png.log 2>&1 || tail -5 $(FINAL)/torun_pbe.png.log
 	$(ORFS) elapsed > $(FINAL)/runtimes.txt
 
+# slack behind the tree and on the routes, and the router's violations, as CI judges them
+ROUTE_DRC := $(FLOW)/reports/asap7/torun_pbe/base/5_route_drc.rpt
+.PHONY: check-route
+check-route: $(LAYOUTS)/5_2_route.def
+	python3 scripts/check_slack.py $(LAYOUTS)/4_cts.timing.rpt --stage cts --hold
+	python3 scripts/check_slack.py $(LAYOUTS)/5_1_grt.timing.rpt --stage global_route --hold
+	python3 scripts/check_slack.py $(LAYOUTS)/5_2_route.timing.rpt --stage routed --hold
+	@if [ -s $(ROUTE_DRC) ]; then echo "check-route: router violations left, see $(ROUTE_DRC)"; false; \
+	else echo "check-route: no router violation"; fi
+
 # hand-off views of the routed block, each Liberty view from a session that holds its own corner alone
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF

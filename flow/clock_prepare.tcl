@@ -47,7 +47,7 @@ puts "clock prepare: $memories memory clock pins taken off $clock_net"
 set root_x [expr {round(($core_lx + $core_ux) / 2 * $dbu)}]
 set root_y [expr {round(($band_ly + $band_uy) / 2 * $dbu)}]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_CELL)] clock_root]
-set root_net [odb::dbNet_create $block clock_root]
+set root_net [odb::dbNet_create $block clock_root_out]
 $root_net setSigType CLOCK
 foreach iterm [$clock_net getITerms] {
     $iterm disconnect

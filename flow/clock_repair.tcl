@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
     }
     set name "memory_clock_[string map {\\ {} . _ [ _ ] _} [$inst getName]]"
     set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $net

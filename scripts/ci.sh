@@ -23,9 +23,14 @@ step() {
     fi
 }
 
+# model and vectors
 step model-test make model-test
 step cases make cases-check
-step signoff-function signoff run signoff/torun_pbe.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench}" --out build/signoff-function
+
+# lock, design, testbench and mutants through sign-off
+step signoff-function signoff run signoff/torun_pbe.toml --only lock,design,bench,mutants --out build/signoff-function
+
+# full-size flow to placement, and the placed design against its targets
 step place make place
 step floorplan make check-floorplan
 step floorplan-fails make check-floorplan-fails
@@ -33,6 +38,17 @@ step early make early
 step placed-signoff make placed-signoff
 step placed-slack make check-slack
 step placed-slack-fails make check-slack-fails
+
+# clock tree, routing and the merged layout
+step route make final
+step routed-slack make check-route
+
+# equivalence and own checks
+step equiv make equiv
+step equiv-fails make equiv-fails
+step reset-x make reset-x
+step reset-x-fails make reset-x-fails
+step own-checks make own-checks
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

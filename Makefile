@@ -203,3 +203,16 @@ check-slack-fails:
 include tools/resetx.mk
 include tools/equiv.mk
 include scripts/checks.mk
+
+# the README's picture of the final layout, generated from its DEF
+.PHONY: picture
+picture: $(FINAL)/torun_pbe.gds
+	LAYOUT_DEF=$(FINAL)/torun_pbe.def LAYOUT_PICTURE=doc/images/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1
+
+# the whole sign-off command on a layout rebuilt from this checkout, then the project's own checks
+.PHONY: signoff
+signoff: $(FINAL)/torun_pbe.gds
+	signoff run signoff/torun_pbe.toml
+	$(MAKE) own-checks reset-x
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v

@@ -44,7 +44,7 @@ step route make final
 step routed-slack make check-route
 
 # equivalence and own checks
-step equiv make equiv
+step equiv make equiv EQUIV_NETLIST=build/flow/final/torun_pbe.v
 step equiv-fails make equiv-fails
 step reset-x make reset-x
 step reset-x-fails make reset-x-fails

@@ -40,3 +40,46 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at their pins and pass a two-stage synchronizer of their own clock"
+
+# register port handshake: request level into clk, acknowledge level back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_q", "u_registers.ack_q"]
+reason = "four-phase handshake; each level passes a two-stage torun_sync before it is used"
+
+# core-in-reset flag into cfg_clk
+[[crossing]]
+scheme = "reset"
+from = ["u_registers.in_reset_q"]
+reason = "the core's reset state crosses through a two-stage torun_sync and makes the port drop its request"
+
+# address, write data and write flag are held while the request level crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_addr_q", "u_cfg_port.hold_wdata_q", "u_cfg_port.hold_write_q"]
+reason = "captured when the port takes a request and held until the acknowledge returns low; the core uses them only when its synchronized request level rises"
+
+# read data are held while the acknowledge level crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.rdata_hold_q"]
+reason = "captured when the core performs the access and held while the acknowledge is high; the port samples them when its synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]",
+  "vertex_data[26]", "vertex_data[27]", "vertex_data[28]", "vertex_data[29]", "vertex_data[30]", "vertex_data[31]", "vertex_data[32]", "vertex_data[33]",
+  "vertex_data[34]", "vertex_data[35]", "vertex_data[36]", "vertex_data[37]", "vertex_data[38]", "vertex_data[39]", "vertex_data[40]", "vertex_data[41]",
+  "vertex_data[42]", "vertex_data[43]", "vertex_data[44]", "vertex_data[45]", "vertex_data[46]", "vertex_data[47]", "vertex_data[48]", "vertex_data[49]",
+  "vertex_data[50]", "vertex_data[51]", "vertex_data[52]", "vertex_data[53]", "vertex_data[54]", "vertex_data[55]", "vertex_data[56]", "vertex_data[57]",
+  "vertex_data[58]", "vertex_data[59]", "vertex_data[60]", "vertex_data[61]", "vertex_data[90]", "vertex_data[91]", "vertex_data[92]", "vertex_data[93]",
+  "vertex_data[94]", "vertex_data[95]", "vertex_data[96]", "vertex_data[97]", "vertex_data[98]", "vertex_data[99]", "vertex_data[100]", "vertex_data[101]",
+  "vertex_data[102]", "vertex_data[103]", "vertex_data[104]", "vertex_data[105]", "vertex_data[106]", "vertex_data[107]", "vertex_data[108]", "vertex_data[109]",
+  "vertex_data[110]", "vertex_data[111]", "vertex_data[112]", "vertex_data[113]", "vertex_data[114]", "vertex_data[115]", "vertex_data[116]", "vertex_data[117]",
+  "vertex_data[118]", "vertex_data[119]", "vertex_data[120]", "vertex_data[121]", "vertex_data[122]", "vertex_data[123]", "vertex_data[124]", "vertex_data[125]"]
+reason = "the register port's byte address is word aligned, and bits 61:26 of each vertex slot are reserved and ignored (interface, Register port and Vertex slots)"
+
+# the equivalence tool proves the final netlist equal to the RTL with registers paired freely
+[[retimed]]
+registers = ["u_insert_sorter.*", "u_sweep.*", "u_edge_sort.*", "u_edge_builder.*", "u_edge_table.*"]
+reason = "synthesis merges registers that hold equal values from reset on (the sorter's start scanline fields, lane pipeline copies, divider end flags), which the register-by-register comparison cannot pair; make equiv proves the final netlist equal to the RTL with registers paired freely"

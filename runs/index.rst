@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Setup is at the slow corner and hold at the fast corner, in func. Cells leave out taps, end caps and fill, and the area counts cells and the 20 memories. Overflow is the number of global-routing gcell edges over the derated capacity, and DRC the router's violations after detailed routing.
+
+=========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
+Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold      Overflow  DRC    Cells    Area (um2)    Outcome
+=========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
+01         34c42c8  8              synthesis           -9 est.   --     --        --        --     83,240   29,389        size over plan, lanes to 4
+02         31e26b3  8              detailed route      +27.1     0      +7.9      14        0      99,504   --            shift hold fails in sign-off
+02         8c6ea72  8              sign-off timing     --        --     +7.9      --        --     --       --            shift crossings fixed
+03         b28d7e6  4              detailed route      +42.1     0      +5.3      9         0      74,314   29,087        timing signed off
+03         b28d7e6  4              sign-off timing     +51.4     0      +6.6      --        --     --       --            slack, electrical, clocks pass
+=========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
+
+The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
+
+Records
+-------
+
+.. toctree::
+
+   01-trial-synthesis
+   02-first-layout
+   03-four-lane-layout

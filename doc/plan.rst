@@ -173,7 +173,7 @@ total at eight lanes                         63,400          17,200             
 
 The insertion sorter is the largest departure from the estimate: its 32 entries each hold a record, its key and a comparator, 15,100 cells. The union output holds four products of 27 x 10 bits for the segment end points, which the estimate left out.
 
-Scan replaces flip-flops without adding cells. Timing repair brought the placed design to about 90,500 cells, and the clock tree and hold repair to about 99,500 in the first routed layout, so eight lanes end about 17,500 cells above the specification's 82,000. With four lanes the lanes lose about 12,400 cells and the merge and output networks about 3,900, about 67,000 synthesized and, with the same growth, about 80,000 routed. Four lanes therefore come nearer to 82,000, and ``LANES`` is 4. Synthesis at four lanes gave 64,957 cells (commit c252351 with the top's default set to 4). The design is neither padded nor cut to reach the figure. Four lanes move half as many edges a cycle, and the sustained workload still reaches 96% of the lane count (3.84 edges a cycle).
+Scan replaces flip-flops without adding cells. Timing repair brought the placed design to about 90,500 cells, and the clock tree and hold repair to about 99,500 in the first routed layout, so eight lanes end about 17,500 cells above the specification's 82,000. With four lanes the lanes lose about 12,400 cells and the merge and output networks about 3,900, about 67,000 synthesized and, with the same growth, about 80,000 routed. Four lanes therefore come nearer to 82,000, and ``LANES`` is 4. Synthesis at four lanes gave 64,937 cells, and the routed layout holds 74,314 (sign-off ``placement``, layout of commit 178d235), 10% under the planned 82,000. The design is neither padded nor cut to reach the figure. Four lanes move half as many edges a cycle, and the sustained workload still reaches 96% of the lane count (3.84 edges a cycle).
 
 The core is sized at 62% utilization, counting cells, taps and macros, from the netlist at the floorplan. The mean logic cell is taken as 0.14 um2, an estimate, and every register as the kit's scan flip-flop ``SDFHx1_ASAP7_75t_L`` (1.35 x 0.27 um). The macro sizes are those of the kit's LEF.
 

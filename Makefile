@@ -210,9 +210,11 @@ picture: $(FINAL)/torun_pbe.gds
 	LAYOUT_DEF=$(FINAL)/torun_pbe.def LAYOUT_PICTURE=doc/images/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1
 
-# the whole sign-off command on a layout rebuilt from this checkout, then the project's own checks
+# the whole sign-off command on a layout rebuilt from this checkout, which writes its figures to
+# runs/signoff.csv (commit that file with the run), then the project's own checks
+SIGNOFF_ARGS ?= --record
 .PHONY: signoff
 signoff: $(FINAL)/torun_pbe.gds
-	signoff run signoff/torun_pbe.toml
+	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks reset-x
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v

@@ -215,6 +215,8 @@ picture: $(FINAL)/torun_pbe.gds
 SIGNOFF_ARGS ?= --record
 .PHONY: signoff
 signoff: $(FINAL)/torun_pbe.gds
-	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS)
-	$(MAKE) own-checks reset-x
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v
+	status=0; \
+	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks reset-x || status=1; \
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
+	exit $$status

@@ -281,7 +281,9 @@ resets         each reset alone and both together at their minimum length, from 
 register port  the unit testbench of ``torun_cfg_port``, with requests held across each reset
 =============  ==========================================================================================================================================================================================================
 
-The same runs are repeated on the synthesized and the routed netlists.
+The same runs are repeated on the synthesized and the routed netlists. Together they reach 99.6% of the RTL's lines and 99.1% of its branches, with no exclusion (the sign-off command's coverage check, whole sign-off run of commit ce65d3b).
+
+The block is one level with no hardened partition inside it, so the sign-off timing of the routed layout is already flat timing, and no separate flat run is made.
 
 =======================  ===========================================================================================================
 RTL assertion            Checks
@@ -314,3 +316,8 @@ RC correlation                  mean wire-delay error on the 1,000 worst setup p
 margin correlation              each stage's WNS less its margin within 20 ps of the extracted WNS
 latency                         the worst read-to-port latency of the testbench runs at most 8 cycles
 ==============================  ==================================================================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c8d0c74, the four-lane build, and ``rtl/`` has not changed since. The full sign-off of the routed layout, the design review's table and every testbench run called for no further RTL change. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.

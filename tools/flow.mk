@@ -13,3 +13,9 @@ ROUTER_THREADS ?= $(if $(NUM_CORES),$(NUM_CORES),8)
 define run_router
 	$(ROUTER) -threads $(ROUTER_THREADS) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 endef
+
+# setup slack in ps by the synthesis estimate of the layout, from the note at the end of its log
+define synthesis_slack
+	sed -n 's/.*FLOW-040.*missed by \([0-9.]*\) ps.*/-\1/p; s/.*FLOW-040.*met with \([0-9.]*\) ps.*/\1/p' $(1) > $(2)
+	test -s $(2) || (echo "no setup estimate in $(1)"; false)
+endef

@@ -131,6 +131,45 @@ check-route: $(LAYOUTS)/5_2_route.def
 	@if [ -s $(ROUTE_DRC) ]; then echo "check-route: router violations left, see $(ROUTE_DRC)"; false; \
 	else echo "check-route: no router violation"; fi
 
+# Per-layer R and C fitted to sign-off's parasitics of the routed block, and the correlation of each stage's
+# slack with sign-off's. Both need a finished make final and a sign-off run of it in RC_SIGNOFF.
+RC_SIGNOFF ?= $(BUILD)/signoff-rc
+RC_SPEF = $(RC_SIGNOFF)/parasitics/SS.spef
+RC_WORK := $(BUILD)/rc
+RC_SESSION = LAYOUT_ODB=$(RESULTS)/5_1_grt.odb LAYOUT_RC=flow/rc.tcl LAYOUT_GUIDES=$(RESULTS)/route.guide
+RC_STAGES = --stage synthesis::$(RC_WORK)/synthesis_slack.txt \
+    --stage placement:PLACE_SETUP_MARGIN:$(LAYOUTS)/3_place.timing.rpt \
+    --stage clock_tree:CTS_SETUP_MARGIN:$(LAYOUTS)/4_cts.timing.rpt \
+    --stage global_route:SETUP_SLACK_MARGIN:$(LAYOUTS)/5_1_grt.timing.rpt
+
+.PHONY: rc-fit rc-correlation rc-fit-fails
+rc-fit:
+	mkdir -p $(RC_WORK)/lengths
+	test -s $(RC_SPEF) || (echo "rc-fit: no sign-off parasitics in $(RC_SPEF)"; false)
+	$(RC_SESSION) LENGTHS_DIR=$(RC_WORK)/lengths $(call run_router,flow/rc_lengths.tcl,$(RC_WORK)/lengths.log)
+	python3 scripts/rc_fit.py --def $(FINAL)/torun_pbe.def --spef $(RC_SPEF) --estimate $(RC_WORK)/lengths \
+	    --table flow/rc_fit.csv.gz --rc flow/rc.tcl --platform-rc $(KIT_PLATFORM)/setRC.tcl \
+	    --source "the layout of commit $$(git rev-parse --short HEAD) and its sign-off parasitics" > $(RC_WORK)/fit.txt
+	cat $(RC_WORK)/fit.txt
+
+rc-correlation:
+	mkdir -p $(RC_WORK)
+	test -s $(RC_SPEF) || (echo "rc-correlation: no sign-off parasitics in $(RC_SPEF)"; false)
+	$(call synthesis_slack,$(SYNTH)/synth.log,$(RC_WORK)/synthesis_slack.txt)
+	$(RC_SESSION) LAYOUT_SDC=constraints/func.sdc CORRELATION_SPEF=$(RC_SPEF) CORRELATION_TABLE=$(RC_WORK)/correlation.tsv \
+	    $(call run_router,flow/rc_correlate.tcl,$(RC_WORK)/correlation.log)
+	python3 scripts/rc_correlation.py --table $(RC_WORK)/correlation.tsv --signoff $(RC_SIGNOFF)/timing/func/SS/sta.tsv \
+	    --config flow/config.mk $(RC_STAGES) > $(RC_WORK)/correlation.txt
+	cat $(RC_WORK)/correlation.txt
+
+# a placed DEF without wires, and a correlation session that stopped before reading the SPEF, must both fail
+rc-fit-fails:
+	python3 scripts/rc_fit.py --def tests/cases/bad_rc.def --spef tests/cases/missing.spef --estimate tests/cases \
+	    --table $(BUILD)/bad_rc_fit.csv.gz --rc $(BUILD)/bad_rc.tcl --platform-rc $(KIT_PLATFORM)/setRC.tcl; \
+	    test $$? -eq 1 && echo "rc-fit: the unrouted DEF failed, as it must"
+	python3 scripts/rc_correlation.py --table tests/cases/bad_correlation.tsv --signoff tests/cases/missing.tsv \
+	    --config flow/config.mk; test $$? -eq 1 && echo "rc-correlation: the cut-off session failed, as it must"
+
 # hand-off views of the routed block, each Liberty view from a session that holds its own corner alone
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF

@@ -1,27 +1,26 @@
-# Per-layer resistance (kohm/um) and capacitance (fF/um) used for every estimate before extraction.
-# These are the starting values of the ASAP7 platform of OpenROAD-flow-scripts (platforms/asap7/setRC.tcl),
-# which were fitted there on other designs. They are replaced by values calibrated against extraction of this
-# block. M1 capacitance is a minimal positive value in the platform, because its fit gave a negative one.
-set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1e-10
-set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.84542E-01
-set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.53955E-01
-set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 1.89434E-01
-set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.71593E-01
-set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 1.76146E-01
-set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
+# Written by scripts/rc_fit.py (make rc-fit) from the layout of commit ce65d3b and its sign-off parasitics. Change the fit, not this file.
+# Per-layer resistance (kohm/um) and capacitance (fF/um) fitted to sign-off's extraction of this block,
+# over the nets of flow/rc_fit.csv.gz. M1 carries no routed wire and keeps the platform's starting values.
+set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1.00000E-10
+set_layer_rc -layer M2 -resistance 3.15251E-02 -capacitance 1.28806E-01
+set_layer_rc -layer M3 -resistance 3.18460E-02 -capacitance 1.45074E-01
+set_layer_rc -layer M4 -resistance 1.84449E-02 -capacitance 1.56753E-01
+set_layer_rc -layer M5 -resistance 1.90543E-02 -capacitance 1.58943E-01
+set_layer_rc -layer M6 -resistance 1.20038E-02 -capacitance 1.54343E-01
+set_layer_rc -layer M7 -resistance 1.26263E-02 -capacitance 1.55018E-01
 
 # power only; the platform gives none, which stops the grid's drop analysis
 set_layer_rc -layer M8 -resistance 8.4E-03
 set_layer_rc -layer M9 -resistance 8.9E-03
 
-# wires before layer assignment
-set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
+# wires before layer assignment, the mean of M2 to M7 weighted by their routed length
+set_wire_rc -signal -resistance 2.19013E-02 -capacitance 1.50208E-01
 
 # The clock tree routes on M4 and above, mostly M4 and M5, whose resistance is 40% of the platform's
 # clock estimate.
 set_wire_rc -clock -layers {M4 M5}
 
-# vias
+# vias, as sign-off sets them
 set_layer_rc -via V1 -resistance 1.72E-02
 set_layer_rc -via V2 -resistance 1.72E-02
 set_layer_rc -via V3 -resistance 1.72E-02

@@ -47,6 +47,9 @@ export MACRO_ROWS_HALO_Y = 2
 
 # placement
 export PLACE_DENSITY = 0.60
+# Placement times ideal clocks and reads 18 to 29 ps above sign-off, so its repair keeps 30 ps over the
+# SDC's uncertainty.
+export PLACE_SETUP_MARGIN = 30
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
@@ -56,9 +59,13 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_BUFFERS = $(KIT_HOLD_BUFFERS)
-# setup margin behind the tree: 50 ps, of which the SDC's uncertainty holds 26
-export CTS_SETUP_MARGIN = 24
+# Behind the tree the stage reads 2 to 25 ps below sign-off, since repair at global route still gains, so
+# the SDC's uncertainty is the whole margin.
+export CTS_SETUP_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# global route
+export SETUP_SLACK_MARGIN = 0
 
 # routing layers, M8 and M9 for the grid alone
 export MIN_ROUTING_LAYER = M2

@@ -252,16 +252,21 @@ The clock period is 869.5 ps at SS, 0.63 V, 100 C, with 26 ps of setup and 8 ps 
 - memory read data, 218 ps from the clock in the typical-only view and 240 ps with its 10% derate, into the lane input registers across the active-list channel
 - the vertex and union port paths, with 493.5 ps and 453.5 ps inside the block
 
-Each stage of the flow is timed with a setup margin as its uncertainty in place of sign-off's 26 ps. The margin covers what the stage cannot see yet, and it steps down to the 26 ps of sign-off at global route. The values below are starting values. After the first routed run each is calibrated so that the stage's slack lies within 20 ps of the extracted slack.
+The flow estimates wires from per-layer resistance and capacitance of M2 to M7 (``flow/rc.tcl``), fitted to sign-off's extraction of this block by ``make rc-fit``. Capacitance is fitted to the lengths that the global-route estimate itself counts on each layer, since those exceed the drawn wires on short nets, and resistance to the drawn lengths of the routed DEF less the via resistance. The placement estimate takes the mean of the fitted layers, weighted by the routed length on each. M1 carries no routed wire and keeps the platform's values. ``make rc-correlation`` compares the global-route estimate with sign-off's parasitics on the same layout.
 
-============  ======  ========================================================================================================================================
-Stage         Margin  Reason for the starting value
-============  ======  ========================================================================================================================================
-synthesis     130 ps  26 ps of uncertainty, about 60 ps for wires and their buffers across the lanes and channels, 30 ps of clock skew, 18 ps for the scan mux
-placement     80 ps   26 ps of uncertainty, 30 ps of clock skew, about 25 ps lost in legalization and repair
-clock tree    50 ps   26 ps of uncertainty, about 25 ps for detours and coupling that global routing adds at the channel mouths
-global route  26 ps   sign-off's uncertainty alone, since the per-layer R and C are calibrated to extraction
-============  ======  ========================================================================================================================================
+Each stage's repair aims at a setup margin, which is the SDC's 26 ps of uncertainty plus the setting given below. The margin covers what the stage still overestimates, so that the stage's slack less its margin lies within 20 ps of sign-off's extracted slack. Each setting is the stage's measured excess of slack over sign-off, rounded up to 5 ps, and none is set below the uncertainty. The differences were measured on the layout with the fitted wires (commit 1c475e1) and checked on the layout built with the schedule (commit 4acc4fc).
+
+============  ======================  ======  ==================  ==================  ==========================================================================================
+Stage         Setting                 Margin  Against sign-off,   Against sign-off,   Reason
+                                              fitted wires        with the schedule
+============  ======================  ======  ==================  ==================  ==========================================================================================
+synthesis     (the SDC)               26 ps   -89.9 ps            -120.8 ps           the synthesis estimate of the layout already reads far below sign-off, so no margin is added
+placement     ``PLACE_SETUP_MARGIN``  56 ps   +28.7 ps            -12.4 ps            ideal clocks and wires without detours read high by 18 to 29 ps
+clock tree    ``CTS_SETUP_MARGIN``    26 ps   -1.5 ps             -25.2 ps            the stage reads below sign-off, because repair at global route still gains
+global route  ``SETUP_SLACK_MARGIN``  26 ps   -9.9 ps             -2.1 ps             sign-off's uncertainty alone, since the wires are fitted to extraction
+============  ======================  ======  ==================  ==================  ==========================================================================================
+
+Both columns hold a stage's setup WNS at the slow corner against sign-off's setup slack of the same layout. The first is taken with the SDC's uncertainty alone and gives the settings, and the second is taken less the stage's margin on the layout built with them. The synthesis estimate and the clock tree stage miss the 20 ps bound in the pessimistic direction, which no margin can correct, and the schedule therefore does not step down from synthesis. The estimate's wire delay on the 1,000 worst setup paths is 18% above extraction, against the 5% aimed for. Most of the excess lies on nets of long wires, whose estimated delay is up to twice the extracted one although their total resistance and capacitance agree within about 15%, so per-layer values alone cannot remove it. The run record of the calibration gives the figures.
 
 Verification
 ------------

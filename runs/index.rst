@@ -11,6 +11,9 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 02         8c6ea72  8              sign-off timing     --        --     +7.9      --        --     --       --            shift crossings fixed
 03         b28d7e6  4              detailed route      +42.1     0      +5.3      9         0      74,314   29,087        timing signed off
 03         b28d7e6  4              sign-off timing     +51.4     0      +6.6      --        --     --       --            slack, electrical, clocks pass
+04         1c475e1  4              sign-off timing     +53.9     0      +8.1      --        0      73,652   29,043        fitted R and C kept
+04         4acc4fc  4              detailed route      +78.1     0      +8.3      11        0      72,909   28,985        margin schedule kept
+04         4acc4fc  4              sign-off timing     +84.8     0      +7.9      --        --     --       --            slack, electrical pass
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
@@ -23,3 +26,4 @@ Records
    01-trial-synthesis
    02-first-layout
    03-four-lane-layout
+   04-rc-calibration

@@ -1,9 +1,7 @@
-"""Wire-delay and slack correlation of the flow's estimates against sign-off's extraction.
+#!/usr/bin/env python3
+"""Wire-delay error of the global-route estimate, and each stage's slack less its margin, against sign-off.
 
-The table comes from flow/rc_correlate.tcl: the late wire delay into every load pin of the worst setup paths,
-by the global-route estimate and by sign-off's parasitics, and the worst slack by each. The stage timing
-reports and the setup margins of flow/config.mk give each stage's slack less its margin, which is held
-against sign-off's extracted slack.
+Exit status 1 means an input is missing or cut off. The limits are reported, not enforced.
 """
 import argparse
 import re

@@ -1,3 +1,4 @@
+#!/usr/bin/env python3
 """Fit per-layer wire resistance and capacitance of the routed block to sign-off's extraction.
 
 Capacitance is fitted to the lengths that the global-route estimate itself counts on each layer (from the

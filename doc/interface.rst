@@ -159,12 +159,12 @@ Resets
 
 Each reset is asserted asynchronously at its pin and acts through a two-stage synchronizer of its own clock, so its clock must run during the reset. The minimum lengths are:
 
-============  =========================================  ==============================================
-Reset         Minimum length                             Reason
-============  =========================================  ==============================================
-``rst_n``     100 ns (5 ``cfg_clk`` cycles, 115 ``clk``)  the core-in-reset flag must cross into ``cfg_clk``
-``cfg_rst_n`` 4 ``cfg_clk`` cycles                       synchronizer and the port's handshake state
-============  =========================================  ==============================================
+=============  ==========================================  ==================================================
+Reset          Minimum length                              Reason
+=============  ==========================================  ==================================================
+``rst_n``      100 ns (5 ``cfg_clk`` cycles, 115 ``clk``)  the core-in-reset flag must cross into ``cfg_clk``
+``cfg_rst_n``  4 ``cfg_clk`` cycles                        synchronizer and the port's handshake state
+=============  ==========================================  ==================================================
 
 From the second rising edge of ``clk`` after ``rst_n`` falls until two cycles after it rises, ``vertex_ready`` and ``union_valid`` are low. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
 

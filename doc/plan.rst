@@ -197,12 +197,12 @@ Floorplan
 
 Two macro rows lie flush with the north and south core edges, so no short row of cells is left beside them. Each row runs from the west core edge with four edge-table pairs and then the active-list pair. The fakeram pins are all on the west edge of the macro, on M4, so each pair stands as an ``MY`` macro followed by an ``R0`` macro, with their pins facing across a pin channel that opens into the middle band. No macro is rotated, so the M4 pins keep the layer's preferred direction.
 
-===========  ======================================================  ===============================
-Memory       North row                                               South row
-===========  ======================================================  ===============================
-edge table   buffer 0, banks 0 to 7, bank b at place b of the row    buffer 1, banks 8 to 15
+===========  =========================================================  ====================================
+Memory       North row                                                  South row
+===========  =========================================================  ====================================
+edge table   buffer 0, banks 0 to 7, bank b at place b of the row       buffer 1, banks 8 to 15
 active list  macros 0 and 2 (even words), copy 0 ``MY``, copy 1 ``R0``  macros 1 and 3 (odd words), the same
-===========  ======================================================  ===============================
+===========  =========================================================  ====================================
 
 The edge-table channels carry 278 signals each and the active-list channels 1,042. The middle band carries the data flow from west to east:
 

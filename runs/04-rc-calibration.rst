@@ -38,7 +38,7 @@ ce65d3b  fitted               ``build/signoff-full``      10.8% (+6.1%)        4
 4acc4fc  fitted               ``build/signoff-rc``        18.4% (+16.9%)       82.7 ps      84.8 ps
 =======  ===================  ==========================  ===================  ===========  ==========
 
-The second and fourth rows re-estimate a layout with the other set of values and were not built that way. On either layout the fit halves the wire-delay error, and the global-route WNS of the final layout lies 2.1 ps under sign-off's, inside the 20 ps aimed for. The wire-delay error stays above the 5% aimed for. On the final layout the arcs with over 5 ps of extracted delay hold 47% of the wire delay and are estimated 32% high, On the layout of 1c475e1 the nets of such arcs had estimated R and C at a median of 1.01 and 1.06 times the extracted, while their delay came out at a median of 1.11 and up to 2.4 times. The excess is in how the estimate distributes the capacitance along a long wire, which per-layer values cannot correct::
+The second and fourth rows re-estimate a layout with the other set of values and were not built that way. On either layout the fit halves the wire-delay error, and the global-route WNS of the final layout lies 2.1 ps under sign-off's, inside the 20 ps aimed for. The wire-delay error stays above the 5% aimed for. On the final layout the arcs with over 5 ps of extracted delay hold 47% of the wire delay and are estimated 32% high. On the layout of 1c475e1 the nets of such arcs had estimated R and C at a median of 1.01 and 1.06 times the extracted, while their delay came out at a median of 1.11 and up to 2.4 times. The excess is in how the estimate distributes the capacitance along a long wire, which per-layer values cannot correct::
 
     paths 1000, wire delay 14790 ps estimated, 12114 ps extracted
     mean wire-delay error 18.4% (signed +16.9%), limit 5%: missed

@@ -38,11 +38,47 @@ ce65d3b  fitted               ``build/signoff-full``      10.8% (+6.1%)        4
 4acc4fc  fitted               ``build/signoff-rc``        18.4% (+16.9%)       82.7 ps      84.8 ps
 =======  ===================  ==========================  ===================  ===========  ==========
 
-The second and fourth rows re-estimate a layout with the other set of values and were not built that way. On either layout the fit halves the wire-delay error, and the global-route WNS of the final layout lies 2.1 ps under sign-off's, inside the 20 ps aimed for. The wire-delay error stays above the 5% aimed for. On the final layout the arcs with over 5 ps of extracted delay hold 47% of the wire delay and are estimated 32% high. On the layout of 1c475e1 the nets of such arcs had estimated R and C at a median of 1.01 and 1.06 times the extracted, while their delay came out at a median of 1.11 and up to 2.4 times. The excess is in how the estimate distributes the capacitance along a long wire, which per-layer values cannot correct::
+The second and fourth rows re-estimate a layout with the other set of values and were not built that way. On either layout the fit halves the wire-delay error, and the global-route WNS of the final layout lies 2.1 ps under sign-off's, inside the 20 ps aimed for. The wire-delay error stays above the 5% aimed for. On the final layout the arcs with over 5 ps of extracted delay hold 47% of the wire delay and are estimated 32% high. On the layout of 1c475e1 the nets of such arcs had estimated R and C at a median of 1.01 and 1.06 times the extracted, while their delay came out at a median of 1.11 and up to 2.4 times. Per-layer values cannot correct this excess, whose cause is given under estimate settings below::
 
     paths 1000, wire delay 14790 ps estimated, 12114 ps extracted
     mean wire-delay error 18.4% (signed +16.9%), limit 5%: missed
     same layout: global-route estimate 82.7 ps, sign-off parasitics 84.7 ps
+
+Estimate settings
+-----------------
+
+The router can also estimate from the extraction rules that sign-off uses (the platform's ``rcx_patterns.rules``), follow an older version of the extraction engine, route each net through gcell centers in place of taut routes, or fall back to OpenROAD's own estimate. Each setting was tried on the global-route database of 4acc4fc in a copy of the correlation session, with the fitted per-layer values in force. ``tools/README.rst`` lists the commands behind each row. Every estimate picks its own 1,000 worst paths, so the extracted wire delay behind each row differs too.
+
+=======  ==========================  ================================  ===================  ===========  ==============
+Layout   Sign-off run                Estimate                          Wire-delay error     GRT WNS      GRT WNS less
+                                                                       (signed)                          sign-off WNS
+=======  ==========================  ================================  ===================  ===========  ==============
+4acc4fc  ``build/signoff-rc``        fitted values, taut routes        18.4% (+16.9%)       82.7 ps      -2.1 ps
+4acc4fc  ``build/signoff-rc``        extraction rules                  21.8% (+20.8%)       75.3 ps      -9.5 ps
+4acc4fc  ``build/signoff-rc``        extraction rules, older engine    21.4% (+20.3%)       76.4 ps      -8.4 ps
+4acc4fc  ``build/signoff-rc``        gcell centers                     21.7% (+20.9%)       65.5 ps      -19.3 ps
+4acc4fc  ``build/signoff-rc``        OpenROAD's estimate               21.7% (+20.9%)       65.5 ps      -19.3 ps
+=======  ==========================  ================================  ===================  ===========  ==============
+
+Sign-off's WNS is 84.8 ps. Rules read before the per-layer values gave exactly the first row, because the per-layer values take the estimate back from them. Rules together with gcell centers or OpenROAD's estimate gave the figures of gcell centers alone. No setting brings the error within 5%, so the flow keeps its estimate as it was.
+
+The cause lies in the shape of the estimated trees. On the 440 data arcs with over 5 ps of extracted delay, the estimated nets carry a median of 0.97 times the extracted wire resistance and 1.04 times the capacitance. The resistance from the driver to the arc's own load, however, is 1.50 times the extracted at the median and up to 2.67 times, and the wire's Elmore delay 1.91 times. The worst arcs lie on select nets of the edge table and the edge sorter, each driven by one repair buffer into 31 to 64 loads. On ``net3987`` the estimated tree reaches the load below through 38 segments, where the routed one takes 17.
+
+=========  ==========================================  ==============  ========  ========  =========  ========
+Net        Load                                        Parasitics      Net R     Net C     R to load  Delay
+                                                                       (ohm)     (fF)      (ohm)      (ps)
+=========  ==========================================  ==============  ========  ========  =========  ========
+net3987    ``u_edge_table.g_bank[10].u_ram._114_/A2``  fitted values   4,146     8.99      1,273      20.2
+net3987                                                rules           4,098     10.43     1,247      20.6
+net3987                                                gcell centers   4,912     8.63      1,312      20.7
+net3987                                                extracted       4,469     12.72     477        9.3
+net3903    ``u_edge_sort._11761_/A2``                  fitted values   2,790     8.22      1,553      18.4
+net3903                                                rules           2,738     9.73      1,507      19.1
+net3903                                                gcell centers   3,283     7.94      1,528      18.0
+net3903                                                extracted       3,020     8.73      679        8.5
+=========  ==========================================  ==============  ========  ========  =========  ========
+
+The rules raise the estimated capacitance, by 6% at the median of the 440 arcs and by 16 to 18% on these nets, on an estimate that is already high. Gcell centers add resistance off the path to the load. Neither brings the load closer to its driver, and per-layer values cannot either. These figures come from each estimate's SPEF and sign-off's SS parasitics, net by net. The other stages' estimates were not tried with these settings.
 
 Stages
 ------

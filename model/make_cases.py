@@ -163,7 +163,36 @@ def directed():
     stream.polygon(rectangle(100, 20, 150, 40))
     stream.polygon([(81, 10), (121, 30), (171, 30), (131, 10)])
     stream.end_tile("equal key behind a crossing, clockwise")
+
+    # 24 edges leave x = 0 on one scanline with their slopes rounded up, so their x
+    # there is just below zero and the sorter holds that many negative keys
+    rng = random.Random(301)
+    for apex_y in (20, 700):
+        negative_fan(stream, rng, 12, apex_y)
+        stream.end_tile("fan below x = 0 at scanline %d" % apex_y)
+
+    # three of every four edges close at scanline 50, so the records reach the
+    # output queue one and two at a time
+    for group in range(60):
+        x = 20 * group + 10
+        stream.polygon(rectangle(x, 0, x + 4, 50))
+        stream.polygon([(x + 6, 0), (x + 9, 0), (x + 9, 100), (x + 6, 100), (x + 5, 50)])
+    stream.end_tile("three closings a chunk")
     return stream
+
+
+def negative_fan(stream, rng, triangles, apex_y):
+    used = set()
+    while len(used) < 2 * triangles:
+        height = rng.randint(5, 120)
+        widths = [dx for dx in range(1, 400) if dx * 1024 < model.edge_slope(dx, height) * height]
+        if len(widths) < 2:
+            continue
+        left, right = sorted(rng.sample(widths, 2))
+        if (left, height) in used or (right, height) in used:
+            continue
+        used.update({(left, height), (right, height)})
+        stream.polygon([(0, apex_y), (right, apex_y + height), (left, apex_y + height)])
 
 
 # random polygons

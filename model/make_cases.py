@@ -173,11 +173,31 @@ def directed():
 
     # three of every four edges close at scanline 50, so the records reach the
     # output queue one and two at a time
-    for group in range(60):
-        x = 20 * group + 10
-        stream.polygon(rectangle(x, 0, x + 4, 50))
-        stream.polygon([(x + 6, 0), (x + 9, 0), (x + 9, 100), (x + 6, 100), (x + 5, 50)])
-    stream.end_tile("three closings a chunk")
+    for left in (10, 3000):
+        for group in range(60):
+            x = 20 * group + left
+            stream.polygon(rectangle(x, 0, x + 4, 50))
+            stream.polygon([(x + 6, 0), (x + 9, 0), (x + 9, 100), (x + 6, 100), (x + 5, 50)])
+        stream.end_tile("three closings a chunk from x = %d" % left)
+
+    # 32 collinear edges from one vertex, two groups of 16 with one winding each,
+    # so the sorter compares keys that differ only in y_end
+    rng = random.Random(303)
+    for _ in range(8):
+        for height in rng.sample(range(4, 300), 16):
+            stream.polygon([(100, 10), (100 + height, 10 + height)])
+        stream.end_tile("collinear pairs from one vertex")
+
+    # tiles whose first beat holds one slot, the second empty
+    for tile in range(3):
+        stream.align(0)
+        stream.polygon([(10 * tile, 0)], closed=False)
+        stream.empty()
+        stream.polygon([(10 * tile + 50, 0), (10 * tile + 30, 40)])
+        stream.end_tile("first beat with one slot")
+    stream.align(0)
+    stream.end_tile("no edges, end of tile alone in its beat")
+    stream.empty()
     return stream
 
 

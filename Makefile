@@ -201,6 +201,7 @@ check-slack: $(PLACED_DEF)
 check-slack-fails:
 	! python3 scripts/check_slack.py tests/cases/bad_timing.rpt --stage placed
 include tools/resetx.mk
+include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
 

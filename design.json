@@ -58,7 +58,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=stream +case=directed +seed=1",
+      "+test=stream +case=directed +seed=1 +sweep_cycles=66799",
       "+test=stream +case=random1 +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=stream +case=random2 +seed=3",
       "+test=stream +case=random3 +seed=4 +verilator+rand+reset+2 +verilator+seed+4",

@@ -271,7 +271,7 @@ The testbench is self-checking and compares every output record with the referen
 =============  ==========================================================================================================================================================================================================
 Testbench run  Covers
 =============  ==========================================================================================================================================================================================================
-directed       every tile of ``tests/cases/directed``, each finding of the design review that has a tile
+directed       every tile of ``tests/cases/directed``, each finding of the design review that has a tile, and ``SWEEP_CYCLES`` exactly as the frozen RTL counts it under the run's back-pressure
 random         ``tests/cases/random1`` to ``random4``, with mixed orientations and snapped vertices
 contract       ``tests/cases/contract_active`` and ``contract_edges``, the tile contract at and past its limits
 workload       ``tests/cases/workload``, the sustained rate (``FIGURE edges_per_cycle``, ``FIGURE lanes``) and the activity for power

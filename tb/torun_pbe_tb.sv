@@ -724,10 +724,20 @@ module torun_pbe_tb;
   endtask
 
   task automatic run_stream(input int passes);
+    logic [31:0] sweep;
+    int expected;
     stream_passes = passes;
     wait_stream_done();
     read_lanes();
     check_tile_registers($sformatf("case %s", case_name));
+
+    // The back-pressure pattern comes from the run's seed alone, so the count is exact. It shows a change of
+    // the sweep's stalls behind the output queue, which leaves the records and their order as they were.
+    if ($value$plusargs("sweep_cycles=%d", expected)) begin
+      register_read(AddrSweepCycles, sweep);
+      if (sweep != 32'(expected))
+        fail($sformatf("case %s: SWEEP_CYCLES %0d in place of the frozen RTL's %0d", case_name, sweep, expected));
+    end
     clear_status($sformatf("case %s", case_name));
   endtask
 

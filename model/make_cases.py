@@ -163,7 +163,56 @@ def directed():
     stream.polygon(rectangle(100, 20, 150, 40))
     stream.polygon([(81, 10), (121, 30), (171, 30), (131, 10)])
     stream.end_tile("equal key behind a crossing, clockwise")
+
+    # 24 edges leave x = 0 on one scanline with their slopes rounded up, so their x
+    # there is just below zero and the sorter holds that many negative keys
+    rng = random.Random(301)
+    for apex_y in (20, 700):
+        negative_fan(stream, rng, 12, apex_y)
+        stream.end_tile("fan below x = 0 at scanline %d" % apex_y)
+
+    # three of every four edges close at scanline 50, so the records reach the
+    # output queue one and two at a time
+    for left in (10, 3000):
+        for group in range(60):
+            x = 20 * group + left
+            stream.polygon(rectangle(x, 0, x + 4, 50))
+            stream.polygon([(x + 6, 0), (x + 9, 0), (x + 9, 100), (x + 6, 100), (x + 5, 50)])
+        stream.end_tile("three closings a chunk from x = %d" % left)
+
+    # 32 collinear edges from one vertex, two groups of 16 with one winding each,
+    # so the sorter compares keys that differ only in y_end
+    rng = random.Random(303)
+    for _ in range(8):
+        for height in rng.sample(range(4, 300), 16):
+            stream.polygon([(100, 10), (100 + height, 10 + height)])
+        stream.end_tile("collinear pairs from one vertex")
+
+    # tiles whose first beat holds one slot, the second empty
+    for tile in range(3):
+        stream.align(0)
+        stream.polygon([(10 * tile, 0)], closed=False)
+        stream.empty()
+        stream.polygon([(10 * tile + 50, 0), (10 * tile + 30, 40)])
+        stream.end_tile("first beat with one slot")
+    stream.align(0)
+    stream.end_tile("no edges, end of tile alone in its beat")
+    stream.empty()
     return stream
+
+
+def negative_fan(stream, rng, triangles, apex_y):
+    used = set()
+    while len(used) < 2 * triangles:
+        height = rng.randint(5, 120)
+        widths = [dx for dx in range(1, 400) if dx * 1024 < model.edge_slope(dx, height) * height]
+        if len(widths) < 2:
+            continue
+        left, right = sorted(rng.sample(widths, 2))
+        if (left, height) in used or (right, height) in used:
+            continue
+        used.update({(left, height), (right, height)})
+        stream.polygon([(0, apex_y), (right, apex_y + height), (left, apex_y + height)])
 
 
 # random polygons

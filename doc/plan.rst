@@ -301,6 +301,24 @@ sweep                    an edge that ends on the boundary emits exactly one clo
 elaboration              ``LANES`` is 8 or 4
 =======================  ===========================================================================================================
 
+The sign-off command's mutant draw is caught at 26 of 30 over all modules and 15 of 20 in control logic (whole sign-off run of commit 3be263a). The survivors are listed with the reason no test at the ports reaches them:
+
+==============================================================  ===========================================================================================================
+Survivor                                                        Reason
+==============================================================  ===========================================================================================================
+``slot_end_q`` of the sweep control without its reset           every read of it is qualified by ``slot_valid_q``, which keeps its reset
+lane 1 clock gate held closed during reset                      the lane's stale crossing bound reaches only a tile's first pass, which merges one edge and never steps
+lane 3 solver far bound raised from 1024 to 1152                every lane gives at most 1024, so the minimum across the lanes is unchanged
+bit 6 inverted in lane 2's zero test of the winding count       the count entering a chunk is even and three records are added, so it is odd there and never 0 or 64
+``head_present_q`` of the insertion sorter stuck at 1           no difference at any port in 192 side-by-side runs against the unchanged RTL (every case, resets, back-pressure; a scratch harness, not committed)
+``SWEEP_CYCLES`` bit 22 stuck at 0                              needs about 4.2 million sweep cycles, far beyond the 40 seconds the runs may take
+``tile_sorted`` inverted in the edge table's pending count      no difference seen at any port in the same 192 runs
+sweep control input buffer always loading                       no difference seen at any port in the same 192 runs
+residue select of the sweep control without its reset           no difference seen at any port in the same 192 runs
+==============================================================  ===========================================================================================================
+
+The directed stream run also holds ``SWEEP_CYCLES`` to the exact count of the frozen RTL under its seeded back-pressure. That count is the only output at which a miscounted output-queue room shows, because such a fault moves stalls but leaves the records and their order as they were.
+
 The reference model has its own check, which rasterizes every tile's polygons by their winding count scanline by scanline and compares the covered spans with those of the model's segment records. It also holds the model to hand-written results for the directed tiles, and the case files are regenerated and compared with the committed ones.
 
 The project's own scripts cover what the sign-off command does not:

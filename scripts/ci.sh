@@ -27,8 +27,8 @@ step() {
 step model-test make model-test
 step cases make cases-check
 
-# lock, design, testbench and mutants through sign-off
-step signoff-function signoff run signoff/torun_pbe.toml --only lock,design,bench,mutants --out build/signoff-function
+# lock, design, testbench, coverage and mutants through sign-off
+step signoff-function signoff run signoff/torun_pbe.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # full-size flow to placement, and the placed design against its targets
 step place make place
@@ -42,6 +42,7 @@ step placed-slack-fails make check-slack-fails
 # clock tree, routing and the merged layout
 step route make final
 step routed-slack make check-route
+step rc-fit-fails make rc-fit-fails
 
 # equivalence and own checks
 step equiv make equiv EQUIV_NETLIST=build/flow/final/torun_pbe.v

@@ -286,7 +286,7 @@ resets         each reset alone and both together at their minimum length, from 
 register port  the unit testbench of ``torun_cfg_port``, with requests held across each reset
 =============  ==========================================================================================================================================================================================================
 
-The same runs are repeated on the synthesized and the routed netlists. Together they reach 99.6% of the RTL's lines and 99.1% of its branches, with no exclusion (the sign-off command's coverage check, whole sign-off run of commit ce65d3b).
+The same runs are repeated on the synthesized and the routed netlists. Together they reach 99.6% of the RTL's lines and 99.4% of its branches, with no exclusion (the sign-off command's coverage check, whole sign-off run of commit 3be263a).
 
 The block is one level with no hardened partition inside it, so the sign-off timing of the routed layout is already flat timing, and no separate flat run is made.
 

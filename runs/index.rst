@@ -14,9 +14,12 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 04         1c475e1  4              sign-off timing     +53.9     0      +8.1      --        0      73,652   29,043        fitted R and C kept
 04         4acc4fc  4              detailed route      +78.1     0      +8.3      11        0      72,909   28,985        margin schedule kept
 04         4acc4fc  4              sign-off timing     +84.8     0      +7.9      --        --     --       --            slack, electrical pass
+05         ce65d3b  4              whole sign-off      +51.4     0      +6.6      9         0      74,314   29,087        fail: stale record row
+05         01f4718  4              whole sign-off      +84.8     0      +7.9      11        0      72,909   28,985        open: mutants 22 of 30
+05         3be263a  4              whole sign-off      +84.8     0      +7.9      11        0      72,909   28,985        SIGNOFF PASS
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
-The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
+The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
 
 Records
 -------
@@ -27,3 +30,4 @@ Records
    02-first-layout
    03-four-lane-layout
    04-rc-calibration
+   05-whole-signoff

@@ -1,0 +1,39 @@
+Whole sign-off of the four-lane layout
+======================================
+
+The routed four-lane layout went through the whole sign-off command three times, each with ``make signoff`` (``signoff run signoff/torun_pbe.toml --record``, then the project's own checks and the equivalence of the routed netlist). Each run rebuilt only the stages whose inputs had changed, so its layout is the one that ``make final`` gives at its commit.
+
+=======  ===============================  ==========  =========  ========  ========================  ==============================
+Commit   Layout                           Setup       Hold       Mutants   Verdict                   Failing or open
+=======  ===============================  ==========  =========  ========  ========================  ==============================
+ce65d3b  platform wire RC, 50 ps margin   +51.4 ps    +6.6 ps    22 of 30  SIGNOFF FAIL, 27 passed   record (stale pending row), mutants open
+01f4718  fitted wire RC, margin schedule  +84.8 ps    +7.9 ps    22 of 30  SIGNOFF OPEN, 27 passed   mutants open
+3be263a  the same layout                  +84.8 ps    +7.9 ps    26 of 30  SIGNOFF PASS, 28 passed   none
+=======  ===============================  ==========  =========  ========  ========================  ==============================
+
+Setup is the worst func slack at SS and hold the worst at FF. The first run's only failure was the pending row of the record, which the run itself had just written. The second run carried the fitted wire RC and the setup margin schedule of the calibration record. The third added the directed tiles and the exact ``SWEEP_CYCLES`` check of the directed stream run, which caught four more mutants in the whole draw and one more in control logic. Its layout is the second run's, since neither the RTL nor the flow changed between them.
+
+Excerpts of the third run::
+
+    PASS  slack        36 of 36 items passed, 235 s
+    PASS  clocks       16 of 16 items passed, 671 s
+    PASS  mutants      2 of 2 items passed, 839 s
+    PASS  rtl          7 of 7 items passed, 1161 s
+    SIGNOFF PASS torun_pbe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    setup/func/SS  0.084815 ns, u_sweep.u_union.select_gap1_q[1][7]$_DFFE_PP_/QN to u_sweep.u_union.product1_high_q[1][17]$_DFFE_PP_/D
+    hold/func/FF   0.007895 ns, u_edge_builder.divide_fields_q[0][1][21]$_DFF_P_/QN to u_edge_builder.divide_fields_q[1][8][34]$_DFF_P_/SI
+    setup/shift/SS 5.5966 ns,   cfg_req to u_cfg_port.hold_wdata_q[3]$_DFFE_PP_/D
+    hold/shift/SS  0.021408 ns, scan_in[15] to u_rst_sync_cfg.stage1_q$_DFF_P_/SI
+    port_skew/func/SS/clk  0.0084002 ns (at most 0.043475); 0 of 483 port registers over
+    mutants all      86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    mutants control  75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+    ir drop/VSS      2.483 % (at most 3), 17.4 mV
+    power total      177.1 mW on the run test=workload, mode func, corner TT
+    coverage lines 99.553 %, branches 99.39 %
+
+The own checks after it passed, each with its failing case: the scan shift through all 16 chains of the routed netlist, size and SLVT share (7.0% placed, 3.2% routed), clock arrival at the port registers (8.4 ps at most from the mean at SS), the read-to-emit latency, and the four-state reset. The routed netlist was proved equal to the RTL with ``scan_en`` held at 0.
+
+Global routing still leaves 11 gcell edges one track over the derated capacity, at the band-side corners of the active-list channel next to the east macros' pins, and detailed routing ends with none. Half-density placement blockages of about 10 x 7.5 um at those corners were tried on the same commit and judged at global routing: they left 6 edges over, but moved lane 3 away from the sweep control and cost 49 ps of global-route setup slack (+33.5 against +82.7 ps), so they were not kept.
+
+Not run: the release bars are covered by a separate run, recorded in the README.

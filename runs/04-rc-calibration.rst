@@ -99,6 +99,11 @@ sign-off       +51.4 ps (``build/signoff-full``)     +84.8 ps (``build/signoff-r
 
 Placement and global route now lie within 20 ps of sign-off. Synthesis and the clock tree stage read lower than sign-off by more than 20 ps, which a margin of at least the uncertainty cannot correct. Repair at global route gained 23 ps after the clock tree stage on the final layout.
 
+Resistance scaled for delay
+---------------------------
+
+Because the bias of the estimate is one-sided (+16.9%), the fitted M2 to M7 resistance was also tried at a fixed fraction of the fit, re-estimated on the layout of 4acc4fc against ``build/signoff-rc``. At 0.75 of the fit the signed error is -0.1%, and the mean error falls to 10.2% with the global-route WNS at 83.2 ps. Separate factors for each layer (0.6 to 1.05) and for the capacitance (0.85 to 1.15), in a coordinate search of the same sessions, left the mean error between 9.7% and 11.9%, so the rest is scatter from path to path, which no layer value removes. A trial layout of commit 70809e3 built with 0.75 of the fitted resistance (``make final`` on four threads, not committed) read +33.3 ps of setup slack at detailed routing with the router's extraction, against +78.1 ps, because repair saw less wire delay on the paths that sign-off times as slow. The scale was therefore not kept, and the flow estimates with the fitted values.
+
 Layouts
 -------
 

@@ -36,4 +36,7 @@ The own checks after it passed, each with its failing case: the scan shift throu
 
 Global routing still leaves 11 gcell edges one track over the derated capacity, at the band-side corners of the active-list channel next to the east macros' pins, and detailed routing ends with none. Half-density placement blockages of about 10 x 7.5 um at those corners were tried on the same commit and judged at global routing: they left 6 edges over, but moved lane 3 away from the sweep control and cost 49 ps of global-route setup slack (+33.5 against +82.7 ps), so they were not kept.
 
-Not run: the release bars are covered by a separate run, recorded in the README.
+The same checkout then passed the release bars, under which nothing may be open and the main figures must lie within 2% of ``runs/signoff.csv`` (``signoff run signoff/torun_pbe.toml --release``)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS torun_pbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -68,9 +68,6 @@ export HOLD_SLACK_MARGIN = 10
 # global route
 export SETUP_SLACK_MARGIN = 0
 
-# ECO round on the routed database: slews held this many percent under the limit
-export ECO_SLEW_MARGIN = 10
-
 # routing layers, M8 and M9 for the grid alone
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

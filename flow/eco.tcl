@@ -59,22 +59,17 @@ proc touched_nets {before} {
     dict values $nets
 }
 
-# Slew and capacitance are repaired with a margin, because the router's extraction can read a few percent
-# under sign-off's.
-set slew_margin $::env(ECO_SLEW_MARGIN)
 set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
-set_max_transition [expr {[sta::time_sta_ui [sta::max_slew_check_limit]] * (1.0 - $slew_margin / 100.0)}] [current_design]
-set near_slews [sta::max_slew_violation_count]
-puts "eco: $slews slew and $capacitances capacitance violations, $near_slews slews within $slew_margin% of the limit"
+puts "eco: $slews slew and $capacitances capacitance violations"
 
 # One round: repair on sign-off's wires, legalize, take the wires off every net whose pins changed or
 # moved, route those again and fill the rows.
-if {$setup < 0 || $hold < 0 || $near_slews > 0 || $capacitances > 0} {
+if {$setup < 0 || $hold < 0 || $slews > 0 || $capacitances > 0} {
     set before [snapshot]
     remove_fillers
     global_route -start_incremental
-    repair_design -cap_margin $slew_margin
+    repair_design -cap_margin 10
     if {$setup < 0 || $hold < 0} {
         unset_dont_use $::env(HOLD_BUFFERS)
         repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -266,7 +266,20 @@ clock tree    ``CTS_SETUP_MARGIN``    26 ps   -1.5 ps             -25.2 ps      
 global route  ``SETUP_SLACK_MARGIN``  26 ps   -9.9 ps             -2.1 ps             sign-off's uncertainty alone, since the wires are fitted to extraction
 ============  ======================  ======  ==================  ==================  ==========================================================================================
 
-Both columns hold a stage's setup WNS at the slow corner against sign-off's setup slack of the same layout. The first is taken with the SDC's uncertainty alone and gives the settings, and the second is taken less the stage's margin on the layout built with them. The synthesis estimate and the clock tree stage miss the 20 ps bound in the pessimistic direction, which no margin can correct, and the schedule therefore does not step down from synthesis. The estimate's wire delay on the 1,000 worst setup paths is 18% above extraction, against the 5% aimed for. Most of the excess lies on nets of long wires, whose estimated delay is up to twice the extracted one although their total resistance and capacitance agree within about 15%, so per-layer values alone cannot remove it. The run record of the calibration gives the figures.
+Both columns hold a stage's setup WNS at the slow corner against sign-off's setup slack of the same layout. The first is taken with the SDC's uncertainty alone and gives the settings, and the second is taken less the stage's margin on the layout built with them.
+
+Repair also splits every net of more than 16 loads (``MAX_FANOUT``). The global-route estimate reaches the loads of larger nets, such as the edge table's select and address nets, through trees about twice as long as the routed ones, and read their wire delay up to twice the extracted. On the signed-off layout (commit 9c994b5, with its whole sign-off run) the estimate's wire delay on the 1,000 worst setup paths is 8.7% from extraction on the mean (+2.4% signed), against the 5% aimed for, and the stages read as follows against sign-off's +58.0 ps:
+
+============  ======  =====================  =========================
+Stage         Margin  WNS less margin        Against sign-off
+============  ======  =====================  =========================
+synthesis     26 ps   -36.0 ps               -94.0 ps, outside 20 ps
+placement     56 ps   +75.7 ps               +17.7 ps
+clock tree    26 ps   +51.6 ps               -6.4 ps
+global route  26 ps   +45.1 ps               -12.8 ps
+============  ======  =====================  =========================
+
+The synthesis estimate reads far below sign-off, in the pessimistic direction, which no margin can correct, so the schedule does not step down from synthesis. The run record of the calibration gives the figures.
 
 Verification
 ------------

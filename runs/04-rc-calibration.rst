@@ -104,6 +104,22 @@ Resistance scaled for delay
 
 Because the bias of the estimate is one-sided (+16.9%), the fitted M2 to M7 resistance was also tried at a fixed fraction of the fit, re-estimated on the layout of 4acc4fc against ``build/signoff-rc``. At 0.75 of the fit the signed error is -0.1%, and the mean error falls to 10.2% with the global-route WNS at 83.2 ps. Separate factors for each layer (0.6 to 1.05) and for the capacitance (0.85 to 1.15), in a coordinate search of the same sessions, left the mean error between 9.7% and 11.9%, so the rest is scatter from path to path, which no layer value removes. A trial layout of commit 70809e3 built with 0.75 of the fitted resistance (``make final`` on four threads, not committed) read +33.3 ps of setup slack at detailed routing with the router's extraction, against +78.1 ps, because repair saw less wire delay on the paths that sign-off times as slow. The scale was therefore not kept, and the flow estimates with the fitted values.
 
+Fanout limit
+------------
+
+The worst estimated arcs lay on nets of 31 to 64 loads, mostly select and address nets of the edge table and the edge sort behind one repair buffer. Their estimated trees reach a load through about twice the segments of the routed one. Repair was therefore given a fanout limit (``MAX_FANOUT``, ``set_max_fanout`` in the floorplan hook, carried in every stage's constraints), which splits such nets into smaller trees that the estimate follows more closely. Each layout was rebuilt from the floorplan with the fitted wires and the margin schedule, and compared with a sign-off run of its own (``--only parasitics,slack``, in a worktree's ``build/signoff-rc``).
+
+===============  ============  ===================  =========  ===========  ============  ============  ============  =============
+Fanout limit     Placed cells  Wire-delay error     GRT WNS    Sign-off     Placement     Clock tree    Global route  Commit
+                               (signed)                        setup        vs sign-off   vs sign-off   vs sign-off
+===============  ============  ===================  =========  ===========  ============  ============  ============  =============
+none             72,909        18.4% (+16.9%)       82.7 ps    +84.8 ps     -12.4 ps      -25.2 ps      -2.1 ps       4acc4fc
+16               77,607        8.7% (+2.4%)         45.1 ps    +58.0 ps     +17.7 ps      -6.4 ps       -12.8 ps      b627a10
+8                85,194        7.8% (+2.7%)         49.8 ps    +57.2 ps     -1.5 ps       -45.3 ps      -7.4 ps       trial, not committed
+===============  ============  ===================  =========  ===========  ============  ============  ============  =============
+
+A limit of 16 halves the wire-delay error and brings every layout stage within 20 ps of sign-off, for 27 ps of sign-off setup slack and 4,700 more cells. A limit of 8 gains little more on the estimate, adds another 7,600 cells and leaves the clock tree stage 45 ps low, so 16 was kept. The remaining error is scatter from path to path, with a small bias, and stays above the 5% aimed for.
+
 Layouts
 -------
 

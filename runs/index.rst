@@ -17,6 +17,8 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 05         ce65d3b  4              whole sign-off      +51.4     0      +6.6      9         0      74,314   29,087        fail: stale record row
 05         01f4718  4              whole sign-off      +84.8     0      +7.9      11        0      72,909   28,985        open: mutants 22 of 30
 05         3be263a  4              whole sign-off      +84.8     0      +7.9      11        0      72,909   28,985        SIGNOFF PASS
+05         b627a10  4              whole sign-off      +58.0     0      +7.6      15        0      77,608   29,133        fail: one slew
+05         9c994b5  4              whole sign-off      +58.0     0      +7.6      15        0      77,608   29,133        SIGNOFF PASS
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.

@@ -84,3 +84,15 @@ load_ff = 10
 figure = "lane_throughput"
 value = "bench_edges_per_cycle / bench_lanes"
 min = 0.9
+
+# outline at RTL freeze: the 2:1 rectangle that 62% starting utilization gave
+# the frozen netlist, 305.856 x 155.520 um
+[[goal]]
+figure = "die_area_um2"
+max = 47600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.95
+max = 2.05

@@ -30,8 +30,9 @@ $(SYNTH)/torun_pbe.v: $(KIT)/kit.mk tools/synth.tcl constraints/func.sdc $(RTL_F
 	$(call run_synthesis,$@,$(SYNTH)/stages,constraints/func.sdc,$(SYNTH)/files.f,$(SYNTH)/synth.log)
 	python3 scripts/unit_cells.py $@ | tee $(SYNTH)/unit_cells.txt
 
-# die size from the netlist
-FLOORPLAN_SETTINGS = FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_MARGIN EDGE_CHANNEL ACTIVE_CHANNEL KEEPOUT
+# outline, frozen in the settings, and the netlist's utilization in it
+FLOORPLAN_SETTINGS = FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT CORE_WIDTH CORE_HEIGHT FLOORPLAN_MARGIN EDGE_CHANNEL \
+    ACTIVE_CHANNEL KEEPOUT
 $(FLOW)/outline.mk: $(SYNTH)/torun_pbe.v scripts/outline.py flow/config.mk
 	mkdir -p $(FLOW)
 	$(foreach name,$(FLOORPLAN_SETTINGS),$(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk)) \

@@ -30,8 +30,12 @@ export SLOW_LIB_FILES = $(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)
 export FAST_LIB_FILES = $(KIT_FAST_LIBS) $(KIT_MACRO_LIBS)
 
 # floorplan
+# The outline is frozen at the core that 62% starting utilization and a 2:1 aspect gave the frozen netlist,
+# so a later netlist changes the utilization and not the die.
 export FLOORPLAN_UTILIZATION = 0.62
 export FLOORPLAN_ASPECT = 2
+export CORE_WIDTH = 301.536
+export CORE_HEIGHT = 151.200
 export FLOORPLAN_MARGIN = 2.16
 export EDGE_CHANNEL = 8
 export ACTIVE_CHANNEL = 35

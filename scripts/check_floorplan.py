@@ -161,9 +161,18 @@ def check_outline(check, layout, settings, sizes, classes):
     target = float(settings["FLOORPLAN_UTILIZATION"])
     start = (float(settings["FLOORPLAN_CELL_AREA"]) + area["macro"] + area["tap"]) / core_area
     placed = (area["cell"] + area["macro"] + area["tap"]) / core_area
-    widened = core[2] - core[0] <= float(settings["FLOORPLAN_LEAST_WIDTH"]) + 0.5
-    check.expect(abs(start - target) <= TOLERANCE or (start < target and widened), "starting utilization",
-                 f"{100 * start:.1f}% of the core from the netlist, target {100 * target:g}%" + (" (core set by the macro row)" if widened else ""))
+    if "CORE_WIDTH" in settings:
+        # frozen outline: the die stays, the netlist's utilization moves
+        frozen = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+        size = (core[2] - core[0], core[3] - core[1])
+        check.expect(all(abs(a - b) < 0.001 for a, b in zip(size, frozen)), "frozen outline",
+                     f"core {size[0]:.3f} x {size[1]:.3f} um, frozen at {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        check.expect(start <= PLACED_UTILIZATION_LIMIT, "starting utilization",
+                     f"{100 * start:.1f}% of the frozen core from the netlist, {100 * target:g}% at the freeze")
+    else:
+        widened = core[2] - core[0] <= float(settings["FLOORPLAN_LEAST_WIDTH"]) + 0.5
+        check.expect(abs(start - target) <= TOLERANCE or (start < target and widened), "starting utilization",
+                     f"{100 * start:.1f}% of the core from the netlist, target {100 * target:g}%" + (" (core set by the macro row)" if widened else ""))
     logic = [master for master, _ in layout.components.values() if classes[master] != "BLOCK" and not re.match(r"(TAPCELL|FILLER|DECAP)", master)]
     fast = sum(1 for master in logic if master.endswith("_SL"))
     check.expect(fast <= SLVT_LIMIT * len(logic), "SLVT share", f"{100 * fast / max(1, len(logic)):.1f}% of {len(logic)} cells, at most {100 * SLVT_LIMIT:g}%")

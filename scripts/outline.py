@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Size the die from the synthesized netlist: cells, taps and macros at the floorplan utilization."""
+"""Outline of the die, and the utilization of the synthesized netlist in it."""
 
 import argparse
 import math
@@ -88,6 +88,13 @@ def main():
     core_area = width * height
     height = max(Y_STEP, round(height / Y_STEP) * Y_STEP)
     width = max(snap_up(least_width, X_STEP), round(core_area / height / X_STEP) * X_STEP)
+
+    # frozen outline
+    if os.environ.get("CORE_WIDTH") and os.environ.get("CORE_HEIGHT"):
+        width = float(os.environ["CORE_WIDTH"])
+        height = float(os.environ["CORE_HEIGHT"])
+        if width < least_width:
+            sys.exit(f"outline: the frozen core of {width:.3f} um is narrower than the macro row's {least_width:.1f} um")
     taps = (height / ROW_HEIGHT) * (width / TAP_PITCH + 2)
     used = (cell_area + macro_area + taps * tap_area) / (width * height)
 

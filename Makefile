@@ -143,7 +143,7 @@ RC_STAGES = --stage synthesis::$(RC_WORK)/synthesis_slack.txt \
     --stage clock_tree:CTS_SETUP_MARGIN:$(LAYOUTS)/4_cts.timing.rpt \
     --stage global_route:SETUP_SLACK_MARGIN:$(LAYOUTS)/5_1_grt.timing.rpt
 
-.PHONY: rc-fit rc-correlation rc-fit-fails
+.PHONY: rc-fit rc-correlation rc-fit-fails rc-correlation-fails
 rc-fit:
 	mkdir -p $(RC_WORK)/lengths
 	test -s $(RC_SPEF) || (echo "rc-fit: no sign-off parasitics in $(RC_SPEF)"; false)
@@ -160,8 +160,8 @@ rc-correlation:
 	$(RC_SESSION) LAYOUT_SDC=constraints/func.sdc CORRELATION_SPEF=$(RC_SPEF) CORRELATION_TABLE=$(RC_WORK)/correlation.tsv \
 	    $(call run_router,flow/rc_correlate.tcl,$(RC_WORK)/correlation.log)
 	python3 scripts/rc_correlation.py --table $(RC_WORK)/correlation.tsv --signoff $(RC_SIGNOFF)/timing/func/SS/sta.tsv \
-	    --config flow/config.mk $(RC_STAGES) > $(RC_WORK)/correlation.txt
-	cat $(RC_WORK)/correlation.txt
+	    --config flow/config.mk --pending signoff/pending $(RC_STAGES) > $(RC_WORK)/correlation.txt; \
+	    status=$$?; cat $(RC_WORK)/correlation.txt; exit $$status
 
 # a placed DEF without wires, and a correlation session that stopped before reading the SPEF, must both fail
 rc-fit-fails:
@@ -169,7 +169,16 @@ rc-fit-fails:
 	    --table $(BUILD)/bad_rc_fit.csv.gz --rc $(BUILD)/bad_rc.tcl --platform-rc $(KIT_PLATFORM)/setRC.tcl; \
 	    test $$? -eq 1 && echo "rc-fit: the unrouted DEF failed, as it must"
 	python3 scripts/rc_correlation.py --table tests/cases/bad_correlation.tsv --signoff tests/cases/missing.tsv \
-	    --config flow/config.mk; test $$? -eq 1 && echo "rc-correlation: the cut-off session failed, as it must"
+	    --config flow/config.mk --pending signoff/pending; test $$? -eq 1 && echo "rc-correlation: the cut-off session failed, as it must"
+
+# a 20% wire-delay error and a global-route WNS 18 ps low, with an empty pending list, must fail on the error
+rc-correlation-fails:
+	python3 scripts/rc_correlation.py --table tests/cases/miss_correlation.tsv --signoff tests/cases/miss_sta.tsv \
+	    --config flow/config.mk --pending tests/cases/empty_pending > $(BUILD)/miss_correlation.txt; \
+	    status=$$?; cat $(BUILD)/miss_correlation.txt; \
+	    if [ $$status -eq 1 ] && grep -q 'wire_delay_error.*missed, not listed' $(BUILD)/miss_correlation.txt; then \
+	        echo "rc-correlation-fails: the unlisted miss failed, as it must"; \
+	    else echo "rc-correlation-fails: the unlisted miss was not caught"; exit 1; fi
 
 # hand-off views of the routed block, each Liberty view from a session that holds its own corner alone
 VIEWS := $(BUILD)/views
@@ -252,12 +261,15 @@ picture: $(FINAL)/torun_pbe.gds
 	    openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1
 
 # the whole sign-off command on a layout rebuilt from this checkout, which writes its figures to
-# runs/signoff.csv (commit that file with the run), then the project's own checks
+# runs/signoff.csv (commit that file with the run), then the project's own checks, the correlation of the
+# stage estimates with the run's parasitics, and equivalence
 SIGNOFF_ARGS ?= --record
+SIGNOFF_RUN := $(BUILD)/signoff/torun_pbe
 .PHONY: signoff
 signoff: $(FINAL)/torun_pbe.gds
 	status=0; \
 	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks reset-x || status=1; \
+	$(MAKE) rc-correlation RC_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
 	exit $$status

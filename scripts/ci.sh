@@ -43,6 +43,7 @@ step placed-slack-fails make check-slack-fails
 step route make final
 step routed-slack make check-route
 step rc-fit-fails make rc-fit-fails
+step rc-correlation-fails make rc-correlation-fails
 
 # equivalence and own checks
 step equiv make equiv EQUIV_NETLIST=build/flow/final/torun_pbe.v

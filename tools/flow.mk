@@ -3,9 +3,10 @@ ROUTER := /usr/local/bin/laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
-# synthesis of the RTL at the slow corner, with the netlist, the stages for the equivalence check and the log
+# synthesis of the RTL at the slow corner, with the netlist, the stages for the equivalence check, the
+# floorplan DEF if there is one, and the log
 define run_synthesis
-	$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 || (tail -30 $(5); false)
+	LAYER_PARASITICS_FILE=flow/rc.tcl $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 || (tail -30 $(6); false)
 endef
 
 # a script of plain OpenROAD commands in the router, on the flow's share of the cores

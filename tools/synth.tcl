@@ -1,5 +1,5 @@
-# gatesyn tools/synth.tcl NETLIST STAGES_DIR SDC FILE_LIST
-lassign $argv netlist stages sdc file_list
+# gatesyn tools/synth.tcl NETLIST STAGES_DIR SDC FILE_LIST [FLOORPLAN_DEF]
+lassign $argv netlist stages sdc file_list floorplan
 
 set_thread_count 8
 
@@ -30,9 +30,20 @@ foreach line [split [read $list] "\n"] {
 close $list
 read_rtl -top torun_pbe {*}$files
 set_keep_hierarchy -all -across
+
+# floorplan of the layout, so that the rough placement behind the wire loads sees the die, macros and pins
+if {$floorplan ne ""} {
+    read_def $floorplan
+}
 link_design torun_pbe
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# layout estimate of this flow
+# The wires take the per-layer values fitted to sign-off's extraction. Port delays count from the registers'
+# mean clock arrival once the tree is built, so the tree's depth must not count against the ports.
+flow_source $::env(LAYER_PARASITICS_FILE)
+set_layout_estimate -figures {latency 0}
 
 synthesize -stages $stages
 report_results

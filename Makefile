@@ -21,13 +21,29 @@ $(KIT)/kit.mk: scripts/kit_setup.py
 -include $(KIT)/kit.mk
 export KIT_SYNTH_LIBS KIT_SLOW_LIBS KIT_TYPICAL_LIBS KIT_FAST_LIBS KIT_MACRO_LIBS KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_DONT_USE KIT_TIE_HIGH KIT_TIE_LOW
 
-# synthesis
+# synthesis, twice: the first netlist gives the names that the layout's floorplan places, and the second is
+# built in that floorplan
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_PLAN := $(SYNTH)/plan
+SYNTH_PLAN_RESULTS := $(SYNTH_PLAN)/results/asap7/torun_pbe/base
+FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/dont_use.tcl flow/rc.tcl \
+    scripts/outline.py
 synth: $(SYNTH)/torun_pbe.v
-$(SYNTH)/torun_pbe.v: $(KIT)/kit.mk tools/synth.tcl constraints/func.sdc $(RTL_FILES) scripts/unit_cells.py
-	mkdir -p $(SYNTH)
+$(SYNTH)/torun_pbe.v: $(KIT)/kit.mk tools/synth.tcl constraints/func.sdc $(RTL_FILES) scripts/unit_cells.py \
+    $(FLOORPLAN_INPUTS)
+	mkdir -p $(SYNTH)/first $(SYNTH_PLAN_RESULTS)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.f
-	$(call run_synthesis,$@,$(SYNTH)/stages,constraints/func.sdc,$(SYNTH)/files.f,$(SYNTH)/synth.log)
+	$(call run_synthesis,$(SYNTH)/first/torun_pbe.v,$(SYNTH)/first/stages,constraints/func.sdc,$(SYNTH)/files.f,,$(SYNTH)/first/synth.log)
+	$(foreach name,$(FLOORPLAN_SETTINGS),$(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk)) \
+	    python3 scripts/outline.py $(SYNTH)/first/torun_pbe.v --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --out $(SYNTH_PLAN)/outline.mk
+	cp $(SYNTH)/first/torun_pbe.v $(SYNTH_PLAN_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(SYNTH_PLAN_RESULTS)/1_2_yosys.sdc
+	$(call orfs_in,$(SYNTH_PLAN)) OUTLINE_MK=$(CURDIR)/$(SYNTH_PLAN)/outline.mk \
+	    SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH)/first/torun_pbe.v do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+	    > $(SYNTH_PLAN)/floorplan.log 2>&1 || (tail -30 $(SYNTH_PLAN)/floorplan.log; false)
+	LAYOUT_ODB=$(SYNTH_PLAN_RESULTS)/2_2_floorplan_macro.odb LAYOUT_DEF=$(SYNTH)/floorplan.def \
+	    $(call run_router,flow/write_def.tcl,$(SYNTH)/floorplan.def.log)
+	$(call run_synthesis,$@,$(SYNTH)/stages,constraints/func.sdc,$(SYNTH)/files.f,$(SYNTH)/floorplan.def,$(SYNTH)/synth.log)
 	python3 scripts/unit_cells.py $@ | tee $(SYNTH)/unit_cells.txt
 
 # outline, frozen in the settings, and the netlist's utilization in it
@@ -39,9 +55,10 @@ $(FLOW)/outline.mk: $(SYNTH)/torun_pbe.v scripts/outline.py flow/config.mk
 	    python3 scripts/outline.py $< --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --out $@
 
 # the stock flow, with the project's hooks
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(CURDIR)/$(FLOW) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(ROUTER) \
+orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(1) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(ROUTER) \
     DONT_USE_CELLS="$(KIT_DONT_USE)" SKIP_REPORT_METRICS=1
+ORFS = $(call orfs_in,$(FLOW))
 
 # DEF and picture of a stage's database
 define save_layout

@@ -4,7 +4,8 @@ export PLATFORM = asap7
 FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)..)
 include $(PROJECT_DIR)/build/kit/kit.mk
-include $(PROJECT_DIR)/build/flow/outline.mk
+OUTLINE_MK ?= $(PROJECT_DIR)/build/flow/outline.mk
+include $(OUTLINE_MK)
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/torun_pbe.v

@@ -243,6 +243,7 @@ include tools/resetx.mk
 include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # the README's picture of the final layout, generated from its DEF
 .PHONY: picture

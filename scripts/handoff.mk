@@ -1,0 +1,77 @@
+# hand-off of the signed-off layout: the layout in HANDOFF_FINAL and HANDOFF_ODB, its sign-off run in HANDOFF_SIGNOFF
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_FINAL ?= $(FINAL)
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/torun_pbe
+HANDOFF_CORRELATION ?= $(RC_WORK)/correlation.txt
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_THREADS := 4
+HANDOFF_PY = python3 scripts/handoff.py
+
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),torun_pbe_$(mode)_$(corner).sdc))
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),torun_pbe_$(corner).lib)
+
+.PHONY: handoff handoff-inputs
+
+# the layout and the sign-off run are only read, never remade here
+handoff-inputs:
+	$(HANDOFF_PY) inputs --final $(HANDOFF_FINAL) --odb $(HANDOFF_ODB) --signoff $(HANDOFF_SIGNOFF) \
+	    --correlation $(HANDOFF_CORRELATION) --corners $(HANDOFF_CORNERS)
+
+# netlists for timing and for LVS
+$(HANDOFF_WORK)/torun_pbe.v: flow/handoff_netlist.tcl | handoff-inputs
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_NETLIST=$@ HANDOFF_LVS_NETLIST=$(HANDOFF_WORK)/torun_pbe_lvs.v \
+	    $(call run_router,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist.log)
+
+# One SDC a mode and corner: the port delays count from the register nearest the mean clock arrival, which
+# differs between corners.
+$(HANDOFF_WORK)/sdc/torun_pbe_%.sdc: flow/views.tcl constraints/func.sdc constraints/shift.sdc scripts/handoff.py | handoff-inputs
+	mkdir -p $(HANDOFF_WORK)/sdc
+	VIEW=constraints VIEW_LIBS="$(VIEW_LIBS_$(lastword $(subst _, ,$*)))" VIEW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
+	    VIEW_OUTPUT=$@.written VIEW_ODB=$(HANDOFF_ODB) VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef \
+	    $(call run_router,flow/views.tcl,$@.log)
+	$(HANDOFF_PY) sdc $@.written $@
+
+# Liberty and abstract by the rules of make views, each in a folder of its own, on sign-off's parasitics
+# of the corner
+handoff_views = $(MAKE) --no-print-directory -o $(HANDOFF_FINAL)/torun_pbe.gds $(HANDOFF_WORK)/views-$(1)/$(2) \
+    VIEWS=$(HANDOFF_WORK)/views-$(1) FINAL=$(HANDOFF_FINAL) ROUTER_THREADS=$(HANDOFF_THREADS) \
+    VIEW_SESSION="VIEW_ODB=$(HANDOFF_ODB) VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(1).spef"
+
+$(HANDOFF_WORK)/views/torun_pbe_%.lib: flow/views.tcl constraints/func.sdc | handoff-inputs
+	$(call handoff_views,$*,torun_pbe_$*.lib)
+	mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/views-$*/torun_pbe_$*.lib $@
+
+$(HANDOFF_WORK)/views/torun_pbe.lef: flow/views.tcl | handoff-inputs
+	$(call handoff_views,SS,torun_pbe.lef)
+	mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/views-SS/torun_pbe.lef $@
+
+# port arcs of each Liberty view against the netlist on its parasitics
+HANDOFF_LIBS_SS = $(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)
+HANDOFF_LIBS_TT = $(KIT_TYPICAL_LIBS) $(KIT_MACRO_LIBS)
+HANDOFF_LIBS_FF = $(KIT_FAST_LIBS) $(KIT_MACRO_LIBS)
+
+$(HANDOFF_WORK)/arcs/%.tsv: $(HANDOFF_WORK)/torun_pbe.v flow/handoff_arcs.tcl
+	mkdir -p $(HANDOFF_WORK)/arcs
+	CHECK_LIBS="$(HANDOFF_LIBS_$*)" CHECK_NETLIST=$< CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef CHECK_FACTS=$@ \
+	    sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_arcs.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+
+$(HANDOFF_WORK)/arcs.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arcs/$(corner).tsv $(HANDOFF_WORK)/views/torun_pbe_$(corner).lib) scripts/handoff.py
+	$(HANDOFF_PY) arcs --typical-only "$(KIT_TYPICAL_ONLY)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner):$(HANDOFF_WORK)/views/torun_pbe_$(corner).lib:$(HANDOFF_WORK)/arcs/$(corner).tsv) \
+	    --out $@ --table $(HANDOFF_WORK)/arcs.rst
+
+handoff: $(HANDOFF_WORK)/torun_pbe.v $(addprefix $(HANDOFF_WORK)/sdc/,$(HANDOFF_SDCS)) \
+    $(addprefix $(HANDOFF_WORK)/views/,$(HANDOFF_LIBS) torun_pbe.lef) $(HANDOFF_WORK)/arcs.txt
+	$(HANDOFF_PY) assemble --out $(HANDOFF) --work $(HANDOFF_WORK) --final $(HANDOFF_FINAL) --signoff $(HANDOFF_SIGNOFF) \
+	    --kit $(KIT) --config flow/config.mk --correlation $(HANDOFF_CORRELATION) \
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --commit $$(git rev-parse --short HEAD)
+
+# the hand-off's own sessions on a share of the cores
+handoff handoff-inputs $(HANDOFF_WORK)/%: ROUTER_THREADS = $(HANDOFF_THREADS)

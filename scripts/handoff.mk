@@ -14,7 +14,7 @@ HANDOFF_PY = python3 scripts/handoff.py
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),torun_pbe_$(mode)_$(corner).sdc))
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),torun_pbe_$(corner).lib)
 
-.PHONY: handoff handoff-inputs
+.PHONY: handoff handoff-inputs handoff-check handoff-check-fails
 
 # the layout and the sign-off run are only read, never remade here
 handoff-inputs:
@@ -72,6 +72,36 @@ handoff: $(HANDOFF_WORK)/torun_pbe.v $(addprefix $(HANDOFF_WORK)/sdc/,$(HANDOFF_
 	$(HANDOFF_PY) assemble --out $(HANDOFF) --work $(HANDOFF_WORK) --final $(HANDOFF_FINAL) --signoff $(HANDOFF_SIGNOFF) \
 	    --kit $(KIT) --config flow/config.mk --correlation $(HANDOFF_CORRELATION) \
 	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --commit $$(git rev-parse --short HEAD)
+
+# setup and hold of each mode at the slow and fast corners, from the hand-off files alone, against sign-off
+handoff_corner = $(lastword $(subst _, ,$(1)))
+define handoff_session
+	rm -f $(4) && mkdir -p $(dir $(4)) && CHECK_LIBS="$(HANDOFF_LIBS_$(1))" CHECK_NETLIST=$(HANDOFF)/torun_pbe.v \
+	    CHECK_SPEF=$(2) CHECK_SDC=$(3) CHECK_FACTS=$(4) sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl \
+	    > $(4).log 2>&1 || tail -20 $(4).log
+endef
+
+HANDOFF_CHECK := $(HANDOFF_WORK)/check
+HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mode)_$(corner)))
+
+.PHONY: handoff-sessions
+handoff-sessions:
+$(HANDOFF_CHECK)/%.tsv: handoff-sessions
+	$(call handoff_session,$(call handoff_corner,$*),$(HANDOFF)/torun_pbe_$(call handoff_corner,$*).spef,$(HANDOFF)/torun_pbe_$*.sdc,$@)
+
+handoff-check: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/$(session).tsv)
+	$(HANDOFF_PY) judge --signoff $(HANDOFF_SIGNOFF) $(foreach session,$(HANDOFF_SESSIONS),--session $(session):$(HANDOFF_CHECK)/$(session).tsv)
+
+# the fast func session with the hold uncertainty raised from 8 to 12 ps, which must fail
+HANDOFF_BAD := $(HANDOFF_WORK)/check-fails
+handoff-check-fails:
+	mkdir -p $(HANDOFF_BAD)
+	sed 's/^set_clock_uncertainty -hold 8\.0* /set_clock_uncertainty -hold 12 /' $(HANDOFF)/torun_pbe_func_FF.sdc > $(HANDOFF_BAD)/torun_pbe_func_FF.sdc
+	! cmp -s $(HANDOFF)/torun_pbe_func_FF.sdc $(HANDOFF_BAD)/torun_pbe_func_FF.sdc
+	$(call handoff_session,FF,$(HANDOFF)/torun_pbe_FF.spef,$(HANDOFF_BAD)/torun_pbe_func_FF.sdc,$(HANDOFF_BAD)/func_FF.tsv)
+	$(HANDOFF_PY) judge --signoff $(HANDOFF_SIGNOFF) --session func_FF:$(HANDOFF_BAD)/func_FF.tsv; \
+	    if [ $$? -eq 1 ]; then echo "handoff-check-fails: the raised hold uncertainty failed, as it must"; \
+	    else echo "handoff-check-fails: the raised hold uncertainty was not caught"; exit 1; fi
 
 # the hand-off's own sessions on a share of the cores
 handoff handoff-inputs $(HANDOFF_WORK)/%: ROUTER_THREADS = $(HANDOFF_THREADS)

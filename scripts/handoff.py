@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off folder of the signed-off layout and its constraints.
+"""Hand-off folder of the signed-off layout, its constraints, and the timing check of the hand-off files.
 
 Exit status 1 means an input is missing or cut off, or a figure is off.
 """
@@ -12,6 +12,7 @@ import shutil
 import sys
 from pathlib import Path
 
+SLACK_TOLERANCE_PS = 2.0
 CHECKED_MODES = ("func", "shift")
 CHECKED_CORNERS = ("SS", "FF")
 
@@ -120,6 +121,44 @@ def sdc(args):
     if "-analysis_type on_chip_variation" not in text:
         text = text.rstrip("\n") + "\n# the derates are early and late\nset_operating_conditions -analysis_type on_chip_variation\n"
     Path(args.out).write_text(text)
+
+
+def read_facts(path):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        return None
+    worst = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "worst" and len(fields) == 3:
+            try:
+                worst[fields[1]] = float(fields[2])
+            except ValueError:
+                return None
+    return worst if set(worst) == {"max", "min"} else None
+
+
+def judge(args):
+    status = 0
+    print(f"{'mode':6} {'corner':6} {'check':6} {'hand-off':>10} {'sign-off':>10} {'difference':>11}")
+    for session in args.session:
+        name, facts = session.split(":", 1)
+        mode, corner = name.split("_")
+        worst = read_facts(facts)
+        reference = signoff_worst(args.signoff, mode, corner)
+        if worst is None:
+            print(f"{mode:6} {corner:6} no figures in {facts}")
+            status = 1
+            continue
+        for side, check in (("max", "setup"), ("min", "hold")):
+            ours, theirs = worst[side] * 1000.0, reference[side] * 1000.0
+            difference = ours - theirs
+            verdict = "" if abs(difference) <= SLACK_TOLERANCE_PS else "  off"
+            if verdict:
+                status = 1
+            print(f"{mode:6} {corner:6} {check:6} {ours:8.1f} ps {theirs:7.1f} ps {difference:+8.2f} ps{verdict}")
+    print(f"handoff-check: {'FAILED' if status else 'passed'}, tolerance {SLACK_TOLERANCE_PS:.0f} ps")
+    return status
 
 
 def group_body(text, start):
@@ -403,6 +442,10 @@ def main():
     command.add_argument("written")
     command.add_argument("out")
 
+    command = commands.add_parser("judge")
+    command.add_argument("--signoff", required=True)
+    command.add_argument("--session", action="append", required=True, help="MODE_CORNER:FACTS")
+
     command = commands.add_parser("arcs")
     command.add_argument("--corner", action="append", required=True, help="CORNER:LIBERTY:FACTS")
     command.add_argument("--typical-only", default="")
@@ -416,7 +459,7 @@ def main():
     command.add_argument("--corners", nargs="+", required=True)
 
     args = parser.parse_args()
-    status = {"inputs": inputs, "sdc": sdc, "arcs": arcs, "assemble": assemble}[args.command](args)
+    status = {"inputs": inputs, "sdc": sdc, "judge": judge, "arcs": arcs, "assemble": assemble}[args.command](args)
     sys.exit(status or 0)
 
 

@@ -244,11 +244,11 @@ include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
 
-# the README's picture of the final layout, generated from its DEF
+# the README's picture, the placed cells of the final DEF coloured by unit, without wires
 .PHONY: picture
 picture: $(FINAL)/torun_pbe.gds
-	LAYOUT_DEF=$(FINAL)/torun_pbe.def LAYOUT_PICTURE=doc/images/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1
+	$(or $(PYTHON_EXE),python3) scripts/unit_picture.py --def $(FINAL)/torun_pbe.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	    --out doc/images/layout.png --width 800
 
 # the whole sign-off command on a layout rebuilt from this checkout, which writes its figures to
 # runs/signoff.csv (commit that file with the run), then the project's own checks

@@ -1,0 +1,214 @@
+Torun-PBE flow
+==============
+
+The flow takes ``torun_pbe`` from its RTL to a routed and merged GDS on the ASAP7 platform of OpenROAD-flow-scripts. Synthesis runs on its own, and the layout runs through the stock flow's stages with the project's hooks in ``flow/`` and its settings in ``flow/config.mk``, arranged by stage. The installed kit is restricted at build time by ``scripts/kit_setup.py``, and the wire parasitics and the setup margin of each stage are fitted to sign-off's extraction of the block. A later block on ASAP7 can take the kit set-up and the cell lists as they are, and must fit the wire parasitics and measure the margins again on its own layout. The figures in this document come from the layout of commit 9c994b5 and its whole sign-off run, unless a table names another.
+
+Kit set-up
+----------
+
+``make kit`` runs ``scripts/kit_setup.py`` on the ASAP7 platform under ``$(FLOW_HOME)/platforms/asap7`` and writes the six cell lists and ``build/kit/kit.mk`` into ``build/kit/``. The Makefile and ``flow/config.mk`` include ``kit.mk``, so every step reads the same libraries and lists. The script writes no platform file and changes no rule, so the stock DRC and LVS decks and the platform's extraction rules apply as they are. It is run again whenever the script or the installed platform changes.
+
+The set-up restricts the kit as follows:
+
+- Only the LVT and SLVT flavours are read, since the specification's Vt mix names those two. LVT is the first flavour. It gives the registers, clock buffers, tie, tap and filler cells, and synthesis maps to it alone. SLVT is left to repair, and the share of SLVT instances is held to the specification's 35% by ``make check-size``.
+- Each flavour and corner (SS, TT, FF) gets exactly one Liberty file for each cell group (AO, INVBUF, OA, SIMPLE, SEQ). The platform ships a later SIMPLE file for RVT at FF beside the 2021 one, and the kit takes the 2021 set, as the platform does.
+- The memories are ``fakeram_256x64`` and ``fakeram7_64x256``, with the platform's LEF and Liberty views. Their Liberty views hold a typical corner only, and the set-up lists such macros in ``KIT_TYPICAL_ONLY``.
+- The cells of the don't-use list are barred from synthesis and from every repair step.
+
+The set-up stops with an error when a Liberty cell at SS has no layout in the cell LEF, when a memory view is missing, when a don't-use pattern matches no cell, or when a listed cell is not in the platform. A new platform release is therefore caught at ``make kit`` rather than in the layout.
+
+Cell lists
+----------
+
+Each list is written to ``build/kit/`` with the reason of each entry, and reaches the flow through the setting named with it.
+
+Don't-use (``dont_use.txt``, ``DONT_USE_CELLS``, and ``set_dont_use`` in the floorplan and repair hooks):
+
+======================  ===================================================================
+Pattern                 Reason
+======================  ===================================================================
+``*x1p*_ASAP7*``        weak fractional drives with poor pin access, kept from the platform
+``*xp*_ASAP7*``         weak fractional drives with poor pin access, kept from the platform
+``DFFHQx4_ASAP7*``      no scan twin, so every register must map to ``DFFHQN``
+``DFFLQ*_ASAP7*``       falling-edge register, and the design clocks on rising edges only
+``DHLx*_ASAP7*``        latch, which the design does not use
+``DLLx*_ASAP7*``        latch, which the design does not use
+``SDF*_ASAP7*``         scan registers are put in by the scan swap after the floorplan
+``ICG*_ASAP7*``         clock gates come only from the RTL wrapper and are never inferred
+``*DFF*_ASAP7_75t_SL``  registers stay in the first flavour
+``SDF*_ASAP7_75t_SL``   registers stay in the first flavour
+``ICG*_ASAP7_75t_SL``   clock gates stay in the first flavour
+======================  ===================================================================
+
+The scan swap and the RTL's clock gate wrapper place ``SDF*`` and ``ICG*`` cells by name, and the don't-use list only keeps synthesis and repair from choosing them.
+
+Clock tree (``clock_tree.txt``, ``CTS_BUF_LIST``, with the first entry as ``CTS_BUF_CELL``):
+
+======================  ===================================================================
+Cell                    Use
+======================  ===================================================================
+``BUFx12_ASAP7_75t_L``  root and trunk buffer
+``BUFx8_ASAP7_75t_L``   branch buffer
+``BUFx4_ASAP7_75t_L``   leaf buffer
+======================  ===================================================================
+
+Hold fix (``hold_fix.txt``, ``HOLD_BUFFERS``):
+
+=======================  ===================================================================
+Cell                     Reason
+=======================  ===================================================================
+``BUFx2_ASAP7_75t_L``    smallest buffer
+``HB1xp67_ASAP7_75t_L``  delay cell
+``HB2xp67_ASAP7_75t_L``  delay cell
+``HB3xp67_ASAP7_75t_L``  delay cell
+``HB4xp67_ASAP7_75t_L``  delay cell
+=======================  ===================================================================
+
+The delay cells match the ``*xp*`` don't-use pattern. The repair steps behind the clock tree and in the ECO round free them for hold repair alone and bar them again before any other repair.
+
+Tie (``tie.txt``, ``TIEHI_CELL_AND_PORT`` and ``TIELO_CELL_AND_PORT``):
+
+=======================  ====  ===============
+Cell                     Pin   Drives
+=======================  ====  ===============
+``TIEHIx1_ASAP7_75t_L``  H     constant one
+``TIELOx1_ASAP7_75t_L``  L     constant zero
+=======================  ====  ===============
+
+Tap (``tap.txt``, ``TAP_CELL_NAME``):
+
+=======================  ===================================================================
+Cell                     Use
+=======================  ===================================================================
+``TAPCELL_ASAP7_75t_L``  well tie and row end cap, placed every 25 um so that every cell lies within the 30 um that sign-off allows along its wells
+=======================  ===================================================================
+
+Filler (``filler.txt``, ``FILL_CELLS``):
+
+=========================  ===================================================================
+Cell                       Use
+=========================  ===================================================================
+``DECAPx10_ASAP7_75t_L``   decoupling fill
+``DECAPx6_ASAP7_75t_L``    decoupling fill
+``DECAPx4_ASAP7_75t_L``    decoupling fill
+``DECAPx2_ASAP7_75t_L``    decoupling fill
+``DECAPx1_ASAP7_75t_L``    decoupling fill
+``FILLER_ASAP7_75t_L``     plain fill
+``FILLERxp5_ASAP7_75t_L``  half-site fill for the last gaps
+=========================  ===================================================================
+
+Fill is placed after detailed routing and again by the ECO round for the rows that it changed.
+
+Wire parasitics
+---------------
+
+Every stage before extraction estimates wires from the per-layer resistance and capacitance in ``flow/rc.tcl``, which ``make rc-fit`` writes. M1 carries no routed signal wire and keeps the platform's resistance. M8 and M9 carry only the supply grid and get a resistance for the grid's own analysis.
+
+=====  ==================  ================  ==================  ================
+Layer  R, platform         R, fitted         C, platform         C, fitted
+       (ohm/um)            (ohm/um)          (fF/um)             (fF/um)
+=====  ==================  ================  ==================  ================
+M1     70.4                70.4, kept        0                   0, kept
+M2     46.2                31.5              0.185               0.129
+M3     36.3                31.8              0.154               0.145
+M4     20.3                18.4              0.189               0.157
+M5     19.3                19.1              0.172               0.159
+M6     11.9                12.0              0.176               0.154
+M7     12.5                12.6              0.147               0.155
+=====  ==================  ================  ==================  ================
+
+Placement, before layers are assigned, takes the mean of M2 to M7 weighted by the routed length on each, 21.9 ohm/um and 0.150 fF/um. Clock nets are estimated on M4 and M5, where the clock tree is mostly routed. The via resistances are those that sign-off sets before extraction (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and V7, 6.3 ohm for V8).
+
+The fit is derived in the plan (Timing plan) and in the run record *Wire parasitics and setup margins*. In short, capacitance is fitted to the lengths that the global-route estimate itself counts on each layer, and resistance to the drawn lengths of the routed DEF less the via resistance, both by least squares over the signal nets. The values were fitted on the layout of commit ce65d3b. A refit on the layout of commit 4acc4fc moved every value by less than 1.5%, and the committed values were kept.
+
+Refitting on a new block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table belongs to this block's wiring, and a new block must fit its own:
+
+1. Build the block to the merged GDS (``make final``) with the values in force, which may be this table or the platform's.
+2. Run sign-off's parasitics and timing on that layout into ``build/signoff-rc`` (``signoff run signoff/NAME.toml --only parasitics,slack --out build/signoff-rc``).
+3. Run ``make rc-fit``. It estimates the global-route database once for each layer at unit R and C (``flow/rc_lengths.tcl``), fits the values against sign-off's SS parasitics, and writes ``flow/rc.tcl`` and the per-net table ``flow/rc_fit.csv.gz``. The written file names the commit of the layout.
+4. Rebuild from the floorplan, since ``flow/rc.tcl`` is an input of every stage, and repeat steps 2 and 3. The fit has settled when no value moves by more than a few percent.
+5. Run ``make rc-correlation`` against the sign-off run of the rebuilt layout, and set the stage margins from its stage table (see below).
+
+Both targets take the sign-off run from ``RC_SIGNOFF``. ``make rc-fit-fails`` shows the fit failing on an unrouted DEF and the correlation failing on a cut-off session, and CI runs it.
+
+Correlation
+~~~~~~~~~~~
+
+``make rc-correlation`` compares the global-route estimate of the final layout with sign-off's SS parasitics of the same layout, in one session. The wire-delay error is the mean, over the 1,000 worst setup paths by the estimate, of the relative error of each path's summed wire delay. On the layout of commit 9c994b5, against the parasitics of its whole sign-off run:
+
+============================================  ===============  ==================
+Figure                                        Limit            Measured
+============================================  ===============  ==================
+mean wire-delay error, 1,000 worst paths      5%               8.7%, missed
+signed wire-delay error                       --               +2.4%
+summed wire delay, estimated and extracted    --               12,956 and 12,745 ps
+global-route WNS against sign-off WNS         20 ps            -12.8 ps (45.1 against 58.0 ps)
+============================================  ===============  ==================
+
+The same session, timed on sign-off's parasitics, reads 56.4 ps. The missed 5% is an open item of the release. The remaining error is scatter from path to path with a small bias, which no per-layer value, estimate setting or lower fanout limit removed (run record *Wire parasitics and setup margins*).
+
+Repair splits every net of more than 16 loads (``MAX_FANOUT``), because the global-route estimate reaches the loads of larger nets through trees about twice as long as the routed ones. The limit halved the wire-delay error on this block (18.4% without it, layout of commit 4acc4fc) for about 4,700 more cells.
+
+Setup margins
+-------------
+
+Each stage's repair aims at a setup margin, which is the SDC's 26 ps of uncertainty plus the stage's setting. The margin covers what the stage still overestimates, so that the stage's slack less its setting lies within 20 ps of sign-off's extracted slack, and the margins step down to the sign-off uncertainty by global routing. The derivation is in the plan (Timing plan).
+
+On the layout of commit 9c994b5 (stage timing reports of its build, synthesis estimate from the synthesis log, sign-off setup slack +58.0 ps from its whole sign-off run, all through ``make rc-correlation``):
+
+============  ======================  =======  =======  =================  ======================
+Stage         Setting                 Margin   WNS      WNS less setting   Against sign-off
+============  ======================  =======  =======  =================  ======================
+synthesis     (the SDC)               26 ps    -36.0    -36.0 ps           -94.0 ps, missed
+placement     ``PLACE_SETUP_MARGIN``  56 ps    +105.7   +75.7 ps           +17.7 ps
+clock tree    ``CTS_SETUP_MARGIN``    26 ps    +51.6    +51.6 ps           -6.4 ps
+global route  ``SETUP_SLACK_MARGIN``  26 ps    +45.1    +45.1 ps           -12.8 ps
+============  ======================  =======  =======  =================  ======================
+
+The WNS is the stage's own setup slack at SS with the SDC's uncertainty. The ECO round on the routed database repairs on sign-off's parasitics with the uncertainty alone, and the router's extraction of the routed layout reads +49.3 ps.
+
+The synthesis estimate reads 94 ps below sign-off, on the pessimistic side. A margin is never set below the uncertainty, so no setting can bring that stage within 20 ps, and the synthesis figure is an open item of the release.
+
+A new block measures the stage table with ``make rc-correlation`` on its first layout with fitted wires, and sets each setting to the stage's excess of slack over sign-off, rounded up to 5 ps, with none below zero. It then rebuilds and checks the table again, since a margin changes what the later stages repair.
+
+Settings by stage
+-----------------
+
+The settings in ``flow/config.mk`` fall into those that describe this block, which a new block sets afresh, and those that describe the kit and the method, which it keeps.
+
+============  ============================================  ========================  =============================================================================================
+Stage         Setting                                       Value here                New block
+============  ============================================  ========================  =============================================================================================
+all           ``PLATFORM``, ``CORNER``, ``CORNERS``         asap7, WC, slow and fast  keep, SS for setup and FF for hold in every step
+all           libraries, LEFs, cell lists                   from ``kit.mk``           keep
+all           ``LAYER_PARASITICS_FILE``, ``SET_RC_TCL``     ``flow/rc.tcl``           refit on the new block
+all           ``DESIGN_NAME``, netlist, ``SDC_FILE``        ``torun_pbe``             change
+floorplan     ``FLOORPLAN_UTILIZATION``                     0.62                      change, from the specification
+floorplan     ``FLOORPLAN_ASPECT``                          2                         change, from the specification
+floorplan     ``FLOORPLAN_MARGIN``                          2.16 um                   keep, eight rows of 0.27 um
+floorplan     ``EDGE_CHANNEL``, ``ACTIVE_CHANNEL``          8 and 35 um               change, from the block's memory pin counts
+floorplan     ``KEEPOUT``                                   30 um                     change, from the chip's request
+floorplan     pins, macros, taps, grid hooks                ``flow/*.tcl``            change the pin and macro scripts, keep the taps and the grid unless the power density differs
+floorplan     ``MACRO_ROWS_HALO_X``, ``_Y``                 2 um                      keep
+floorplan     ``MAX_FANOUT``                                16                        keep, then check the wire-delay error
+floorplan     ``PRE_FLOORPLAN_TCL``                         ``flow/dont_use.tcl``     keep
+floorplan     ``POST_FLOORPLAN_TCL``                        scan swap                 keep
+placement     ``PLACE_DENSITY``                             0.60                      keep, unless global routing overflows
+placement     ``PLACE_SETUP_MARGIN``                        30 ps                     change, from the new stage table
+placement     ``SCAN_CHAINS``                               16                        change, from the block's scan ports
+placement     scan stitch and placement repair hooks        ``flow/*.tcl``            keep
+clock tree    ``PRE_CTS_TCL``                               ``clock_prepare.tcl``     change, it places this block's tree root and lane clock gates
+clock tree    ``POST_CTS_TCL``                              ``clock_repair.tcl``      keep, it finds the memories by query
+clock tree    ``SKIP_CTS_REPAIR_TIMING``                    1                         keep, the hook repairs after the constraints are read again
+clock tree    ``CTS_SETUP_MARGIN``                          0 ps                      change, from the new stage table
+clock tree    ``HOLD_SLACK_MARGIN``                         10 ps                     keep
+global route  ``SETUP_SLACK_MARGIN``                        0 ps                      change, from the new stage table
+routing       ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``  M2 and M7                 keep, M8 and M9 belong to the grid
+routing       ``MIN_CLK_ROUTING_LAYER``                     M4                        keep, the clock estimate assumes M4 and M5
+fill          ``FILL_CELLS``                                from ``kit.mk``           keep
+============  ============================================  ========================  =============================================================================================
+
+The floorplan's channel widths, macro rows, pin sides and grid pitch are derived in the plan (Size, Floorplan, Power), and a new block derives its own the same way. ``make check-floorplan`` holds the placed layout to those targets and needs the new block's values in its configuration.

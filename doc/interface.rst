@@ -1,7 +1,7 @@
 Torun-PBE interface
 ===================
 
-Torun-PBE takes the vertices of one writer tile at a time on its input stream and returns the boundary of the union of the tile's polygons on its output stream. Every port is synchronous to ``clk`` except the register port, which is synchronous to ``cfg_clk``. This document gives what is seen at the ports and in the registers. The algorithm and the internal organisation are in the plan.
+Torun-PBE takes the vertices of one writer tile at a time on its input stream and returns the boundary of the union of the tile's polygons on its output stream. Every port is synchronous to ``clk`` except the register port, which is synchronous to ``cfg_clk``. The algorithm and the internal organisation are in the plan.
 
 Ports
 -----

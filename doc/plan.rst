@@ -1,7 +1,7 @@
 Torun-PBE plan
 ==============
 
-Torun-PBE is the polygon union engine of one writer stripe. It turns the vertices of a tile into directed edges, sorts them by start scanline into a double-buffered edge table, and sweeps the tile's scanlines with parallel lanes, four in this block (``LANES`` = 4). The lanes keep the active edges in x order by a neighbour compare-and-swap and count winding across the list, and the edges on which the count leaves or returns to zero leave as boundary segments. The result at the ports is defined in the interface document. This document gives the organisation that produces it. The block is one hardened level, ``torun_pbe``, implemented flat on ASAP7 at 869.5 ps.
+Torun-PBE is the polygon union engine of one writer stripe. It turns the vertices of a tile into directed edges, sorts them by start scanline into a double-buffered edge table, and sweeps the tile's scanlines with parallel lanes, four in this block (``LANES`` = 4). The lanes keep the active edges in x order by a neighbour compare-and-swap and count winding across the list, and the edges on which the count leaves or returns to zero leave as boundary segments. The interface document defines the result at the ports, and the organisation below produces it. The block is one hardened level, ``torun_pbe``, implemented flat on ASAP7 at 869.5 ps.
 
 Records
 -------
@@ -173,7 +173,7 @@ total at eight lanes                         63,400          17,200             
 
 The insertion sorter is the largest departure from the estimate: its 32 entries each hold a record, its key and a comparator, 15,100 cells. The union output holds four products of 27 x 10 bits for the segment end points, which the estimate left out.
 
-Scan replaces flip-flops without adding cells. Timing repair brought the placed design to about 90,500 cells, and the clock tree and hold repair to about 99,500 in the first routed layout, so eight lanes end about 17,500 cells above the specification's 82,000. With four lanes the lanes lose about 12,400 cells and the merge and output networks about 3,900, about 67,000 synthesized and, with the same growth, about 80,000 routed. Four lanes therefore come nearer to 82,000, and ``LANES`` is 4. Synthesis at four lanes gave 64,937 cells, and the routed layout holds 74,314 (sign-off ``placement``, layout of commit 178d235), 10% under the planned 82,000. The design is neither padded nor cut to reach the figure. Four lanes move half as many edges a cycle, and the sustained workload still reaches 96% of the lane count (3.84 edges a cycle).
+Scan replaces flip-flops without adding cells. Timing repair brought the placed design to about 90,500 cells, and the clock tree and hold repair to about 99,500 in the first routed layout, so eight lanes end about 17,500 cells above the specification's 82,000. With four lanes the lanes lose about 12,400 cells and the merge and output networks about 3,900, about 67,000 synthesized and, with the same growth, about 80,000 routed. Four lanes therefore come nearer to 82,000, and ``LANES`` is 4. Synthesis at four lanes gave 64,937 cells. The first routed layout held 74,314 (sign-off ``placement``, layout of commit 178d235), and the signed-off layout holds 77,608 (sign-off ``placement``, layout of commit 9c994b5), 5% under the planned 82,000. The design is neither padded nor cut to reach the figure. Four lanes move half as many edges a cycle, and the sustained workload still reaches 96% of the lane count (3.84 edges a cycle).
 
 The core is sized at 62% utilization, counting cells, taps and macros, from the netlist at the floorplan. The mean logic cell is taken as 0.14 um2, an estimate, and every register as the kit's scan flip-flop ``SDFHx1_ASAP7_75t_L`` (1.35 x 0.27 um). The macro sizes are those of the kit's LEF.
 
@@ -230,14 +230,14 @@ The strap pitch is derived from a simple resistive model with these assumptions:
 - M8 has the sheet resistance of 0.4 ohm a square that sign-off uses for M9.
 - Each M8 strap carries the current of a band one pitch p high and is fed at both ends by M9 straps one pitch apart.
 
-The drop at the middle of an M8 strap is then J x R x p^3 / (8 w). With w = 1.6 um, 1% of the supply (7 mV) is reached at p = 28.3 um. At the chosen 21.6 um, four M5 and M6 pitches, the M8 drop is 3.1 mV (0.44%), which leaves about 2.5% of the 3% for the M7 links, the M5 and M6 straps, the rails and the vias. Those are not estimated here, and sign-off's static drop check on the first placed grid measures the whole.
+The drop at the middle of an M8 strap is then J x R x p^3 / (8 w). With w = 1.6 um, 1% of the supply (7 mV) is reached at p = 28.3 um. At the chosen 21.6 um, four M5 and M6 pitches, the M8 drop is 3.1 mV (0.44%), which leaves about 2.5% of the 3% for the M7 links, the M5 and M6 straps, the rails and the vias. Those are not estimated here, and sign-off's static drop check measures the whole. On the signed-off layout (whole sign-off run of commit 9c994b5) it reads 2.23% on VSS and 1.94% on VDD, with the block's M9 pins as ideal sources.
 
 Clocking
 --------
 
 ``clk`` is the only fast clock. Its tree root is placed at the centre of the datapath band, and a trunk runs to it from the south clock pin. Each lane has its own ``torun_clock_gate`` at the root of the lane's subtree, enabled while the lane holds a record and the sweep is not stalled, with ``scan_en`` on its test enable. The memories' clock pins hang on the register tree rather than on a separate macro tree, so that a memory and the registers around it see nearly the same clock arrival, because its inputs need 50 ps of hold. The ``cfg_clk`` tree is small and stays in the south-east corner with the register port.
 
-Port registers sit next to their pins. Sign-off allows them the larger of 5% of the period and 30 ps from the mean clock arrival, which is 43.5 ps for ``clk``. The plan holds them within 30 ps, to leave the rest for the difference between the tree at placement and after routing. The insertion delay of ``clk`` is planned at about 300 ps at the slow corner, an estimate until the first clock tree.
+Port registers sit next to their pins. Sign-off allows them the larger of 5% of the period and 30 ps from the mean clock arrival, which is 43.5 ps for ``clk``. The plan holds them within 30 ps, to leave the rest for the difference between the tree at placement and after routing. The insertion delay of ``clk`` was planned at about 300 ps at the slow corner. On the signed-off layout of commit 9c994b5 its registers see a mean of 298.3 ps at SS and 177.1 ps at FF, and the port registers lie within 5.2 ps of the mean (integration notes, Clocks).
 
 Timing plan
 -----------
@@ -323,7 +323,7 @@ Survivor                                                        Reason
 lane 1 clock gate held closed during reset                      the lane's stale crossing bound reaches only a tile's first pass, which merges one edge and never steps
 lane 3 solver far bound raised from 1024 to 1152                every lane gives at most 1024, so the minimum across the lanes is unchanged
 bit 6 inverted in lane 2's zero test of the winding count       the count entering a chunk is even and three records are added, so it is odd there and never 0 or 64
-``head_present_q`` of the insertion sorter stuck at 1           no difference at any port in 192 side-by-side runs against the unchanged RTL (every case, resets, back-pressure; a scratch harness, not committed)
+``head_present_q`` of the insertion sorter stuck at 1           no difference at any port in 192 side-by-side runs against the unchanged RTL (every case, resets and back-pressure, in a scratch harness that is not committed)
 ``SWEEP_CYCLES`` bit 22 stuck at 0                              needs about 4.2 million sweep cycles, far beyond the 40 seconds the runs may take
 ``tile_sorted`` inverted in the edge table's pending count      no difference seen at any port in the same 192 runs
 sweep control input buffer always loading                       no difference seen at any port in the same 192 runs
@@ -356,4 +356,4 @@ latency                         the worst read-to-port latency of the testbench 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c8d0c74, the four-lane build, and ``rtl/`` has not changed since. The full sign-off of the routed layout, the design review's table and every testbench run called for no further RTL change. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.
+The RTL is frozen at commit c8d0c74, the four-lane build, and ``rtl/`` has not changed since. Neither the full sign-off of the routed layout, nor the design review, nor any testbench run has called for an RTL change since. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.

@@ -26,7 +26,8 @@ export KIT_SYNTH_LIBS KIT_SLOW_LIBS KIT_TYPICAL_LIBS KIT_FAST_LIBS KIT_MACRO_LIB
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_PLAN := $(SYNTH)/plan
 SYNTH_PLAN_RESULTS := $(SYNTH_PLAN)/results/asap7/torun_pbe/base
-FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/dont_use.tcl flow/rc.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/dont_use.tcl flow/limits.tcl \
+    flow/rc.tcl \
     scripts/outline.py
 synth: $(SYNTH)/torun_pbe.v
 $(SYNTH)/torun_pbe.v: $(KIT)/kit.mk tools/synth.tcl constraints/func.sdc $(RTL_FILES) scripts/unit_cells.py \
@@ -74,7 +75,7 @@ define report_stage
 endef
 
 FLOORPLAN_HOOKS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
-    flow/scan_swap.tcl flow/dont_use.tcl flow/rc.tcl
+    flow/scan_swap.tcl flow/dont_use.tcl flow/limits.tcl flow/rc.tcl
 floorplan: $(LAYOUTS)/2_floorplan.def
 $(LAYOUTS)/2_floorplan.def: $(SYNTH)/torun_pbe.v $(FLOW)/outline.mk constraints/func.sdc $(FLOORPLAN_HOOKS)
 	mkdir -p $(RESULTS)
@@ -118,7 +119,7 @@ $(LAYOUTS)/5_2_route.def: $(LAYOUTS)/5_1_grt.def
 # last fixes on the routed database, on sign-off's parasitics where ECO_PARASITICS names them
 ECO_PARASITICS ?=
 eco: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(LAYOUTS)/5_2_route.def flow/eco.tcl
+$(RESULTS)/5_route.odb: $(LAYOUTS)/5_2_route.def flow/eco.tcl flow/limits.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS) > /dev/null
 	test -f $@ || (tail -30 $(FLOW)/logs/asap7/torun_pbe/base/5_4_eco.log; false)
@@ -280,7 +281,7 @@ picture: $(FINAL)/torun_pbe.gds
 
 # the whole sign-off command on a layout rebuilt from this checkout, which writes its figures to
 # runs/signoff.csv (commit that file with the run), then the project's own checks, the correlation of the
-# stage estimates with the run's parasitics, and equivalence
+# stage estimates with the run's parasitics, the hand-off set and its re-timing, and equivalence
 SIGNOFF_ARGS ?= --record
 SIGNOFF_RUN := $(BUILD)/signoff/torun_pbe
 .PHONY: signoff
@@ -289,5 +290,6 @@ signoff: $(FINAL)/torun_pbe.gds
 	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks reset-x || status=1; \
 	$(MAKE) rc-correlation RC_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-fails HANDOFF_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
 	exit $$status

@@ -47,6 +47,10 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export MAX_FANOUT = 16
+# Repair keeps 10% of the slew and capacitance limits in hand, because sign-off's extraction reads some
+# wires heavier than the router's: 288 ps against the cells' 320 ps.
+export MAX_SLEW = 288
+export CAP_MARGIN = 10
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

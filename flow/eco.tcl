@@ -27,6 +27,7 @@ read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] limits.tcl]
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
@@ -69,7 +70,7 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $capacitances > 0} {
     set before [snapshot]
     remove_fillers
     global_route -start_incremental
-    repair_design -cap_margin 10
+    repair_design -cap_margin $::env(CAP_MARGIN)
     if {$setup < 0 || $hold < 0} {
         unset_dont_use $::env(HOLD_BUFFERS)
         repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -19,6 +19,10 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 05         3be263a  4              whole sign-off      +84.8     0      +7.9      11        0      72,909   28,985        SIGNOFF PASS
 05         b627a10  4              whole sign-off      +58.0     0      +7.6      15        0      77,608   29,133        fail: one slew
 05         9c994b5  4              whole sign-off      +58.0     0      +7.6      15        0      77,608   29,133        SIGNOFF PASS
+06         --       4              global route        +31.8     0      +10.0     12        --     --       --            copy 0 north, east bus stays
+06         --       4              global route        +40.4     0      +10.0     15        --     --       --            copy 1 north, south relieved
+06         1ae6a66  4              sign-off timing     +43.6     0      +4.7      7         0      77,931   29,162        placer aim 0.9, 1 edge left
+06         --       4              global route        +52.0     0      +9.9      15        --     --       --            aim alone, no gain
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
@@ -33,3 +37,4 @@ Records
    03-four-lane-layout
    04-rc-calibration
    05-whole-signoff
+   06-channel-overflow

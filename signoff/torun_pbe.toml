@@ -79,7 +79,13 @@ names = ["cfg_addr[0]", "cfg_addr[1]",
   "vertex_data[118]", "vertex_data[119]", "vertex_data[120]", "vertex_data[121]", "vertex_data[122]", "vertex_data[123]", "vertex_data[124]", "vertex_data[125]"]
 reason = "the register port's byte address is word aligned, and bits 61:26 of each vertex slot are reserved and ignored (interface, Register port and Vertex slots)"
 
-# the equivalence tool proves the final netlist equal to the RTL with registers paired freely
+# arrays that the rtl check cannot pair by name
+# the equivalence tool's RTL reader numbers them otherwise than synthesis, which keeps every register under its
+# declared name, and make equiv proves the final netlist equal to the RTL with registers paired freely
 [[retimed]]
-registers = ["u_insert_sorter.*", "u_sweep.*", "u_edge_sort.*", "u_edge_builder.*", "u_edge_table.*"]
-reason = "synthesis merges registers that hold equal values from reset on (the sorter's start scanline fields, lane pipeline copies, divider end flags), which the register-by-register comparison cannot pair; make equiv proves the final netlist equal to the RTL with registers paired freely"
+registers = ["u_insert_sorter.record_q*"]
+reason = "The 32 sorter entries are declared [63:10], because every entry of a batch starts on the batch scanline and y_start is not kept. The equivalence tool's RTL reader numbers the bits of an entry from 0, while synthesis keeps 10 to 63, so by name the 1,728 bits would pair with bits ten places away. Left out of the pairing by name, they are matched by their logic and proved."
+
+[[retimed]]
+registers = ["u_edge_builder.operand_end_q", "u_edge_builder.divide_end_q*"]
+reason = "The divider's tile-end flags are an ascending unpacked array of 14 bits whose element 0 is operand_end_q. The equivalence tool's RTL reader numbers such an array from the top, so its divide_end_q[k] is the register that synthesis names divide_end_q[13 - k]. Left out of the pairing by name, they are matched by their logic and proved."

@@ -6,7 +6,8 @@ EQUIVALENCE := eqcheck
 # synthesis of the RTL at the slow corner, with the netlist, the stages for the equivalence check, the
 # floorplan DEF if there is one, and the log
 define run_synthesis
-	LAYER_PARASITICS_FILE=flow/rc.tcl $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 || (tail -30 $(6); false)
+	LAYER_PARASITICS_FILE=flow/rc.tcl SYNTH_SETUP_MARGIN=$(shell sed -n 's/^export SYNTH_SETUP_MARGIN = //p' flow/config.mk) \
+	    $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 || (tail -30 $(6); false)
 endef
 
 # a script of plain OpenROAD commands in the router, on the flow's share of the cores

@@ -43,7 +43,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # The wires take the per-layer values fitted to sign-off's extraction. Port delays count from the registers'
 # mean clock arrival once the tree is built, so the tree's depth must not count against the ports.
 flow_source $::env(LAYER_PARASITICS_FILE)
-set_layout_estimate -figures {latency 0}
+
+# The netlist is built SYNTH_SETUP_MARGIN inside the core clock, and the estimate still reads its slack against
+# the whole period.
+set period [get_property [get_clocks clk] period]
+set aim [expr {1.0 - $::env(SYNTH_SETUP_MARGIN) / $period}]
+set_layout_estimate -figures [list latency 0 aim $aim]
 
 synthesize -stages $stages
 report_results

@@ -156,7 +156,7 @@ RC_SIGNOFF ?= $(BUILD)/signoff-rc
 RC_SPEF = $(RC_SIGNOFF)/parasitics/SS.spef
 RC_WORK := $(BUILD)/rc
 RC_SESSION = LAYOUT_ODB=$(RESULTS)/5_1_grt.odb LAYOUT_RC=flow/rc.tcl LAYOUT_GUIDES=$(RESULTS)/route.guide
-RC_STAGES = --stage synthesis::$(RC_WORK)/synthesis_slack.txt \
+RC_STAGES = --stage synthesis:SYNTH_SETUP_MARGIN:$(RC_WORK)/synthesis_slack.txt \
     --stage placement:PLACE_SETUP_MARGIN:$(LAYOUTS)/3_place.timing.rpt \
     --stage clock_tree:CTS_SETUP_MARGIN:$(LAYOUTS)/4_cts.timing.rpt \
     --stage global_route:SETUP_SLACK_MARGIN:$(LAYOUTS)/5_1_grt.timing.rpt

@@ -55,10 +55,14 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# synthesis
+# Synthesis builds 30 ps inside the clock over the SDC's uncertainty, as much as placement repair keeps, so
+# that the margins step down from synthesis and placement to the uncertainty alone behind the tree.
+export SYNTH_SETUP_MARGIN = 30
+
 # placement
 export PLACE_DENSITY = 0.60
-# Placement times ideal clocks and reads 18 to 29 ps above sign-off, so its repair keeps 30 ps over the
-# SDC's uncertainty.
+# Placement times ideal clocks and reads above sign-off, so its repair keeps 30 ps over the SDC's uncertainty.
 export PLACE_SETUP_MARGIN = 30
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -23,3 +23,6 @@ close $facts
 
 report_checks -path_delay max -format full_clock_expanded -digits 4
 report_checks -path_delay min -format full_clock_expanded -digits 4
+
+# worst slews and loads against their limits
+report_check_types -max_slew -max_capacitance -max_count 3 -verbose -digits 4

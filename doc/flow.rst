@@ -1,7 +1,7 @@
 Torun-PBE flow
 ==============
 
-The flow takes ``torun_pbe`` from its RTL to a routed and merged GDS on the ASAP7 platform of OpenROAD-flow-scripts. Synthesis runs on its own, and the layout runs through the stock flow's stages with the project's hooks in ``flow/`` and its settings in ``flow/config.mk``, arranged by stage. The installed kit is restricted at build time by ``scripts/kit_setup.py``, and the wire parasitics and the setup margin of each stage are fitted to sign-off's extraction of the block. A later block on ASAP7 can take the kit set-up and the cell lists as they are, and must fit the wire parasitics and measure the margins again on its own layout. The figures in this document come from the layout of commit 9c994b5 and its whole sign-off run, unless a table names another.
+The flow takes ``torun_pbe`` from its RTL to a routed and merged GDS on the ASAP7 platform of OpenROAD-flow-scripts. Synthesis runs on its own, and the layout runs through the stock flow's stages with the project's hooks in ``flow/`` and its settings in ``flow/config.mk``, arranged by stage. The installed kit is restricted at build time by ``scripts/kit_setup.py``, and the wire parasitics and the setup margin of each stage are fitted to sign-off's extraction of the block. A later block on ASAP7 can take the kit set-up and the cell lists as they are, and must fit the wire parasitics and measure the margins again on its own layout. The figures in this document come from the layout of commit 937ae9c and its whole sign-off run, unless a table names another.
 
 Kit set-up
 ----------
@@ -137,40 +137,40 @@ Both targets take the sign-off run from ``RC_SIGNOFF``. ``make rc-fit-fails`` sh
 Correlation
 ~~~~~~~~~~~
 
-``make rc-correlation`` compares the global-route estimate of the final layout with sign-off's SS parasitics of the same layout, in one session. The wire-delay error is the mean, over the 1,000 worst setup paths by the estimate, of the relative error of each path's summed wire delay. On the layout of commit 9c994b5, against the parasitics of its whole sign-off run:
+``make rc-correlation`` compares the global-route estimate of the final layout with sign-off's SS parasitics of the same layout, in one session. The wire-delay error is the mean, over the 1,000 worst setup paths by the estimate, of the relative error of each path's summed wire delay. The check fails on a missed limit that ``signoff/pending`` does not list with its figure, and ``make signoff`` runs it on the parasitics of its own sign-off run. On the layout of commit 937ae9c:
 
 ============================================  ===============  ==================
 Figure                                        Limit            Measured
 ============================================  ===============  ==================
-mean wire-delay error, 1,000 worst paths      5%               8.7%, missed
-signed wire-delay error                       --               +2.4%
-summed wire delay, estimated and extracted    --               12,956 and 12,745 ps
-global-route WNS against sign-off WNS         20 ps            -12.8 ps (45.1 against 58.0 ps)
+mean wire-delay error, 1,000 worst paths      5%               12.1%, missed
+signed wire-delay error                       --               +9.0%
+summed wire delay, estimated and extracted    --               13,030 and 11,899 ps
+global-route WNS against sign-off WNS         20 ps            -12.2 ps (37.0 against 49.2 ps)
 ============================================  ===============  ==================
 
-The same session, timed on sign-off's parasitics, reads 56.4 ps. The missed 5% is an open item of the release. The remaining error is scatter from path to path with a small bias, which no per-layer value, estimate setting or lower fanout limit removed (run record *Wire parasitics and setup margins*).
+The same session, timed on sign-off's parasitics, reads 48.0 ps. The missed 5% is an open item of the release. Nets of 9 to 16 loads carry half of the error, read long by the estimate, and the error moves by 3 points between layouts of equal settings (run record *Synthesis estimate, wire-delay error and electrical margin*). A refit of the layer values on this layout moved none by more than 7%.
 
 Repair splits every net of more than 16 loads (``MAX_FANOUT``), because the global-route estimate reaches the loads of larger nets through trees about twice as long as the routed ones. The limit halved the wire-delay error on this block (18.4% without it, layout of commit 4acc4fc) for about 4,700 more cells.
 
 Setup margins
 -------------
 
-Each stage's repair aims at a setup margin, which is the SDC's 26 ps of uncertainty plus the stage's setting. The margin covers what the stage still overestimates, so that the stage's slack less its setting lies within 20 ps of sign-off's extracted slack, and the margins step down to the sign-off uncertainty by global routing. The derivation is in the plan (Timing plan).
+Each stage's repair aims at a setup margin, which is the SDC's 26 ps of uncertainty plus the stage's setting. Synthesis builds its netlist ``SYNTH_SETUP_MARGIN`` inside the clock, as the aim of its layout estimate, and still reports its slack against the whole period. The margins step down from synthesis and placement (56 ps) to the uncertainty alone behind the tree. The derivation is in the plan (Timing plan).
 
-On the layout of commit 9c994b5 (stage timing reports of its build, synthesis estimate from the synthesis log, sign-off setup slack +58.0 ps from its whole sign-off run, all through ``make rc-correlation``):
+On the layout of commit 937ae9c (stage timing reports of its build, synthesis estimate from the synthesis log, sign-off setup slack +49.2 ps from its whole sign-off run, all through ``make rc-correlation``):
 
 ============  ======================  =======  =======  =================  ======================
 Stage         Setting                 Margin   WNS      WNS less setting   Against sign-off
 ============  ======================  =======  =======  =================  ======================
-synthesis     (the SDC)               26 ps    -36.0    -36.0 ps           -94.0 ps, missed
-placement     ``PLACE_SETUP_MARGIN``  56 ps    +105.7   +75.7 ps           +17.7 ps
-clock tree    ``CTS_SETUP_MARGIN``    26 ps    +51.6    +51.6 ps           -6.4 ps
-global route  ``SETUP_SLACK_MARGIN``  26 ps    +45.1    +45.1 ps           -12.8 ps
+synthesis     ``SYNTH_SETUP_MARGIN``  56 ps    +34.0    +4.0 ps            -45.2 ps, missed
+placement     ``PLACE_SETUP_MARGIN``  56 ps    +82.7    +52.7 ps           +3.4 ps
+clock tree    ``CTS_SETUP_MARGIN``    26 ps    +51.5    +51.5 ps           +2.3 ps
+global route  ``SETUP_SLACK_MARGIN``  26 ps    +37.0    +37.0 ps           -12.2 ps
 ============  ======================  =======  =======  =================  ======================
 
-The WNS is the stage's own setup slack at SS with the SDC's uncertainty. The ECO round on the routed database repairs on sign-off's parasitics with the uncertainty alone, and the router's extraction of the routed layout reads +49.3 ps.
+The WNS is the stage's own setup slack at SS with the SDC's uncertainty. The ECO round on the routed database repairs on the router's extraction with the uncertainty alone, and that extraction of the routed layout reads +36.5 ps.
 
-The synthesis estimate reads 94 ps below sign-off, on the pessimistic side. A margin is never set below the uncertainty, so no setting can bring that stage within 20 ps, and the synthesis figure is an open item of the release.
+Synthesis spends the slack over its aim on area, and placement repair builds it back to the placement margin, so the synthesis figure less its margin reads the few picoseconds that synthesis leaves, 45 ps under sign-off. That figure is an open item of the release.
 
 A new block measures the stage table with ``make rc-correlation`` on its first layout with fitted wires, and sets each setting to the stage's excess of slack over sign-off, rounded up to 5 ps, with none below zero. It then rebuilds and checks the table again, since a margin changes what the later stages repair.
 
@@ -186,14 +186,17 @@ all           ``PLATFORM``, ``CORNER``, ``CORNERS``         asap7, WC, slow and 
 all           libraries, LEFs, cell lists                   from ``kit.mk``           keep
 all           ``LAYER_PARASITICS_FILE``, ``SET_RC_TCL``     ``flow/rc.tcl``           refit on the new block
 all           ``DESIGN_NAME``, netlist, ``SDC_FILE``        ``torun_pbe``             change
+synthesis     ``SYNTH_SETUP_MARGIN``                        30 ps                     change, with the placement margin
 floorplan     ``FLOORPLAN_UTILIZATION``                     0.62                      change, from the specification
 floorplan     ``FLOORPLAN_ASPECT``                          2                         change, from the specification
+floorplan     ``CORE_WIDTH``, ``CORE_HEIGHT``               301.536 x 151.200 um      change, the frozen outline of the block
 floorplan     ``FLOORPLAN_MARGIN``                          2.16 um                   keep, eight rows of 0.27 um
 floorplan     ``EDGE_CHANNEL``, ``ACTIVE_CHANNEL``          8 and 35 um               change, from the block's memory pin counts
 floorplan     ``KEEPOUT``                                   30 um                     change, from the chip's request
 floorplan     pins, macros, taps, grid hooks                ``flow/*.tcl``            change the pin and macro scripts, keep the taps and the grid unless the power density differs
 floorplan     ``MACRO_ROWS_HALO_X``, ``_Y``                 2 um                      keep
 floorplan     ``MAX_FANOUT``                                16                        keep, then check the wire-delay error
+all           ``MAX_SLEW``, ``CAP_MARGIN``                  288 ps and 10%            keep, then check sign-off's worst slew and load
 floorplan     ``PRE_FLOORPLAN_TCL``                         ``flow/dont_use.tcl``     keep
 floorplan     ``POST_FLOORPLAN_TCL``                        scan swap                 keep
 placement     ``PLACE_DENSITY``                             0.60                      keep, unless global routing overflows

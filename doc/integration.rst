@@ -3,7 +3,7 @@ Torun-PBE integration
 
 Torun-PBE is hardened once as the level ``torun_pbe`` and placed sixteen times on the chip, one block for each writer stripe. The block is a rectangle of 305.856 x 155.520 um. Its vertex stream enters on the west edge and its union stream leaves on the east edge, and every other port is on the south edge. It has one supply pair, ``VDD`` and ``VSS``, with pins on M9, and the 30 x 30 um square at its northeast corner is left free for the chip's process and thermal monitor. The ports and registers are specified in the interface document.
 
-The figures below come from the layout of commit 9c994b5 and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks), unless a row names another source.
+The figures below come from the layout of commit 937ae9c and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks), unless a row names another source.
 
 Hand-off views
 --------------
@@ -28,23 +28,40 @@ SDC, ``shift``         the same in scan shift                                   
 
 Each Liberty view is written in a session that holds its own corner alone, because a session with several corners loaded gives the fast view the slow clock-to-output and hides hold misses at the chip. The views are written without the driving cell that the SDC puts on the inputs, which would otherwise add its delay to every arc. The three SPEF files hold the same parasitics, since the kit has one set of extraction rules for every corner.
 
-The chip can time the block from its Liberty view alone, or flat from the netlist and SPEF with the block's SDC. Both give the same port arcs within the 2 ps that ``make handoff-check`` holds them to.
+The chip can time the block flat from the netlist and SPEF with the hand-off SDC of the mode and corner, or from its Liberty view. ``make handoff-check`` times the hand-off netlist, SPEF and SDC in a plain STA session that reads nothing else but the kit's Liberty files, and holds its setup and hold WNS in each mode at SS and FF to sign-off's within 2 ps. On the final layout the largest difference is 0.21 ps (``func`` setup at FF). The SDC is written for each corner, because the port delays count from the register nearest the mean clock arrival, and that register differs between corners.
 
 Port arcs
 ~~~~~~~~~
 
-The table holds the worst arc of each port group in the SS and FF Liberty views against sign-off's timing of the same paths, from ``make handoff-check``.
+The table compares a few port arcs of each Liberty view with the same paths timed on the hand-off netlist and SPEF with the ``func`` derates, inputs at zero slew and outputs into 10 fF (``build/handoff/arcs.txt``). None of these arcs passes through a memory.
 
-===========================  =========  ===========  ===========  ==========
-Ports                        Arc        Liberty      Sign-off     Difference
-===========================  =========  ===========  ===========  ==========
-``vertex_*`` inputs          setup
-``vertex_ready``             clock-out
-``union_ready``              setup
-``union_*`` outputs          clock-out
-``cfg_*`` inputs             setup
-``cfg_ack``, ``cfg_rdata``   clock-out
-===========================  =========  ===========  ===========  ==========
+======  ==================  =========  =========  =========  ==========
+Corner  Port                Arc             View    Netlist  Difference
+======  ==================  =========  =========  =========  ==========
+SS      ``vertex_data[0]``  setup          -84.3      -84.7        +0.4
+SS      ``vertex_data[0]``  hold           197.4      194.1        +3.3
+SS      ``union_data[0]``   delay          428.3      450.7       -22.4
+SS      ``union_data[0]``   min_delay      404.6      385.2       +19.4
+SS      ``cfg_wdata[0]``    setup           76.6       76.6        -0.0
+SS      ``cfg_wdata[0]``    hold           -33.7      -33.9        +0.2
+SS      ``cfg_rdata[0]``    delay          154.3      162.6        -8.2
+TT      ``vertex_data[0]``  setup          -78.7      -78.9        +0.2
+TT      ``vertex_data[0]``  hold           160.8      158.4        +2.4
+TT      ``union_data[0]``   delay          313.1      329.0       -16.0
+TT      ``union_data[0]``   min_delay      299.7      285.3       +14.4
+TT      ``cfg_wdata[0]``    setup           49.6       49.6        +0.0
+TT      ``cfg_wdata[0]``    hold           -21.0      -21.1        +0.2
+TT      ``cfg_rdata[0]``    delay          107.4      113.1        -5.7
+FF      ``vertex_data[0]``  setup          -71.0      -71.2        +0.2
+FF      ``vertex_data[0]``  hold           136.7      135.3        +1.4
+FF      ``union_data[0]``   delay          246.7      259.3       -12.5
+FF      ``union_data[0]``   min_delay      238.2      226.9       +11.3
+FF      ``cfg_wdata[0]``    setup           37.4       37.4        +0.0
+FF      ``cfg_wdata[0]``    hold           -12.0      -12.1        +0.1
+FF      ``cfg_rdata[0]``    delay           80.9       85.1        -4.2
+======  ==================  =========  =========  =========  ==========
+
+The input arcs agree within 3.3 ps. The clock-to-output arcs of the views are written without the 5% on-chip variation, so they read up to 22.4 ps early for setup and up to 19.4 ps late for hold at SS against the netlist. A chip that times the block from its Liberty views must derate the block's output arcs by 5% in the same sense, or time the block flat.
 
 Clocks
 ------
@@ -61,13 +78,13 @@ The block's clock trees start at its clock pins, and the chip's tree must be bal
 ===========  ======  =========  ========  =========  ========  ========
 Clock        Corner  Sinks      Earliest  Mean       Latest    Spread
 ===========  ======  =========  ========  =========  ========  ========
-``clk``      SS      14,077     271.2 ps  298.3 ps   331.9 ps  60.7 ps
-``clk``      FF      14,077     160.7 ps  177.1 ps   196.0 ps  35.3 ps
-``cfg_clk``  SS      84         56.7 ps   61.9 ps    67.4 ps   10.7 ps
-``cfg_clk``  FF      84         33.7 ps   36.8 ps    40.1 ps   6.4 ps
+``clk``      SS      14,077     276.0 ps  306.5 ps   342.9 ps  66.9 ps
+``clk``      FF      14,077     163.6 ps  182.7 ps   205.2 ps  41.6 ps
+``cfg_clk``  SS      84         42.3 ps   47.8 ps    53.2 ps   10.9 ps
+``cfg_clk``  FF      84         24.2 ps   27.2 ps    30.2 ps   6.0 ps
 ===========  ======  =========  ========  =========  ========  ========
 
-The sinks are the registers. The 20 memory clock pins hang on the ``clk`` tree beside the registers that they talk to and arrive at 291.1 to 362.3 ps (mean 330.3 ps) at SS and 173.8 to 212.4 ps (mean 193.1 ps) at FF. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival at TT as 221.6 ps for ``clk`` and 45.9 ps for ``cfg_clk``, and the worst port register lies 5.2 ps from the mean of ``clk`` at SS.
+The sinks are the registers. The 20 memory clock pins hang on the ``clk`` tree beside the registers that they talk to and arrive at 307.3 to 372.2 ps (mean 339.2 ps) at SS and 178.6 to 220.1 ps (mean 198.5 ps) at FF. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival at TT as 227.9 ps for ``clk`` and 34.5 ps for ``cfg_clk``, and the worst port register lies 10.1 ps from the mean of ``clk`` at SS.
 
 These figures were measured on the routed database (``6_final.odb``) with sign-off's parasitics and the ``func`` SDC, one corner in each session, by ``flow/clock_insertion.tcl`` in the router. The session reads the corner's libraries from ``INSERTION_LIBS``, the database, SPEF and SDC from ``LAYOUT_ODB``, ``LAYOUT_SPEF`` and ``LAYOUT_SDC``, and the corner's name from ``INSERTION_CORNER``. The clock pins are driven by the SDC's ``BUFx4_ASAP7_75t_L``, as in sign-off, and the means agree with sign-off's to 0.1 ps.
 
@@ -114,8 +131,8 @@ Every signal pin is a 0.084 x 0.024 um shape at the die edge, on M4 on the west 
 Ports                                                      Edge    Layer  Pins  Position (um)
 =========================================================  ======  =====  ====  =================================
 ``vertex_data``, ``vertex_valid``, ``vertex_ready``        west    M4     130   x = 0.042, y = 50.988 to 104.556
-``union_data``, ``union_valid``, ``union_ready``           east    M4     130   x = 305.814, y = 50.988 to 93.708
-``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,   south   M5     79    y = 0.042, x = 275.628 to 297.420
+``union_data``, ``union_valid``, ``union_ready``           east    M4     130   x = 305.814, y = 50.988 to 95.724
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,   south   M5     79    y = 0.042, x = 275.724 to 301.548
 ``cfg_ack``, ``cfg_rdata``
 ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``             south   M5     4     see below
 ``scan_en``, ``scan_in``, ``scan_out``                     south   M5     33    see below
@@ -124,18 +141,18 @@ Ports                                                      Edge    Layer  Pins  
 ================  =====  ====================
 Pin               Edge   Position (um)
 ================  =====  ====================
-``clk``           south  x = 275.532
-``rst_n``         south  x = 280.140
+``clk``           south  x = 275.628
+``rst_n``         south  x = 275.532
 ``cfg_clk``       south  x = 290.988
-``cfg_rst_n``     south  x = 297.324
-``cfg_req``       south  x = 285.420
-``cfg_write``     south  x = 289.260
-``cfg_ack``       south  x = 286.476
+``cfg_rst_n``     south  x = 285.900
+``cfg_req``       south  x = 286.572
+``cfg_write``     south  x = 289.740
+``cfg_ack``       south  x = 287.532
 ``scan_en``       south  x = 206.220
-``vertex_valid``  west   y = 68.748
-``vertex_ready``  west   y = 68.652
-``union_valid``   east   y = 65.772
-``union_ready``   east   y = 67.020
+``vertex_valid``  west   y = 75.180
+``vertex_ready``  west   y = 74.796
+``union_valid``   east   y = 55.596
+``union_ready``   east   y = 56.748
 ================  =====  ====================
 
 The scan pins enter at the south mouths of the pin channels between the south memories, three chains to each edge-table channel and the rest to the active-list channel.
@@ -143,12 +160,12 @@ The scan pins enter at the south mouths of the pin channels between the south me
 =======  ==============================  ==============================
 Chains   ``scan_in`` x (um)              ``scan_out`` x (um)
 =======  ==============================  ==============================
-0 to 2   19.884, 19.980, 20.076          22.380, 22.476, 22.572
-3 to 5   61.836, 61.932, 62.028          64.524, 64.620, 64.716
-6 to 8   103.692, 103.788, 103.884       108.492, 108.588, 108.684
-9 to 11  145.836, 145.644, 145.740       150.732, 150.540, 150.636
-12, 13   206.604, 206.316                216.300, 216.492
-14, 15   206.412, 206.508                216.684, 216.876
+0 to 2   19.884, 19.980, 20.076          22.284, 22.476, 22.572
+3 to 5   61.836, 61.932, 62.028          64.236, 64.428, 64.524
+6 to 8   103.692, 103.788, 103.884       108.204, 108.108, 108.300
+9 to 11  145.836, 145.644, 145.740       150.636, 150.444, 150.540
+12, 13   206.604, 206.316                216.012, 216.108
+14, 15   206.412, 206.508                216.300, 216.396
 =======  ==============================  ==============================
 
 The supply pins are the block's M9 straps, 14 for each net, 1.6 um wide, running from y = 2.151 to 153.369 um at a pitch of 21.6 um. The ``VDD`` straps are centred at x = 7.36 + 21.6 k um and the ``VSS`` straps at x = 4.16 + 21.6 k um, for k = 0 to 13.
@@ -172,7 +189,7 @@ VDD    1.94% (13.6 mV)                  1.06% (7.4 mV)
 VSS    2.23% (15.6 mV)                  0.77% (5.4 mV)
 =====  ===============================  ==========================
 
-The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 177.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above.
+The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 177.6 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above.
 
 Scan
 ----
@@ -189,23 +206,23 @@ Chain   Clock        Length     Ports
 4       ``clk``      939        ``scan_in[4]``, ``scan_out[4]``
 5       ``clk``      938        ``scan_in[5]``, ``scan_out[5]``
 6       ``clk``      939        ``scan_in[6]``, ``scan_out[6]``
-7       ``clk``      938        ``scan_in[7]``, ``scan_out[7]``
-8       ``clk``      938        ``scan_in[8]``, ``scan_out[8]``
-9       ``clk``      938        ``scan_in[9]``, ``scan_out[9]``
+7       ``clk``      937        ``scan_in[7]``, ``scan_out[7]``
+8       ``clk``      939        ``scan_in[8]``, ``scan_out[8]``
+9       ``clk``      939        ``scan_in[9]``, ``scan_out[9]``
 10      ``clk``      939        ``scan_in[10]``, ``scan_out[10]``
 11      ``clk``      938        ``scan_in[11]``, ``scan_out[11]``
 12      ``clk``      939        ``scan_in[12]``, ``scan_out[12]``
-13      ``clk``      939        ``scan_in[13]``, ``scan_out[13]``
+13      ``clk``      938        ``scan_in[13]``, ``scan_out[13]``
 14      ``clk``      939        ``scan_in[14]``, ``scan_out[14]``
 15      ``cfg_clk``  84         ``scan_in[15]``, ``scan_out[15]``
 ======  ===========  =========  ==================================
 
-The chains hold all 14,161 registers, as the scan stitch of the layout of commit 9c994b5 recorded them (``scan_chains.txt``). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan_chains.txt``.
+The chains hold all 14,161 registers, as the scan stitch of the layout of commit 937ae9c recorded them (``scan_chains.txt``). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan_chains.txt``.
 
 What is not characterised
 -------------------------
 
-- The memories' Liberty views are typical-only (0.7 V, 25 C). At SS and FF they are timed with the typical figures and a 10% derate, so every arc of the Liberty views that passes through a memory, and every power and drop figure that includes the memories, is an estimate. Sign-off's worst setup path at SS ends on an edge-table address pin and is such an estimate.
+- The memories' Liberty views are typical-only (0.7 V, 25 C). At SS and FF they are timed with the typical figures and a 10% derate, so every arc of the Liberty views that passes through a memory, and every power and drop figure that includes the memories, is an estimate. Sign-off's worst setup path at SS runs between registers of the sweep control and a lane and touches no memory. Paths through the memories are estimates.
 - The three SPEF files come from one set of extraction rules, so the corners differ only in the cells, not in the wires.
 - Sign-off timing reads the coupling capacitance of the SPEF as capacitance to ground, so crosstalk delay and noise are not analysed.
 - The power figures use activity from a simulation without cell delays, so glitch power is left out.

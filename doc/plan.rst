@@ -173,7 +173,7 @@ total at eight lanes                         63,400          17,200             
 
 The insertion sorter is the largest departure from the estimate: its 32 entries each hold a record, its key and a comparator, 15,100 cells. The union output holds four products of 27 x 10 bits for the segment end points, which the estimate left out.
 
-Scan replaces flip-flops without adding cells. Timing repair brought the placed design to about 90,500 cells, and the clock tree and hold repair to about 99,500 in the first routed layout, so eight lanes end about 17,500 cells above the specification's 82,000. With four lanes the lanes lose about 12,400 cells and the merge and output networks about 3,900, about 67,000 synthesized and, with the same growth, about 80,000 routed. Four lanes therefore come nearer to 82,000, and ``LANES`` is 4. Synthesis at four lanes gave 64,937 cells. The first routed layout held 74,314 (sign-off ``placement``, layout of commit 178d235), and the signed-off layout holds 77,608 (sign-off ``placement``, layout of commit 9c994b5), 5% under the planned 82,000. The design is neither padded nor cut to reach the figure. Four lanes move half as many edges a cycle, and the sustained workload still reaches 96% of the lane count (3.84 edges a cycle).
+Scan replaces flip-flops without adding cells. Timing repair brought the placed design to about 90,500 cells, and the clock tree and hold repair to about 99,500 in the first routed layout, so eight lanes end about 17,500 cells above the specification's 82,000. With four lanes the lanes lose about 12,400 cells and the merge and output networks about 3,900, about 67,000 synthesized and, with the same growth, about 80,000 routed. Four lanes therefore come nearer to 82,000, and ``LANES`` is 4. Synthesis at four lanes gave 64,937 cells, and 65,609 in the final netlist. The first routed layout held 74,314 (sign-off ``placement``, layout of commit 178d235), and the final layout holds 78,418 (sign-off ``placement``, layout of commit 937ae9c), 4% under the planned 82,000. The design is neither padded nor cut to reach the figure. Four lanes move half as many edges a cycle, and the sustained workload still reaches 96% of the lane count (3.84 edges a cycle).
 
 The core is sized at 62% utilization, counting cells, taps and macros, from the netlist at the floorplan. The mean logic cell is taken as 0.14 um2, an estimate, and every register as the kit's scan flip-flop ``SDFHx1_ASAP7_75t_L`` (1.35 x 0.27 um). The macro sizes are those of the kit's LEF.
 
@@ -230,14 +230,14 @@ The strap pitch is derived from a simple resistive model with these assumptions:
 - M8 has the sheet resistance of 0.4 ohm a square that sign-off uses for M9.
 - Each M8 strap carries the current of a band one pitch p high and is fed at both ends by M9 straps one pitch apart.
 
-The drop at the middle of an M8 strap is then J x R x p^3 / (8 w). With w = 1.6 um, 1% of the supply (7 mV) is reached at p = 28.3 um. At the chosen 21.6 um, four M5 and M6 pitches, the M8 drop is 3.1 mV (0.44%), which leaves about 2.5% of the 3% for the M7 links, the M5 and M6 straps, the rails and the vias. Those are not estimated here, and sign-off's static drop check measures the whole. On the signed-off layout (whole sign-off run of commit 9c994b5) it reads 2.23% on VSS and 1.94% on VDD, with the block's M9 pins as ideal sources.
+The drop at the middle of an M8 strap is then J x R x p^3 / (8 w). With w = 1.6 um, 1% of the supply (7 mV) is reached at p = 28.3 um. At the chosen 21.6 um, four M5 and M6 pitches, the M8 drop is 3.1 mV (0.44%), which leaves about 2.5% of the 3% for the M7 links, the M5 and M6 straps, the rails and the vias. Those are not estimated here, and sign-off's static drop check measures the whole. On the final layout (whole sign-off run of commit 937ae9c) it reads 2.23% on VSS and 1.94% on VDD, with the block's M9 pins as ideal sources.
 
 Clocking
 --------
 
 ``clk`` is the only fast clock. Its tree root is placed at the centre of the datapath band, and a trunk runs to it from the south clock pin. Each lane has its own ``torun_clock_gate`` at the root of the lane's subtree, enabled while the lane holds a record and the sweep is not stalled, with ``scan_en`` on its test enable. The memories' clock pins hang on the register tree rather than on a separate macro tree, so that a memory and the registers around it see nearly the same clock arrival, because its inputs need 50 ps of hold. The ``cfg_clk`` tree is small and stays in the south-east corner with the register port.
 
-Port registers sit next to their pins. Sign-off allows them the larger of 5% of the period and 30 ps from the mean clock arrival, which is 43.5 ps for ``clk``. The plan holds them within 30 ps, to leave the rest for the difference between the tree at placement and after routing. The insertion delay of ``clk`` was planned at about 300 ps at the slow corner. On the signed-off layout of commit 9c994b5 its registers see a mean of 298.3 ps at SS and 177.1 ps at FF, and the port registers lie within 5.2 ps of the mean (integration notes, Clocks).
+Port registers sit next to their pins. Sign-off allows them the larger of 5% of the period and 30 ps from the mean clock arrival, which is 43.5 ps for ``clk``. The plan holds them within 30 ps, to leave the rest for the difference between the tree at placement and after routing. The insertion delay of ``clk`` was planned at about 300 ps at the slow corner. On the final layout of commit 937ae9c its registers see a mean of 306.5 ps at SS and 182.7 ps at FF, and the port registers lie within 10.9 ps of the mean (integration notes, Clocks).
 
 Timing plan
 -----------
@@ -254,32 +254,33 @@ The clock period is 869.5 ps at SS, 0.63 V, 100 C, with 26 ps of setup and 8 ps 
 
 The flow estimates wires from per-layer resistance and capacitance of M2 to M7 (``flow/rc.tcl``), fitted to sign-off's extraction of this block by ``make rc-fit``. Capacitance is fitted to the lengths that the global-route estimate itself counts on each layer, since those exceed the drawn wires on short nets, and resistance to the drawn lengths of the routed DEF less the via resistance. The placement estimate takes the mean of the fitted layers, weighted by the routed length on each. M1 carries no routed wire and keeps the platform's values. ``make rc-correlation`` compares the global-route estimate with sign-off's parasitics on the same layout.
 
-Each stage's repair aims at a setup margin, which is the SDC's 26 ps of uncertainty plus the setting given below. The margin covers what the stage still overestimates, so that the stage's slack less its margin lies within 20 ps of sign-off's extracted slack. Each setting is the stage's measured excess of slack over sign-off, rounded up to 5 ps, and none is set below the uncertainty. The differences were measured on the layout with the fitted wires (commit 1c475e1) and checked on the layout built with the schedule (commit 4acc4fc).
+Each stage's repair aims at a setup margin, which is the SDC's 26 ps of uncertainty plus the setting given below. The margin covers what the stage still overestimates, so that the stage's slack less its margin lies within 20 ps of sign-off's extracted slack. The placement, clock tree and global route settings are each stage's measured excess of slack over sign-off, rounded up to 5 ps, and none is set below the uncertainty. They were measured on the layout with the fitted wires (commit 1c475e1) and checked on the layouts built with the schedule.
 
-============  ======================  ======  ==================  ==================  ==========================================================================================
-Stage         Setting                 Margin  Against sign-off,   Against sign-off,   Reason
-                                              fitted wires        with the schedule
-============  ======================  ======  ==================  ==================  ==========================================================================================
-synthesis     (the SDC)               26 ps   -89.9 ps            -120.8 ps           the synthesis estimate of the layout already reads far below sign-off, so no margin is added
-placement     ``PLACE_SETUP_MARGIN``  56 ps   +28.7 ps            -12.4 ps            ideal clocks and wires without detours read high by 18 to 29 ps
-clock tree    ``CTS_SETUP_MARGIN``    26 ps   -1.5 ps             -25.2 ps            the stage reads below sign-off, because repair at global route still gains
-global route  ``SETUP_SLACK_MARGIN``  26 ps   -9.9 ps             -2.1 ps             sign-off's uncertainty alone, since the wires are fitted to extraction
-============  ======================  ======  ==================  ==================  ==========================================================================================
+Synthesis estimates the layout of this flow. Its wires take the fitted per-layer values, it reads the floorplan that the flow's own hooks make from a first netlist (die, pins, memories and keep-out), and it counts no clock-tree depth against the ports, whose delays the constraints count from the registers' mean clock arrival. Without that last setting the estimate counted the tree's 169 ps against every output and read the reset synchronizer's path to ``union_valid`` at -36 ps, where sign-off reads +174 ps. Synthesis builds 30 ps inside the clock, as much as placement repair keeps, and still reports its slack against the whole period.
 
-Both columns hold a stage's setup WNS at the slow corner against sign-off's setup slack of the same layout. The first is taken with the SDC's uncertainty alone and gives the settings, and the second is taken less the stage's margin on the layout built with them.
+============  ======================  ======  ==========================================================================================
+Stage         Setting                 Margin  Reason
+============  ======================  ======  ==========================================================================================
+synthesis     ``SYNTH_SETUP_MARGIN``  56 ps   the netlist enters placement with the margin that placement repair keeps
+placement     ``PLACE_SETUP_MARGIN``  56 ps   ideal clocks and wires without detours read high
+clock tree    ``CTS_SETUP_MARGIN``    26 ps   the stage reads near sign-off, and repair at global route still gains
+global route  ``SETUP_SLACK_MARGIN``  26 ps   sign-off's uncertainty alone, since the wires are fitted to extraction
+============  ======================  ======  ==========================================================================================
 
-Repair also splits every net of more than 16 loads (``MAX_FANOUT``). The global-route estimate reaches the loads of larger nets, such as the edge table's select and address nets, through trees about twice as long as the routed ones, and read their wire delay up to twice the extracted. On the signed-off layout (commit 9c994b5, with its whole sign-off run) the estimate's wire delay on the 1,000 worst setup paths is 8.7% from extraction on the mean (+2.4% signed), against the 5% aimed for, and the stages read as follows against sign-off's +58.0 ps:
+Repair also splits every net of more than 16 loads (``MAX_FANOUT``). The global-route estimate reaches the loads of larger nets, such as the edge table's select and address nets, through trees about twice as long as the routed ones, and read their wire delay up to twice the extracted. Repair works to a slew of 288 ps (``MAX_SLEW``), 10% under the cells' 320 ps, and keeps 10% of each capacitance limit in hand (``CAP_MARGIN``), because sign-off's extraction reads some wires heavier than the router's. Both are set in the flow's own session and never in the sign-off constraints.
+
+On the final layout (commit 937ae9c, with its whole sign-off run) the estimate's wire delay on the 1,000 worst setup paths is 12.1% from extraction on the mean (+9.0% signed), against the 5% aimed for, and the stages read as follows against sign-off's +49.2 ps:
 
 ============  ======  =====================  =========================
 Stage         Margin  WNS less margin        Against sign-off
 ============  ======  =====================  =========================
-synthesis     26 ps   -36.0 ps               -94.0 ps, outside 20 ps
-placement     56 ps   +75.7 ps               +17.7 ps
-clock tree    26 ps   +51.6 ps               -6.4 ps
-global route  26 ps   +45.1 ps               -12.8 ps
+synthesis     56 ps   +4.0 ps                -45.2 ps, outside 20 ps
+placement     56 ps   +52.7 ps               +3.4 ps
+clock tree    26 ps   +51.5 ps               +2.3 ps
+global route  26 ps   +37.0 ps               -12.2 ps
 ============  ======  =====================  =========================
 
-The synthesis estimate reads far below sign-off, in the pessimistic direction, which no margin can correct, so the schedule does not step down from synthesis. The run record of the calibration gives the figures.
+Synthesis spends the slack over its aim on area, and placement repair builds it back to the placement margin, so the synthesis figure less its margin stays near the few picoseconds that synthesis leaves, whatever the margin. The run record *Synthesis estimate, wire-delay error and electrical margin* gives the trials.
 
 Verification
 ------------

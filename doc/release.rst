@@ -1,7 +1,7 @@
 Torun-PBE release 1.0
 =====================
 
-Release 1.0 hands Torun-PBE to chip integration as one hardened block, ``torun_pbe``, with four lanes on ASAP7 at 869.5 ps. Its figures are those of the layout of commit 9c994b5 and its whole sign-off run, which ended in ``SIGNOFF PASS torun_pbe: 28 passed``.
+Release 1.0 hands Torun-PBE to chip integration as one hardened block, ``torun_pbe``, with four lanes on ASAP7 at 869.5 ps. Its figures are those of the layout of commit 937ae9c and its whole sign-off run, which ended in ``SIGNOFF PASS torun_pbe: 28 passed``. The block is not signed off at every target of the specification, because three items stand in ``signoff/pending`` (below).
 
 Contents
 --------
@@ -17,31 +17,30 @@ The views themselves are build products and are not committed. They are rebuilt 
 Open items
 ----------
 
-None of these is judged by the sign-off command, and ``signoff/pending`` is empty.
+None of these is judged by the sign-off command. Each stands in ``signoff/pending`` with its figure, and ``make signoff`` fails if a figure changes without the row.
 
 ====================================  ==============================  ==========================================================================
 Item                                  Figure                          Cause
 ====================================  ==============================  ==========================================================================
-wire-delay error of the global-route  8.7% on the mean over the       scatter from path to path, with a small bias (+2.4% signed), which no
-estimate, 1,000 worst setup paths     1,000 worst paths, against 5%   per-layer value, estimate setting or lower fanout limit removed
-synthesis estimate against sign-off   -94.0 ps, against 20 ps         the synthesis estimate of the layout is pessimistic, and a stage margin is
-                                                                      never set below the 26 ps uncertainty, so no margin can correct it
-global-route overflow                 15 gcell edges one track over   the memories' pins turn into the band at the corners of the active-list
-                                      the derated capacity            channel next to the east memories. Detailed routing ends with no violation,
-                                                                      and the blockages and density changes tried cost more setup slack than
-                                                                      they gained
-slew at one hold buffer               319.1 ps against 320 ps at SS   the ECO round repairs to the limit itself, and this input of
-                                      (0.3% margin)                   ``hold11279`` came out 0.9 ps under it
-surviving mutants                     9 of the sign-off draw          no test at the ports reaches them, each for the reason listed in the plan
-                                      (26 of 30 and 15 of 20 caught)  (Verification), and both figures are within the sign-off bars
+wire-delay error of the global-route  12.1% on the mean over the      the estimated trees of nets with 9 to 16 loads reach their loads by longer
+estimate, 1,000 worst setup paths     1,000 worst paths, against 5%   routes than the router draws, and the error moves by 3 points between
+                                      (+9.0% signed)                  layouts of equal settings. Register copies, a wire-length limit and
+                                                                      synthesis in the floorplan left it between 9.3% and 10.2%
+synthesis stage against sign-off      -45.2 ps less its 30 ps         synthesis spends the slack over its aim on area, and placement repair
+                                      margin, against 20 ps           builds it back to the placement margin, so the synthesis figure reads
+                                                                      the few picoseconds that synthesis leaves
+global-route overflow                 55 gcell edges over the         the read buses of each active-list copy run along both pin columns
+                                      derated capacity after the      between the macro rows. Detailed routing ends with no violation, and the
+                                      first global route              changes tried cleared most edges for 14 to 49 ps of setup slack
 ====================================  ==============================  ==========================================================================
 
-The run record *Wire parasitics and setup margins* gives the trials behind the first two items, and the records *Layout at four lanes* and *Whole sign-off of the four-lane layout* those behind the overflow and the slew.
+The nine mutants that survive the sign-off draw (26 of 30 and 15 of 20 caught, within the bars) are listed in the plan (Verification) with the reason no test at the ports reaches them. The run records *Synthesis estimate, wire-delay error and electrical margin* and *Overflow at the active-list channel mouths* give the trials behind the open items.
 
 Known limitations
 -----------------
 
-- The memories' Liberty views are typical-only. Every timing figure through a memory, sign-off's worst setup path among them, and every power and IR drop figure that includes the memories are estimates.
+- The memories' Liberty views are typical-only. Every timing figure through a memory and every power and IR drop figure that includes the memories are estimates.
 - The static drop of 1.94% on VDD and 2.23% on VSS leaves the chip's grid 1.06% and 0.77% of the 3% per rail (integration notes, Layers and supply).
 - The SPEF of every corner comes from one set of extraction rules, and crosstalk is not analysed.
-- Power (177.5 mW on the sustained workload at TT) leaves out glitch power.
+- Power (177.6 mW on the sustained workload at TT) leaves out glitch power.
+- The clock-to-output arcs of the Liberty views leave out the 5% on-chip variation, and read up to 22.4 ps early for setup at SS against the netlist with SPEF (integration notes, Port arcs).

@@ -21,8 +21,13 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 05         9c994b5  4              whole sign-off      +58.0     0      +7.6      15        0      77,608   29,133        SIGNOFF PASS
 06         --       4              global route        +31.8     0      +10.0     12        --     --       --            copy 0 north, east bus stays
 06         --       4              global route        +40.4     0      +10.0     15        --     --       --            copy 1 north, south relieved
-06         1ae6a66  4              sign-off timing     +43.6     0      +4.7      7         0      77,931   29,162        placer aim 0.9, 1 edge left
+06         --       4              sign-off timing     +43.6     0      +4.7      7         0      77,931   29,162        placer aim 0.9, 1 edge left
 06         --       4              global route        +52.0     0      +9.9      15        --     --       --            aim alone, no gain
+07         39d4900  4              sign-off timing     +41.2     0      +9.5      22        0      --       --            two-pass synthesis, kept
+07         f1dc732  4              sign-off timing     +64.7     0      +5.6      24        0      --       --            slew and load limits, kept
+07         --       4              sign-off timing     +53.7     0      +6.9      --        0      --       --            register copies, not kept
+07         --       4              sign-off timing     +51.4     0      +8.6      29        0      --       --            wire-length limit, not kept
+07         937ae9c  4              whole sign-off      +49.2     0      +9.2      55        0      78,418   29,040        SIGNOFF PASS, 3 pending
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
@@ -38,3 +43,4 @@ Records
    04-rc-calibration
    05-whole-signoff
    06-channel-overflow
+   07-closure

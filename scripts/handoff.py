@@ -30,7 +30,7 @@ KIT_LISTS = {
 }
 
 MARGINS = [
-    ("synthesis", None, "the SDC's uncertainty alone, 26 ps setup and 8 ps hold"),
+    ("synthesis", "SYNTH_SETUP_MARGIN", "over the SDC's uncertainty, the aim of synthesis's layout estimate"),
     ("placement", "PLACE_SETUP_MARGIN", "over the SDC's uncertainty, ideal clocks"),
     ("clock_tree", "CTS_SETUP_MARGIN", "over the SDC's uncertainty, propagated clocks"),
     ("global_route", "SETUP_SLACK_MARGIN", "over the SDC's uncertainty, global-route parasitics"),
@@ -344,7 +344,8 @@ def margins_text(config):
         whole = margin + (8 if stage.startswith("hold") else uncertainty)
         lines.append(f"{stage:20} {margin:6.0f} {whole:6.0f}  {applies}")
     lines += ["", f"Each margin adds to the SDC's uncertainty ({uncertainty} ps setup, 8 ps hold), and the whole column gives",
-              "the sum, which steps down to the sign-off uncertainty at clock tree and global route. correlation.txt",
+              "the sum, which steps down from synthesis and placement to the sign-off uncertainty at clock tree and",
+              "global route. Synthesis reports its slack against the whole period, not against its aim. correlation.txt",
               "compares each stage's slack, less its whole margin, with the slack of the sign-off run."]
     return "\n".join(lines) + "\n"
 

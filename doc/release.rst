@@ -1,7 +1,7 @@
 Torun-PBE release 1.0
 =====================
 
-Release 1.0 hands Torun-PBE to chip integration as one hardened block, ``torun_pbe``, with four lanes on ASAP7 at 869.5 ps. Release 1.0 is commit 0e8d139. Its figures are those of the layout of commit 937ae9c and its whole sign-off run, which ended in ``SIGNOFF PASS torun_pbe: 28 passed``. The release run on commit 0e8d139 rebuilt the same layout from a clean checkout and passed the release bars (``SIGNOFF PASS torun_pbe: 29 passed``, run record *Release run of 1.0*). The block is not signed off at every target of the specification, because three items stand in ``signoff/pending`` (below).
+Release 1.0 hands Torun-PBE to chip integration as one hardened block, ``torun_pbe``, with four lanes on ASAP7 at 869.5 ps. Release 1.0 is commit f7a97ef. Its figures are those of the layout of commit 937ae9c and its whole sign-off run, which ended in ``SIGNOFF PASS torun_pbe: 28 passed``. The release run on commit f7a97ef rebuilt the same layout from a clean checkout, byte for byte in the DEF, and passed the release bars (``SIGNOFF PASS torun_pbe: 29 passed``, run record *Release run of 1.0*). An earlier release run on commit 0e8d139 gave the same figures, but its hand-off's margin table gave the synthesis margin as 0 ps where the schedule sets 30 ps; f7a97ef corrects that table and changes nothing else in the build. The block is not signed off at every target of the specification, because three items stand in ``signoff/pending`` (below).
 
 Contents
 --------

@@ -36,6 +36,26 @@ proc wire_delay {pin} {
     expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$delays]] / [llength $delays] * 1e12}
 }
 
+# loads of the net that drives a load pin: cell input pins and top-level output ports
+set ::fanouts [dict create]
+proc net_fanout {pin} {
+    if {[$pin is_top_level_port]} {
+        set net [get_nets -quiet -of_objects [get_ports [sta::get_full_name $pin]]]
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net eq ""} {
+        return 0
+    }
+    set name [get_full_name $net]
+    if {![dict exists $::fanouts $name]} {
+        set count [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr count [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        dict set ::fanouts $name $count
+    }
+    dict get $::fanouts $name
+}
+
 # Load pins of the worst paths, one path an endpoint. A path lists its pins from the endpoint back to the
 # clock source, so the pins behind the startpoint belong to the launching clock.
 set ends [sta::find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
@@ -50,7 +70,7 @@ foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
         }
         set load [expr {[$pin is_top_level_port] ? [sta::pin_direction $pin] eq "output" : [sta::pin_direction $pin] eq "input"}]
         if {$load} {
-            lappend loads [list $part $pin [wire_delay $pin]]
+            lappend loads [list $part $pin [wire_delay $pin] [net_fanout $pin]]
         }
     }
     lappend paths [list [expr {[$end slack] * 1e12}] [sta::get_full_name [$end pin]] $loads]
@@ -63,11 +83,11 @@ set index 0
 foreach path $paths {
     lassign $path slack endpoint loads
     foreach load $loads {
-        lassign $load part pin estimate
+        lassign $load part pin estimate fanout
         if {$estimate eq ""} {
             continue
         }
-        puts $output "arc\t$index\t$slack\t$endpoint\t$part\t[sta::get_full_name $pin]\t$estimate\t[wire_delay $pin]"
+        puts $output "arc\t$index\t$slack\t$endpoint\t$part\t[sta::get_full_name $pin]\t$estimate\t[wire_delay $pin]\t$fanout"
     }
     incr index
 }

@@ -27,6 +27,7 @@ def read_text(path):
 def read_table(path):
     slack = {}
     paths = {}
+    arcs = []
     for line in read_text(path).splitlines():
         fields = line.split("\t")
         if fields[0] == "wns":
@@ -36,9 +37,73 @@ def read_table(path):
             total = paths.setdefault(int(fields[1]), [0.0, 0.0])
             total[0] += estimate
             total[1] += extracted
+            fanout = int(fields[8]) if len(fields) > 8 else None
+            arcs.append((int(fields[1]), fanout, estimate, extracted))
     if set(slack) != {"estimate", "extracted"} or not paths:
         fail(f"{path} holds no correlation of a finished session")
-    return slack, paths
+    return slack, paths, arcs
+
+
+# fanout classes of the driving net, by their largest fanout
+FANOUT_CLASSES = ((1, "1"), (4, "2-4"), (8, "5-8"), (16, "9-16"), (32, "17-32"), (None, "33 and more"))
+
+
+def fanout_class(fanout):
+    for top, name in FANOUT_CLASSES:
+        if top is None or fanout <= top:
+            return name
+    return FANOUT_CLASSES[-1][1]
+
+
+def fanout_split(paths, arcs):
+    """The path error split by the fanout class of each wire's driving net.
+
+    A path's error (E - X) / X is the sum of its wires' (e - x) / X, so each class's part of the signed mean
+    is the mean over paths of its wires' sum, and its part of the mean absolute error is the same taken with
+    the sign of the path's error. Both parts add up to the whole figures.
+    """
+    if any(fanout is None for _, fanout, _, _ in arcs):
+        fail("the correlation table has no fanout column: the split by fanout needs flow/rc_correlate.tcl's table")
+    errors = {index: (estimate - reference) / reference for index, (estimate, reference) in paths.items() if reference > 0}
+    count = len(errors)
+    bias = sum(errors.values()) / count
+    lines = []
+    centred = sum(abs(error - bias) for error in errors.values()) / count
+    scaled = sum(abs((estimate / (1 + bias) - reference) / reference) for estimate, reference in paths.values()
+                 if reference > 0) / count
+    lines.append(f"mean wire-delay error with the signed mean taken out: {centred:.1%} (each path's error less "
+                 f"{bias:+.1%}); with every estimate divided by {1 + bias:.3f}: {scaled:.1%}")
+    classes = {name: {"wires": 0, "estimate": 0.0, "extracted": 0.0, "signed": 0.0, "absolute": 0.0, "wire_abs": 0.0}
+               for _, name in FANOUT_CLASSES}
+    for index, fanout, estimate, extracted in arcs:
+        if index not in errors:
+            continue
+        entry = classes[fanout_class(fanout)]
+        reference = paths[index][1]
+        part = (estimate - extracted) / reference
+        entry["wires"] += 1
+        entry["estimate"] += estimate
+        entry["extracted"] += extracted
+        entry["signed"] += part / count
+        entry["absolute"] += (part if errors[index] >= 0 else -part) / count
+        entry["wire_abs"] += abs(estimate - extracted)
+    lines.append(f"{'fanout':12} {'wires':>6} {'extracted':>10} {'estimate':>9} {'wire error':>10} {'abs. wire':>10} "
+                 f"{'part of mean':>13} {'part of signed':>15}")
+    lines.append(f"{'':12} {'':>6} {'ps':>10} {'ps':>9} {'signed':>10} {'error':>10} {'abs. error':>13} {'mean':>15}")
+    for _, name in FANOUT_CLASSES:
+        entry = classes[name]
+        if not entry["wires"]:
+            lines.append(f"{name:12} {0:6d}")
+            continue
+        signed = (entry["estimate"] - entry["extracted"]) / entry["extracted"] if entry["extracted"] else 0.0
+        absolute = entry["wire_abs"] / entry["extracted"] if entry["extracted"] else 0.0
+        lines.append(f"{name:12} {entry['wires']:6d} {entry['extracted']:10.0f} {entry['estimate']:9.0f} {signed:+10.1%} "
+                     f"{absolute:10.1%} {entry['absolute']:13.2%} {entry['signed']:+15.2%}")
+    total_abs = sum(entry["absolute"] for entry in classes.values())
+    total_signed = sum(entry["signed"] for entry in classes.values())
+    lines.append(f"{'all':12} {sum(e['wires'] for e in classes.values()):6d} {'':>10} {'':>9} {'':>10} {'':>10} "
+                 f"{total_abs:13.2%} {total_signed:+15.2%}")
+    return lines
 
 
 def stage_slack(report):
@@ -88,9 +153,11 @@ def main():
     parser.add_argument("--stage", action="append", default=[], metavar="NAME:MARGIN_VARIABLE:REPORT",
                         help="a stage, the setting that holds its margin over the uncertainty, and its timing report "
                         "or a file holding its slack in ps")
+    parser.add_argument("--by-fanout", action="store_true",
+                        help="split the wire-delay error by the fanout class of each wire's driving net")
     args = parser.parse_args()
 
-    slack, paths = read_table(args.table)
+    slack, paths, arcs = read_table(args.table)
     extracted = signoff_slack(args.signoff)
     pending = pending_rows(args.pending)
     errors = [(estimate - reference) / reference for estimate, reference in paths.values() if reference > 0]
@@ -104,6 +171,8 @@ def main():
     results.append(("wire_delay_error", f"{mean_error:.1%}", mean_error <= WIRE_ERROR_LIMIT))
     print(f"paths {len(paths)}, wire delay {estimate_total:.0f} ps estimated, {extracted_total:.0f} ps extracted")
     print(f"mean wire-delay error {mean_error:.1%} (signed {bias:+.1%}), limit {WIRE_ERROR_LIMIT:.0%}")
+    if args.by_fanout:
+        print("\n".join(fanout_split(paths, arcs)))
     route_gap = slack["estimate"] - extracted
     results.append(("global_route_wns", f"{route_gap:+.1f} ps", abs(route_gap) <= SLACK_LIMIT_PS))
     print(f"same layout: global-route estimate {slack['estimate']:.1f} ps, sign-off parasitics in this session "

@@ -178,7 +178,7 @@ rc-correlation:
 	$(RC_SESSION) LAYOUT_SDC=constraints/func.sdc CORRELATION_SPEF=$(RC_SPEF) CORRELATION_TABLE=$(RC_WORK)/correlation.tsv \
 	    $(call run_router,flow/rc_correlate.tcl,$(RC_WORK)/correlation.log)
 	python3 scripts/rc_correlation.py --table $(RC_WORK)/correlation.tsv --signoff $(RC_SIGNOFF)/timing/func/SS/sta.tsv \
-	    --config flow/config.mk --pending signoff/pending $(RC_STAGES) > $(RC_WORK)/correlation.txt; \
+	    --config flow/config.mk --pending signoff/pending --by-fanout $(RC_STAGES) > $(RC_WORK)/correlation.txt; \
 	    status=$$?; cat $(RC_WORK)/correlation.txt; exit $$status
 
 # a placed DEF without wires, and a correlation session that stopped before reading the SPEF, must both fail
@@ -216,10 +216,15 @@ $(VIEWS)/torun_pbe.gds $(VIEWS)/torun_pbe.v $(VIEWS)/torun_pbe.spef: $(VIEWS)/%:
 	cp $(FINAL)/$* $@
 
 # the timing views leave out the driving cell of the inputs, which would add its delay to every arc
-$(VIEWS)/torun_pbe_%.lib: $(FINAL)/torun_pbe.gds flow/views.tcl constraints/func.sdc
+# The view as written (.written) leaves the derates and part of the output nets out of its output arcs and
+# credits the clock tree to the resets; scripts/handoff.py derate corrects them from the constraints' derates
+# and the session's own flat figures.
+$(VIEWS)/torun_pbe_%.lib: $(FINAL)/torun_pbe.gds flow/views.tcl flow/port_clocks.tcl constraints/func.sdc scripts/handoff.py
 	mkdir -p $(VIEWS)
 	WRITE_VIEWS=1 VIEW=liberty VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=constraints/func.sdc \
-	VIEW_OUTPUT=$@ $(VIEW_SESSION) $(call run_router,flow/views.tcl,$@.log)
+	VIEW_OUTPUT=$@.written $(VIEW_SESSION) $(call run_router,flow/views.tcl,$@.log)
+	python3 scripts/handoff.py derate --sdc constraints/func.sdc --input $@.written --path-delays $@.written.path_delays \
+	    --port-arrivals $@.written.port_arrivals --output $@
 
 $(VIEWS)/torun_pbe_%.sdc: $(FINAL)/torun_pbe.gds flow/views.tcl constraints/%.sdc
 	mkdir -p $(VIEWS)
@@ -290,6 +295,6 @@ signoff: $(FINAL)/torun_pbe.gds
 	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks reset-x || status=1; \
 	$(MAKE) rc-correlation RC_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
-	$(MAKE) handoff handoff-check handoff-check-fails HANDOFF_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-fails handoff-arcs-fails HANDOFF_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
 	exit $$status

@@ -44,6 +44,7 @@ step route make final
 step routed-slack make check-route
 step rc-fit-fails make rc-fit-fails
 step rc-correlation-fails make rc-correlation-fails
+step handoff-arcs-fails make handoff-arcs-fails-case
 
 # equivalence and own checks
 step equiv make equiv EQUIV_NETLIST=build/flow/final/torun_pbe.v

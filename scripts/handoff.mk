@@ -42,30 +42,35 @@ handoff_views = $(MAKE) --no-print-directory -o $(HANDOFF_FINAL)/torun_pbe.gds $
     VIEWS=$(HANDOFF_WORK)/views-$(1) FINAL=$(HANDOFF_FINAL) ROUTER_THREADS=$(HANDOFF_THREADS) \
     VIEW_SESSION="VIEW_ODB=$(HANDOFF_ODB) VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(1).spef"
 
-$(HANDOFF_WORK)/views/torun_pbe_%.lib: flow/views.tcl constraints/func.sdc | handoff-inputs
+$(HANDOFF_WORK)/views/torun_pbe_%.lib: flow/views.tcl flow/port_clocks.tcl constraints/func.sdc scripts/handoff.py | handoff-inputs
 	$(call handoff_views,$*,torun_pbe_$*.lib)
 	mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/views-$*/torun_pbe_$*.lib $@
+	cp $(HANDOFF_WORK)/views-$*/torun_pbe_$*.lib.written $@.written
 
 $(HANDOFF_WORK)/views/torun_pbe.lef: flow/views.tcl | handoff-inputs
 	$(call handoff_views,SS,torun_pbe.lef)
 	mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/views-SS/torun_pbe.lef $@
 
-# port arcs of each Liberty view against the netlist on its parasitics
+# Every port arc of each Liberty view against the flat timing of the same path: the hand-off netlist on
+# sign-off's parasitics of the corner with the func constraints, each port from its clock's edge.
 HANDOFF_LIBS_SS = $(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)
 HANDOFF_LIBS_TT = $(KIT_TYPICAL_LIBS) $(KIT_MACRO_LIBS)
 HANDOFF_LIBS_FF = $(KIT_FAST_LIBS) $(KIT_MACRO_LIBS)
 
-$(HANDOFF_WORK)/arcs/%.tsv: $(HANDOFF_WORK)/torun_pbe.v flow/handoff_arcs.tcl
+$(HANDOFF_WORK)/arcs/%.tsv: $(HANDOFF_WORK)/torun_pbe.v flow/handoff_arcs.tcl flow/port_clocks.tcl constraints/func.sdc
 	mkdir -p $(HANDOFF_WORK)/arcs
-	CHECK_LIBS="$(HANDOFF_LIBS_$*)" CHECK_NETLIST=$< CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef CHECK_FACTS=$@ \
-	    sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_arcs.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	CHECK_LIBS="$(HANDOFF_LIBS_$*)" CHECK_NETLIST=$< CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef CHECK_FACTS=$@.part \
+	    CHECK_SDC=constraints/func.sdc sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_arcs.tcl > $@.log 2>&1 \
+	    || (tail -20 $@.log; false)
+	mv $@.part $@
+
+handoff_arcs = $(HANDOFF_PY) arcs --sdc constraints/func.sdc --typical-only "$(KIT_TYPICAL_ONLY)" \
+    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner):$(1)/torun_pbe_$(corner).lib$(2):$(HANDOFF_WORK)/arcs/$(corner).tsv)
 
 $(HANDOFF_WORK)/arcs.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arcs/$(corner).tsv $(HANDOFF_WORK)/views/torun_pbe_$(corner).lib) scripts/handoff.py
-	$(HANDOFF_PY) arcs --typical-only "$(KIT_TYPICAL_ONLY)" \
-	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner):$(HANDOFF_WORK)/views/torun_pbe_$(corner).lib:$(HANDOFF_WORK)/arcs/$(corner).tsv) \
-	    --out $@ --table $(HANDOFF_WORK)/arcs.rst
+	$(call handoff_arcs,$(HANDOFF_WORK)/views,) --out $@ --table $(HANDOFF_WORK)/arcs.rst
 
 handoff: $(HANDOFF_WORK)/torun_pbe.v $(addprefix $(HANDOFF_WORK)/sdc/,$(HANDOFF_SDCS)) \
     $(addprefix $(HANDOFF_WORK)/views/,$(HANDOFF_LIBS) torun_pbe.lef) $(HANDOFF_WORK)/arcs.txt
@@ -89,8 +94,23 @@ handoff-sessions:
 $(HANDOFF_CHECK)/%.tsv: handoff-sessions
 	$(call handoff_session,$(call handoff_corner,$*),$(HANDOFF)/torun_pbe_$(call handoff_corner,$*).spef,$(HANDOFF)/torun_pbe_$*.sdc,$@)
 
-handoff-check: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/$(session).tsv)
-	$(HANDOFF_PY) judge --signoff $(HANDOFF_SIGNOFF) $(foreach session,$(HANDOFF_SESSIONS),--session $(session):$(HANDOFF_CHECK)/$(session).tsv)
+# the views in the hand-off folder, arc by arc, against the flat timing (optimistic by at most 0.5 ps, and
+# pessimistic by at most the derates' share), then setup and hold of the files against sign-off
+handoff-check: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/$(session).tsv) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arcs/$(corner).tsv)
+	status=0; \
+	$(call handoff_arcs,$(HANDOFF),) --out $(HANDOFF_CHECK)/arcs.txt --table $(HANDOFF_CHECK)/arcs.rst || status=1; \
+	$(HANDOFF_PY) judge --signoff $(HANDOFF_SIGNOFF) $(foreach session,$(HANDOFF_SESSIONS),--session $(session):$(HANDOFF_CHECK)/$(session).tsv) \
+	    || status=1; \
+	exit $$status
+
+# the views as the writer gives them, which release 1.0 handed off, must fail the arc check
+.PHONY: handoff-arcs-fails
+handoff-arcs-fails: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arcs/$(corner).tsv $(HANDOFF_WORK)/views/torun_pbe_$(corner).lib)
+	mkdir -p $(HANDOFF_BAD)
+	$(call handoff_arcs,$(HANDOFF_WORK)/views,.written) --out $(HANDOFF_BAD)/arcs.txt --table $(HANDOFF_BAD)/arcs.rst; \
+	    if [ $$? -eq 1 ]; then echo "handoff-arcs-fails: the views as written failed, as they must"; \
+	    else echo "handoff-arcs-fails: the views as written were not caught"; exit 1; fi
 
 # the fast func session with the hold uncertainty raised from 8 to 12 ps, which must fail
 HANDOFF_BAD := $(HANDOFF_WORK)/check-fails
@@ -105,3 +125,19 @@ handoff-check-fails:
 
 # the hand-off's own sessions on a share of the cores
 handoff handoff-inputs $(HANDOFF_WORK)/%: ROUTER_THREADS = $(HANDOFF_THREADS)
+
+# The same failing case without a layout, for continuous integration: the slow view as written and the flat
+# facts of four of its ports, cut from a hand-off build by make arcs-case (tests/cases/arcs_written_SS.*).
+ARCS_CASE_PORTS := union_data[73] vertex_data[0] rst_n cfg_rdata[0]
+.PHONY: arcs-case handoff-arcs-fails-case
+arcs-case: $(HANDOFF_WORK)/arcs/SS.tsv $(HANDOFF_WORK)/views/torun_pbe_SS.lib
+	$(HANDOFF_PY) excerpt --lib $(HANDOFF_WORK)/views/torun_pbe_SS.lib.written --facts $(HANDOFF_WORK)/arcs/SS.tsv \
+	    --ports $(ARCS_CASE_PORTS) --commit $$(git rev-parse --short HEAD) \
+	    --out-lib tests/cases/arcs_written_SS.lib --out-facts tests/cases/arcs_written_SS.tsv
+
+handoff-arcs-fails-case:
+	mkdir -p $(BUILD)
+	$(HANDOFF_PY) arcs --sdc constraints/func.sdc --corner SS:tests/cases/arcs_written_SS.lib:tests/cases/arcs_written_SS.tsv \
+	    --out $(BUILD)/arcs_written_SS.txt --table $(BUILD)/arcs_written_SS.rst; \
+	    if [ $$? -eq 1 ]; then echo "handoff-arcs-fails-case: the view as written failed, as it must"; \
+	    else echo "handoff-arcs-fails-case: the view as written was not caught"; exit 1; fi

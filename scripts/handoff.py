@@ -245,6 +245,10 @@ VIEW_ARCS = {
     "delay": ("rising_edge", False, ("cell_rise", "cell_fall"), max),
     "min_delay": ("rising_edge", True, ("cell_rise", "cell_fall"), min),
 }
+# timing groups of a view that are no port arc: the clock pins' own limits and tree delays
+NOT_PORT_ARCS = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")
+ARC_LIMIT_PS = 0.5
+VIEW_LOAD_FF = 10.0
 
 
 def view_arc(pins, port, arc, load):
@@ -257,67 +261,318 @@ def view_arc(pins, port, arc, load):
             continue
         values = [table_value(group["tables"][name], point) for name in names if name in group["tables"]]
         if values:
-            return worse(values)
-    return None
+            return worse(values), group["related"]
+    return None, None
+
+
+def view_port_arcs(pins, path):
+    """Every port arc of a view as (port, arc), failing on a timing group that is neither a port arc nor a
+    clock pin's own group."""
+    found = set()
+    for port, groups in pins.items():
+        for group in groups:
+            if group["type"] in NOT_PORT_ARCS:
+                continue
+            for arc, (kind, early, _, _) in VIEW_ARCS.items():
+                if group["type"] == kind and group["early"] == early:
+                    found.add((port, arc))
+                    break
+            else:
+                fail(f"{path}: pin {port} has a timing group of type {group['type']} that the check does not read")
+    return found
+
+
+def port_group(port):
+    """Port groups of the interface."""
+    if port.startswith("vertex_"):
+        return "vertex"
+    if port.startswith("union_"):
+        return "union"
+    if port.startswith("cfg_"):
+        return "register port"
+    if port.startswith("scan_"):
+        return "scan"
+    return "reset" if port == "rst_n" else "other"
+
+
+GROUP_ORDER = ("vertex", "union", "register port", "scan", "reset", "other")
+
+
+def sdc_derates(path):
+    """The late and early derates of cells and nets that the constraints set for the whole design."""
+    derates = {}
+    for line in need(path).read_text().splitlines():
+        found = re.match(r"\s*set_timing_derate\s+-(late|early)\s+([\d.]+)\s+-(cell_delay|net_delay)\s*$", line)
+        if found:
+            derates[(found.group(1), found.group(3))] = float(found.group(2))
+    for side in ("late", "early"):
+        cell, net = derates.get((side, "cell_delay")), derates.get((side, "net_delay"))
+        if cell is None or net is None:
+            fail(f"{path}: no {side} derate of the whole design for both cells and nets")
+        if cell != net:
+            fail(f"{path}: the {side} derates of cells ({cell}) and nets ({net}) differ, which one factor a table cannot hold")
+    return derates[("late", "cell_delay")], derates[("early", "cell_delay")]
+
+
+def derate_share(arc, fact, late, early):
+    """How far the derates move the flat figure, in ps: the most by which a view may be pessimistic."""
+    arrival, target = fact["arrival"], fact["target_delay"]
+    if arc == "delay":
+        return arrival - arrival / late
+    if arc == "min_delay":
+        return arrival / early - arrival
+    if arc == "setup":
+        return (arrival - arrival / late) + (target / early - target)
+    return (arrival / early - arrival) + (target - target / late)
+
+
+def read_arc_facts(path):
+    facts = {}
+    for line in need(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "none" and len(fields) == 4:
+            facts[(fields[2], fields[1])] = {"clock": fields[3], "path": False}
+        elif fields[0] == "path" and len(fields) == 11:
+            facts[(fields[2], fields[1])] = {
+                "clock": fields[3], "path": True, "start": fields[4], "end": fields[5], "value": float(fields[6]),
+                "arrival": float(fields[7]), "target_delay": float(fields[8]), "memory": fields[9] == "1",
+                "kind": fields[10]}
+        else:
+            fail(f"{path}: unparsed line: {line[:80]}")
+    if not facts:
+        fail(f"{path}: no port timed")
+    return facts
 
 
 def arcs(args):
+    """Every port arc of every view against the flat timing of the same path."""
+    late, early = sdc_derates(args.sdc)
     rows = []
+    faults = []
     for spec in args.corner:
-        corner, liberty, facts = spec.split(":")
+        corner, liberty, facts_path = spec.split(":")
         pins = liberty_view(liberty)
-        load = 10.0
-        paths = {}
-        for line in need(facts).read_text().splitlines():
-            fields = line.split("\t")
-            if fields[0] == "missing":
-                fail(f"{facts}: no path for {fields[1]} at {fields[2]}")
-            if fields[0] == "path":
-                arc, port, side, start, end, slack, arrival = fields[1:8]
-                paths[(arc, port)] = (start, end, float(slack), float(arrival))
-        for (arc, port), (start, end, slack, arrival) in paths.items():
-            clock_period = 20000.0 if port.startswith("cfg_") else 869.5
-            if arc == "setup":
-                netlist = clock_period - slack
-            elif arc == "hold":
-                netlist = -slack
-            else:
-                netlist = arrival
-            view = view_arc(pins, port, arc, load)
-            through = end if arc in ("setup", "hold") else start
-            rows.append((corner, port, arc, through, view, netlist))
+        facts = read_arc_facts(facts_path)
+        in_view = view_port_arcs(pins, liberty)
+        ports = {port for port, _ in facts}
+        for port, arc in sorted(in_view):
+            if port not in ports:
+                faults.append(f"{corner} {port} {arc}: the view has a port that the netlist does not")
+        for (port, arc), fact in sorted(facts.items()):
+            view, related = view_arc(pins, port, arc, VIEW_LOAD_FF)
+            row = {"corner": corner, "port": port, "arc": arc, "group": port_group(port), "view": view,
+                   "flat": fact.get("value"), "fact": fact}
+            rows.append(row)
+            if not fact["path"]:
+                if view is not None:
+                    row["note"] = "view only"
+                continue
+            if view is None:
+                faults.append(f"{corner} {port} {arc}: the netlist times a path that the view has no arc for")
+                row["note"] = "missing"
+                continue
+            if related != fact["clock"]:
+                faults.append(f"{corner} {port} {arc}: the view relates it to {related}, the interface to {fact['clock']}")
+            difference = view - fact["value"]
+            row["optimism"] = -difference if arc in ("delay", "setup", "hold") else difference
+            row["share"] = derate_share(arc, fact, late, early)
+            if row["optimism"] > ARC_LIMIT_PS:
+                faults.append(f"{corner} {port} {arc}: view {view:.1f} ps against flat {fact['value']:.1f} ps, "
+                              f"{row['optimism']:.1f} ps optimistic")
+            elif -row["optimism"] > row["share"] + ARC_LIMIT_PS:
+                faults.append(f"{corner} {port} {arc}: view {view:.1f} ps against flat {fact['value']:.1f} ps, "
+                              f"{-row['optimism']:.1f} ps pessimistic, more than the derates' {row['share']:.1f} ps")
     if not rows:
         fail("no arcs")
+
     typical = " and ".join(args.typical_only.split())
-    lines = ["port arcs of each timing view against the netlist with sign-off's parasitics, in ps, with the",
-             "func derates; inputs at zero slew, outputs into 10 fF",
-             f"the {typical} memories have a typical view only, so each view's arcs through a memory",
-             "are estimates at every corner; none of the arcs below passes through one",
+    memory_rows = [row for row in rows if row["fact"].get("memory")]
+    lines = ["every port arc of each timing view against the flat timing of the same path: the hand-off netlist with",
+             "sign-off's parasitics and the func constraints (derates, exceptions, case analysis), inputs at zero",
+             f"slew from the clock port's edge, outputs into {VIEW_LOAD_FF:g} fF, no external delay or uncertainty; in ps",
+             f"optimism is how far the view is kinder than the flat figure (limit {ARC_LIMIT_PS} ps); a view may be",
+             "pessimistic by at most the share that the derates move the flat figure",
+             f"the {typical} memories have a typical view only, so arcs through a memory are estimates at every corner;",
+             f"{len(memory_rows)} of the {len(rows)} port paths pass through one",
              ""]
-    header = f"{'corner':6} {'port':16} {'arc':9} {'view':>8} {'netlist':>8} {'difference':>10}  register"
-    lines.append(header)
-    missing = False
-    for corner, port, arc, through, view, netlist in rows:
-        if view is None:
-            missing = True
-            lines.append(f"{corner:6} {port:16} {arc:9} {'none':>8} {netlist:8.1f} {'':>10}  {through}")
-        else:
-            lines.append(f"{corner:6} {port:16} {arc:9} {view:8.1f} {netlist:8.1f} {view - netlist:+10.1f}  {through}")
+    lines.append(f"{'corner':6} {'port':18} {'arc':9} {'view':>8} {'flat':>8} {'optimism':>9} {'share':>6}  path")
+    for row in rows:
+        fact = row["fact"]
+        view = "none" if row["view"] is None else f"{row['view']:.1f}"
+        flat = "none" if row["flat"] is None else f"{row['flat']:.1f}"
+        optimism = f"{row['optimism']:+.1f}" if "optimism" in row else row.get("note", "")
+        share = f"{row['share']:.1f}" if "share" in row else ""
+        through = f"{fact.get('start', '')} -> {fact.get('end', '')}" if fact["path"] else ""
+        if fact.get("memory"):
+            through += " (memory)"
+        lines.append(f"{row['corner']:6} {row['port']:18} {row['arc']:9} {view:>8} {flat:>8} {optimism:>9} {share:>6}  {through}")
+
+    # worst optimism and largest pessimism per port group and corner
+    summary = []
+    for corner in [spec.split(":")[0] for spec in args.corner]:
+        for group in GROUP_ORDER:
+            compared = [row for row in rows if row["corner"] == corner and row["group"] == group and "optimism" in row]
+            if not compared:
+                continue
+            worst = max(compared, key=lambda row: row["optimism"])
+            kindest = min(compared, key=lambda row: row["optimism"])
+            summary.append((corner, group, len(compared), worst, kindest))
+    lines.append("")
+    lines.append(f"{'corner':6} {'group':14} {'arcs':>5} {'worst optimism':>15}  {'arc':28} {'largest pessimism':>18}  {'arc':28} {'share':>6}")
+    for corner, group, count, worst, kindest in summary:
+        lines.append(f"{corner:6} {group:14} {count:5d} {worst['optimism']:+15.1f}  {worst['port'] + ' ' + worst['arc']:28} "
+                     f"{max(-kindest['optimism'], 0.0):18.1f}  {kindest['port'] + ' ' + kindest['arc']:28} {kindest['share']:6.1f}")
+    lines.append("")
+    for fault in faults:
+        lines.append(f"FAULT {fault}")
+    lines.append(f"port arcs: {len([row for row in rows if 'optimism' in row])} compared, "
+                 f"{len([row for row in rows if row.get('note') == 'view only'])} in a view with no flat path, "
+                 f"{len([row for row in rows if not row['fact']['path'] and row['view'] is None])} with neither, "
+                 f"{len(faults)} faults: {'FAILED' if faults else 'passed'}")
     Path(args.out).write_text("\n".join(lines) + "\n")
 
-    width = max(len(port) for _, port, *_ in rows) + 4
-    rule = f"{'=' * 6}  {'=' * width}  {'=' * 9}  {'=' * 9}  {'=' * 9}  {'=' * 10}"
-    table = [rule, f"{'Corner':6}  {'Port':{width}}  {'Arc':9}  {'View':>9}  {'Netlist':>9}  {'Difference':>10}", rule]
-    for corner, port, arc, through, view, netlist in rows:
-        shown = f"``{port}``"
-        view_text = "none" if view is None else f"{view:.1f}"
-        difference = "" if view is None else f"{view - netlist:+.1f}"
-        table.append(f"{corner:6}  {shown:{width}}  {arc:9}  {view_text:>9}  {netlist:9.1f}  {difference:>10}")
+    rule = f"{'=' * 6}  {'=' * 13}  {'=' * 4}  {'=' * 9}  {'=' * 30}  {'=' * 10}  {'=' * 30}  {'=' * 6}"
+    table = [rule, f"{'Corner':6}  {'Port group':13}  {'Arcs':4}  {'Optimism':>9}  {'Worst arc':30}  {'Pessimism':>10}  "
+             f"{'Most pessimistic arc':30}  {'Share':>6}", rule]
+    for corner, group, count, worst, kindest in summary:
+        table.append(f"{corner:6}  {group:13}  {count:4d}  {worst['optimism']:+9.1f}  {'``' + worst['port'] + '`` ' + worst['arc']:30}  "
+                     f"{max(-kindest['optimism'], 0.0):10.1f}  {'``' + kindest['port'] + '`` ' + kindest['arc']:30}  {kindest['share']:6.1f}")
     table.append(rule)
     Path(args.table).write_text("\n".join(table) + "\n")
-    print("\n".join(lines))
-    if missing:
-        fail("a view holds no arc for a port that the netlist times")
+    print("\n".join(lines[-(len(summary) + len(faults) + 3):]))
+    if faults:
+        fail(f"{len(faults)} port arcs of the views are off, see {args.out}")
+
+
+def timing_spans(text):
+    """Spans of the values of every table of every pin's timing groups, with what the group is."""
+    spans = []
+    for found in re.finditer(r"\bpin\s*\(\s*\"?([^\)\"]+)\"?\s*\)\s*\{", text):
+        body_start = found.end()
+        body = group_body(text, body_start)
+        direction = re.search(r"direction\s*:\s*(\w+)\s*;", body)
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            block_start = timing.end()
+            block = group_body(body, block_start)
+            kind = re.search(r"timing_type\s*:\s*\"?([^;\"]+)\"?\s*;", block)
+            for table in re.finditer(r"\b(\w+)\s*\(\s*\w+\s*\)\s*\{", block):
+                inner_start = table.end()
+                inner = group_body(block, inner_start)
+                values = re.search(r"values\s*\(([^;]*)\)\s*;", inner)
+                if not values:
+                    continue
+                offset = body_start + block_start + inner_start
+                spans.append({"pin": found.group(1).strip(), "direction": direction.group(1) if direction else "",
+                              "type": kind.group(1).strip() if kind else "", "early": "sdf_cond" in block,
+                              "table": table.group(1), "start": offset + values.start(1), "end": offset + values.end(1)})
+    return spans
+
+
+def derate(args):
+    """A timing view with the constraints' derates in its output arcs, anchored to the flat timing, and the
+    resets' setup as the constraints hold it.
+
+    The view's writer takes the clock-to-output delays without the session's derates (its setup and hold
+    constraints hold them), so a chip that timed the block from the view would see its outputs early for
+    setup and late for hold. Each delay table of an output's late arc is scaled by the late derate, and
+    that of its early arc (the group with an sdf_cond) by the early derate, which the constraints set alike
+    for cells and nets; the scaling gives the load and slew dependence the derate's share. The writer also
+    leaves part of the output net out of its arcs: after the derate, the late arcs of the union outputs
+    still read up to 4.6 ps short at SS (union_data[20]), more than their port wire explains. Each table is
+    therefore shifted so that the arc equals the flat arrival of the view session at the constraints' load
+    and zero clock slew, the point at which the chip and the check read it.
+
+    The writer also takes an input that the constraints bound by a max delay ignoring clock latency as a
+    setup check at its register, and so credits the clock tree's insertion delay to the port. The view
+    session writes the figure that the constraints hold for each such input (the delay from the port plus
+    the register's setup time, with the derates), and the setup tables of that pin are shifted so that the
+    view gives that figure at zero slew; a view already above it is left as it is.
+    """
+    late, early = sdc_derates(args.sdc)
+    text = need(args.input).read_text()
+    spans = timing_spans(text)
+    scaled_spans = [span for span in spans if span["direction"] == "output"
+                    and span["type"] in ("rising_edge", "falling_edge") and span["table"] in ("cell_rise", "cell_fall")]
+    if not scaled_spans:
+        fail(f"{args.input}: no output delay table")
+    anchors = {}
+    for line in need(args.port_arrivals).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 3:
+            fail(f"{args.port_arrivals}: unparsed line: {line[:80]}")
+        anchors[fields[0]] = {"delay": None if fields[1] == "none" else float(fields[1]),
+                              "min_delay": None if fields[2] == "none" else float(fields[2])}
+    outputs = {span["pin"] for span in scaled_spans}
+    if outputs - set(anchors):
+        fail(f"{args.port_arrivals}: no arrival for {', '.join(sorted(outputs - set(anchors))[:5])}")
+    pins = liberty_view(args.input)
+    anchor_shift = {}
+    for port in outputs:
+        for arc, factor in (("delay", late), ("min_delay", early)):
+            view, _ = view_arc(pins, port, arc, VIEW_LOAD_FF)
+            flat = anchors[port][arc]
+            if view is None or flat is None:
+                fail(f"{args.input}: {port} has no {arc} arc in the view or no path in the session")
+            anchor_shift[(port, arc)] = flat - view * factor
+    figures = {}
+    for line in need(args.path_delays).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 3:
+            fail(f"{args.path_delays}: unparsed line: {line[:80]}")
+        figures[fields[0]] = float(fields[1])
+    shifts = {}
+    for port, figure in figures.items():
+        view, _ = view_arc(pins, port, "setup", VIEW_LOAD_FF)
+        if view is None:
+            fail(f"{args.input}: no setup arc on {port}, which the constraints bound by a max delay")
+        shifts[port] = max(figure - view, 0.0)
+    changes = [(span, lambda value, span=span: value * early + anchor_shift[(span["pin"], "min_delay")] if span["early"]
+                else value * late + anchor_shift[(span["pin"], "delay")]) for span in scaled_spans]
+    for span in spans:
+        if span["pin"] in shifts and span["type"] == "setup_rising" and span["table"] in ("rise_constraint", "fall_constraint"):
+            changes.append((span, lambda value, shift=shifts[span["pin"]]: value + shift))
+    changes.sort(key=lambda change: change[0]["start"])
+    pieces = []
+    at = 0
+    for span, change in changes:
+        pieces.append(text[at:span["start"]])
+        pieces.append(re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                             lambda number: f"{change(float(number.group(0))):.2f}", text[span["start"]:span["end"]]))
+        at = span["end"]
+    pieces.append(text[at:])
+    written = "".join(pieces)
+    note = (f"  /* Output delays scaled by the func constraints' derates, late {late:g} and early {early:g} (the groups\n"
+            f"     with an sdf_cond), and shifted to the flat arrival at {VIEW_LOAD_FF:g} fF and zero slew; the setup of {', '.join(sorted(shifts)) or 'no input'} raised to the delay from the\n"
+            f"     port that its max delay bounds; by scripts/handoff.py derate. */\n")
+    written, count = re.subn(r"(library\s*\([^)]*\)\s*\{\n)", lambda found: found.group(1) + note, written, count=1)
+    if count != 1:
+        fail(f"{args.input}: no library group")
+    Path(args.output).write_text(written)
+    print(f"derate: {len(scaled_spans)} output delay tables of {args.input} scaled, late {late:g}, early {early:g}; "
+          + ", ".join(f"{port} setup +{shift:.1f} ps" for port, shift in sorted(shifts.items())))
+
+
+def excerpt(args):
+    """A timing view cut down to a few pins, and the flat facts of those pins, for a failing case that runs
+    without a layout."""
+    text = need(args.lib).read_text()
+    first = re.search(r"\n\s*pin\s*\(", text)
+    if not first:
+        fail(f"{args.lib}: no pin")
+    kept = []
+    for found in re.finditer(r"\bpin\s*\(\s*\"?([^\)\"]+)\"?\s*\)\s*\{", text):
+        if found.group(1).strip() in args.ports:
+            end = found.end() + len(group_body(text, found.end())) + 1
+            kept.append("    " + text[found.start():end])
+    if len(kept) != len(args.ports):
+        fail(f"{args.lib}: not every port of {' '.join(args.ports)} is a pin of the view")
+    # the writer's own header comment names the tool, which the project's files outside tools/ do not
+    header = re.sub(r"^/\*\s*generated-by:[^\n]*\*/\n", "", text[:first.start()])
+    lines = [line for line in need(args.facts).read_text().splitlines() if line.split("\t")[2] in args.ports]
+    note = (f"/* generated by scripts/handoff.py excerpt from {Path(args.lib).name} of the layout of commit "
+            f"{args.commit}: the pins {' '.join(args.ports)} alone */\n")
+    Path(args.out_lib).write_text(note + header + "\n" + "\n".join(kept) + "\n  }\n}\n")
+    Path(args.out_facts).write_text("\n".join(lines) + "\n")
 
 
 def settings(config):
@@ -393,7 +648,8 @@ def assemble(args):
     for corner in args.corners:
         files.append((f"torun_pbe_{corner}.lib", work / "views" / f"torun_pbe_{corner}.lib",
                       f"timing view at {corner}, from a session that holds {corner} alone, without input driving cells; "
-                      "the memories have a typical view only, so an arc through a memory is an estimate",
+                      "output arcs with the func derates and anchored to the flat arrival, reset setup as its max delay "
+                      "holds it; the memories have a typical view only, so an arc through a memory is an estimate",
                       session))
     for mode in args.modes:
         for corner in args.corners:
@@ -408,8 +664,10 @@ def assemble(args):
         ("rc/rc_fit.csv.gz", Path("flow/rc_fit.csv.gz"), "nets that the R and C are fitted to", f"commit {args.commit}"),
         ("rc/correlation.txt", Path(args.correlation), "wire-delay error and each stage's slack against sign-off",
          f"make rc-correlation on {signoff}"),
-        ("arcs.txt", work / "arcs.txt", "port arcs of the timing views against the netlist", session),
-        ("arcs.rst", work / "arcs.rst", "the same port arcs as a table for the integration notes", session),
+        ("arcs.txt", work / "arcs.txt", "every port arc of the timing views against the flat timing of the same path",
+         session),
+        ("arcs.rst", work / "arcs.rst", "worst optimism and largest pessimism of the port arcs by port group and corner",
+         session),
     ]
     for name, source, contents, origin in files:
         target = out / name
@@ -449,9 +707,26 @@ def main():
 
     command = commands.add_parser("arcs")
     command.add_argument("--corner", action="append", required=True, help="CORNER:LIBERTY:FACTS")
+    command.add_argument("--sdc", required=True, help="the constraints whose derates the views hold")
     command.add_argument("--typical-only", default="")
     command.add_argument("--out", required=True)
     command.add_argument("--table", required=True)
+
+    command = commands.add_parser("derate")
+    command.add_argument("--sdc", required=True, help="the constraints whose derates go into the view")
+    command.add_argument("--input", required=True, help="the view as written")
+    command.add_argument("--path-delays", required=True, help="the view session's figures of the inputs that a max delay bounds")
+    command.add_argument("--port-arrivals", required=True,
+                         help="the view session's flat late and early arrival of each output at the constraints' load")
+    command.add_argument("--output", required=True)
+
+    command = commands.add_parser("excerpt")
+    command.add_argument("--lib", required=True)
+    command.add_argument("--facts", required=True)
+    command.add_argument("--ports", nargs="+", required=True)
+    command.add_argument("--commit", required=True)
+    command.add_argument("--out-lib", required=True)
+    command.add_argument("--out-facts", required=True)
 
     command = commands.add_parser("assemble")
     for option in ("--out", "--work", "--final", "--signoff", "--kit", "--config", "--correlation", "--commit"):
@@ -460,7 +735,8 @@ def main():
     command.add_argument("--corners", nargs="+", required=True)
 
     args = parser.parse_args()
-    status = {"inputs": inputs, "sdc": sdc, "judge": judge, "arcs": arcs, "assemble": assemble}[args.command](args)
+    status = {"inputs": inputs, "sdc": sdc, "judge": judge, "arcs": arcs, "derate": derate, "excerpt": excerpt,
+              "assemble": assemble}[args.command](args)
     sys.exit(status or 0)
 
 

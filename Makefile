@@ -277,6 +277,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include tests/formal/formal.mk
 
 # the README's picture, the placed cells of the final DEF coloured by unit, without wires
 .PHONY: picture

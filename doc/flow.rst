@@ -215,3 +215,8 @@ fill          ``FILL_CELLS``                                from ``kit.mk``     
 ============  ============================================  ========================  =============================================================================================
 
 The floorplan's channel widths, macro rows, pin sides and grid pitch are derived in the plan (Size, Floorplan, Power), and a new block derives its own the same way. ``make check-floorplan`` holds the placed layout to those targets and needs the new block's values in its configuration.
+
+Timing views
+------------
+
+The layout tool writes each corner's Liberty view of the block in a session of its own (``flow/views.tcl``). Its output arcs leave out the constraints' derates and part of the output net, and it takes an input that the constraints bound by a max delay ignoring clock latency as a setup check at its register. ``scripts/handoff.py derate`` therefore scales each output's late and early delay tables by the late and early derates that the constraints set alike for cells and nets, shifts them to the flat arrival that the view session writes beside the view at the constraints' output load and zero clock slew, and raises such an input's setup to the figure that its max delay holds. ``make handoff-check`` then holds every port arc to the flat timing of the hand-off netlist, and fails on an optimistic arc. A new block keeps both steps: the derates and the flat figures are read, not set, so they follow its own constraints.

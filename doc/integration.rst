@@ -8,7 +8,7 @@ The figures below come from the layout of commit 937ae9c and its whole sign-off 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of the routed block into ``build/handoff``, with a manifest that names each file and its checksum. ``make handoff-check`` reads the Liberty views, netlist, SPEF and SDC back in a plain STA session and compares the port arcs with sign-off's timing of the block, which must agree within 2 ps.
+``make handoff`` gathers the views of the routed block into ``build/handoff``, with a manifest that names each file and its checksum. ``make handoff-check`` reads the Liberty views, netlist, SPEF and SDC back in plain STA sessions, holds every port arc of the Liberty views to the flat timing of the same path (Port arcs below), and holds the setup and hold of the netlist, SPEF and SDC to sign-off within 2 ps.
 
 =====================  ====================================================================  ==========================================================
 View                   Content                                                               Use at the chip
@@ -33,35 +33,55 @@ The chip can time the block flat from the netlist and SPEF with the hand-off SDC
 Port arcs
 ~~~~~~~~~
 
-The table compares a few port arcs of each Liberty view with the same paths timed on the hand-off netlist and SPEF with the ``func`` derates, inputs at zero slew and outputs into 10 fF (``build/handoff/arcs.txt``). None of these arcs passes through a memory.
+Every port arc of each Liberty view is bounded by the flat timing of the same path. ``make handoff-check`` times every port of the hand-off netlist on sign-off's parasitics of the corner with the ``func`` constraints (their derates, exceptions and case analysis), each port from the edge of its clock at the clock port with no external delay or uncertainty, inputs at zero slew and outputs into 10 fF, and compares each arc of the view at the same point (``build/handoff/arcs.txt`` lists every arc). It fails on an arc that is optimistic by more than 0.5 ps (an output's delay below the flat figure or its minimum delay above it, an input's setup or hold below it), on an arc that is pessimistic by more than the share by which the derates move the flat figure, and on a path that the netlist times and the view has no arc for. The ports without an arc, the 72 reserved bits of ``vertex_data`` (bits 61:26 of each vertex slot), ``cfg_addr[1:0]`` of the word-aligned register address and ``scan_en``, held at 0 in the ``func`` mode, have no timed path in either. ``make handoff-arcs-fails`` shows the check failing on the views as the model writer gives them, which release 1.0 handed off.
 
-======  ==================  =========  =========  =========  ==========
-Corner  Port                Arc             View    Netlist  Difference
-======  ==================  =========  =========  =========  ==========
-SS      ``vertex_data[0]``  setup          -84.3      -84.7        +0.4
-SS      ``vertex_data[0]``  hold           197.4      194.1        +3.3
-SS      ``union_data[0]``   delay          428.3      450.7       -22.4
-SS      ``union_data[0]``   min_delay      404.6      385.2       +19.4
-SS      ``cfg_wdata[0]``    setup           76.6       76.6        -0.0
-SS      ``cfg_wdata[0]``    hold           -33.7      -33.9        +0.2
-SS      ``cfg_rdata[0]``    delay          154.3      162.6        -8.2
-TT      ``vertex_data[0]``  setup          -78.7      -78.9        +0.2
-TT      ``vertex_data[0]``  hold           160.8      158.4        +2.4
-TT      ``union_data[0]``   delay          313.1      329.0       -16.0
-TT      ``union_data[0]``   min_delay      299.7      285.3       +14.4
-TT      ``cfg_wdata[0]``    setup           49.6       49.6        +0.0
-TT      ``cfg_wdata[0]``    hold           -21.0      -21.1        +0.2
-TT      ``cfg_rdata[0]``    delay          107.4      113.1        -5.7
-FF      ``vertex_data[0]``  setup          -71.0      -71.2        +0.2
-FF      ``vertex_data[0]``  hold           136.7      135.3        +1.4
-FF      ``union_data[0]``   delay          246.7      259.3       -12.5
-FF      ``union_data[0]``   min_delay      238.2      226.9       +11.3
-FF      ``cfg_wdata[0]``    setup           37.4       37.4        +0.0
-FF      ``cfg_wdata[0]``    hold           -12.0      -12.1        +0.1
-FF      ``cfg_rdata[0]``    delay           80.9       85.1        -4.2
-======  ==================  =========  =========  =========  ==========
+The writer gives the clock-to-output arcs without the constraints' derates, leaves part of the output net out of them (after the derate alone, the late arcs of the union outputs still read up to 4.6 ps short at SS), and takes the resets, which the constraints bound by a max delay that ignores clock latency, as setup checks at their synchronizers, crediting the clock tree's insertion delay to the port. The flow therefore scales each output's late delay tables by the late derate (1.05) and its early ones by the early derate (0.95), which the constraints set alike for cells and nets, then shifts each table so that the arc equals the flat arrival of the view session at 10 fF and zero clock slew, and raises the setup of ``rst_n`` and ``cfg_rst_n`` to the delay from the port that their max delay holds (``scripts/handoff.py derate``, with the reason in its text; the written view stays beside the corrected one as ``.lib.written``). The input setup and hold arcs are the writer's own. No port path passes through a memory.
 
-The input arcs agree within 3.3 ps. The clock-to-output arcs of the views are written without the 5% on-chip variation, so they read up to 22.4 ps early for setup and up to 19.4 ps late for hold at SS against the netlist. A chip that times the block from its Liberty views must derate the block's output arcs by 5% in the same sense, or time the block flat.
+Worst optimism and largest pessimism by port group and corner, hand-off set of release 1.0.1 (positive optimism is a view kinder than the flat figure; the share is the most by which the derates move that arc):
+
+======  =============  ====  =========  ==============================  ==========  ==============================  ======
+Corner  Port group     Arcs   Optimism  Worst arc                        Pessimism  Most pessimistic arc             Share
+======  =============  ====  =========  ==============================  ==========  ==============================  ======
+SS      vertex          116       +0.1  ``vertex_ready`` delay                10.6  ``vertex_data[63]`` hold          20.3
+SS      union           260       +0.1  ``union_data[90]`` min_delay           0.6  ``union_ready`` hold              19.0
+SS      register port   155       +0.0  ``cfg_rdata[0]`` min_delay             0.5  ``cfg_req`` hold                   4.0
+SS      scan             64       +0.2  ``scan_out[4]`` min_delay              0.2  ``scan_out[9]`` delay             22.1
+SS      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.5
+TT      vertex          116       +0.2  ``vertex_ready`` delay                 8.3  ``vertex_data[63]`` hold          15.6
+TT      union           260       +0.1  ``union_data[8]`` min_delay            0.8  ``union_ready`` hold              14.3
+TT      register port   155       +0.0  ``cfg_rdata[2]`` min_delay             0.4  ``cfg_req`` hold                   2.9
+TT      scan             64       +0.1  ``scan_out[4]`` min_delay              0.1  ``scan_out[4]`` delay             16.9
+TT      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.1
+FF      vertex          116       +0.0  ``vertex_valid`` hold                  6.4  ``vertex_data[63]`` hold          12.4
+FF      union           260       +0.0  ``union_data[90]`` min_delay           0.0  ``union_ready`` setup             16.2
+FF      register port   155       +0.0  ``cfg_rdata[13]`` min_delay            0.2  ``cfg_req`` hold                   2.3
+FF      scan             64       +0.1  ``scan_out[10]`` min_delay             0.1  ``scan_out[10]`` delay            13.6
+FF      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
+======  =============  ====  =========  ==============================  ==========  ==============================  ======
+
+The same for the views as written, as release 1.0 handed them off:
+
+======  =============  ====  =========  ==============================  ==========  ==============================  ======
+Corner  Port group     Arcs   Optimism  Worst arc                        Pessimism  Most pessimistic arc             Share
+======  =============  ====  =========  ==============================  ==========  ==============================  ======
+SS      vertex          116      +29.0  ``vertex_ready`` delay                10.6  ``vertex_data[63]`` hold          20.3
+SS      union           260      +33.3  ``union_data[73]`` delay               0.6  ``union_ready`` hold              19.0
+SS      register port   155      +23.0  ``cfg_rst_n`` setup                    0.5  ``cfg_req`` hold                   4.0
+SS      scan             64      +43.0  ``scan_out[6]`` delay                  1.4  ``scan_out[15]`` min_delay         9.4
+SS      reset             1     +257.7  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.5
+TT      vertex          116      +20.9  ``vertex_ready`` delay                 8.3  ``vertex_data[63]`` hold          15.6
+TT      union           260      +23.4  ``union_data[9]`` delay                0.8  ``union_ready`` hold              14.3
+TT      register port   155      +17.8  ``cfg_rst_n`` setup                    0.4  ``cfg_req`` hold                   2.9
+TT      scan             64      +31.3  ``scan_out[7]`` delay                  1.9  ``scan_out[15]`` min_delay         6.7
+TT      reset             1     +195.5  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.1
+FF      vertex          116      +16.2  ``vertex_ready`` delay                 6.4  ``vertex_data[63]`` hold          12.4
+FF      union           260      +17.9  ``union_data[73]`` delay               0.0  ``union_ready`` setup             16.2
+FF      register port   155      +14.9  ``cfg_rst_n`` setup                    0.2  ``cfg_req`` hold                   2.3
+FF      scan             64      +25.6  ``scan_out[9]`` delay                  2.2  ``scan_out[15]`` min_delay         5.2
+FF      reset             1     +159.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
+======  =============  ====  =========  ==============================  ==========  ==============================  ======
+
+The largest pessimism left is 10.6 ps, on the hold of ``vertex_data[63]`` at SS, within that arc's 20.3 ps share: the input arcs keep the derates of both the data and the clock path, as the flat figure does. A chip that times the block from its Liberty views times it no more kindly than the flat netlist with SPEF does, at the point where the check reads the arcs; at other loads and slews the tables keep the writer's shape with the derate's share.
 
 Clocks
 ------

@@ -315,21 +315,21 @@ sweep                    an edge that ends on the boundary emits exactly one clo
 elaboration              ``LANES`` is 8 or 4
 =======================  ===========================================================================================================
 
-The sign-off command's mutant draw is caught at 26 of 30 over all modules and 15 of 20 in control logic (whole sign-off run of commit 3be263a). The survivors are listed with the reason no test at the ports reaches them:
+The sign-off command's mutant draw is caught at 26 of 30 over all modules and 15 of 20 in control logic (whole sign-off run of commit 3be263a, and again on the layout of commit 937ae9c rebuilt from commit 24d5012). The survivors are listed with the reason no test at the ports reaches them. Four of them rested on random runs of a harness that was not committed; ``make mutant-proofs`` (``tests/formal/mutants.py``, not in continuous integration, about two minutes) now compares each of the four with the unchanged module at the module's ports from reset, both modules starting from the same free register values, and gives a proof or a trace of the difference. One is proved equal. Three differ at their module's ports; for these the reason the difference does not reach the block's ports is reasoning over the RTL, not a proof, and no directed case was added, because no input sequence at the block's ports was found that shows them. ``make mutant-proofs-fails`` shows the proof refusing a false claim (``head_present_q`` stuck at 0, claimed equal). The text changes that the script applies reproduce the sign-off command's mutants as its mutated netlist gives them.
 
-==============================================================  ===========================================================================================================
-Survivor                                                        Reason
-==============================================================  ===========================================================================================================
-``slot_end_q`` of the sweep control without its reset           every read of it is qualified by ``slot_valid_q``, which keeps its reset
-lane 1 clock gate held closed during reset                      the lane's stale crossing bound reaches only a tile's first pass, which merges one edge and never steps
-lane 3 solver far bound raised from 1024 to 1152                every lane gives at most 1024, so the minimum across the lanes is unchanged
-bit 6 inverted in lane 2's zero test of the winding count       the count entering a chunk is even and three records are added, so it is odd there and never 0 or 64
-``head_present_q`` of the insertion sorter stuck at 1           no difference at any port in 192 side-by-side runs against the unchanged RTL (every case, resets and back-pressure, in a scratch harness that is not committed)
-``SWEEP_CYCLES`` bit 22 stuck at 0                              needs about 4.2 million sweep cycles, far beyond the 40 seconds the runs may take
-``tile_sorted`` inverted in the edge table's pending count      no difference seen at any port in the same 192 runs
-sweep control input buffer always loading                       no difference seen at any port in the same 192 runs
-residue select of the sweep control without its reset           no difference seen at any port in the same 192 runs
-==============================================================  ===========================================================================================================
+==========================================================  ==============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+Survivor                                                    Reason
+==========================================================  ==============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+``slot_end_q`` of the sweep control without its reset       every read of it is qualified by ``slot_valid_q``, which keeps its reset (by reasoning)
+lane 1 clock gate held closed during reset                  the lane's stale crossing bound reaches only a tile's first pass, which merges one edge and never steps (by reasoning)
+lane 3 solver far bound raised from 1024 to 1152            every lane gives at most 1024, so the minimum across the lanes is unchanged (by reasoning)
+bit 6 inverted in lane 2's zero test of the winding count   the count entering a chunk is even and three records are added, so it is odd there and never 0 or 64 (by reasoning)
+``head_present_q`` of the insertion sorter stuck at 1       **proved equal** at the module's ports from reset: the lemma that a complete batch always has its head present, proved on the unchanged module without bound (PDR), and one induction step in which every shared register and every output agrees in reset or wherever the lemma holds (``make mutant-proofs``)
+``SWEEP_CYCLES`` bit 22 stuck at 0                          needs about 4.2 million sweep cycles, far beyond the 40 seconds the runs may take
+``tile_sorted`` inverted in the edge table's pending count  **differs** at the edge table's ports: the trace loads a tile of 152 edges and the mutant, which loads the count only while ``tile_sorted`` is low, frees the buffer two cycles later with no edge read. It cannot reach the block's ports, by reasoning: the edge sort changes ``sorted_edges`` only in its idle phase and only after a new tile is loaded, which needs the buffer that the edge table frees with the token read of its active tile, and the edge table copies the waiting count in the cycle after that read, so the count is the same in every cycle from ``tile_sorted`` to the copy
+sweep control input buffer always loading                   **differs** at the sweep control's ports: the mutant writes every popped record into the second buffer slot as well, also while that slot is empty, and a later consume moves it into the first slot, where ``head_active`` shows it with the slot still empty (trace of 7 cycles). It cannot reach the block's ports, by reasoning: an empty slot becomes valid only in the branch that writes the same record into it, so the stray record is overwritten before it is valid, and every reader of the first slot's record that reaches an output (the merge candidate, the next start scanline, the end scanline tree) is qualified by ``buffer_valid_q[0]``
+residue select of the sweep control without its reset       **differs** at the sweep control's ports: with ``advance`` high in reset, the mutant loads ``residue_select`` in the reset cycle (trace of 1 cycle), and ``advance`` is high in reset in the block. It cannot reach the block's ports, by reasoning: the select reaches an output only through the lanes' residue records, which enter the output order only when ``residue_q`` is not 0; ``residue_q`` is reset to 0, and the merge slot that raises it loads the select in the same cycle, so the records are loaded again from the new select before any realignment reads them
+==========================================================  ==============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 The directed stream run also holds ``SWEEP_CYCLES`` to the exact count of the frozen RTL under its seeded back-pressure. That count is the only output at which a miscounted output-queue room shows, because such a fault moves stalls but leaves the records and their order as they were.
 

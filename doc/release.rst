@@ -1,5 +1,16 @@
-Torun-PBE release 1.0
-=====================
+Torun-PBE release 1.0.1
+=======================
+
+Release 1.0.1 corrects the Liberty views of release 1.0, proves or traces four of its mutant survivors, and states the wire-delay error as measured. It hands over the same layout: the RTL, the constraints, the flow settings and the layout are those of 1.0, and the release run must rebuild the DEF of commit 937ae9c byte for byte.
+
+Changes from 1.0
+----------------
+
+- Liberty views: release 1.0's views gave the clock-to-output arcs without the 5% derate and short of part of the output net, and gave the setup of the resets with the clock tree's insertion delay credited to the port. A chip that timed the block from them would pass a ``union_*`` path that fails flat (up to 33.3 ps optimistic at SS on ``union_data[73]``, 43.0 ps on ``scan_out[6]``, 257.7 ps on the setup of ``rst_n``). The views are now corrected from the constraints' derates and the view session's flat figures, and ``make handoff-check`` holds every port arc of every view at SS, TT and FF to the flat timing of the same path: at most 0.2 ps optimistic, and at most 10.6 ps pessimistic, within each arc's derate share (integration notes, Port arcs). ``make handoff-arcs-fails`` shows the check failing on the views written the 1.0 way, and continuous integration runs the same case on an excerpt (``make handoff-arcs-fails-case``).
+- Mutant survivors: ``make mutant-proofs`` compares four survivors with the unchanged module at the module's ports from reset. ``head_present_q`` stuck at 1 is proved equal. The other three differ at their module's ports and are listed with their traces and the reason, by reasoning, that the difference does not reach the block's ports (plan, Verification). The mutant figures are unchanged: 26 of 30 and 15 of 20.
+- Wire-delay error: ``make rc-correlation`` now splits the error by the fanout of the driving net, and the pending row gives the split in place of the earlier "scatter from path to path" (open items below).
+
+Release 1.0 is commit f7a97ef; its notes follow, with the figures that 1.0.1 keeps.
 
 Release 1.0 hands Torun-PBE to chip integration as one hardened block, ``torun_pbe``, with four lanes on ASAP7 at 869.5 ps. Release 1.0 is commit f7a97ef. Its figures are those of the layout of commit 937ae9c and its whole sign-off run, which ended in ``SIGNOFF PASS torun_pbe: 28 passed``. The release run on commit f7a97ef rebuilt the same layout from a clean checkout, byte for byte in the DEF, and passed the release bars (``SIGNOFF PASS torun_pbe: 29 passed``, run record *Release run of 1.0*). An earlier release run on commit 0e8d139 gave the same figures, but its hand-off's margin table gave the synthesis margin as 0 ps where the schedule sets 30 ps; f7a97ef corrects that table and changes nothing else in the build. The block is not signed off at every target of the specification, because three items stand in ``signoff/pending`` (below).
 
@@ -22,10 +33,11 @@ None of these is judged by the sign-off command. Each stands in ``signoff/pendin
 ====================================  ==============================  ==========================================================================
 Item                                  Figure                          Cause
 ====================================  ==============================  ==========================================================================
-wire-delay error of the global-route  12.1% on the mean over the      the estimated trees of nets with 9 to 16 loads reach their loads by longer
-estimate, 1,000 worst setup paths     1,000 worst paths, against 5%   routes than the router draws, and the error moves by 3 points between
-                                      (+9.0% signed)                  layouts of equal settings. Register copies, a wire-length limit and
-                                                                      synthesis in the floorplan left it between 9.3% and 10.2%
+wire-delay error of the global-route  12.1% on the mean over the      in part one-sided: +9.0% signed, and 10.2% about that mean. Nets of 9
+estimate, 1,000 worst setup paths     1,000 worst paths, against 5%   to 16 loads carry 6.8 of the 12.1 points and +4.5 of the +9.0, their
+                                      (+9.0% signed)                  wires read 11.5% long; nets of 5 to 8 loads 2.5 and +1.9 (12.5% long).
+                                                                      Register copies, a wire-length limit and synthesis in the floorplan
+                                                                      left it between 9.3% and 10.2%
 synthesis stage against sign-off      -45.2 ps less its 30 ps         synthesis spends the slack over its aim on area, and placement repair
                                       margin, against 20 ps           builds it back to the placement margin, so the synthesis figure reads
                                                                       the few picoseconds that synthesis leaves
@@ -34,7 +46,7 @@ global-route overflow                 55 gcell edges over the         the read b
                                       first global route              changes tried cleared most edges for 14 to 49 ps of setup slack
 ====================================  ==============================  ==========================================================================
 
-The nine mutants that survive the sign-off draw (26 of 30 and 15 of 20 caught, within the bars) are listed in the plan (Verification) with the reason no test at the ports reaches them. The run records *Synthesis estimate, wire-delay error and electrical margin* and *Overflow at the active-list channel mouths* give the trials behind the open items.
+The nine mutants that survive the sign-off draw (26 of 30 and 15 of 20 caught, within the bars) are listed in the plan (Verification) with a proof, or a trace at their module's ports and the reason no test at the block's ports reaches them. The run records *Synthesis estimate, wire-delay error and electrical margin* and *Overflow at the active-list channel mouths* give the trials behind the open items.
 
 Known limitations
 -----------------
@@ -43,4 +55,3 @@ Known limitations
 - The static drop of 1.94% on VDD and 2.23% on VSS leaves the chip's grid 1.06% and 0.77% of the 3% per rail (integration notes, Layers and supply).
 - The SPEF of every corner comes from one set of extraction rules, and crosstalk is not analysed.
 - Power (177.6 mW on the sustained workload at TT) leaves out glitch power.
-- The clock-to-output arcs of the Liberty views leave out the 5% on-chip variation, and read up to 22.4 ps early for setup at SS against the netlist with SPEF (integration notes, Port arcs).

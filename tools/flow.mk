@@ -7,6 +7,7 @@ EQUIVALENCE := eqcheck
 # floorplan DEF if there is one, and the log
 define run_synthesis
 	LAYER_PARASITICS_FILE=flow/rc.tcl SYNTH_SETUP_MARGIN=$(shell sed -n 's/^export SYNTH_SETUP_MARGIN = //p' flow/config.mk) \
+	    MAX_FANOUT=$(shell sed -n 's/^export MAX_FANOUT = //p' flow/config.mk) \
 	    $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 || (tail -30 $(6); false)
 endef
 

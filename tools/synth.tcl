@@ -39,6 +39,11 @@ link_design torun_pbe
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# The flow's fanout limit on signal nets, the same that repair keeps (flow/limits.tcl): nets of more loads
+# are split into buffer trees here, which the flow keeps, so that the estimate of synthesis and of every
+# stage after it sees the same nets. Clock and reset nets are left to the tree builder.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+
 # layout estimate of this flow
 # The wires take the per-layer values fitted to sign-off's extraction. Port delays count from the registers'
 # mean clock arrival once the tree is built, so the tree's depth must not count against the ports.
@@ -48,7 +53,7 @@ flow_source $::env(LAYER_PARASITICS_FILE)
 # the whole period.
 set period [get_property [get_clocks clk] period]
 set aim [expr {1.0 - $::env(SYNTH_SETUP_MARGIN) / $period}]
-set_layout_estimate -figures [list latency 0 aim $aim]
+set_layout_estimate -figures [list latency 0 aim $aim hand_over 0 pin_trees $::env(MAX_FANOUT)]
 
 synthesize -stages $stages
 report_results

@@ -46,7 +46,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
-export MAX_FANOUT = 16
+export MAX_FANOUT = 8
 # Repair keeps 10% of the slew and capacitance limits in hand, because sign-off's extraction reads some
 # wires heavier than the router's: 288 ps against the cells' 320 ps.
 export MAX_SLEW = 288

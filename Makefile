@@ -171,6 +171,15 @@ rc-fit:
 	    --source "the layout of commit $$(git rev-parse --short HEAD) and its sign-off parasitics" > $(RC_WORK)/fit.txt
 	cat $(RC_WORK)/fit.txt
 
+# the resistance of M2 to M7 scaled to the path wire delay of the correlation table, after make rc-fit and
+# make rc-correlation on the same layout and sign-off run
+.PHONY: rc-path-fit
+rc-path-fit:
+	python3 scripts/rc_path_fit.py --table $(RC_WORK)/correlation.tsv --nets flow/rc_fit.csv.gz --rc flow/rc.tcl \
+	    --out $(RC_WORK)/rc_path.tcl --source "the layout of commit $$(git rev-parse --short HEAD)" > $(RC_WORK)/path_fit.txt
+	cat $(RC_WORK)/path_fit.txt
+	cp $(RC_WORK)/rc_path.tcl flow/rc.tcl
+
 rc-correlation:
 	mkdir -p $(RC_WORK)
 	test -s $(RC_SPEF) || (echo "rc-correlation: no sign-off parasitics in $(RC_SPEF)"; false)

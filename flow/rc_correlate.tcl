@@ -36,7 +36,7 @@ proc wire_delay {pin} {
     expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$delays]] / [llength $delays] * 1e12}
 }
 
-# loads of the net that drives a load pin: cell input pins and top-level output ports
+# loads and name of the net that drives a load pin: cell input pins and top-level output ports
 set ::fanouts [dict create]
 proc net_fanout {pin} {
     if {[$pin is_top_level_port]} {
@@ -45,7 +45,7 @@ proc net_fanout {pin} {
         set net [get_nets -quiet -of_objects $pin]
     }
     if {$net eq ""} {
-        return 0
+        return [list 0 {}]
     }
     set name [get_full_name $net]
     if {![dict exists $::fanouts $name]} {
@@ -53,7 +53,7 @@ proc net_fanout {pin} {
         incr count [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
         dict set ::fanouts $name $count
     }
-    dict get $::fanouts $name
+    list [dict get $::fanouts $name] $name
 }
 
 # Load pins of the worst paths, one path an endpoint. A path lists its pins from the endpoint back to the
@@ -83,11 +83,12 @@ set index 0
 foreach path $paths {
     lassign $path slack endpoint loads
     foreach load $loads {
-        lassign $load part pin estimate fanout
+        lassign $load part pin estimate driving
         if {$estimate eq ""} {
             continue
         }
-        puts $output "arc\t$index\t$slack\t$endpoint\t$part\t[sta::get_full_name $pin]\t$estimate\t[wire_delay $pin]\t$fanout"
+        lassign $driving fanout net
+        puts $output "arc\t$index\t$slack\t$endpoint\t$part\t[sta::get_full_name $pin]\t$estimate\t[wire_delay $pin]\t$fanout\t$net"
     }
     incr index
 }

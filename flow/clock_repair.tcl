@@ -80,6 +80,8 @@ estimate_parasitics -placement
 
 # setup and hold at both corners, with the delay cells freed for hold alone
 unset_dont_use $::env(HOLD_BUFFERS)
+# slack over this stage's margin back to area and power first, then setup and hold repair
+repair_timing -recover_power 100 -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 repair_timing -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement

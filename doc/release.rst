@@ -1,7 +1,7 @@
 Torun-PBE release 1.0.1
 =======================
 
-Release 1.0.1 corrects the Liberty views of release 1.0, proves or traces four of its mutant survivors, and states the wire-delay error as measured. It hands over the same layout: the RTL, the constraints, the flow settings and the layout are those of 1.0, and the release run must rebuild the DEF of commit 937ae9c byte for byte.
+Release 1.0.1 is commit 18ae345 (release run record 09). It corrects the Liberty views of release 1.0, proves or traces four of its mutant survivors, and states the wire-delay error as measured. It hands over the same layout: the RTL, the constraints, the flow settings and the layout are those of 1.0, and the release run must rebuild the DEF of commit 937ae9c byte for byte.
 
 Changes from 1.0
 ----------------

@@ -31,6 +31,7 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 08         0e8d139  4              release run         +49.2     0      +9.2      55        0      78,418   29,040        SIGNOFF PASS, release bars
 08         14ce2bd  4              whole sign-off      +49.2     0      +9.2      55        0      78,418   29,040        same layout, margin table wrong
 08         f7a97ef  4              release run         +49.2     0      +9.2      55        0      78,418   29,040        SIGNOFF PASS, release 1.0
+09         18ae345  4              release run         +49.2     0      +9.2      55        0      78,418   29,040        SIGNOFF PASS, release 1.0.1
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
@@ -48,3 +49,4 @@ Records
    06-channel-overflow
    07-closure
    08-release
+   09-release-1.0.1

@@ -137,40 +137,41 @@ Both targets take the sign-off run from ``RC_SIGNOFF``. ``make rc-fit-fails`` sh
 Correlation
 ~~~~~~~~~~~
 
-``make rc-correlation`` compares the global-route estimate of the final layout with sign-off's SS parasitics of the same layout, in one session. The wire-delay error is the mean, over the 1,000 worst setup paths by the estimate, of the relative error of each path's summed wire delay. The check fails on a missed limit that ``signoff/pending`` does not list with its figure, and ``make signoff`` runs it on the parasitics of its own sign-off run. On the layout of commit 937ae9c:
+``make rc-correlation`` compares the global-route estimate of the final layout with sign-off's SS parasitics of the same layout, in one session. The wire-delay error is the mean, over the 1,000 worst setup paths by the estimate, of the relative error of each path's summed wire delay, and the check splits it by the fanout of each wire's driving net. The check fails on a missed limit that ``signoff/pending`` does not list with its figure, and ``make signoff`` runs it on the parasitics of its own sign-off run. On the layout of release 1.1 (whole sign-off run, record 11):
 
 ============================================  ===============  ==================
 Figure                                        Limit            Measured
 ============================================  ===============  ==================
-mean wire-delay error, 1,000 worst paths      5%               12.1%, missed
-signed wire-delay error                       --               +9.0%
-summed wire delay, estimated and extracted    --               13,030 and 11,899 ps
-global-route WNS against sign-off WNS         20 ps            -12.2 ps (37.0 against 49.2 ps)
+mean wire-delay error, 1,000 worst paths      5%               7.4%, missed
+signed wire-delay error                       --               -2.9%
+error about the signed mean                   --               7.0%
+summed wire delay, estimated and extracted    --               9,879 and 10,212 ps
+global-route WNS against sign-off WNS         20 ps            -4.0 ps (10.5 against 14.5 ps)
 ============================================  ===============  ==================
 
-The same session, timed on sign-off's parasitics, reads 48.0 ps. The missed 5% is an open item of the release. Nets of 9 to 16 loads carry half of the error, read long by the estimate, and the error moves by 3 points between layouts of equal settings (run record *Synthesis estimate, wire-delay error and electrical margin*). A refit of the layer values on this layout moved none by more than 7%.
+The missed 5% is an open item of the release: what is left is scatter from wire to wire (the wires of every fanout class read 16.8% to 18.2% off one by one), which no per-layer constant removes.
 
-Repair splits every net of more than 16 loads (``MAX_FANOUT``), because the global-route estimate reaches the loads of larger nets through trees about twice as long as the routed ones. The limit halved the wire-delay error on this block (18.4% without it, layout of commit 4acc4fc) for about 4,700 more cells.
+Synthesis and every repair stage split signal nets of more than 8 loads (``MAX_FANOUT``; synthesis keeps its buffer trees). The global-route estimate reaches the loads of larger nets through trees longer than the routed ones: at a limit of 16, nets of 9 to 16 loads carried 6.8 of 12.1 points of error, and the limit of 8 took the error to 9.0% for about 8,900 more cells (run record *Correlation closure*).
+
+The layer values come in two steps. ``make rc-fit`` fits each layer's resistance and capacitance to sign-off's extraction net by net. ``make rc-path-fit`` then scales each layer's resistance by least squares on the relative path wire delay of the 1,000 worst setup paths, the quantity that the target measures, and keeps the net-fitted capacitance, which the extraction gives directly (``scripts/rc_path_fit.py``). Both run on a routed layout and its sign-off run, and a change of the values calls for a rebuild from synthesis, since every stage's estimate and repair follow them.
 
 Setup margins
 -------------
 
 Each stage's repair aims at a setup margin, which is the SDC's 26 ps of uncertainty plus the stage's setting. Synthesis builds its netlist ``SYNTH_SETUP_MARGIN`` inside the clock, as the aim of its layout estimate, and still reports its slack against the whole period. The margins step down from synthesis and placement (56 ps) to the uncertainty alone behind the tree. The derivation is in the plan (Timing plan).
 
-On the layout of commit 937ae9c (stage timing reports of its build, synthesis estimate from the synthesis log, sign-off setup slack +49.2 ps from its whole sign-off run, all through ``make rc-correlation``):
+Setup repair at placement gives back the slack over the placement margin as area and power (``repair_timing -recover_power``), and so does the tree's repair before its setup and hold repair, because the first sizing pass of setup repair builds far past the margin (at release 1.0.1 it took the placement from -0.8 to +86.9 ps to mend three endpoints). On the layout of release 1.1 (stage timing reports of its build, synthesis estimate from the synthesis log, sign-off setup slack +14.5 ps from its whole sign-off run, all through ``make rc-correlation``):
 
 ============  ======================  =======  =======  =================  ======================
 Stage         Setting                 Margin   WNS      WNS less setting   Against sign-off
 ============  ======================  =======  =======  =================  ======================
-synthesis     ``SYNTH_SETUP_MARGIN``  56 ps    +34.0    +4.0 ps            -45.2 ps, missed
-placement     ``PLACE_SETUP_MARGIN``  56 ps    +82.7    +52.7 ps           +3.4 ps
-clock tree    ``CTS_SETUP_MARGIN``    26 ps    +51.5    +51.5 ps           +2.3 ps
-global route  ``SETUP_SLACK_MARGIN``  26 ps    +37.0    +37.0 ps           -12.2 ps
+synthesis     ``SYNTH_SETUP_MARGIN``  56 ps    +42.0    +12.0 ps           -2.5 ps
+placement     ``PLACE_SETUP_MARGIN``  56 ps    +57.0    +27.0 ps           +12.5 ps
+clock tree    ``CTS_SETUP_MARGIN``    26 ps    +11.4    +11.4 ps           -3.1 ps
+global route  ``SETUP_SLACK_MARGIN``  26 ps    +10.5    +10.5 ps           -4.0 ps
 ============  ======================  =======  =======  =================  ======================
 
-The WNS is the stage's own setup slack at SS with the SDC's uncertainty. The ECO round on the routed database repairs on the router's extraction with the uncertainty alone, and that extraction of the routed layout reads +36.5 ps.
-
-Synthesis spends the slack over its aim on area, and placement repair builds it back to the placement margin, so the synthesis figure less its margin reads the few picoseconds that synthesis leaves, 45 ps under sign-off. That figure is an open item of the release.
+The WNS is the stage's own setup slack at SS with the SDC's uncertainty. Every stage lies within 20 ps of sign-off. At release 1.0.1, without the power recovery, placement ended 26.7 ps and the tree 25.5 ps over their margins, and synthesis less its margin read 45.2 ps under sign-off.
 
 A new block measures the stage table with ``make rc-correlation`` on its first layout with fitted wires, and sets each setting to the stage's excess of slack over sign-off, rounded up to 5 ps, with none below zero. It then rebuilds and checks the table again, since a margin changes what the later stages repair.
 
@@ -195,7 +196,7 @@ floorplan     ``EDGE_CHANNEL``, ``ACTIVE_CHANNEL``          8 and 35 um         
 floorplan     ``KEEPOUT``                                   30 um                     change, from the chip's request
 floorplan     pins, macros, taps, grid hooks                ``flow/*.tcl``            change the pin and macro scripts, keep the taps and the grid unless the power density differs
 floorplan     ``MACRO_ROWS_HALO_X``, ``_Y``                 2 um                      keep
-floorplan     ``MAX_FANOUT``                                16                        keep, then check the wire-delay error
+floorplan     ``MAX_FANOUT``                                8                         keep, then check the wire-delay error
 all           ``MAX_SLEW``, ``CAP_MARGIN``                  288 ps and 10%            keep, then check sign-off's worst slew and load
 floorplan     ``PRE_FLOORPLAN_TCL``                         ``flow/dont_use.tcl``     keep
 floorplan     ``POST_FLOORPLAN_TCL``                        scan swap                 keep

@@ -267,20 +267,20 @@ clock tree    ``CTS_SETUP_MARGIN``    26 ps   the stage reads near sign-off, and
 global route  ``SETUP_SLACK_MARGIN``  26 ps   sign-off's uncertainty alone, since the wires are fitted to extraction
 ============  ======================  ======  ==========================================================================================
 
-Repair also splits every net of more than 16 loads (``MAX_FANOUT``). The global-route estimate reaches the loads of larger nets, such as the edge table's select and address nets, through trees about twice as long as the routed ones, and read their wire delay up to twice the extracted. Repair works to a slew of 288 ps (``MAX_SLEW``), 10% under the cells' 320 ps, and keeps 10% of each capacitance limit in hand (``CAP_MARGIN``), because sign-off's extraction reads some wires heavier than the router's. Both are set in the flow's own session and never in the sign-off constraints.
+Synthesis and every repair stage split every signal net of more than 8 loads (``MAX_FANOUT``). The global-route estimate reaches the loads of larger nets, such as the edge table's select and address nets, through trees longer than the routed ones, and at a limit of 16 the nets of 9 to 16 loads carried more than half of the wire-delay error. Repair works to a slew of 288 ps (``MAX_SLEW``), 10% under the cells' 320 ps, and keeps 10% of each capacitance limit in hand (``CAP_MARGIN``), because sign-off's extraction reads some wires heavier than the router's. Both are set in the flow's own session and never in the sign-off constraints. Setup repair at placement, and the tree's repair, give the slack over their stage's margin back as area and power.
 
-On the final layout (commit 937ae9c, with its whole sign-off run) the estimate's wire delay on the 1,000 worst setup paths is 12.1% from extraction on the mean (+9.0% signed), against the 5% aimed for, and the stages read as follows against sign-off's +49.2 ps:
+On the layout of release 1.1 (with its whole sign-off run, record 11) the estimate's wire delay on the 1,000 worst setup paths is 7.4% from extraction on the mean (-2.9% signed, 7.0% about that mean), against the 5% aimed for, and the stages read as follows against sign-off's +14.5 ps:
 
 ============  ======  =====================  =========================
 Stage         Margin  WNS less margin        Against sign-off
 ============  ======  =====================  =========================
-synthesis     56 ps   +4.0 ps                -45.2 ps, outside 20 ps
-placement     56 ps   +52.7 ps               +3.4 ps
-clock tree    26 ps   +51.5 ps               +2.3 ps
-global route  26 ps   +37.0 ps               -12.2 ps
+synthesis     56 ps   +12.0 ps               -2.5 ps
+placement     56 ps   +27.0 ps               +12.5 ps
+clock tree    26 ps   +11.4 ps               -3.1 ps
+global route  26 ps   +10.5 ps               -4.0 ps
 ============  ======  =====================  =========================
 
-Synthesis spends the slack over its aim on area, and placement repair builds it back to the placement margin, so the synthesis figure less its margin stays near the few picoseconds that synthesis leaves, whatever the margin. The run record *Synthesis estimate, wire-delay error and electrical margin* gives the trials.
+At release 1.0.1 (layout of commit 937ae9c) the error was 12.1% (+9.0% signed), and synthesis less its margin read 45.2 ps under sign-off's +49.2 ps, because setup repair built slack far past each margin and nothing gave it back. The run record *Correlation closure* gives the candidates and their figures.
 
 Verification
 ------------

@@ -3,7 +3,7 @@ Torun-PBE integration
 
 Torun-PBE is hardened once as the level ``torun_pbe`` and placed sixteen times on the chip, one block for each writer stripe. The block is a rectangle of 305.856 x 155.520 um. Its vertex stream enters on the west edge and its union stream leaves on the east edge, and every other port is on the south edge. It has one supply pair, ``VDD`` and ``VSS``, with pins on M9, and the 30 x 30 um square at its northeast corner is left free for the chip's process and thermal monitor. The ports and registers are specified in the interface document.
 
-The figures below come from the layout of commit 937ae9c and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks), unless a row names another source.
+The figures below come from the layout of commit e9dad55, which release 1.1 hands over, and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks, run record 11), unless a row names another source.
 
 Hand-off views
 --------------
@@ -28,38 +28,38 @@ SDC, ``shift``         the same in scan shift                                   
 
 Each Liberty view is written in a session that holds its own corner alone, because a session with several corners loaded gives the fast view the slow clock-to-output and hides hold misses at the chip. The views are written without the driving cell that the SDC puts on the inputs, which would otherwise add its delay to every arc. The three SPEF files hold the same parasitics, since the kit has one set of extraction rules for every corner.
 
-The chip can time the block flat from the netlist and SPEF with the hand-off SDC of the mode and corner, or from its Liberty view. ``make handoff-check`` times the hand-off netlist, SPEF and SDC in a plain STA session that reads nothing else but the kit's Liberty files, and holds its setup and hold WNS in each mode at SS and FF to sign-off's within 2 ps. On the final layout the largest difference is 0.21 ps (``func`` setup at FF). The SDC is written for each corner, because the port delays count from the register nearest the mean clock arrival, and that register differs between corners.
+The chip can time the block flat from the netlist and SPEF with the hand-off SDC of the mode and corner, or from its Liberty view. ``make handoff-check`` times the hand-off netlist, SPEF and SDC in a plain STA session that reads nothing else but the kit's Liberty files, and holds its setup and hold WNS in each mode at SS and FF to sign-off's within 2 ps. On the final layout the largest difference is 0.34 ps (``func`` setup at FF). The SDC is written for each corner, because the port delays count from the register nearest the mean clock arrival, and that register differs between corners.
 
 Port arcs
 ~~~~~~~~~
 
 Every port arc of each Liberty view is bounded by the flat timing of the same path. ``make handoff-check`` times every port of the hand-off netlist on sign-off's parasitics of the corner with the ``func`` constraints (their derates, exceptions and case analysis), each port from the edge of its clock at the clock port with no external delay or uncertainty, inputs at zero slew and outputs into 10 fF, and compares each arc of the view at the same point (``build/handoff/arcs.txt`` lists every arc). It fails on an arc that is optimistic by more than 0.5 ps (an output's delay below the flat figure or its minimum delay above it, an input's setup or hold below it), on an arc that is pessimistic by more than the share by which the derates move the flat figure, and on a path that the netlist times and the view has no arc for. The ports without an arc, the 72 reserved bits of ``vertex_data`` (bits 61:26 of each vertex slot), ``cfg_addr[1:0]`` of the word-aligned register address and ``scan_en``, held at 0 in the ``func`` mode, have no timed path in either. ``make handoff-arcs-fails`` shows the check failing on the views as the model writer gives them, which release 1.0 handed off.
 
-The writer gives the clock-to-output arcs without the constraints' derates, leaves part of the output net out of them (after the derate alone, the late arcs of the union outputs still read up to 4.6 ps short at SS), and takes the resets, which the constraints bound by a max delay that ignores clock latency, as setup checks at their synchronizers, crediting the clock tree's insertion delay to the port. The flow therefore scales each output's late delay tables by the late derate (1.05) and its early ones by the early derate (0.95), which the constraints set alike for cells and nets, then shifts each table so that the arc equals the flat arrival of the view session at 10 fF and zero clock slew, and raises the setup of ``rst_n`` and ``cfg_rst_n`` to the delay from the port that their max delay holds (``scripts/handoff.py derate``, with the reason in its text; the written view stays beside the corrected one as ``.lib.written``). The input setup and hold arcs are the writer's own. No port path passes through a memory.
+The writer gives the clock-to-output arcs without the constraints' derates, leaves part of the output net out of them (after the derate alone, the late arcs of the union outputs of release 1.0.1 still read up to 4.6 ps short at SS), and takes the resets, which the constraints bound by a max delay that ignores clock latency, as setup checks at their synchronizers, crediting the clock tree's insertion delay to the port. The flow therefore scales each output's late delay tables by the late derate (1.05) and its early ones by the early derate (0.95), which the constraints set alike for cells and nets, then shifts each table so that the arc equals the flat arrival of the view session at 10 fF and zero clock slew, and raises the setup of ``rst_n`` and ``cfg_rst_n`` to the delay from the port that their max delay holds (``scripts/handoff.py derate``, with the reason in its text; the written view stays beside the corrected one as ``.lib.written``). The input setup and hold arcs are the writer's own. No port path passes through a memory.
 
-Worst optimism and largest pessimism by port group and corner, hand-off set of release 1.0.1 (positive optimism is a view kinder than the flat figure; the share is the most by which the derates move that arc):
+Worst optimism and largest pessimism by port group and corner, hand-off set of release 1.1 (positive optimism is a view kinder than the flat figure; the share is the most by which the derates move that arc):
 
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 Corner  Port group     Arcs   Optimism  Worst arc                        Pessimism  Most pessimistic arc             Share
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
-SS      vertex          116       +0.1  ``vertex_ready`` delay                10.6  ``vertex_data[63]`` hold          20.3
-SS      union           260       +0.1  ``union_data[90]`` min_delay           0.6  ``union_ready`` hold              19.0
-SS      register port   155       +0.0  ``cfg_rdata[0]`` min_delay             0.5  ``cfg_req`` hold                   4.0
-SS      scan             64       +0.2  ``scan_out[4]`` min_delay              0.2  ``scan_out[9]`` delay             22.1
-SS      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.5
-TT      vertex          116       +0.2  ``vertex_ready`` delay                 8.3  ``vertex_data[63]`` hold          15.6
-TT      union           260       +0.1  ``union_data[8]`` min_delay            0.8  ``union_ready`` hold              14.3
-TT      register port   155       +0.0  ``cfg_rdata[2]`` min_delay             0.4  ``cfg_req`` hold                   2.9
-TT      scan             64       +0.1  ``scan_out[4]`` min_delay              0.1  ``scan_out[4]`` delay             16.9
+SS      vertex          116       +0.1  ``vertex_ready`` min_delay            10.8  ``vertex_data[62]`` hold          20.9
+SS      union           260       +0.0  ``union_data[65]`` min_delay           0.2  ``union_ready`` hold              19.5
+SS      register port   155       +0.0  ``cfg_rdata[8]`` min_delay             0.4  ``cfg_req`` hold                   5.3
+SS      scan             64       +0.2  ``scan_out[3]`` min_delay              0.1  ``scan_out[3]`` delay             20.5
+SS      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.6
+TT      vertex          116       +0.1  ``vertex_data[18]`` setup              7.7  ``vertex_data[62]`` hold          15.4
+TT      union           260       +0.1  ``union_data[93]`` min_delay           0.1  ``union_ready`` hold              14.6
+TT      register port   155       +0.0  ``cfg_rdata[3]`` min_delay             0.3  ``cfg_req`` hold                   3.9
+TT      scan             64       +0.1  ``scan_out[3]`` min_delay              0.1  ``scan_out[3]`` delay             15.1
 TT      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.1
-FF      vertex          116       +0.0  ``vertex_valid`` hold                  6.4  ``vertex_data[63]`` hold          12.4
-FF      union           260       +0.0  ``union_data[90]`` min_delay           0.0  ``union_ready`` setup             16.2
-FF      register port   155       +0.0  ``cfg_rdata[13]`` min_delay            0.2  ``cfg_req`` hold                   2.3
-FF      scan             64       +0.1  ``scan_out[10]`` min_delay             0.1  ``scan_out[10]`` delay            13.6
+FF      vertex          116       +0.0  ``vertex_data[4]`` setup               6.1  ``vertex_data[85]`` hold          12.5
+FF      union           260       +0.1  ``union_data[65]`` min_delay           0.0  ``union_data[64]`` delay          12.6
+FF      register port   155       +0.0  ``cfg_rdata[16]`` min_delay            0.2  ``cfg_req`` setup                 15.1
+FF      scan             64       +0.1  ``scan_out[5]`` delay                  0.1  ``scan_out[1]`` delay             12.0
 FF      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 
-The same for the views as written, as release 1.0 handed them off:
+The same for the views as written, as release 1.0 handed them off (layout of commit 937ae9c; the views as written of the layout of 1.1 fail in the same way, with 1,080 arcs off):
 
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 Corner  Port group     Arcs   Optimism  Worst arc                        Pessimism  Most pessimistic arc             Share
@@ -81,7 +81,7 @@ FF      scan             64      +25.6  ``scan_out[9]`` delay                  2
 FF      reset             1     +159.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 
-The largest pessimism left is 10.6 ps, on the hold of ``vertex_data[63]`` at SS, within that arc's 20.3 ps share: the input arcs keep the derates of both the data and the clock path, as the flat figure does. A chip that times the block from its Liberty views times it no more kindly than the flat netlist with SPEF does, at the point where the check reads the arcs; at other loads and slews the tables keep the writer's shape with the derate's share.
+The largest pessimism left is 10.8 ps, on the hold of ``vertex_data[62]`` at SS, within that arc's 20.9 ps share: the input arcs keep the derates of both the data and the clock path, as the flat figure does. A chip that times the block from its Liberty views times it no more kindly than the flat netlist with SPEF does, at the point where the check reads the arcs; at other loads and slews the tables keep the writer's shape with the derate's share.
 
 Clocks
 ------
@@ -98,13 +98,13 @@ The block's clock trees start at its clock pins, and the chip's tree must be bal
 ===========  ======  =========  ========  =========  ========  ========
 Clock        Corner  Sinks      Earliest  Mean       Latest    Spread
 ===========  ======  =========  ========  =========  ========  ========
-``clk``      SS      14,077     276.0 ps  306.5 ps   342.9 ps  66.9 ps
-``clk``      FF      14,077     163.6 ps  182.7 ps   205.2 ps  41.6 ps
-``cfg_clk``  SS      84         42.3 ps   47.8 ps    53.2 ps   10.9 ps
-``cfg_clk``  FF      84         24.2 ps   27.2 ps    30.2 ps   6.0 ps
+``clk``      SS      14,077     275.7 ps  303.2 ps   347.3 ps  71.6 ps
+``clk``      FF      14,077     163.4 ps  180.6 ps   203.2 ps  39.8 ps
+``cfg_clk``  SS      84         54.7 ps   59.9 ps    65.2 ps   10.5 ps
+``cfg_clk``  FF      84         32.4 ps   35.3 ps    38.4 ps   6.0 ps
 ===========  ======  =========  ========  =========  ========  ========
 
-The sinks are the registers. The 20 memory clock pins hang on the ``clk`` tree beside the registers that they talk to and arrive at 307.3 to 372.2 ps (mean 339.2 ps) at SS and 178.6 to 220.1 ps (mean 198.5 ps) at FF. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival at TT as 227.9 ps for ``clk`` and 34.5 ps for ``cfg_clk``, and the worst port register lies 10.1 ps from the mean of ``clk`` at SS.
+The sinks are the registers. The 20 memory clock pins hang on the ``clk`` tree beside the registers that they talk to and arrive at 309.3 to 380.3 ps (mean 341.0 ps) at SS and 179.8 to 221.2 ps (mean 199.0 ps) at FF. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival at TT as 225.4 ps for ``clk`` and 44.3 ps for ``cfg_clk``, and the worst port register lies 8.9 ps from the mean of ``clk`` at SS.
 
 These figures were measured on the routed database (``6_final.odb``) with sign-off's parasitics and the ``func`` SDC, one corner in each session, by ``flow/clock_insertion.tcl`` in the router. The session reads the corner's libraries from ``INSERTION_LIBS``, the database, SPEF and SDC from ``LAYOUT_ODB``, ``LAYOUT_SPEF`` and ``LAYOUT_SDC``, and the corner's name from ``INSERTION_CORNER``. The clock pins are driven by the SDC's ``BUFx4_ASAP7_75t_L``, as in sign-off, and the means agree with sign-off's to 0.1 ps.
 
@@ -209,7 +209,7 @@ VDD    1.94% (13.6 mV)                  1.06% (7.4 mV)
 VSS    2.23% (15.6 mV)                  0.77% (5.4 mV)
 =====  ===============================  ==========================
 
-The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 177.6 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above.
+The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 180.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above.
 
 Scan
 ----
@@ -237,7 +237,7 @@ Chain   Clock        Length     Ports
 15      ``cfg_clk``  84         ``scan_in[15]``, ``scan_out[15]``
 ======  ===========  =========  ==================================
 
-The chains hold all 14,161 registers, as the scan stitch of the layout of commit 937ae9c recorded them (``scan_chains.txt``). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan_chains.txt``.
+The chains hold all 14,161 registers, as the scan stitch of the layout of commit e9dad55 recorded them (``scan_chains.txt``). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan_chains.txt``.
 
 What is not characterised
 -------------------------

@@ -1,5 +1,47 @@
-Torun-PBE release 1.0.1
-=======================
+Torun-PBE release 1.1
+=====================
+
+Release 1.1 brings the flow's correlation targets to the causes that the run records name, and hands over a new layout of the same RTL, constraints and outline (commit e9dad55, whole sign-off run record 11). Every figure of the table below comes from that run; the column of 1.0.1 from the layout of commit 937ae9c and its runs (records 07 to 09).
+
+Changes from 1.0.1
+------------------
+
+- Fanout limit of 8 on signal nets at synthesis (its own limit, with buffer trees that the flow keeps) and at every repair stage, in place of 16 at repair alone. Clock nets keep the tree's limits.
+- Per-layer resistance scaled to the path wire delay of the 1,000 worst setup paths (``make rc-path-fit``), on top of the net-by-net fit (``make rc-fit``), in every stage's estimate, synthesis's included.
+- Setup repair at placement, and the repair behind the clock tree, give the slack over the stage's margin back as area and power (``repair_timing -recover_power``).
+- ``signoff/pending`` loses the synthesis-stage row; the wire-delay error and the overflow rows carry the new figures.
+
+==================================================  ======================  ======================
+Figure                                              1.0.1                   1.1
+==================================================  ======================  ======================
+setup WNS, func SS / FF                             +49.2 / +244.3 ps       +14.5 / +233.4 ps
+hold WNS, func SS / FF                              +22.8 / +9.2 ps         +21.3 / +8.9 ps
+setup WNS, shift SS / FF                            +5,564.5 / +5,755.0 ps  +5,383.1 / +5,667.1 ps
+TNS, every mode and corner                          0                       0
+wire-delay error, mean (signed)                     12.1% (+9.0%)           7.4% (-2.9%)
+global-route WNS against sign-off                   -12.2 ps                -4.0 ps
+synthesis / placement / tree / global route         -45.2 / +3.4 /          -2.5 / +12.5 /
+against sign-off                                    +2.3 / -12.2 ps         -3.1 / -4.0 ps
+worst slew (SS) / load (FF)                         224.0 ps / 12.64 fF     238.7 ps / 13.46 fF
+synthesized cells                                   65,609                  74,652
+placed cells (final layout)                         78,418                  87,434
+buffers / inverters                                 8,622 / 18,165          12,883 / 22,813
+cell area                                           11,580 um2              12,060 um2
+utilization, placed / routed                        63.1% / 64.1%           63.8% / 65.1%
+SLVT share, routed                                  1.1%                    0.4%
+workload power (memories)                           177.6 mW (137.4)        180.5 mW (137.4)
+of it clock / switching / combinational             9.8 / 13.4 / 7.3 mW     12.3 / 14.2 / 8.0 mW
+static IR drop VDD / VSS                            1.94% / 2.23%           1.94% / 2.23%
+overflow at the first global route                  55 gcell edges          77 gcell edges
+router DRC violations                               0                       0
+==================================================  ======================  ======================
+
+The slack that no margin asks for is given back, but the fanout trees cost more than it returns: 9,016 more cells, 480 um2 more cell area and 3.0 mW more workload power (the clock tree 2.5 mW of it), for 34.7 ps less setup slack. The wire-delay error stays over 5%: what is left is scatter from wire to wire about a small signed mean, which no per-layer constant removes (run record *Correlation closure*). The overflow rose with the fanout trees' cells and wire; detailed routing ends with no violation.
+
+Open items of 1.1 are the two rows of ``signoff/pending``: the wire-delay error (7.4% against 5%) and the overflow at the first global route (77 gcell edges). The known limitations of 1.0 below stand: typical-only memory views, one extraction for every corner, no crosstalk analysis and no glitch power. The integration notes give the hand-off of 1.1: its port-arc table, clock insertion delays and supply drop come from the run of record 11.
+
+Release 1.0.1
+=============
 
 Release 1.0.1 is commit 18ae345 (release run record 09). It corrects the Liberty views of release 1.0, proves or traces four of its mutant survivors, and states the wire-delay error as measured. It hands over the same layout: the RTL, the constraints, the flow settings and the layout are those of 1.0, and the release run must rebuild the DEF of commit 937ae9c byte for byte.
 

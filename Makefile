@@ -170,9 +170,13 @@ rc-fit:
 	    --table flow/rc_fit.csv.gz --rc flow/rc.tcl --platform-rc $(KIT_PLATFORM)/setRC.tcl \
 	    --source "the layout of commit $$(git rev-parse --short HEAD) and its sign-off parasitics" > $(RC_WORK)/fit.txt
 	cat $(RC_WORK)/fit.txt
+	rm -f $(RC_WORK)/correlation.tsv
+	-$(MAKE) --no-print-directory rc-correlation RC_SIGNOFF=$(RC_SIGNOFF)
+	$(MAKE) --no-print-directory rc-path-fit
 
-# the resistance of M2 to M7 scaled to the path wire delay of the correlation table, after make rc-fit and
-# make rc-correlation on the same layout and sign-off run
+# The resistance of M2 to M7 scaled to the path wire delay of the correlation table: the last step of make
+# rc-fit, after the net fit and a correlation session with it on the same layout and sign-off run. A miss of
+# that session against the pending list does not stop the fit; a session that did not finish does.
 .PHONY: rc-path-fit
 rc-path-fit:
 	python3 scripts/rc_path_fit.py --table $(RC_WORK)/correlation.tsv --nets flow/rc_fit.csv.gz --rc flow/rc.tcl \
@@ -197,6 +201,8 @@ rc-fit-fails:
 	    test $$? -eq 1 && echo "rc-fit: the unrouted DEF failed, as it must"
 	python3 scripts/rc_correlation.py --table tests/cases/bad_correlation.tsv --signoff tests/cases/missing.tsv \
 	    --config flow/config.mk --pending signoff/pending; test $$? -eq 1 && echo "rc-correlation: the cut-off session failed, as it must"
+	python3 scripts/rc_path_fit.py --table tests/cases/bad_correlation.tsv --nets flow/rc_fit.csv.gz --rc flow/rc.tcl \
+	    --out $(BUILD)/bad_rc_path.tcl; test $$? -eq 1 && echo "rc-path-fit: the cut-off session failed, as it must"
 
 # a 20% wire-delay error and a global-route WNS 18 ps low, with an empty pending list, must fail on the error
 rc-correlation-fails:

@@ -72,7 +72,10 @@ def read_paths(path, nets):
     arcs = 0
     if not Path(path).is_file():
         fail(f"missing: {path}")
-    for line in Path(path).read_text().splitlines():
+    text = Path(path).read_text()
+    if not ("wns\testimate\t" in text and "wns\textracted\t" in text):
+        fail(f"{path} holds no correlation of a finished session")
+    for line in text.splitlines():
         fields = line.split("\t")
         if fields[0] != "arc" or fields[4] != "data":
             continue

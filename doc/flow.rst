@@ -153,7 +153,7 @@ The missed 5% is an open item of the release: what is left is scatter from wire 
 
 Synthesis and every repair stage split signal nets of more than 8 loads (``MAX_FANOUT``; synthesis keeps its buffer trees). The global-route estimate reaches the loads of larger nets through trees longer than the routed ones: at a limit of 16, nets of 9 to 16 loads carried 6.8 of 12.1 points of error, and the limit of 8 took the error to 9.0% for about 8,900 more cells (run record *Correlation closure*).
 
-The layer values come in two steps. ``make rc-fit`` fits each layer's resistance and capacitance to sign-off's extraction net by net. ``make rc-path-fit`` then scales each layer's resistance by least squares on the relative path wire delay of the 1,000 worst setup paths, the quantity that the target measures, and keeps the net-fitted capacitance, which the extraction gives directly (``scripts/rc_path_fit.py``). Both run on a routed layout and its sign-off run, and a change of the values calls for a rebuild from synthesis, since every stage's estimate and repair follow them.
+The layer values come in two steps, both run by ``make rc-fit`` on a routed layout and its sign-off run. It fits each layer's resistance and capacitance to sign-off's extraction net by net, times the global-route estimate with those values in a correlation session, and then scales each layer's resistance by least squares on the relative path wire delay of the 1,000 worst setup paths, the quantity that the target measures, keeping the net-fitted capacitance, which the extraction gives directly (``scripts/rc_path_fit.py``, ``make rc-path-fit`` alone). Run on the layout of candidate 1 of record 10 and its sign-off run, it gives the committed values again. A change of the values calls for a rebuild from synthesis, since every stage's estimate and repair follow them.
 
 Setup margins
 -------------

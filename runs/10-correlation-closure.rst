@@ -49,7 +49,7 @@ On the layout of candidate 1 and its sign-off parasitics, ``make rc-fit`` refitt
     M7      1.2598e-02   1.116  1.4062e-02                  6.7%
     model: mean path error 9.1% (signed +3.4%) before, 7.9% (signed -1.2%) after
 
-The correlation session on the same layout with the new values measured 8.2% (signed -1.8%). The values go into every stage's estimate, synthesis's included (``flow/rc.tcl``). Setup repair at placement is now followed by ``repair_timing -recover_power 100`` down to the placement margin, and the tree's repair is preceded by the same down to its margin, so that the sizing over the margins is given back as area and power before the next stage. Commit 03f47d3, rebuilt from synthesis in an empty folder.
+The correlation session on the same layout with the new values measured 8.2% (signed -1.8%). ``make rc-fit`` now runs the net fit, that correlation session and the path fit in one; run again on the layout of candidate 1 and its sign-off run, it gave the committed values value for value. The values go into every stage's estimate, synthesis's included (``flow/rc.tcl``). Setup repair at placement is now followed by ``repair_timing -recover_power 100`` down to the placement margin, and the tree's repair is preceded by the same down to its margin, so that the sizing over the margins is given back as area and power before the next stage. Commit 03f47d3, rebuilt from synthesis in an empty folder.
 
 - Synthesis: 74,672 cells, area 27,095 um2, estimate +42 ps.
 - Layout: 87,434 placed cells, cell area 12,060 um2, utilization 65.1%; 12,883 buffers and 22,813 inverters. SLVT 0.4% routed. Global-route wire 936,741 um. Overflow at the first global route: 77 gcell edges. Router DRC: 0.

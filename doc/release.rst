@@ -1,7 +1,7 @@
 Torun-PBE release 1.1
 =====================
 
-Release 1.1 brings the flow's correlation targets to the causes that the run records name, and hands over a new layout of the same RTL, constraints and outline (commit e9dad55, whole sign-off run record 11). Every figure of the table below comes from that run; the column of 1.0.1 from the layout of commit 937ae9c and its runs (records 07 to 09).
+Release 1.1 is commit 87f1140 (release run record 11). It brings the flow's correlation targets to the causes that the run records name, and hands over a new layout of the same RTL, constraints and outline (commit e9dad55, whole sign-off run record 11). Every figure of the table below comes from that run; the column of 1.0.1 from the layout of commit 937ae9c and its runs (records 07 to 09).
 
 Changes from 1.0.1
 ------------------

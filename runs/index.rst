@@ -32,6 +32,10 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 08         14ce2bd  4              whole sign-off      +49.2     0      +9.2      55        0      78,418   29,040        same layout, margin table wrong
 08         f7a97ef  4              release run         +49.2     0      +9.2      55        0      78,418   29,040        SIGNOFF PASS, release 1.0
 09         18ae345  4              release run         +49.2     0      +9.2      55        0      78,418   29,040        SIGNOFF PASS, release 1.0.1
+10         55e5305  4              sign-off timing     +45.6     0      +4.3      80        0      87,938   29,495        fanout 8: error 9.0%
+10         03f47d3  4              sign-off timing     +14.5     0      +8.9      77        0      87,434   29,520        path R, margins: kept
+11         e9dad55  4              whole sign-off      +14.5     0      +8.9      77        0      87,434   29,520        SIGNOFF PASS, 2 pending
+11         87f1140  4              release run         +14.5     0      +8.9      77        0      87,434   29,520        SIGNOFF PASS, release 1.1
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
@@ -50,3 +54,5 @@ Records
    07-closure
    08-release
    09-release-1.0.1
+   10-correlation-closure
+   11-release-1.1

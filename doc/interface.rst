@@ -133,7 +133,7 @@ Register map
 Address  Name            Access  Reset        Fields
 =======  ==============  ======  ===========  ===========================================================
 0x000    ID              RO      0x5042_0004  bits 7:0 the lane count, bits 31:8 0x504200
-0x004    CONTROL         RW      0x0000_0001  bit 0 ENABLE, bit 1 COUNTER_CLEAR (write 1 clears EDGES_MOVED and SWEEP_CYCLES, reads 0)
+0x004    CONTROL         RW      0x0000_0001  bit 0 ENABLE, bit 1 COUNTER_CLEAR (write 1 clears the three counters, reads 0)
 0x008    STATUS          RO/W1C  0x0000_0000  bit 0 EDGE_OVERFLOW, bit 1 ACTIVE_OVERFLOW (sticky, write 1 to clear), bit 2 BUSY (read only)
 0x00C    TILES           RO      0            tiles whose end-of-tile record has been sent, modulo 2^32
 0x010    LAST_EDGES      RO      0            bits 11:0 the edges field of the last end-of-tile record
@@ -142,15 +142,31 @@ Address  Name            Access  Reset        Fields
 0x01C    EDGES_MOVED     RO      0            active edges moved through the lanes since the last clear, modulo 2^32
 0x020    SWEEP_CYCLES    RO      0            cycles with a tile in the sweep since the last clear, modulo 2^32
 0x024    SCRATCH         RW      0            32 bits, no effect
+0x028    STALL_CYCLES    RO      0            cycles with ``union_valid`` high and ``union_ready`` low since the last clear, modulo 2^32 (release 1.2)
 =======  ==============  ======  ===========  ===========================================================
 
 ENABLE is sampled when the first slot of a tile, the first slot that is not empty after an end-of-tile slot, reaches the edge builder. While it is 0, the engine finishes the tile in progress and then holds ``vertex_ready`` low. Up to two beats of the next tile may already have been taken, and they wait inside until ENABLE is 1 again. BUSY is 1 while any vertex, edge or record of an unfinished tile is in the engine. SWEEP_CYCLES counts the cycles in which the sweep holds a tile that it has started to sweep, except cycles in which the output is stalled by ``union_ready``. EDGES_MOVED counts each active edge each time it passes through a lane, so the ratio of the two is the sweep's rate in edges a cycle.
+
+STALL_CYCLES counts the rising edges of ``clk`` at which ``union_valid`` is high and ``union_ready`` is low, that is the cycles in which the output offers a beat that is not taken. It counts in every state of the engine, and only the core reset and COUNTER_CLEAR clear it, not ``cfg_rst_n``. Because ``union_ready`` arrives late in the cycle, the condition is registered first, and a stall sampled at edge e is added at edge e + 1. The register was added in release 1.2.
+
+Counters and the edge of an access
+    An access takes effect at the third rising edge of ``clk`` after the ``cfg_clk`` edge that takes the request: the counters are cleared at that edge, and a read returns the value that the register holds just before it. The synchronizer can take one edge more when the two clock edges nearly coincide. For an access at edge a and a clear at an earlier edge k:
+
+    ============  =============================================  ============================
+    Counter       Read at edge a returns the events sampled at   Clear at edge k drops
+    ============  =============================================  ============================
+    EDGES_MOVED   edges k + 1 to a - 1                           the events at edge k
+    SWEEP_CYCLES  edges k + 1 to a - 1                           the events at edge k
+    STALL_CYCLES  edges k + 1 to a - 2                           the stalls at edges k - 1 and k
+    ============  =============================================  ============================
+
+    A core reset acts as a clear at each edge of the reset, and ``union_valid`` is low from two edges after ``rst_n`` falls until two cycles after it rises, so STALL_CYCLES reads 0 in the first access after a core reset.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 - A write of 1 to a STATUS bit in the cycle in which the engine sets the same bit leaves the bit set.
-- A write of COUNTER_CLEAR in the cycle in which a counter counts leaves the counter at 0.
+- A write of COUNTER_CLEAR in the cycle in which a counter counts leaves the counter at 0. For STALL_CYCLES this holds for a stall sampled in that cycle and in the cycle before, which is still in its input register.
 - A read of a counter or of a last-tile register in the cycle in which it changes returns either the old or the new value, and the order is free.
 - CONTROL.ENABLE written to 0 while a tile is being loaded takes effect at the next tile.
 

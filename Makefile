@@ -293,6 +293,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include tests/formal/formal.mk
+include eco/eco.mk
 
 # the README's picture, the placed cells of the final DEF coloured by unit, without wires
 .PHONY: picture

@@ -104,29 +104,31 @@ Wire parasitics
 
 Every stage before extraction estimates wires from the per-layer resistance and capacitance in ``flow/rc.tcl``, which ``make rc-fit`` writes. M1 carries no routed signal wire and keeps the platform's resistance. M8 and M9 carry only the supply grid and get a resistance for the grid's own analysis.
 
-=====  ==================  ================  ==================  ================
-Layer  R, platform         R, fitted         C, platform         C, fitted
-       (ohm/um)            (ohm/um)          (fF/um)             (fF/um)
-=====  ==================  ================  ==================  ================
-M1     70.4                70.4, kept        0                   0, kept
-M2     46.2                31.5              0.185               0.129
-M3     36.3                31.8              0.154               0.145
-M4     20.3                18.4              0.189               0.157
-M5     19.3                19.1              0.172               0.159
-M6     11.9                12.0              0.176               0.154
-M7     12.5                12.6              0.147               0.155
-=====  ==================  ================  ==================  ================
+=====  ===========  ==========  ===========  =====  ===========  =========
+Layer  R, platform  R, net fit  R, path fit  Scale  C, platform  C, fitted
+       (ohm/um)     (ohm/um)    (ohm/um)            (fF/um)      (fF/um)
+=====  ===========  ==========  ===========  =====  ===========  =========
+M1     70.4         70.4, kept  70.4, kept   --     0            0, kept
+M2     46.2         31.2        35.5         1.138  0.185        0.140
+M3     36.3         31.8        21.2         0.667  0.154        0.147
+M4     20.3         18.4        16.2         0.880  0.189        0.160
+M5     19.3         19.1        17.9         0.937  0.172        0.158
+M6     11.9         11.9        12.8         1.074  0.176        0.156
+M7     12.5         12.6        14.1         1.116  0.147        0.159
+=====  ===========  ==========  ===========  =====  ===========  =========
 
-Placement, before layers are assigned, takes the mean of M2 to M7 weighted by the routed length on each, 21.9 ohm/um and 0.150 fF/um. Clock nets are estimated on M4 and M5, where the clock tree is mostly routed. The via resistances are those that sign-off sets before extraction (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and V7, 6.3 ohm for V8).
+``flow/rc.tcl`` holds the path-fitted resistance, which is the net-fitted value times the scale of the path fit (see Correlation), and the net-fitted capacitance.
 
-The fit is derived in the plan (Timing plan) and in the run record *Wire parasitics and setup margins*. In short, capacitance is fitted to the lengths that the global-route estimate itself counts on each layer, and resistance to the drawn lengths of the routed DEF less the via resistance, both by least squares over the signal nets. The values were fitted on the layout of commit ce65d3b. A refit on the layout of commit 4acc4fc moved every value by less than 1.5%, and the committed values were kept.
+Placement, before layers are assigned, takes the mean of M2 to M7 weighted by the routed length on each, 20.1 ohm/um (22.1 ohm/um before the path fit) and 0.153 fF/um. Clock nets are estimated on M4 and M5, where the clock tree is mostly routed. The via resistances are those that sign-off sets before extraction (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and V7, 6.3 ohm for V8).
+
+The fit is derived in the plan (Timing plan) and in the run record *Wire parasitics and setup margins*. In short, capacitance is fitted to the lengths that the global-route estimate itself counts on each layer, and resistance to the drawn lengths of the routed DEF less the via resistance, both by least squares over the signal nets. The values in force were fitted on the layout of candidate 1 of the run record *Correlation closure* and its sign-off run. The net fit run again on the layout of release 1.1 (commit e9dad55) gives every resistance within 0.1% and every capacitance within 2.3% of them.
 
 Refitting on a new block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table belongs to this block's wiring, and a new block must fit its own:
 
-1. Build the block to the merged GDS (``make final``) with the values in force, which may be this table or the platform's.
+1. Build the block to the merged GDS (``make final``) with the net-fitted resistance and the fitted capacitance of this table in ``flow/rc.tcl``, or with the platform's values.
 2. Run sign-off's parasitics and timing on that layout into ``build/signoff-rc`` (``signoff run signoff/NAME.toml --only parasitics,slack --out build/signoff-rc``).
 3. Run ``make rc-fit``. It estimates the global-route database once for each layer at unit R and C (``flow/rc_lengths.tcl``), fits the values against sign-off's SS parasitics, and writes ``flow/rc.tcl`` and the per-net table ``flow/rc_fit.csv.gz``. The written file names the commit of the layout.
 4. Rebuild from the floorplan, since ``flow/rc.tcl`` is an input of every stage, and repeat steps 2 and 3. The fit has settled when no value moves by more than a few percent.
@@ -154,6 +156,43 @@ The missed 5% is an open item of the release: what is left is scatter from wire 
 Synthesis and every repair stage split signal nets of more than 8 loads (``MAX_FANOUT``; synthesis keeps its buffer trees). The global-route estimate reaches the loads of larger nets through trees longer than the routed ones: at a limit of 16, nets of 9 to 16 loads carried 6.8 of 12.1 points of error, and the limit of 8 took the error to 9.0% for about 8,900 more cells (run record *Correlation closure*).
 
 The layer values come in two steps, both run by ``make rc-fit`` on a routed layout and its sign-off run. It fits each layer's resistance and capacitance to sign-off's extraction net by net, times the global-route estimate with those values in a correlation session, and then scales each layer's resistance by least squares on the relative path wire delay of the 1,000 worst setup paths, the quantity that the target measures, keeping the net-fitted capacitance, which the extraction gives directly (``scripts/rc_path_fit.py``, ``make rc-path-fit`` alone). Run on the layout of candidate 1 of record 10 and its sign-off run, it gives the committed values again. A change of the values calls for a rebuild from synthesis, since every stage's estimate and repair follow them.
+
+Path-fitted resistance of M3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path fit sets M3 at 0.667 of its net-fitted resistance, about 60% of M2's, while the net fit prices the drawn wires of every net within 1.3% of extraction on average. The scale does not describe the metal. It stands in for the layers of the long vertical wires of the worst paths, which the global router puts on M3 and detailed routing draws mostly on M5 and M7, whose resistance per micron is 40% and 60% lower. The estimate prices each wire on its global-route layer (the lengths by layer that its resistance counts, from the unit runs of ``make rc-fit``, follow the global route within 4%), and extraction on the drawn one.
+
+``make rc-layers`` measures this. It writes the global route that the correlation session estimates from as segments (``flow/rc_layers.tcl``), sums each layer's length in it and in the routed DEF over the nets of the correlation table's data arcs, and splits the table's wire-delay error by what detailed routing did with each net's M3 (``scripts/rc_layers.py``). It reads the layout from ``RESULTS`` and ``FINAL`` and the table from ``RC_WORK``, and takes about 20 seconds. ``make rc-layers-fails`` shows it failing on a cut-off session and on a table without net names. On the layout of release 1.1 (commit e9dad55) and the table of its whole sign-off run (record 11, 4,541 nets):
+
+=====  ===============  ========  =====
+Layer  Global route um  Drawn um  Ratio
+=====  ===============  ========  =====
+M2     3,417            3,157     0.924
+M3     8,637            6,479     0.750
+M4     3,100            3,076     0.992
+M5     3,857            5,829     1.511
+M6     3,371            3,728     1.106
+M7     4,211            4,137     0.982
+=====  ===============  ========  =====
+
+The vertical layers M3, M5 and M7 hold 16,705 um together in the global route and 16,445 um drawn, so the wire keeps its length and changes its layer. Nets with 10 um or more of M3 in the global route keep 22% to 47% of it on M3, and nets with less than 5 um keep all of it. Over every net of the block M3 keeps 0.977 of its global-route length, since short vertical wires move the other way, from M7 to M3. The via counts differ as well (8% to 37% more drawn vias on each cut layer), but the estimate's via and pin resistance on these nets is within 2.4% of that of the drawn vias.
+
+The table's arcs are split by what detailed routing did with the M3 length of their net's global route: kept at 80% to 120%, moved away, or added. Nets and shares are those of the table of record 11. The net-fitted column comes from a correlation session on the same layout with the net-fitted resistance.
+
+=================  =====  ===============  ===================  ====================
+Net's M3           Nets   Share of wire    Error, net-fitted R  Error, path-fitted R
+                          delay
+=================  =====  ===============  ===================  ====================
+kept               1,155  28.4%            +0.1%                -8.7%
+moved              463    28.8%            +10.9%               +0.4%
+added              171    8.4%             -10.2%               -14.9%
+none in the route  2,752  34.4%            -0.2%                +1.0%
+all, mean error    4,541  100%             8.0% (+3.4%)         7.4% (-2.9%)
+=================  =====  ===============  ===================  ====================
+
+With the net-fitted values the estimate reads the resistance of the moved nets 19.4% high (290 against 243 kohm summed over the 463 nets) and that of the added nets 7.4% low, while their drawn lengths at the same values give extraction's within 0.5%. In the session with the net-fitted values, each net's vertical resistance was set to what its drawn layers give, on the estimate's own trees (each arc's part from each layer was measured by raising that layer's resistance by 10% in turn). That takes the moved arcs from +10.9% to -1.2% and the mean error from 8.0% to 6.5%, and a path fit on the measured parts asks for M3 at 0.93 in place of 0.78. The one M3 scale therefore brings the moved arcs right and reads the kept ones 8.7% short, which is part of the 7.0% scatter that remains. ``scripts/rc_path_fit.py`` on that session gives M3 0.755, close to the 0.667 of candidate 1, while M2, M4, M5 and M6 fall on the other side of 1 than on candidate 1 (M2 0.953 against 1.138, M4 1.206 against 0.880).
+
+A new block starts from the net-fitted column. It is each metal's resistance as extraction has it, and the net fit gives it again within 0.1% on a second layout. The scales describe where this block's routers put its long vertical wires. Between the two layouts M2, M4, M5 and M6 changed sides of 1, while M3 stayed 25% to 33% under it. A block whose detailed routing keeps its long vertical wires on M3 would read them a third short at 0.667. The new block runs the path fit on its own layout, and ``make rc-layers`` then shows whether its M3 scale has the same cause.
 
 Setup margins
 -------------

@@ -294,6 +294,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include tests/formal/formal.mk
 include eco/eco.mk
+include scripts/rc_layers.mk
 
 # the README's picture, the placed cells of the final DEF coloured by unit, without wires
 .PHONY: picture
@@ -301,9 +302,10 @@ picture: $(FINAL)/torun_pbe.gds
 	$(or $(PYTHON_EXE),python3) scripts/unit_picture.py --def $(FINAL)/torun_pbe.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
 	    --out doc/images/layout.png --width 800
 
-# the whole sign-off command on a layout rebuilt from this checkout, which writes its figures to
-# runs/signoff.csv (commit that file with the run), then the project's own checks, the correlation of the
-# stage estimates with the run's parasitics, the hand-off set and its re-timing, and equivalence
+# The whole sign-off command on the release's layout rebuilt from this checkout, with the project's own
+# checks, the correlation of the stage estimates with the run's parasitics and equivalence; then the same
+# for the functional ECO made on that layout; and last the hand-off set of the changed block and its
+# re-timing. Each run writes its figures to runs/signoff.csv (commit that file with the runs).
 SIGNOFF_ARGS ?= --record
 SIGNOFF_RUN := $(BUILD)/signoff/torun_pbe
 .PHONY: signoff
@@ -312,6 +314,11 @@ signoff: $(FINAL)/torun_pbe.gds
 	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks reset-x || status=1; \
 	$(MAKE) rc-correlation RC_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
-	$(MAKE) handoff handoff-check handoff-check-fails handoff-arcs-fails HANDOFF_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
+	$(MAKE) eco-final || status=1; \
+	signoff run signoff/torun_pbe_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-rc-correlation || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-fails handoff-arcs-fails $(ECO_HANDOFF_ARGS) || status=1; \
 	exit $$status

@@ -17,6 +17,16 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(CHANGE_PATCH)
 
+# the release's clock arrivals, on its own extraction, before anything changes
+read_spef -corner slow $::env(CHANGE_SPEF)
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "change: no arrival of $clock at [get_full_name $pin]"
+}
+
 proc plain {name} {
     string map {\\ {}} $name
 }
@@ -306,7 +316,9 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-# scan enable from the nearest scan flop of the release
+# Scan enable from the nearest scan flop of the release whose enable net has room: the enable tree's
+# nets drive at most 32 registers each.
+set enable_limit 32
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $scan_master && ![dict exists $new_set [$inst getName]]} {
@@ -325,9 +337,23 @@ proc nearest {insts point} {
     }
     return $best
 }
+proc by_distance {insts point} {
+    lmap item [lsort -integer -index 1 [lmap inst $insts { list $inst [distance [centre $inst] $point] }]] {
+        lindex $item 0
+    }
+}
 foreach inst $new_registers {
-    set near [nearest $scan_flops [centre $inst]]
-    set enable [[$near findITerm SE] getNet]
+    set enable ""
+    foreach near [by_distance $scan_flops [centre $inst]] {
+        set candidate [[$near findITerm SE] getNet]
+        if {[llength [$candidate getITerms]] - 1 < $enable_limit} {
+            set enable $candidate
+            break
+        }
+    }
+    if {$enable eq ""} {
+        error "change: no scan enable net with room for [$inst getName]"
+    }
     set held_net [$enable isDoNotTouch]
     $enable setDoNotTouch 0
     [$inst findITerm SE] connect $enable
@@ -349,8 +375,13 @@ foreach inst $held {
 }
 global_connect
 
-# Clock: the release's leaves of the register file are full, so the new registers get leaf buffers of
-# their own, each of the same cell as the nearest register file leaf and driven by that leaf's parent net.
+# Clock: the release's leaves of the register file are full, and a new leaf under one of their parents
+# delays every leaf of that parent, by 1.3 ps a leaf even beside its siblings in a trial, which the parents
+# whose leaves arrive early can take once or twice at most. So the new registers get a parent of their own
+# on the branch that drives the register file's parents, a copy of the parent of the earliest leaves in
+# its place, and leaf buffers beside that parent's leaves nearest each group of registers: the copy then
+# arrives as that parent's leaves do, a little earlier for its lighter load and a little later for the
+# longer wires to its registers.
 set leaf_nets {}
 foreach inst $group_insts {
     set clock_pin [$inst findITerm CLK]
@@ -360,60 +391,94 @@ foreach inst $group_insts {
     set net [$clock_pin getNet]
     dict set leaf_nets [$net getName] $net
 }
-set leaf_limit 0
+set loads {}
 set leaves {}
+set parents {}
 dict for {name net} $leaf_nets {
-    set sinks [llength [$net getITerms]]
-    incr sinks -1
-    set leaf_limit [expr {max($leaf_limit, $sinks)}]
-    set driver [$net getFirstOutput]
-    lappend leaves [$driver getInst]
-}
-puts "change: [dict size $leaf_nets] register file leaves of up to $leaf_limit registers"
-
-set by_x [lsort -integer -index 1 [lmap inst $new_registers { list $inst {*}[centre $inst] }]]
-set groups {}
-set columns [expr {max(1, round(sqrt(double([llength $by_x]) / $leaf_limit)))}]
-set per_column [expr {int(ceil(double([llength $by_x]) / $columns))}]
-for {set first 0} {$first < [llength $by_x]} {incr first $per_column} {
-    set column [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $per_column - 1}]]]
-    set count [expr {int(ceil(double([llength $column]) / $leaf_limit))}]
-    for {set index 0} {$index < $count} {incr index} {
-        set from [expr {$index * [llength $column] / $count}]
-        set to [expr {($index + 1) * [llength $column] / $count - 1}]
-        lappend groups [lmap point [lrange $column $from $to] { lindex $point 0 }]
+    set driver [[$net getFirstOutput] getInst]
+    set sinks [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] { $iterm getInst }] $driver]
+    lappend loads [llength $sinks]
+    lappend leaves $driver
+    set parent [[$driver findITerm A] getNet]
+    foreach sink $sinks {
+        dict lappend parents [$parent getName] [clock_arrival [get_pins "[plain [$sink getName]]/CLK"] clk slow]
     }
 }
-set leaf_index 0
-foreach members $groups {
+set loads [lsort -integer $loads]
+set leaf_limit [lindex $loads [expr {[llength $loads] / 2}]]
+puts "change: [dict size $leaf_nets] register file leaves of [lindex $loads 0] to [lindex $loads end] registers, new leaves of up to $leaf_limit"
+set order {}
+dict for {name arrivals} $parents {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend order [list $name $mean]
+    puts [format "change: parent %s, register file arrival %.1f to %.1f ps at the slow corner" $name \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+set order [lmap item [lsort -real -index 1 $order] { lindex $item 0 }]
+
+# the new registers in bands from south to north, as many as the leaf size needs and of equal size
+set by_y [lsort -integer -index 2 [lmap inst $new_registers { list $inst {*}[centre $inst] }]]
+set count [expr {int(ceil(double([llength $by_y]) / $leaf_limit))}]
+set groups {}
+for {set index 0} {$index < $count} {incr index} {
+    set from [expr {$index * [llength $by_y] / $count}]
+    set to [expr {($index + 1) * [llength $by_y] / $count - 1}]
+    lappend groups [lmap point [lrange $by_y $from $to] { lindex $point 0 }]
+}
+
+proc mean_point {insts} {
     set sum_x 0
     set sum_y 0
-    foreach inst $members {
+    foreach inst $insts {
         lassign [centre $inst] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set point [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    set model [nearest $leaves $point]
-    set parent [[$model findITerm A] getNet]
-    set leaf [odb::dbInst_create $block [$model getMaster] "eco_stall_clock_leaf_$leaf_index"]
-    $leaf setLocation {*}$point
-    $leaf setPlacementStatus PLACED
-    lappend new_insts $leaf
-    dict set new_set [$leaf getName] 1
-    [$leaf findITerm A] connect $parent
-    set leaf_net [odb::dbNet_create $block "eco_stall_clknet_$leaf_index"]
-    $leaf_net setSigType CLOCK
-    set rule [[[$model findITerm Y] getNet] getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        $leaf_net setNonDefaultRule $rule
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+set model_parent [[$block findNet [lindex $order 0]] getFirstOutput]
+set model_parent [$model_parent getInst]
+set trunk [[$model_parent findITerm A] getNet]
+set siblings {}
+foreach iterm [[[$model_parent findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend siblings [$iterm getInst]
     }
-    [$leaf findITerm Y] connect $leaf_net
+}
+
+proc clock_buffer {master name input point model_net} {
+    set buffer [odb::dbInst_create $::block $master $name]
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $::block "${name}_out"]
+    $net setSigType CLOCK
+    set rule [$model_net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+    }
+    [$buffer findITerm Y] connect $net
+    lappend ::new_insts $buffer
+    dict set ::new_set [$buffer getName] 1
+    return $net
+}
+
+dict set touched [$trunk getName] $trunk
+set branch [clock_buffer [$model_parent getMaster] eco_stall_clock_branch $trunk [$model_parent getLocation] \
+    [[$model_parent findITerm Y] getNet]]
+puts "change: parent eco_stall_clock_branch ([[$model_parent getMaster] getName]) under [$trunk getName], beside [$model_parent getName]"
+
+set leaf_index 0
+foreach members $groups {
+    set sibling [nearest $siblings [mean_point $members]]
+    set siblings [lsearch -all -inline -not -exact $siblings $sibling]
+    set leaf_net [clock_buffer [$sibling getMaster] "eco_stall_clock_leaf_$leaf_index" $branch [$sibling getLocation] \
+        [[$sibling findITerm Y] getNet]]
     foreach inst $members {
         [$inst findITerm CLK] connect $leaf_net
     }
-    dict set touched [$parent getName] $parent
-    puts "change: leaf [$leaf getName] ([[$model getMaster] getName]) under [$parent getName] for [llength $members] registers"
+    puts "change: leaf eco_stall_clock_leaf_$leaf_index ([[$sibling getMaster] getName]) beside [$sibling getName] for [llength $members] registers"
     incr leaf_index
 }
 
@@ -576,6 +641,7 @@ puts $list [join [lsort [dict keys $touched]] "\n"]
 close $list
 
 global_route -end_incremental
+write_guides $::env(RESULTS_DIR)/route.guide
 detailed_route -output_drc $::env(REPORTS_DIR)/7_2_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

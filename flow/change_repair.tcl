@@ -108,6 +108,7 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $capacitances > 0 || $fanouts > 0} 
     puts $list [join [lsort [lmap net $touched { $net getName }]] "\n"]
     close $list
     global_route -end_incremental
+    write_guides $::env(RESULTS_DIR)/route.guide
     detailed_route -output_drc $::env(REPORTS_DIR)/7_3_repair_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect

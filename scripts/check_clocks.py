@@ -57,9 +57,43 @@ def parse(path):
     return figures
 
 
+def group_spans(path):
+    spans = {}
+    for line in open(path):
+        found = re.match(r"^group (\S+) (slow|fast): (\d+) registers ([-\d.]+) to ([-\d.]+) ps, "
+                         r"reference (\S+) (\d+) registers ([-\d.]+) to ([-\d.]+) ps$", line.rstrip())
+        if found:
+            spans[found.group(2)] = found.groups()
+    for corner in CORNERS:
+        if corner not in spans:
+            fail(f"{path} lacks the group's arrival at the {corner} corner")
+    return spans
+
+
+def check_group(path, reference_path):
+    """Each register of the group arrives within the reference group's spread at both corners, the spread
+    taken from another report where one is given, such as that of the layout before a change."""
+    spans = group_spans(path)
+    references = group_spans(reference_path) if reference_path else spans
+    faults = []
+    for corner in CORNERS:
+        group, _, count, low, high = spans[corner][:5]
+        reference, ref_count, ref_low, ref_high = references[corner][5:]
+        if int(count) == 0 or int(ref_count) == 0:
+            fail(f"{corner}: the group or its reference has no clocked register")
+        print(f"group {group} {corner}: {count} registers {float(low):.1f} to {float(high):.1f} ps, "
+              f"{reference} {ref_count} registers {float(ref_low):.1f} to {float(ref_high):.1f} ps")
+        if float(low) < float(ref_low) or float(high) > float(ref_high):
+            faults.append(f"{corner}: {group} arrives at {float(low):.1f} to {float(high):.1f} ps, outside "
+                          f"{float(ref_low):.1f} to {float(ref_high):.1f} ps")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
+    parser.add_argument("--group", action="store_true", help="also hold the report's group to its reference")
+    parser.add_argument("--reference", help="report whose reference group gives the spread")
     args = parser.parse_args()
 
     try:
@@ -88,11 +122,16 @@ def main():
             faults.append(f"{clock} {corner}: no port registers found")
         elif offset > PORT_LIMIT_PS:
             faults.append(f"{clock} {corner}: {figures[(clock, corner, 'port_register')]} {offset:.1f} ps from the mean")
+    group_faults = check_group(args.report, args.reference) if args.group else []
     for fault in faults:
         print(f"FAIL  {fault}, at most {PORT_LIMIT_PS:g} ps")
-    if faults:
+    for fault in group_faults:
+        print(f"FAIL  {fault}")
+    if faults or group_faults:
         sys.exit(1)
     print(f"clocks: every port register within {PORT_LIMIT_PS:g} ps of its clock's mean arrival at both corners")
+    if args.group:
+        print("clocks: the group arrives within its reference's spread at both corners")
 
 
 if __name__ == "__main__":

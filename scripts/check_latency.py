@@ -35,7 +35,7 @@ def copy_rtl(args):
     copied = []
     for name in design["files"]:
         text = Path(name).read_text()
-        if name == BOUND_FILE:
+        if name == BOUND_FILE or name.endswith("/" + BOUND_FILE):
             text, count = BOUND_TEST.subn(rf"\g<1>d{args.bound})", text)
             if count != 1:
                 fail(f"the bound of {BOUND} cycles is not found once in {BOUND_FILE}")

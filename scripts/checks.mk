@@ -70,7 +70,7 @@ LATENCY_DIR := $(CHECKS_DIR)/latency
 
 define latency_copy
 	mkdir -p $(LATENCY_DIR)/bound-$(1)
-	python3 scripts/check_latency.py copy --bound $(1) --out $(LATENCY_DIR)/bound-$(1)/rtl > $(LATENCY_DIR)/bound-$(1)/files.txt
+	python3 scripts/check_latency.py copy --design $(BENCH_JSON) --bound $(1) --out $(LATENCY_DIR)/bound-$(1)/rtl > $(LATENCY_DIR)/bound-$(1)/files.txt
 	taskset -c 0-3 $(MAKE) --no-print-directory bench-build BENCH_DIR=$(LATENCY_DIR)/bound-$(1) \
 	    RTL_FILES="$$(cat $(LATENCY_DIR)/bound-$(1)/files.txt)" > $(LATENCY_DIR)/bound-$(1)/build.log 2>&1 \
 	    || (tail -20 $(LATENCY_DIR)/bound-$(1)/build.log; false)
@@ -79,14 +79,14 @@ endef
 # stream runs and workload as built for sign-off, then with the bound at 0 for the worst latency
 check-latency:
 	taskset -c 0-3 $(MAKE) --no-print-directory bench-build
-	python3 scripts/check_latency.py run --binary $(BENCH_BINARY) --logs $(LATENCY_DIR)/runs
+	python3 scripts/check_latency.py run --design $(BENCH_JSON) --binary $(BENCH_BINARY) --logs $(LATENCY_DIR)/runs
 	$(call latency_copy,0)
-	python3 scripts/check_latency.py run --binary $(LATENCY_DIR)/bound-0/obj/$(BENCH_TOP) --logs $(LATENCY_DIR)/bound-0/runs --measure
+	python3 scripts/check_latency.py run --design $(BENCH_JSON) --binary $(LATENCY_DIR)/bound-0/obj/$(BENCH_TOP) --logs $(LATENCY_DIR)/bound-0/runs --measure
 
 # the bound tightened from 8 to 6 cycles, which the assertion must report
 check-latency-fails:
 	$(call latency_copy,6)
-	python3 scripts/check_latency.py run --binary $(LATENCY_DIR)/bound-6/obj/$(BENCH_TOP) --logs $(LATENCY_DIR)/bound-6/runs; \
+	python3 scripts/check_latency.py run --design $(BENCH_JSON) --binary $(LATENCY_DIR)/bound-6/obj/$(BENCH_TOP) --logs $(LATENCY_DIR)/bound-6/runs; \
 	    if [ $$? -eq 1 ] && grep -q 'segment reached union_data' $(LATENCY_DIR)/bound-6/runs/*.log; then \
 	        echo "check-latency-fails: the assertion fired on the bound of 6, as it must"; \
 	    else echo "check-latency-fails: the bound of 6 was not reported"; exit 1; fi

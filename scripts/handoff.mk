@@ -5,6 +5,8 @@ HANDOFF_FINAL ?= $(FINAL)
 HANDOFF_ODB ?= $(RESULTS)/6_final.odb
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/torun_pbe
 HANDOFF_CORRELATION ?= $(RC_WORK)/correlation.txt
+HANDOFF_CHAINS ?= $(RESULTS)/scan_chains.txt
+HANDOFF_BLOCK ?= Torun-PBE, the layout of release 1.1
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECK_CORNERS := SS FF
@@ -76,7 +78,8 @@ handoff: $(HANDOFF_WORK)/torun_pbe.v $(addprefix $(HANDOFF_WORK)/sdc/,$(HANDOFF_
     $(addprefix $(HANDOFF_WORK)/views/,$(HANDOFF_LIBS) torun_pbe.lef) $(HANDOFF_WORK)/arcs.txt
 	$(HANDOFF_PY) assemble --out $(HANDOFF) --work $(HANDOFF_WORK) --final $(HANDOFF_FINAL) --signoff $(HANDOFF_SIGNOFF) \
 	    --kit $(KIT) --config flow/config.mk --correlation $(HANDOFF_CORRELATION) \
-	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --commit $$(git rev-parse --short HEAD)
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --commit $$(git rev-parse --short HEAD) \
+	    --chains $(HANDOFF_CHAINS) --block "$(HANDOFF_BLOCK)"
 
 # setup and hold of each mode at the slow and fast corners, from the hand-off files alone, against sign-off
 handoff_corner = $(lastword $(subst _, ,$(1)))

@@ -677,6 +677,16 @@ def assemble(args):
     files.append(("rc/refit.txt", None, "how the R and C table is refitted", session))
     (out / "margins.txt").write_text(margins_text(args.config))
     files.append(("margins.txt", None, "setup and hold margin of each stage", f"flow/config.mk of commit {args.commit}"))
+    for path in args.chains or []:
+        name = f"scan/{Path(path).name}"
+        (out / "scan").mkdir(exist_ok=True)
+        shutil.copyfile(need(Path(path)), out / name)
+        files.append((name, None, "scan chains of the layout: chain, clock, length, first and last register"
+                      if "order" not in name else "scan chain order: chain, position from scan_in, register",
+                      f"layout in {args.final}"))
+    if args.block:
+        (out / "BLOCK.txt").write_text(args.block + "\n")
+        files.append(("BLOCK.txt", None, "which block and release this set is", session))
 
     manifest = ["file\tcontents\tmade by\tcommit\tbytes\tsha256"]
     for name, source, contents, origin in files:
@@ -733,6 +743,8 @@ def main():
         command.add_argument(option, required=True)
     command.add_argument("--modes", nargs="+", required=True)
     command.add_argument("--corners", nargs="+", required=True)
+    command.add_argument("--chains", nargs="+", help="scan chain lengths and order of the layout")
+    command.add_argument("--block", help="one line that names the block and its release")
 
     args = parser.parse_args()
     status = {"inputs": inputs, "sdc": sdc, "judge": judge, "arcs": arcs, "derate": derate, "excerpt": excerpt,

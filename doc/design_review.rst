@@ -1,7 +1,7 @@
 Torun-PBE design review
 =======================
 
-Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
+Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
 
 .. list-table::
    :header-rows: 1
@@ -126,4 +126,40 @@ Before design work the plan was reviewed against the specification by reviewers 
      - minor
      - The outcome is as the interface defines it. The integration notes require the requester to be reset with ``cfg_rst_n`` (integration, Clocks and resets).
      - register-port unit testbench, a write held across ``cfg_rst_n``
+     - passed
+   * - E1
+     - The interface said that STALL_CYCLES reads 0 in the first access after a core reset. With ``union_ready`` held low after the reset and the first read raised 10 us later, the read returns thousands; and a read performed before ``rst_n`` fell can be acknowledged after it with its old value.
+     - medium
+     - The core reset is stated as a clear at every edge of the synchronized reset, the last being the second rising edge of ``clk`` after ``rst_n`` rises, and the acknowledged read from before the reset is named (interface, Counters and the edge of an access).
+     - testbench test ``stall_cycles`` in the resets run: a read raised as the core reset ends reads 0 and counting resumes
+     - passed
+   * - E2
+     - The read data of the patch are ORed into the holding register's input, which the release resets synchronously. A read of 0x028 that the synchronizer still presents at the first edge of a core reset would load the count where the RTL loads nothing, unless the strobe holds the reset.
+     - medium
+     - The patch's read strobe holds the synchronized core reset, the access decode and the write flag, as the register file's read does, and the plan states the whole condition (plan, Patch netlist).
+     - ``make eco-equiv`` and sign-off ``equiv`` of the changed netlist against the patched RTL
+     - passed
+   * - E3
+     - The plan counted 17 source nets of the patch; its own table lists 18 (ten address bits among them).
+     - low
+     - Corrected to 18 and 54 release nets; the bound of 400 rerouted nets holds (234 + 54 + 78 = 366).
+     - sign-off ``frozen`` and ``goals`` of ``torun_pbe_eco``
+     - passed
+   * - E4
+     - The repair allowance of 16 cells was not derived from the source nets, and the first trial that the bounds followed lacked the clock parent, so it did not confirm the margin.
+     - low
+     - The allowance is derived from the 18 source nets in the plan, which also states that the stage runs hold repair only where hold fails and no antenna repair.
+     - sign-off ``goals`` of ``torun_pbe_eco`` on the kept configuration
+     - passed
+   * - E5
+     - 33 new registers cannot share one scan enable net of at most 32 loads, so two enable nets is the least, not a bound.
+     - low
+     - The plan counts the enable nets as two for 33 registers where the nearest nets have room, which the kept run has; a later run with more is held by the bound on rerouted nets.
+     - ``make eco-check-floorplan`` (enable fanout at most 32) and sign-off ``goals``
+     - passed
+   * - E6
+     - "Requests that meet" let a counter read return the old or the new value, while the table of counters fixes the edges that a read includes, so two implementations could each follow one rule.
+     - low
+     - The freedom is kept for the last-tile registers; for a counter it is only the synchronizer's extra edge (interface, Requests that meet).
+     - testbench test ``stall_cycles``, which accepts the extra edge only where the clock edges nearly coincide
      - passed

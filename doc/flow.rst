@@ -260,3 +260,33 @@ Timing views
 ------------
 
 The layout tool writes each corner's Liberty view of the block in a session of its own (``flow/views.tcl``). Its output arcs leave out the constraints' derates and part of the output net, and it takes an input that the constraints bound by a max delay ignoring clock latency as a setup check at its register. ``scripts/handoff.py derate`` therefore scales each output's late and early delay tables by the late and early derates that the constraints set alike for cells and nets, shifts them to the flat arrival that the view session writes beside the view at the constraints' output load and zero clock slew, and raises such an input's setup to the figure that its max delay holds. ``make handoff-check`` then holds every port arc to the flat timing of the hand-off netlist, and fails on an optimistic arc. A new block keeps both steps: the derates and the flat figures are read, not set, so they follow its own constraints.
+
+Functional ECO
+--------------
+
+A functional change to a signed-off block is made on its routed database, so that placement, pins, outline, grid and clock tree stay and only the cells that the change needs go in. The frozen design's RTL, testbench, constraints and flow stay as they are, so that ``make`` still builds its database byte for byte. Release 1.2 of this block was made so, and its files are the procedure for a later change:
+
+=====================================  ==============================================================================================
+File                                   Holds
+=====================================  ==============================================================================================
+``eco/rtl.patch``, ``eco/tb.patch``    the RTL and testbench change as patches for ``patch -p1``, applied to a copy in ``build/eco/src``
+``eco/torun_stall_patch.sv``           the patch logic: the new module of the patched RTL, with the decode that it needs over the
+                                       release's registers
+``eco/stall_connections.tsv``          each port of the patch logic and the signal of the release that it joins
+``eco/eco.mk``                         the stage's targets, settings and checks
+``flow/change_insert.tcl``             insertion, placement, scan, clock and incremental routing on the routed database
+``flow/change_repair.tcl``             one repair round on the flow's extraction, without margins
+``scripts/change_patch.py``            the patch netlist turned into the list of cells that the insertion reads
+``signoff/torun_pbe_eco.toml``         the change's sign-off: the patched copy, the frozen table and the change's own bounds
+=====================================  ==============================================================================================
+
+``make eco-final`` runs the stage from the release's final database in about a minute:
+
+1. ``eco-src`` copies and patches the RTL, testbench and design description. A file is copied only when its content changes, so that a testbench patch leaves the layout alone.
+2. ``eco-synth`` synthesizes the whole patched RTL in the release's floorplan, as the release was. Its netlist is the reference of the change's equivalence (``files.synth``), and it gives the new registers their names.
+3. ``eco-patch`` synthesizes the patch logic alone, inside the SDC's uncertainty, the synthesis margin and ``ECO_PLACE_MARGIN`` (200 ps), since its cells go into whatever free sites the block has left and this synthesis sees neither the SDC's derate nor a clock tree. At 100 ps the stall counter's carry missed by 2.5 ps after routing.
+4. ``eco-insert`` (``flow/change_insert.tcl``) starts an incremental global route, takes the fill out, creates the patch's cells with the registers as the block's scan flop, joins each port to the net of its signal's buffer tree that lies nearest the patch's site, and places the cells in free sites near their pins with the release's cells locked. It stitches the new registers into the ``clk`` chain that passes nearest, clocks them as the plan describes (Functional ECO of release 1.2, Clock), writes the chain lengths and order, takes the wires off every net with a new or changed pin, routes those nets again, fills the rows and writes ``route.guide`` for the correlation.
+5. ``eco-repair`` (``flow/change_repair.tcl``) repairs fanout, slew, load, setup and hold on the flow's extraction. It runs without margins: the release met every limit, so only what the change broke is repaired. With the flow's hold margin of 10 ps it buffered 3,075 hold paths of the release, which had 7 ps at the fast corner and pass sign-off.
+6. ``eco-final`` runs the flow's finish on the changed database and copies its DEF, netlist, parasitics, GDS and chain files to ``build/eco/final``.
+
+The checks of the changed block are ``make eco-check-route`` (slack on the flow's extraction and the router's violations), ``eco-equiv`` (the netlist against the patched RTL), ``eco-check-floorplan`` (on a DEF that the router writes of the routed database, since the finish stage's DEF leaves out the keep-out's wire obstructions), ``eco-own-checks`` (scan shift, size, clocks, latency, the four-state reset and ``eco-check-group``, which holds the new registers' clock arrival within the spread that the register file's registers have in the release) and ``eco-rc-correlation`` (the correlation on the changed block's own global route and sign-off parasitics). A later change writes its own patches, patch logic and connection table, and names its register group and site in ``eco/eco.mk``. The RC table and the margin schedule are not changed by an ECO.

@@ -160,14 +160,14 @@ Counters and the edge of an access
     STALL_CYCLES  edges k + 1 to a - 2                           the stalls at edges k - 1 and k
     ============  =============================================  ============================
 
-    A core reset acts as a clear at each edge of the reset, and ``union_valid`` is low from two edges after ``rst_n`` falls until two cycles after it rises, so STALL_CYCLES reads 0 in the first access after a core reset.
+    A core reset clears the three counters at every edge of the synchronized reset, so that edge k above is the last edge of the reset, the second rising edge of ``clk`` after ``rst_n`` rises, and ``union_valid`` is low until then. A read that the core performed before ``rst_n`` fell can still be acknowledged after the fall, with its value from before the reset (Register access and the core reset).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 - A write of 1 to a STATUS bit in the cycle in which the engine sets the same bit leaves the bit set.
 - A write of COUNTER_CLEAR in the cycle in which a counter counts leaves the counter at 0. For STALL_CYCLES this holds for a stall sampled in that cycle and in the cycle before, which is still in its input register.
-- A read of a counter or of a last-tile register in the cycle in which it changes returns either the old or the new value, and the order is free.
+- A read of a last-tile register in the cycle in which it changes returns either the old or the new value, and the order is free. A read of a counter returns the value that the table of counters gives for the edge at which the access takes effect, which may be one edge later than the third after the request is taken when the clock edges nearly coincide.
 - CONTROL.ENABLE written to 0 while a tile is being loaded takes effect at the next tile.
 
 Resets

@@ -358,3 +358,68 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c8d0c74, the four-lane build, and ``rtl/`` has not changed since. Neither the full sign-off of the routed layout, nor the design review, nor any testbench run has called for an RTL change since. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds STALL_CYCLES (interface, Register map) to the routed database of release 1.1 as a functional ECO. The RTL, testbench, constraints and flow of release 1.1 stay as they are, and ``make`` still builds its layout byte for byte. The change to the RTL is the patch ``eco/rtl.patch``, which ``make eco-src`` applies to a copy under ``build/eco/src``. It adds the module ``torun_stall_counter`` to the register file as ``u_registers.u_stall_counter``, with the stall register ``stall_q`` and the 32-bit ``count_q``, and reads it at word address 0x00A. The counter gives its read data only in a read of its own address, so that the layout can OR them into the input of the holding register ``rdata_hold_q``, which every other address leaves at 0 in such a read.
+
+Patch netlist
+~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the patch is synthesized from RTL that says what the routed block lacks. ``eco/torun_stall_patch.sv`` instantiates the patched ``torun_stall_counter`` and decodes its clear and read strobe from the release's registers, as the register file decodes its own, and ``eco/stall_connections.tsv`` names the release's signal for each of its ports. Register outputs enter as the scan flops' QN, which is the only output that they have.
+
+====================  ==============================================  ==========================================
+Port of the patch     Signal of the routed release                    Reason
+====================  ==============================================  ==========================================
+``clk``               the register file's branch of the clock tree    see Clock below
+``core_rst_n``        output of the core reset synchronizer's         the synchronized core reset, taken from
+                      inverter ``u_sweep.u_union._10058_``            the net of its buffer tree nearest the site
+``valid_n``           QN of ``u_sweep.u_union.valid_q``               ``union_valid`` is this register while the
+                                                                      core is out of reset
+``union_ready``       the port, through its input buffer              the net nearest the site
+``req_synced_n``      QN of ``u_registers.u_req_sync.stage2_q``       access decode
+``seen_low_n``        QN of ``u_registers.seen_low_q``                access decode
+``ack_n``             QN of ``u_registers.ack_q``                     access decode
+``write_n``           QN of ``u_cfg_port.hold_write_q``               access decode
+``addr_n[11:2]``      QN of ``u_cfg_port.hold_addr_q[11:2]``          word address
+``wdata_clear_n``     QN of ``u_cfg_port.hold_wdata_q[1]``            COUNTER_CLEAR
+``read_data[31:0]``   ORed into the D input of                        the read-data path
+                      ``u_registers.rdata_hold_q[31:0]``
+====================  ==============================================  ==========================================
+
+The release has the counter clear only folded with the reset into the counters' own input gates, so the patch decodes its clear afresh from the same registers. The OR into the holding register's input is safe because the patch's read data are 0 in every cycle in which the release's input does not take its read multiplexer: the read strobe holds the synchronized core reset, the access decode and the write flag, as the register file's own read does, and the release's read multiplexer gives 0 at word address 0x00A. The equivalence of the changed netlist with the patched RTL proves it. Synthesis of the patch, at the slow corner with the block's libraries, registers kept and 256 ps of setup margin (the SDC's 26 ps, the synthesis margin of 30 ps and 200 ps for the free sites that the cells go into), gives 196 cells: 33 registers, 52 inverters and 111 other gates, 22.9 um2. The registers are placed as ``SDFHx1_ASAP7_75t_L``, the block's scan flop, under the names that synthesis of the whole patched RTL gives them, so that equivalence pairs them.
+
+Where the cells went
+~~~~~~~~~~~~~~~~~~~~
+
+The patch's site is the mean position of the register file's cells, (294.3, 21.9) um, in the southeast of the core away from the keep-out. Each new cell starts at the mean of the pins that it joins, repeated so that chains of new cells settle between their fixed ends, and detailed placement then puts the new cells into free sites with every cell of the release locked. Fill cells are taken out first and the free sites filled again last, which is the only change to the release's cells. The 32 OR gates of the read path sit beside the holding register's bits.
+
+The 33 new registers join scan chain 14, which passes nearest, after ``u_registers.sweep_cycles_q[6]``, in a path from nearest to nearest, and take their scan enable from the nearest enable net that has room for them (at most 32 loads). Chain 14 grows from 939 to 972 registers, and the other chains keep their lengths.
+
+Clock
+~~~~~
+
+The register file's 30 leaves drive 8 registers each, the tree's full leaf, under seven parent buffers on the branch ``clknet_5_33_0``. A new leaf under one of those parents delays every leaf of that parent, by 1.3 ps a leaf even beside its siblings, and the parents whose leaves arrive early could take only two or three. The new registers therefore get a parent of their own, ``eco_stall_clock_branch``, a copy of the parent of the earliest leaves (``clkbuf_8_197__f``, BUFx4) in its place on the same branch, with five leaves of the register file's cell beside that parent's leaves, each driving 6 or 7 registers in a band from south to north. No tree is built again.
+
+Derived targets
+~~~~~~~~~~~~~~~
+
+The frozen check of ``signoff/torun_pbe_eco.toml`` starts from the release's final DEF and keeps its ports, pins, pin order, outline, placement and the grid's layers (V7 to M9), so that signals change on M1 to M7 alone. Its own targets are goals in the same file, derived from the patch netlist:
+
+=================  ======  ===========================================================================================
+Figure             Bound   Derivation
+=================  ======  ===========================================================================================
+``cells_moved``    0       no cell of the release moves
+``cells_removed``  0       no cell of the release is removed; the check leaves fill cells out of every figure
+``cells_added``    250     196 patch cells, 32 OR gates and 6 clock buffers (234), and 16 for repair: the fanout limit
+                           of 8 splits a source net that the patch loads beyond it, at about one buffer for each of
+                           the 18 source nets, less the two clock and reset nets that reach the site through trees
+``cells_resized``  10      drivers of the 18 source nets that repair may size instead of buffering
+``nets_rerouted``  400     234 new nets, 54 release nets that gain or change a pin (18 sources, 32 register inputs,
+                           the scan feed, the clock branch and the scan enables, two nets for 33 registers at 32
+                           loads a net when the nearest have room) and 3 nets for each of up to 26 repair cells,
+                           rounded up
+=================  ======  ===========================================================================================
+
+The bounds were written after the first trial of the stage, which added 227 cells and rerouted 292 nets with five leaves and no parent of their own (runs, Functional ECO), and before the runs that the release figures come from. The stage runs hold repair only where hold fails, and no antenna repair, since the kit has no antenna rules.

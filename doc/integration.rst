@@ -3,7 +3,7 @@ Torun-PBE integration
 
 Torun-PBE is hardened once as the level ``torun_pbe`` and placed sixteen times on the chip, one block for each writer stripe. The block is a rectangle of 305.856 x 155.520 um. Its vertex stream enters on the west edge and its union stream leaves on the east edge, and every other port is on the south edge. It has one supply pair, ``VDD`` and ``VSS``, with pins on M9, and the 30 x 30 um square at its northeast corner is left free for the chip's process and thermal monitor. The ports and registers are specified in the interface document.
 
-The figures below come from the layout of commit e9dad55, which release 1.1 hands over, and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks, run record 11), unless a row names another source.
+Release 1.2 hands over the layout of release 1.1 with a functional ECO that adds the register STALL_CYCLES (section Changes in release 1.2). The figures below come from the layout of commit e9dad55, which release 1.1 handed over, and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks, run record 11), unless a row names another source; the ECO leaves them as they were except where that section says otherwise.
 
 Hand-off views
 --------------
@@ -226,18 +226,41 @@ Chain   Clock        Length     Ports
 4       ``clk``      939        ``scan_in[4]``, ``scan_out[4]``
 5       ``clk``      938        ``scan_in[5]``, ``scan_out[5]``
 6       ``clk``      939        ``scan_in[6]``, ``scan_out[6]``
-7       ``clk``      937        ``scan_in[7]``, ``scan_out[7]``
-8       ``clk``      939        ``scan_in[8]``, ``scan_out[8]``
+7       ``clk``      938        ``scan_in[7]``, ``scan_out[7]``
+8       ``clk``      938        ``scan_in[8]``, ``scan_out[8]``
 9       ``clk``      939        ``scan_in[9]``, ``scan_out[9]``
 10      ``clk``      939        ``scan_in[10]``, ``scan_out[10]``
 11      ``clk``      938        ``scan_in[11]``, ``scan_out[11]``
 12      ``clk``      939        ``scan_in[12]``, ``scan_out[12]``
 13      ``clk``      938        ``scan_in[13]``, ``scan_out[13]``
-14      ``clk``      939        ``scan_in[14]``, ``scan_out[14]``
+14      ``clk``      972        ``scan_in[14]``, ``scan_out[14]``
 15      ``cfg_clk``  84         ``scan_in[15]``, ``scan_out[15]``
 ======  ===========  =========  ==================================
 
-The chains hold all 14,161 registers, as the scan stitch of the layout of commit e9dad55 recorded them (``scan_chains.txt``). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan_chains.txt``.
+The chains hold all 14,194 registers of release 1.2, as the scan stitch of the layout of commit e9dad55 and the ECO recorded them (``scan/scan_chains.txt`` and ``scan/scan_order.txt`` of the hand-off). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist and by ``scan/scan_order.txt``, and its first and last registers by ``scan/scan_chains.txt``.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is the layout of release 1.1 with a functional ECO (plan, Functional ECO of release 1.2). Outline, pins, pin order, grid, placement of every cell of 1.1 and the clock tree above the register file's leaves are those of 1.1, and signals changed on M1 to M7 alone, as the ECO's frozen check holds them. For the chip:
+
+=====================  =========================================================================================================
+Item                   Change
+=====================  =========================================================================================================
+register map           STALL_CYCLES at 0x028, read only, reset 0; COUNTER_CLEAR clears it with EDGES_MOVED and SWEEP_CYCLES;
+                       ``cfg_rst_n`` alone leaves it (interface, Register map and Counters and the edge of an access)
+scan                   chain 14 has 972 registers in place of 939, the 33 new ones after ``u_registers.sweep_cycles_q[6]``;
+                       every other chain is unchanged
+port timing            ``union_ready`` gains one load at its input buffer's net, the stall register next to the east edge;
+                       every port's budget holds (sign-off ``slack`` and ``clocks``, record 12), and ``make handoff-check``
+                       holds the views of 1.2 to the flat timing (record 13)
+clock                  insertion delay and port-register spread as in 1.1: the ``clk`` port registers lie within 9.1 ps
+                       of the mean arrival at SS; the new registers arrive within the register file's spread of 1.1
+power and drop         180.6 mW on the workload in place of 180.5 mW; the static drop stays 1.94% on VDD and 2.23% on VSS
+area                   242 cells more (87,676 placed), 12,089 um2 of cells in place of 12,060 um2; the die is unchanged
+=====================  =========================================================================================================
+
+The hand-off of 1.2 is built from the changed block (``make signoff``, or ``make handoff`` with the ECO's files, ``eco/eco.mk``), and its manifest names it in ``BLOCK.txt``.
 
 What is not characterised
 -------------------------

@@ -1,5 +1,46 @@
-Torun-PBE release 1.1
+Torun-PBE release 1.2
 =====================
+
+Release 1.2 (release run record 13) adds the read-only register STALL_CYCLES at 0x028, the ``clk`` cycles with ``union_valid`` high and ``union_ready`` low since the last counter clear or core reset (interface, Register map), to the routed block of release 1.1 as a functional ECO. Release 1.1's RTL, testbench, constraints, flow and layout stay as they were: ``make`` rebuilds its layout byte for byte, and ``signoff/torun_pbe.toml`` still passes on it. The change is a patch of the RTL and testbench in ``eco/``, applied to a copy, and a scripted stage on the routed database (flow, Functional ECO); its own sign-off configuration ``signoff/torun_pbe_eco.toml`` holds the change to the release by a frozen table. The hand-off of 1.2 is the changed block. Every figure of 1.2 below comes from the whole run of that configuration (record 12); the column of 1.1 from record 11.
+
+Changes from 1.1
+----------------
+
+- STALL_CYCLES at 0x028; COUNTER_CLEAR now clears the three counters. Every other address, field and reset value is unchanged, and unnamed addresses still read 0.
+- 242 cells added to the routed database (196 of the patch, 32 OR gates of the read path, a parent and five leaf buffers of the clock tree, 8 repair buffers), none moved or removed, one cell of the release sized, 312 nets routed again, all on M1 to M7.
+- Scan chain 14 grows from 939 to 972 registers; the other chains keep their lengths and order.
+- The RC table gives the net-fitted resistance beside the path-fitted one, and the flow document explains the path fit's M3 factor (flow, Path-fitted resistance of M3). The values that the flow uses are unchanged.
+
+======================================  ======================  ======================
+Figure                                  1.1                     1.2
+======================================  ======================  ======================
+setup WNS, func SS / FF                 +14.5 / +233.4 ps       +14.5 / +234.3 ps
+hold WNS, func SS / FF                  +21.3 / +8.9 ps         +21.3 / +8.9 ps
+setup WNS, shift SS / FF                +5,383.1 / +5,667.1 ps  +5,382.7 / +5,666.9 ps
+setup / hold of the change's paths      --                      +93.3 ps (SS) / +13.0 ps (FF)
+placed cells (final layout)             87,434                  87,676
+cell area                               12,060 um2              12,089 um2
+utilization, routed                     65.1%                   65.2%
+workload power                          180.5 mW                180.6 mW
+static IR drop VDD / VSS                1.94% / 2.23%           1.94% / 2.23%
+wire-delay error, mean (signed)         7.4% (-2.9%)            7.4% (-2.9%)
+router DRC violations                   0                       0
+mutants caught                          26 of 30, 15 of 20      26 of 30, 15 of 20
+line / branch coverage                  99.6% / 99.4%           99.6% / 99.4%
+======================================  ======================  ======================
+
+Building each release
+---------------------
+
+``make final`` builds the layout of release 1.1 into ``build/flow/final``, and ``signoff run signoff/torun_pbe.toml`` signs it off. ``make eco-final`` applies the change to that layout and writes the block of release 1.2 into ``build/eco/final``, and ``signoff run signoff/torun_pbe_eco.toml`` signs it off. ``make signoff`` runs both with the own checks, and builds the hand-off of 1.2 (``make handoff`` with the changed block's files).
+
+Open items and limitations
+--------------------------
+
+The two rows of ``signoff/pending`` stand with the figures of 1.1, which the change leaves as they were: the wire-delay error of 7.4% against 5% and the overflow of 77 gcell edges at the first global route. The known limitations of 1.0 below stand. The testbench of the change accepts one edge more on an access whose clock edges nearly coincide (within 100 ps), and it does not tell a counter that counts one edge early from the specified one (run record *Functional ECO of release 1.2*). The bounds of the change were written after its first trial.
+
+Release 1.1
+===========
 
 Release 1.1 is commit 87f1140 (release run record 11). It brings the flow's correlation targets to the causes that the run records name, and hands over a new layout of the same RTL, constraints and outline (commit e9dad55, whole sign-off run record 11). Every figure of the table below comes from that run; the column of 1.0.1 from the layout of commit 937ae9c and its runs (records 07 to 09).
 

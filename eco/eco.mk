@@ -196,3 +196,9 @@ ECO_HANDOFF_ARGS = HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_ODB=$(ECO_RESULTS)/6_final
     HANDOFF_CORRELATION=$(ECO)/rc/correlation.txt \
     HANDOFF_CHAINS="$(ECO_FINAL)/scan_chains.txt $(ECO_FINAL)/scan_order.txt" \
     HANDOFF_BLOCK="Torun-PBE release 1.2: the layout of release 1.1 with the functional ECO that adds STALL_CYCLES at 0x028"
+
+# the README's picture of the changed block, as make picture draws the release's
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/torun_pbe.gds
+	$(or $(PYTHON_EXE),python3) scripts/unit_picture.py --def $(ECO_FINAL)/torun_pbe.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	    --out doc/images/layout.png --width 800

@@ -36,6 +36,8 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 10         03f47d3  4              sign-off timing     +14.5     0      +8.9      77        0      87,434   29,520        path R, margins: kept
 11         e9dad55  4              whole sign-off      +14.5     0      +8.9      77        0      87,434   29,520        SIGNOFF PASS, 2 pending
 11         87f1140  4              release run         +14.5     0      +8.9      77        0      87,434   29,520        SIGNOFF PASS, release 1.1
+12         c8b868e  4              sign-off timing     +14.5     0      +7.0      --        0      87,661   --            ECO trial, parent loaded
+12         a7d45c2  4              whole sign-off      +14.5     0      +8.9      77        0      87,676   29,549        ECO: SIGNOFF PASS
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
@@ -56,3 +58,4 @@ Records
    09-release-1.0.1
    10-correlation-closure
    11-release-1.1
+   12-functional-eco

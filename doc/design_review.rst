@@ -161,5 +161,5 @@ Before design work the plan was reviewed against the specification by reviewers 
      - "Requests that meet" let a counter read return the old or the new value, while the table of counters fixes the edges that a read includes, so two implementations could each follow one rule.
      - low
      - The freedom is kept for the last-tile registers; for a counter it is only the synchronizer's extra edge (interface, Requests that meet).
-     - testbench test ``stall_cycles``, which accepts the extra edge only where the clock edges nearly coincide
+     - testbench test ``stall_cycles``, which holds every read to the table and accepts the extra edge only where the clock edges nearly coincide; a counter one edge early fails it
      - passed

@@ -37,7 +37,7 @@ Building each release
 Open items and limitations
 --------------------------
 
-The two rows of ``signoff/pending`` stand with the figures of 1.1, which the change leaves as they were: the wire-delay error of 7.4% against 5% and the overflow of 77 gcell edges at the first global route. The known limitations of 1.0 below stand. The testbench of the change accepts one edge more on an access whose clock edges nearly coincide (within 100 ps), and it does not tell a counter that counts one edge early from the specified one (run record *Functional ECO of release 1.2*). The bounds of the change were written after its first trial.
+The two rows of ``signoff/pending`` stand with the figures of 1.1, which the change leaves as they were: the wire-delay error of 7.4% against 5% and the overflow of 77 gcell edges at the first global route. The known limitations of 1.0 below stand. The testbench of the change accepts the value of one edge later on an access whose clock edges nearly coincide (within 100 ps), a case that the RTL never takes, and only one of its runs exercises STALL_CYCLES (run record *Functional ECO of release 1.2*). The bounds of the change were written after its first trial.
 
 Release 1.1
 ===========

@@ -8,7 +8,7 @@
  
    // run options
    string test_name = "stream";
-@@ -155,6 +156,29 @@
+@@ -155,6 +156,27 @@
    bit busy_window_idle = 1'b1;
    logic previous_cfg_ack = 1'b0;
  
@@ -27,8 +27,6 @@
 +  realtime cfg_edge_time [CfgHistory];
 +  int stall_reads = 0;
 +  int stall_changes = 0;
-+  int stall_old = 0;
-+  int stall_new = 0;
 +  int stall_near = 0;
 +  int stall_late = 0;
 +  int stall_clears = 0;
@@ -38,7 +36,7 @@
    function automatic int unsigned xorshift(input int unsigned state);
      int unsigned value;
      value = state;
-@@ -604,6 +628,26 @@
+@@ -604,6 +626,26 @@
      previous_cfg_ack = cfg_ack;
    end
  
@@ -65,7 +63,7 @@
    // register port
    task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                   output logic [31:0] result, input bit at_once = 1'b0);
-@@ -753,11 +797,11 @@
+@@ -753,11 +795,11 @@
    task automatic run_registers();
      logic [31:0] value;
      logic [31:0] previous;
@@ -81,7 +79,7 @@
      int hold_tile;
      int extra;
      int stable;
-@@ -775,6 +819,7 @@
+@@ -775,6 +817,7 @@
      expect_register(AddrEdgesMoved, 32'h0, "reset value of EDGES_MOVED");
      expect_register(AddrSweepCycles, 32'h0, "reset value of SWEEP_CYCLES");
      expect_register(AddrScratch, 32'h0, "reset value of SCRATCH");
@@ -89,7 +87,7 @@
  
      // read and write
      foreach (patterns[index]) begin
-@@ -1056,6 +1101,286 @@
+@@ -1056,6 +1099,295 @@
      check_tile_registers("workload");
    endtask
  
@@ -130,26 +128,19 @@
 +    near = stall_edge_time[first % StallHistory] - take_time < NearEdge;
 +  endtask
 +
++  // the value that the table of counters gives for a read at edge read_edge, counted from one clear edge
++  function automatic logic [31:0] stall_expected(input longint unsigned read_edge, input int base);
++    if (read_edge - 2 > stall_base_edge[base]) return 32'(stall_count(read_edge - 2) - stall_base_total[base]);
++    return 32'd0;
++  endfunction
++
 +  task automatic check_stall_read(input logic [31:0] value, input longint unsigned read_edge, input bit near,
 +                                  input string what);
 +    logic [31:0] allowed [$];
-+    logic [31:0] old_value;
-+    int on_time;
-+    longint unsigned last;
++    bit matched [2];
 +    string listed;
-+    bit changes;
-+    for (int late = 0; late <= int'(near); late++) begin
-+      for (int fresh = 0; fresh < 2; fresh++) begin
-+        last = read_edge + late + fresh - 2;
-+        if (fresh == 1 && !stall_at(last)) continue;
-+        for (int base = 0; base < stall_bases; base++) begin
-+          if (last > stall_base_edge[base]) allowed.push_back(32'(stall_count(last) - stall_base_total[base]));
-+          else allowed.push_back(32'd0);
-+        end
-+      end
-+      if (late == 0) on_time = allowed.size();
-+    end
-+    old_value = allowed[0];
++    for (int late = 0; late <= int'(near); late++)
++      for (int base = 0; base < stall_bases; base++) allowed.push_back(stall_expected(read_edge + late, base));
 +    stall_reads++;
 +    if (near) stall_near++;
 +    if (!(value inside {allowed})) begin
@@ -158,15 +149,31 @@
 +      fail($sformatf("%s: STALL_CYCLES read at clk edge %0d returned %0d, the stalls at the ports give%s (counted from edge %0d)",
 +                     what, read_edge, value, listed, stall_base_edge[0]));
 +    end
-+    if (near && !(value inside {allowed[0:on_time - 1]})) stall_late++;
-+    changes = stall_at(read_edge - 1);
-+    if (changes) begin
++    if (near && !(value inside {allowed[0:stall_bases - 1]})) stall_late++;
++
++    // A clear taken near a clk edge leaves two clear edges open. The first read that tells them apart
++    // settles it, so later reads are held to that edge alone.
++    if (stall_bases == 2) begin
++      for (int base = 0; base < 2; base++) begin
++        matched[base] = 1'b0;
++        for (int late = 0; late <= int'(near); late++)
++          if (value == stall_expected(read_edge + late, base)) matched[base] = 1'b1;
++      end
++      if (matched[0] != matched[1]) begin
++        stall_bases = 1;
++        if (matched[1]) begin
++          stall_base_edge[0] = stall_base_edge[1];
++          stall_base_total[0] = stall_base_total[1];
++        end
++      end
++    end
++
++    // the counter steps at the access edge, and only the value before the step is accepted
++    if (!near && stall_at(read_edge - 1)) begin
 +      stall_changes++;
-+      if (value == old_value) stall_old++;
-+      else stall_new++;
 +      if (stall_changes <= 4)
-+        $display("%s: read at clk edge %0d met a change of STALL_CYCLES and returned %0d, old value %0d or new value %0d accepted",
-+                 what, read_edge, value, old_value, 32'(old_value + 1));
++        $display("%s: read at clk edge %0d met a change of STALL_CYCLES at that edge and returned %0d, the value before it",
++                 what, read_edge, value);
 +    end
 +    if (near && stall_near <= 4)
 +      $display("%s: request taken within %0.0f ps of a clk edge, read at clk edge %0d or %0d accepted, %0d returned", what,
@@ -365,8 +372,8 @@
 +    ready_force = -1;
 +
 +    if (stall_clears_met == 0) fail("no COUNTER_CLEAR met a stall");
-+    $display("STALL_CYCLES: %0d reads, %0d met a change (%0d returned the old value, %0d the new one)", stall_reads,
-+             stall_changes, stall_old, stall_new);
++    $display("STALL_CYCLES: %0d reads, %0d of them at an edge where it changed, each held to the value before the change",
++             stall_reads, stall_changes);
 +    $display("STALL_CYCLES: %0d reads taken near a clk edge, %0d of them performed one edge later", stall_near,
 +             stall_late);
 +    $display("STALL_CYCLES: %0d clears, %0d of them met a stall, %0d taken near a clk edge", stall_clears,
@@ -376,7 +383,7 @@
    // watchdog
    initial begin : watchdog
      if ($value$plusargs("timeout_us=%f", timeout_us)) ;
-@@ -1071,7 +1396,7 @@
+@@ -1071,7 +1403,7 @@
      if ($value$plusargs("gap_percent=%d", gap_percent)) ;
      if ($value$plusargs("ready_percent=%d", ready_percent)) ;
      if ($value$plusargs("offset_step_ps=%d", offset_step_ps)) ;
@@ -385,7 +392,7 @@
        case_name = test_name;
        test_name = "stream";
      end
-@@ -1106,9 +1431,13 @@
+@@ -1106,9 +1438,13 @@
      case (test_name)
        "stream": run_stream(1);
        "registers": run_registers();

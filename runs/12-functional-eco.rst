@@ -80,6 +80,6 @@ Not run or not met
 ------------------
 
 - The bounds of the change were written after the first trial, not before it (plan, Derived targets).
-- A counter that counts without the input register, one edge early, passes every testbench run. The bench accepts the old or the new value of a read that meets a change, as the interface allowed when the test was written; the interface now fixes the edges that a counter read includes (design review E6), and the bench was not tightened to it. This weakness of the bench is listed here and in the release notes.
-- The bench accepts one edge more wherever the first ``clk`` edge after the ``cfg_clk`` edge that takes a request falls within 100 ps of it, about 11% of the accesses.
+- A counter that counts without the input register, one edge early, passed every testbench run while the bench accepted the old or the new value of a read that meets a change, as the interface first allowed. The interface now fixes the edges that a counter read includes (design review E6), and the bench holds every read to them: the one-edge-early copy fails the resets run (a read returned 138 where the ports gave 137). Only the resets run, seed 9, exercises STALL_CYCLES, with 28 of its 163 reads at an edge where the count changed.
+- The bench accepts the value of one edge later wherever the first ``clk`` edge after the ``cfg_clk`` edge that takes a request falls within 100 ps of it (18 of 163 reads). The RTL never took the extra edge, so that case is not exercised, and a design that always took it there would pass those reads. A clear taken near an edge is settled by a later read only where one can tell the two edges apart.
 - The ECO's stage correlation rows reuse the release's stage reports, since the change adds no stage; the correlation of the changed block is measured on its own global route and sign-off parasitics.

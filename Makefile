@@ -320,5 +320,5 @@ signoff: $(FINAL)/torun_pbe.gds
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-rc-correlation || status=1; \
 	$(MAKE) eco-equiv || status=1; \
-	$(MAKE) handoff handoff-check handoff-check-fails handoff-arcs-fails $(ECO_HANDOFF_ARGS) || status=1; \
+	$(MAKE) eco-handoff || status=1; \
 	exit $$status

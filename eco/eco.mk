@@ -202,3 +202,8 @@ ECO_HANDOFF_ARGS = HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_ODB=$(ECO_RESULTS)/6_final
 eco-picture: $(ECO_FINAL)/torun_pbe.gds
 	$(or $(PYTHON_EXE),python3) scripts/unit_picture.py --def $(ECO_FINAL)/torun_pbe.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
 	    --out doc/images/layout.png --width 800
+
+# the hand-off set of release 1.2 and its re-timing, from the changed block and its sign-off run
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff handoff-check handoff-check-fails handoff-arcs-fails $(ECO_HANDOFF_ARGS)

@@ -315,7 +315,7 @@ signoff: $(FINAL)/torun_pbe.gds
 	$(MAKE) own-checks reset-x || status=1; \
 	$(MAKE) rc-correlation RC_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
-	$(MAKE) eco-final || status=1; \
+	$(MAKE) eco-final eco-synth || status=1; \
 	signoff run signoff/torun_pbe_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-rc-correlation || status=1; \

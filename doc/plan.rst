@@ -352,12 +352,14 @@ scan chains                     16 chains, chain 15 alone on ``cfg_clk``, no cha
 RC correlation                  mean wire-delay error on the 1,000 worst setup paths within 5%, and global-route WNS within 20 ps of extracted WNS
 margin correlation              each stage's WNS less its margin within 20 ps of the extracted WNS
 latency                         the worst read-to-port latency of the testbench runs at most 8 cycles
+ECO clock group                 the registers that a functional ECO adds arrive within the release's spread of their unit
+ECO wrap proof                  the stall counter goes from 2^32 - 1 to 0, proved without bound
 ==============================  ==================================================================================================================
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c8d0c74, the four-lane build, and ``rtl/`` has not changed since. Neither the full sign-off of the routed layout, nor the design review, nor any testbench run has called for an RTL change since. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.
+The RTL is frozen at commit c8d0c74, the four-lane build, and ``rtl/`` has not changed since. Neither the full sign-off of the routed layout, nor the design review, nor any testbench run has called for an RTL change since. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message. Release 1.2 leaves ``rtl/`` as it is: its change is the patch ``eco/rtl.patch`` of a copy (Functional ECO of release 1.2).
 
 Functional ECO of release 1.2
 -----------------------------

@@ -253,7 +253,7 @@ scan                   chain 14 has 972 registers in place of 939, the 33 new on
                        every other chain is unchanged
 port timing            ``union_ready`` gains one load at its input buffer's net, the stall register next to the east edge;
                        every port's budget holds (sign-off ``slack`` and ``clocks``, record 12), and ``make handoff-check``
-                       holds the views of 1.2 to the flat timing (record 13)
+                       holds the views of 1.2 to the flat timing (record 13: optimism at most 0.2 ps, ``union_ready``'s hold arcs 19.5 ps pessimistic at SS within their share)
 clock                  insertion delay and port-register spread as in 1.1: the ``clk`` port registers lie within 9.1 ps
                        of the mean arrival at SS; the new registers arrive within the register file's spread of 1.1
 power and drop         180.6 mW on the workload in place of 180.5 mW; the static drop stays 1.94% on VDD and 2.23% on VSS

@@ -1,7 +1,7 @@
 Torun-PBE release 1.2
 =====================
 
-Release 1.2 (release run record 13) adds the read-only register STALL_CYCLES at 0x028, the ``clk`` cycles with ``union_valid`` high and ``union_ready`` low since the last counter clear or core reset (interface, Register map), to the routed block of release 1.1 as a functional ECO. Release 1.1's RTL, testbench, constraints, flow and layout stay as they were: ``make`` rebuilds its layout byte for byte, and ``signoff/torun_pbe.toml`` still passes on it. The change is a patch of the RTL and testbench in ``eco/``, applied to a copy, and a scripted stage on the routed database (flow, Functional ECO); its own sign-off configuration ``signoff/torun_pbe_eco.toml`` holds the change to the release by a frozen table. The hand-off of 1.2 is the changed block. Every figure of 1.2 below comes from the whole run of that configuration (record 12); the column of 1.1 from record 11.
+Release 1.2 is commit 314b2f3 (release run record 13). Its release run rebuilt both layouts byte for byte and ended in ``SIGNOFF PASS torun_pbe: 29 passed`` and ``SIGNOFF PASS torun_pbe_eco: 30 passed``, with the own checks, the correlation check, the hand-off check of the changed block and equivalence passing after each. It adds the read-only register STALL_CYCLES at 0x028, the ``clk`` cycles with ``union_valid`` high and ``union_ready`` low since the last counter clear or core reset (interface, Register map), to the routed block of release 1.1 as a functional ECO. Release 1.1's RTL, testbench, constraints, flow and layout stay as they were: ``make`` rebuilds its layout byte for byte, and ``signoff/torun_pbe.toml`` still passes on it. The change is a patch of the RTL and testbench in ``eco/``, applied to a copy, and a scripted stage on the routed database (flow, Functional ECO); its own sign-off configuration ``signoff/torun_pbe_eco.toml`` holds the change to the release by a frozen table. The hand-off of 1.2 is the changed block. Every figure of 1.2 below comes from the whole run of that configuration (record 12); the column of 1.1 from record 11.
 
 Changes from 1.1
 ----------------

@@ -38,6 +38,8 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 11         87f1140  4              release run         +14.5     0      +8.9      77        0      87,434   29,520        SIGNOFF PASS, release 1.1
 12         c8b868e  4              sign-off timing     +14.5     0      +7.0      --        0      87,661   --            ECO trial, parent loaded
 12         a7d45c2  4              whole sign-off      +14.5     0      +8.9      77        0      87,676   29,549        ECO: SIGNOFF PASS
+13         4e070b2  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        stopped: ECO synthesis not built
+13         314b2f3  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        SIGNOFF PASS both, release 1.2
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
@@ -59,3 +61,4 @@ Records
    10-correlation-closure
    11-release-1.1
    12-functional-eco
+   13-release-1.2

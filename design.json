@@ -19,6 +19,7 @@
     "rtl/torun_union_out.sv",
     "rtl/torun_sweep.sv",
     "rtl/torun_cfg_port.sv",
+    "rtl/torun_stall_counter.sv",
     "rtl/torun_registers.sv",
     "rtl/torun_pbe.sv"
   ],

@@ -293,7 +293,9 @@ module torun_pbe #(
     .moved         (moved),
     .sweep_cycle   (sweep_cycle),
     .sweep_busy    (sweep_busy),
-    .fe_busy       (fe_busy)
+    .fe_busy       (fe_busy),
+    .union_valid   (union_valid),
+    .union_ready   (union_ready)
   );
 
   // scan chains are stitched in the layout, which drives these

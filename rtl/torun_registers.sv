@@ -24,7 +24,10 @@ module torun_registers #(
   input  logic [3:0]  moved,
   input  logic        sweep_cycle,
   input  logic        sweep_busy,
-  input  logic        fe_busy
+  input  logic        fe_busy,
+
+  input  logic        union_valid,
+  input  logic        union_ready
 );
 
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -37,6 +40,7 @@ module torun_registers #(
   localparam logic [9:0] ADDR_EDGES_MOVED = 10'h007;
   localparam logic [9:0] ADDR_SWEEP_CYCLES = 10'h008;
   localparam logic [9:0] ADDR_SCRATCH = 10'h009;
+  localparam logic [9:0] ADDR_STALL_CYCLES = 10'h00A;
 
   localparam logic [7:0] LANE_COUNT = 8'(LANES);
   localparam logic [31:0] ID_VALUE = {24'h504200, LANE_COUNT};
@@ -64,7 +68,9 @@ module torun_registers #(
   logic        counter_clear;
   logic        status_clear_edge;
   logic        status_clear_active;
+  logic        stall_read;
   logic [31:0] read_data;
+  logic [31:0] stall_read_data;
 
   // request crossing
   // this synchronizer has no reset, so that the read data stay held while the
@@ -83,6 +89,7 @@ module torun_registers #(
   assign counter_clear = write_access && word_addr == ADDR_CONTROL && req_wdata[1];
   assign status_clear_edge = write_access && word_addr == ADDR_STATUS && req_wdata[0];
   assign status_clear_active = write_access && word_addr == ADDR_STATUS && req_wdata[1];
+  assign stall_read = rst_n && access && !req_write && word_addr == ADDR_STALL_CYCLES;
 
   // handshake
   always_ff @(posedge clk) begin
@@ -120,9 +127,24 @@ module torun_registers #(
       ADDR_EDGES_MOVED:  read_data = edges_moved_q;
       ADDR_SWEEP_CYCLES: read_data = sweep_cycles_q;
       ADDR_SCRATCH:      read_data = scratch_q;
+      ADDR_STALL_CYCLES: read_data = stall_read_data;
       default:           read_data = '0;
     endcase
   end
+
+  // output stall counter
+  // Its read data are 0 except in a read of its own address, because the
+  // layout ORs them into the holding register's input, where every other
+  // address gives 0 in such a read.
+  torun_stall_counter u_stall_counter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .union_valid (union_valid),
+    .union_ready (union_ready),
+    .clear       (counter_clear),
+    .read        (stall_read),
+    .read_data   (stall_read_data)
+  );
 
   // the holding register is cleared in reset only once the request has gone,
   // because the port may be sampling it across the start of the core reset

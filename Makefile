@@ -293,7 +293,6 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include tests/formal/formal.mk
-include eco/eco.mk
 include scripts/rc_layers.mk
 
 # the README's picture, the placed cells of the final DEF coloured by unit, without wires
@@ -302,23 +301,34 @@ picture: $(FINAL)/torun_pbe.gds
 	$(or $(PYTHON_EXE),python3) scripts/unit_picture.py --def $(FINAL)/torun_pbe.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
 	    --out doc/images/layout.png --width 800
 
-# The whole sign-off command on the release's layout rebuilt from this checkout, with the project's own
-# checks, the correlation of the stage estimates with the run's parasitics and equivalence; then the same
-# for the functional ECO made on that layout; and last the hand-off set of the changed block and its
+# The final DEF of release 1.2, which sign-off's frozen check compares the pins and outline with, built from
+# that release's commit in a folder of its own when it is missing (about 8 minutes on 8 threads)
+RELEASE_START_COMMIT := 314b2f3
+RELEASE_START := $(BUILD)/release-1.2
+RELEASE_START_DEF := $(RELEASE_START)/torun_pbe.def
+RELEASE_START_MD5 := 5c6153984db8372ae6d98b67ebc0404b
+.PHONY: release-start
+release-start: $(RELEASE_START_DEF)
+$(RELEASE_START_DEF):
+	rm -rf $(RELEASE_START)/src
+	mkdir -p $(RELEASE_START)/src
+	git archive $(RELEASE_START_COMMIT) | tar -x -C $(RELEASE_START)/src
+	$(MAKE) -C $(RELEASE_START)/src eco-final NUM_CORES=$(NUM_CORES) > $(RELEASE_START)/build.log 2>&1 || \
+	    (tail -30 $(RELEASE_START)/build.log; false)
+	echo "$(RELEASE_START_MD5)  $(RELEASE_START)/src/build/eco/final/torun_pbe.def" | md5sum -c
+	cp $(RELEASE_START)/src/build/eco/final/torun_pbe.def $@
+
+# The whole sign-off command on the layout rebuilt from this checkout, with the project's own checks, the
+# correlation of the stage estimates with the run's parasitics, equivalence and the hand-off set with its
 # re-timing. Each run writes its figures to runs/signoff.csv (commit that file with the runs).
 SIGNOFF_ARGS ?= --record
 SIGNOFF_RUN := $(BUILD)/signoff/torun_pbe
 .PHONY: signoff
-signoff: $(FINAL)/torun_pbe.gds
+signoff: $(FINAL)/torun_pbe.gds $(RELEASE_START_DEF)
 	status=0; \
 	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks reset-x || status=1; \
 	$(MAKE) rc-correlation RC_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
-	$(MAKE) eco-final eco-synth || status=1; \
-	signoff run signoff/torun_pbe_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-rc-correlation || status=1; \
-	$(MAKE) eco-equiv || status=1; \
-	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-fails handoff-arcs-fails || status=1; \
 	exit $$status

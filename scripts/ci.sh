@@ -47,15 +47,9 @@ step rc-correlation-fails make rc-correlation-fails
 step rc-layers-fails make rc-layers-fails
 step handoff-arcs-fails make handoff-arcs-fails-case
 
-# the functional ECO on the routed release, its equivalence with the patched RTL, its floorplan targets,
-# and its testbench, coverage and mutants through sign-off
-step eco-route make eco-final
-step eco-routed-slack make eco-check-route
-step eco-equiv make eco-equiv
-step eco-floorplan make eco-check-floorplan
-step eco-function signoff run signoff/torun_pbe_eco.toml --only lock,design,bench,coverage,mutants --out build/eco/signoff-function
-step eco-wrap-proof make stall-wrap-proof
-step eco-wrap-proof-fails make stall-wrap-proof-fails
+# the output stall counter's wrap at 2^32, which no bench run reaches
+step stall-wrap-proof make stall-wrap-proof
+step stall-wrap-proof-fails make stall-wrap-proof-fails
 
 # equivalence and own checks
 step equiv make equiv EQUIV_NETLIST=build/flow/final/torun_pbe.v

@@ -3,11 +3,18 @@ module torun_active_list #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                read_enable,
   input  logic                read_copy,
   input  logic [$clog2(512/LANES)-1:0] read_word,
   output logic [LANES*64-1:0] read_data,
+  input  logic                read_next,
+  input  logic                read_copy_next,
+  // only the narrow list splits a copy by word parity
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                read_odd_next,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                push,
   input  logic                push_chunk,
@@ -71,6 +78,11 @@ module torun_active_list #(
   assign ended_records = write_records_q;
   assign write_pending = write_valid_q;
 
+  // write of the next cycle, for the clock gates
+  logic write_next;
+
+  assign write_next = rst_n && push && push_chunk;
+
   // macros
   logic [255:0] macro_data [4];
 
@@ -82,6 +94,8 @@ module torun_active_list #(
       torun_sram_active u_ram (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .access_next   ((read_next && read_copy_next == 1'(m / 2)) || (write_next && push_copy == 1'(m / 2))),
         .read_enable   (read_enable && read_copy == 1'(m / 2)),
         .read_address  (read_word),
         .read_data     (macro_data[m]),
@@ -111,6 +125,9 @@ module torun_active_list #(
       torun_sram_active u_ram (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .access_next   ((read_next && read_copy_next == 1'(m / 2) && read_odd_next == 1'(m % 2))
+                        || (write_next && push_copy == 1'(m / 2) && push_word[0] == 1'(m % 2))),
         .read_enable   (read_enable && read_copy == 1'(m / 2) && read_word[0] == 1'(m % 2)),
         .read_address  (read_word[$clog2(WORDS)-1:1]),
         .read_data     (macro_data[m]),

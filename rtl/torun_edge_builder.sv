@@ -20,6 +20,9 @@ module torun_edge_builder (
   output logic [63:0] load_record0,
   output logic [10:0] load_index1,
   output logic [63:0] load_record1,
+  output logic        load_buffer_next,
+  output logic [1:0]  load_write_next,
+  output logic [2:0]  load_bank_next,
 
   output logic        tile_loaded,
   output logic [11:0] tile_edges,
@@ -465,10 +468,8 @@ module torun_edge_builder (
       count_q <= '0;
       overflow_q <= 1'b0;
       buffer_q <= 1'b0;
-      load_write <= '0;
       tile_loaded <= 1'b0;
     end else begin
-      load_write <= {accept1, accept0};
       tile_loaded <= record_end_q;
       if (record_end_q) begin
         count_q <= '0;
@@ -481,8 +482,14 @@ module torun_edge_builder (
     end
   end
 
+  // table write of the next cycle, also for the edge table's clock gates
+  assign load_write_next = rst_n ? {accept1, accept0} : 2'b00;
+  assign load_buffer_next = buffer_q;
+  assign load_bank_next = count_q[2:0];
+
   always_ff @(posedge clk) begin
-    load_buffer <= buffer_q;
+    load_write <= load_write_next;
+    load_buffer <= load_buffer_next;
     load_index0 <= count_q[10:0];
     load_index1 <= count_q[10:0] + 11'd1;
     load_record0 <= record_q[0];

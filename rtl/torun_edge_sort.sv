@@ -12,6 +12,8 @@ module torun_edge_sort (
   output logic [7:0]   sort_address,
   output logic [63:0]  sort_wdata,
   input  logic [511:0] sort_rdata,
+  output logic         sort_buffer_next,
+  output logic [7:0]   sort_enable_next,
 
   output logic         tile_sorted,
   output logic [11:0]  sorted_edges,
@@ -231,81 +233,123 @@ module torun_edge_sort (
   assign bucket_size = bucket_end - range_start_q;
 
   // control
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase_q <= IDLE;
-      buffer_q <= 1'b0;
-      counting_q <= 1'b0;
-      tile_sorted <= 1'b0;
-      second_q <= 1'b0;
-      holding_q <= 1'b0;
-    end else begin
-      tile_sorted <= 1'b0;
-      case (phase_q)
-        IDLE: begin
-          if (take) begin
-            if (pending_edges_q < 12'd2) begin
-              phase_q <= FINISH;
-            end else begin
-              phase_q <= COUNT;
-              counting_q <= 1'b1;
-            end
-          end
-        end
-        COUNT: begin
-          if (counting_q && (count_word_q == count_last_q)) begin
-            counting_q <= 1'b0;
-          end
-          if (count_drained) begin
-            phase_q <= PREFIX;
-          end
-        end
-        PREFIX: begin
-          if (pair_primed_q && (pair_q == 5'd15)) begin
-            phase_q <= PERMUTE;
-            second_q <= 1'b0;
-            holding_q <= 1'b0;
-          end
-        end
-        PERMUTE: begin
-          if (permute_done) begin
-            if (low_pass_q && (bucket_q == 5'd31)) begin
-              phase_q <= FINISH;
-            end else begin
-              phase_q <= BUCKET;
-            end
-          end else if (!second_q) begin
-            if (!holding_q) begin
-              holding_q <= 1'b1;
-              second_q <= 1'b1;
-            end else if (chain_end) begin
-              holding_q <= 1'b0;
-            end else begin
-              second_q <= 1'b1;
-            end
+  phase_t phase_next;
+  logic   buffer_next;
+  logic   counting_next;
+  logic   sorted_next;
+  logic   second_next;
+  logic   holding_next;
+
+  always_comb begin
+    phase_next = phase_q;
+    buffer_next = buffer_q;
+    counting_next = counting_q;
+    sorted_next = 1'b0;
+    second_next = second_q;
+    holding_next = holding_q;
+    case (phase_q)
+      IDLE: begin
+        if (take) begin
+          if (pending_edges_q < 12'd2) begin
+            phase_next = FINISH;
           end else begin
-            second_q <= 1'b0;
+            phase_next = COUNT;
+            counting_next = 1'b1;
           end
         end
-        BUCKET: begin
-          if (bucket_size >= 12'd2) begin
-            phase_q <= COUNT;
-            counting_q <= 1'b1;
-          end else if (bucket_q == 5'd31) begin
-            phase_q <= FINISH;
+      end
+      COUNT: begin
+        if (counting_q && (count_word_q == count_last_q)) begin
+          counting_next = 1'b0;
+        end
+        if (count_drained) begin
+          phase_next = PREFIX;
+        end
+      end
+      PREFIX: begin
+        if (pair_primed_q && (pair_q == 5'd15)) begin
+          phase_next = PERMUTE;
+          second_next = 1'b0;
+          holding_next = 1'b0;
+        end
+      end
+      PERMUTE: begin
+        if (permute_done) begin
+          if (low_pass_q && (bucket_q == 5'd31)) begin
+            phase_next = FINISH;
+          end else begin
+            phase_next = BUCKET;
           end
+        end else if (!second_q) begin
+          if (!holding_q) begin
+            holding_next = 1'b1;
+            second_next = 1'b1;
+          end else if (chain_end) begin
+            holding_next = 1'b0;
+          end else begin
+            second_next = 1'b1;
+          end
+        end else begin
+          second_next = 1'b0;
         end
-        FINISH: begin
-          phase_q <= IDLE;
-          buffer_q <= !buffer_q;
-          tile_sorted <= 1'b1;
+      end
+      BUCKET: begin
+        if (bucket_size >= 12'd2) begin
+          phase_next = COUNT;
+          counting_next = 1'b1;
+        end else if (bucket_q == 5'd31) begin
+          phase_next = FINISH;
         end
-        default: begin
-          phase_q <= IDLE;
-        end
-      endcase
+      end
+      FINISH: begin
+        phase_next = IDLE;
+        buffer_next = !buffer_q;
+        sorted_next = 1'b1;
+      end
+      default: begin
+        phase_next = IDLE;
+      end
+    endcase
+    if (!rst_n) begin
+      phase_next = IDLE;
+      buffer_next = 1'b0;
+      counting_next = 1'b0;
+      sorted_next = 1'b0;
+      second_next = 1'b0;
+      holding_next = 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    phase_q <= phase_next;
+    buffer_q <= buffer_next;
+    counting_q <= counting_next;
+    tile_sorted <= sorted_next;
+    second_q <= second_next;
+    holding_q <= holding_next;
+  end
+
+  // banks of the next cycle, for the edge table's clock gates
+  // A permute step's bank comes from the record read in the cycle before or from the bucket that the step
+  // before has closed, neither in time for a registered enable, so every bank of the buffer counts in a step.
+  logic       step_next;
+  logic       move_write_next;
+  logic [2:0] move_bank_next;
+
+  assign step_next = (phase_next == PERMUTE) && !second_next;
+  assign move_write_next = (phase_next == PERMUTE) && second_next && (step ? holding_q && !chain_end : write_pending_q);
+  assign move_bank_next = step ? position[2:0] : target_q[2:0];
+
+  always_comb begin
+    sort_enable_next = '0;
+    if (counting_next || step_next) begin
+      sort_enable_next = '1;
+    end else if (move_write_next) begin
+      sort_enable_next[move_bank_next] = 1'b1;
+    end
+  end
+
+  assign sort_buffer_next = buffer_next;
 
   // ranges and passes
   always_ff @(posedge clk) begin

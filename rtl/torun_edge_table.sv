@@ -1,6 +1,7 @@
 module torun_edge_table (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         load_buffer,
   input  logic [1:0]   load_write,
@@ -8,6 +9,9 @@ module torun_edge_table (
   input  logic [63:0]  load_record0,
   input  logic [10:0]  load_index1,
   input  logic [63:0]  load_record1,
+  input  logic         load_buffer_next,
+  input  logic [1:0]   load_write_next,
+  input  logic [2:0]   load_bank_next,
 
   input  logic         sort_buffer,
   input  logic [7:0]   sort_enable,
@@ -15,6 +19,8 @@ module torun_edge_table (
   input  logic [7:0]   sort_address,
   input  logic [63:0]  sort_wdata,
   output logic [511:0] sort_rdata,
+  input  logic         sort_buffer_next,
+  input  logic [7:0]   sort_enable_next,
 
   input  logic         tile_sorted,
   input  logic [11:0]  sorted_edges,
@@ -51,10 +57,42 @@ module torun_edge_table (
   logic        issue;
   logic        issue_edge;
   logic        issue_token;
+  logic        pop;
 
   assign issue = active_q && (reserved_q != 3'(DEPTH));
   assign issue_edge = issue && (index_q != edges_q);
   assign issue_token = issue && (index_q == edges_q);
+
+  // read-out state of the next cycle
+  logic        take_tile;
+  logic        active_next;
+  logic        buffer_next;
+  logic [11:0] edges_next;
+  logic [11:0] index_next;
+  logic [2:0]  reserved_next;
+  logic        issue_edge_next;
+
+  assign take_tile = pending_q && !active_q;
+
+  always_comb begin
+    active_next = active_q;
+    buffer_next = buffer_q;
+    if (take_tile) begin
+      active_next = 1'b1;
+    end else if (issue_token) begin
+      active_next = 1'b0;
+      buffer_next = !buffer_q;
+    end
+    if (!rst_n) begin
+      active_next = 1'b0;
+      buffer_next = 1'b0;
+    end
+  end
+
+  assign edges_next = take_tile ? pending_edges_q : edges_q;
+  assign index_next = take_tile ? 12'd0 : issue_edge ? index_q + 12'd1 : index_q;
+  assign reserved_next = rst_n ? reserved_q + {2'd0, issue} - {2'd0, pop} : 3'd0;
+  assign issue_edge_next = active_next && (reserved_next != 3'(DEPTH)) && (index_next != edges_next);
 
   // memories
   for (genvar b = 0; b < 2 * BANKS; b++) begin : g_bank
@@ -68,6 +106,9 @@ module torun_edge_table (
     logic [63:0] load_wdata;
     logic       sort_hit;
     logic       read_hit;
+    logic       load_next;
+    logic       sort_next;
+    logic       read_next;
 
     assign lane0_hit = load_write[0] && (load_index0[2:0] == BANK);
     assign lane1_hit = load_write[1] && (load_index1[2:0] == BANK);
@@ -77,9 +118,18 @@ module torun_edge_table (
     assign sort_hit = (sort_buffer == BUFFER) && sort_enable[BANK];
     assign read_hit = issue_edge && (buffer_q == BUFFER) && (index_q[2:0] == BANK);
 
+    // accesses of the next cycle, for the clock gate
+    assign load_next = (load_buffer_next == BUFFER)
+                       && ((load_write_next[0] && (load_bank_next == BANK))
+                           || (load_write_next[1] && (load_bank_next + 3'd1 == BANK)));
+    assign sort_next = (sort_buffer_next == BUFFER) && sort_enable_next[BANK];
+    assign read_next = issue_edge_next && (buffer_next == BUFFER) && (index_next[2:0] == BANK);
+
     torun_sram_edge u_ram (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .access_next  (load_next || sort_next || read_next),
       .load_enable  (load_enable),
       .load_address (load_address),
       .load_wdata   (load_wdata),
@@ -102,21 +152,19 @@ module torun_edge_table (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
-      active_q <= 1'b0;
-      buffer_q <= 1'b0;
-    end else begin
-      if (tile_sorted) begin
-        pending_q <= 1'b1;
-      end else if (pending_q && !active_q) begin
-        pending_q <= 1'b0;
-      end
-      if (pending_q && !active_q) begin
-        active_q <= 1'b1;
-      end else if (issue_token) begin
-        active_q <= 1'b0;
-        buffer_q <= !buffer_q;
-      end
+    end else if (tile_sorted) begin
+      pending_q <= 1'b1;
+    end else if (take_tile) begin
+      pending_q <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    active_q <= active_next;
+    buffer_q <= buffer_next;
+    edges_q <= edges_next;
+    index_q <= index_next;
+    reserved_q <= reserved_next;
   end
 
   always_ff @(posedge clk) begin
@@ -124,12 +172,8 @@ module torun_edge_table (
       pending_edges_q <= sorted_edges;
       pending_overflow_q <= sorted_overflow;
     end
-    if (pending_q && !active_q) begin
-      edges_q <= pending_edges_q;
+    if (take_tile) begin
       overflow_q <= pending_overflow_q;
-      index_q <= '0;
-    end else if (issue_edge) begin
-      index_q <= index_q + 12'd1;
     end
   end
 
@@ -171,7 +215,6 @@ module torun_edge_table (
   logic [1:0]  head_q;
   logic [1:0]  tail_q;
   logic [2:0]  count_q;
-  logic        pop;
 
   assign pop = edge_valid && edge_ready;
 
@@ -180,7 +223,6 @@ module torun_edge_table (
       head_q <= '0;
       tail_q <= '0;
       count_q <= '0;
-      reserved_q <= '0;
     end else begin
       if (flight_valid_q) begin
         tail_q <= tail_q + 2'd1;
@@ -189,7 +231,6 @@ module torun_edge_table (
         head_q <= head_q + 2'd1;
       end
       count_q <= count_q + {2'd0, flight_valid_q} - {2'd0, pop};
-      reserved_q <= reserved_q + {2'd0, issue} - {2'd0, pop};
     end
   end
 

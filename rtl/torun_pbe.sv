@@ -83,6 +83,9 @@ module torun_pbe #(
   logic [63:0] load_record0;
   logic [10:0] load_index1;
   logic [63:0] load_record1;
+  logic        load_buffer_next;
+  logic [1:0]  load_write_next;
+  logic [2:0]  load_bank_next;
   logic        tile_loaded;
   logic [11:0] loaded_edges;
   logic        loaded_overflow;
@@ -90,29 +93,32 @@ module torun_pbe #(
   logic        build_busy;
 
   torun_edge_builder u_edge_builder (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .ctrl_enable   (ctrl_enable),
-    .enable_hold   (enable_hold),
-    .beat_valid    (beat_valid),
-    .beat_ready    (beat_ready),
-    .beat_kind0    (beat_kind0),
-    .beat_x0       (beat_x0),
-    .beat_y0       (beat_y0),
-    .beat_kind1    (beat_kind1),
-    .beat_x1       (beat_x1),
-    .beat_y1       (beat_y1),
-    .load_buffer   (load_buffer),
-    .load_write    (load_write),
-    .load_index0   (load_index0),
-    .load_record0  (load_record0),
-    .load_index1   (load_index1),
-    .load_record1  (load_record1),
-    .tile_loaded   (tile_loaded),
-    .tile_edges    (loaded_edges),
-    .tile_overflow (loaded_overflow),
-    .buffer_free   (buffer_free),
-    .build_busy    (build_busy)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .ctrl_enable      (ctrl_enable),
+    .enable_hold      (enable_hold),
+    .beat_valid       (beat_valid),
+    .beat_ready       (beat_ready),
+    .beat_kind0       (beat_kind0),
+    .beat_x0          (beat_x0),
+    .beat_y0          (beat_y0),
+    .beat_kind1       (beat_kind1),
+    .beat_x1          (beat_x1),
+    .beat_y1          (beat_y1),
+    .load_buffer      (load_buffer),
+    .load_write       (load_write),
+    .load_index0      (load_index0),
+    .load_record0     (load_record0),
+    .load_index1      (load_index1),
+    .load_record1     (load_record1),
+    .load_buffer_next (load_buffer_next),
+    .load_write_next  (load_write_next),
+    .load_bank_next   (load_bank_next),
+    .tile_loaded      (tile_loaded),
+    .tile_edges       (loaded_edges),
+    .tile_overflow    (loaded_overflow),
+    .buffer_free      (buffer_free),
+    .build_busy       (build_busy)
   );
 
   // edge sort
@@ -122,27 +128,31 @@ module torun_pbe #(
   logic [7:0]   sort_address;
   logic [63:0]  sort_wdata;
   logic [511:0] sort_rdata;
+  logic         sort_buffer_next;
+  logic [7:0]   sort_enable_next;
   logic         tile_sorted;
   logic [11:0]  sorted_edges;
   logic         sorted_overflow;
   logic         sort_busy;
 
   torun_edge_sort u_edge_sort (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .tile_loaded     (tile_loaded),
-    .tile_edges      (loaded_edges),
-    .tile_overflow   (loaded_overflow),
-    .sort_buffer     (sort_buffer),
-    .sort_enable     (sort_enable),
-    .sort_write      (sort_write),
-    .sort_address    (sort_address),
-    .sort_wdata      (sort_wdata),
-    .sort_rdata      (sort_rdata),
-    .tile_sorted     (tile_sorted),
-    .sorted_edges    (sorted_edges),
-    .sorted_overflow (sorted_overflow),
-    .sort_busy       (sort_busy)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .tile_loaded      (tile_loaded),
+    .tile_edges       (loaded_edges),
+    .tile_overflow    (loaded_overflow),
+    .sort_buffer      (sort_buffer),
+    .sort_enable      (sort_enable),
+    .sort_write       (sort_write),
+    .sort_address     (sort_address),
+    .sort_wdata       (sort_wdata),
+    .sort_rdata       (sort_rdata),
+    .sort_buffer_next (sort_buffer_next),
+    .sort_enable_next (sort_enable_next),
+    .tile_sorted      (tile_sorted),
+    .sorted_edges     (sorted_edges),
+    .sorted_overflow  (sorted_overflow),
+    .sort_busy        (sort_busy)
   );
 
   // edge table
@@ -153,32 +163,38 @@ module torun_pbe #(
   logic        fe_busy;
 
   torun_edge_table u_edge_table (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .load_buffer     (load_buffer),
-    .load_write      (load_write),
-    .load_index0     (load_index0),
-    .load_record0    (load_record0),
-    .load_index1     (load_index1),
-    .load_record1    (load_record1),
-    .sort_buffer     (sort_buffer),
-    .sort_enable     (sort_enable),
-    .sort_write      (sort_write),
-    .sort_address    (sort_address),
-    .sort_wdata      (sort_wdata),
-    .sort_rdata      (sort_rdata),
-    .tile_sorted     (tile_sorted),
-    .sorted_edges    (sorted_edges),
-    .sorted_overflow (sorted_overflow),
-    .edge_valid      (edge_valid),
-    .edge_ready      (edge_ready),
-    .edge_token      (edge_token),
-    .edge_data       (edge_data),
-    .buffer_free     (buffer_free),
-    .in_busy         (in_busy),
-    .build_busy      (build_busy),
-    .sort_busy       (sort_busy),
-    .fe_busy         (fe_busy)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .load_buffer      (load_buffer),
+    .load_write       (load_write),
+    .load_index0      (load_index0),
+    .load_record0     (load_record0),
+    .load_index1      (load_index1),
+    .load_record1     (load_record1),
+    .load_buffer_next (load_buffer_next),
+    .load_write_next  (load_write_next),
+    .load_bank_next   (load_bank_next),
+    .sort_buffer      (sort_buffer),
+    .sort_enable      (sort_enable),
+    .sort_write       (sort_write),
+    .sort_address     (sort_address),
+    .sort_wdata       (sort_wdata),
+    .sort_rdata       (sort_rdata),
+    .sort_buffer_next (sort_buffer_next),
+    .sort_enable_next (sort_enable_next),
+    .tile_sorted      (tile_sorted),
+    .sorted_edges     (sorted_edges),
+    .sorted_overflow  (sorted_overflow),
+    .edge_valid       (edge_valid),
+    .edge_ready       (edge_ready),
+    .edge_token       (edge_token),
+    .edge_data        (edge_data),
+    .buffer_free      (buffer_free),
+    .in_busy          (in_busy),
+    .build_busy       (build_busy),
+    .sort_busy        (sort_busy),
+    .fe_busy          (fe_busy)
   );
 
   // insertion sorter

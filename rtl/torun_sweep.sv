@@ -39,6 +39,9 @@ module torun_sweep #(
   logic                      read_copy;
   logic [$clog2(512/LANES)-1:0] read_word;
   logic [LANES*64-1:0]       read_data;
+  logic                      read_next;
+  logic                      read_copy_next;
+  logic                      read_odd_next;
   logic                      push;
   logic                      push_chunk;
   logic                      push_end;
@@ -122,6 +125,9 @@ module torun_sweep #(
     .read_enable        (read_enable),
     .read_copy          (read_copy),
     .read_word          (read_word),
+    .read_next          (read_next),
+    .read_copy_next     (read_copy_next),
+    .read_odd_next      (read_odd_next),
     .push               (push),
     .push_chunk         (push_chunk),
     .push_end           (push_end),
@@ -176,27 +182,31 @@ module torun_sweep #(
   torun_active_list #(
     .LANES (LANES)
   ) u_active (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .read_enable   (read_enable),
-    .read_copy     (read_copy),
-    .read_word     (read_word),
-    .read_data     (read_data),
-    .push          (push),
-    .push_chunk    (push_chunk),
-    .push_end      (push_end),
-    .push_pass     (push_pass),
-    .push_copy     (push_copy),
-    .push_word     (push_word),
-    .push_data     (push_data),
-    .push_records  (push_records),
-    .wrote         (wrote),
-    .wrote_pass    (wrote_pass),
-    .ended         (ended),
-    .ended_pass    (ended_pass),
-    .ended_records (ended_records),
-    .write_pending (write_pending),
-    .read_blocked  (read_blocked)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .read_enable    (read_enable),
+    .read_copy      (read_copy),
+    .read_word      (read_word),
+    .read_data      (read_data),
+    .read_next      (read_next),
+    .read_copy_next (read_copy_next),
+    .read_odd_next  (read_odd_next),
+    .push           (push),
+    .push_chunk     (push_chunk),
+    .push_end       (push_end),
+    .push_pass      (push_pass),
+    .push_copy      (push_copy),
+    .push_word      (push_word),
+    .push_data      (push_data),
+    .push_records   (push_records),
+    .wrote          (wrote),
+    .wrote_pass     (wrote_pass),
+    .ended          (ended),
+    .ended_pass     (ended_pass),
+    .ended_records  (ended_records),
+    .write_pending  (write_pending),
+    .read_blocked   (read_blocked)
   );
 
   torun_winding #(

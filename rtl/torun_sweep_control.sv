@@ -22,6 +22,9 @@ module torun_sweep_control #(
   output logic                   read_enable,
   output logic                   read_copy,
   output logic [$clog2(512/LANES)-1:0] read_word,
+  output logic                   read_next,
+  output logic                   read_copy_next,
+  output logic                   read_odd_next,
   output logic                   push,
   output logic                   push_chunk,
   output logic                   push_end,
@@ -852,12 +855,69 @@ module torun_sweep_control #(
   assign tile_empty = state_q == IDLE && pipe_empty && !end_pending_q && tile_end;
   assign pass_start = tile_start || same_pass || step_pass;
 
+  // issue state of the next cycle
+  state_t                state_next;
+  logic [1:0]            pass_seq_next;
+  logic [INDEX_BITS-1:0] issue_chunk_next;
+  logic                  overflow_next;
+
+  always_comb begin
+    state_next = state_q;
+    pass_seq_next = pass_seq_q;
+    issue_chunk_next = issue_chunk_q;
+    overflow_next = overflow_q;
+    if (issue) begin
+      issue_chunk_next = issue_chunk_q + INDEX_BITS'(1);
+      if (issue_end) begin
+        state_next = WAIT;
+      end
+    end
+    if (tile_start) begin
+      overflow_next = 1'b0;
+    end
+    if (pass_start) begin
+      state_next = ISSUE;
+      pass_seq_next = pass_seq_q + 2'd1;
+      issue_chunk_next = launch && issue ? INDEX_BITS'(1) : '0;
+    end
+
+    // a pass whose output holds more than the list's 512 records
+    if (advance && realign_out_q && out_index_q == INDEX_BITS'(CHUNKS)) begin
+      overflow_next = 1'b1;
+    end
+    if (state_q == WAIT && overflow_q) begin
+      state_next = DRAIN;
+    end
+    if (state_q == DRAIN && pipe_empty && tile_end) begin
+      state_next = FINISH;
+    end
+    if (finish_tile || tile_empty) begin
+      state_next = FINISH;
+    end
+    if (tile_empty) begin
+      overflow_next = 1'b0;
+    end
+    if (state_q == FINISH && end_accept) begin
+      state_next = IDLE;
+    end
+
+    if (!rst_n) begin
+      state_next = IDLE;
+      pass_seq_next = '0;
+      issue_chunk_next = '0;
+      overflow_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    state_q <= state_next;
+    pass_seq_q <= pass_seq_next;
+    issue_chunk_q <= issue_chunk_next;
+    overflow_q <= overflow_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q <= IDLE;
-      pass_seq_q <= '0;
-      issue_chunk_q <= '0;
-      overflow_q <= 1'b0;
       peak_q <= '0;
       for (int b = 0; b < 2; b++) begin
         written_q[b] <= '0;
@@ -865,13 +925,6 @@ module torun_sweep_control #(
         written_records_q[b] <= '0;
       end
     end else begin
-      if (issue) begin
-        issue_chunk_q <= issue_chunk_q + INDEX_BITS'(1);
-        if (issue_end) begin
-          state_q <= WAIT;
-        end
-      end
-
       // pass output, counted as the write queue retires it
       if (wrote) begin
         written_q[wrote_pass] <= written_q[wrote_pass] + INDEX_BITS'(1);
@@ -885,17 +938,13 @@ module torun_sweep_control #(
         written_done_q[pass_seq_q[0]] <= 1'b1;
         written_records_q[pass_seq_q[0]] <= '0;
         written_q[pass_seq_q[0]] <= '0;
-        overflow_q <= 1'b0;
         peak_q <= '0;
       end
       if (pass_start) begin
-        state_q <= ISSUE;
-        pass_seq_q <= pass_seq_q + 2'd1;
         pass_y_q <= new_y;
         pass_y_prev_q <= new_y_prev;
         pass_apply_q <= new_apply;
         pass_merge_ok_q <= new_merge_ok;
-        issue_chunk_q <= launch && issue ? INDEX_BITS'(1) : '0;
         written_q[!pass_seq_q[0]] <= '0;
         written_done_q[!pass_seq_q[0]] <= 1'b0;
       end
@@ -903,29 +952,19 @@ module torun_sweep_control #(
       if (advance && capture && pass_records_now > peak_q) begin
         peak_q <= pass_records_now > 10'd512 ? 10'd512 : pass_records_now;
       end
-
-      // a pass whose output holds more than the list's 512 records
-      if (advance && realign_out_q && out_index_q == INDEX_BITS'(CHUNKS)) begin
-        overflow_q <= 1'b1;
-      end
-      if (state_q == WAIT && overflow_q) begin
-        state_q <= DRAIN;
-      end
-      if (state_q == DRAIN && pipe_empty && tile_end) begin
-        state_q <= FINISH;
-      end
-      if (finish_tile || tile_empty) begin
-        state_q <= FINISH;
-      end
       if (tile_empty) begin
         peak_q <= '0;
-        overflow_q <= 1'b0;
-      end
-      if (state_q == FINISH && end_accept) begin
-        state_q <= IDLE;
       end
     end
   end
+
+  // read of the next cycle, for the active-list clock gates
+  // A launch waits on the pass summary and a read on the write-back and the output queue, none of them known a
+  // cycle ahead. So every cycle in ISSUE counts as a read of its chunk, and every cycle in WAIT that may launch
+  // as a read of chunk 0 of the next pass.
+  assign read_next = state_next == ISSUE || (state_next == WAIT && !overflow_next);
+  assign read_copy_next = state_next == ISSUE ? issue_chunk_next[0] ^ pass_seq_next[0] : !pass_seq_next[0];
+  assign read_odd_next = state_next == ISSUE && issue_chunk_next[0];
 
   // end of tile
   assign end_valid = state_q == FINISH;

@@ -75,7 +75,7 @@ define report_stage
 endef
 
 FLOORPLAN_HOOKS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
-    flow/scan_swap.tcl flow/dont_use.tcl flow/limits.tcl flow/rc.tcl
+    flow/scan_swap.tcl flow/dont_use.tcl flow/limits.tcl flow/rc.tcl flow/spares.tcl flow/spare_sites.tsv
 floorplan: $(LAYOUTS)/2_floorplan.def
 $(LAYOUTS)/2_floorplan.def: $(SYNTH)/torun_pbe.v $(FLOW)/outline.mk constraints/func.sdc $(FLOORPLAN_HOOKS)
 	mkdir -p $(RESULTS)
@@ -96,7 +96,8 @@ $(LAYOUTS)/3_place.def: $(LAYOUTS)/2_floorplan.def flow/scan_stitch.tcl flow/pla
 	$(call report_stage,3_place,LAYOUT_SDC=$(RESULTS)/3_place.sdc)
 
 cts: $(LAYOUTS)/4_cts.def
-$(LAYOUTS)/4_cts.def: $(LAYOUTS)/3_place.def flow/clock_prepare.tcl flow/clock_repair.tcl flow/report_clocks.tcl
+$(LAYOUTS)/4_cts.def: $(LAYOUTS)/3_place.def flow/clock_prepare.tcl flow/clock_repair.tcl flow/scan_reorder.tcl \
+    flow/report_clocks.tcl
 	$(ORFS) do-cts
 	$(call save_layout,4_cts)
 	$(call report_stage,4_cts,LAYOUT_SDC=constraints/func.sdc LAYOUT_TREE=1)
@@ -294,6 +295,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include tests/formal/formal.mk
 include scripts/rc_layers.mk
+include scripts/spares.mk
 
 # the README's picture, the placed cells of the final DEF coloured by unit, without wires
 .PHONY: picture

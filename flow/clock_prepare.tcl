@@ -31,17 +31,31 @@ foreach inst [$block getInsts] {
 }
 puts "clock prepare: $gates lane clock gates moved to their lanes"
 
-# The memories' clock pins leave the tree until it is built. The tree builder would otherwise give them a
-# tree of their own, balanced apart from the registers that they talk to.
+# The memories' clock gates leave the tree until it is built, each beside its memory's clock pin. The tree
+# builder would otherwise give the gated memory clocks a tree of their own, balanced apart from the registers
+# that the memories exchange data with.
 set clock_net [[$block findBTerm clk] getNet]
-set memories 0
-foreach iterm [$clock_net getITerms] {
-    if {[[$iterm getInst] isBlock]} {
-        $iterm disconnect
-        incr memories
+set memory_gates 0
+foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} {
+        continue
     }
+    set memory_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[$iterm getInst] isBlock]} {
+            set memory_pin $iterm
+        }
+    }
+    if {$memory_pin eq ""} {
+        continue
+    }
+    lassign [$memory_pin getAvgXY] found x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm CLK] disconnect
+    incr memory_gates
 }
-puts "clock prepare: $memories memory clock pins taken off $clock_net"
+puts "clock prepare: $memory_gates memory clock gates taken off $clock_net"
 
 # tree root in the middle of the datapath band, between the memory rows
 set root_x [expr {round(($core_lx + $core_ux) / 2 * $dbu)}]

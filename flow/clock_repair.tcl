@@ -34,16 +34,16 @@ proc distance {x1 y1 x2 y2} {
     expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
-# Each memory clock pin hangs on a buffer of its own, fed from the net that feeds the nearest leaf buffer,
-# so that the memory is clocked at the same level of the tree as the registers around it.
+# Each memory clock gate hangs on the net that feeds the leaf buffer nearest to it, so that the gate takes
+# the place of a leaf buffer and its memory is clocked at the same level of the tree as the registers around it.
 set root_net [[$block findInst clock_root] findITerm Y]
 set leaves [leaf_buffers [$root_net getNet]]
 set hung 0
 foreach inst [$block getInsts] {
-    if {![$inst isBlock]} {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} {
         continue
     }
-    set clock_pin [$inst findITerm clk]
+    set clock_pin [$inst findITerm CLK]
     if {[$clock_pin getNet] ne "NULL"} {
         continue
     }
@@ -58,24 +58,19 @@ foreach inst [$block getInsts] {
             set nearest $leaf
         }
     }
-    set name "memory_clock_[string map {\\ {} . _ [ _ ] _} [$inst getName]]"
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
+    $clock_pin connect [[$nearest findITerm A] getNet]
     incr hung
 }
-puts "clock repair: $hung memory clock pins hung on the register tree"
+puts "clock repair: $hung memory clock gates hung on the register tree"
 detailed_placement
 
 # Port delays count from the mean clock arrival, which exists only now that the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 # setup and hold at both corners, with the delay cells freed for hold alone

@@ -52,6 +52,8 @@ export MAX_FANOUT = 8
 export MAX_SLEW = 288
 export CAP_MARGIN = 10
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+# spare cells for metal-only changes, fixed before any logic is placed
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/spares.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
@@ -76,7 +78,9 @@ export HOLD_BUFFERS = $(KIT_HOLD_BUFFERS)
 # Behind the tree the stage reads 2 to 25 ps below sign-off, since repair at global route still gains, so
 # the SDC's uncertainty is the whole margin.
 export CTS_SETUP_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold repair keeps 4 ps over the SDC's 8 ps. The routed estimate of release 1.1 read the worst hold 1.5 ps
+# below sign-off (7.3 against 8.9 ps), and the 10 ps kept before padded a quarter of the scan links.
+export HOLD_SLACK_MARGIN = 4
 
 # global route
 export SETUP_SLACK_MARGIN = 0

@@ -171,7 +171,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne $enable_net} {
             foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal]} {
+                if {[$driver isOutputSignal] && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
                     dict set old_buffers [[$driver getInst] getName] [$driver getInst]
                 }
             }

@@ -1,0 +1,31 @@
+SPARES_DIR = $(BUILD)/spares
+SPARE_SITES = flow/spare_sites.tsv
+SPARE_SOURCE_DEF = $(BUILD)/release-1.2/torun_pbe.def
+SPARE_DEF ?= $(FLOW)/final/torun_pbe.def
+SPARE_REFERENCE ?= $(LAYOUTS)/2_floorplan.def
+SPARE_LIST = python3 scripts/spare_list.py --sites $(SPARE_SITES) --hook flow/spares.tcl --lef $(KIT_CELL_LEFS)
+
+.PHONY: spare-sites spare-list spare-list-fails
+
+# cluster sites from the logic of the released layout
+spare-sites:
+	python3 scripts/spare_sites.py --def $(SPARE_SOURCE_DEF) --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	    --clusters 16 --out $(SPARE_SITES) --command "make spare-sites"
+
+# every spare of the final layout, where the floorplan fixed it
+spare-list:
+	mkdir -p $(SPARES_DIR)
+	$(SPARE_LIST) --def $(SPARE_DEF) --reference $(SPARE_REFERENCE) --out $(SPARES_DIR)/spares.rst
+
+# the same layout without its first spare inverter, which must be the one fault reported
+spare-list-fails:
+	mkdir -p $(SPARES_DIR)
+	grep -q '^ *- spare_c00_inv0 ' $(SPARE_DEF)
+	sed '/^ *- spare_c00_inv0 /d' $(SPARE_DEF) > $(SPARES_DIR)/missing_spare.def
+	$(SPARE_LIST) --def $(SPARES_DIR)/missing_spare.def --reference $(SPARE_REFERENCE) \
+	    --out $(SPARES_DIR)/missing_spare.rst > $(SPARES_DIR)/missing_spare.log; \
+	    status=$$?; cat $(SPARES_DIR)/missing_spare.log; \
+	    if [ $$status -eq 1 ] && grep -q 'faults: 1$$' $(SPARES_DIR)/missing_spare.log \
+	        && grep -q 'spare_c00_inv0 is missing' $(SPARES_DIR)/missing_spare.log; then \
+	        echo "spare-list-fails: the missing spare failed, as it must"; \
+	    else echo "spare-list-fails: the missing spare was not caught"; exit 1; fi

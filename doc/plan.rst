@@ -359,12 +359,12 @@ ECO wrap proof                  the stall counter goes from 2^32 - 1 to 0, prove
 RTL freeze
 ----------
 
-The RTL is frozen at commit c8d0c74, the four-lane build, and ``rtl/`` has not changed since. Neither the full sign-off of the routed layout, nor the design review, nor any testbench run has called for an RTL change since. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message. Release 1.2 leaves ``rtl/`` as it is: its change is the patch ``eco/rtl.patch`` of a copy (Functional ECO of release 1.2).
+The RTL of release 1.1 was frozen at commit c8d0c74, the four-lane build. Release 1.2 changed it by the patch of a functional ECO (below), which commit 3276a48 folds into ``rtl/`` with the testbench of that release. Release 1.3 changes it once more, for the memory clock gating of the power recovery (below). A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Functional ECO of release 1.2
 -----------------------------
 
-Release 1.2 adds STALL_CYCLES (interface, Register map) to the routed database of release 1.1 as a functional ECO. The RTL, testbench, constraints and flow of release 1.1 stay as they are, and ``make`` still builds its layout byte for byte. The change to the RTL is the patch ``eco/rtl.patch``, which ``make eco-src`` applies to a copy under ``build/eco/src``. It adds the module ``torun_stall_counter`` to the register file as ``u_registers.u_stall_counter``, with the stall register ``stall_q`` and the 32-bit ``count_q``, and reads it at word address 0x00A. The counter gives its read data only in a read of its own address, so that the layout can OR them into the input of the holding register ``rdata_hold_q``, which every other address leaves at 0 in such a read.
+Release 1.2 adds STALL_CYCLES (interface, Register map) to the routed database of release 1.1 as a functional ECO, which builds from that release's commit, 314b2f3. The RTL, testbench, constraints and flow of release 1.1 stay as they are, and ``make`` still builds its layout byte for byte. The change to the RTL is the patch ``eco/rtl.patch``, which ``make eco-src`` applies to a copy under ``build/eco/src``. It adds the module ``torun_stall_counter`` to the register file as ``u_registers.u_stall_counter``, with the stall register ``stall_q`` and the 32-bit ``count_q``, and reads it at word address 0x00A. The counter gives its read data only in a read of its own address, so that the layout can OR them into the input of the holding register ``rdata_hold_q``, which every other address leaves at 0 in such a read.
 
 Patch netlist
 ~~~~~~~~~~~~~
@@ -425,3 +425,104 @@ Figure             Bound   Derivation
 =================  ======  ===========================================================================================
 
 The bounds were written after the first trial of the stage, which added 227 cells and rerouted 292 nets with five leaves and no parent of their own (runs, Functional ECO), and before the runs that the release figures come from. The stage runs hold repair only where hold fails, and no antenna repair, since the kit has no antenna rules.
+
+Power and area recovery (release 1.3)
+-------------------------------------
+
+Release 1.3 is the block's next base layout. It keeps the function of release 1.2 (STALL_CYCLES is now in ``rtl/``), its outline and its pins, and takes out the power that the memories draw in cycles without an access and the cells that the layout added beyond the plan. The figures of release 1.2 below come from its sign-off run (record 13) and its final DEF.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+============================  ========  ===============================================================================
+Group (sign-off figure)       1.2, mW   Content
+============================  ========  ===============================================================================
+memories (``macro``)          137.4     61.9 mW of clock-edge energy (1.345 pJ an edge, two edges a cycle, every
+                                        cycle), 2.6 mW leakage, 0.9 mW of pin switching, and the 72 mW that sign-off
+                                        adds (3 mW a ``fakeram_256x64``, 6 mW a ``fakeram7_64x256``)
+clock tree (``clock``)        12.3      buffers and wires of both trees
+registers (``sequential``)    22.8      14,194 scan flip-flops
+logic (``combinational``)     8.0       the rest
+total                         180.6
+============================  ========  ===============================================================================
+
+The workload run of that sign-off gives each memory's accesses (``ce_in`` high at a clock edge): 0.18% of cycles for edge-table banks 0 to 7, none for banks 8 to 15, since the workload is one long tile in buffer 0, and 47.2% to 47.3% for each active-list macro. The memories are nevertheless clocked in every cycle, so 55.8 of the 61.9 mW of clock-edge energy is spent in cycles in which no memory is read or written. Every memory figure is an estimate on the typical-only views.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each memory gets its clock from a clock gate in its wrapper (``u_ram.u_gate``, ``ICGx1_ASAP7_75t_L``), which passes an edge only in a cycle in which the register ``u_ram.gate_enable_q`` is set. The gate sits one level earlier in the tree than the memory, so an enable built in the access cycle itself would lose the gate's insertion difference and its setup on paths that already carry the memory's setup. Each enable is therefore a register loaded a cycle ahead with the access of the next cycle, computed from the next-state values of the unit's own registers, reset included. Where the next access depends on something that is only known in its own cycle, the enable opens on a known superset, which costs power and never function: a memory does nothing at an edge without ``ce_in``.
+
+=========================  ===================================================================  ===========  ========
+Memory                     Next-cycle access, from                                              Kind         Open, WL
+=========================  ===================================================================  ===========  ========
+edge table, bank b         load: the edge builder's next write flags, buffer and edge count     exact        0.59%
+(``g_bank[b]``)            read-out: the edge table's next active, buffer, index and reserved   exact        (0 for
+                           sort, count phase and second cycle of a move: the sort's next state  exact        b >= 8)
+                           sort, step cycle of a move: all eight banks of the sort buffer       superset
+active list, macro m       write: the pushed chunk's copy and word parity                       exact        48.3%
+(``g_macro[m]``)           read: the sweep control's next state, pass and chunk; in WAIT the    superset     (m even),
+                           first chunk of the next pass                                                      47.2%
+=========================  ===================================================================  ===========  ========
+
+The step of a sort move goes to the bank that the record read in the cycle before selects, and after a chain ends to a priority pick over 31 bucket flags of the same cycle, so an exact enable would start from a memory output. An active-list read also waits on the output stall (``union_ready``), the write-back of the same macro and the launch of the next pass, all known only in their own cycle, so the enable assumes that the read goes ahead. A read held back by a write-back is a write of the same macro, whose gate is open anyway. The open fractions come from the workload (259,470 cycles) in a counting copy of the RTL, and ``make gating-check`` repeats them on the RTL itself.
+
+The gate's enable is ``gate_enable_q`` and not ``scan_en``, and its test enable is tied low, so the memory clocks stop in scan shift. The memories are not on the chains, and a shift would otherwise write them with the chains' contents at random addresses and corrupt a later test that reads them. During a reset every prediction is 0, so every gate is closed in each reset cycle and in the first cycle after it, in which no memory is accessed. A memory whose clock is stopped holds its read data, where it used to go unknown at the next edge. Nothing reads ``rd_out`` except in the cycle after a read, so the ports see no difference. Each wrapper asserts that its gate is open in every access cycle.
+
+Expected memory power: 61.9 mW of clock-edge energy falls to 6.1 mW (the open fractions above times 3.09 mW a memory for a ``fakeram_256x64`` and 3.11 mW for a ``fakeram7_64x256``), so the memories draw about 81.6 mW and the block about 125 mW on the workload, with 20 gates and 20 enable registers (about 0.2 mW) in place of the 20 memory clock buffers. The goal below leaves 3 mW over that for the logic that the other changes move.
+
+Clock tree of the gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the tree is built each gate is moved beside its memory's clock pin and taken off the clock net, so that the tree builder balances the registers alone. Afterwards each gate hangs on the net that feeds the leaf buffer nearest to it, where release 1.2 hung a buffer of its own for the memory: the gate takes a leaf buffer's place, and its memory is clocked at the leaf level of the registers that it exchanges data with. The enable register is a normal register on the leaves, so its path to the gate has the whole period less the gate's setup and one leaf level. The gating checks of the 20 gates are part of sign-off's setup and hold at SS and FF in ``func``. In ``shift`` the case analysis on ``scan_en`` holds every gate closed, so there is no gating check and no memory path in that mode.
+
+Cells as placed
+~~~~~~~~~~~~~~~
+
+Release 1.2 places 87,676 cells (sign-off ``placed_cells``, which leaves out fill and the 5,934 taps and end caps), against the planned 82,000. By the names that each step gives its cells:
+
+====================================================  ======  =============================================================
+Kind                                                  1.2     Source
+====================================================  ======  =============================================================
+synthesized logic                                     51,299  synthesis, fanout trees aside
+synthesized buffers and inverters                     19,892  mostly inverter pairs of the fanout limit of 8
+setup and design repair                               7,344   ``rebuffer``, ``remap``, ``fanout``, ``load_slew``
+hold repair                                           6,066   ``hold``
+clock tree                                            2,151   leaves, branches, root, memory clock buffers
+scan enable, scan port and port buffers               924
+placed cells (sign-off)                               87,676
+taps and end caps                                     5,934   every row segment and each 25 um
+====================================================  ======  =============================================================
+
+Of the 6,066 hold cells, 4,324 pad scan links, the direct path from one register's QN to the next one's SI, 482 pad register D inputs and 4 memory pins. The chains were stitched by place before the tree existed, so only 1,773 of about 14,200 links joined two registers of one leaf, and with the hold repair's 10 ps over the SDC's 8 ps of uncertainty a link between leaves that differ by a few picoseconds took a delay cell. Two changes follow, each judged on a trial layout of the 1.2 RTL:
+
+- hold repair keeps 4 ps instead of 10. The routed estimate of release 1.1 read the worst hold 1.5 ps below sign-off (7.3 against 8.9 ps), so 4 ps keeps more than twice that in hand. Trial: hold cells 6,066 to 5,279.
+- after the tree, each chain keeps its registers, its first and its last, and takes the rest leaf by leaf, nearest first (``flow/scan_reorder.tcl``), before hold repair. Links within a leaf rose from 1,773 to 6,412. Trial: hold cells 5,279 to 3,881 (2,419 on scan links), placed cells 85,329.
+
+A third trial ordered the leaves by their arrival as well, so that a link would run from a later leaf to an earlier one, and changed the count at the tree by 33 cells. It is not kept.
+
+The fanout trees stay: the limit of 8 took the wire-delay error from 9.0% to 7.4% (runs, correlation closure), and the 1.3 layout may not give back that figure. The repair buffers follow timing, which the flow changes leave as in 1.2.
+
+Expected count: 85,329 of the trial, plus 368 spare cells and 20 gate and enable cells less 20 memory clock buffers, about 85,700 placed cells, or 91,650 with taps and end caps. That is 3,700 over the planned 82,000 (9,650 with the taps), and the fanout trees of the correlation and the taps are the cause.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change fixes a wrong or missing term of the control: an inverted condition, a missing term in a decode or next-state expression, a bit that must wait a cycle. Such a change needs one to six gates and at most two registers near one unit. Each cluster therefore holds 2 scan flip-flops, 3 NAND2, 3 NOR2, 3 inverters, 2 buffers, one each of XOR2, AND2, OR2, AO21, OA21, AOI21, OAI21, AOI22 and OAI22 (an AOI22 and an inverter make a 2:1 multiplexer, which the kit lacks), all of size x1 or x2, and one tie-low cell: 23 cells in about 9.8 um of row, four rows high. Release 1.2's patch (196 cells with 33 registers for one counter) is ten clusters' worth and was rightly a functional ECO, which no set of spares replaces.
+
+The 16 clusters are shared out by placed cell area of release 1.2's units, with the register file (``u_registers`` and ``u_cfg_port``) and the sweep control (``u_sweep.u_control``) counted twice, where changes are likeliest, and placed at the centroids of their units' cells (``flow/spare_sites.tsv``, generated by ``make spare-sites``). ``flow/spares.tcl`` places them after the power grid and before any logic, and fixes them. Every input is tied low through the cluster's tie cell and every output is open; the gates and tie cells are kept from repair. The flip-flops take the core clock and the scan enable and join the chains like other registers, so none is left without a clock and the scan shift covers them. The 368 cells (32 registers, 320 gates, 16 ties) count in the placed cells and cost leakage alone.
+
+Goals
+~~~~~
+
+These figures were set from the tables above and the trial layouts of the 1.2 RTL, before the first layout of the 1.3 RTL, and stand as goals in ``signoff/torun_pbe.toml``:
+
+================  ==============  ==========================================================================
+Figure            Bound           Derivation
+================  ==============  ==========================================================================
+``power_mw``      at most 128     180.6 mW less 55.8 mW of memory clock edges, 3 mW in hand
+``placed_cells``  at most 86,000  85,700 expected, 300 in hand; the specification's 82,000 stays open in
+                                  ``signoff/pending``
+================  ==============  ==========================================================================
+
+Every other target holds as before: setup and hold at least 0 with the same uncertainty and OCV, the wire-delay error at most 7.4%, each stage and global route within 20 ps of sign-off, and at most 77 overflowing gcell edges at the first global route. The ``[frozen]`` table of the same file compares ports, pins, pin order and outline with release 1.2's final DEF.

@@ -96,3 +96,12 @@ reason = "The divider's tile-end flags are an ascending unpacked array of 14 bit
 [frozen]
 start = "build/release-1.2/torun_pbe.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# power and area recovery of release 1.3, derived in the plan (Power and area recovery, Goals)
+[[goal]]
+figure = "power_mw"
+max = 128
+
+[[goal]]
+figure = "placed_cells"
+max = 86000

@@ -268,6 +268,7 @@ clean:
 # model, vectors and testbench
 include model/model.mk
 include tb/bench.mk
+include tests/gating/gating.mk
 
 # continuous integration, as the README gives it
 .PHONY: ci

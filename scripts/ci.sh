@@ -30,6 +30,12 @@ step cases make cases-check
 # lock, design, testbench, coverage and mutants through sign-off
 step signoff-function signoff run signoff/torun_pbe.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# memory clock gating: every access clocked, no memory clock in shift, ports as the released RTL
+step gating-check make gating-check
+step gating-shift make gating-shift
+step gating-lockstep make gating-lockstep
+step gating-check-fails make gating-check-fails
+
 # full-size flow to placement, and the placed design against its targets
 step place make place
 step floorplan make check-floorplan

@@ -8,8 +8,8 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 26 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# shift mode: scan_en is held high by the tester, so every scan register takes its scan input and every
-# clock gate is open
+# shift mode: scan_en is held high by the tester, so every scan register takes its scan input, every lane
+# clock gate is open and every memory clock gate is closed
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation

@@ -8,7 +8,7 @@ LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 include tools/scan.mk
 
-OWN_CHECKS := scan-shift scan-shift-fails check-size check-size-fails check-clocks check-clocks-fails \
+OWN_CHECKS := scan-shift scan-shift-fails scan-shift-gate-fails spare-list spare-list-fails check-size check-size-fails check-clocks check-clocks-fails \
     check-latency check-latency-fails
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -40,6 +40,15 @@ scan-shift-fails:
 	    python3 scripts/scan_shift.py judge $(CHECKS_DIR)/scan-broken/sim.log --status $$?; \
 	    if [ $$? -eq 1 ]; then echo "scan-shift-fails: the broken chain failed, as it must"; \
 	    else echo "scan-shift-fails: the broken chain was not caught"; exit 1; fi
+
+# a copy with one memory clock gate's test enable on scan_en, whose memory then clocks in shift
+scan-shift-gate-fails:
+	$(SCAN_PREPARE) --out $(CHECKS_DIR)/scan-gate --open-memory-gate
+	$(call simulate_scan,$(CHECKS_DIR)/scan-gate); \
+	    python3 scripts/scan_shift.py judge $(CHECKS_DIR)/scan-gate/sim.log --status $$? | tail -3; \
+	    if grep -q '^MEMORY CLOCK EDGE' $(CHECKS_DIR)/scan-gate/sim.log; then \
+	        echo "scan-shift-gate-fails: the open memory gate failed, as it must"; \
+	    else echo "scan-shift-gate-fails: the open memory gate was not caught"; exit 1; fi
 
 # cells, utilization and SLVT share, placed and routed
 check-size:

@@ -55,6 +55,17 @@ def swap_ends(text, chain):
     return text[:spans[0][0]] + nets[1] + text[spans[0][1]:spans[1][0]] + nets[0] + text[spans[1][1]:]
 
 
+def open_memory_gate(text):
+    gate = re.search(r"ICGx\w+\s+(\\\S*u_ram\.u_gate\S*)\s*\((.*?)\);", text, re.S)
+    if not gate:
+        fail("no memory clock gate in the netlist")
+    body, count = re.subn(r"\.SE\([^)]*\)", ".SE(scan_en)", gate.group(2))
+    if count != 1:
+        fail(f"no test enable on {gate.group(1)}")
+    print(f"scan shift: test enable of {gate.group(1)} on scan_en")
+    return text[:gate.start(2)] + body + text[gate.end(2):]
+
+
 def prepare(args):
     chains = read_chains(args.chains)
     out = Path(args.out)
@@ -68,6 +79,8 @@ def prepare(args):
     if args.swap_ends is not None:
         text = swap_ends(text, chains[args.swap_ends])
         print(f"scan shift: chain {args.swap_ends} broken, SI of its first and last registers swapped")
+    if args.open_memory_gate:
+        text = open_memory_gate(text)
     (out / "netlist.v").write_text(text)
 
     files = [Path(args.cells) / name for name in CELL_FILES] + [Path(model) for model in args.models]
@@ -87,6 +100,11 @@ def judge(args):
     table = [line for line in lines if re.match(r"^\s*(chain\s+length|\d+\s+\d+\s)", line)]
     print("\n".join(table))
     verdict = [line for line in lines if line.startswith("SCAN ")]
+    edges = [line for line in lines if line.startswith("MEMORY CLOCK EDGE")]
+    if edges:
+        print("\n".join(edges[:5]))
+        print(f"scan shift: FAIL, {len(edges)} memory clock edges in shift")
+        sys.exit(1)
     if len(table) == CHAINS + 1 and verdict and verdict[-1].startswith("SCAN FAIL"):
         print(f"scan shift: FAIL, {verdict[-1][len('SCAN FAIL '):]}")
         sys.exit(1)
@@ -108,6 +126,7 @@ def main():
     setup.add_argument("--bench", required=True)
     setup.add_argument("--out", required=True)
     setup.add_argument("--swap-ends", type=int)
+    setup.add_argument("--open-memory-gate", action="store_true")
     result = commands.add_parser("judge")
     result.add_argument("log")
     result.add_argument("--status", type=int, required=True)

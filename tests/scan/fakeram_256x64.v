@@ -10,4 +10,13 @@ module fakeram_256x64 (
 
   assign rd_out = 64'd0;
 
+  // the memory clocks stop in shift, so any rising edge from low fails the run
+  reg clk_seen = 1'b1;
+  always @(clk) begin
+    if (clk === 1'b1 && clk_seen === 1'b0) begin
+      $display("MEMORY CLOCK EDGE %m at %0t", $time);
+    end
+    clk_seen = clk;
+  end
+
 endmodule

@@ -38,6 +38,9 @@ proc distance {x1 y1 x2 y2} {
 # the place of a leaf buffer and its memory is clocked at the same level of the tree as the registers around it.
 set root_net [[$block findInst clock_root] findITerm Y]
 set leaves [leaf_buffers [$root_net getNet]]
+# The gate drives the memory's 25 fF clock pin, which the smallest gate takes 159 ps and a 308 ps slew to do
+# at SS, so it becomes the size that matches the leaf buffers.
+set memory_gate [$db findMaster ICGx4_ASAP7_75t_L]
 set hung 0
 foreach inst [$block getInsts] {
     if {![string match "ICG*" [[$inst getMaster] getName]]} {
@@ -59,6 +62,7 @@ foreach inst [$block getInsts] {
         }
     }
     $clock_pin connect [[$nearest findITerm A] getNet]
+    $inst swapMaster $memory_gate
     incr hung
 }
 puts "clock repair: $hung memory clock gates hung on the register tree"

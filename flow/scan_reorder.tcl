@@ -13,23 +13,28 @@ proc gap {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# the register whose scan input the output reaches, through buffers that repair may have put on it
-proc next_in_chain {net} {
-    if {$net eq "NULL"} {
+# the register whose scan input the output reaches, through the buffers and inverter pairs that repair may
+# have put on it
+proc next_in_chain {net {inverted 0} {depth 0}} {
+    if {$net eq "NULL" || $depth > 24} {
         return ""
     }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return [$iterm getInst]
+    if {!$inverted} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [$iterm getInst]
+            }
         }
     }
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [string match "BUF*" $master]} {
-            set found [next_in_chain [[[$iterm getInst] findITerm Y] getNet]]
-            if {$found ne ""} {
-                return $found
-            }
+        if {![$iterm isInputSignal] || ![string match "BUF*" $master] && ![string match "INV*" $master]} {
+            continue
+        }
+        set flip [expr {[string match "INV*" $master] ? !$inverted : $inverted}]
+        set found [next_in_chain [[[$iterm getInst] findITerm Y] getNet] $flip [expr {$depth + 1}]]
+        if {$found ne ""} {
+            return $found
         }
     }
     return ""
@@ -61,12 +66,9 @@ set moved_links 0
 set leaf_links_before 0
 set leaf_links_after 0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    set buffer [$block findInst scan_in_buffer_$chain]
-    set first ""
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            set first [$iterm getInst]
-        }
+    set first [next_in_chain [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]]
+    if {$first eq ""} {
+        error "scan reorder: no register behind scan_in_buffer_$chain"
     }
     set registers [list $first]
     while {[set next [next_in_chain [[[lindex $registers end] findITerm QN] getNet]]] ne ""} {
@@ -75,10 +77,19 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set last [lindex $registers end]
     set count [llength $registers]
 
-    # units: a synchronizer's second stage stays right behind its first
-    set units {}
-    set skip ""
+    # units: a synchronizer's second stage stays right behind its first, at the chain's ends too
+    set head [list $first]
+    set tail [list $last]
     set middle [lrange $registers 1 end-1]
+    if {[string map {stage1_q stage2_q} [$first getName]] eq [[lindex $middle 0] getName]} {
+        lappend head [lindex $middle 0]
+        set middle [lrange $middle 1 end]
+    }
+    if {[string map {stage2_q stage1_q} [$last getName]] eq [[lindex $middle end] getName]} {
+        set tail [list [lindex $middle end] $last]
+        set middle [lrange $middle 0 end-1]
+    }
+    set units {}
     for {set index 0} {$index < [llength $middle]} {incr index} {
         set inst [lindex $middle $index]
         set unit [list $inst]
@@ -108,8 +119,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         lappend groups [list [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]] $members]
     }
 
-    set order [list $first]
-    set here [place_of $first]
+    set order $head
+    set here [place_of [lindex $head end]]
     foreach members [nearest_path $groups $here] {
         set items [lmap unit $members { list [place_of [lindex $unit 0]] $unit }]
         foreach unit [nearest_path $items $here] {
@@ -117,7 +128,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
             set here [place_of [lindex $unit end]]
         }
     }
-    lappend order $last
+    lappend order {*}$tail
     if {[llength $order] != $count} {
         error "scan reorder: chain $chain has [llength $order] registers after, $count before"
     }

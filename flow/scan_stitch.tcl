@@ -161,7 +161,8 @@ proc cluster {iterms size} {
     return $groups
 }
 
-# every scan enable, wherever the port buffering of global placement left it
+# every scan enable, wherever the port buffering of global placement left it; a memory clock gate's test
+# enable is tied low, so that its memory stops in shift, and stays so
 set enable_net [[$block findBTerm scan_en] getNet]
 set sinks {}
 set old_buffers {}
@@ -169,6 +170,10 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm SE]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match "TIE*" [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
         if {$net ne $enable_net} {
             foreach driver [$net getITerms] {
                 if {[$driver isOutputSignal] && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {

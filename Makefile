@@ -26,7 +26,7 @@ export KIT_SYNTH_LIBS KIT_SLOW_LIBS KIT_TYPICAL_LIBS KIT_FAST_LIBS KIT_MACRO_LIB
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_PLAN := $(SYNTH)/plan
 SYNTH_PLAN_RESULTS := $(SYNTH_PLAN)/results/asap7/torun_pbe/base
-FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/dont_use.tcl flow/limits.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/pin_places.tsv flow/macros.tcl flow/dont_use.tcl flow/limits.tcl \
     flow/rc.tcl \
     scripts/outline.py
 synth: $(SYNTH)/torun_pbe.v
@@ -46,6 +46,11 @@ $(SYNTH)/torun_pbe.v: $(KIT)/kit.mk tools/synth.tcl constraints/func.sdc $(RTL_F
 	    $(call run_router,flow/write_def.tcl,$(SYNTH)/floorplan.def.log)
 	$(call run_synthesis,$@,$(SYNTH)/stages,constraints/func.sdc,$(SYNTH)/files.f,$(SYNTH)/floorplan.def,$(SYNTH)/synth.log)
 	python3 scripts/unit_cells.py $@ | tee $(SYNTH)/unit_cells.txt
+
+# the place of every signal pin of release 1.2, which flow/pins.tcl keeps
+.PHONY: pin-places
+pin-places: $(RELEASE_START_DEF)
+	python3 scripts/pin_places.py --def $(RELEASE_START_DEF) --out flow/pin_places.tsv --command "make pin-places"
 
 # outline, frozen in the settings, and the netlist's utilization in it
 FLOORPLAN_SETTINGS = FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT CORE_WIDTH CORE_HEIGHT FLOORPLAN_MARGIN EDGE_CHANNEL \
@@ -74,7 +79,7 @@ define report_stage
 	LAYOUT_ODB=$(RESULTS)/$(1).odb $(2) $(call run_router,flow/report_timing.tcl,$(LAYOUTS)/$(1).timing.rpt)
 endef
 
-FLOORPLAN_HOOKS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
+FLOORPLAN_HOOKS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/pin_places.tsv flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
     flow/scan_swap.tcl flow/dont_use.tcl flow/limits.tcl flow/rc.tcl flow/spares.tcl flow/spare_sites.tsv
 floorplan: $(LAYOUTS)/2_floorplan.def
 $(LAYOUTS)/2_floorplan.def: $(SYNTH)/torun_pbe.v $(FLOW)/outline.mk constraints/func.sdc $(FLOORPLAN_HOOKS)

@@ -29,4 +29,25 @@ foreach channel $channels chains $channel_chains {
     set_io_pin_constraint -pin_names $names -region bottom:[expr {$west + 1}]-[expr {$east - 1}]
 }
 
-place_pins -hor_layers M4 -ver_layers M5
+# Since release 1.3 every pin stays where release 1.2 put it, so that the chip's floorplan takes the block
+# unchanged. The table holds those places, and the regions above only place a pin that it lacks.
+set table [file join [file dirname [info script]] pin_places.tsv]
+if {[file exists $table]} {
+    set placed 0
+    set file [open $table]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "#*" $line] || [string match "pin\t*" $line] || $line eq ""} {
+            continue
+        }
+        lassign [split $line "\t"] name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $file
+    puts "pins: $placed pins at their places of release 1.2"
+    if {$placed < [llength [get_ports *]]} {
+        place_pins -hor_layers M4 -ver_layers M5
+    }
+} else {
+    place_pins -hor_layers M4 -ver_layers M5
+}

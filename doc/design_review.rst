@@ -1,7 +1,7 @@
 Torun-PBE design review
 =======================
 
-Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
+Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Rows G1 to G12 come from a review of the power and area recovery of release 1.3 (plan, Power and area recovery) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL, the flow scripts and the first layout of the 1.3 RTL. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
 
 .. list-table::
    :header-rows: 1
@@ -162,4 +162,76 @@ Before design work the plan was reviewed against the specification by reviewers 
      - low
      - The freedom is kept for the last-tile registers; for a counter it is only the synchronizer's extra edge (interface, Requests that meet).
      - testbench test ``stall_cycles``, which holds every read to the table and accepts the extra edge only where the clock edges nearly coincide; a counter one edge early fails it
+     - passed
+   * - G1
+     - Enable timing at the gate: the enable register's path to the gate's enable through the gate that folds in ``scan_en``, the gate's setup and hold at SS and FF, and an enable register placed far from its gate.
+     - holds
+     - None needed. On the first 1.3 layout the memory gates had +330 ps of gating setup at SS and +57 ps of gating hold at FF; a far register costs wire against about 800 ps.
+     - sign-off ``slack`` (gating checks of the 20 gates at SS and FF in ``func``)
+     - passed
+   * - G2
+     - The scan stitch moved every pin named SE into the scan enable tree, the memory gates' test enables too, so in the layout every memory clocked in shift with the chains' contents on its pins, unlike the RTL, and equivalence at ``scan_en`` = 0 could not see it.
+     - medium
+     - The stitch leaves a test enable on a tie net alone (``flow/scan_stitch.tcl``). The scan shift of the routed netlist fails on any memory clock edge.
+     - ``make scan-shift`` (no memory clock edge in the shift of all 16 chains) and ``make scan-shift-gate-fails`` (one gate's test enable on ``scan_en``: 1,201 edges, fails)
+     - passed
+   * - G3
+     - The first access after each reset, and a reset in the middle of traffic: is every access clocked?
+     - holds
+     - Every next-cycle term is 0 under the synchronized core reset, and no memory is accessed in the first cycle after it; in the first reset cycle the gate holds its last prediction, which was exact. ``cfg_rst_n`` alone does not reach the core.
+     - testbench runs ``resets`` and ``reset_sweep`` with the wrappers' ``gate_open`` assertions on, and ``make gating-check`` and ``make gating-lockstep`` (core and register-port resets)
+     - passed
+   * - G4
+     - A stopped memory holds its read data where its model went unknown, so a consumer that read ``rd_out`` outside the cycle after a read would no longer be exposed by the testbench.
+     - low
+     - Every consumer was found qualified or loading only in the cycle after a read; no assertion of that rule is in the RTL, which is listed as a weakness.
+     - ``make gating-lockstep`` (every output equal to the RTL of release 1.2 for 1,000,000 cycles)
+     - passed
+   * - G5
+     - The smallest gate driving the memory's 25 fF clock pin took 159 ps at SS, so the memories were clocked about 150 ps after their registers, and hold repair put 974 cells on memory inputs.
+     - high
+     - The flow makes each memory gate an ICGx4 when it hangs it (``flow/clock_repair.tcl``).
+     - hold cells of the final layout (2,324 in all) and sign-off ``slack`` and ``clocks``
+     - passed
+   * - G6
+     - The gate's output slew, 308 ps at SS, was above the flow's 288 ps and near the cells' 320 ps, with no repair of clock nets after the gates are hung.
+     - medium
+     - The same ICGx4 (G5).
+     - sign-off ``electrical`` (slew at the memory clock pins)
+     - passed
+   * - G7
+     - Each cluster's tie cell drives 45 inputs, above the flow's fanout limit of 8, and repair warns on each of the 16 nets.
+     - low
+     - Kept: the net is static and kept from repair, and no limit of sign-off applies to it (plan, Spare cells).
+     - sign-off ``electrical``
+     - passed
+   * - G8
+     - The spare registers are clock sinks and toggle their clock pins, and neither equivalence nor the register-level check had run on a netlist with them or with the 20 enable registers.
+     - low
+     - The plan counts their clock power. Both checks run on the final netlist.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim``; ``make equiv``; ``make scan-shift``
+     - passed
+   * - G9
+     - The chain re-order kept each chain's first register but not its second stage, so chain 15 began with ``u_rst_sync_cfg.stage1_q`` feeding another register.
+     - medium
+     - A synchronizer pair stays together at the ends of a chain as in its middle (``flow/scan_reorder.tcl``).
+     - ``scripts/check_floorplan.py`` on the final DEF (run by hand: every chain row passed) and ``make scan-shift``
+     - passed
+   * - G10
+     - With the late memory clocks the first 1.3 layout held about 88,700 cells and 6,287 hold cells, above the goal of 86,000.
+     - high
+     - G5 and a re-order that follows every link (the first one stopped at links behind repair buffers).
+     - sign-off ``placement`` and ``goals``
+     - passed
+   * - G11
+     - Power arithmetic: 3.09 mW a memory of clock edges, 56.0 mW in cycles without an access, 124.8 mW expected.
+     - holds
+     - None needed; sign-off takes each memory's clock activity from the workload.
+     - sign-off ``power`` and ``goals``
+     - passed
+   * - G12
+     - The plan credited the tied-low test enable for stopping the memories in shift, and the shift constraints still said that every clock gate is open.
+     - low
+     - The plan names the enable's ``scan_en`` term as the stop, and the constraints say that the memory gates are closed in shift.
+     - reading of the plan and ``constraints/shift.sdc``
      - passed

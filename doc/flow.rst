@@ -239,15 +239,16 @@ floorplan     ``MAX_FANOUT``                                8                   
 all           ``MAX_SLEW``, ``CAP_MARGIN``                  288 ps and 10%            keep, then check sign-off's worst slew and load
 floorplan     ``PRE_FLOORPLAN_TCL``                         ``flow/dont_use.tcl``     keep
 floorplan     ``POST_FLOORPLAN_TCL``                        scan swap                 keep
+floorplan     ``POST_PDN_TCL``                              ``flow/spares.tcl``       keep, with the new block's cluster sites (``make spare-sites``)
 placement     ``PLACE_DENSITY``                             0.60                      keep, unless global routing overflows
 placement     ``PLACE_SETUP_MARGIN``                        30 ps                     change, from the new stage table
 placement     ``SCAN_CHAINS``                               16                        change, from the block's scan ports
 placement     scan stitch and placement repair hooks        ``flow/*.tcl``            keep
 clock tree    ``PRE_CTS_TCL``                               ``clock_prepare.tcl``     change, it places this block's tree root and lane clock gates
-clock tree    ``POST_CTS_TCL``                              ``clock_repair.tcl``      keep, it finds the memories by query
+clock tree    ``POST_CTS_TCL``                              ``clock_repair.tcl``      keep, it finds the memory gates by query and re-orders the chains
 clock tree    ``SKIP_CTS_REPAIR_TIMING``                    1                         keep, the hook repairs after the constraints are read again
 clock tree    ``CTS_SETUP_MARGIN``                          0 ps                      change, from the new stage table
-clock tree    ``HOLD_SLACK_MARGIN``                         10 ps                     keep
+clock tree    ``HOLD_SLACK_MARGIN``                         4 ps                      keep, then check the routed estimate's hold against sign-off's
 global route  ``SETUP_SLACK_MARGIN``                        0 ps                      change, from the new stage table
 routing       ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``  M2 and M7                 keep, M8 and M9 belong to the grid
 routing       ``MIN_CLK_ROUTING_LAYER``                     M4                        keep, the clock estimate assumes M4 and M5
@@ -255,6 +256,21 @@ fill          ``FILL_CELLS``                                from ``kit.mk``     
 ============  ============================================  ========================  =============================================================================================
 
 The floorplan's channel widths, macro rows, pin sides and grid pitch are derived in the plan (Size, Floorplan, Power), and a new block derives its own the same way. ``make check-floorplan`` holds the placed layout to those targets and needs the new block's values in its configuration.
+
+Memory clock gates
+------------------
+
+A memory is clocked through a clock gate in its RTL wrapper whose enable is a register loaded with the next cycle's access (plan, Power and area recovery). The layout treats the gate as the memory's clock buffer. ``flow/clock_prepare.tcl`` moves each gate whose output reaches a macro beside that macro's clock pin and takes the gate off the clock net, so that the tree builder balances the registers alone. ``flow/clock_repair.tcl`` then hangs each gate on the net that feeds the leaf buffer nearest to it and makes it an ``ICGx4_ASAP7_75t_L``, the size whose delay into the memory's 25 fF clock pin matches a leaf buffer's. With the RTL's ``ICGx1`` the memories were clocked about 150 ps after their registers at SS, and hold repair added about 1,000 cells at memory inputs. The scan stitch leaves a gate's test enable on its tie net, so that the memories stop in shift, and ``make scan-shift`` fails on a memory clock edge in shift. A new block keeps the three steps; they find the gates by their output and need no names.
+
+Scan chains after the tree
+--------------------------
+
+The chains are stitched by place after global placement, before any leaf exists, so most links joined registers of different leaves, and the skew between leaves made a quarter of them need a hold cell at FF. ``flow/scan_reorder.tcl`` runs in ``clock_repair.tcl`` before hold repair. It keeps each chain's registers, first and last, and takes the rest leaf by leaf, nearest leaf first and nearest register first within a leaf, with a synchronizer's second stage right behind its first. It follows a link through the buffers and inverter pairs that placement repair adds. On this block links within one leaf rose from 3,196 to 12,110 of 14,230, and with the hold margin of 4 ps the hold cells fell from 6,066 to 2,324 (record 14). A new block keeps the step; the chain lengths and ends, and so the scan ports' record, stay as stitched.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` runs after the power grid (``POST_PDN_TCL``), before any logic is placed. It reads the cluster sites of ``flow/spare_sites.tsv`` and places at each a block of 22 cells and a tie cell four rows high, fixed, with every input on the tie net and every output open, and marks the gates, tie cells and tie nets ``dont_touch``. The spare registers take the core clock and the scan enable and are left free, since a ``dont_touch`` register stops the tree builder; the scan stitch puts them on the chains like other registers. ``scripts/spare_sites.py`` (``make spare-sites``) derives the sites from a released layout: it shares the clusters out by placed cell area of each unit, counts the units where changes are likeliest twice, and places each at the centroid of its unit's cells clear of macros and the keep-out. ``make spare-list`` lists every spare of a final DEF and fails on one that is missing, moved or not tied. A new block writes its own mix and weights from the changes that it expects, runs ``make spare-sites`` on its first layout and keeps the step.
 
 Timing views
 ------------
@@ -264,7 +280,7 @@ The layout tool writes each corner's Liberty view of the block in a session of i
 Functional ECO
 --------------
 
-A functional change to a signed-off block is made on its routed database, so that placement, pins, outline, grid and clock tree stay and only the cells that the change needs go in. The frozen design's RTL, testbench, constraints and flow stay as they are, so that ``make`` still builds its database byte for byte. Release 1.2 of this block was made so, and its files are the procedure for a later change:
+A functional change to a signed-off block is made on its routed database, so that placement, pins, outline, grid and clock tree stay and only the cells that the change needs go in. The frozen design's RTL, testbench, constraints and flow stay as they are, so that ``make`` still builds its database byte for byte. Release 1.2 of this block was made so, and its files, in that release's commit 314b2f3 (main has folded the change into ``rtl/`` and no longer holds them), are the procedure for a later change:
 
 =====================================  ==============================================================================================
 File                                   Holds

@@ -195,4 +195,4 @@ An access raised in the first ``cfg_clk`` cycle after either reset ends is perfo
 Scan
 ----
 
-Scan is full scan with muxed scan flip-flops, 16 chains. ``scan_en`` high shifts every chain by one bit on each rising edge of its clock, from ``scan_in[i]`` to ``scan_out[i]``. The ``cfg_clk`` registers form chain 15 alone, and chains 0 to 14 hold the ``clk`` registers. In scan shift both clocks run at 10 ns. Lane clock gates are forced on while ``scan_en`` is high. The chain order and length follow the layout and are given in the hand-off netlist. In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
+Scan is full scan with muxed scan flip-flops, 16 chains. ``scan_en`` high shifts every chain by one bit on each rising edge of its clock, from ``scan_in[i]`` to ``scan_out[i]``. The ``cfg_clk`` registers form chain 15 alone, and chains 0 to 14 hold the ``clk`` registers. In scan shift both clocks run at 10 ns. Lane clock gates are forced on while ``scan_en`` is high, and the memories' clocks are stopped, so that a shift never writes a memory. The memories are not on the chains, and their contents are undefined after a scan test, as after power-up. The chain order and length follow the layout and are given in the hand-off netlist. In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.

@@ -467,14 +467,14 @@ active list, macro m       write: the pushed chunk's copy and word parity       
 
 The step of a sort move goes to the bank that the record read in the cycle before selects, and after a chain ends to a priority pick over 31 bucket flags of the same cycle, so an exact enable would start from a memory output. An active-list read also waits on the output stall (``union_ready``), the write-back of the same macro and the launch of the next pass, all known only in their own cycle, so the enable assumes that the read goes ahead. A read held back by a write-back is a write of the same macro, whose gate is open anyway. The open fractions come from the workload (259,470 cycles) in a counting copy of the RTL, and ``make gating-check`` repeats them on the RTL itself.
 
-The gate's enable is ``gate_enable_q`` and not ``scan_en``, and its test enable is tied low, so the memory clocks stop in scan shift. The memories are not on the chains, and a shift would otherwise write them with the chains' contents at random addresses and corrupt a later test that reads them. During a reset every prediction is 0, so every gate is closed in each reset cycle and in the first cycle after it, in which no memory is accessed. A memory whose clock is stopped holds its read data, where it used to go unknown at the next edge. Nothing reads ``rd_out`` except in the cycle after a read, so the ports see no difference. Each wrapper asserts that its gate is open in every access cycle.
+The gate's enable is ``gate_enable_q`` and not ``scan_en``, so the memory clocks stop in scan shift, and its test enable is tied low, which the scan stitch leaves so. The memories are not on the chains, and a shift would otherwise write them with the chains' contents at random addresses and corrupt a later test that reads them. During a reset every prediction is 0, so every gate is closed in each reset cycle and in the first cycle after it, in which no memory is accessed. A memory whose clock is stopped holds its read data, where it used to go unknown at the next edge. Nothing reads ``rd_out`` except in the cycle after a read, so the ports see no difference. Each wrapper asserts that its gate is open in every access cycle.
 
 Expected memory power: 61.9 mW of clock-edge energy falls to 6.1 mW (the open fractions above times 3.09 mW a memory for a ``fakeram_256x64`` and 3.11 mW for a ``fakeram7_64x256``), so the memories draw about 81.6 mW and the block about 125 mW on the workload, with 20 gates and 20 enable registers (about 0.2 mW) in place of the 20 memory clock buffers. The goal below leaves 3 mW over that for the logic that the other changes move.
 
 Clock tree of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Before the tree is built each gate is moved beside its memory's clock pin and taken off the clock net, so that the tree builder balances the registers alone. Afterwards each gate hangs on the net that feeds the leaf buffer nearest to it, where release 1.2 hung a buffer of its own for the memory: the gate takes a leaf buffer's place, and its memory is clocked at the leaf level of the registers that it exchanges data with. The enable register is a normal register on the leaves, so its path to the gate has the whole period less the gate's setup and one leaf level. The gating checks of the 20 gates are part of sign-off's setup and hold at SS and FF in ``func``. In ``shift`` the case analysis on ``scan_en`` holds every gate closed, so there is no gating check and no memory path in that mode.
+Before the tree is built each gate is moved beside its memory's clock pin and taken off the clock net, so that the tree builder balances the registers alone. Afterwards each gate hangs on the net that feeds the leaf buffer nearest to it, where release 1.2 hung a buffer of its own for the memory: the gate takes a leaf buffer's place, and its memory is clocked at the leaf level of the registers that it exchanges data with. The gate is made an ``ICGx4_ASAP7_75t_L`` there, since the RTL's ``ICGx1`` took 159 ps and a 308 ps slew at SS to drive the memory's 25 fF clock pin, which clocked the memories about 150 ps after their registers on the first layout. The enable register is a normal register on the leaves, so its path to the gate has the whole period less the gate's setup and one leaf level. The gating checks of the 20 gates are part of sign-off's setup and hold at SS and FF in ``func``. In ``shift`` the case analysis on ``scan_en`` holds every gate closed, so there is no gating check and no memory path in that mode.
 
 Cells as placed
 ~~~~~~~~~~~~~~~
@@ -497,7 +497,7 @@ taps and end caps                                     5,934   every row segment 
 Of the 6,066 hold cells, 4,324 pad scan links, the direct path from one register's QN to the next one's SI, 482 pad register D inputs and 4 memory pins. The chains were stitched by place before the tree existed, so only 1,773 of about 14,200 links joined two registers of one leaf, and with the hold repair's 10 ps over the SDC's 8 ps of uncertainty a link between leaves that differ by a few picoseconds took a delay cell. Two changes follow, each judged on a trial layout of the 1.2 RTL:
 
 - hold repair keeps 4 ps instead of 10. The routed estimate of release 1.1 read the worst hold 1.5 ps below sign-off (7.3 against 8.9 ps), so 4 ps keeps more than twice that in hand. Trial: hold cells 6,066 to 5,279.
-- after the tree, each chain keeps its registers, its first and its last, and takes the rest leaf by leaf, nearest first (``flow/scan_reorder.tcl``), before hold repair. Links within a leaf rose from 1,773 to 6,412. Trial: hold cells 5,279 to 3,881 (2,419 on scan links), placed cells 85,329.
+- after the tree, each chain keeps its registers, its first and its last, and takes the rest leaf by leaf, nearest first (``flow/scan_reorder.tcl``), before hold repair. A synchronizer pair stays together, at the ends of a chain too. Trial: hold cells 5,279 to 3,881 (2,419 on scan links), placed cells 85,329. That trial followed a link only where it was a direct wire, and so re-ordered only the first part of most chains (links within a leaf 1,773 to 6,412); following links through the buffers and inverter pairs that repair adds, the 1.3 layout has 12,110 of its 14,230 links within a leaf.
 
 A third trial ordered the leaves by their arrival as well, so that a link would run from a later leaf to an earlier one, and changed the count at the tree by 33 cells. It is not kept.
 
@@ -510,7 +510,7 @@ Spare cells
 
 A metal-only change fixes a wrong or missing term of the control: an inverted condition, a missing term in a decode or next-state expression, a bit that must wait a cycle. Such a change needs one to six gates and at most two registers near one unit. Each cluster therefore holds 2 scan flip-flops, 3 NAND2, 3 NOR2, 3 inverters, 2 buffers, one each of XOR2, AND2, OR2, AO21, OA21, AOI21, OAI21, AOI22 and OAI22 (an AOI22 and an inverter make a 2:1 multiplexer, which the kit lacks), all of size x1 or x2, and one tie-low cell: 23 cells in about 9.8 um of row, four rows high. Release 1.2's patch (196 cells with 33 registers for one counter) is ten clusters' worth and was rightly a functional ECO, which no set of spares replaces.
 
-The 16 clusters are shared out by placed cell area of release 1.2's units, with the register file (``u_registers`` and ``u_cfg_port``) and the sweep control (``u_sweep.u_control``) counted twice, where changes are likeliest, and placed at the centroids of their units' cells (``flow/spare_sites.tsv``, generated by ``make spare-sites``). ``flow/spares.tcl`` places them after the power grid and before any logic, and fixes them. Every input is tied low through the cluster's tie cell and every output is open; the gates and tie cells are kept from repair. The flip-flops take the core clock and the scan enable and join the chains like other registers, so none is left without a clock and the scan shift covers them. The 368 cells (32 registers, 320 gates, 16 ties) count in the placed cells and cost leakage alone.
+The 16 clusters are shared out by placed cell area of release 1.2's units, with the register file (``u_registers`` and ``u_cfg_port``) and the sweep control (``u_sweep.u_control``) counted twice, where changes are likeliest, and placed at the centroids of their units' cells (``flow/spare_sites.tsv``, generated by ``make spare-sites``). ``flow/spares.tcl`` places them after the power grid and before any logic, and fixes them. Every input is tied low through the cluster's tie cell and every output is open; the gates, tie cells and tie nets are kept from repair. A tie cell drives 45 inputs, over the flow's fanout limit of 8, which is kept because the net is static and no sign-off limit applies to it. The flip-flops take the core clock and the scan enable and join the chains like other registers, so none is left without a clock and the scan shift covers them. The 368 cells (32 registers, 320 gates, 16 ties) count in the placed cells and cost leakage, and the registers the power of their clock pins.
 
 Goals
 ~~~~~

@@ -35,6 +35,8 @@ step gating-check make gating-check
 step gating-shift make gating-shift
 step gating-lockstep make gating-lockstep
 step gating-check-fails make gating-check-fails
+step gating-reset make gating-reset
+step gating-reset-fails make gating-reset-fails
 
 # full-size flow to placement, and the placed design against its targets
 step place make place

@@ -5,7 +5,7 @@ PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"
 BENCH_DIR := build/bench
 BENCH_JSON ?= design.json
 BENCH_TOP := torun_pbe_tb
-BENCH_FILES := tb/torun_pbe_tb.sv
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_MODELS := $(wildcard tb/models/*.v tb/models/*.sv)
 BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
 

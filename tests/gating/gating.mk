@@ -13,7 +13,7 @@ GATING_SEEDS ?= 1 2 3 4
 GATING_BENCH_RUNS := --run "+test=workload" --design design.json
 GATING_SHIFT_RUNS := --run "+case=random2 +seed=1" --run "+case=random4 +seed=2" --run "+case=directed +seed=3"
 
-.PHONY: gating-check gating-check-released gating-shift gating-lockstep gating-check-fails
+.PHONY: gating-check gating-check-released gating-shift gating-lockstep gating-check-fails gating-reset-fails
 
 # released RTL, as named in its own design.json, and a copy with every module renamed
 $(GATING_DIR)/released/files.txt:
@@ -48,6 +48,15 @@ $(GATING_DIR)/bad/%/files.txt: $(RTL_FILES)
 		*) exit 1;; \
 	esac
 	! diff -q rtl/torun_sram_$(if $(filter shift,$*),edge,active).sv $(@D)/rtl/torun_sram_$(if $(filter shift,$*),edge,active).sv
+	for file in $(RTL_FILES); do echo $(@D)/rtl/$$(basename $$file); done > $@
+
+# reset: the edge builder writes the edge table while the core is held in reset
+$(GATING_DIR)/bad/reset/files.txt: $(RTL_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	sed -i "s/rst_n ? {accept1, accept0} : 2'b00;/rst_n ? {accept1, accept0} : 2'b01;/" $(@D)/rtl/torun_edge_builder.sv
+	! diff -q rtl/torun_edge_builder.sv $(@D)/rtl/torun_edge_builder.sv
 	for file in $(RTL_FILES); do echo $(@D)/rtl/$$(basename $$file); done > $@
 
 # binaries: locked testbench with the checker, shift bench, lockstep of new and released
@@ -116,3 +125,35 @@ gating-check-fails: $(GATING_DIR)/bad/access/check/obj/torun_pbe_tb $(GATING_DIR
 		--run "+case=random2 +seed=1" --expect shift
 	$(GATING_RUN) lockstep $(GATING_DIR)/bad/access/lockstep/obj/lockstep_tb $(GATING_DIR)/bad/access/lockstep/runs \
 		--run "+seed=1 +cycles=$(GATING_LOCKSTEP_CYCLES)" --expect mismatch
+
+# no memory accessed or clocked while the core is held in reset, in every run of design.json
+$(GATING_DIR)/reset/obj/torun_pbe_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_DIR)/fakeram_256x64.v $(BENCH_FILES) \
+		tests/gating/memory_reset_check.sv
+	mkdir -p $(@D)
+	$(GATING_VERILATOR) --top-module torun_pbe_tb -Mdir $(@D) -o torun_pbe_tb $^ > $(@D)/../build.log 2>&1 || (tail -n 20 $(@D)/../build.log; exit 1)
+
+.PHONY: gating-reset
+gating-reset: $(GATING_DIR)/reset/obj/torun_pbe_tb
+	mkdir -p $(GATING_DIR)/reset/runs
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(GATING_DIR)/reset/runs.txt
+	status=0; while read -r args; do \
+	    log=$(GATING_DIR)/reset/runs/$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	    $< $$args +period_ns=0.8695 > $$log.log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log.log && ! grep -q 'BENCH FAIL\|held in reset\|%Error' $$log.log; then echo "pass  $$args"; \
+	    else echo "FAIL  $$args"; grep -m2 'held in reset\|BENCH FAIL' $$log.log; status=1; fi; \
+	done < $(GATING_DIR)/reset/runs.txt; exit $$status
+
+# the reset check seen to fail, on the copy that writes the edge table in reset, bound alone into the bench
+$(GATING_DIR)/bad/reset/bench/obj/torun_pbe_tb: $(GATING_DIR)/bad/reset/files.txt $(BENCH_MODELS) $(BENCH_DIR)/fakeram_256x64.v $(BENCH_FILES) \
+		tests/gating/memory_reset_check.sv
+	mkdir -p $(@D)
+	$(GATING_VERILATOR) --top-module torun_pbe_tb -Mdir $(@D) -o torun_pbe_tb $$(cat $<) $(filter-out %.txt,$^) \
+		> $(@D)/../build.log 2>&1 || (tail -n 20 $(@D)/../build.log; exit 1)
+
+gating-reset-fails: $(GATING_DIR)/bad/reset/bench/obj/torun_pbe_tb
+	mkdir -p $(GATING_DIR)/bad/reset/check/runs
+	$< +test=resets +case=random1 +seed=9 > $(GATING_DIR)/bad/reset/check/runs/resets.log 2>&1; \
+	    status=$$?; grep -m2 'held in reset' $(GATING_DIR)/bad/reset/check/runs/resets.log; \
+	    if [ $$status -ne 0 ] && grep -q 'while the core is held in reset' $(GATING_DIR)/bad/reset/check/runs/resets.log; then \
+	        echo "gating-reset-fails: the write in reset failed the bench, as it must"; \
+	    else echo "gating-reset-fails: the write in reset was not caught (exit $$status)"; exit 1; fi

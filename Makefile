@@ -335,7 +335,7 @@ SIGNOFF_RUN := $(BUILD)/signoff/torun_pbe
 signoff: $(FINAL)/torun_pbe.gds $(RELEASE_START_DEF)
 	status=0; \
 	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks reset-x || status=1; \
+	$(MAKE) own-checks reset-x gate-checks gate-checks-fails || status=1; \
 	$(MAKE) rc-correlation RC_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
 	$(MAKE) handoff handoff-check handoff-check-fails handoff-arcs-fails || status=1; \

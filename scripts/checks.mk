@@ -99,3 +99,34 @@ check-latency-fails:
 	    if [ $$? -eq 1 ] && grep -q 'segment reached union_data' $(LATENCY_DIR)/bound-6/runs/*.log; then \
 	        echo "check-latency-fails: the assertion fired on the bound of 6, as it must"; \
 	    else echo "check-latency-fails: the bound of 6 was not reported"; exit 1; fi
+
+# clock-gating setup and hold of the memory gates on sign-off's parasitics, one corner a session; fails on a
+# missing gate or a negative slack (the shift mode holds every gate closed, so its checks are unconstrained)
+GATE_SIGNOFF ?= $(BUILD)/signoff/torun_pbe
+GATE_MODES ?= func shift
+GATE_SDC_DIR ?= constraints
+GATE_OUT ?= $(CHECKS_DIR)/gates
+.PHONY: gate-checks gate-checks-fails
+gate-checks:
+	mkdir -p $(GATE_OUT)
+	status=0; for mode in $(GATE_MODES); do for corner in SS FF; do \
+	    libs="$$( [ $$corner = SS ] && echo '$(KIT_SLOW_LIBS)' || echo '$(KIT_FAST_LIBS)' ) $(KIT_MACRO_LIBS)"; \
+	    log=$(GATE_OUT)/$${mode}_$$corner.log; \
+	    GATE_LIBS="$$libs" LAYOUT_ODB=$(FINAL_ODB) LAYOUT_SPEF=$(GATE_SIGNOFF)/parasitics/$$corner.spef \
+	        LAYOUT_SDC=$(GATE_SDC_DIR)/$$mode.sdc $(ROUTER) -threads 4 -exit scripts/gate_checks.tcl > $$log 2>&1 || exit 1; \
+	    grep -q '^gates: 20$$' $$log || { echo "gate-checks: not 20 gates in $$mode $$corner"; exit 1; }; \
+	    sort -g -k4 $$log | awk -v m=$$mode -v c=$$corner '/^gate /{print m, c, "worst setup", $$4, "ps at", $$2; exit}'; \
+	    sort -g -k6 $$log | awk -v m=$$mode -v c=$$corner '/^gate /{print m, c, "worst hold", $$6, "ps at", $$2; exit}'; \
+	    if awk '/^gate /{ if ($$4 != "INF" && $$4 + 0 < 0) bad = 1; if ($$6 != "INF" && $$6 + 0 < 0) bad = 1 } END { exit !bad }' $$log; then \
+	        echo "gate-checks: negative gating slack in $$mode $$corner"; status=1; fi; \
+	done; done; exit $$status
+
+# the same with 700 ps more setup uncertainty, which the gates' setup at SS cannot meet
+gate-checks-fails:
+	mkdir -p $(CHECKS_DIR)/gates-bad
+	sed 's/^set_clock_uncertainty -setup 26 \[get_clocks clk\]/set_clock_uncertainty -setup 726 [get_clocks clk]/' constraints/func.sdc \
+	    > $(CHECKS_DIR)/gates-bad/func.sdc
+	! cmp -s constraints/func.sdc $(CHECKS_DIR)/gates-bad/func.sdc
+	if $(MAKE) --no-print-directory gate-checks GATE_MODES=func GATE_SDC_DIR=$(CHECKS_DIR)/gates-bad GATE_OUT=$(CHECKS_DIR)/gates-bad; then \
+	    echo "gate-checks-fails: 700 ps of uncertainty was not caught"; exit 1; \
+	else echo "gate-checks-fails: 700 ps of uncertainty failed, as it must"; fi

@@ -104,7 +104,7 @@ Clock        Corner  Sinks      Earliest  Mean       Latest    Spread
 ``cfg_clk``  FF      84         32.4 ps   35.3 ps    38.4 ps   6.0 ps
 ===========  ======  =========  ========  =========  ========  ========
 
-The sinks are the registers. The 20 memory clock pins hang on the ``clk`` tree beside the registers that they talk to and arrive at 309.3 to 380.3 ps (mean 341.0 ps) at SS and 179.8 to 221.2 ps (mean 199.0 ps) at FF. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival at TT as 225.4 ps for ``clk`` and 44.3 ps for ``cfg_clk``, and the worst port register lies 8.9 ps from the mean of ``clk`` at SS.
+The table is that of release 1.2. In release 1.3 sign-off reads the mean arrival of ``clk`` as 303.6 ps at SS, 224.9 ps at TT and 179.6 ps at FF, its skew as 27.5 ps, and the worst port register 8.9 ps from the mean (record 15); the memories hang on the tree through their clock gates, each in the place of a leaf buffer. The sinks are the registers. In release 1.2 the 20 memory clock pins hung on the ``clk`` tree beside the registers that they talk to and arrive at 309.3 to 380.3 ps (mean 341.0 ps) at SS and 179.8 to 221.2 ps (mean 199.0 ps) at FF. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival at TT as 225.4 ps for ``clk`` and 44.3 ps for ``cfg_clk``, and the worst port register lies 8.9 ps from the mean of ``clk`` at SS.
 
 These figures were measured on the routed database (``6_final.odb``) with sign-off's parasitics and the ``func`` SDC, one corner in each session, by ``flow/clock_insertion.tcl`` in the router. The session reads the corner's libraries from ``INSERTION_LIBS``, the database, SPEF and SDC from ``LAYOUT_ODB``, ``LAYOUT_SPEF`` and ``LAYOUT_SDC``, and the corner's name from ``INSERTION_CORNER``. The clock pins are driven by the SDC's ``BUFx4_ASAP7_75t_L``, as in sign-off, and the means agree with sign-off's to 0.1 ps.
 
@@ -209,7 +209,7 @@ VDD    1.94% (13.6 mV)                  1.06% (7.4 mV)
 VSS    2.23% (15.6 mV)                  0.77% (5.4 mV)
 =====  ===============================  ==========================
 
-The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 180.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above.
+The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 180.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above. These figures are of release 1.2; release 1.3 draws 124.3 mW on the workload (81.1 mW memories), and sign-off reads its worst static drop as 1.42% (9.96 mV, record 15).
 
 Scan
 ----
@@ -219,25 +219,77 @@ The block has full scan with muxed scan flip-flops in 16 chains. In scan shift b
 ======  ===========  =========  ==================================
 Chain   Clock        Length     Ports
 ======  ===========  =========  ==================================
-0       ``clk``      938        ``scan_in[0]``, ``scan_out[0]``
-1       ``clk``      938        ``scan_in[1]``, ``scan_out[1]``
-2       ``clk``      939        ``scan_in[2]``, ``scan_out[2]``
-3       ``clk``      938        ``scan_in[3]``, ``scan_out[3]``
-4       ``clk``      939        ``scan_in[4]``, ``scan_out[4]``
-5       ``clk``      938        ``scan_in[5]``, ``scan_out[5]``
-6       ``clk``      939        ``scan_in[6]``, ``scan_out[6]``
-7       ``clk``      938        ``scan_in[7]``, ``scan_out[7]``
-8       ``clk``      938        ``scan_in[8]``, ``scan_out[8]``
-9       ``clk``      939        ``scan_in[9]``, ``scan_out[9]``
-10      ``clk``      939        ``scan_in[10]``, ``scan_out[10]``
-11      ``clk``      938        ``scan_in[11]``, ``scan_out[11]``
-12      ``clk``      939        ``scan_in[12]``, ``scan_out[12]``
-13      ``clk``      938        ``scan_in[13]``, ``scan_out[13]``
-14      ``clk``      972        ``scan_in[14]``, ``scan_out[14]``
+0       ``clk``      944        ``scan_in[0]``, ``scan_out[0]``
+1       ``clk``      944        ``scan_in[1]``, ``scan_out[1]``
+2       ``clk``      944        ``scan_in[2]``, ``scan_out[2]``
+3       ``clk``      944        ``scan_in[3]``, ``scan_out[3]``
+4       ``clk``      944        ``scan_in[4]``, ``scan_out[4]``
+5       ``clk``      944        ``scan_in[5]``, ``scan_out[5]``
+6       ``clk``      944        ``scan_in[6]``, ``scan_out[6]``
+7       ``clk``      945        ``scan_in[7]``, ``scan_out[7]``
+8       ``clk``      943        ``scan_in[8]``, ``scan_out[8]``
+9       ``clk``      944        ``scan_in[9]``, ``scan_out[9]``
+10      ``clk``      944        ``scan_in[10]``, ``scan_out[10]``
+11      ``clk``      944        ``scan_in[11]``, ``scan_out[11]``
+12      ``clk``      944        ``scan_in[12]``, ``scan_out[12]``
+13      ``clk``      945        ``scan_in[13]``, ``scan_out[13]``
+14      ``clk``      945        ``scan_in[14]``, ``scan_out[14]``
 15      ``cfg_clk``  84         ``scan_in[15]``, ``scan_out[15]``
 ======  ===========  =========  ==================================
 
-The chains hold all 14,194 registers of release 1.2, as the scan stitch of the layout of commit e9dad55 and the ECO recorded them (``scan/scan_chains.txt`` and ``scan/scan_order.txt`` of the hand-off). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist and by ``scan/scan_order.txt``, and its first and last registers by ``scan/scan_chains.txt``.
+The chains hold all 14,246 registers of release 1.3 (the 14,194 of release 1.2, the 20 enable registers of the memory clock gates and the 32 spare registers), as the scan stitch and the re-order after the clock tree of the layout of record 15 left them (``scan/scan_chains.txt`` and the scan connections of the hand-off netlist). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan/scan_chains.txt``.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a new layout of the same block for the same place in the chip. Its outline, its pins' shapes and layers and their order along each edge are those of release 1.2, as sign-off's frozen check holds them against release 1.2's final DEF (``ports``, ``pins``, ``pin_order`` and ``outline``, record 15), so the chip's floorplan takes it unchanged. For the chip:
+
+=====================  =========================================================================================================
+Item                   Change
+=====================  =========================================================================================================
+outline and pins       unchanged: die 305.856 x 155.520 um, every pin's shape, layer and place and the order along each edge as
+                       in 1.2 (sign-off ``frozen``: ``ports``, ``pins``, ``pin_order`` and ``outline`` pass against 1.2's final DEF)
+power                  124.3 mW on the workload in place of 180.6 mW, of which 81.1 mW are the memories (137.4 mW); the memories
+                       are clocked only in cycles that access them, so the saving follows the traffic, and the power of an idle
+                       block falls the most; every memory figure is an estimate on typical-only views
+static drop            1.42% (worst rail) in place of 2.23%, at the lower power
+scan                   16 chains as before, with 944 or 945 registers on chains 0 to 14 and 84 on chain 15, in a new order;
+                       the memories' clocks are stopped while ``scan_en`` is high, so a shift never writes a memory, and the
+                       memories' contents are undefined after a scan test (interface, Scan)
+port timing            budgets and port registers as in 1.2: the worst ``clk`` port register lies 9.3 ps from the mean arrival
+                       at SS (``make check-clocks``), the mean arrival is 303.6 ps at SS and 179.6 ps at FF (sign-off
+                       ``clocks``); the hand-off views of 1.3 replace those of 1.2
+spare cells            368 cells in 16 clusters for metal-only changes (Spare cells below)
+cells and area         84,644 placed cells (87,676), 11,919 um2 of cells (12,089 um2), 64.8% routed utilization
+=====================  =========================================================================================================
+
+Spare cells
+-----------
+
+The block holds 368 spare cells for metal-only changes in 16 clusters, placed and fixed before the logic. Each cluster holds two scan flip-flops ``SDFHx1_ASAP7_75t_L``, three each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, two ``BUFx2``, one each of ``XOR2x1``, ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and ``OAI22x1`` (all ``_ASAP7_75t_L``), and one ``TIELOx1_ASAP7_75t_L``, in a block four rows high at the site below. The cells are named ``spare_<cluster>_<kind><n>`` (for example ``spare_c09_nand0``), the tie cell ``spare_<cluster>_tie0`` and its net ``spare_<cluster>_tie_lo``. Every input of a gate is on the tie net and every output is open; a change reconnects them in metal. The spare flip-flops are clocked by ``clk``, take the scan enable, have D on the tie net and sit on the scan chains like other registers, so a change that uses one also takes it out of its chain or leaves it there. ``make spare-list`` writes the list of every spare with its master and place from the final DEF (``build/spares/spares.rst``).
+
+=======  ===================  ==========  ==========  ======================================
+Cluster  Unit                 x (um)      y (um)      Serves
+=======  ===================  ==========  ==========  ======================================
+c00      ``u_edge_builder``   29.268      60.750      u_edge_builder
+c01      ``u_edge_builder``   35.532      95.310      u_edge_builder
+c02      ``u_edge_sort``      87.642      59.670      u_edge_sort
+c03      ``u_edge_sort``      73.602      82.350      u_edge_sort
+c04      ``u_edge_table``     89.802      95.580      u_edge_table
+c05      ``u_insert_sorter``  141.912     59.940      u_insert_sorter
+c06      ``u_insert_sorter``  135.108     91.260      u_insert_sorter
+c07      ``u_insert_sorter``  177.282     79.110      u_insert_sorter
+c08      ``u_sweep``          222.102     41.040      u_sweep
+c09      ``u_sweep``          214.974     76.140      sweep control
+c10      ``u_sweep``          223.182     92.610      u_sweep
+c11      ``u_sweep``          222.588     127.440     u_sweep
+c12      ``u_sweep``          252.990     67.230      u_sweep
+c13      ``u_sweep``          262.224     90.990      sweep control
+c14      ``u_sweep``          288.036     66.150      u_sweep
+c15      ``u_registers``      294.462     18.900      register file (``u_registers``, ``u_cfg_port``)
+=======  ===================  ==========  ==========  ======================================
+
+Gates and tie cells are ``dont_touch`` in the database, so repair left them as placed. A change that needs more than a cluster's cells nearby, such as the patch of release 1.2 (196 cells with 33 registers), needs a functional ECO and not the spares.
 
 Changes in release 1.2
 ----------------------
@@ -260,7 +312,7 @@ power and drop         180.6 mW on the workload in place of 180.5 mW; the static
 area                   242 cells more (87,676 placed), 12,089 um2 of cells in place of 12,060 um2; the die is unchanged
 =====================  =========================================================================================================
 
-The hand-off of 1.2 is built from the changed block (``make signoff``, or ``make handoff`` with the ECO's files, ``eco/eco.mk``), and its manifest names it in ``BLOCK.txt``.
+The hand-off of 1.2 is built from the changed block by that release's commit, 314b2f3 (``make signoff``, or ``make handoff`` with the ECO's files, ``eco/eco.mk``), and its manifest names it in ``BLOCK.txt``.
 
 What is not characterised
 -------------------------

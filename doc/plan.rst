@@ -315,7 +315,7 @@ sweep                    an edge that ends on the boundary emits exactly one clo
 elaboration              ``LANES`` is 8 or 4
 =======================  ===========================================================================================================
 
-The sign-off command's mutant draw is caught at 26 of 30 over all modules and 15 of 20 in control logic (whole sign-off run of commit 3be263a, and again on the layout of commit 937ae9c rebuilt from commit 24d5012). The survivors are listed with the reason no test at the ports reaches them. Four of them rested on random runs of a harness that was not committed; ``make mutant-proofs`` (``tests/formal/mutants.py``, not in continuous integration, about two minutes) now compares each of the four with the unchanged module at the module's ports from reset, both modules starting from the same free register values, and gives a proof or a trace of the difference. One is proved equal. Three differ at their module's ports; for these the reason the difference does not reach the block's ports is reasoning over the RTL, not a proof, and no directed case was added, because no input sequence at the block's ports was found that shows them. ``make mutant-proofs-fails`` shows the proof refusing a false claim (``head_present_q`` stuck at 0, claimed equal). The text changes that the script applies reproduce the sign-off command's mutants as its mutated netlist gives them.
+The sign-off command's mutant draw was caught at 26 of 30 over all modules and 15 of 20 in control logic (whole sign-off run of commit 3be263a, and again on the layout of commit 937ae9c rebuilt from commit 24d5012). The RTL of release 1.3 gives a new draw, caught at 25 of 30 and 14 of 20 (record 15), whose two new survivors are the last two rows; the all-modules bar of 26 is missed and listed in ``signoff/pending``. The survivors are listed with the reason no test at the ports reaches them. Four of them rested on random runs of a harness that was not committed; ``make mutant-proofs`` (``tests/formal/mutants.py``, not in continuous integration, about two minutes) now compares each of the four with the unchanged module at the module's ports from reset, both modules starting from the same free register values, and gives a proof or a trace of the difference. One is proved equal. Three differ at their module's ports; for these the reason the difference does not reach the block's ports is reasoning over the RTL, not a proof, and no directed case was added, because no input sequence at the block's ports was found that shows them. ``make mutant-proofs-fails`` shows the proof refusing a false claim (``head_present_q`` stuck at 0, claimed equal). The text changes that the script applies reproduce the sign-off command's mutants as its mutated netlist gives them.
 
 ==========================================================  ==============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Survivor                                                    Reason
@@ -329,6 +329,8 @@ bit 6 inverted in lane 2's zero test of the winding count   the count entering a
 ``tile_sorted`` inverted in the edge table's pending count  **differs** at the edge table's ports: the trace loads a tile of 152 edges and the mutant, which loads the count only while ``tile_sorted`` is low, frees the buffer two cycles later with no edge read. It cannot reach the block's ports, by reasoning: the edge sort changes ``sorted_edges`` only in its idle phase and only after a new tile is loaded, which needs the buffer that the edge table frees with the token read of its active tile, and the edge table copies the waiting count in the cycle after that read, so the count is the same in every cycle from ``tile_sorted`` to the copy
 sweep control input buffer always loading                   **differs** at the sweep control's ports: the mutant writes every popped record into the second buffer slot as well, also while that slot is empty, and a later consume moves it into the first slot, where ``head_active`` shows it with the slot still empty (trace of 7 cycles). It cannot reach the block's ports, by reasoning: an empty slot becomes valid only in the branch that writes the same record into it, so the stray record is overwritten before it is valid, and every reader of the first slot's record that reaches an output (the merge candidate, the next start scanline, the end scanline tree) is qualified by ``buffer_valid_q[0]``
 residue select of the sweep control without its reset       **differs** at the sweep control's ports: with ``advance`` high in reset, the mutant loads ``residue_select`` in the reset cycle (trace of 1 cycle), and ``advance`` is high in reset in the block. It cannot reach the block's ports, by reasoning: the select reaches an output only through the lanes' residue records, which enter the output order only when ``residue_q`` is not 0; ``residue_q`` is reset to 0, and the merge slot that raises it loads the select in the same cycle, so the records are loaded again from the new select before any realignment reads them
+edge builder writes the edge table in reset                 **reaches no port**, new with the memory clock gating (release 1.3): bit 0 of the edge builder's next write flags is 1 in reset, so bank 0 of the edge table is written while the core is held in reset and STATUS.busy is high in the second core cycle after it. The word is written again by the first edge of the first tile before any read, and the register port performs no access until about 60 ns after the core's release (record 14), so neither shows. ``make gating-reset`` catches it (no memory accessed or clocked in reset), but sign-off's bench may not reach inside the design, and the all-modules draw stays at 25 of 30 (``signoff/pending``)
+bank 0 gate predicted for sorts of either buffer            reaches no port (control draw): the enable of bank 0 also opens in sort steps of the other buffer, a superset of its accesses that costs power and nothing else, by reasoning
 ==========================================================  ==============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 The directed stream run also holds ``SWEEP_CYCLES`` to the exact count of the frozen RTL under its seeded back-pressure. That count is the only output at which a miscounted output-queue room shows, because such a fault moves stalls but leaves the records and their order as they were.

@@ -38,11 +38,16 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 11         87f1140  4              release run         +14.5     0      +8.9      77        0      87,434   29,520        SIGNOFF PASS, release 1.1
 12         c8b868e  4              sign-off timing     +14.5     0      +7.0      --        0      87,661   --            ECO trial, parent loaded
 12         a7d45c2  4              whole sign-off      +14.5     0      +8.9      77        0      87,676   29,549        ECO: SIGNOFF PASS
+14         --       4              detailed route      +7.1      0      +3.1      --        --     86,832   --            hold margin 4 ps: kept
+14         --       4              detailed route      +10.6     0      +5.0      --        --     85,329   --            chains by leaf: kept
+14         7b7c928  4              detailed route      +6.1      0      +3.2      --        --     88,686   --            memory gates late: fixed
+14         aeacdc8  4              whole sign-off      +14.8     0      +4.8      59        0      84,861   --            fail: pins moved, mutants
+15         0d04bf4  4              whole sign-off      +17.9     0      +3.1      55        0      84,644   29,379        SIGNOFF OPEN, mutants
 13         4e070b2  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        stopped: ECO synthesis not built
 13         314b2f3  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        SIGNOFF PASS both, release 1.2
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
-The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded.
+The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded. The WNS and hold of the detailed-route rows of record 14 are the flow's own estimates of the routed layout.
 
 Records
 -------
@@ -62,3 +67,5 @@ Records
    11-release-1.1
    12-functional-eco
    13-release-1.2
+   14-power-area-recovery
+   15-layout-1.3

@@ -12,14 +12,14 @@ Commit e9dad55, which holds the flow of candidate 2 of record 10 and the pending
              wire_length_um=7.5114e+05 power_mw=180.52 period_ns=0.8695 setup_slack_ns=0.01449 hold_slack_ns=0.008863
     SIGNOFF PASS torun_pbe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-====  ======  =========  =========  =========
-Mode  Corner  Setup WNS  Hold WNS   TNS
-====  ======  =========  =========  =========
-func  SS      +14.5 ps   +21.3 ps   0
-func  FF      +233.4 ps  +8.9 ps    0
-shift SS      +5,383.1   +21.3 ps   0
-shift FF      +5,667.1   +8.9 ps    0
-====  ======  =========  =========  =========
+=====  ======  =========  =========  =========
+Mode   Corner  Setup WNS  Hold WNS   TNS
+=====  ======  =========  =========  =========
+func   SS      +14.5 ps   +21.3 ps   0
+func   FF      +233.4 ps  +8.9 ps    0
+shift  SS      +5,383.1   +21.3 ps   0
+shift  FF      +5,667.1   +8.9 ps    0
+=====  ======  =========  =========  =========
 
 The electrical check passed with the worst slew 238.7 ps at ``remap10872/A2`` (SS, limit 320 ps, the flow's 288 ps) and the worst load 13.46 fF at ``hold14060/Y`` (FF, limit 23.04 fF, 10% in hand at 20.7 fF). The static drop is 1.94% on VDD and 2.23% on VSS, and the workload power 180.5 mW, of which 137.4 mW are the memories. The mutant draw is caught at 26 of 30 and 15 of 20, and the coverage is 99.6% of lines and 99.4% of branches. The own checks with their failing cases (port registers within 9.1 ps of the mean arrival; 87,434 cells, 65.1% routed utilization, 0.4% SLVT), the four-state reset check and the equivalence of the routed netlist (``EQUIVALENT``) passed after it. The correlation check::
 

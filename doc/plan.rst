@@ -354,8 +354,10 @@ scan chains                     16 chains, chain 15 alone on ``cfg_clk``, no cha
 RC correlation                  mean wire-delay error on the 1,000 worst setup paths within 5%, and global-route WNS within 20 ps of extracted WNS
 margin correlation              each stage's WNS less its margin within 20 ps of the extracted WNS
 latency                         the worst read-to-port latency of the testbench runs at most 8 cycles
-ECO clock group                 the registers that a functional ECO adds arrive within the release's spread of their unit
-ECO wrap proof                  the stall counter goes from 2^32 - 1 to 0, proved without bound
+stall counter wrap proof        the stall counter goes from 2^32 - 1 to 0, proved without bound
+memory clock gating             every memory access clocked, no memory clock in shift or in reset, every output equal to release 1.2's RTL
+memory gate checks              clock-gating setup and hold of the 20 memory gates at SS and FF in both modes, on sign-off's parasitics
+spare cells                     every spare cell present, fixed at its place and tied
 ==============================  ==================================================================================================================
 
 RTL freeze

@@ -257,6 +257,20 @@ $(VIEWS)/torun_pbe.lef: $(FINAL)/torun_pbe.gds flow/views.tcl
 	VIEW=abstract VIEW_LIBS="$(VIEW_LIBS_SS)" VIEW_SDC=constraints/func.sdc VIEW_OUTPUT=$@ $(VIEW_SESSION) \
 	    $(call run_router,flow/views.tcl,$@.log)
 
+# The clock insertion table of the integration notes: each clock's earliest, mean and latest arrival at its
+# registers and at its memories, one corner a session, on the routed database with the parasitics of the
+# sign-off run in INSERTION_SIGNOFF and the func SDC. A session that prints no figure fails.
+INSERTION_SIGNOFF ?= $(SIGNOFF_RUN)
+INSERTION := $(BUILD)/insertion
+.PHONY: clock-insertion
+clock-insertion:
+	mkdir -p $(INSERTION)
+	$(foreach corner,SS FF,INSERTION_LIBS="$(VIEW_LIBS_$(corner))" INSERTION_CORNER=$(corner) \
+	    LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(INSERTION_SIGNOFF)/parasitics/$(corner).spef \
+	    LAYOUT_SDC=constraints/func.sdc $(call run_router,flow/clock_insertion.tcl,$(INSERTION)/$(corner).log) && \
+	    grep "^insertion $(corner) clk registers" $(INSERTION)/$(corner).log > /dev/null &&) true
+	grep -h "^insertion" $(foreach corner,SS FF,$(INSERTION)/$(corner).log) | tee $(INSERTION)/insertion.txt
+
 # floorplan and scan targets on the placed layout, and once on a layout that must fail them
 check-floorplan: $(LAYOUTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --chains $(RESULTS)/scan_chains.txt --config flow/config.mk $(FLOW)/outline.mk \

@@ -78,9 +78,10 @@ export HOLD_BUFFERS = $(KIT_HOLD_BUFFERS)
 # Behind the tree the stage reads 2 to 25 ps below sign-off, since repair at global route still gains, so
 # the SDC's uncertainty is the whole margin.
 export CTS_SETUP_MARGIN = 0
-# Hold repair keeps 4 ps over the SDC's 8 ps. The routed estimate of release 1.1 read the worst hold 1.5 ps
-# below sign-off (7.3 against 8.9 ps), and the 10 ps kept before padded a quarter of the scan links.
-export HOLD_SLACK_MARGIN = 4
+# Hold repair keeps 10 ps over the SDC's 8 ps. With the chains re-ordered leaf by leaf, 10 ps costs about 60
+# hold cells more than 4 ps, and on three layouts the wire-delay error of the worst setup paths read 0.4 to 1.4
+# points lower with 10 ps than with 4 ps (runs/16), so the reduction to 4 ps was not kept.
+export HOLD_SLACK_MARGIN = 10
 
 # global route
 export SETUP_SLACK_MARGIN = 0

@@ -191,7 +191,7 @@ Before design work the plan was reviewed against the specification by reviewers 
      - The smallest gate driving the memory's 25 fF clock pin took 159 ps at SS, so the memories were clocked about 150 ps after their registers, and hold repair put 974 cells on memory inputs.
      - high
      - The flow makes each memory gate an ICGx4 when it hangs it (``flow/clock_repair.tcl``).
-     - hold cells of the final layout (2,660 in all, record 15) and sign-off ``slack`` and ``clocks``
+     - hold cells of the final layout (2,660 in all, record 15; 2,721 with the hold margin of 10 ps, record 16) and sign-off ``slack`` and ``clocks``
      - passed
    * - G6
      - The gate's output slew, 308 ps at SS, was above the flow's 288 ps and near the cells' 320 ps, with no repair of clock nets after the gates are hung.

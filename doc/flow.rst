@@ -155,7 +155,7 @@ The missed 5% is an open item of the release: what is left is scatter from wire 
 
 Synthesis and every repair stage split signal nets of more than 8 loads (``MAX_FANOUT``; synthesis keeps its buffer trees). The global-route estimate reaches the loads of larger nets through trees longer than the routed ones: at a limit of 16, nets of 9 to 16 loads carried 6.8 of 12.1 points of error, and the limit of 8 took the error to 9.0% for about 8,900 more cells (run record *Correlation closure*).
 
-The layer values come in two steps, both run by ``make rc-fit`` on a routed layout and its sign-off run. It fits each layer's resistance and capacitance to sign-off's extraction net by net, times the global-route estimate with those values in a correlation session, and then scales each layer's resistance by least squares on the relative path wire delay of the 1,000 worst setup paths, the quantity that the target measures, keeping the net-fitted capacitance, which the extraction gives directly (``scripts/rc_path_fit.py``, ``make rc-path-fit`` alone). Run on the layout of candidate 1 of record 10 and its sign-off run, it gives the committed values again. A change of the values calls for a rebuild from synthesis, since every stage's estimate and repair follow them.
+The layer values come in two steps, both run by ``make rc-fit`` on a routed layout and its sign-off run. It fits each layer's resistance and capacitance to sign-off's extraction net by net, times the global-route estimate with those values in a correlation session, and then scales each layer's resistance by least squares on the relative path wire delay of the 1,000 worst setup paths, the quantity that the target measures, keeping the net-fitted capacitance, which the extraction gives directly (``scripts/rc_path_fit.py``, ``make rc-path-fit`` alone). Run on the layout of candidate 1 of record 10 and its sign-off run, it gives the committed values again. A refit to the 1.3 layout of record 15 read the same wire-delay error on the rebuilt layout but put the placement stage 42.4 ps above sign-off, and was not kept (runs/16). A change of the values calls for a rebuild from synthesis, since every stage's estimate and repair follow them.
 
 Path-fitted resistance of M3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,7 +248,7 @@ clock tree    ``PRE_CTS_TCL``                               ``clock_prepare.tcl`
 clock tree    ``POST_CTS_TCL``                              ``clock_repair.tcl``      keep, it finds the memory gates by query and re-orders the chains
 clock tree    ``SKIP_CTS_REPAIR_TIMING``                    1                         keep, the hook repairs after the constraints are read again
 clock tree    ``CTS_SETUP_MARGIN``                          0 ps                      change, from the new stage table
-clock tree    ``HOLD_SLACK_MARGIN``                         4 ps                      keep, then check the routed estimate's hold against sign-off's
+clock tree    ``HOLD_SLACK_MARGIN``                         10 ps                     keep; 4 ps cost this block wire-delay error (runs/16)
 global route  ``SETUP_SLACK_MARGIN``                        0 ps                      change, from the new stage table
 routing       ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``  M2 and M7                 keep, M8 and M9 belong to the grid
 routing       ``MIN_CLK_ROUTING_LAYER``                     M4                        keep, the clock estimate assumes M4 and M5

@@ -3,7 +3,7 @@ Torun-PBE integration
 
 Torun-PBE is hardened once as the level ``torun_pbe`` and placed sixteen times on the chip, one block for each writer stripe. The block is a rectangle of 305.856 x 155.520 um. Its vertex stream enters on the west edge and its union stream leaves on the east edge, and every other port is on the south edge. It has one supply pair, ``VDD`` and ``VSS``, with pins on M9, and the 30 x 30 um square at its northeast corner is left free for the chip's process and thermal monitor. The ports and registers are specified in the interface document.
 
-Release 1.2 hands over the layout of release 1.1 with a functional ECO that adds the register STALL_CYCLES (section Changes in release 1.2). The figures below come from the layout of commit e9dad55, which release 1.1 handed over, and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks, run record 11), unless a row names another source; the ECO leaves them as they were except where that section says otherwise.
+Release 1.2 hands over the layout of release 1.1 with a functional ECO that adds the register STALL_CYCLES (section Changes in release 1.2). The figures below come from the layout of commit e9dad55, which release 1.1 handed over, and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks, run record 11), unless a row names another source; the ECO leaves them as they were except where that section says otherwise. Release 1.3 is a new layout with the same outline and pins (section Changes in release 1.3). It is not signed off, since its sign-off run leaves the mutant bar open, so release 1.2 stays the block that the chip takes; the port-arc table, the clock insertion table and the figures of that section are of 1.3 and name its run, record 16.
 
 Hand-off views
 --------------
@@ -28,7 +28,7 @@ SDC, ``shift``         the same in scan shift                                   
 
 Each Liberty view is written in a session that holds its own corner alone, because a session with several corners loaded gives the fast view the slow clock-to-output and hides hold misses at the chip. The views are written without the driving cell that the SDC puts on the inputs, which would otherwise add its delay to every arc. The three SPEF files hold the same parasitics, since the kit has one set of extraction rules for every corner.
 
-The chip can time the block flat from the netlist and SPEF with the hand-off SDC of the mode and corner, or from its Liberty view. ``make handoff-check`` times the hand-off netlist, SPEF and SDC in a plain STA session that reads nothing else but the kit's Liberty files, and holds its setup and hold WNS in each mode at SS and FF to sign-off's within 2 ps. On the final layout the largest difference is 0.34 ps (``func`` setup at FF). The SDC is written for each corner, because the port delays count from the register nearest the mean clock arrival, and that register differs between corners.
+The chip can time the block flat from the netlist and SPEF with the hand-off SDC of the mode and corner, or from its Liberty view. ``make handoff-check`` times the hand-off netlist, SPEF and SDC in a plain STA session that reads nothing else but the kit's Liberty files, and holds its setup and hold WNS in each mode at SS and FF to sign-off's within 2 ps. On the final layout of release 1.3 the largest difference is 0.37 ps (``func`` setup at FF, record 16). The SDC is written for each corner, because the port delays count from the register nearest the mean clock arrival, and that register differs between corners.
 
 Port arcs
 ~~~~~~~~~
@@ -37,26 +37,26 @@ Every port arc of each Liberty view is bounded by the flat timing of the same pa
 
 The writer gives the clock-to-output arcs without the constraints' derates, leaves part of the output net out of them (after the derate alone, the late arcs of the union outputs of release 1.0.1 still read up to 4.6 ps short at SS), and takes the resets, which the constraints bound by a max delay that ignores clock latency, as setup checks at their synchronizers, crediting the clock tree's insertion delay to the port. The flow therefore scales each output's late delay tables by the late derate (1.05) and its early ones by the early derate (0.95), which the constraints set alike for cells and nets, then shifts each table so that the arc equals the flat arrival of the view session at 10 fF and zero clock slew, and raises the setup of ``rst_n`` and ``cfg_rst_n`` to the delay from the port that their max delay holds (``scripts/handoff.py derate``, with the reason in its text; the written view stays beside the corrected one as ``.lib.written``). The input setup and hold arcs are the writer's own. No port path passes through a memory.
 
-Worst optimism and largest pessimism by port group and corner, hand-off set of release 1.1 (positive optimism is a view kinder than the flat figure; the share is the most by which the derates move that arc):
+Worst optimism and largest pessimism by port group and corner, hand-off set of release 1.3 (record 16) (positive optimism is a view kinder than the flat figure; the share is the most by which the derates move that arc):
 
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 Corner  Port group     Arcs   Optimism  Worst arc                        Pessimism  Most pessimistic arc             Share
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
-SS      vertex          116       +0.1  ``vertex_ready`` min_delay            10.8  ``vertex_data[62]`` hold          20.9
-SS      union           260       +0.0  ``union_data[65]`` min_delay           0.2  ``union_ready`` hold              19.5
-SS      register port   155       +0.0  ``cfg_rdata[8]`` min_delay             0.4  ``cfg_req`` hold                   5.3
-SS      scan             64       +0.2  ``scan_out[3]`` min_delay              0.1  ``scan_out[3]`` delay             20.5
-SS      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.6
-TT      vertex          116       +0.1  ``vertex_data[18]`` setup              7.7  ``vertex_data[62]`` hold          15.4
-TT      union           260       +0.1  ``union_data[93]`` min_delay           0.1  ``union_ready`` hold              14.6
-TT      register port   155       +0.0  ``cfg_rdata[3]`` min_delay             0.3  ``cfg_req`` hold                   3.9
-TT      scan             64       +0.1  ``scan_out[3]`` min_delay              0.1  ``scan_out[3]`` delay             15.1
-TT      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.1
-FF      vertex          116       +0.0  ``vertex_data[4]`` setup               6.1  ``vertex_data[85]`` hold          12.5
-FF      union           260       +0.1  ``union_data[65]`` min_delay           0.0  ``union_data[64]`` delay          12.6
-FF      register port   155       +0.0  ``cfg_rdata[16]`` min_delay            0.2  ``cfg_req`` setup                 15.1
-FF      scan             64       +0.1  ``scan_out[5]`` delay                  0.1  ``scan_out[1]`` delay             12.0
-FF      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
+SS      vertex          116       +0.1  ``vertex_ready`` delay                11.3  ``vertex_data[82]`` hold          19.5
+SS      union           260       +0.1  ``union_data[90]`` min_delay           5.4  ``union_ready`` hold              19.8
+SS      register port   155       +0.0  ``cfg_rdata[11]`` min_delay            0.4  ``cfg_req`` hold                   5.3
+SS      scan             64       +0.1  ``scan_out[0]`` min_delay              0.1  ``scan_out[7]`` min_delay         26.1
+SS      reset             1       -0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.8
+TT      vertex          116       +0.0  ``vertex_ready`` min_delay             8.1  ``vertex_data[82]`` hold          14.4
+TT      union           260       +0.1  ``union_ready`` setup                  3.5  ``union_ready`` hold              14.8
+TT      register port   155       +0.0  ``cfg_rdata[13]`` min_delay            0.3  ``cfg_req`` hold                   3.9
+TT      scan             64       +0.1  ``scan_out[1]`` min_delay              0.1  ``scan_out[0]`` delay             15.1
+TT      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.2
+FF      vertex          116       +0.0  ``vertex_data[87]`` setup              6.2  ``vertex_data[82]`` hold          11.5
+FF      union           260       +0.1  ``union_data[88]`` min_delay           2.7  ``union_ready`` hold              11.9
+FF      register port   155       +0.0  ``cfg_rdata[11]`` min_delay            0.2  ``cfg_req`` setup                  7.8
+FF      scan             64       +0.1  ``scan_out[7]`` delay                  0.1  ``scan_out[3]`` delay             12.6
+FF      reset             1       -0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 
 The same for the views as written, as release 1.0 handed them off (layout of commit 937ae9c; the views as written of the layout of 1.1 fail in the same way, with 1,080 arcs off):
@@ -81,7 +81,7 @@ FF      scan             64      +25.6  ``scan_out[9]`` delay                  2
 FF      reset             1     +159.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 
-The largest pessimism left is 10.8 ps, on the hold of ``vertex_data[62]`` at SS, within that arc's 20.9 ps share: the input arcs keep the derates of both the data and the clock path, as the flat figure does. A chip that times the block from its Liberty views times it no more kindly than the flat netlist with SPEF does, at the point where the check reads the arcs; at other loads and slews the tables keep the writer's shape with the derate's share.
+The largest pessimism left is 11.3 ps, on the hold of ``vertex_data[82]`` at SS, within that arc's 19.5 ps share: the input arcs keep the derates of both the data and the clock path, as the flat figure does. A chip that times the block from its Liberty views times it no more kindly than the flat netlist with SPEF does, at the point where the check reads the arcs; at other loads and slews the tables keep the writer's shape with the derate's share.
 
 Clocks
 ------
@@ -95,18 +95,20 @@ Clock        Functional mode                 Scan shift
 
 The block's clock trees start at its clock pins, and the chip's tree must be balanced to their insertion delay. The port budgets count from the mean clock arrival at the block's registers, so the chip's registers that talk to the block should see their clock at the same time as that mean. The chip's clock must therefore reach the block's clock pin earlier than its own registers by the mean insertion delay below, at each corner.
 
-===========  ======  =========  ========  =========  ========  ========
-Clock        Corner  Sinks      Earliest  Mean       Latest    Spread
-===========  ======  =========  ========  =========  ========  ========
-``clk``      SS      14,077     275.7 ps  303.2 ps   347.3 ps  71.6 ps
-``clk``      FF      14,077     163.4 ps  180.6 ps   203.2 ps  39.8 ps
-``cfg_clk``  SS      84         54.7 ps   59.9 ps    65.2 ps   10.5 ps
-``cfg_clk``  FF      84         32.4 ps   35.3 ps    38.4 ps   6.0 ps
-===========  ======  =========  ========  =========  ========  ========
+=====================  ======  =======  ========  =========  ========  ========
+Clock, sinks           Corner  Pins     Earliest  Mean       Latest    Spread
+=====================  ======  =======  ========  =========  ========  ========
+``clk``, registers     SS      14,162   276.5 ps  302.8 ps   348.6 ps  72.1 ps
+``clk``, registers     FF      14,162   162.5 ps  179.1 ps   201.3 ps  38.8 ps
+``clk``, memories      SS      20       304.5 ps  337.9 ps   374.4 ps  69.9 ps
+``clk``, memories      FF      20       176.5 ps  195.7 ps   213.7 ps  37.2 ps
+``cfg_clk``            SS      84       55.1 ps   60.2 ps    65.6 ps   10.5 ps
+``cfg_clk``            FF      84       32.5 ps   35.5 ps    38.5 ps   6.0 ps
+=====================  ======  =======  ========  =========  ========  ========
 
-The table is that of release 1.2. In release 1.3 sign-off reads the mean arrival of ``clk`` as 303.6 ps at SS, 224.9 ps at TT and 179.6 ps at FF, its skew as 27.5 ps, and the worst port register 8.9 ps from the mean (record 15); the memories hang on the tree through their clock gates, each in the place of a leaf buffer. The sinks are the registers. In release 1.2 the 20 memory clock pins hung on the ``clk`` tree beside the registers that they talk to and arrive at 309.3 to 380.3 ps (mean 341.0 ps) at SS and 179.8 to 221.2 ps (mean 199.0 ps) at FF. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival at TT as 225.4 ps for ``clk`` and 44.3 ps for ``cfg_clk``, and the worst port register lies 8.9 ps from the mean of ``clk`` at SS.
+The table is that of release 1.3 (record 16, commit 50dd635): ``make clock-insertion`` on the final layout and the parasitics of its whole sign-off run. The register sinks include the 32 spare flops and the 20 enable registers of the memory clock gates. The memories hang on the ``clk`` tree through their clock gates, each gate in the place of a leaf buffer near its memory, and their clock pins are not balanced with the registers; the chip does not see them, since no port path passes through a memory. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival of ``clk`` as 302.9 ps at SS, 224.4 ps at TT and 179.1 ps at FF, its skew as 30.0 ps, and the worst port register 9.1 ps from the mean at SS; the mean of ``cfg_clk`` at TT is 44.5 ps. Release 1.2 had 14,077 register sinks with means of 303.2 ps (SS) and 180.6 ps (FF), its memories clocked by buffers of their own at a mean of 341.0 ps (SS) and 199.0 ps (FF).
 
-These figures were measured on the routed database (``6_final.odb``) with sign-off's parasitics and the ``func`` SDC, one corner in each session, by ``flow/clock_insertion.tcl`` in the router. The session reads the corner's libraries from ``INSERTION_LIBS``, the database, SPEF and SDC from ``LAYOUT_ODB``, ``LAYOUT_SPEF`` and ``LAYOUT_SDC``, and the corner's name from ``INSERTION_CORNER``. The clock pins are driven by the SDC's ``BUFx4_ASAP7_75t_L``, as in sign-off, and the means agree with sign-off's to 0.1 ps.
+``make clock-insertion`` runs ``flow/clock_insertion.tcl`` in the router, one corner in each session, on the routed database (``6_final.odb``) with sign-off's parasitics (``INSERTION_SIGNOFF``, the run of ``make signoff`` by default) and the ``func`` SDC, and writes ``build/insertion/insertion.txt``. The clock pins are driven by the SDC's ``BUFx4_ASAP7_75t_L``, as in sign-off, and the register means agree with sign-off's to 0.1 ps.
 
 Resets
 ------
@@ -209,7 +211,7 @@ VDD    1.94% (13.6 mV)                  1.06% (7.4 mV)
 VSS    2.23% (15.6 mV)                  0.77% (5.4 mV)
 =====  ===============================  ==========================
 
-The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 180.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above. These figures are of release 1.2; release 1.3 draws 124.3 mW on the workload (81.1 mW memories), and sign-off reads its worst static drop as 1.42% (9.96 mV, record 15).
+The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 180.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above. These figures are of release 1.2; release 1.3 draws 124.3 mW on the workload (81.1 mW memories), and sign-off reads its static drop as 1.45% on VDD (10.2 mV) and 1.36% on VSS (9.5 mV), which leaves the chip's grid 1.55% and 1.64% (record 16).
 
 Scan
 ----
@@ -237,12 +239,12 @@ Chain   Clock        Length     Ports
 15      ``cfg_clk``  84         ``scan_in[15]``, ``scan_out[15]``
 ======  ===========  =========  ==================================
 
-The chains hold all 14,246 registers of release 1.3 (the 14,194 of release 1.2, the 20 enable registers of the memory clock gates and the 32 spare registers), as the scan stitch and the re-order after the clock tree of the layout of record 15 left them (``scan/scan_chains.txt`` and the scan connections of the hand-off netlist). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan/scan_chains.txt``.
+The chains hold all 14,246 registers of release 1.3 (the 14,194 of release 1.2, the 20 enable registers of the memory clock gates and the 32 spare registers), as the scan stitch and the re-order after the clock tree of the layout of record 16 left them (``scan/scan_chains.txt`` and the scan connections of the hand-off netlist). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan/scan_chains.txt``.
 
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is a new layout of the same block for the same place in the chip. Its outline, its pins' shapes and layers and their order along each edge are those of release 1.2, as sign-off's frozen check holds them against release 1.2's final DEF (``ports``, ``pins``, ``pin_order`` and ``outline``, record 15), so the chip's floorplan takes it unchanged. For the chip:
+Release 1.3 is a new layout of the same block for the same place in the chip. Its outline, its pins' shapes and layers and their order along each edge are those of release 1.2, as sign-off's frozen check holds them against release 1.2's final DEF (``ports``, ``pins``, ``pin_order`` and ``outline``, record 16), so the chip's floorplan takes it unchanged. For the chip:
 
 =====================  =========================================================================================================
 Item                   Change
@@ -252,15 +254,15 @@ outline and pins       unchanged: die 305.856 x 155.520 um, every pin's shape, l
 power                  124.3 mW on the workload in place of 180.6 mW, of which 81.1 mW are the memories (137.4 mW); the memories
                        are clocked only in cycles that access them, so the saving follows the traffic, and the power of an idle
                        block falls the most; every memory figure is an estimate on typical-only views
-static drop            1.42% (worst rail) in place of 2.23%, at the lower power
+static drop            1.45% (worst rail) in place of 2.23%, at the lower power
 scan                   16 chains as before, with 944 or 945 registers on chains 0 to 14 and 84 on chain 15, in a new order;
                        the memories' clocks are stopped while ``scan_en`` is high, so a shift never writes a memory, and the
                        memories' contents are undefined after a scan test (interface, Scan)
-port timing            budgets and port registers as in 1.2: the worst ``clk`` port register lies 9.3 ps from the mean arrival
-                       at SS (``make check-clocks``), the mean arrival is 303.6 ps at SS and 179.6 ps at FF (sign-off
+port timing            budgets and port registers as in 1.2: the worst ``clk`` port register lies 8.5 ps from the mean arrival
+                       at SS (``make check-clocks``), the mean arrival is 302.9 ps at SS and 179.1 ps at FF (sign-off
                        ``clocks``); the hand-off views of 1.3 replace those of 1.2
 spare cells            368 cells in 16 clusters for metal-only changes (Spare cells below)
-cells and area         84,644 placed cells (87,676), 11,919 um2 of cells (12,089 um2), 64.8% routed utilization
+cells and area         84,715 placed cells (87,676), 11,919 um2 of cells (12,089 um2), 64.8% routed utilization
 =====================  =========================================================================================================
 
 Spare cells

@@ -315,7 +315,7 @@ sweep                    an edge that ends on the boundary emits exactly one clo
 elaboration              ``LANES`` is 8 or 4
 =======================  ===========================================================================================================
 
-The sign-off command's mutant draw was caught at 26 of 30 over all modules and 15 of 20 in control logic (whole sign-off run of commit 3be263a, and again on the layout of commit 937ae9c rebuilt from commit 24d5012). The RTL of release 1.3 gives a new draw, caught at 25 of 30 and 14 of 20 (record 15), whose two new survivors are the last two rows; the all-modules bar of 26 is missed and listed in ``signoff/pending``. The survivors are listed with the reason no test at the ports reaches them. Four of them rested on random runs of a harness that was not committed; ``make mutant-proofs`` (``tests/formal/mutants.py``, not in continuous integration, about two minutes) now compares each of the four with the unchanged module at the module's ports from reset, both modules starting from the same free register values, and gives a proof or a trace of the difference. One is proved equal. Three differ at their module's ports; for these the reason the difference does not reach the block's ports is reasoning over the RTL, not a proof, and no directed case was added, because no input sequence at the block's ports was found that shows them. ``make mutant-proofs-fails`` shows the proof refusing a false claim (``head_present_q`` stuck at 0, claimed equal). The text changes that the script applies reproduce the sign-off command's mutants as its mutated netlist gives them.
+The sign-off command's mutant draw was caught at 26 of 30 over all modules and 15 of 20 in control logic (whole sign-off run of commit 3be263a, and again on the layout of commit 937ae9c rebuilt from commit 24d5012). The RTL of release 1.3 gives a new draw, caught at 25 of 30 and 14 of 20 (records 15 and 16), whose two new survivors are the last two rows; the all-modules bar of 26 is missed and listed in ``signoff/pending``. The survivors are listed with the reason no test at the ports reaches them. Four of them rested on random runs of a harness that was not committed; ``make mutant-proofs`` (``tests/formal/mutants.py``, not in continuous integration, about two minutes) now compares each of the four with the unchanged module at the module's ports from reset, both modules starting from the same free register values, and gives a proof or a trace of the difference. One is proved equal. Three differ at their module's ports; for these the reason the difference does not reach the block's ports is reasoning over the RTL, not a proof, and no directed case was added, because no input sequence at the block's ports was found that shows them. ``make mutant-proofs-fails`` shows the proof refusing a false claim (``head_present_q`` stuck at 0, claimed equal). The text changes that the script applies reproduce the sign-off command's mutants as its mutated netlist gives them.
 
 ==========================================================  ==============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Survivor                                                    Reason
@@ -329,7 +329,7 @@ bit 6 inverted in lane 2's zero test of the winding count   the count entering a
 ``tile_sorted`` inverted in the edge table's pending count  **differs** at the edge table's ports: the trace loads a tile of 152 edges and the mutant, which loads the count only while ``tile_sorted`` is low, frees the buffer two cycles later with no edge read. It cannot reach the block's ports, by reasoning: the edge sort changes ``sorted_edges`` only in its idle phase and only after a new tile is loaded, which needs the buffer that the edge table frees with the token read of its active tile, and the edge table copies the waiting count in the cycle after that read, so the count is the same in every cycle from ``tile_sorted`` to the copy
 sweep control input buffer always loading                   **differs** at the sweep control's ports: the mutant writes every popped record into the second buffer slot as well, also while that slot is empty, and a later consume moves it into the first slot, where ``head_active`` shows it with the slot still empty (trace of 7 cycles). It cannot reach the block's ports, by reasoning: an empty slot becomes valid only in the branch that writes the same record into it, so the stray record is overwritten before it is valid, and every reader of the first slot's record that reaches an output (the merge candidate, the next start scanline, the end scanline tree) is qualified by ``buffer_valid_q[0]``
 residue select of the sweep control without its reset       **differs** at the sweep control's ports: with ``advance`` high in reset, the mutant loads ``residue_select`` in the reset cycle (trace of 1 cycle), and ``advance`` is high in reset in the block. It cannot reach the block's ports, by reasoning: the select reaches an output only through the lanes' residue records, which enter the output order only when ``residue_q`` is not 0; ``residue_q`` is reset to 0, and the merge slot that raises it loads the select in the same cycle, so the records are loaded again from the new select before any realignment reads them
-edge builder writes the edge table in reset                 **reaches no port**, new with the memory clock gating (release 1.3): bit 0 of the edge builder's next write flags is 1 in reset, so bank 0 of the edge table is written while the core is held in reset and STATUS.busy is high in the second core cycle after it. The word is written again by the first edge of the first tile before any read, and the register port performs no access until about 60 ns after the core's release (record 14), so neither shows. ``make gating-reset`` catches it (no memory accessed or clocked in reset), but sign-off's bench may not reach inside the design, and the all-modules draw stays at 25 of 30 (``signoff/pending``)
+edge builder writes the edge table in reset                 **reaches no port**, new with the memory clock gating (release 1.3): bit 0 of the edge builder's next write flags is 1 in reset, so bank 0 of the edge table is written while the core is held in reset and STATUS.busy is high in the second core cycle after it. The word is written again by the first edge of the first tile before any read, and the register port performs no access until about 60 ns after the core's release (record 14), so neither shows. ``make gating-reset`` catches it (no memory accessed or clocked in reset), but sign-off's bench may not reach inside the design, and the all-modules draw stays at 25 of 30 (``signoff/pending``). 74 further runs of the locked testbench over its tests, case files, seeds, input gaps and back-pressure caught none of the five survivors of the all-modules draw (runs/16)
 bank 0 gate predicted for sorts of either buffer            reaches no port (control draw): the enable of bank 0 also opens in sort steps of the other buffer, a superset of its accesses that costs power and nothing else, by reasoning
 ==========================================================  ==============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
@@ -500,7 +500,7 @@ taps and end caps                                     5,934   every row segment 
 
 Of the 6,066 hold cells, 4,324 pad scan links, the direct path from one register's QN to the next one's SI, 482 pad register D inputs and 4 memory pins. The chains were stitched by place before the tree existed, so only 1,773 of about 14,200 links joined two registers of one leaf, and with the hold repair's 10 ps over the SDC's 8 ps of uncertainty a link between leaves that differ by a few picoseconds took a delay cell. Two changes follow, each judged on a trial layout of the 1.2 RTL:
 
-- hold repair keeps 4 ps instead of 10. The routed estimate of release 1.1 read the worst hold 1.5 ps below sign-off (7.3 against 8.9 ps), so 4 ps keeps more than twice that in hand. Trial: hold cells 6,066 to 5,279.
+- hold repair keeps 4 ps instead of 10. The routed estimate of release 1.1 read the worst hold 1.5 ps below sign-off (7.3 against 8.9 ps), so 4 ps keeps more than twice that in hand. Trial: hold cells 6,066 to 5,279. Taken back after the first 1.3 layouts: with the re-order below in place, 10 ps costs only about 60 hold cells more than 4 ps, and on three layouts 10 ps read the wire-delay error 0.4 to 1.4 points lower (runs/16), so the final layout keeps 10 ps.
 - after the tree, each chain keeps its registers, its first and its last, and takes the rest leaf by leaf, nearest first (``flow/scan_reorder.tcl``), before hold repair. A synchronizer pair stays together, at the ends of a chain too. Trial: hold cells 5,279 to 3,881 (2,419 on scan links), placed cells 85,329. That trial followed a link only where it was a direct wire, and so re-ordered only the first part of most chains (links within a leaf 1,773 to 6,412); following links through the buffers and inverter pairs that repair adds, the 1.3 layout has 12,110 of its 14,230 links within a leaf.
 
 A third trial ordered the leaves by their arrival as well, so that a link would run from a later leaf to an earlier one, and changed the count at the tree by 33 cells. It is not kept.

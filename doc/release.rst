@@ -1,42 +1,42 @@
 Torun-PBE release 1.3
 =====================
 
-Release 1.3 is the block's next base layout: the function of release 1.2, with the change of 1.2 folded into ``rtl/``, the memories clocked only in the cycles that access them, 368 spare cells for later metal-only changes, and the outline, pins and pin order of 1.2. Its whole sign-off run (record 15, commit 0d04bf4) ended in ``SIGNOFF OPEN torun_pbe (not signed off): 28 passed; open: mutants``: every check passed but ``mutants``, which caught 25 of the 30 mutants drawn against the bar of 26, and which ``signoff/pending`` lists. The run with the release bars was therefore not made, and release 1.3 is not signed off; 1.2 (314b2f3) remains the signed-off release. The own checks, the four-state reset check, the correlation check and equivalence passed after the run, and the hand-off set was built and checked.
+Release 1.3 is the block's next base layout: the function of release 1.2, with the change of 1.2 folded into ``rtl/``, the memories clocked only in the cycles that access them, 368 spare cells for later metal-only changes, and the outline, pins and pin order of 1.2. Its whole sign-off run (record 16, commit 50dd635) ended in ``SIGNOFF OPEN torun_pbe (not signed off): 28 passed; open: mutants``: every check passed but ``mutants``, which caught 25 of the 30 mutants drawn against the bar of 26, and which ``signoff/pending`` lists. The run with the release bars on the same layout failed on that check alone (record 16), so release 1.3 is not signed off; 1.2 (314b2f3) remains the signed-off release. The own checks, the four-state reset check, the correlation check and equivalence passed after the run, and the hand-off set was built and checked.
 
 Changes from 1.2
 ----------------
 
 - Each memory is clocked through a clock gate in its wrapper, opened by a register that holds the unit's access of the next cycle and closed in scan shift and in reset (plan, Power and area recovery). The ports behave as in 1.2: every output equals that of the RTL of 1.2 for 1,000,000 cycles of random traffic and resets (``make gating-lockstep``).
 - 368 spare cells in 16 clusters (integration, Spare cells).
-- Hold repair keeps 4 ps instead of 10, and the scan chains are re-ordered leaf by leaf after the clock tree: hold cells fall from 6,066 to 2,660.
+- The scan chains are re-ordered leaf by leaf after the clock tree: hold cells fall from 6,066 to 2,721. Hold repair keeps 10 ps, as in 1.2; a margin of 4 ps saved about 60 more cells but read the wire-delay error 0.4 to 1.4 points higher (runs/16).
 - Chain lengths change with the new stitch (944 or 945 registers on chains 0 to 14, 84 on chain 15); the chains hold the 20 enable registers and the 32 spare registers.
 - The functional ECO's files leave main; release 1.2 builds from its own commit (Building each release).
 
 ======================================  ======================  ======================
 Figure                                  1.2                     1.3
 ======================================  ======================  ======================
-setup WNS, func SS / FF                 +14.5 / +234.3 ps       +17.9 / +234.2 ps
-hold WNS, func SS / FF                  +21.3 / +8.9 ps         +9.8 / +3.1 ps
-setup WNS, shift SS / FF                +5,382.7 / +5,666.9 ps  +5,556.3 / +5,754.7 ps
-gating setup / hold of the memory       --                      +568.2 / +102.9 ps (SS),
-gates, func                                                     +701.8 / +52.7 ps (FF)
+setup WNS, func SS / FF                 +14.5 / +234.3 ps       +15.5 / +243.3 ps
+hold WNS, func SS / FF                  +21.3 / +8.9 ps         +18.9 / +7.3 ps
+setup WNS, shift SS / FF                +5,382.7 / +5,666.9 ps  +5,583.4 / +5,763.8 ps
+gating setup / hold of the memory       --                      +572.0 / +105.8 ps (SS),
+gates, func                                                     +704.0 / +55.2 ps (FF)
 workload power                          180.6 mW                124.3 mW
 memories / clock tree                   137.4 / 12.3 mW         81.1 / 12.5 mW
-registers / logic                       22.8 / 8.0 mW           22.9 / 7.7 mW
-placed cells (sign-off)                 87,676                  84,644
-hold cells                              6,066                   2,660
+registers / logic                       22.8 / 8.0 mW           23.0 / 7.7 mW
+placed cells (sign-off)                 87,676                  84,715
+hold cells                              6,066                   2,721
 spare cells                             --                      368
 cell area                               12,089 um2              11,919 um2
 utilization, routed                     65.2%                   64.8%
-static IR drop (worst rail)             2.23%                   1.42%
-overflow, first global route            77 edges                55 edges
-wire-delay error, mean                  7.4%                    8.2%
+static IR drop (worst rail)             2.23%                   1.45%
+overflow, first global route            77 edges                67 edges
+wire-delay error, mean                  7.4%                    7.8%
 router DRC violations                   0                       0
 mutants caught                          26 of 30, 15 of 20      25 of 30, 14 of 20
 line / branch coverage                  99.6% / 99.4%           99.6% / 99.4%
 ======================================  ======================  ======================
 
-Figures of 1.3 come from its whole run (record 15); the gating slacks from ``make gate-checks`` on that run's parasitics. The memory power is an estimate on the typical-only views. The accesses and clock edges a cycle on the workload (``make gating-check``): edge-table banks 0 to 7 accessed in 0.18% of cycles and clocked in 0.59%, banks 8 to 15 neither, active-list macros accessed in 47.2% to 47.3% and clocked in 47.2% to 48.3%.
+Figures of 1.3 come from its whole run (record 16, commit 50dd635); the gating slacks from ``make gate-checks`` on that run's parasitics. The memory power is an estimate on the typical-only views. The accesses and clock edges a cycle on the workload (``make gating-check``): edge-table banks 0 to 7 accessed in 0.18% of cycles and clocked in 0.59%, banks 8 to 15 neither, active-list macros accessed in 47.2% to 47.3% and clocked in 47.2% to 48.3%.
 
 Building each release
 ---------------------
@@ -46,7 +46,7 @@ Each release builds from its own commit in a clean checkout with ``make final`` 
 =======  =======  ==========================================================================================
 Release  Commit   Build
 =======  =======  ==========================================================================================
-1.3      0d04bf4  ``make signoff``; ``make release-start`` first builds release 1.2's final DEF, which the
+1.3      50dd635  ``make signoff``; ``make release-start`` first builds release 1.2's final DEF, which the
                   frozen check compares the pins and outline with, from commit 314b2f3 (about 8 minutes)
 1.2      314b2f3  ``make final`` builds release 1.1, ``make eco-final`` the changed block on it, ``make signoff``
                   signs off both
@@ -58,7 +58,7 @@ Release  Commit   Build
 Open items and limitations
 --------------------------
 
-Four rows stand in ``signoff/pending``: ``mutants`` (25 of 30 against 26; the new survivor writes the edge table in reset, which no port can see and ``make gating-reset`` catches), ``placed_cells`` (84,644 against about 82,000, 90,578 with taps), ``wire_delay_error`` (8.2% against 5%) and ``global_route_overflow`` (55 gcell edges at the first global route). The memories' views are typical-only, so every memory power figure, and the saving, is an estimate. The gates' enables for sort steps and active-list reads are supersets of the accesses, so those memories are clocked in 3.3 times as many cycles as they are accessed (edge table) and 1% more (active list). No RTL assertion holds that read data are used only in the cycle after a read, which the unknown read data of an unclocked memory used to show (design review, G4). The known limitations of 1.0 below stand.
+Four rows stand in ``signoff/pending``: ``mutants`` (25 of 30 against 26; the new survivor writes the edge table in reset, which no port can see and ``make gating-reset`` catches), ``placed_cells`` (84,715 against about 82,000, 90,649 with taps), ``wire_delay_error`` (7.8% against 5%, and above the 7.4% of 1.2; the trials of runs/16 found no one change of the layout behind it beyond the hold margin, which went back to 10 ps) and ``global_route_overflow`` (67 gcell edges at the first global route). 74 further runs of the locked testbench, over its tests, case files, seeds, gaps and back-pressure, caught none of the five survivors (runs/16). The memories' views are typical-only, so every memory power figure, and the saving, is an estimate. The gates' enables for sort steps and active-list reads are supersets of the accesses, so those memories are clocked in 3.3 times as many cycles as they are accessed (edge table) and 1% more (active list). No RTL assertion holds that read data are used only in the cycle after a read, which the unknown read data of an unclocked memory used to show (design review, G4). The known limitations of 1.0 below stand.
 
 Release 1.2
 ===========

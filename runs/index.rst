@@ -43,11 +43,20 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 14         7b7c928  4              detailed route      +6.1      0      +3.2      --        --     88,686   --            memory gates late: fixed
 14         aeacdc8  4              whole sign-off      +14.8     0      +4.8      59        0      84,861   --            fail: pins moved, mutants
 15         0d04bf4  4              whole sign-off      +17.9     0      +3.1      55        0      84,644   29,379        SIGNOFF OPEN, mutants
+16         --       4              sign-off timing     +15.5     0      +7.3      67        0      84,715   --            hold margin 10: error 7.8%
+16         --       4              sign-off timing     +20.7     0      +6.2      57        0      87,629   --            no re-order: error 8.2%
+16         --       4              sign-off timing     +10.1     0      +6.7      85        0      84,129   --            no spares: error 7.7%
+16         --       4              sign-off timing     +11.2     0      +6.1      58        0      84,244   --            1.2 RTL: error 8.8%
+16         --       4              sign-off timing     +15.6     0      +7.1      44        0      83,998   --            R and C refit: error 8.3%
+16         --       4              sign-off timing     +18.0     0      +6.9      60        0      88,088   --            margin 10, no re-order: 6.8%
+16         e5e63ca  4              whole sign-off      +13.4     0      +9.7      46        0      84,084   29,338        placement stage +42.4 ps
+16         50dd635  4              whole sign-off      +15.5     0      +7.3      67        0      84,715   29,379        SIGNOFF OPEN, mutants
+16         50dd635  4              release run         +15.5     0      +7.3      67        0      84,715   29,379        RELEASEVERDICT
 13         4e070b2  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        stopped: ECO synthesis not built
 13         314b2f3  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        SIGNOFF PASS both, release 1.2
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
-The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded. The WNS and hold of the detailed-route rows of record 14 are the flow's own estimates of the routed layout.
+The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded. The WNS and hold of the detailed-route rows of record 14 are the flow's own estimates of the routed layout. The trial rows of record 16 come from sign-off's parasitics and slack checks alone on each trial's layout, with the wire-delay error of ``make rc-correlation`` on them.
 
 Records
 -------

@@ -265,7 +265,7 @@ A memory is clocked through a clock gate in its RTL wrapper whose enable is a re
 Scan chains after the tree
 --------------------------
 
-The chains are stitched by place after global placement, before any leaf exists, so most links joined registers of different leaves, and the skew between leaves made a quarter of them need a hold cell at FF. ``flow/scan_reorder.tcl`` runs in ``clock_repair.tcl`` before hold repair. It keeps each chain's registers, first and last, and takes the rest leaf by leaf, nearest leaf first and nearest register first within a leaf, with a synchronizer's second stage right behind its first. It follows a link through the buffers and inverter pairs that placement repair adds. On this block links within one leaf rose from 3,196 to 12,110 of 14,230, and with the hold margin of 4 ps the hold cells fell from 6,066 to 2,324 (record 14). A new block keeps the step; the chain lengths and ends, and so the scan ports' record, stay as stitched.
+The chains are stitched by place after global placement, before any leaf exists, so most links joined registers of different leaves, and the skew between leaves made a quarter of them need a hold cell at FF. ``flow/scan_reorder.tcl`` runs in ``clock_repair.tcl`` before hold repair. It keeps each chain's registers, first and last, and takes the rest leaf by leaf, nearest leaf first and nearest register first within a leaf, with a synchronizer's second stage right behind its first. It follows a link through the buffers and inverter pairs that placement repair adds. On this block links within one leaf rose from 3,196 to 12,110 of 14,230, and with the hold margin of 4 ps the hold cells fell from 6,066 to 2,324 (record 14); with the margin of 10 ps that the final layout keeps, to 2,721 (record 16). A new block keeps the step; the chain lengths and ends, and so the scan ports' record, stay as stitched.
 
 Spare cells
 -----------

@@ -90,4 +90,16 @@ mutants caught                         25 of 30, 14 of 20          25 of 30, 14 
 
 The stages are synthesis, placement, clock tree and global route, each as its slack less its margin against sign-off's; the memory gates' figures come from ``make gate-checks`` on the run's parasitics (in shift every gate is held closed, so no check applies). After the sign-off command every step of ``make signoff`` passed with its failing cases: the own checks (scan shift through all 16 chains with no memory clock edge in shift; 368 spare cells; SLVT 0.5% routed; port registers within 8.5 ps of the mean at SS and 6.1 ps at FF; latency at most 8 cycles), the four-state reset check, the memory gate checks, the correlation (wire-delay error 7.8%, missed and listed; global route and every stage met), equivalence of the routed netlist with the RTL (``EQUIVALENT``) and the hand-off set (31 files; 1,788 port arcs with optimism at most 0.1 ps; setup and hold of the hand-off files within 0.37 ps of sign-off). ``make clock-insertion`` on the run gave the integration notes' insertion table. The run wrote its figures to ``runs/signoff.csv``.
 
-The mutant bar stays missed with the same five survivors, so the layout is not signed off. See the release run below.
+The mutant bar stays missed with the same five survivors, so the layout is not signed off.
+
+Run with the release bars (commit 50dd635)
+------------------------------------------
+
+On the same clone and build, after ``make signoff``, ``signoff run signoff/torun_pbe.toml --release --out build/signoff-release`` ran in 22 minutes and gave::
+
+    FAIL  mutants      1 of 2 items passed, 1281 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL torun_pbe (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+Under the release bars the pending row does not hold the item open, so the mutant bar fails the release; every other check, the record of ``runs/signoff.csv`` among them, passed. The layout is not released. This run was made with the sign-off command alone, not as ``make signoff SIGNOFF_ARGS=--release``, because the own checks, correlation, equivalence and hand-off of the same layout had just run in ``make signoff``.

@@ -51,7 +51,7 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 16         --       4              sign-off timing     +18.0     0      +6.9      60        0      88,088   --            margin 10, no re-order: 6.8%
 16         e5e63ca  4              whole sign-off      +13.4     0      +9.7      46        0      84,084   29,338        placement stage +42.4 ps
 16         50dd635  4              whole sign-off      +15.5     0      +7.3      67        0      84,715   29,379        SIGNOFF OPEN, mutants
-16         50dd635  4              release run         +15.5     0      +7.3      67        0      84,715   29,379        RELEASEVERDICT
+16         50dd635  4              release run         +15.5     0      +7.3      67        0      84,715   29,379        SIGNOFF FAIL, mutants alone
 13         4e070b2  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        stopped: ECO synthesis not built
 13         314b2f3  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        SIGNOFF PASS both, release 1.2
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================

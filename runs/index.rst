@@ -78,3 +78,4 @@ Records
    13-release-1.2
    14-power-area-recovery
    15-layout-1.3
+   16-wire-delay-trials

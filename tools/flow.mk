@@ -23,3 +23,8 @@ define synthesis_slack
 	test -s $(2) || (echo "no setup estimate in $(1)"; false)
 endef
 
+
+# the logic of a change alone: netlist, top module, clock period and setup margin in ps, sources, log
+define run_patch_synthesis
+	$(SYNTHESIS) tools/synth_patch.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 || (tail -30 $(6); false)
+endef

@@ -316,6 +316,7 @@ include scripts/handoff.mk
 include tests/formal/formal.mk
 include scripts/rc_layers.mk
 include scripts/spares.mk
+include eco/eco.mk
 
 # the README's picture, the placed cells of the final DEF coloured by unit, without wires
 .PHONY: picture

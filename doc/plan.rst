@@ -363,7 +363,7 @@ spare cells                     every spare cell present, fixed at its place and
 RTL freeze
 ----------
 
-The RTL of release 1.1 was frozen at commit c8d0c74, the four-lane build. Release 1.2 changed it by the patch of a functional ECO (below), which commit 3276a48 folds into ``rtl/`` with the testbench of that release. Release 1.3 changes it once more, for the memory clock gating of the power recovery (below). A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.
+The RTL of release 1.1 was frozen at commit c8d0c74, the four-lane build. Release 1.2 changed it by the patch of a functional ECO (below), which commit 3276a48 folds into ``rtl/`` with the testbench of that release. Release 1.3 changes it once more, for the memory clock gating of the power recovery (below). Release 1.4 changes it by the patch of a metal-only change (below), which stays in ``eco/``. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Functional ECO of release 1.2
 -----------------------------
@@ -530,3 +530,84 @@ Figure            Bound           Derivation
 ================  ==============  ==========================================================================
 
 Every other target holds as before: setup and hold at least 0 with the same uncertainty and OCV, the wire-delay error at most 7.4%, each stage and global route within 20 ps of sign-off, and at most 77 overflowing gcell edges at the first global route. The ``[frozen]`` table of the same file compares ports, pins, pin order and outline with release 1.2's final DEF.
+
+Metal-only change of release 1.4
+--------------------------------
+
+Release 1.4 adds STATUS bit 3, OUTPUT_STALL (interface, Register map), to the routed database of release 1.3 in metal alone, on the spare cells that release placed. The RTL, testbench, constraints and flow of release 1.3 stay as they are, and ``make`` still builds its final DEF byte for byte (``make eco-base-check``, MD5 ``1abff8e9``). The change to the RTL is the patch ``eco/rtl.patch``: the register file gets the sticky register ``output_stall_q``, set in every cycle with ``union_valid`` high and ``union_ready`` low, cleared by a STATUS write with bit 3 set, with a set winning, and read at bit 3 of STATUS. ``make eco-patch`` synthesizes the register file alone from the released and from the patched RTL at the block's clock, which gives 1,005 cells against 999, that is one register and five gates more (1.0 um2), in the read multiplexer and the sticky bits' input logic. That netlist names the terms. The routed block has no net for some of them, so the mapping below builds them from the nets that it has.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+Every cell of the change comes from cluster c15 (294.5, 18.9 um), which the floorplan put at the register file's centroid. The flag is ``spare_c15_flop0``, whose scan input, scan enable and clock stay as they are, so it keeps its place in its chain, ahead of ``spare_c15_flop1``, and no chain changes length. ``eco/output_stall.tsv`` is the connection table that the stage applies.
+
+=====================  ====================================  ==========================  ==========================================
+Spare cell             Inputs (nets of release 1.3)          Output                      Function
+=====================  ====================================  ==========================  ==========================================
+``spare_c15_nand0``    ``_0294_``, ``_0878_``                ``eco_stall_status_n``      not (STATUS address and not a STATUS write)
+``spare_c15_nor0``     ``_0278_``, ``eco_stall_status_n``    ``eco_stall_read``          a STATUS read is performed
+``spare_c15_nor1``     flag QN, ``_0205_``                   ``eco_stall_held``          flag set and the core out of reset
+``spare_c15_ao210``    read, held, ``_0519_``                ``eco_stall_rdata``         bit 3 of the holding register's input
+``spare_c15_inv0``     ``u_cfg_port._060_``                  ``eco_stall_wdata_n``       write data bit 3, inverted
+``spare_c15_or0``      ``_0878_``, ``eco_stall_wdata_n``     ``eco_stall_clear_n``       not a clear of bit 3
+``spare_c15_nand1``    held, clear_n                         ``eco_stall_keep_n``        not (flag kept)
+``spare_c15_oai210``   ``_0205_``, ``net5488``, keep_n       ``eco_stall_next``          flag's next state, into its D
+=====================  ====================================  ==========================  ==========================================
+
+The nets of the release that the change taps, all in the southeast corner within 20 um of the cluster:
+
+====================  ============================================================  =================  ===============
+Net                   Function (driver)                                             Loads before/after  Layers in 1.3
+====================  ============================================================  =================  ===============
+``_0294_``            word address is STATUS (AND4 of the held address)             1 / 2              M1 to M3
+``_0278_``            no access performed (OR3 of the handshake registers)          4 / 5              M1 to M4
+``_0878_``            not a STATUS write (OR3, the existing clears' decode)         2 / 4              M1 to M4
+``_0205_``            core in reset (the synchronized reset, inverted)              3 / 5              M1 to M3
+``net5488``           no output stall (``union_valid`` and not ``union_ready``,     4 / 5              M1 to M3
+                      inverted, a buffer of the stall counter's own input)
+``u_cfg_port._060_``  write data bit 3 (held in ``cfg_clk``)                        1 / 2              M1 to M3
+``_0519_``            bit 3 of the holding register's input, as released            1 / 1 (cut)        M1 to M4
+``spare_c15_flop0``   the flag's QN, which also feeds ``spare_c15_flop1``'s scan    1 / 2              M1 to M3
+QN                    input
+====================  ============================================================  =================  ===============
+
+``_0519_`` is the one net cut: it fed the D pin of ``u_registers.rdata_hold_q[3]`` alone, and now feeds the AO21, whose output takes that D pin. The OR is safe because every other address gives 0 at bit 3 in a read of STATUS, and the read term holds the synchronized reset and the access decode, as the register file's own read does. The clear takes ``_0878_``, which is false only in a performed STATUS write with the core out of reset, and write data bit 3, which the port holds while the request crosses; these paths are covered by the SDC's 869.5 ps bound on the held registers, as the existing clears are. The tie net ``spare_c15_tie_lo`` loses the 18 inputs of the used cells and keeps the tie cell and the 27 inputs of the cluster's other spares. The used cells stay dont_touch.
+
+Paths from the spare sites
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed on the connected database before any wire is drawn, every wire estimated from placement, one corner a session (``flow/metal_paths.tcl``):
+
+===============================================  ================  ==============
+Path                                             Setup at SS, ps    Hold at FF, ps
+===============================================  ================  ==============
+``union_ready`` to the flag                      +157.3            --
+held address and write registers to the flag     +481.0 (bound)    --
+to bit 3 of the holding register                 +175.6            +37.9
+to the flag, worst in ``clk``                    +157.3            +41.1
+from the flag                                    +679.6            --
+===============================================  ================  ==============
+
+The input path is the stall counter's own, with one gate less, so the port's 390 ps budget binds both alike. Hold into the flag has 41 ps at FF against 8 ps of uncertainty, so no spare buffer goes into its path. If the routed figure fell below 0, a ``BUFx2`` of the cluster would go there, never an added cell.
+
+Layers
+~~~~~~
+
+The changed nets lose their wires and are routed again on their own, with every other wire fixed (``flow/metal_route.tcl``). Three of the tapped nets, ``_0278_``, ``_0878_`` and ``_0519_``, have wires on M4 in release 1.3, so a reroute of them changes M4 whatever else the change needs. The change therefore opens M1 to M4 and their vias V1 to V3, seven masks, and holds V4 and every layer above, M8, M9 and their vias among them. The new routes may use M2 to M4, with M1 for pin access alone. A route on M1 to M3 alone would need the access decode built again from the handshake registers, whose synchronized request has wires up to M5, for four more cells and one more cluster.
+
+Goals
+~~~~~
+
+Written in ``signoff/torun_pbe_eco.toml`` after a routing trial of the changed nets in a scratch folder (record 17) and before the runs that the release figures come from:
+
+=================  ======  ====================================================================================
+Figure             Bound   Derivation
+=================  ======  ====================================================================================
+``cells_added``    0       a metal-only change
+``cells_removed``  0       the same
+``cells_moved``    0       the same, fill included
+``cells_resized``  0       the same
+``nets_rerouted``  17      the 9 nets of the release in the tables above and the 8 new nets, and no other
+=================  ======  ====================================================================================
+
+Its ``[frozen]`` table starts from release 1.3's final DEF and keeps ports, pins, pin order, outline, the base layers and the clock tree, with V4 to Pad held. Every other limit holds as before. The 8 spare gates and 1 spare register used leave c15 with 14 of its 23 cells and every other cluster whole, 359 spare cells in all. The used mix (3 NOR2 of 3, 2 NAND2 of 3, and the one OR2, AO21 and OAI21) shows that c15 could carry this change alone and about one more of its size, since the second OR-type gate would have to come from c14.

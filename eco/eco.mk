@@ -1,0 +1,123 @@
+# Metal-only change of release 1.3: the patched RTL and testbench as a copy under build/eco/src, its synthesis,
+# the change made on spare cells of the routed database, and its sign-off
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_JSON := $(ECO)/design.json
+
+# Patched copy of the RTL, testbench, models and design description. Files are copied only where their
+# content changed, and rtl.md5 is rewritten only when the RTL's content changes, so that a testbench patch
+# leaves the synthesis alone. The copy runs again whenever a source is newer than rtl.md5.
+.PHONY: eco-src
+eco-src: $(ECO)/rtl.md5
+$(ECO)/rtl.md5: $(ECO_PATCHES) design.json $(RTL_FILES) tb/torun_pbe_tb.sv $(wildcard tb/models/*)
+	rm -rf $(ECO)/src.new
+	mkdir -p $(ECO)/src.new $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO)/src.new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src.new < $$patch || exit 1; done
+	cd $(ECO)/src.new && find . -type f | while read -r file; do \
+	    cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; \
+	done
+	rm -rf $(ECO)/src.new
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_JSON).new
+	cmp -s $(ECO_JSON).new $(ECO_JSON) && rm $(ECO_JSON).new || mv $(ECO_JSON).new $(ECO_JSON)
+	cat $(ECO_SRC)/rtl/*.sv | md5sum > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(ECO_JSON): $(ECO)/rtl.md5 ;
+
+ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_JSON)'))['files']))" 2>/dev/null)
+
+# every run of the patched design description on the patched RTL and testbench
+.PHONY: eco-bench
+eco-bench: $(ECO_JSON)
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO)/bench BENCH_JSON=$(ECO_JSON) \
+	    BENCH_FILES=$(ECO_SRC)/tb/torun_pbe_tb.sv BENCH_MODELS="$(wildcard $(ECO_SRC)/tb/models/*.sv)" \
+	    RTL_FILES="$(ECO_RTL_FILES)"
+
+# the patched RTL synthesized as the release was, in the release's floorplan: the reference of the change's
+# equivalence
+ECO_SYNTH := $(ECO)/synth
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/torun_pbe.v
+$(ECO_SYNTH)/torun_pbe.v: $(ECO)/rtl.md5 $(SYNTH)/torun_pbe.v tools/synth.tcl constraints/func.sdc flow/rc.tcl flow/config.mk
+	mkdir -p $(ECO_SYNTH)
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYNTH)/files.f
+	$(call run_synthesis,$@,$(ECO_SYNTH)/stages,constraints/func.sdc,$(ECO_SYNTH)/files.f,$(SYNTH)/floorplan.def,$(ECO_SYNTH)/synth.log)
+
+# The register file alone, from the unpatched and the patched RTL, at the block's clock: the cells and cones
+# that the change adds, from which the plan maps it onto spare cells
+ECO_PATCH := $(ECO)/patch
+ECO_PATCH_SOURCES = rtl/torun_sync.sv rtl/torun_stall_counter.sv
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH)/patched.v $(ECO_PATCH)/released.v
+$(ECO_PATCH)/patched.v: $(ECO)/rtl.md5 tools/synth_patch.tcl $(KIT)/kit.mk
+	mkdir -p $(ECO_PATCH)
+	$(call run_patch_synthesis,$@,torun_registers,869.5,26,$(ECO_PATCH_SOURCES) $(ECO_SRC)/rtl/torun_registers.sv,$(ECO_PATCH)/patched.log)
+$(ECO_PATCH)/released.v: rtl/torun_registers.sv tools/synth_patch.tcl $(KIT)/kit.mk
+	mkdir -p $(ECO_PATCH)
+	$(call run_patch_synthesis,$@,torun_registers,869.5,26,$(ECO_PATCH_SOURCES) rtl/torun_registers.sv,$(ECO_PATCH)/released.log)
+
+# The release's final DEF, which the change starts from, rebuilt by this checkout byte for byte
+RELEASE_1_3_MD5 := 1abff8e9e7e05676b6a826c8d6a3003b
+.PHONY: eco-base-check
+eco-base-check: $(FINAL)/torun_pbe.gds
+	echo "$(RELEASE_1_3_MD5)  $(FINAL)/torun_pbe.def" | md5sum -c
+
+# The change on the routed database of the release, in a flow folder of its own. The connection table joins
+# spare cells to the logic; the nets whose pins change lose their wires and are routed alone on the opened
+# layers, with every other wire fixed; their wires are then put into the changed DEF, and the flow's last
+# stage extracts it and writes its netlist and GDS.
+ECO_FLOW := $(ECO)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/torun_pbe/base
+ECO_WORK := $(ECO)/change
+ORFS_ECO = $(call orfs_in,$(ECO_FLOW))
+ECO_CONNECTIONS := eco/output_stall.tsv
+ECO_BOTTOM_LAYER := M2
+ECO_TOP_LAYER := M4
+ECO_OPEN_LAYERS := M1,M2,M3,M4,VIA12,VIA23,VIA34
+ECO_MARGIN_UM := 20
+ECO_SESSION = CHANGE_DEF=$(ECO_WORK)/connected.def CHANGE_NETS=$(ECO_WORK)/nets.txt
+
+$(ECO_WORK)/connected.def: $(FINAL)/torun_pbe.gds $(ECO_CONNECTIONS) flow/metal_connect.tcl
+	mkdir -p $(ECO_WORK)
+	$(ECO_SESSION) CHANGE_START=$(RESULTS)/6_final.odb CHANGE_CONNECTIONS=$(ECO_CONNECTIONS) \
+	    $(call run_router,flow/metal_connect.tcl,$(ECO_WORK)/connect.log)
+	grep '^metal change' $(ECO_WORK)/connect.log
+
+$(ECO_WORK)/routed.def: $(ECO_WORK)/connected.def flow/metal_route.tcl
+	$(ECO_SESSION) CHANGE_MARGIN_UM=$(ECO_MARGIN_UM) CHANGE_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) \
+	    CHANGE_TOP_LAYER=$(ECO_TOP_LAYER) CHANGE_DRC=$(ECO_WORK)/route_drc.rpt CHANGE_ROUTED_DEF=$@.new \
+	    $(call run_router,flow/metal_route.tcl,$(ECO_WORK)/route.log)
+	grep -E '^metal route|Number of violations|Total wire length|DRT-9916' $(ECO_WORK)/route.log | cut -c1-200
+	@if [ -s $(ECO_WORK)/route_drc.rpt ]; then echo "eco: router violations, see $(ECO_WORK)/route_drc.rpt"; exit 1; fi
+	mv $@.new $@
+
+$(ECO_WORK)/spliced.def: $(ECO_WORK)/routed.def scripts/metal_splice.py
+	python3 scripts/metal_splice.py --changed $(ECO_WORK)/connected.def --routed $(ECO_WORK)/routed.def \
+	    --nets $(ECO_WORK)/nets.txt --layers $(ECO_OPEN_LAYERS) --out $@ | tee $(ECO_WORK)/splice.log
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/spliced.def flow/metal_load.tcl
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	CHANGE_SPLICED_DEF=$(ECO_WORK)/spliced.def CHANGE_ODB=$@ $(call run_router,flow/metal_load.tcl,$(ECO_WORK)/load.log)
+
+# extraction, DEF, netlist and GDS of the changed block
+ECO_FINAL := $(ECO)/final
+.PHONY: eco-change eco-final
+eco-change: $(ECO_RESULTS)/5_route.odb
+eco-final: $(ECO_FINAL)/torun_pbe.gds
+$(ECO_FINAL)/torun_pbe.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish
+	$(ORFS_ECO) do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/torun_pbe.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/torun_pbe.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/torun_pbe.spef
+	cp $(ECO_RESULTS)/6_final.gds $@
+	LAYOUT_DEF=$(ECO_FINAL)/torun_pbe.def LAYOUT_PICTURE=$(ECO_FINAL)/torun_pbe.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(ECO_FINAL)/torun_pbe.png.log 2>&1 || tail -5 $(ECO_FINAL)/torun_pbe.png.log

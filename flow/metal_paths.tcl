@@ -1,0 +1,21 @@
+# The change's paths from the spare sites as placed, before any wire is drawn: one corner a session, every
+# wire estimated from placement
+foreach lib $::env(CHANGE_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(CHANGE_CONNECTED_ODB)
+source [file join [file dirname [info script]] rc.tcl]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(CHANGE_SDC)
+set_propagated_clock [all_clocks]
+
+set check [expr {$::env(CHANGE_CORNER) eq "SS" ? "max" : "min"}]
+foreach endpoint $::env(CHANGE_ENDPOINTS) {
+    puts "metal paths: $check to $endpoint"
+    report_checks -path_delay $check -to [get_pins $endpoint] -fields {fanout cap slew} -digits 1 -format full_clock_expanded
+}
+foreach startpoint $::env(CHANGE_STARTPOINTS) {
+    puts "metal paths: $check from $startpoint"
+    report_checks -path_delay $check -from [get_pins $startpoint] -digits 1
+}

@@ -58,6 +58,19 @@ def read_inputs(paths):
     return inputs
 
 
+def read_used(path):
+    """Connections of a metal-only change: instance, pin and net a row."""
+    used = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.rstrip("\n").split("\t")
+        if len(words) != 3:
+            sys.exit(f"spare list: unparsed line in {path}: {line.rstrip()}")
+        used[(words[0], words[1])] = words[2]
+    return used
+
+
 def read_def(path):
     units = 1000.0
     cells = {}
@@ -107,18 +120,24 @@ def main():
     parser.add_argument("--hook", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reference", help="DEF whose spare locations must be kept exactly")
+    parser.add_argument("--used", help="connection table of a metal-only change, whose spares must be on its nets")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    faults = []
     sites = read_sites(arguments.sites)
     mix, tie_kind = read_mix(arguments.hook)
     inputs = read_inputs(arguments.lef)
     cells, pins = read_def(arguments.def_file)
     reference = read_def(arguments.reference)[0] if arguments.reference else {}
+    used = read_used(arguments.used) if arguments.used else {}
+    used_cells = {inst for inst, pin in used if inst.startswith("spare_")}
+    for (inst, pin), net in sorted(used.items()):
+        if inst.startswith("spare_") and pins.get((inst, pin), "").replace("\\", "") != net:
+            faults.append(f"{inst}/{pin} is on {pins.get((inst, pin)) or 'no net'}, not on {net} of the change")
     if not sites or not mix:
         sys.exit("spare list: no clusters or no spare mix read")
 
-    faults = []
     rows = []
     for cluster, (site_x, site_y, unit) in sites.items():
         tie_net = f"spare_{cluster}_tie_lo"
@@ -139,7 +158,7 @@ def main():
                 faults.append(f"{name} moved from ({reference[name][2]:.3f}, {reference[name][3]:.3f}) to ({x:.3f}, {y:.3f})")
 
             # Every input is tied low, but for the flops' clock, scan enable and scan input, which the flow
-            # connects like those of any register.
+            # connects like those of any register, and the pins that a change has taken.
             if master is None:
                 continue
             for pin in sorted(inputs.get(placed_master, ())):
@@ -147,19 +166,24 @@ def main():
                 if pin in ("CLK", "SE", "SI"):
                     if net is None:
                         faults.append(f"{name}/{pin} is not connected")
+                elif (name, pin) in used:
+                    continue
                 elif net != tie_net:
                     faults.append(f"{name}/{pin} is on {net or 'no net'}, not {tie_net}")
-            rows.append((name, placed_master, cluster, unit, f"{x:.3f}", f"{y:.3f}"))
+            state = "used" if name in used_cells else "free"
+            rows.append((name, placed_master, cluster, unit, f"{x:.3f}", f"{y:.3f}", state))
         tie = f"spare_{cluster}_{tie_kind}"
         if tie in cells:
-            rows.append((tie, cells[tie][0], cluster, unit, f"{cells[tie][2]:.3f}", f"{cells[tie][3]:.3f}"))
+            rows.append((tie, cells[tie][0], cluster, unit, f"{cells[tie][2]:.3f}", f"{cells[tie][3]:.3f}", "tie"))
         if tie_net not in pins.values():
             faults.append(f"{tie_net} drives no spare input")
     extra = sorted(set(cells) - {row[0] for row in rows} - {fault.split()[0] for fault in faults})
     for name in extra:
         faults.append(f"{name} is not a spare of any cluster")
 
-    header = ("Cell", "Master", "Cluster", "Unit", "X (um)", "Y (um)")
+    for inst in sorted(used_cells - set(cells)):
+        faults.append(f"{inst} of the change is not a spare in the layout")
+    header = ("Cell", "Master", "Cluster", "Unit", "X (um)", "Y (um)", "State")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     with open(arguments.out, "w") as handle:
@@ -171,6 +195,11 @@ def main():
         handle.write(rule + "\n")
 
     print(f"spare list: {len(rows)} spare cells in {len(sites)} clusters, written to {arguments.out}")
+    states = [row[6] for row in rows]
+    print(f"spare list: {states.count('used')} used, {states.count('free')} free, {states.count('tie')} tie cells")
+    for row in rows:
+        if row[6] == "used":
+            print(f"spare list: used {row[0]} ({row[1]}, {row[2]})")
     for fault in faults[:40]:
         print(f"spare list: {fault}")
     if faults:

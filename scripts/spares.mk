@@ -3,7 +3,9 @@ SPARE_SITES = flow/spare_sites.tsv
 SPARE_SOURCE_DEF = $(BUILD)/release-1.2/torun_pbe.def
 SPARE_DEF ?= $(FLOW)/final/torun_pbe.def
 SPARE_REFERENCE ?= $(LAYOUTS)/2_floorplan.def
-SPARE_LIST = python3 scripts/spare_list.py --sites $(SPARE_SITES) --hook flow/spares.tcl --lef $(KIT_CELL_LEFS)
+SPARE_USED ?=
+SPARE_LIST = python3 scripts/spare_list.py --sites $(SPARE_SITES) --hook flow/spares.tcl --lef $(KIT_CELL_LEFS) \
+    $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: spare-sites spare-list spare-list-fails
 
@@ -12,7 +14,7 @@ spare-sites:
 	python3 scripts/spare_sites.py --def $(SPARE_SOURCE_DEF) --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
 	    --clusters 16 --out $(SPARE_SITES) --command "make spare-sites"
 
-# every spare of the final layout, where the floorplan fixed it
+# every spare of the final layout, where the floorplan fixed it, tied or on the nets that a change gives it
 spare-list:
 	mkdir -p $(SPARES_DIR)
 	$(SPARE_LIST) --def $(SPARE_DEF) --reference $(SPARE_REFERENCE) --out $(SPARES_DIR)/spares.rst

@@ -341,9 +341,10 @@ $(RELEASE_START_DEF):
 	echo "$(RELEASE_START_MD5)  $(RELEASE_START)/src/build/eco/final/torun_pbe.def" | md5sum -c
 	cp $(RELEASE_START)/src/build/eco/final/torun_pbe.def $@
 
-# The whole sign-off command on the layout rebuilt from this checkout, with the project's own checks, the
-# correlation of the stage estimates with the run's parasitics, equivalence and the hand-off set with its
-# re-timing. Each run writes its figures to runs/signoff.csv (commit that file with the runs).
+# The whole sign-off command on the layout of release 1.3 rebuilt from this checkout, with the project's own
+# checks, the correlation of the stage estimates with the run's parasitics and equivalence; then the same for
+# the metal-only change of release 1.4 made on that layout, with the hand-off set of the changed block and
+# its re-timing. Each run writes its figures to runs/signoff.csv (commit that file with the runs).
 SIGNOFF_ARGS ?= --record
 SIGNOFF_RUN := $(BUILD)/signoff/torun_pbe
 .PHONY: signoff
@@ -353,5 +354,9 @@ signoff: $(FINAL)/torun_pbe.gds $(RELEASE_START_DEF)
 	$(MAKE) own-checks reset-x gate-checks gate-checks-fails || status=1; \
 	$(MAKE) rc-correlation RC_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
-	$(MAKE) handoff handoff-check handoff-check-fails handoff-arcs-fails || status=1; \
+	$(MAKE) eco-base-check eco-final eco-synth || status=1; \
+	signoff run signoff/torun_pbe_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-equiv eco-equiv-fails || status=1; \
+	$(MAKE) eco-handoff || status=1; \
 	exit $$status

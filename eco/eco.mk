@@ -121,3 +121,48 @@ $(ECO_FINAL)/torun_pbe.gds: $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/6_final.gds $@
 	LAYOUT_DEF=$(ECO_FINAL)/torun_pbe.def LAYOUT_PICTURE=$(ECO_FINAL)/torun_pbe.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(ECO_FINAL)/torun_pbe.png.log 2>&1 || tail -5 $(ECO_FINAL)/torun_pbe.png.log
+
+# the changed block's netlist proved equal to the patched RTL
+ECO_EQUIV_ARGS = EQUIV_NETLIST=$(ECO_FINAL)/torun_pbe.v EQUIV_STAGES=$(ECO_SYNTH)/stages EQUIV_DIR=$(ECO)/equiv \
+    RTL_FILES="$(ECO_RTL_FILES)"
+.PHONY: eco-equiv eco-equiv-fails
+eco-equiv: $(ECO_FINAL)/torun_pbe.gds $(ECO_SYNTH)/torun_pbe.v
+	$(MAKE) --no-print-directory equiv $(ECO_EQUIV_ARGS)
+
+eco-equiv-fails: $(ECO_FINAL)/torun_pbe.gds $(ECO_SYNTH)/torun_pbe.v
+	$(MAKE) --no-print-directory equiv-fails $(ECO_EQUIV_ARGS)
+
+# The project's own checks on the changed block, each with its failing case: scan shift through every chain
+# of its netlist, cells and SLVT share, clocks at the ports, latency on the patched bench, the spare list with
+# the used spares on the change's nets, the memory gates on its sign-off parasitics and the four-state reset
+# on the patched RTL
+ECO_SIGNOFF_RUN := $(BUILD)/signoff/torun_pbe_eco
+ECO_CHECKS := $(ECO)/checks
+ECO_CHECK_ARGS = FINAL_NETLIST=$(ECO_FINAL)/torun_pbe.v FINAL_DEF=$(ECO_FINAL)/torun_pbe.def \
+    FINAL_SPEF=$(ECO_FINAL)/torun_pbe.spef FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
+    CHECKS_DIR=$(ECO_CHECKS) BENCH_DIR=$(ECO)/bench BENCH_JSON=$(ECO_JSON) BENCH_FILES=$(ECO_SRC)/tb/torun_pbe_tb.sv \
+    BENCH_MODELS="$(wildcard $(ECO_SRC)/tb/models/*.sv)" RTL_FILES="$(ECO_RTL_FILES)" RESETX_DIR=$(ECO)/resetx \
+    SPARE_DEF=$(ECO_FINAL)/torun_pbe.def SPARE_USED=$(ECO_CONNECTIONS) SPARES_DIR=$(ECO)/spares \
+    GATE_SIGNOFF=$(ECO_SIGNOFF_RUN)
+.PHONY: eco-own-checks eco-spare-list
+eco-own-checks: $(ECO_FINAL)/torun_pbe.gds
+	status=0; \
+	$(MAKE) --no-print-directory own-checks reset-x reset-x-fails gate-checks gate-checks-fails $(ECO_CHECK_ARGS) || status=1; \
+	exit $$status
+
+# the spare list of the changed layout alone, with its failing case
+eco-spare-list: $(ECO_FINAL)/torun_pbe.gds
+	$(MAKE) --no-print-directory spare-list spare-list-fails $(ECO_CHECK_ARGS)
+
+# the hand-off set of release 1.4 is the changed block's; the chains and the correlation are the release's
+ECO_HANDOFF_ARGS = HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SIGNOFF=$(ECO_SIGNOFF_RUN) \
+    HANDOFF_BLOCK="Torun-PBE release 1.4: the layout of release 1.3 with the metal-only change that adds STATUS bit 3"
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff handoff-check handoff-check-fails handoff-arcs-fails $(ECO_HANDOFF_ARGS)
+
+# the picture of the change over the release's layout
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/torun_pbe.gds
+	$(or $(PYTHON_EXE),python3) scripts/change_picture.py --before $(FINAL)/torun_pbe.def --after $(ECO_FINAL)/torun_pbe.def \
+	    --used $(ECO_CONNECTIONS) --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --out doc/images/change.png --width 900

@@ -306,3 +306,32 @@ File                                   Holds
 6. ``eco-final`` runs the flow's finish on the changed database and copies its DEF, netlist, parasitics, GDS and chain files to ``build/eco/final``.
 
 The checks of the changed block are ``make eco-check-route`` (slack on the flow's extraction and the router's violations), ``eco-equiv`` (the netlist against the patched RTL), ``eco-check-floorplan`` (on a DEF that the router writes of the routed database, since the finish stage's DEF leaves out the keep-out's wire obstructions), ``eco-own-checks`` (scan shift, size, clocks, latency, the four-state reset and ``eco-check-group``, which holds the new registers' clock arrival within the spread that the register file's registers have in the release) and ``eco-rc-correlation`` (the correlation on the changed block's own global route and sign-off parasitics). A later change writes its own patches, patch logic and connection table, and names its register group and site in ``eco/eco.mk``. The RC table and the margin schedule are not changed by an ECO.
+
+Metal-only change
+-----------------
+
+A change after tape-out is made in metal alone: spare cells that the floorplan placed (``flow/spares.tcl``) are joined to the logic, nets are cut and joined again, and no cell is added, removed, moved or resized, fill included, so that only the masks of the opened layers are made again. Release 1.4 of this block was made so, and its files are the procedure for a later change:
+
+=====================================  ==============================================================================================
+File                                   Holds
+=====================================  ==============================================================================================
+``eco/rtl.patch``, ``eco/tb.patch``    the RTL and testbench change as patches for ``patch -p1``, applied to a copy in ``build/eco/src``
+``eco/output_stall.tsv``               the connection table: instance, pin and net a row, where a net named ``eco_*`` is new
+``eco/eco.mk``                         the stage's targets and settings: the table, the opened layers and the routing margin
+``flow/metal_connect.tcl``             the table applied to the routed database; every net whose pins change loses its wires
+``flow/metal_route.tcl``               the changed nets routed alone, every other wire fixed
+``scripts/metal_splice.py``            the routed nets put into the changed DEF, with the opened layers enforced
+``flow/metal_load.tcl``                the changed DEF read into the database that the flow's finish takes
+``flow/metal_paths.tcl``               the change's paths from the spare sites, one corner a session, before any wire is drawn
+``signoff/torun_pbe_eco.toml``         the change's sign-off: the patched copy, the frozen table and the change's own bounds
+=====================================  ==============================================================================================
+
+``make eco-final`` runs the stage from the release's final database in about two minutes:
+
+1. ``eco-base-check`` holds the release's final DEF, rebuilt by this checkout, to its MD5.
+2. ``flow/metal_connect.tcl`` applies the connection table to ``6_final.odb``. The spares and their tie nets are dont_touch, so each is freed for its own edit and locked again. A change that leaves a net with fewer than two pins, or that would take a pin off a supply net, stops the stage. It writes the changed DEF and the list of changed nets.
+3. ``flow/metal_route.tcl`` reads that DEF in a session of its own. Every other signal net is made special, and its shapes within ``ECO_MARGIN_UM`` (20 um) of the change's cells become fixed special wires, so that the router can neither move nor route them. The changed nets are then routed globally and in detail between ``ECO_BOTTOM_LAYER`` and ``ECO_TOP_LAYER`` (M2 and M4). A router violation stops the stage. Converting the nets in a session read from the database itself failed, which is why this session reads the DEF.
+4. ``scripts/metal_splice.py`` replaces each changed net of the changed DEF with its routed entry, after checking that its pins are the same and that its wires and vias lie on ``ECO_OPEN_LAYERS`` alone.
+5. ``flow/metal_load.tcl`` reads the spliced DEF into a database, and the flow's finish extracts it and writes its DEF, netlist, parasitics and GDS to ``build/eco/final``.
+
+A trial of the stage is judged by ``signoff run signoff/torun_pbe_eco.toml --only frozen`` before anything else: it gives the cells added, removed, moved and resized and the nets rerouted against the start, and fails on any change to a held layer, a base layer or the clock tree. ``make eco-spare-list`` lists the used spares as used and fails on a spare that is not on the net of the table. A later change writes its own patches and connection table, picks its cluster from ``flow/spare_sites.tsv``, and opens the fewest layers that the old wires of its changed nets and the new routes need: a net that is rerouted loses its wires on every layer that it used.

@@ -539,7 +539,7 @@ Release 1.4 adds STATUS bit 3, OUTPUT_STALL (interface, Register map), to the ro
 Gate-level change
 ~~~~~~~~~~~~~~~~~
 
-Every cell of the change comes from cluster c15 (294.5, 18.9 um), which the floorplan put at the register file's centroid. The flag is ``spare_c15_flop0``, whose scan input, scan enable and clock stay as they are, so it keeps its place in its chain, ahead of ``spare_c15_flop1``, and no chain changes length. ``eco/output_stall.tsv`` is the connection table that the stage applies.
+Every cell of the change comes from cluster c15 (294.5, 18.9 um), which the floorplan put at the register file's centroid. The flag is ``spare_c15_flop0``, whose scan input, scan enable and clock stay as they are, so it keeps its place in chain 14, ahead of ``spare_c15_flop1``, and no chain changes order or length. In scan capture it now takes the flag's next state instead of 0, and ``rdata_hold_q[3]`` captures through the AO21, so test patterns computed for release 1.3 must be computed again. ``eco/output_stall.tsv`` is the connection table that the stage applies.
 
 =====================  ====================================  ==========================  ==========================================
 Spare cell             Inputs (nets of release 1.3)          Output                      Function
@@ -564,14 +564,15 @@ Net                   Function (driver)                                         
 ``_0878_``            not a STATUS write (OR3, the existing clears' decode)         2 / 4              M1 to M4
 ``_0205_``            core in reset (the synchronized reset, inverted)              3 / 5              M1 to M3
 ``net5488``           no output stall (``union_valid`` and not ``union_ready``,     4 / 5              M1 to M3
-                      inverted, a buffer of the stall counter's own input)
+                      inverted, a sibling of the inverter that feeds the stall
+                      counter's input; its other loads are in ``u_sweep``)
 ``u_cfg_port._060_``  write data bit 3 (held in ``cfg_clk``)                        1 / 2              M1 to M3
 ``_0519_``            bit 3 of the holding register's input, as released            1 / 1 (cut)        M1 to M4
 ``spare_c15_flop0``   the flag's QN, which also feeds ``spare_c15_flop1``'s scan    1 / 2              M1 to M3
 QN                    input
 ====================  ============================================================  =================  ===============
 
-``_0519_`` is the one net cut: it fed the D pin of ``u_registers.rdata_hold_q[3]`` alone, and now feeds the AO21, whose output takes that D pin. The OR is safe because every other address gives 0 at bit 3 in a read of STATUS, and the read term holds the synchronized reset and the access decode, as the register file's own read does. The clear takes ``_0878_``, which is false only in a performed STATUS write with the core out of reset, and write data bit 3, which the port holds while the request crosses; these paths are covered by the SDC's 869.5 ps bound on the held registers, as the existing clears are. The tie net ``spare_c15_tie_lo`` loses the 18 inputs of the used cells and keeps the tie cell and the 27 inputs of the cluster's other spares. The used cells stay dont_touch.
+``_0519_`` is the one net cut: it fed the D pin of ``u_registers.rdata_hold_q[3]`` alone, and now feeds the AO21, whose output takes that D pin. The OR is safe because every other address gives 0 at bit 3 in a read of STATUS, and the read term holds the synchronized reset and the access decode, as the register file's own read does. The clear takes ``_0878_``, which is false only in a performed STATUS write, and write data bit 3, which the port holds while the request crosses; these paths are covered by the SDC's 869.5 ps bound on the held registers, as the existing clears are. ``_0878_`` has no reset term: the OAI21's ``_0205_`` input holds the flag at 0 in reset, and the NOR2 that feeds the read term keeps the flag out of a read in reset. The tie net ``spare_c15_tie_lo`` loses the 18 inputs of the used cells and keeps the tie cell and the 27 inputs of the cluster's other spares. The used cells stay dont_touch.
 
 Paths from the spare sites
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,7 +589,7 @@ to the flag, worst in ``clk``                    +157.3            +41.1
 from the flag                                    +679.6            --
 ===============================================  ================  ==============
 
-The input path is the stall counter's own, with one gate less, so the port's 390 ps budget binds both alike. Hold into the flag has 41 ps at FF against 8 ps of uncertainty, so no spare buffer goes into its path. If the routed figure fell below 0, a ``BUFx2`` of the cluster would go there, never an added cell.
+The input path is as deep as the stall counter's own, through a sibling inverter, so the port's 390 ps budget binds both alike. The other loads of the tapped nets keep their drivers and see the longer wires: ``net5488``'s inverter drives about 5.9 fF in place of 2.9 fF, which the routed timing of record 17 gives for every path through the nine nets. Hold into the flag has 41 ps at FF against 8 ps of uncertainty, so no spare buffer goes into its path. If the routed figure fell below 0, a ``BUFx2`` of the cluster would go there, never an added cell.
 
 Layers
 ~~~~~~
@@ -607,7 +608,7 @@ Figure             Bound   Derivation
 ``cells_removed``  0       the same
 ``cells_moved``    0       the same, fill included
 ``cells_resized``  0       the same
-``nets_rerouted``  17      the 9 nets of the release in the tables above and the 8 new nets, and no other
+``nets_rerouted``  17      the 9 nets of the release (the 8 in the table above and the tie net) and the 8 new nets
 =================  ======  ====================================================================================
 
-Its ``[frozen]`` table starts from release 1.3's final DEF and keeps ports, pins, pin order, outline, the base layers and the clock tree, with V4 to Pad held. Every other limit holds as before. The 8 spare gates and 1 spare register used leave c15 with 14 of its 23 cells and every other cluster whole, 359 spare cells in all. The used mix (3 NOR2 of 3, 2 NAND2 of 3, and the one OR2, AO21 and OAI21) shows that c15 could carry this change alone and about one more of its size, since the second OR-type gate would have to come from c14.
+Its ``[frozen]`` table starts from release 1.3's final DEF and keeps ports, pins, pin order, outline, the base layers and the clock tree, with V4 to Pad held. Every other limit holds as before. The 8 spare gates and 1 spare register used leave c15 with 14 of its 23 cells and every other cluster whole, 359 spare cells in all. The used mix (2 NOR2 and 2 NAND2 of 3 each, 1 inverter of 3, and the one OR2, AO21 and OAI21) shows that c15 could carry this change alone, and that a second change of its size there would need the OR2, AO21 and OAI21 of c14, 47 um to the north.

@@ -3,7 +3,7 @@ Torun-PBE integration
 
 Torun-PBE is hardened once as the level ``torun_pbe`` and placed sixteen times on the chip, one block for each writer stripe. The block is a rectangle of 305.856 x 155.520 um. Its vertex stream enters on the west edge and its union stream leaves on the east edge, and every other port is on the south edge. It has one supply pair, ``VDD`` and ``VSS``, with pins on M9, and the 30 x 30 um square at its northeast corner is left free for the chip's process and thermal monitor. The ports and registers are specified in the interface document.
 
-Release 1.2 hands over the layout of release 1.1 with a functional ECO that adds the register STALL_CYCLES (section Changes in release 1.2). The figures below come from the layout of commit e9dad55, which release 1.1 handed over, and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks, run record 11), unless a row names another source; the ECO leaves them as they were except where that section says otherwise. Release 1.3 is a new layout with the same outline and pins (section Changes in release 1.3). It is not signed off, since its sign-off run leaves the mutant bar open, so release 1.2 stays the block that the chip takes; the port-arc table, the clock insertion table and the figures of that section are of 1.3 and name its run, record 16.
+Release 1.2 hands over the layout of release 1.1 with a functional ECO that adds the register STALL_CYCLES (section Changes in release 1.2). The figures below come from the layout of commit e9dad55, which release 1.1 handed over, and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks, run record 11), unless a row names another source; the ECO leaves them as they were except where that section says otherwise. Release 1.3 is a new layout with the same outline and pins (section Changes in release 1.3). It is not signed off, since its sign-off run leaves the mutant bar open, so release 1.2 stays the block that the chip takes; the port-arc table, the clock insertion table and the figures of that section are of 1.3 and name its run, record 16. Release 1.4 is the layout of release 1.3 with a metal-only change on its spare cells (section Changes in release 1.4). It is released and not signed off for the same mutant bar, which the change leaves as it was, and its hand-off set is the changed block's.
 
 Hand-off views
 --------------
@@ -240,6 +240,25 @@ Chain   Clock        Length     Ports
 ======  ===========  =========  ==================================
 
 The chains hold all 14,246 registers of release 1.3 (the 14,194 of release 1.2, the 20 enable registers of the memory clock gates and the 32 spare registers), as the scan stitch and the re-order after the clock tree of the layout of record 16 left them (``scan/scan_chains.txt`` and the scan connections of the hand-off netlist). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan/scan_chains.txt``.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is the layout of release 1.3 with a metal-only change that adds STATUS bit 3, OUTPUT_STALL (interface, Register map; plan, Metal-only change of release 1.4). Every cell of 1.3, fill included, keeps its master, place and orientation, the clock tree keeps its cells and sinks, and the pins and outline are those of 1.3, as the change's frozen check holds them against 1.3's final DEF (record 17). Nine spare cells of cluster c15 are joined to the register file's logic, and 17 nets are routed again on M1 to M4. For the chip:
+
+=====================  =========================================================================================================
+Item                   Change
+=====================  =========================================================================================================
+masks made again       M1, V1, M2, V2, M3, V3 and M4 (seven masks); every base layer, V4 to M9, V9 and Pad are unchanged
+register map           STATUS (0x008) bit 3, OUTPUT_STALL: set by every ``clk`` edge with ``union_valid`` high and ``union_ready``
+                       low, cleared by a write of 1, a set winning; reset 0; every other register and bit as in 1.3
+spares used            ``spare_c15_nand0``, ``nand1``, ``nor0``, ``nor1``, ``inv0``, ``or0``, ``ao210``, ``oai210`` and
+                       ``flop0`` (the flag); 359 spare cells left, 14 of them in c15 and the 15 other clusters whole
+ports and timing       ports, pins, budgets and port registers unchanged; the hand-off views of 1.4 replace those of 1.3
+scan                   the chains keep their order and lengths; the flag is ``spare_c15_flop0`` in chain 14, which now captures
+                       the flag's next state, so test patterns of 1.3 must be computed again
+power, drop, area      as in 1.3 within the figures' rounding: 124.3 mW on the workload, 1.45% worst rail, 84,715 placed cells
+=====================  =========================================================================================================
 
 Changes in release 1.3
 ----------------------

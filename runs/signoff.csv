@@ -20,18 +20,18 @@ torun_pbe,wire_length_um,750279
 torun_pbe_eco,bench_cycles,255194
 torun_pbe_eco,bench_edges_per_cycle,3.84
 torun_pbe_eco,bench_lanes,4
-torun_pbe_eco,cell_area_um2,12088.8
+torun_pbe_eco,cell_area_um2,11919
 torun_pbe_eco,core_area_um2,45592.2
 torun_pbe_eco,die_area_um2,47566.7
 torun_pbe_eco,die_aspect,1.96667
-torun_pbe_eco,excepted_endpoints,605
+torun_pbe_eco,excepted_endpoints,608
 torun_pbe_eco,exceptions,18
-torun_pbe_eco,hold_slack_ns,0.008884
+torun_pbe_eco,hold_slack_ns,0.007333
 torun_pbe_eco,lane_throughput,0.96
 torun_pbe_eco,max_delays_ns,10.8695
 torun_pbe_eco,period_ns,0.8695
-torun_pbe_eco,power_mw,180.601
-torun_pbe_eco,setup_slack_ns,0.01449
-torun_pbe_eco,synth_cells,74844
-torun_pbe_eco,timed_endpoints,61604
-torun_pbe_eco,wire_length_um,753189
+torun_pbe_eco,power_mw,124.252
+torun_pbe_eco,setup_slack_ns,0.015495
+torun_pbe_eco,synth_cells,74536
+torun_pbe_eco,timed_endpoints,59530
+torun_pbe_eco,wire_length_um,750349

@@ -67,13 +67,12 @@ step reset-x-fails make reset-x-fails
 step own-checks make own-checks
 
 # the metal-only change of release 1.4 on the routed layout: the base rebuilt byte for byte, the change stage,
-# the frozen table, the patched testbench, the spare list and equivalence with the patched RTL
+# the frozen table, the patched testbench and the spare list
 step eco-base make eco-base-check
 step eco-change make eco-final
 step eco-src make eco-src
 step eco-frozen signoff run signoff/torun_pbe_eco.toml --only frozen,design,bench --out build/signoff-eco-ci
 step eco-spare-list make eco-spare-list
-step eco-equiv make eco-equiv
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,7 +1,7 @@
 Torun-PBE design review
 =======================
 
-Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Rows G1 to G12 come from a review of the power and area recovery of release 1.3 (plan, Power and area recovery) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL, the flow scripts and the first layout of the 1.3 RTL. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
+Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Rows G1 to G12 come from a review of the power and area recovery of release 1.3 (plan, Power and area recovery) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL, the flow scripts and the first layout of the 1.3 RTL. Rows H1 to H14 come from a review of the metal-only change of release 1.4 (interface, Register map; plan, Metal-only change of release 1.4) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on the connection table, the two netlists and DEFs, and the patched RTL and testbench. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +235,87 @@ Before design work the plan was reviewed against the specification by reviewers 
      - The plan names the enable's ``scan_en`` term as the stop, and the constraints say that the memory gates are closed in shift.
      - reading of the plan and ``constraints/shift.sdc``
      - passed
+   * - H1
+     - A stall and a STATUS write that clears bit 3 fall on the same edge. The cells give ``next = not reset and (stall or flag and not (STATUS write and wdata[3]))``, so the set wins.
+     - holds
+     - None needed.
+     - the patched testbench's ``test=output_stall`` (clears on stalling edges) on the RTL and in sign-off's gate-level runs of ``torun_pbe_eco``
+     - passed
+   * - H2
+     - A read of STATUS takes effect at the edge at which the flag sets. The AO21 takes the flag from before that edge, which is the interface's window k to a - 1, and the released input ``_0519_`` is 0 in every STATUS read.
+     - holds
+     - None needed. The testbench's reads on the edge of a set are few (1 to 3 a run).
+     - ``test=output_stall`` on the RTL and in sign-off's gate-level runs
+     - passed
+   * - H3
+     - The spare flip-flop in scan shift and capture. Its clock, scan enable, scan input and its QN into ``spare_c15_flop1`` stay, so chain 14 keeps its order and length. In capture it now takes the flag's next state instead of 0, and ``rdata_hold_q[3]`` captures through the AO21.
+     - medium
+     - Integration notes and release notes say that test patterns of 1.3 must be computed again.
+     - ``make eco-own-checks`` (scan shift through all 16 chains of the changed netlist)
+     - @OWN@
+   * - H4
+     - Hold at FF into the flag (its own loop of three gates, and ``union_ready`` at a minimum input delay of 0) and into ``rdata_hold_q[3]``, which is on another leaf (1325 and 1311). The plan's figures were before routing and in ``func`` only, and the shift constraints keep hold checks on these pins.
+     - needs a run
+     - Routed hold at FF in both modes.
+     - ``flow/metal_paths.tcl`` on the routed database (flag +41.7 ps, holding register +39.1 ps at FF, record 17) and sign-off ``slack`` of ``torun_pbe_eco`` in ``func`` and ``shift``
+     - passed
+   * - H5
+     - The tie net ``spare_c15_tie_lo`` after 18 of its loads move: it keeps the tie cell and 27 inputs of the cluster's free spares, and every input of the used cells is on a net.
+     - holds
+     - None needed.
+     - sign-off ``structure`` and ``routing`` of ``torun_pbe_eco``
+     - passed
+   * - H6
+     - Antenna on the new wires (longest ``net5488``, 16.3 um of M3 and 4.4 um of M4). The kit's technology and cell LEFs hold no antenna rule, so ``check_antennas`` has nothing to judge.
+     - low
+     - The documents state that the kit gives no antenna rule. The wires are short.
+     - none possible with the kit; sign-off ``antenna`` is N/A
+     - not checkable
+   * - H7
+     - The other loads of every cut and tapped net (``_0294_``, ``_0278_``, ``_0878_``, ``_0205_``, ``net5488``, ``u_cfg_port._060_``, ``_0519_``, the flag's QN): a new load changes no other function, and ``_0519_`` had the holding register's D pin alone.
+     - holds
+     - None needed.
+     - sign-off ``equiv`` and ``rtl`` of ``torun_pbe_eco``
+     - passed
+   * - H8
+     - The eight spare gates against the patch, from the Liberty functions over all 2^20 states of the tapped nets: the flag's next state equals the patched RTL's in every state, and bit 3 of the holding register's input in every state that the 1.3 logic can produce.
+     - holds
+     - None needed.
+     - the reviewer's exhaustive evaluation; sign-off ``equiv`` and ``rtl``
+     - passed
+   * - H9
+     - COUNTER_CLEAR and ``cfg_rst_n`` must leave the flag, and a core reset clear it. No cone input of the flag is CONTROL's decode or write data bit 1, ``cfg_rst_n`` clears the held write flag, and the synchronized reset forces the next state to 0.
+     - holds
+     - None needed.
+     - ``test=output_stall`` on the RTL and in sign-off's gate-level runs
+     - passed
+   * - H10
+     - The held address, write flag and write data bit 3 cross from ``cfg_clk`` into the flag only together with the access decode, the qualified scheme of the existing clears, under the SDC's 869.5 ps bound on the held registers.
+     - holds
+     - None needed.
+     - sign-off ``crossings``, ``exceptions`` and ``slack`` of ``torun_pbe_eco``
+     - passed
+   * - H11
+     - The nine nets lose all their wires and are routed again, so their other loads see more wire (``net5488`` 0.79 to 2.85 fF, its inverter 2.9 to 5.9 fF), on ``union_ready`` paths to ``union_data`` and ``sweep_cycle`` that the plan did not time.
+     - medium
+     - The plan names the longer wires, and record 17 times every path through the nine nets before and after.
+     - ``flow/metal_paths.tcl`` through each net on both layouts (worst through ``net5488`` +141.7 to +122.0 ps at SS), sign-off ``slack``
+     - passed
+   * - H12
+     - The routing session reports two violations among fixed shapes that it does not count (M4 spacing); the release's own route had the same two. The session's clean result says nothing about end-of-line and corner rules against the converted shapes.
+     - needs a run
+     - The changed layout is judged by sign-off.
+     - sign-off ``routing``, ``drc`` and ``lvs`` of ``torun_pbe_eco``
+     - passed
+   * - H13
+     - The plan's text: the used mix is 2 NOR2, 2 NAND2 and 1 inverter, ``_0878_`` has no reset term, ``net5488`` is a sibling of the counter's input inverter and as deep, and the 9 nets include the tie net.
+     - low
+     - Plan corrected.
+     - reading of the plan
+     - passed
+   * - H14
+     - The change's own runs were not yet done at the review: gate-level runs, equivalence, the own checks and the whole sign-off of both configurations.
+     - needs a run
+     - Whole runs of record 17.
+     - ``make signoff`` (both configurations) and the release run
+     - run: both configurations fail on their listed mutant row alone (record 17)

@@ -1,5 +1,50 @@
-Torun-PBE release 1.3
+Torun-PBE release 1.4
 =====================
+
+Release 1.4 is the layout of release 1.3 with a metal-only change: STATUS bit 3, OUTPUT_STALL, a sticky flag of back-pressure from the rasterizer (interface, Register map), made on nine spare cells of cluster c15 with every base layer of 1.3 unchanged (plan, Metal-only change of release 1.4). Its release run (record 17: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 7d42071) rebuilt release 1.3's final DEF and the changed DEF byte for byte and ended in ``SIGNOFF FAIL torun_pbe (not signed off): 29 passed; failed: mutants`` and ``SIGNOFF FAIL torun_pbe_eco (not signed off): 29 passed; failed: mutants``. Each configuration fails only on its listed mutant row (``signoff/pending``), with the five survivors of 1.3 and none in the changed logic, so release 1.4 is released and not signed off. Release 1.2 (314b2f3) remains the last release at SIGNOFF PASS.
+
+Changes from 1.3
+----------------
+
+- STATUS bit 3, OUTPUT_STALL: set by every ``clk`` edge with ``union_valid`` high and ``union_ready`` low, cleared by a write of 1 to bit 3, a set winning; COUNTER_CLEAR and ``cfg_rst_n`` leave it, a core reset clears it. Every other register, port and timing is as in 1.3.
+- Eight spare gates (2 NAND2, 2 NOR2, an inverter, the OR2, AO21 and OAI21) and the spare flip-flop ``spare_c15_flop0`` of cluster c15 are joined to the register file's logic, one net is cut (``_0519_``, the input of ``rdata_hold_q[3]``) and 17 nets are routed again on M1 to M4: the masks M1, V1, M2, V2, M3, V3 and M4 are made again (integration, Changes in release 1.4).
+- No cell is added, removed, moved or resized, fill included; the clock tree, pins, outline and every layer from V4 up are those of 1.3 (sign-off ``frozen`` of ``torun_pbe_eco``: ``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and the held layers pass).
+- The scan chains keep their order and lengths, but the flag's flip-flop now captures the flag's next state: test patterns of 1.3 must be computed again.
+- The RTL and testbench change are the patches ``eco/rtl.patch`` and ``eco/tb.patch``; ``rtl/`` and ``tb/`` stay those of 1.3, which ``make`` rebuilds byte for byte (MD5 ``1abff8e9`` of its final DEF).
+
+=======================================  ======================  ======================
+Figure                                   1.3                     1.4
+=======================================  ======================  ======================
+cells added / removed / moved / resized  --                      0 / 0 / 0 / 0
+nets rerouted                            --                      17 (8 of them new)
+masks made again                         --                      M1 to M4, V1 to V3
+setup WNS, func SS / FF                  +15.5 / +243.3 ps       +15.5 / +242.7 ps
+hold WNS, func SS / FF                   +18.9 / +7.3 ps         +18.9 / +7.3 ps
+setup WNS, shift SS / FF                 +5,583.4 / +5,763.8 ps  +5,583.4 / +5,763.2 ps
+setup / hold into the flag (SS / FF)     --                      +151.8 / +41.7 ps
+setup / hold into ``rdata_hold_q[3]``    +227.7 / +36.7 ps       +179.1 / +39.1 ps
+workload power                           124.3 mW                124.3 mW
+static IR drop (worst rail)              1.45%                   1.45%
+placed cells / spare cells left          84,715 / 368            84,715 / 359
+wire length, routed                      750,279 um              750,349 um
+router DRC violations                    0                       0
+mutants caught                           25 of 30, 14 of 20      25 of 30, 14 of 20
+=======================================  ======================  ======================
+
+Figures of 1.4 come from the release run of ``signoff/torun_pbe_eco.toml`` (record 17, commit 7d42071); the paths into the flag and the holding register from ``flow/metal_paths.tcl`` on the flow's extraction of each layout, one corner a session (record 17). The correlation figures of 1.3 stand: the change moves 108 um of wire on 17 nets in the register file's corner, and no path of the correlation's 1,000 worst.
+
+Building release 1.4
+--------------------
+
+From a clean checkout of its commit, ``make signoff`` builds release 1.3's layout (about 6 minutes on 8 threads), holds its final DEF to the MD5 of 1.3 (``make eco-base-check``), builds release 1.2's final DEF from commit 314b2f3 for the base configuration's frozen check (``make release-start``, about 7 minutes), makes the change on 1.3's routed database (``make eco-final``, about 2 minutes), and signs off both configurations with the own checks and the hand-off set of the changed block. ``make eco-picture`` draws the change (``doc/images/change.png``).
+
+Open items and limitations of 1.4
+---------------------------------
+
+The mutant bar stays a listed miss in both configurations (``torun_pbe:mutants:all``, ``torun_pbe_eco:mutants:all``): the five survivors of 1.3 survive again, none was drawn in the changed lines, and the hand mutants of every changed line fail the patched testbench (``scripts/eco_mutants.sh``). The project's own equivalence run of the changed netlist (``make eco-equiv``) ended without an answer within its 30-minute budget in three tries (with the synthesis stages of the patched RTL, with those of 1.3, and with the resets named), so it is not part of ``make signoff``; sign-off's ``equiv`` and ``rtl`` checks passed on the changed netlist. The kit has no antenna rules, so sign-off's ``antenna`` check has nothing to judge on the new wires (at most 16.3 um of M3). The rows of 1.3 below stand.
+
+Release 1.3
+===========
 
 Release 1.3 is the block's next base layout: the function of release 1.2, with the change of 1.2 folded into ``rtl/``, the memories clocked only in the cycles that access them, 368 spare cells for later metal-only changes, and the outline, pins and pin order of 1.2. Its whole sign-off run (record 16, commit 50dd635) ended in ``SIGNOFF OPEN torun_pbe (not signed off): 28 passed; open: mutants``: every check passed but ``mutants``, which caught 25 of the 30 mutants drawn against the bar of 26, and which ``signoff/pending`` lists. The run with the release bars on the same layout failed on that check alone (record 16), so release 1.3 is not signed off; 1.2 (314b2f3) remains the signed-off release. The own checks, the four-state reset check, the correlation check and equivalence passed after the run, and the hand-off set was built and checked.
 

@@ -52,6 +52,10 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 16         e5e63ca  4              whole sign-off      +13.4     0      +9.7      46        0      84,084   29,338        placement stage +42.4 ps
 16         50dd635  4              whole sign-off      +15.5     0      +7.3      67        0      84,715   29,379        SIGNOFF OPEN, mutants
 16         50dd635  4              release run         +15.5     0      +7.3      67        0      84,715   29,379        SIGNOFF FAIL, mutants alone
+17         --       4              detailed route      --        --     --        --        0      84,715   --            change routed: 17 nets, M2-M4
+17         17f7182  4              sign-off timing     +15.5     0      +7.3      --        0      84,715   29,379        change: 0 cells moved, 17 nets
+17         17f7182  4              whole sign-off      +15.5     0      +7.3      --        0      84,715   29,379        fail: 14 bench runs, mutants
+17         7d42071  4              release run         +15.5     0      +7.3      --        0      84,715   29,379        SIGNOFF FAIL, mutants alone
 13         4e070b2  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        stopped: ECO synthesis not built
 13         314b2f3  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        SIGNOFF PASS both, release 1.2
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
@@ -79,3 +83,4 @@ Records
    14-power-area-recovery
    15-layout-1.3
    16-wire-delay-trials
+   17-metal-only-change

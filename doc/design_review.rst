@@ -252,7 +252,7 @@ Before design work the plan was reviewed against the specification by reviewers 
      - medium
      - Integration notes and release notes say that test patterns of 1.3 must be computed again.
      - ``make eco-own-checks`` (scan shift through all 16 chains of the changed netlist)
-     - @OWN@
+     - passed
    * - H4
      - Hold at FF into the flag (its own loop of three gates, and ``union_ready`` at a minimum input delay of 0) and into ``rdata_hold_q[3]``, which is on another leaf (1325 and 1311). The plan's figures were before routing and in ``func`` only, and the shift constraints keep hold checks on these pins.
      - needs a run

@@ -111,7 +111,9 @@ equivalence of 1.3
 patched RTL's synthesis (``make eco-synth``)             20 s         reference of sign-off's ``equiv``
 sign-off of ``torun_pbe_eco`` with the release bars      21 min 35 s  ``SIGNOFF FAIL torun_pbe_eco (not signed off): 29 passed;
                                                                       failed: mutants``
-own checks of the changed block, hand-off                @OWNTIME@    @OWNRESULT@
+own checks of the changed block, hand-off                42 min 55 s  passed: scan shift of 16 chains, spare list (9 used),
+                                                                      size, clocks, latency, reset-x, memory gates; each
+                                                                      failing case failed; ``handoff-check`` within 0.70 ps
 =======================================================  ===========  ==========================================================
 
 The change's configuration passed every check but ``mutants``: ``frozen`` (18 items, with 0 cells added, removed, moved or resized and 17 nets rerouted), ``goals``, ``record`` (20 figures within 2% of ``runs/signoff.csv``), ``design`` (12 runs), ``bench``, ``gatesim`` (24 items: the patched testbench on the changed netlist), ``coverage``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``slack`` (33 items), ``clocks``, ``electrical``, ``sdc``, ``exceptions``, ``constrained``, ``parasitics``, ``corners``, ``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``, ``drc`` and ``lvs``; ``antenna`` was N/A. ``mutants`` caught 25 of 30 against the bar of 26, with the survivors 1, 4, 9, 11 and 15 of 1.3; the three mutants drawn in ``torun_registers.sv`` (at lines 173 and 229) lie outside the changed lines. The figures::
@@ -122,12 +124,14 @@ The change's configuration passed every check but ``mutants``: ``frozen`` (18 it
     power_mw=124.25  ir_drop_pct=1.45  placed_cells=84715  wire_length_um=750349
     cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=17
 
+The own checks of the changed block gave the memory gates +572.0 / +105.8 ps at SS and +704.0 / +55.2 ps at FF (setup / hold, as 1.3), 8 cycles from read to ``union_data`` and the four-state reset passing; the latency build took 22 of the 43 minutes under the load of the CI run. ``make handoff-check`` on the hand-off set of the changed block (31 files) compared 1,788 port arcs with no fault and held every mode and corner within 0.70 ps of sign-off (shift setup at FF). ``make signoff`` exited 2, as it does whenever a sign-off run does not pass.
+
 Each configuration fails only on its listed mutant row, so release 1.4 is released and not signed off. Release 1.2 stays the last release at SIGNOFF PASS.
 
 Hand mutants of the changed lines
 ---------------------------------
 
-``scripts/eco_mutants.sh`` applies each of 20 hand mutants of the changed lines to a copy of the patched RTL, builds the testbench and runs the two runs that the testbench patch changes (the ``random3`` stream run and the ``resets`` run, each with ``+output_stall``). @MUTANTS@
+``scripts/eco_mutants.sh`` applies each of 23 hand mutants of the changed lines, and one equivalent mutant (``rename_clear``, a renamed signal), to a copy of the patched RTL, builds the testbench and runs the two runs that the testbench patch changes (the ``random3`` stream run and the ``resets`` run, each with ``+output_stall``). In this session's run (``build/eco/mutants``), all 23 were caught, each by both runs: the set and clear precedence swapped, the stall condition with ``union_ready`` dropped or inverted, ``union_valid`` dropped or ORed, the set value and the reset value inverted, the clear taken from write data bits 0 or 2, without the write, without or with the inverted address, at CONTROL's address or with an OR, and the flag read at bit 2 or 4, as a constant, or also at CONTROL, TILES, STALL_CYCLES or an unmapped address. The script prints SURVIVED and exits 1 for any survivor that it does not list as equivalent; the equivalent mutant was still running when this record was written. No mutant of sign-off's draw landed in the changed lines.
 
 What was not run
 ----------------

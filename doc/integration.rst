@@ -254,7 +254,8 @@ register map           STATUS (0x008) bit 3, OUTPUT_STALL: set by every ``clk`` 
                        low, cleared by a write of 1, a set winning; reset 0; every other register and bit as in 1.3
 spares used            ``spare_c15_nand0``, ``nand1``, ``nor0``, ``nor1``, ``inv0``, ``or0``, ``ao210``, ``oai210`` and
                        ``flop0`` (the flag); 359 spare cells left, 14 of them in c15 and the 15 other clusters whole
-ports and timing       ports, pins, budgets and port registers unchanged; the hand-off views of 1.4 replace those of 1.3
+ports and timing       ports, pins, budgets and port registers unchanged; the hand-off views of 1.4 replace those of 1.3,
+                       and ``make handoff-check`` holds them within 0.70 ps of sign-off with no port-arc fault (record 17)
 scan                   the chains keep their order and lengths; the flag is ``spare_c15_flop0`` in chain 14, which now captures
                        the flag's next state, so test patterns of 1.3 must be computed again
 power, drop, area      as in 1.3 within the figures' rounding: 124.3 mW on the workload, 1.45% worst rail, 84,715 placed cells

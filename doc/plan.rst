@@ -557,7 +557,7 @@ Spare cell             Inputs (nets of release 1.3)          Output             
 The nets of the release that the change taps, all in the southeast corner within 20 um of the cluster:
 
 ====================  ============================================================  =================  ===============
-Net                   Function (driver)                                             Loads before/after  Layers in 1.3
+Net                   Function (driver)                                             Loads, 1.3/1.4     Layers in 1.3
 ====================  ============================================================  =================  ===============
 ``_0294_``            word address is STATUS (AND4 of the held address)             1 / 2              M1 to M3
 ``_0278_``            no access performed (OR3 of the handshake registers)          4 / 5              M1 to M4

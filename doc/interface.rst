@@ -134,7 +134,7 @@ Address  Name            Access  Reset        Fields
 =======  ==============  ======  ===========  ===========================================================
 0x000    ID              RO      0x5042_0004  bits 7:0 the lane count, bits 31:8 0x504200
 0x004    CONTROL         RW      0x0000_0001  bit 0 ENABLE, bit 1 COUNTER_CLEAR (write 1 clears the three counters, reads 0)
-0x008    STATUS          RO/W1C  0x0000_0000  bit 0 EDGE_OVERFLOW, bit 1 ACTIVE_OVERFLOW, bit 3 OUTPUT_STALL (sticky, write 1 to clear), bit 2 BUSY (read only)
+0x008    STATUS          RO/W1C  0x0000_0000  bits 0 EDGE_OVERFLOW, 1 ACTIVE_OVERFLOW and 3 OUTPUT_STALL (sticky, write 1 to clear), bit 2 BUSY (read only)
 0x00C    TILES           RO      0            tiles whose end-of-tile record has been sent, modulo 2^32
 0x010    LAST_EDGES      RO      0            bits 11:0 the edges field of the last end-of-tile record
 0x014    LAST_RECORDS    RO      0            bits 15:0 the records field of the last end-of-tile record
@@ -149,7 +149,7 @@ ENABLE is sampled when the first slot of a tile, the first slot that is not empt
 
 STALL_CYCLES counts the rising edges of ``clk`` at which ``union_valid`` is high and ``union_ready`` is low, that is the cycles in which the output offers a beat that is not taken. It counts in every state of the engine, and only the core reset and COUNTER_CLEAR clear it, not ``cfg_rst_n``. Because ``union_ready`` arrives late in the cycle, the condition is registered first, and a stall sampled at edge e is added at edge e + 1. The register was added in release 1.2.
 
-OUTPUT_STALL is set by every rising edge of ``clk`` at which ``union_valid`` is high and ``union_ready`` is low, the same stalls that STALL_CYCLES counts, and it stays set until a write to STATUS with bit 3 set or a core reset clears it. COUNTER_CLEAR and ``cfg_rst_n`` leave it alone. Unlike STALL_CYCLES it is not registered first, so a read whose access takes effect at edge a returns 1 exactly when a stall was sampled at some edge from k to a - 1, where k is the edge at which the last clear took effect, or the last edge of the core reset. A stall sampled at the edge of the clear keeps the bit set, as for the other sticky bits. The bit was added in release 1.4, so that firmware can see back-pressure from the rasterizer between two reads of one bit.
+OUTPUT_STALL is set by every rising edge of ``clk`` at which ``union_valid`` is high and ``union_ready`` is low, the same stalls that STALL_CYCLES counts, and it stays set until a write to STATUS with bit 3 set or a core reset clears it. COUNTER_CLEAR and ``cfg_rst_n`` leave it alone. Unlike STALL_CYCLES it is not registered first, so a read whose access takes effect at edge a returns 1 exactly when a stall was sampled at some edge from k to a - 1, where k is the later of the edge at which the last clear took effect and the last edge of the core reset. Where the two clock edges nearly coincide, the clear's edge k can be one edge later, as an access's edge can. A write to STATUS with bit 3 set clears the bit, so a write of 0xFFFF_FFFF or 0xFFFF_FFF8, which left STATUS of release 1.3 as it was apart from bits 0 and 1, now clears OUTPUT_STALL too. A stall sampled at the edge of the clear keeps the bit set, as for the other sticky bits. The bit was added in release 1.4, so that firmware can see back-pressure from the rasterizer between two reads of one bit.
 
 Counters and the edge of an access
     An access takes effect at the third rising edge of ``clk`` after the ``cfg_clk`` edge that takes the request: the counters are cleared at that edge, and a read returns the value that the register holds just before it. The synchronizer can take one edge more when the two clock edges nearly coincide. For an access at edge a and a clear at an earlier edge k:

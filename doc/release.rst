@@ -6,7 +6,7 @@ Release 1.4 is the layout of release 1.3 with a metal-only change: STATUS bit 3,
 Changes from 1.3
 ----------------
 
-- STATUS bit 3, OUTPUT_STALL: set by every ``clk`` edge with ``union_valid`` high and ``union_ready`` low, cleared by a write of 1 to bit 3, a set winning; COUNTER_CLEAR and ``cfg_rst_n`` leave it, a core reset clears it. Every other register, port and timing is as in 1.3.
+- STATUS bit 3, OUTPUT_STALL: set by every ``clk`` edge with ``union_valid`` high and ``union_ready`` low, cleared by a write of 1 to bit 3, a set winning; COUNTER_CLEAR and ``cfg_rst_n`` leave it, a core reset clears it. Every other register, port and timing is as in 1.3. Firmware that writes 0xFFFF_FFFF or 0xFFFF_FFF8 to STATUS now clears OUTPUT_STALL as well.
 - Eight spare gates (2 NAND2, 2 NOR2, an inverter, the OR2, AO21 and OAI21) and the spare flip-flop ``spare_c15_flop0`` of cluster c15 are joined to the register file's logic, one net is cut (``_0519_``, the input of ``rdata_hold_q[3]``) and 17 nets are routed again on M1 to M4: the masks M1, V1, M2, V2, M3, V3 and M4 are made again (integration, Changes in release 1.4).
 - No cell is added, removed, moved or resized, fill included; the clock tree, pins, outline and every layer from V4 up are those of 1.3 (sign-off ``frozen`` of ``torun_pbe_eco``: ``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and the held layers pass).
 - The scan chains keep their order and lengths, but the flag's flip-flop now captures the flag's next state: test patterns of 1.3 must be computed again.

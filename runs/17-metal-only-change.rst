@@ -131,7 +131,7 @@ Each configuration fails only on its listed mutant row, so release 1.4 is releas
 Hand mutants of the changed lines
 ---------------------------------
 
-``scripts/eco_mutants.sh`` applies each of 23 hand mutants of the changed lines, and one equivalent mutant (``rename_clear``, a renamed signal), to a copy of the patched RTL, builds the testbench and runs the two runs that the testbench patch changes (the ``random3`` stream run and the ``resets`` run, each with ``+output_stall``). In this session's run (``build/eco/mutants``), all 23 were caught, each by both runs: the set and clear precedence swapped, the stall condition with ``union_ready`` dropped or inverted, ``union_valid`` dropped or ORed, the set value and the reset value inverted, the clear taken from write data bits 0 or 2, without the write, without or with the inverted address, at CONTROL's address or with an OR, and the flag read at bit 2 or 4, as a constant, or also at CONTROL, TILES, STALL_CYCLES or an unmapped address. The script prints SURVIVED and exits 1 for any survivor that it does not list as equivalent; the equivalent mutant was still running when this record was written. No mutant of sign-off's draw landed in the changed lines.
+``scripts/eco_mutants.sh`` applies each of 23 hand mutants of the changed lines, and one equivalent mutant (``rename_clear``, a renamed signal), to a copy of the patched RTL, builds the testbench and runs the two runs that the testbench patch changes (the ``random3`` stream run and the ``resets`` run, each with ``+output_stall``). In this session's run (``build/eco/mutants``), all 23 were caught, each by both runs: the set and clear precedence swapped, the stall condition with ``union_ready`` dropped or inverted, ``union_valid`` dropped or ORed, the set value and the reset value inverted, the clear taken from write data bits 0 or 2, without the write, without or with the inverted address, at CONTROL's address or with an OR, and the flag read at bit 2 or 4, as a constant, or also at CONTROL, TILES, STALL_CYCLES or an unmapped address. The equivalent mutant survived, as it must, and the script prints SURVIVED and exits 1 for any survivor that it does not list as equivalent (seen with the list emptied, ``EQUIVALENT= scripts/eco_mutants.sh rename_clear``). ``read_in_tiles`` survived the patch's first version, since TILES already had bit 3 set at 8 tiles; the register-map step now reads after a single pass, with the counters cleared. No mutant of sign-off's draw landed in the changed lines.
 
 What was not run
 ----------------

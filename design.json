@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8695,
-      "target_ns": 0.8695
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "cfg_clk",
@@ -59,15 +59,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=stream +case=directed +seed=1 +sweep_cycles=66799",
+      "+test=stream +case=directed +seed=1 +sweep_cycles=66794",
       "+test=stream +case=random1 +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=stream +case=random2 +seed=3",
-      "+test=stream +case=random3 +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=stream +case=random3 +seed=4 +verilator+rand+reset+2 +verilator+seed+4 +output_stall",
       "+test=stream +case=random4 +seed=5",
       "+test=stream +case=contract_active +seed=6",
       "+test=stream +case=contract_edges +seed=7",
       "+test=registers +case=directed +seed=8",
-      "+test=resets +case=random1 +seed=9",
+      "+test=resets +case=random1 +seed=9 +output_stall",
       "+test=reset_sweep +access=read +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_sweep +access=write +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=workload"

@@ -1,5 +1,6 @@
 # core clock
-create_clock -name clk -period 869.5 [get_ports clk]
+set core_period 800
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -59,9 +60,9 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
     lappend core_scan_inputs [get_ports scan_in[$chain]]
     lappend core_scan_outputs [get_ports scan_out[$chain]]
 }
-set_input_delay {*}$core_outside -max 347.8 $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 347.8 $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$port_outside -max 8000 [get_ports {scan_in[15]}]
 set_input_delay {*}$port_outside -min 0 [get_ports {scan_in[15]}]
@@ -76,7 +77,7 @@ set_input_delay {*}$port_outside 0 [get_ports cfg_rst_n]
 # rst_n and cfg_rst_n are asynchronous at the pin and only reach the two-stage reset synchronizers, which
 # take out metastability. The bound of one core period keeps the pin-to-synchronizer wire short, and hold is
 # not checked because the pin has no clock.
-set_max_delay 869.5 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # no hold check on an unclocked reset pin, see the bound above
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
@@ -97,8 +98,8 @@ foreach pin [all_registers -clock [get_clocks cfg_clk] -data_pins] {
         lappend port_first $pin
     }
 }
-set_max_delay 869.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_first
-set_max_delay 869.5 -ignore_clock_latency -from [get_clocks clk] -to $port_first
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_first
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $port_first
 # the synchronizer resolves the crossing, so no hold check applies
 set_false_path -hold -from [get_clocks cfg_clk] -to $core_first
 set_false_path -hold -from [get_clocks clk] -to $port_first
@@ -108,8 +109,8 @@ set_false_path -hold -from [get_clocks clk] -to $port_first
 # drops. The same one-period bound keeps them ahead of the synchronized level that qualifies them.
 set held_to_core [get_cells -hierarchical {*hold_addr_q* *hold_wdata_q* *hold_write_q*}]
 set held_to_port [get_cells -hierarchical {*rdata_hold_q*}]
-set_max_delay 869.5 -ignore_clock_latency -from $held_to_core -to [get_clocks clk]
-set_max_delay 869.5 -ignore_clock_latency -from $held_to_port -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from $held_to_core -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $held_to_port -to [get_clocks cfg_clk]
 # held data is stable while the qualifying level crosses, so no hold check applies
 set_false_path -hold -from $held_to_core -to [get_clocks clk]
 set_false_path -hold -from $held_to_port -to [get_clocks cfg_clk]

@@ -1,4 +1,5 @@
-# Torun-PBE, one hardened level, from the block implementation specification
+# Torun-PBE, one hardened level, from the block implementation specification,
+# at the 1.25 GHz speed grade of release 2.0
 kind = "block"
 kit = "asap7"
 
@@ -13,15 +14,16 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# static IR drop is computed with these memory powers
+# static IR drop is computed with these memory powers: the specification's
+# 3 and 6 mW at 1.15 GHz, scaled to 1.25 GHz and rounded up
 [power]
-macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 6.0 }
+macro_mw = { fakeram_256x64 = 3.3, fakeram7_64x256 = 6.6 }
 
-# clocks: core 1.15 GHz and register port 50 MHz in func, scan shift 100 MHz
+# clocks: core 1.25 GHz and register port 50 MHz in func, scan shift 100 MHz
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.8695
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.026]
 
 [[timing.clock]]
@@ -40,7 +42,8 @@ uncertainty_ns = [0.008, 0.026]
 name = ["*"]
 uncertainty_ns = [0.008, 0.026]
 
-# port budgets: time outside the block, against the mean clock arrival
+# port budgets: time outside the block, against the mean clock arrival;
+# the neighbours' delays do not scale with the core clock
 [[timing.port]]
 name = ["vertex_*"]
 modes = ["func"]

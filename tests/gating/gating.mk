@@ -138,7 +138,7 @@ gating-reset: $(GATING_DIR)/reset/obj/torun_pbe_tb
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(GATING_DIR)/reset/runs.txt
 	status=0; while read -r args; do \
 	    log=$(GATING_DIR)/reset/runs/$$(echo $$args | tr -d '+' | tr ' ' ','); \
-	    $< $$args +period_ns=0.8695 > $$log.log 2>&1; \
+	    $< $$args +period_ns=$(PERIOD_NS) > $$log.log 2>&1; \
 	    if grep -q '^BENCH PASS' $$log.log && ! grep -q 'BENCH FAIL\|held in reset\|%Error' $$log.log; then echo "pass  $$args"; \
 	    else echo "FAIL  $$args"; grep -m2 'held in reset\|BENCH FAIL' $$log.log; status=1; fi; \
 	done < $(GATING_DIR)/reset/runs.txt; exit $$status

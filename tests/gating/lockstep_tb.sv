@@ -5,7 +5,7 @@ module lockstep_tb;
   localparam int MaxBeats = 16384;
   localparam int AckTimeout = 40;
 
-  real period_ns = 0.8695;
+  real period_ns = 0.8;
   int unsigned seed = 1;
   longint unsigned run_cycles = 250000;
   int unsigned mismatch_limit = 10;

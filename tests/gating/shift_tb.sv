@@ -7,7 +7,7 @@ module shift_tb;
   localparam int ShiftCycles = 200;
 
   string case_name = "random2";
-  real period_ns = 0.8695;
+  real period_ns = 0.8;
   int unsigned seed = 1;
 
   logic clk = 1'b0;

@@ -95,11 +95,19 @@ set sites_file [file join [file dirname [info script]] spare_sites.tsv]
 set handle [open $sites_file]
 set sites {}
 foreach line [split [read $handle] \n] {
-    if {$line ne "" && ![string match "#*" $line] && ![string match "cluster*" $line]} {
-        lappend sites [split $line \t]
+    if {$line eq "" || [string match "#*" $line] || [string match "cluster*" $line]} {
+        continue
     }
+    set fields [split $line \t]
+    if {[llength $fields] < 4 || ![string is double -strict [lindex $fields 1]] || ![string is double -strict [lindex $fields 2]]} {
+        error "spares: unparsed line in [file tail $sites_file]: $line"
+    }
+    lappend sites $fields
 }
 close $handle
+if {![llength $sites]} {
+    error "spares: no clusters in [file tail $sites_file]"
+}
 
 set total 0
 foreach site $sites {

@@ -16,11 +16,13 @@ REACH_Y = 2.0
 def read_sites(path):
     sites = {}
     for line in open(path):
-        if line.startswith("#") or line.startswith("cluster"):
+        if line.startswith("#") or line.startswith("cluster") or not line.strip():
             continue
         words = line.rstrip("\n").split("\t")
-        if len(words) >= 4:
+        try:
             sites[words[0]] = (float(words[1]), float(words[2]), words[3])
+        except (IndexError, ValueError):
+            sys.exit(f"spare list: unparsed line in {path}: {line.rstrip()}")
     return sites
 
 

@@ -219,6 +219,26 @@ rc-correlation-fails:
 	        echo "rc-correlation-fails: the unlisted miss failed, as it must"; \
 	    else echo "rc-correlation-fails: the unlisted miss was not caught"; exit 1; fi
 
+# The worst path of every endpoint below 0 ps at the slow corner, on a routed database and the parasitics of a
+# sign-off run, timed with the committed constraints and grouped by the units at its two ends
+RETIME_ODB ?= $(RESULTS)/6_final.odb
+RETIME_SIGNOFF ?= $(SIGNOFF_RUN)
+RETIME := $(BUILD)/retime
+.PHONY: retime
+retime:
+	mkdir -p $(RETIME)
+	test -s $(RETIME_SIGNOFF)/parasitics/SS.spef || (echo "retime: no sign-off parasitics in $(RETIME_SIGNOFF)"; false)
+	ENDPOINT_LIBS="$(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)" LAYOUT_ODB=$(RETIME_ODB) LAYOUT_SPEF=$(RETIME_SIGNOFF)/parasitics/SS.spef \
+	    LAYOUT_SDC=constraints/func.sdc ENDPOINT_TABLE=$(RETIME)/SS_setup.tsv \
+	    $(call run_router,flow/endpoint_slack.tcl,$(RETIME)/SS_setup.log)
+	python3 scripts/slack_groups.py $(RETIME)/SS_setup.tsv --log $(RETIME)/SS_setup.log | tee $(RETIME)/groups.txt
+
+# a session cut off before it counted its endpoints must fail
+.PHONY: retime-fails
+retime-fails:
+	python3 scripts/slack_groups.py tests/cases/cut_endpoints.tsv --log tests/cases/cut_endpoints.log; \
+	    test $$? -eq 1 && echo "retime: the cut-off session failed, as it must"
+
 # hand-off views of the routed block, each Liberty view from a session that holds its own corner alone
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF

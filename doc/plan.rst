@@ -1,7 +1,7 @@
 Torun-PBE plan
 ==============
 
-Torun-PBE is the polygon union engine of one writer stripe. It turns the vertices of a tile into directed edges, sorts them by start scanline into a double-buffered edge table, and sweeps the tile's scanlines with parallel lanes, four in this block (``LANES`` = 4). The lanes keep the active edges in x order by a neighbour compare-and-swap and count winding across the list, and the edges on which the count leaves or returns to zero leave as boundary segments. The interface document defines the result at the ports, and the organisation below produces it. The block is one hardened level, ``torun_pbe``, implemented flat on ASAP7 at 869.5 ps.
+Torun-PBE is the polygon union engine of one writer stripe. It turns the vertices of a tile into directed edges, sorts them by start scanline into a double-buffered edge table, and sweeps the tile's scanlines with parallel lanes, four in this block (``LANES`` = 4). The lanes keep the active edges in x order by a neighbour compare-and-swap and count winding across the list, and the edges on which the count leaves or returns to zero leave as boundary segments. The interface document defines the result at the ports, and the organisation below produces it. The block is one hardened level, ``torun_pbe``, implemented flat on ASAP7 at 800 ps from release 2.0 (869.5 ps up to release 1.4).
 
 Records
 -------
@@ -242,7 +242,7 @@ Port registers sit next to their pins. Sign-off allows them the larger of 5% of 
 Timing plan
 -----------
 
-The clock period is 869.5 ps at SS, 0.63 V, 100 C, with 26 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. These paths are expected to bind, and each is registered at both ends:
+Up to release 1.4 the clock period is 869.5 ps at SS, 0.63 V, 100 C, with 26 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and nets. Release 2.0 runs at 800 ps, and its paths, fixes and margin schedule are given under Speed grade of release 2.0. These paths are expected to bind, and each is registered at both ends:
 
 - the compare-and-swap, a 66-bit key compare of neighbouring records steering the 64-bit record mux in one cycle, with wires between lanes and to the chunk carry
 - x(y), the 27-bit slope times the 10-bit scanline difference, in two stages with a 28-bit final add
@@ -612,3 +612,136 @@ Figure             Bound   Derivation
 =================  ======  ====================================================================================
 
 Its ``[frozen]`` table starts from release 1.3's final DEF and keeps ports, pins, pin order, outline, the base layers and the clock tree, with V4 to Pad held. Every other limit holds as before. The 8 spare gates and 1 spare register used leave c15 with 14 of its 23 cells and every other cluster whole, 359 spare cells in all. The used mix (2 NOR2 and 2 NAND2 of 3 each, 1 inverter of 3, and the one OR2, AO21 and OAI21) shows that c15 could carry this change alone, and that a second change of its size there would need the OR2, AO21 and OAI21 of c14, 47 um to the north.
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 is the block's 1.25 GHz speed grade: ``clk`` at 800 ps at SS, 0.63 V, 100 C, with the function of release 1.4 (OUTPUT_STALL is now in ``rtl/``), the outline, pins and pin order of release 1.3, and every other target of the specification as before. The register port, scan shift, uncertainty, OCV and port budgets outside the block do not change. The figures of this section come from the final layout of release 1.3 re-timed at 800 ps (``make retime``) on the parasitics of its release run (record 17), in ``func`` at SS, unless a trial is named.
+
+Paths at 800 ps
+~~~~~~~~~~~~~~~
+
+Release 1.3 met 869.5 ps with 15.5 ps to spare. At 800 ps its layout has 364 endpoints below 0, with a WNS of -54.3 ps and a TNS of -6,841 ps. Each endpoint is counted once, in the group of the units at the two ends of its worst path:
+
+==========================  =========  =======  =========  =====================================================================
+Group                       Endpoints  WNS, ps  TNS, ps    Worst path
+==========================  =========  =======  =========  =====================================================================
+lane x and merge            120        -54.3    -2,531     ``u_control.slot_y_q`` to ``g_lane[3].product_high_q``
+insertion sorter            33         -52.5    -1,420     ``d_record_q`` to ``d_behind_previous_q``
+sweep control               22         -49.2    -247       ``pass_y_q`` to ``limit_y_q``
+edge sort                   31         -45.2    -337       ``pair_q`` to ``pair_sum_q``
+solvers                     48         -44.8    -872       ``g_lane[1].order_record_q`` to ``g_lane[2].u_solver.bound_q``
+memory reads and writes     37         -41.3    -517       ``u_edge_sort.done_q`` to a bank's ``addr_in``
+union output                45         -34.8    -625       ``select_gap0_q`` to ``product0_low_q``
+edge builder                5          -15.0    -27        ``edge_q`` to ``orient_dx_q``
+memory clock gate enables   19         -14.9    -249       ``u_edge_table.head_q`` to a bank's ``gate_enable_q``
+port paths                  4          -6.3     -16        ``union_ready`` to ``u_registers.tiles_q``
+compare-and-swap            0          +20.2    0          ``order_record_q`` to the neighbour's ``pair_record_q``
+register file               0          +6.3     0          ``sweep_cycles_q`` to itself
+winding count               0          over 60  0
+total                       364        -54.3    -6,841
+==========================  =========  =======  =========  =====================================================================
+
+The worst paths have one cause in common. They run through 26 to 33 cells, of which 0 to 6 are SLVT (the layout has 0.4% SLVT), because synthesis maps in LVT alone and repair swaps a cell only where its stage misses. The slope multipliers of the lanes and of the union output end in ``FAx1`` cells that take 35 to 78 ps each. Every path also loses 40 to 48 ps to the clock: the launching register sees about 325 to 335 ps of insertion with the late derate, the capturing one 280 to 287 ps with the early derate, less 12 ps of reconvergence credit. No group is held by a wire across a channel or by the memories' own timing: memory reads start 240 ps after the clock (218 ps with the 10% derate of the typical-only view) and have over 300 ps in hand, and the worst memory write path, into an edge-table bank's address, has 22 cells of logic in front of the pin.
+
+Fixes
+~~~~~
+
+The levers are taken in order of cost: Vt, then sizing and buffering, then placement and the channels between the memories, then useful skew within the clock tree's limits, and the RTL last. Each group's fix must gain its WNS and the setup margin of the stage that judges it.
+
+==========================  ==========  ==================================================================================
+Group                       Must gain   Fix at the cause
+==========================  ==========  ==================================================================================
+lane x and merge            54 ps       the multiplier rebuilt by synthesis at 800 ps with the SLVT flavour on its
+                                        critical cells, the scanline broadcast from the sweep control sized by repair
+insertion sorter            53 ps       the key compare against the 32 entries rebuilt at 800 ps, SLVT on its carry chains
+sweep control               49 ps       the scanline add and compare, the same
+edge sort                   45 ps       the bucket count's adder, the same
+solvers                     45 ps       the pair compare and leading-one shift, the same
+memory reads and writes     41 ps       the sort's address and data select, the same; the macro's 55 ps setup and the
+                                        channel wire stay, and repair buffers across the channel where the slew asks
+union output                35 ps       the emit path's multiplier, the same as the lanes
+edge builder                15 ps       repair's Vt swaps alone
+memory clock gate enables   15 ps       repair's Vt swaps alone; the gate's own setup at the ICG is ``make gate-checks``
+port paths                  6 ps        ``union_ready`` reaches the stall counter, OUTPUT_STALL and the output skid
+                                        register through a port buffer; repair's Vt swaps alone
+==========================  ==========  ==================================================================================
+
+The first lever covers every group. The synthesis script reads both flavours of the slow corner's libraries, so that the netlist is built at 800 ps with SLVT on the cells of its critical paths, priced by their leakage, rather than in LVT for repair to mend cell by cell after placement. Registers, clock gates and clock buffers stay LVT by the kit's don't-use list. Placement, the channels and the clock tree are kept as in release 1.3, and no useful skew is set, because no group is held by a wire or by the tree beyond the OCV that every path loses alike. No RTL change is planned. Should a trial show a path that the flow cannot close, the change goes into the RTL with the read-to-emit latency kept at 8 cycles or less and every port's behaviour kept cycle for cycle, which ``make gating-lockstep`` shows against the RTL of release 1.4 (``tests/gating/gating.mk``, ``GATING_RELEASE``).
+
+Trials
+~~~~~~
+
+Each trial is the whole flow from synthesis to the final DEF in a scratch checkout, with sign-off's ``slack`` and ``electrical`` checks and ``make rc-correlation`` on its own parasitics. None was committed as the release's layout. Trial A has the 16 spare clusters of release 1.3, trials B and C the 17 of this release.
+
+====================================  ==========  ==========  ==========
+Figure                                Trial A     Trial B     Trial C
+====================================  ==========  ==========  ==========
+synthesis estimate, ps                -10.0       +40.0       +40.0
+SLVT, synthesized netlist             0           9,561       9,561
+setup at SS, sign-off, ps             +10.0       +22.3       +13.6
+hold at FF, sign-off, ps              +6.4        +2.6        +7.7
+placed cells, routed                  84,458      84,202      83,910
+SLVT, routed netlist                  1,201       8,991       6,624
+overflow, first global route          78          54          68
+wire-delay error                      7.7%        8.6%        7.6%
+synthesis less margin vs sign-off     -50.0 ps    -12.3 ps    -3.6 ps
+placement less margin vs sign-off     +26.7 ps    +23.5 ps    +9.1 ps
+clock tree less margin vs sign-off    +3.9 ps     -7.4 ps     -5.0 ps
+global route vs sign-off              -1.2 ps     -7.2 ps     -3.9 ps
+====================================  ==========  ==========  ==========
+
+Trial A is release 1.3's flow with the constraints at 800 ps. It meets 800 ps at sign-off, so no group of the table above needs more than the netlist built for the new clock and repair's Vt swaps. Synthesis in LVT alone misses its own aim (770 ps) by 40 ps, and repair after the tree makes up the rest, so the synthesis estimate reads 50 ps below sign-off. Trial B gives synthesis both flavours: it meets its aim with 13% of its cells in SLVT, and its estimate comes within 12.3 ps of sign-off. The placement stage still reads 53.5 ps above sign-off, because its clocks are ideal and every path at 800 ps loses 40 to 48 ps to the tree's OCV and skew behind it. Trial C sets the placement margin to that excess, rounded up to 5 ps, which also leaves more of the placement's slack standing against the power recovery. It is the release's flow: every stage lies within 10 ps of sign-off, and the routed netlist has 7.9% SLVT, against the specification's 35%.
+
+Setup margin schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+Each stage's repair aims at the SDC's 26 ps of uncertainty plus the setting below, and each setting is the stage's measured excess of slack over sign-off, rounded up to 5 ps and never negative, taken from trial B for placement and kept from release 1.3 for the rest.
+
+============  ======================  ======  ==============  ===========================================================
+Stage         Setting                 Margin  Trial C vs      Reason
+                                              sign-off
+============  ======================  ======  ==============  ===========================================================
+synthesis     ``SYNTH_SETUP_MARGIN``  56 ps   -3.6 ps         the netlist is built 30 ps inside the clock, in both flavours
+placement     ``PLACE_SETUP_MARGIN``  81 ps   +9.1 ps         ideal clocks miss the tree's 40 to 48 ps of OCV and skew
+clock tree    ``CTS_SETUP_MARGIN``    26 ps   -5.0 ps         the stage reads near sign-off, and repair at global route still gains
+global route  ``SETUP_SLACK_MARGIN``  26 ps   -3.9 ps         sign-off's uncertainty alone, since the wires are fitted to extraction
+============  ======================  ======  ==============  ===========================================================
+
+The margins step down from 81 ps at placement to the uncertainty alone behind the tree. Synthesis keeps 56 ps, below placement's 81 ps, because its estimate carries a clock tree of its own and reads sign-off's slack within a few picoseconds once it may use SLVT.
+
+Hold
+~~~~
+
+The SLVT cells go onto setup-critical paths, which are long, and the hold endpoints at FF are scan links, register-to-register paths of a few cells and the memories' input pins, where repair keeps LVT delay cells (``HB1xp67`` to ``HB4xp67``, ``BUFx2``). A shorter data path through an SLVT cell shortens hold only where a hold path shares it, so the hold cells are expected near release 1.3's 2,660, and hold repair keeps its 10 ps over the SDC's 8 ps. Scan shift hold is the same path set at the same corner, checked by sign-off's ``slack`` in ``shift``. The fakeram inputs need 50 ps of hold (55 ps with the derate), as before.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 drew 124.3 mW on the workload, of which 81.1 mW in the memories (72 mW added by sign-off, the rest their Liberty power with the memory clock gating). At 1.25 GHz the switching power scales by 1.25/1.15, and sign-off now adds 3.3 and 6.6 mW a memory, 79.2 mW in all. The expected total is 124.3 x 1.087 = 135.1 mW, and the SLVT cells' leakage and the sizing of the grade are given 5 mW over it. Static IR drop scales with the current: 1.45% at release 1.3 gives about 1.6%, against 3%, with the grid unchanged.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read-to-emit latency stays at 8 cycles, 6.4 ns at 800 ps. The throughput on the sustained workload stays at 3.84 edges a cycle, 4.8 x 10^9 edges a second at 1.25 GHz, against 4.4 x 10^9 at 1.15 GHz.
+
+Spare cells
+~~~~~~~~~~~
+
+The 368 spare cells of release 1.3 stay in their 16 clusters, and a 17th cluster, c16, of the same 23 cells goes to the register file: release 1.4's change used 9 of c15's 23 cells, and a second change of its size would have reached 47 um to c14. ``make spare-sites`` sites it, with the other 16 unchanged, at the free site within 30 um of ``u_registers`` with the least mean distance to the unit's cells: (297.7, 30.5) um, 9.0 um from its centroid and 12.1 um from c15. The block then has 391 spare cells (34 registers, 340 gates, 17 ties).
+
+Goals
+~~~~~
+
+Set from the figures above before the first layout of the release, and written in ``signoff/torun_pbe.toml``:
+
+================  ==============  ============================================================================
+Figure            Bound           Derivation
+================  ==============  ============================================================================
+``power_mw``      at most 140     124.3 mW x 1.25/1.15 = 135.1 mW, and 5 mW for the grade's Vt and sizing, so
+                                  that the memory clock gating of release 1.3 is not given back
+``placed_cells``  at most 88,000  84,715 at release 1.3 (without taps), 23 spare cells more, and room for the
+                                  grade's repair; the specification's 82,000 stays open in ``signoff/pending``
+================  ==============  ============================================================================
+
+The SLVT share stays the project's own check (``make check-size``), against the specification's 35% of instances on the routed netlist. The ``[frozen]`` table keeps ports, pins, pin order and outline against release 1.3's final DEF, which ``make release-1.3`` builds from commit 50dd635. Every other limit holds as before, and the correlation rows hold on the final layout: each stage's WNS less its margin and the global-route WNS within 20 ps of sign-off, the wire-delay error against 5% (7.8% at release 1.3, open), and the overflow at the first global route reported with 0 as the aim.

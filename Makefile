@@ -337,6 +337,7 @@ include tests/formal/formal.mk
 include scripts/rc_layers.mk
 include scripts/spares.mk
 include eco/eco.mk
+include scripts/releases.mk
 
 # the README's picture, the placed cells of the final DEF coloured by unit, without wires
 .PHONY: picture

@@ -324,6 +324,8 @@ File                                   Holds
 ``flow/metal_load.tcl``                the changed DEF read into the database that the flow's finish takes
 ``flow/metal_paths.tcl``               the change's paths from the spare sites, one corner a session, before any wire is drawn
 ``signoff/torun_pbe_eco.toml``         the change's sign-off: the patched copy, the frozen table and the change's own bounds
+``tools/metal_equiv.mk``               the equivalence check of the changed netlist, with each spare flop paired with the register
+                                       of the RTL that it takes over
 =====================================  ==============================================================================================
 
 ``make eco-final`` runs the stage from the release's final database in about two minutes:
@@ -335,3 +337,5 @@ File                                   Holds
 5. ``flow/metal_load.tcl`` reads the spliced DEF into a database, and the flow's finish extracts it and writes its DEF, netlist, parasitics and GDS to ``build/eco/final``.
 
 A trial of the stage is judged by ``signoff run signoff/torun_pbe_eco.toml --only frozen`` before anything else: it gives the cells added, removed, moved and resized and the nets rerouted against the start, and fails on any change to a held layer, a base layer or the clock tree. ``make eco-spare-list`` lists the used spares as used and fails on a spare that is not on the net of the table. A later change writes its own patches and connection table, picks its cluster from ``flow/spare_sites.tsv``, and opens the fewest layers that the old wires of its changed nets and the new routes need: a net that is rerouted loses its wires on every layer that it used.
+
+A spare flop that takes over a register of the RTL keeps its spare name, so the equivalence check pairs it with no register and has to search the whole block for the relation. It must therefore be paired with that register by name in the equivalence job. The connection table gives each such pair as a comment row ``# pair INSTANCE REGISTER``, and ``METAL_EQUIV_PAIRS`` takes ``INSTANCE=REGISTER`` words for a table that has none. ``make metal-equiv``, which the change's make file includes from ``tools/metal_equiv.mk``, writes the pairs into the patched RTL's synthesis stages, which guide the check, and then checks the changed netlist against the patched RTL with them. It stops on a spare flop of the table that has no pair and on a register that the synthesis did not keep. A pair only guides the search and is not taken on trust, so a wrong pair costs the proof rather than passing a fault. Release 1.4 pairs ``spare_c15_flop0`` with ``u_registers.output_stall_q``. With that pair the changed netlist was proved equal to the patched RTL in 15 seconds, where three runs without it had ended without an answer (run records *Metal-only change of release 1.4* and *Release 1.4 equivalence*).

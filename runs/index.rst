@@ -56,6 +56,7 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 17         17f7182  4              sign-off timing     +15.5     0      +7.3      --        0      84,715   29,379        change: 0 cells moved, 17 nets
 17         17f7182  4              whole sign-off      +15.5     0      +7.3      --        0      84,715   29,379        fail: 14 bench runs, mutants
 17         7d42071  4              release run         +15.5     0      +7.3      --        0      84,715   29,379        SIGNOFF FAIL, mutants alone
+18         7d42071  4              equivalence         --        --     --        --        --     --       --            proved equal, spare paired
 13         4e070b2  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        stopped: ECO synthesis not built
 13         314b2f3  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        SIGNOFF PASS both, release 1.2
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
@@ -84,3 +85,4 @@ Records
    15-layout-1.3
    16-wire-delay-trials
    17-metal-only-change
+   18-release-1.4-equivalence

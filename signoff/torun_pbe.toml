@@ -90,18 +90,18 @@ reason = "The 32 sorter entries are declared [63:10], because every entry of a b
 registers = ["u_edge_builder.operand_end_q", "u_edge_builder.divide_end_q*"]
 reason = "The divider's tile-end flags are an ascending unpacked array of 14 bits whose element 0 is operand_end_q. The equivalence tool's RTL reader numbers such an array from the top, so its divide_end_q[k] is the register that synthesis names divide_end_q[13 - k]. Left out of the pairing by name, they are matched by their logic and proved."
 
-# The chip's floorplan takes this block in place of release 1.2, so its ports, pin shapes, pin order and
-# outline must be those of release 1.2's final DEF (make release-start builds it from that release's commit).
+# The chip's floorplan takes this block in place of release 1.3, so its ports, pin shapes, pin order and
+# outline must be those of release 1.3's final DEF (make release-1.3 builds it from that release's commit).
 # Cells and wires are new in this layout, so no placement or layer is held.
 [frozen]
-start = "build/release-1.2/torun_pbe.def"
+start = "build/release-1.3/torun_pbe.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# power and area recovery of release 1.3, derived in the plan (Power and area recovery, Goals)
+# speed grade of release 2.0, derived in the plan (Speed grade of release 2.0, Goals)
 [[goal]]
 figure = "power_mw"
-max = 128
+max = 140
 
 [[goal]]
 figure = "placed_cells"
-max = 86000
+max = 88000

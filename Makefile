@@ -336,7 +336,8 @@ include scripts/handoff.mk
 include tests/formal/formal.mk
 include scripts/rc_layers.mk
 include scripts/spares.mk
-include eco/eco.mk
+include flow/metal_change.mk
+include tools/metal_equiv.mk
 include scripts/releases.mk
 
 # the README's picture, the placed cells of the final DEF coloured by unit, without wires
@@ -362,22 +363,21 @@ $(RELEASE_START_DEF):
 	echo "$(RELEASE_START_MD5)  $(RELEASE_START)/src/build/eco/final/torun_pbe.def" | md5sum -c
 	cp $(RELEASE_START)/src/build/eco/final/torun_pbe.def $@
 
-# The whole sign-off command on the layout of release 1.3 rebuilt from this checkout, with the project's own
-# checks, the correlation of the stage estimates with the run's parasitics and equivalence; then the same for
-# the metal-only change of release 1.4 made on that layout, with the hand-off set of the changed block and
-# its re-timing. make eco-equiv, the own equivalence run of the changed netlist, ends without an answer in its
-# 30 minutes (run record 17), so it is run apart; sign-off's equiv and rtl checks compare the changed netlist. Each run writes its figures to runs/signoff.csv (commit that file with the runs).
+# The whole sign-off command on the layout that this checkout builds, with the project's own checks, the
+# correlation of the stage estimates with the run's parasitics, the equivalence check and the hand-off set with
+# its re-timing. The frozen table's start, release 1.3's final DEF, is built from that release's commit when it
+# is missing (make release-1.3, about 5 minutes). Each run writes its figures to runs/signoff.csv (commit that
+# file with the runs).
 SIGNOFF_ARGS ?= --record
 SIGNOFF_RUN := $(BUILD)/signoff/torun_pbe
 .PHONY: signoff
-signoff: $(FINAL)/torun_pbe.gds $(RELEASE_START_DEF)
+signoff: $(FINAL)/torun_pbe.gds
+	$(MAKE) release-1.3
 	status=0; \
 	signoff run signoff/torun_pbe.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks reset-x gate-checks gate-checks-fails || status=1; \
 	$(MAKE) rc-correlation RC_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) retime RETIME_SIGNOFF=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL)/torun_pbe.v || status=1; \
-	$(MAKE) eco-base-check eco-final eco-synth || status=1; \
-	signoff run signoff/torun_pbe_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-fails handoff-arcs-fails || status=1; \
 	exit $$status

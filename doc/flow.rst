@@ -310,20 +310,24 @@ The checks of the changed block are ``make eco-check-route`` (slack on the flow'
 Metal-only change
 -----------------
 
-A change after tape-out is made in metal alone: spare cells that the floorplan placed (``flow/spares.tcl``) are joined to the logic, nets are cut and joined again, and no cell is added, removed, moved or resized, fill included, so that only the masks of the opened layers are made again. Release 1.4 of this block was made so, and its files are the procedure for a later change:
+A change after tape-out is made in metal alone: spare cells that the floorplan placed (``flow/spares.tcl``) are joined to the logic, nets are cut and joined again, and no cell is added, removed, moved or resized, fill included, so that only the masks of the opened layers are made again. Release 1.4 of this block was made so. Its change files are in its commit (7d42071, ``make release-1.4``), and the steps below stay as the procedure for a later change:
 
 =====================================  ==============================================================================================
 File                                   Holds
 =====================================  ==============================================================================================
-``eco/rtl.patch``, ``eco/tb.patch``    the RTL and testbench change as patches for ``patch -p1``, applied to a copy in ``build/eco/src``
-``eco/output_stall.tsv``               the connection table: instance, pin and net a row, where a net named ``eco_*`` is new
-``eco/eco.mk``                         the stage's targets and settings: the table, the opened layers and the routing margin
+``eco/*.patch``                        the change's RTL and testbench patches for ``patch -p1``, applied to a copy in ``build/eco/src``
+``eco/*.tsv``                          the connection table: instance, pin and net a row, where a net named ``eco_*`` is new, and a
+                                       row ``# pair INSTANCE REGISTER`` for each spare flop that takes over a register of the RTL
+``flow/metal_change.mk``               the stage's targets and settings: the table, the opened layers, the routing margin and the MD5
+                                       of the released DEF (``ECO_CONNECTIONS``, ``ECO_OPEN_LAYERS``, ``ECO_MARGIN_UM``,
+                                       ``ECO_BASE_MD5``)
 ``flow/metal_connect.tcl``             the table applied to the routed database; every net whose pins change loses its wires
 ``flow/metal_route.tcl``               the changed nets routed alone, every other wire fixed
 ``scripts/metal_splice.py``            the routed nets put into the changed DEF, with the opened layers enforced
 ``flow/metal_load.tcl``                the changed DEF read into the database that the flow's finish takes
 ``flow/metal_paths.tcl``               the change's paths from the spare sites, one corner a session, before any wire is drawn
-``signoff/torun_pbe_eco.toml``         the change's sign-off: the patched copy, the frozen table and the change's own bounds
+``signoff/torun_pbe_eco.toml``         the change's sign-off, written for each change: the patched copy, the frozen table and the
+                                       change's own bounds, with the block's limits
 ``tools/metal_equiv.mk``               the equivalence check of the changed netlist, with each spare flop paired with the register
                                        of the RTL that it takes over
 =====================================  ==============================================================================================

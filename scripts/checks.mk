@@ -8,7 +8,7 @@ LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 include tools/scan.mk
 
-OWN_CHECKS := scan-shift scan-shift-fails scan-shift-gate-fails spare-list spare-list-fails check-size check-size-fails check-clocks check-clocks-fails \
+OWN_CHECKS := scan-shift scan-shift-fails scan-shift-gate-fails spare-list spare-list-fails spare-sites-fails check-size check-size-fails check-clocks check-clocks-fails \
     check-latency check-latency-fails
 
 .PHONY: own-checks $(OWN_CHECKS)

@@ -53,6 +53,7 @@ step routed-slack make check-route
 step rc-fit-fails make rc-fit-fails
 step rc-correlation-fails make rc-correlation-fails
 step rc-layers-fails make rc-layers-fails
+step retime-fails make retime-fails
 step handoff-arcs-fails make handoff-arcs-fails-case
 
 # the output stall counter's wrap at 2^32, which no bench run reaches
@@ -65,14 +66,6 @@ step equiv-fails make equiv-fails
 step reset-x make reset-x
 step reset-x-fails make reset-x-fails
 step own-checks make own-checks
-
-# the metal-only change of release 1.4 on the routed layout: the base rebuilt byte for byte, the change stage,
-# the frozen table, the patched testbench and the spare list
-step eco-base make eco-base-check
-step eco-change make eco-final
-step eco-src make eco-src
-step eco-frozen signoff run signoff/torun_pbe_eco.toml --only frozen,design,bench --out build/signoff-eco-ci
-step eco-spare-list make eco-spare-list
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,9 +1,11 @@
-# Metal-only change of release 1.3: the patched RTL and testbench as a copy under build/eco/src, its synthesis,
-# the change made on spare cells of the routed database, and its sign-off
+# Metal-only change on the spare cells of the routed database that this checkout builds: the patched RTL and
+# testbench as a copy under build/eco/src, its synthesis, the change, its checks and its hand-off. A change
+# keeps its patches and connection table in eco/ and its sign-off in signoff/torun_pbe_eco.toml; release 1.4's
+# are in its commit, 7d42071.
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES ?= $(wildcard eco/*.patch)
 ECO_JSON := $(ECO)/design.json
 
 # Patched copy of the RTL, testbench, models and design description. Files are copied only where their
@@ -15,6 +17,7 @@ $(ECO)/rtl.md5: $(ECO_PATCHES) design.json $(RTL_FILES) tb/torun_pbe_tb.sv $(wil
 	rm -rf $(ECO)/src.new
 	mkdir -p $(ECO)/src.new $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO)/src.new/
+	test -n "$(ECO_PATCHES)" || (echo "eco-src: no patch in ECO_PATCHES"; false)
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src.new < $$patch || exit 1; done
 	cd $(ECO)/src.new && find . -type f | while read -r file; do \
 	    cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; \
@@ -48,24 +51,27 @@ $(ECO_SYNTH)/torun_pbe.v: $(ECO)/rtl.md5 $(SYNTH)/torun_pbe.v tools/synth.tcl co
 	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYNTH)/files.f
 	$(call run_synthesis,$@,$(ECO_SYNTH)/stages,constraints/func.sdc,$(ECO_SYNTH)/files.f,$(SYNTH)/floorplan.def,$(ECO_SYNTH)/synth.log)
 
-# The register file alone, from the unpatched and the patched RTL, at the block's clock: the cells and cones
-# that the change adds, from which the plan maps it onto spare cells
+# One unit alone, from the unpatched and the patched RTL, at the block's clock: the cells and cones that the
+# change adds, from which the plan maps it onto spare cells
 ECO_PATCH := $(ECO)/patch
-ECO_PATCH_SOURCES = rtl/torun_sync.sv rtl/torun_stall_counter.sv
+ECO_PATCH_UNIT ?= torun_registers
+ECO_PATCH_SOURCES ?= rtl/torun_sync.sv rtl/torun_stall_counter.sv
+ECO_PATCH_PERIOD_PS = $(shell python3 -c "import json; print(1000 * json.load(open('design.json'))['clocks'][0]['period_ns'])")
 .PHONY: eco-patch
 eco-patch: $(ECO_PATCH)/patched.v $(ECO_PATCH)/released.v
 $(ECO_PATCH)/patched.v: $(ECO)/rtl.md5 tools/synth_patch.tcl $(KIT)/kit.mk
 	mkdir -p $(ECO_PATCH)
-	$(call run_patch_synthesis,$@,torun_registers,869.5,26,$(ECO_PATCH_SOURCES) $(ECO_SRC)/rtl/torun_registers.sv,$(ECO_PATCH)/patched.log)
-$(ECO_PATCH)/released.v: rtl/torun_registers.sv tools/synth_patch.tcl $(KIT)/kit.mk
+	$(call run_patch_synthesis,$@,$(ECO_PATCH_UNIT),$(ECO_PATCH_PERIOD_PS),26,$(ECO_PATCH_SOURCES) $(ECO_SRC)/rtl/$(ECO_PATCH_UNIT).sv,$(ECO_PATCH)/patched.log)
+$(ECO_PATCH)/released.v: rtl/$(ECO_PATCH_UNIT).sv tools/synth_patch.tcl $(KIT)/kit.mk
 	mkdir -p $(ECO_PATCH)
-	$(call run_patch_synthesis,$@,torun_registers,869.5,26,$(ECO_PATCH_SOURCES) rtl/torun_registers.sv,$(ECO_PATCH)/released.log)
+	$(call run_patch_synthesis,$@,$(ECO_PATCH_UNIT),$(ECO_PATCH_PERIOD_PS),26,$(ECO_PATCH_SOURCES) rtl/$(ECO_PATCH_UNIT).sv,$(ECO_PATCH)/released.log)
 
 # The release's final DEF, which the change starts from, rebuilt by this checkout byte for byte
-RELEASE_1_3_MD5 := 1abff8e9e7e05676b6a826c8d6a3003b
+ECO_BASE_MD5 ?=
 .PHONY: eco-base-check
 eco-base-check: $(FINAL)/torun_pbe.gds
-	echo "$(RELEASE_1_3_MD5)  $(FINAL)/torun_pbe.def" | md5sum -c
+	test -n "$(ECO_BASE_MD5)" || (echo "eco-base-check: no MD5 of the released DEF in ECO_BASE_MD5"; false)
+	echo "$(ECO_BASE_MD5)  $(FINAL)/torun_pbe.def" | md5sum -c
 
 # The change on the routed database of the release, in a flow folder of its own. The connection table joins
 # spare cells to the logic; the nets whose pins change lose their wires and are routed alone on the opened
@@ -75,14 +81,15 @@ ECO_FLOW := $(ECO)/flow
 ECO_RESULTS := $(ECO_FLOW)/results/asap7/torun_pbe/base
 ECO_WORK := $(ECO)/change
 ORFS_ECO = $(call orfs_in,$(ECO_FLOW))
-ECO_CONNECTIONS := eco/output_stall.tsv
-ECO_BOTTOM_LAYER := M2
-ECO_TOP_LAYER := M4
-ECO_OPEN_LAYERS := M1,M2,M3,M4,VIA12,VIA23,VIA34
-ECO_MARGIN_UM := 20
+ECO_CONNECTIONS ?= $(firstword $(wildcard eco/*.tsv))
+ECO_BOTTOM_LAYER ?= M2
+ECO_TOP_LAYER ?= M4
+ECO_OPEN_LAYERS ?= M1,M2,M3,M4,VIA12,VIA23,VIA34
+ECO_MARGIN_UM ?= 20
 ECO_SESSION = CHANGE_DEF=$(ECO_WORK)/connected.def CHANGE_NETS=$(ECO_WORK)/nets.txt
 
 $(ECO_WORK)/connected.def: $(FINAL)/torun_pbe.gds $(ECO_CONNECTIONS) flow/metal_connect.tcl
+	test -n "$(ECO_CONNECTIONS)" || (echo "eco: no connection table in ECO_CONNECTIONS"; false)
 	mkdir -p $(ECO_WORK)
 	$(ECO_SESSION) CHANGE_START=$(RESULTS)/6_final.odb CHANGE_CONNECTIONS=$(ECO_CONNECTIONS) \
 	    $(call run_router,flow/metal_connect.tcl,$(ECO_WORK)/connect.log)
@@ -122,15 +129,16 @@ $(ECO_FINAL)/torun_pbe.gds: $(ECO_RESULTS)/5_route.odb
 	LAYOUT_DEF=$(ECO_FINAL)/torun_pbe.def LAYOUT_PICTURE=$(ECO_FINAL)/torun_pbe.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(ECO_FINAL)/torun_pbe.png.log 2>&1 || tail -5 $(ECO_FINAL)/torun_pbe.png.log
 
-# the changed block's netlist proved equal to the patched RTL
+# the changed block's netlist proved equal to the patched RTL, with each spare flop paired with the register
+# that it takes over (tools/metal_equiv.mk)
 ECO_EQUIV_ARGS = EQUIV_NETLIST=$(ECO_FINAL)/torun_pbe.v EQUIV_STAGES=$(ECO_SYNTH)/stages EQUIV_DIR=$(ECO)/equiv \
     RTL_FILES="$(ECO_RTL_FILES)"
 .PHONY: eco-equiv eco-equiv-fails
 eco-equiv: $(ECO_FINAL)/torun_pbe.gds $(ECO_SYNTH)/torun_pbe.v
-	$(MAKE) --no-print-directory equiv $(ECO_EQUIV_ARGS)
+	$(MAKE) --no-print-directory metal-equiv
 
 eco-equiv-fails: $(ECO_FINAL)/torun_pbe.gds $(ECO_SYNTH)/torun_pbe.v
-	$(MAKE) --no-print-directory equiv-fails $(ECO_EQUIV_ARGS)
+	$(MAKE) --no-print-directory metal-equiv-fails
 
 # The project's own checks on the changed block, each with its failing case: scan shift through every chain
 # of its netlist, cells and SLVT share, clocks at the ports, latency on the patched bench, the spare list with
@@ -154,9 +162,10 @@ eco-own-checks: $(ECO_FINAL)/torun_pbe.gds
 eco-spare-list: $(ECO_FINAL)/torun_pbe.gds
 	$(MAKE) --no-print-directory spare-list spare-list-fails $(ECO_CHECK_ARGS)
 
-# the hand-off set of release 1.4 is the changed block's; the chains and the correlation are the release's
+# the hand-off set of the changed block; the chains and the correlation are the release's
 ECO_HANDOFF_ARGS = HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SIGNOFF=$(ECO_SIGNOFF_RUN) \
-    HANDOFF_BLOCK="Torun-PBE release 1.4: the layout of release 1.3 with the metal-only change that adds STATUS bit 3"
+    HANDOFF_BLOCK="$(ECO_HANDOFF_BLOCK)"
+ECO_HANDOFF_BLOCK ?= Torun-PBE with a metal-only change on its spare cells
 .PHONY: eco-handoff
 eco-handoff:
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-fails handoff-arcs-fails $(ECO_HANDOFF_ARGS)

@@ -1,5 +1,6 @@
 GATING_DIR := build/gating
-GATING_RELEASE := 3276a48
+# release 1.4's RTL: release 1.3's with eco/rtl.patch folded in, as committed for the speed grade
+GATING_RELEASE := f6ac66b
 GATING_JOBS ?= 4
 GATING_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(GATING_JOBS) -Wno-fatal -Wno-lint -Wno-style
 GATING_MODELS = $(BENCH_MODELS) $(BENCH_DIR)/fakeram_256x64.v

@@ -23,6 +23,7 @@ UNITS = [
 BUFFERS = ("clock, repair and hold buffers", "#a8a8a8")
 MEMORY = ("#e6e6e6", "#404040")
 KEEPOUT = "#202020"
+SLVT = ("SLVT cells, any unit", "#000000")
 
 # well taps, end caps and fill say nothing about the units
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -88,6 +89,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--slvt", action="store_true", help="draw the SLVT cells over their units in black")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -102,6 +104,8 @@ def main():
     outline_layer = layout.layer(51, 0)
     keepout_layer = layout.layer(52, 0)
     text_layer = layout.layer(53, 0)
+    slvt_layer = layout.layer(54, 0)
+    slvt_cells = 0
     patterns = [(re.compile(pattern), layer) for (_, pattern, _), layer in zip(UNITS, layers)]
 
     counts = [0] * len(groups)
@@ -126,6 +130,9 @@ def main():
                 break
         counts[layers.index(layer)] += 1
         top.shapes(layer).insert(box)
+        if args.slvt and master.endswith("_ASAP7_75t_SL"):
+            top.shapes(slvt_layer).insert(box)
+            slvt_cells += 1
 
     lx, ly, ux, uy = die
     top.shapes(outline_layer).insert(db.DBox(lx, ly, ux, uy))
@@ -135,6 +142,8 @@ def main():
     # legend in three columns under the die
     legend = list(zip([label for label, _, _ in groups], layers))
     legend += [("memory", memory_layer), ("keep-out", keepout_layer)]
+    if args.slvt:
+        legend.append((SLVT[0], slvt_layer))
     column_width = (ux - lx) / 3
     for index, (label, layer) in enumerate(legend):
         row, column = index % 5, index // 5
@@ -164,6 +173,8 @@ def main():
         show(layer, colour, colour)
     show(memory_layer, MEMORY[0], MEMORY[1], width=1)
     show(keepout_layer, KEEPOUT, KEEPOUT, dither=5, width=2)
+    if args.slvt:
+        show(slvt_layer, SLVT[1], SLVT[1])
     show(outline_layer, "#ffffff", "#000000", dither=1, width=1)
     show(text_layer, "#000000", "#000000")
 
@@ -174,6 +185,8 @@ def main():
     view.save_image(args.out, args.width, height)
     for (label, _, _), count in zip(groups, counts):
         print(f"{label}: {count} cells")
+    if args.slvt:
+        print(f"{SLVT[0]}: {slvt_cells} cells")
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@ Ports
 =================  ====  =====  ======  ==========================================
 Port               Dir   Width  Edge    Description
 =================  ====  =====  ======  ==========================================
-``clk``            in    1      south   core clock, 869.5 ps
+``clk``            in    1      south   core clock, 800 ps (869.5 ps up to release 1.4)
 ``rst_n``          in    1      south   core reset, active low, asynchronous at the pin
 ``vertex_valid``   in    1      west    input beat valid
 ``vertex_ready``   out   1      west    input beat accepted, driven from a register
@@ -115,7 +115,7 @@ A segment record whose active-list chunk is read at cycle c reaches ``union_data
 Throughput
 ~~~~~~~~~~
 
-The sweep moves up to one active edge a cycle in each lane, four a cycle with the four lanes that the block is built with. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. A pass over n chunks, of one record for each lane, takes about n + 8 cycles when it is clean, because the next pass waits for its last compare, and about n cycles otherwise, so the rate depends on the length of the list. The sustained workload is a tile whose active list holds at least 360 edges on average over the sweep's passes, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high. With four lanes a list of 80 edges reaches about 69% of the lane count and one of 128 edges about 81%.
+The sweep moves up to one active edge a cycle in each lane, four a cycle with the four lanes that the block is built with. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. A pass over n chunks, of one record for each lane, takes about n + 8 cycles when it is clean, because the next pass waits for its last compare, and about n cycles otherwise, so the rate depends on the length of the list. The sustained workload is a tile whose active list holds at least 360 edges on average over the sweep's passes, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high. With four lanes a list of 80 edges reaches about 69% of the lane count and one of 128 edges about 81%. At 800 ps the four lanes move at most 5.0 x 10^9 active edges a second, and at least 4.5 x 10^9 on the sustained workload. The read latency bound of 8 cycles is 6.4 ns at 800 ps.
 
 Register port
 -------------

@@ -180,9 +180,11 @@ Each reset is asserted asynchronously at its pin and acts through a two-stage sy
 =============  ==========================================  ==================================================
 Reset          Minimum length                              Reason
 =============  ==========================================  ==================================================
-``rst_n``      100 ns (5 ``cfg_clk`` cycles, 115 ``clk``)  the core-in-reset flag must cross into ``cfg_clk``
+``rst_n``      100 ns (5 ``cfg_clk`` cycles, 125 ``clk``)  the core-in-reset flag must cross into ``cfg_clk``
 ``cfg_rst_n``  4 ``cfg_clk`` cycles                        synchronizer and the port's handshake state
 =============  ==========================================  ==================================================
+
+The minimum of ``rst_n`` is a time. It was 115 ``clk`` cycles at the 869.5 ps of releases up to 1.4, and a reset counted in cycles of the faster clock would be too short.
 
 From the second rising edge of ``clk`` after ``rst_n`` falls until two cycles after it rises, ``vertex_ready`` and ``union_valid`` are low. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
 

@@ -1,7 +1,7 @@
 Torun-PBE design review
 =======================
 
-Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Rows G1 to G12 come from a review of the power and area recovery of release 1.3 (plan, Power and area recovery) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL, the flow scripts and the first layout of the 1.3 RTL. Rows H1 to H14 come from a review of the metal-only change of release 1.4 (interface, Register map; plan, Metal-only change of release 1.4) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on the connection table, the two netlists and DEFs, and the patched RTL and testbench. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
+Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Rows G1 to G12 come from a review of the power and area recovery of release 1.3 (plan, Power and area recovery) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL, the flow scripts and the first layout of the 1.3 RTL. Rows J1 to J10 come from a review of the speed grade of release 2.0 (plan, Speed grade of release 2.0) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on release 1.3's layout re-timed at 800 ps and on the plan's trial C. Rows H1 to H14 come from a review of the metal-only change of release 1.4 (interface, Register map; plan, Metal-only change of release 1.4) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on the connection table, the two netlists and DEFs, and the patched RTL and testbench. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +319,63 @@ Before design work the plan was reviewed against the specification by reviewers 
      - Whole runs of record 17.
      - ``make signoff`` (both configurations) and the release run
      - run: both configurations fail on their listed mutant row alone (record 17)
+   * - J1
+     - The plan does not say at which clock the workload runs. Sign-off's power check takes the clock with the most registers at the SDC's period within 1%, and release 1.3's workload ran ``clk`` at 0.870 ns, 8.75% slow against 0.800 ns, so ``power`` and with it ``ir`` would have no valid input and the 140 mW goal would go unmeasured.
+     - serious
+     - Every bench run takes its clock from ``design.json``, which gives ``clk`` at 0.8 ns, and sign-off adds it to every run. The plan says so (Power and IR drop), and the gating benches take the same period.
+     - sign-off ``power`` and ``ir`` of the whole run
+     - open
+   * - J2
+     - The margin schedule did not step down: synthesis 56 ps, placement 81 ps, then 26 and 26. Its placement setting came from trial B, and on trial C, the flow it set, the same rule gives 64.1 ps, which rounds to 65 ps and not 55 ps.
+     - serious
+     - Synthesis and placement both take 65 ps (margins 91, 91, 26, 26 ps). Trial D, built with it, reads synthesis -8.3, placement +14.3, clock tree -0.8 and global route -3.6 ps against sign-off. A setting of 80 ps from trial D's own excess would not settle, since the faster netlist raises the placement's slack again.
+     - ``make rc-correlation`` on trial D and on the final layout
+     - open
+   * - J3
+     - The input port paths carry hold cells that come out of the smaller port budgets, and the plan budgeted none of them. On release 1.3 the ``vertex_valid`` path into the skid register carried 83 ps of delay cells; on trial C the worst vertex path carried four of 166 ps and read +15.0 ps at sign-off. The plan also named only ``union_ready`` in the port group, whose worst endpoint is the TILES counter, and kept 1.3's budgets of 493.5 and 453.5 ps.
+     - minor
+     - The plan gives the 800 ps budgets (424 ps for the vertex ports, 384 ps for the union ports, about 364 and 322 ps for the input logic after the clock and setup, 40 ps for the port registers) and counts the hold cells in them. ``make retime`` reports the worst path of each input port group with the hold cells on it.
+     - ``make retime`` on the final layout
+     - open
+   * - J4
+     - The group table put the winding carry at over 60 ps, where it has +27.0 ps, gave the sweep control's merge-select endpoints only the scanline add as their fix, rounded the gains to the nearest picosecond rather than up, and miscounted the cells of the worst paths and the SLVT share.
+     - minor
+     - Table corrected: winding +27.0 ps, the merge select named, gains rounded up, 22 to 29 cells of logic, 465 SLVT cells (0.55%). The table groups an endpoint by its own register or pin, so the ``ce_in`` pins are memory accesses and the ``gate_enable_q`` registers enables, as stated under the table.
+     - reading of the plan against ``make retime`` on release 1.3
+     - passed
+   * - J5
+     - The memory figures were wrong: 218 and 240 ps the wrong way round, reads with over 300 ps in hand where the worst has 189.2 ps at 800 ps (256.4 ps for the active list, 158.4 ps on trial C), a 55 ps setup and hold where the derates leave the checks at 50 ps, and 22 cells in front of the worst write where there are 16, one a 113 ps hold cell.
+     - minor
+     - Plan corrected. The hold cell on the memory address pin is left to hold repair, since trial C writes with +22.3 ps.
+     - reading of the plan against the retime report
+     - passed
+   * - J6
+     - The clock loss of 40 to 48 ps was wrong: with the reconvergence credit the paths between registers lose 13 to 35 ps, and only the input port paths, without credit, lose 43 to 44 ps. The loss alone does not explain the placement's excess over sign-off.
+     - minor
+     - Plan corrected. The rest of the excess is the power recovery of the tree's repair, which gives back all slack over its margin, and the placement setting is taken as measured.
+     - ``make rc-correlation`` on the final layout
+     - open
+   * - J7
+     - The interface gave the core reset's minimum as 100 ns, 5 ``cfg_clk`` cycles or 115 ``clk`` cycles. At 800 ps 115 cycles are 92 ns, 4.6 ``cfg_clk`` cycles, too short for the core-in-reset flag to cross.
+     - minor
+     - Interface corrected to 125 ``clk`` cycles, with the minimum stated as a time. The testbench applies its resets by time (100 ns), so its minimum-length runs stay right at the new clock.
+     - ``reset_sweep`` runs of the testbench at 800 ps
+     - passed
+   * - J8
+     - The power estimate scaled the memory adders by 1.087 where they grow by 1.10, and scaled leakage, which the clock does not change. By the parts the expected power is 135.8 mW, so 4.2 mW and not 5 mW are left in the goal of 140 mW.
+     - minor
+     - Plan corrected (135.8 mW expected, 4.2 mW in hand, about 0.07 mW of leakage from the SLVT cells at TT).
+     - sign-off ``power`` and ``goals`` of the whole run
+     - open
+   * - J9
+     - Release 1.3's bounds of 7.4% wire-delay error and 77 overflowing edges were neither carried over nor dropped, and trial C's correlation run failed on its wire-delay row, whose pending figure was 1.3's 7.8%.
+     - minor
+     - The plan holds the error against the specification's 5% and reports the overflow with 0 as the aim, and drops 1.3's own bounds with its reason. The pending row takes the release's figure.
+     - ``make rc-correlation`` on the final layout with ``signoff/pending``
+     - open
+   * - J10
+     - With OUTPUT_STALL in the RTL, c15 is whole again, so the reason given for c16, that release 1.4 used 9 of c15's cells, does not hold for release 2.0.
+     - minor
+     - Reason restated: the register file is where changes come, two changes of 1.4's size would use up c15, and c14 is 47 um away. The 23 cells count in the placed cells.
+     - ``make spare-list`` on the final layout
+     - open

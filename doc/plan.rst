@@ -638,11 +638,11 @@ memory clock gate enables   19         -14.9    -249       ``u_edge_table.head_q
 port paths                  4          -6.3     -16        ``union_ready`` to ``u_registers.tiles_q``
 compare-and-swap            0          +20.2    0          ``order_record_q`` to the neighbour's ``pair_record_q``
 register file               0          +6.3     0          ``sweep_cycles_q`` to itself
-winding count               0          over 60  0
+winding count               0          +27.0    0          ``u_winding.carry_q`` to ``g_lane[3].segment_y1_q``
 total                       364        -54.3    -6,841
 ==========================  =========  =======  =========  =====================================================================
 
-The worst paths have one cause in common. They run through 26 to 33 cells, of which 0 to 6 are SLVT (the layout has 0.4% SLVT), because synthesis maps in LVT alone and repair swaps a cell only where its stage misses. The slope multipliers of the lanes and of the union output end in ``FAx1`` cells that take 35 to 78 ps each. Every path also loses 40 to 48 ps to the clock: the launching register sees about 325 to 335 ps of insertion with the late derate, the capturing one 280 to 287 ps with the early derate, less 12 ps of reconvergence credit. No group is held by a wire across a channel or by the memories' own timing: memory reads start 240 ps after the clock (218 ps with the 10% derate of the typical-only view) and have over 300 ps in hand, and the worst memory write path, into an edge-table bank's address, has 22 cells of logic in front of the pin.
+The worst paths have one cause in common. They run through 22 to 29 cells of logic, of which 0 to 6 are SLVT (the layout has 465 SLVT cells, 0.55% of its placed cells), because synthesis maps in LVT alone and repair swaps a cell only where its stage misses. The slope multipliers of the lanes and of the union output end in ``FAx1`` cells that take 35 to 78 ps each. The paths between registers also lose 13 to 35 ps to the clock: the launching register sees 322 to 335 ps of insertion with the late derate, the capturing one 279 to 287 ps with the early derate, and the common branch gives back its reconvergence credit (the worst lane path loses 335.0 - 287.4 - 12.3 = 35.2 ps). The input port paths get no such credit and lose 43 to 44 ps. No group is held by a wire across a channel or by the memories' own timing. A memory read starts 218 ps after the memory's clock in the typical-only view, 239.8 ps with its 10% derate, and that clock arrives about 40 ps after the leaf registers' through the memory's gate. The worst read, from edge-table bank 0 into the table's read queue, has 189.2 ps in hand at 800 ps, and the active-list reads into the lanes 256.4 ps. The worst memory write, into an edge-table bank's address, has 16 cells in front of the pin, the last of them a hold cell of 113 ps (``HB3xp67``) that the memory's 50 ps of hold asks for at FF.
 
 Fixes
 ~~~~~
@@ -652,73 +652,82 @@ The levers are taken in order of cost: Vt, then sizing and buffering, then place
 ==========================  ==========  ==================================================================================
 Group                       Must gain   Fix at the cause
 ==========================  ==========  ==================================================================================
-lane x and merge            54 ps       the multiplier rebuilt by synthesis at 800 ps with the SLVT flavour on its
+lane x and merge            55 ps       the multiplier rebuilt by synthesis at 800 ps with the SLVT flavour on its
                                         critical cells, the scanline broadcast from the sweep control sized by repair
 insertion sorter            53 ps       the key compare against the 32 entries rebuilt at 800 ps, SLVT on its carry chains
-sweep control               49 ps       the scanline add and compare, the same
-edge sort                   45 ps       the bucket count's adder, the same
+sweep control               50 ps       the scanline add and compare, and the merge select from the lanes
+                                        (``residue_select``, ``buffer_record_q``), the same
+edge sort                   46 ps       the bucket count's adder, the same
 solvers                     45 ps       the pair compare and leading-one shift, the same
-memory reads and writes     41 ps       the sort's address and data select, the same; the macro's 55 ps setup and the
+memory reads and writes     42 ps       the sort's address and data select, the same; the macro's 50 ps setup and the
                                         channel wire stay, and repair buffers across the channel where the slew asks
 union output                35 ps       the emit path's multiplier, the same as the lanes
-edge builder                15 ps       repair's Vt swaps alone
+edge builder                16 ps       repair's Vt swaps alone
 memory clock gate enables   15 ps       repair's Vt swaps alone; the gate's own setup at the ICG is ``make gate-checks``
-port paths                  6 ps        ``union_ready`` reaches the stall counter, OUTPUT_STALL and the output skid
-                                        register through a port buffer; repair's Vt swaps alone
+port paths                  7 ps        ``union_ready`` reaches the TILES and stall counters, OUTPUT_STALL and the output
+                                        skid register through a port buffer; repair's Vt swaps alone, with the port
+                                        budgets below
 ==========================  ==========  ==================================================================================
+
+The group of an endpoint is that of its own register or pin, so the three active-list enables that ``u_union.queue_read_q`` drives count as enables and its two ``ce_in`` pins as memory accesses.
+
+The neighbours' 350 ps (vertex) and 390 ps (union) outside the block do not scale with the clock, so every port path loses the whole 69.5 ps. With 26 ps of uncertainty the block keeps 424 ps for the vertex inputs and ``vertex_ready``, and 384 ps for ``union_ready`` and the union outputs, counted from the mean clock arrival. The input paths also lose 43 to 44 ps to the clock and about 17 ps of setup, which leaves about 364 ps (vertex) and 322 ps (``union_ready``) for their logic and wires, and the hold cells that the zero minimum input delay asks for at FF come out of that: on release 1.3 the ``vertex_valid`` path into the input skid register carries 83 ps of them. The port registers must sit within 40 ps of the mean clock arrival (5% of 800 ps), where the plan keeps 30 ps as before. The scan ports keep 40% of the period outside, 320 ps, and the reset pins and the register port's crossings their bound of one period, now 800 ps.
 
 The first lever covers every group. The synthesis script reads both flavours of the slow corner's libraries, so that the netlist is built at 800 ps with SLVT on the cells of its critical paths, priced by their leakage, rather than in LVT for repair to mend cell by cell after placement. Registers, clock gates and clock buffers stay LVT by the kit's don't-use list. Placement, the channels and the clock tree are kept as in release 1.3, and no useful skew is set, because no group is held by a wire or by the tree beyond the OCV that every path loses alike. No RTL change is planned. Should a trial show a path that the flow cannot close, the change goes into the RTL with the read-to-emit latency kept at 8 cycles or less and every port's behaviour kept cycle for cycle, which ``make gating-lockstep`` shows against the RTL of release 1.4 (``tests/gating/gating.mk``, ``GATING_RELEASE``).
 
 Trials
 ~~~~~~
 
-Each trial is the whole flow from synthesis to the final DEF in a scratch checkout, with sign-off's ``slack`` and ``electrical`` checks and ``make rc-correlation`` on its own parasitics. None was committed as the release's layout. Trial A has the 16 spare clusters of release 1.3, trials B and C the 17 of this release.
+Each trial is the whole flow from synthesis to the final DEF in a scratch checkout, with sign-off's ``slack`` and ``electrical`` checks and ``make rc-correlation`` on its own parasitics. None was committed as the release's layout. Trial A has the 16 spare clusters of release 1.3, the others the 17 of this release.
 
-====================================  ==========  ==========  ==========
-Figure                                Trial A     Trial B     Trial C
-====================================  ==========  ==========  ==========
-synthesis estimate, ps                -10.0       +40.0       +40.0
-SLVT, synthesized netlist             0           9,561       9,561
-setup at SS, sign-off, ps             +10.0       +22.3       +13.6
-hold at FF, sign-off, ps              +6.4        +2.6        +7.7
-placed cells, routed                  84,458      84,202      83,910
-SLVT, routed netlist                  1,201       8,991       6,624
-overflow, first global route          78          54          68
-wire-delay error                      7.7%        8.6%        7.6%
-synthesis less margin vs sign-off     -50.0 ps    -12.3 ps    -3.6 ps
-placement less margin vs sign-off     +26.7 ps    +23.5 ps    +9.1 ps
-clock tree less margin vs sign-off    +3.9 ps     -7.4 ps     -5.0 ps
-global route vs sign-off              -1.2 ps     -7.2 ps     -3.9 ps
-====================================  ==========  ==========  ==========
+====================================  ==========  ==========  ==========  ==========
+Figure                                Trial A     Trial B     Trial C     Trial D
+====================================  ==========  ==========  ==========  ==========
+synthesis and placement settings      30, 30      30, 30      30, 55      65, 65
+synthesis estimate, ps                -10.0       +40.0       +40.0       +70.0
+SLVT, synthesized netlist             0           9,561       9,561       10,006
+setup at SS, sign-off, ps             +10.0       +22.3       +13.6       +13.3
+hold at FF, sign-off, ps              +6.4        +2.6        +7.7        +4.5
+placed cells, routed                  84,458      84,202      83,910      83,854
+SLVT, routed netlist                  1,201       8,991       6,624       5,887
+overflow, first global route          78          54          68          59
+wire-delay error                      7.7%        8.6%        7.6%        7.5%
+synthesis less margin vs sign-off     -50.0 ps    -12.3 ps    -3.6 ps     -8.3 ps
+placement less margin vs sign-off     +26.7 ps    +23.5 ps    +9.1 ps     +14.3 ps
+clock tree less margin vs sign-off    +3.9 ps     -7.4 ps     -5.0 ps     -0.8 ps
+global route vs sign-off              -1.2 ps     -7.2 ps     -3.9 ps     -3.6 ps
+====================================  ==========  ==========  ==========  ==========
 
-Trial A is release 1.3's flow with the constraints at 800 ps. It meets 800 ps at sign-off, so no group of the table above needs more than the netlist built for the new clock and repair's Vt swaps. Synthesis in LVT alone misses its own aim (770 ps) by 40 ps, and repair after the tree makes up the rest, so the synthesis estimate reads 50 ps below sign-off. Trial B gives synthesis both flavours: it meets its aim with 13% of its cells in SLVT, and its estimate comes within 12.3 ps of sign-off. The placement stage still reads 53.5 ps above sign-off, because its clocks are ideal and every path at 800 ps loses 40 to 48 ps to the tree's OCV and skew behind it. Trial C sets the placement margin to that excess, rounded up to 5 ps, which also leaves more of the placement's slack standing against the power recovery. It is the release's flow: every stage lies within 10 ps of sign-off, and the routed netlist has 7.9% SLVT, against the specification's 35%.
+Trial A is release 1.3's flow with the constraints at 800 ps. It meets 800 ps at sign-off, so no group of the table above needs more than the netlist built for the new clock and repair's Vt swaps. Synthesis in LVT alone misses its own aim (770 ps) by 40 ps, and repair after the tree makes up the rest, so the synthesis estimate reads 50 ps below sign-off. Trial B gives synthesis both flavours: it meets its aim with 13% of its cells in SLVT, and its estimate comes within 12.3 ps of sign-off. The placement stage still reads 53.5 ps above sign-off. Its clocks are ideal, which costs the paths between registers 13 to 35 ps behind the tree, and the tree's repair gives every picosecond over its own margin back to power, so the stage's slack over sign-off is what the later stages lose or give back. Trial C sets the placement setting to that excess, 55 ps, and reads every stage within 10 ps of sign-off, but its margins rise from synthesis (56 ps) to placement (81 ps) instead of stepping down, and its placement reads 64.1 ps over sign-off. Trial D takes that excess, rounded up to 65 ps, as the setting of both synthesis and placement, so that the netlist enters placement with the margin that placement repair keeps. It is the release's flow: every stage lies within 15 ps of sign-off, sign-off reads +13.3 ps, and the routed netlist has 7.0% SLVT against the specification's 35%.
 
 Setup margin schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each stage's repair aims at the SDC's 26 ps of uncertainty plus the setting below, and each setting is the stage's measured excess of slack over sign-off, rounded up to 5 ps and never negative, taken from trial B for placement and kept from release 1.3 for the rest.
+Each stage's repair aims at the SDC's 26 ps of uncertainty plus the setting below. The placement setting is the stage's measured excess of slack over sign-off on trial C, 64.1 ps, rounded up to 5 ps. Synthesis takes the same setting, so that the margins step down from synthesis and placement to the uncertainty alone behind the tree, and the tree and global route keep release 1.3's settings of 0. Trial D, built with the schedule, is its check.
 
-============  ======================  ======  ==============  ===========================================================
-Stage         Setting                 Margin  Trial C vs      Reason
+============  ======================  ======  ==============  ============================================================
+Stage         Setting                 Margin  Trial D vs      Reason
                                               sign-off
-============  ======================  ======  ==============  ===========================================================
-synthesis     ``SYNTH_SETUP_MARGIN``  56 ps   -3.6 ps         the netlist is built 30 ps inside the clock, in both flavours
-placement     ``PLACE_SETUP_MARGIN``  81 ps   +9.1 ps         ideal clocks miss the tree's 40 to 48 ps of OCV and skew
-clock tree    ``CTS_SETUP_MARGIN``    26 ps   -5.0 ps         the stage reads near sign-off, and repair at global route still gains
-global route  ``SETUP_SLACK_MARGIN``  26 ps   -3.9 ps         sign-off's uncertainty alone, since the wires are fitted to extraction
-============  ======================  ======  ==============  ===========================================================
+============  ======================  ======  ==============  ============================================================
+synthesis     ``SYNTH_SETUP_MARGIN``  91 ps   -8.3 ps         the netlist enters placement with the margin of placement
+                                                              repair, in both flavours
+placement     ``PLACE_SETUP_MARGIN``  91 ps   +14.3 ps        ideal clocks, and the tree's repair gives the slack over its
+                                                              margin back to power
+clock tree    ``CTS_SETUP_MARGIN``    26 ps   -0.8 ps         the stage reads near sign-off, and repair at global route still gains
+global route  ``SETUP_SLACK_MARGIN``  26 ps   -3.6 ps         sign-off's uncertainty alone, since the wires are fitted to extraction
+============  ======================  ======  ==============  ============================================================
 
-The margins step down from 81 ps at placement to the uncertainty alone behind the tree. Synthesis keeps 56 ps, below placement's 81 ps, because its estimate carries a clock tree of its own and reads sign-off's slack within a few picoseconds once it may use SLVT.
+A placement setting of 80 ps, the excess of trial D rounded up, would not settle: with synthesis at the same setting the netlist comes out faster again and the placement's slack rises with it, as from trial C to trial D. The schedule is therefore fixed at 65 ps, where every stage of trial D reads within 20 ps of sign-off, and the release's records check it on the final layout.
 
 Hold
 ~~~~
 
-The SLVT cells go onto setup-critical paths, which are long, and the hold endpoints at FF are scan links, register-to-register paths of a few cells and the memories' input pins, where repair keeps LVT delay cells (``HB1xp67`` to ``HB4xp67``, ``BUFx2``). A shorter data path through an SLVT cell shortens hold only where a hold path shares it, so the hold cells are expected near release 1.3's 2,660, and hold repair keeps its 10 ps over the SDC's 8 ps. Scan shift hold is the same path set at the same corner, checked by sign-off's ``slack`` in ``shift``. The fakeram inputs need 50 ps of hold (55 ps with the derate), as before.
+The SLVT cells go onto setup-critical paths, which are long, and the hold endpoints at FF are scan links, register-to-register paths of a few cells, the input port registers and the memories' input pins, where repair keeps LVT delay cells (``HB1xp67`` to ``HB4xp67``, ``BUFx2``). A shorter data path through an SLVT cell shortens hold only where a hold path shares it, so the hold cells are expected near release 1.3's 2,721, and hold repair keeps its 10 ps over the SDC's 8 ps. Scan shift hold is the same path set at the same corner, checked by sign-off's ``slack`` in ``shift``. The fakeram inputs need 50 ps of hold, as before. The derates scale the memories' delays and not their setup and hold checks. The hold cells on the input port paths take setup time from the smaller port budgets above, and the release's records give the hold cells on the worst port paths.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Release 1.3 drew 124.3 mW on the workload, of which 81.1 mW in the memories (72 mW added by sign-off, the rest their Liberty power with the memory clock gating). At 1.25 GHz the switching power scales by 1.25/1.15, and sign-off now adds 3.3 and 6.6 mW a memory, 79.2 mW in all. The expected total is 124.3 x 1.087 = 135.1 mW, and the SLVT cells' leakage and the sizing of the grade are given 5 mW over it. Static IR drop scales with the current: 1.45% at release 1.3 gives about 1.6%, against 3%, with the grid unchanged.
+Release 1.3 drew 124.3 mW on the workload, of which 81.1 mW in the memories (72 mW added by sign-off, the rest their Liberty power with the memory clock gating) and 2.7 mW of leakage. Sign-off's power check runs the workload at the SDC's period, and every bench run takes its clock from ``design.json``, now 800 ps, so power and IR drop are judged at the new clock. At 1.25 GHz the switching and internal power scale by 1.25/1.15 = 1.087, leakage does not, and sign-off now adds 3.3 and 6.6 mW a memory, 79.2 mW in all. The memories then draw 79.2 + 6.5 x 1.087 + 2.6 = 88.9 mW and the rest 43.1 x 1.087 + 0.1 = 46.9 mW, 135.8 mW in all. The goal of 140 mW leaves 4.2 mW over that for the grade's Vt and sizing; 6,624 SLVT cells (trial C below) add about 0.07 mW of leakage at TT, sign-off's power corner. Static IR drop scales with the current: 1.45% at release 1.3 gives at most 1.6%, against 3%, with the grid unchanged.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -728,7 +737,7 @@ The read-to-emit latency stays at 8 cycles, 6.4 ns at 800 ps. The throughput on 
 Spare cells
 ~~~~~~~~~~~
 
-The 368 spare cells of release 1.3 stay in their 16 clusters, and a 17th cluster, c16, of the same 23 cells goes to the register file: release 1.4's change used 9 of c15's 23 cells, and a second change of its size would have reached 47 um to c14. ``make spare-sites`` sites it, with the other 16 unchanged, at the free site within 30 um of ``u_registers`` with the least mean distance to the unit's cells: (297.7, 30.5) um, 9.0 um from its centroid and 12.1 um from c15. The block then has 391 spare cells (34 registers, 340 gates, 17 ties).
+The 368 spare cells of release 1.3 stay in their 16 clusters, and a 17th cluster, c16, of the same 23 cells goes to the register file. OUTPUT_STALL is now in the RTL, so c15 is whole again, but the register file is where changes come: release 1.4's change there took 9 of c15's 23 cells, two changes of its size would use up c15, and the next cluster, c14, is 47 um away. ``make spare-sites`` sites it, with the other 16 unchanged, at the free site within 30 um of ``u_registers`` with the least mean distance to the unit's cells: (297.7, 30.5) um, 9.0 um from its centroid and 12.1 um from c15. The block then has 391 spare cells (34 registers, 340 gates, 17 ties).
 
 Goals
 ~~~~~
@@ -739,9 +748,10 @@ Set from the figures above before the first layout of the release, and written i
 Figure            Bound           Derivation
 ================  ==============  ============================================================================
 ``power_mw``      at most 140     124.3 mW x 1.25/1.15 = 135.1 mW, and 5 mW for the grade's Vt and sizing, so
-                                  that the memory clock gating of release 1.3 is not given back
+                                  that the memory clock gating of release 1.3 is not given back (135.8 mW by
+                                  the parts above, 4.2 mW in hand)
 ``placed_cells``  at most 88,000  84,715 at release 1.3 (without taps), 23 spare cells more, and room for the
                                   grade's repair; the specification's 82,000 stays open in ``signoff/pending``
 ================  ==============  ============================================================================
 
-The SLVT share stays the project's own check (``make check-size``), against the specification's 35% of instances on the routed netlist. The ``[frozen]`` table keeps ports, pins, pin order and outline against release 1.3's final DEF, which ``make release-1.3`` builds from commit 50dd635. Every other limit holds as before, and the correlation rows hold on the final layout: each stage's WNS less its margin and the global-route WNS within 20 ps of sign-off, the wire-delay error against 5% (7.8% at release 1.3, open), and the overflow at the first global route reported with 0 as the aim.
+The SLVT share stays the project's own check (``make check-size``), against the specification's 35% of instances on the routed netlist. The ``[frozen]`` table keeps ports, pins, pin order and outline against release 1.3's final DEF, which ``make release-1.3`` builds from commit 50dd635. Every other limit holds as before, and the correlation rows hold on the final layout: each stage's WNS less its margin and the global-route WNS within 20 ps of sign-off, the wire-delay error against the specification's 5% (7.8% at release 1.3, open in ``signoff/pending`` with the release's figure), and the overflow at the first global route reported, with 0 as the aim. Release 1.3's own bounds of 7.4% and 77 edges are not carried over, since the speed grade rebuilds the netlist and the specification's 5% is the bar.

@@ -10,7 +10,7 @@ Kit set-up
 
 The set-up restricts the kit as follows:
 
-- Only the LVT and SLVT flavours are read, since the specification's Vt mix names those two. LVT is the first flavour. It gives the registers, clock buffers, tie, tap and filler cells, and synthesis maps to it alone. SLVT is left to repair, and the share of SLVT instances is held to the specification's 35% by ``make check-size``.
+- Only the LVT and SLVT flavours are read, since the specification's Vt mix names those two. LVT is the first flavour. It gives the registers, clock buffers, tie, tap and filler cells. From release 2.0 synthesis maps to both flavours, pricing each SLVT cell by its leakage, so that the netlist meets its aim with SLVT on its critical cells, and repair may swap either way. Up to release 1.4 synthesis mapped to LVT alone and SLVT was left to repair. The share of SLVT instances is held to the specification's 35% by ``make check-size``.
 - Each flavour and corner (SS, TT, FF) gets exactly one Liberty file for each cell group (AO, INVBUF, OA, SIMPLE, SEQ). The platform ships a later SIMPLE file for RVT at FF beside the 2021 one, and the kit takes the 2021 set, as the platform does.
 - The memories are ``fakeram_256x64`` and ``fakeram7_64x256``, with the platform's LEF and Liberty views. Their Liberty views hold a typical corner only, and the set-up lists such macros in ``KIT_TYPICAL_ONLY``.
 - The cells of the don't-use list are barred from synthesis and from every repair step.
@@ -197,7 +197,7 @@ A new block starts from the net-fitted column. It is each metal's resistance as 
 Setup margins
 -------------
 
-Each stage's repair aims at a setup margin, which is the SDC's 26 ps of uncertainty plus the stage's setting. Synthesis builds its netlist ``SYNTH_SETUP_MARGIN`` inside the clock, as the aim of its layout estimate, and still reports its slack against the whole period. The margins step down from synthesis and placement (56 ps) to the uncertainty alone behind the tree. The derivation is in the plan (Timing plan).
+Each stage's repair aims at a setup margin, which is the SDC's 26 ps of uncertainty plus the stage's setting. Synthesis builds its netlist ``SYNTH_SETUP_MARGIN`` inside the clock, as the aim of its layout estimate, and still reports its slack against the whole period. The margins step down from placement (81 ps from release 2.0, 56 ps before) and synthesis (56 ps) to the uncertainty alone behind the tree. The derivation is in the plan (Timing plan, and Speed grade of release 2.0 for 800 ps).
 
 Setup repair at placement gives back the slack over the placement margin as area and power (``repair_timing -recover_power``), and so does the tree's repair before its setup and hold repair, because the first sizing pass of setup repair builds far past the margin (at release 1.0.1 it took the placement from -0.8 to +86.9 ps to mend three endpoints). On the layout of release 1.1 (stage timing reports of its build, synthesis estimate from the synthesis log, sign-off setup slack +14.5 ps from its whole sign-off run, all through ``make rc-correlation``):
 
@@ -241,7 +241,7 @@ floorplan     ``PRE_FLOORPLAN_TCL``                         ``flow/dont_use.tcl`
 floorplan     ``POST_FLOORPLAN_TCL``                        scan swap                 keep
 floorplan     ``POST_PDN_TCL``                              ``flow/spares.tcl``       keep, with the new block's cluster sites (``make spare-sites``)
 placement     ``PLACE_DENSITY``                             0.60                      keep, unless global routing overflows
-placement     ``PLACE_SETUP_MARGIN``                        30 ps                     change, from the new stage table
+placement     ``PLACE_SETUP_MARGIN``                        55 ps                     change, from the new stage table
 placement     ``SCAN_CHAINS``                               16                        change, from the block's scan ports
 placement     scan stitch and placement repair hooks        ``flow/*.tcl``            keep
 clock tree    ``PRE_CTS_TCL``                               ``clock_prepare.tcl``     change, it places this block's tree root and lane clock gates

@@ -58,14 +58,15 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # synthesis
-# Synthesis builds 30 ps inside the clock over the SDC's uncertainty, as much as placement repair keeps, so
+# Synthesis builds 65 ps inside the clock over the SDC's uncertainty, as much as placement repair keeps, so
 # that the margins step down from synthesis and placement to the uncertainty alone behind the tree.
-export SYNTH_SETUP_MARGIN = 30
+export SYNTH_SETUP_MARGIN = 65
 
 # placement
 export PLACE_DENSITY = 0.60
-# Placement times ideal clocks and reads above sign-off, so its repair keeps 30 ps over the SDC's uncertainty.
-export PLACE_SETUP_MARGIN = 30
+# Placement times ideal clocks, and the tree's repair gives back to power all slack over its own margin, so
+# at 800 ps the stage reads 64 ps above sign-off and its repair keeps 65 ps over the SDC's uncertainty.
+export PLACE_SETUP_MARGIN = 65
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl

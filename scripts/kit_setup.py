@@ -138,8 +138,9 @@ def main():
     write_list(out / "tap.txt", TAP)
     write_list(out / "filler.txt", FILLER)
 
-    first = next(iter(FLAVOURS))
-    synth_libs = liberty_files(lib_dir, first, "SS")
+    # synthesis maps in both flavours, so that the netlist meets its aim at 800 ps with SLVT on its critical
+    # cells; LVT alone missed the aim by 40 ps and left the estimate 50 ps under sign-off
+    synth_libs = libs["SS"]
     kit_mk = [
         f"KIT_PLATFORM := {platform}",
         f"KIT_VT := {' '.join(FLAVOURS)}",

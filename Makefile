@@ -232,6 +232,8 @@ retime:
 	    LAYOUT_SDC=constraints/func.sdc ENDPOINT_TABLE=$(RETIME)/SS_setup.tsv \
 	    $(call run_router,flow/endpoint_slack.tcl,$(RETIME)/SS_setup.log)
 	python3 scripts/slack_groups.py $(RETIME)/SS_setup.tsv --log $(RETIME)/SS_setup.log | tee $(RETIME)/groups.txt
+	grep '^port ' $(RETIME)/SS_setup.log | tee -a $(RETIME)/groups.txt
+	test $$(grep -c '^port ' $(RETIME)/SS_setup.log) -eq 2 || (echo "retime: the port paths are missing"; false)
 
 # a session cut off before it counted its endpoints must fail
 .PHONY: retime-fails

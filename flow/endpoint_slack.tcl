@@ -30,4 +30,26 @@ foreach path $paths {
 close $table
 puts "endpoints [llength $paths] below $limit ps"
 
+# worst setup path of each input port group, with the hold cells on it, which take time from the port budget
+foreach {name ports} {vertex {vertex_valid vertex_data[*]} union_ready union_ready} {
+    set path [lindex [find_timing_paths -path_delay max -from [get_ports $ports] -group_path_count 1] 0]
+    set holds 0
+    set hold_delay 0.0
+    set entered ""
+    foreach point [get_property $path points] {
+        set inst [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {![string match "hold*" $inst]} {
+            continue
+        }
+        if {$inst ne [lindex $entered 0]} {
+            set entered [list $inst [get_property $point arrival]]
+            incr holds
+        } else {
+            set hold_delay [expr {$hold_delay + [get_property $point arrival] - [lindex $entered 1]}]
+        }
+    }
+    puts [format "port %s: slack %.1f ps to %s, %d hold cells of %.1f ps" $name [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] $holds $hold_delay]
+}
+
 report_checks -path_delay $delay -group_path_count 12 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1

@@ -139,15 +139,19 @@ def main():
         return 1
 
     runs = list(args.run)
+    period = []
     if args.design:
-        runs += [plusargs for plusargs in json.loads(pathlib.Path(args.design).read_text())["bench"]["plusargs"]
-                 if plusargs not in runs]
+        design = json.loads(pathlib.Path(args.design).read_text())
+        runs += [plusargs for plusargs in design["bench"]["plusargs"] if plusargs not in runs]
+        # the clock of every run, as sign-off gives it
+        period = [f"+period_ns={design['clocks'][0]['period_ns']}"]
 
     status = 0
     seen_kind = False
     for plusargs in runs:
         words = plusargs.split()
         name = ",".join(word.lstrip("+") for word in words) or "default"
+        words += period
         log = out / f"{name}.log"
         code, seconds, lines = run(args.binary, words, log, args.timeout)
         if args.mode == "bench":

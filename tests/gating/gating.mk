@@ -1,6 +1,8 @@
 GATING_DIR := build/gating
 # release 1.4's RTL: release 1.3's with eco/rtl.patch folded in, as committed for the speed grade
 GATING_RELEASE := f6ac66b
+# release 1.2's RTL, whose memories are clocked in every cycle, shift included
+GATING_UNGATED := 3276a48
 GATING_JOBS ?= 4
 GATING_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(GATING_JOBS) -Wno-fatal -Wno-lint -Wno-style
 GATING_MODELS = $(BENCH_MODELS) $(BENCH_DIR)/fakeram_256x64.v
@@ -22,6 +24,13 @@ $(GATING_DIR)/released/files.txt:
 	git show $(GATING_RELEASE):design.json | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $@.tmp
 	for file in $$(cat $@.tmp); do git show $(GATING_RELEASE):$$file > $(GATING_DIR)/released/$$file || exit 1; done
 	sed 's|^|$(GATING_DIR)/released/|' $@.tmp > $@
+	rm $@.tmp
+
+$(GATING_DIR)/ungated/files.txt:
+	mkdir -p $(GATING_DIR)/ungated/rtl
+	git show $(GATING_UNGATED):design.json | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $@.tmp
+	for file in $$(cat $@.tmp); do git show $(GATING_UNGATED):$$file > $(GATING_DIR)/ungated/$$file || exit 1; done
+	sed 's|^|$(GATING_DIR)/ungated/|' $@.tmp > $@
 	rm $@.tmp
 
 $(GATING_DIR)/released/suffixed.txt: $(GATING_DIR)/released/files.txt
@@ -110,10 +119,10 @@ gating-lockstep: $(GATING_DIR)/lockstep/obj/lockstep_tb
 		$(foreach seed,$(GATING_SEEDS),--run "+seed=$(seed) +cycles=$(GATING_LOCKSTEP_CYCLES)")
 
 # each check seen to fail: a gate that misses writes, a clock that rises off the edge, a gate open in shift,
-# the ungated released RTL in shift, and the lockstep on the gate that misses writes
+# the ungated RTL of release 1.2 in shift, and the lockstep on the gate that misses writes
 gating-check-fails: $(GATING_DIR)/bad/access/check/obj/torun_pbe_tb $(GATING_DIR)/bad/glitch/check/obj/torun_pbe_tb \
 		$(GATING_DIR)/bad/shift/shift/obj/shift_tb \
-		$(GATING_DIR)/released/shift/obj/shift_tb $(GATING_DIR)/bad/access/lockstep/obj/lockstep_tb
+		$(GATING_DIR)/ungated/shift/obj/shift_tb $(GATING_DIR)/bad/access/lockstep/obj/lockstep_tb
 	$(GATING_RUN) bench $(GATING_DIR)/bad/access/check/obj/torun_pbe_tb $(GATING_DIR)/bad/access/check/runs \
 		--run "+test=workload" --expect miss
 	$(GATING_RUN) bench $(GATING_DIR)/bad/glitch/check/obj/torun_pbe_tb $(GATING_DIR)/bad/glitch/check/runs \
@@ -122,7 +131,7 @@ gating-check-fails: $(GATING_DIR)/bad/access/check/obj/torun_pbe_tb $(GATING_DIR
 		--run "+case=random2 +seed=1" --expect shift
 	$(GATING_RUN) shift $(GATING_DIR)/bad/shift/shift/obj/shift_tb $(GATING_DIR)/bad/shift/shift/runs \
 		--run "+case=random2 +seed=1" --expect content
-	$(GATING_RUN) shift $(GATING_DIR)/released/shift/obj/shift_tb $(GATING_DIR)/released/shift/runs \
+	$(GATING_RUN) shift $(GATING_DIR)/ungated/shift/obj/shift_tb $(GATING_DIR)/ungated/shift/runs \
 		--run "+case=random2 +seed=1" --expect shift
 	$(GATING_RUN) lockstep $(GATING_DIR)/bad/access/lockstep/obj/lockstep_tb $(GATING_DIR)/bad/access/lockstep/runs \
 		--run "+seed=1 +cycles=$(GATING_LOCKSTEP_CYCLES)" --expect mismatch

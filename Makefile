@@ -241,6 +241,17 @@ retime-fails:
 	python3 scripts/slack_groups.py tests/cases/cut_endpoints.tsv --log tests/cases/cut_endpoints.log; \
 	    test $$? -eq 1 && echo "retime: the cut-off session failed, as it must"
 
+# placed cells by kind (the names that each step gives its cells) of the final DEF against the frozen
+# table's start, and a DEF cut off inside its components, which must fail
+CELL_KINDS_BEFORE ?= $(BUILD)/release-1.3/torun_pbe.def
+.PHONY: cell-kinds cell-kinds-fails
+cell-kinds:
+	python3 scripts/cell_kinds.py before=$(CELL_KINDS_BEFORE) final=$(FINAL)/torun_pbe.def
+
+cell-kinds-fails:
+	python3 scripts/cell_kinds.py cut=tests/cases/cut_components.def; \
+	    test $$? -eq 1 && echo "cell-kinds: the cut-off DEF failed, as it must"
+
 # hand-off views of the routed block, each Liberty view from a session that holds its own corner alone
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF

@@ -54,6 +54,7 @@ step rc-fit-fails make rc-fit-fails
 step rc-correlation-fails make rc-correlation-fails
 step rc-layers-fails make rc-layers-fails
 step retime-fails make retime-fails
+step cell-kinds-fails make cell-kinds-fails
 step handoff-arcs-fails make handoff-arcs-fails-case
 
 # the output stall counter's wrap at 2^32, which no bench run reaches

@@ -353,11 +353,11 @@ include flow/metal_change.mk
 include tools/metal_equiv.mk
 include scripts/releases.mk
 
-# the README's picture, the placed cells of the final DEF coloured by unit, without wires
+# the README's picture, the placed cells of the final DEF coloured by unit with the SLVT cells in black, without wires
 .PHONY: picture
 picture: $(FINAL)/torun_pbe.gds
 	$(or $(PYTHON_EXE),python3) scripts/unit_picture.py --def $(FINAL)/torun_pbe.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
-	    --out doc/images/layout.png --width 800
+	    --out doc/images/layout.png --width 800 --slvt
 
 # The final DEF of release 1.2, which sign-off's frozen check compares the pins and outline with, built from
 # that release's commit in a folder of its own when it is missing (about 8 minutes on 8 threads)

@@ -59,6 +59,12 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 18         7d42071  4              equivalence         --        --     --        --        --     --       --            proved equal, spare paired
 13         4e070b2  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        stopped: ECO synthesis not built
 13         314b2f3  4              release run         +14.5     0      +8.9      77        0      87,676   29,549        SIGNOFF PASS both, release 1.2
+19         --       4              sign-off timing     -54.3     -6841  +7.3      --        --     84,715   --            1.3 re-timed at 800 ps
+19         --       4              sign-off timing     +10.0     0      +6.4      78        0      84,458   --            A: 1.3's flow at 800 ps
+19         46cd363  4              sign-off timing     +22.3     0      +2.6      54        0      84,202   --            B: synthesis LVT and SLVT
+19         46cd363  4              sign-off timing     +13.6     0      +7.7      68        0      83,910   --            C: placement margin 55 ps
+19         46cd363  4              sign-off timing     +13.3     0      +4.5      59        0      83,854   --            D: both margins 65 ps, kept
+19         55acd54  4              whole sign-off      +13.3     0      +4.5      59        0      83,854   29,325        SIGNOFF OPEN, mutants
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded. The WNS and hold of the detailed-route rows of record 14 are the flow's own estimates of the routed layout. The trial rows of record 16 come from sign-off's parasitics and slack checks alone on each trial's layout, with the wire-delay error of ``make rc-correlation`` on them.
@@ -86,3 +92,4 @@ Records
    16-wire-delay-trials
    17-metal-only-change
    18-release-1.4-equivalence
+   19-speed-grade

@@ -307,6 +307,18 @@ File                                   Holds
 
 The checks of the changed block are ``make eco-check-route`` (slack on the flow's extraction and the router's violations), ``eco-equiv`` (the netlist against the patched RTL), ``eco-check-floorplan`` (on a DEF that the router writes of the routed database, since the finish stage's DEF leaves out the keep-out's wire obstructions), ``eco-own-checks`` (scan shift, size, clocks, latency, the four-state reset and ``eco-check-group``, which holds the new registers' clock arrival within the spread that the register file's registers have in the release) and ``eco-rc-correlation`` (the correlation on the changed block's own global route and sign-off parasitics). A later change writes its own patches, patch logic and connection table, and names its register group and site in ``eco/eco.mk``. The RC table and the margin schedule are not changed by an ECO.
 
+Speed grade
+-----------
+
+A faster grade of a signed-off block keeps its function, pins and outline and closes at a shorter period. Release 2.0 took this block from 869.5 to 800 ps in the steps below (plan, Speed grade of release 2.0), and a later block takes the same steps.
+
+1. The released layout is re-timed at the new period on the parasitics of its sign-off run (``make retime RETIME_ODB=... RETIME_SIGNOFF=...`` with the constraints at the new period). ``scripts/slack_groups.py`` groups each endpoint below 0 by its own register or pin and the units at the two ends of its worst path, and the same session gives the worst path of each input port group with the hold cells on it. The port budgets outside the block are in ns and do not scale, so every port path loses the whole change of period.
+2. The fix of each group is chosen at its cause, by cost: Vt first, then sizing and buffering, placement and the channels between the memories, useful skew within the tree's limits, and the RTL last. At SS an ASAP7 SLVT cell is about 15% faster than its LVT twin (``NAND2x1`` 23.7 against 27.9 ps at a 20 ps input slew), so a path short by 7% of its delay needs about half of its cells in SLVT.
+3. Synthesis maps in both flavours (``KIT_SYNTH_LIBS`` of ``scripts/kit_setup.py``), pricing each SLVT cell by its leakage, so that the netlist meets its aim with SLVT on its critical cells. Registers, clock gates and clock buffers stay LVT by the don't-use list, and ``make check-size`` holds the SLVT share.
+4. Each trial is the whole flow in a scratch checkout with its own ``build`` link, judged by sign-off's ``slack`` and ``electrical`` checks and ``make rc-correlation`` on its own parasitics. The placement setting is the stage's excess of slack over sign-off, rounded up to 5 ps, and synthesis takes the same setting so that the margins step down. The tree's repair gives all slack over its margin back to power, so the placement's excess is what the later stages give back as much as what its ideal clocks miss, and a setting measured on a faster netlist will not settle: the schedule is fixed where every stage reads within 20 ps of sign-off.
+5. The testbench runs at the period of ``design.json``, and sign-off's power check takes the workload at the SDC's period, so both move with the clock. A figure of the bench that depends on the period (the directed run's ``SWEEP_CYCLES``) is counted again on the released RTL at the new period, and the gating benches take the same period.
+6. Power scales with the clock but leakage does not, and the memory powers that IR drop adds scale with it in the locked limits. The goals are set from those parts before the first layout of the grade.
+
 Metal-only change
 -----------------
 

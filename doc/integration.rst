@@ -3,7 +3,7 @@ Torun-PBE integration
 
 Torun-PBE is hardened once as the level ``torun_pbe`` and placed sixteen times on the chip, one block for each writer stripe. The block is a rectangle of 305.856 x 155.520 um. Its vertex stream enters on the west edge and its union stream leaves on the east edge, and every other port is on the south edge. It has one supply pair, ``VDD`` and ``VSS``, with pins on M9, and the 30 x 30 um square at its northeast corner is left free for the chip's process and thermal monitor. The ports and registers are specified in the interface document.
 
-Release 1.2 hands over the layout of release 1.1 with a functional ECO that adds the register STALL_CYCLES (section Changes in release 1.2). The figures below come from the layout of commit e9dad55, which release 1.1 handed over, and its whole sign-off run (``make signoff``, SIGNOFF PASS with 28 checks, run record 11), unless a row names another source; the ECO leaves them as they were except where that section says otherwise. Release 1.3 is a new layout with the same outline and pins (section Changes in release 1.3). It is not signed off, since its sign-off run leaves the mutant bar open, so release 1.2 stays the block that the chip takes; the port-arc table, the clock insertion table and the figures of that section are of 1.3 and name its run, record 16. Release 1.4 is the layout of release 1.3 with a metal-only change on its spare cells (section Changes in release 1.4). It is released and not signed off for the same mutant bar, which the change leaves as it was, and its hand-off set is the changed block's.
+Release 2.0 hands over a new layout of the block at the 1.25 GHz speed grade: ``clk`` at 800 ps, with the function of release 1.4 and the outline, pins and pin order of release 1.3 (section Changes in release 2.0). The chip team re-times the engines with its views: the pins and outline are unchanged, and the port budgets outside the block are as before. Unless a row names another source, the figures below come from the layout of commit 55acd54 and its whole sign-off run (``make signoff``, run record 19), which ended SIGNOFF OPEN with the mutant bar as its one listed miss, so release 2.0 is not signed off; release 1.2 (314b2f3) remains the last signed-off release. Sections Changes in release 1.4 to 1.2 describe the earlier releases, whose own figures name their runs.
 
 Hand-off views
 --------------
@@ -37,26 +37,26 @@ Every port arc of each Liberty view is bounded by the flat timing of the same pa
 
 The writer gives the clock-to-output arcs without the constraints' derates, leaves part of the output net out of them (after the derate alone, the late arcs of the union outputs of release 1.0.1 still read up to 4.6 ps short at SS), and takes the resets, which the constraints bound by a max delay that ignores clock latency, as setup checks at their synchronizers, crediting the clock tree's insertion delay to the port. The flow therefore scales each output's late delay tables by the late derate (1.05) and its early ones by the early derate (0.95), which the constraints set alike for cells and nets, then shifts each table so that the arc equals the flat arrival of the view session at 10 fF and zero clock slew, and raises the setup of ``rst_n`` and ``cfg_rst_n`` to the delay from the port that their max delay holds (``scripts/handoff.py derate``, with the reason in its text; the written view stays beside the corrected one as ``.lib.written``). The input setup and hold arcs are the writer's own. No port path passes through a memory.
 
-Worst optimism and largest pessimism by port group and corner, hand-off set of release 1.3 (record 16) (positive optimism is a view kinder than the flat figure; the share is the most by which the derates move that arc):
+Worst optimism and largest pessimism by port group and corner, hand-off set of release 2.0 (record 19) (positive optimism is a view kinder than the flat figure; the share is the most by which the derates move that arc):
 
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 Corner  Port group     Arcs   Optimism  Worst arc                        Pessimism  Most pessimistic arc             Share
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
-SS      vertex          116       +0.1  ``vertex_ready`` delay                11.3  ``vertex_data[82]`` hold          19.5
-SS      union           260       +0.1  ``union_data[90]`` min_delay           5.4  ``union_ready`` hold              19.8
-SS      register port   155       +0.0  ``cfg_rdata[11]`` min_delay            0.4  ``cfg_req`` hold                   5.3
-SS      scan             64       +0.1  ``scan_out[0]`` min_delay              0.1  ``scan_out[7]`` min_delay         26.1
-SS      reset             1       -0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.8
-TT      vertex          116       +0.0  ``vertex_ready`` min_delay             8.1  ``vertex_data[82]`` hold          14.4
-TT      union           260       +0.1  ``union_ready`` setup                  3.5  ``union_ready`` hold              14.8
-TT      register port   155       +0.0  ``cfg_rdata[13]`` min_delay            0.3  ``cfg_req`` hold                   3.9
-TT      scan             64       +0.1  ``scan_out[1]`` min_delay              0.1  ``scan_out[0]`` delay             15.1
-TT      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.2
-FF      vertex          116       +0.0  ``vertex_data[87]`` setup              6.2  ``vertex_data[82]`` hold          11.5
-FF      union           260       +0.1  ``union_data[88]`` min_delay           2.7  ``union_ready`` hold              11.9
-FF      register port   155       +0.0  ``cfg_rdata[11]`` min_delay            0.2  ``cfg_req`` setup                  7.8
-FF      scan             64       +0.1  ``scan_out[7]`` delay                  0.1  ``scan_out[3]`` delay             12.6
-FF      reset             1       -0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
+SS      vertex          116       +0.1  ``vertex_ready`` delay                11.9  ``vertex_data[71]`` hold          20.5
+SS      union           260       +0.1  ``union_data[48]`` min_delay           0.7  ``union_ready`` hold              20.8
+SS      register port   155       +0.0  ``cfg_rdata[1]`` min_delay             0.3  ``cfg_req`` setup                 14.3
+SS      scan             64       +0.1  ``scan_out[14]`` delay                 0.1  ``scan_in[8]`` setup              19.6
+SS      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.5
+TT      vertex          116       +0.0  ``vertex_ready`` min_delay             9.6  ``vertex_data[83]`` hold          15.4
+TT      union           260       +0.1  ``union_data[126]`` min_delay          0.1  ``union_data[101]`` delay         16.4
+TT      register port   155       +0.0  ``cfg_rdata[3]`` min_delay             0.2  ``cfg_req`` setup                 10.1
+TT      scan             64       +0.1  ``scan_in[8]`` hold                    0.1  ``scan_out[12]`` delay            19.3
+TT      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.1
+FF      vertex          116       +0.0  ``vertex_valid`` hold                  7.2  ``vertex_data[21]`` hold          12.2
+FF      union           260       +0.1  ``union_valid`` delay                  0.9  ``union_ready`` hold              12.6
+FF      register port   155       +0.0  ``cfg_rdata[1]`` min_delay             0.2  ``cfg_req`` setup                  7.8
+FF      scan             64       +0.1  ``scan_in[9]`` hold                    0.1  ``scan_out[3]`` min_delay         12.6
+FF      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 
 The same for the views as written, as release 1.0 handed them off (layout of commit 937ae9c; the views as written of the layout of 1.1 fail in the same way, with 1,080 arcs off):
@@ -81,7 +81,7 @@ FF      scan             64      +25.6  ``scan_out[9]`` delay                  2
 FF      reset             1     +159.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 
-The largest pessimism left is 11.3 ps, on the hold of ``vertex_data[82]`` at SS, within that arc's 19.5 ps share: the input arcs keep the derates of both the data and the clock path, as the flat figure does. A chip that times the block from its Liberty views times it no more kindly than the flat netlist with SPEF does, at the point where the check reads the arcs; at other loads and slews the tables keep the writer's shape with the derate's share.
+The largest pessimism left is 11.9 ps, on the hold of ``vertex_data[71]`` at SS, within that arc's 20.5 ps share: the input arcs keep the derates of both the data and the clock path, as the flat figure does. A chip that times the block from its Liberty views times it no more kindly than the flat netlist with SPEF does, at the point where the check reads the arcs; at other loads and slews the tables keep the writer's shape with the derate's share.
 
 Clocks
 ------
@@ -89,7 +89,7 @@ Clocks
 ===========  ==============================  ================
 Clock        Functional mode                 Scan shift
 ===========  ==============================  ================
-``clk``      869.5 ps (1.15 GHz)             10 ns (100 MHz)
+``clk``      800 ps (1.25 GHz)               10 ns (100 MHz)
 ``cfg_clk``  20 ns, asynchronous to ``clk``  10 ns (100 MHz)
 ===========  ==============================  ================
 
@@ -98,15 +98,15 @@ The block's clock trees start at its clock pins, and the chip's tree must be bal
 =====================  ======  =======  ========  =========  ========  ========
 Clock, sinks           Corner  Pins     Earliest  Mean       Latest    Spread
 =====================  ======  =======  ========  =========  ========  ========
-``clk``, registers     SS      14,162   276.5 ps  302.8 ps   348.6 ps  72.1 ps
-``clk``, registers     FF      14,162   162.5 ps  179.1 ps   201.3 ps  38.8 ps
-``clk``, memories      SS      20       304.5 ps  337.9 ps   374.4 ps  69.9 ps
-``clk``, memories      FF      20       176.5 ps  195.7 ps   213.7 ps  37.2 ps
-``cfg_clk``            SS      84       55.1 ps   60.2 ps    65.6 ps   10.5 ps
-``cfg_clk``            FF      84       32.5 ps   35.5 ps    38.5 ps   6.0 ps
+``clk``, registers     SS      14,165   280.5 ps  308.1 ps   351.5 ps  71.0 ps
+``clk``, registers     FF      14,165   167.1 ps  183.4 ps   206.5 ps  39.4 ps
+``clk``, memories      SS      20       310.1 ps  342.5 ps   376.3 ps  66.2 ps
+``clk``, memories      FF      20       182.1 ps  200.4 ps   220.2 ps  38.1 ps
+``cfg_clk``            SS      84       54.5 ps   59.6 ps    64.8 ps   10.3 ps
+``cfg_clk``            FF      84       32.2 ps   35.1 ps    38.0 ps   5.8 ps
 =====================  ======  =======  ========  =========  ========  ========
 
-The table is that of release 1.3 (record 16, commit 50dd635): ``make clock-insertion`` on the final layout and the parasitics of its whole sign-off run. The register sinks include the 32 spare flops and the 20 enable registers of the memory clock gates. The memories hang on the ``clk`` tree through their clock gates, each gate in the place of a leaf buffer near its memory, and their clock pins are not balanced with the registers; the chip does not see them, since no port path passes through a memory. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival of ``clk`` as 302.9 ps at SS, 224.4 ps at TT and 179.1 ps at FF, its skew as 30.0 ps, and the worst port register 9.1 ps from the mean at SS; the mean of ``cfg_clk`` at TT is 44.5 ps. Release 1.2 had 14,077 register sinks with means of 303.2 ps (SS) and 180.6 ps (FF), its memories clocked by buffers of their own at a mean of 341.0 ps (SS) and 199.0 ps (FF).
+The table is that of release 2.0 (record 19, commit 55acd54): ``make clock-insertion`` on the final layout and the parasitics of its whole sign-off run. The register sinks include the 34 spare flops and the 20 enable registers of the memory clock gates. The memories hang on the ``clk`` tree through their clock gates, each gate in the place of a leaf buffer near its memory, and their clock pins are not balanced with the registers; the chip does not see them, since no port path passes through a memory. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival of ``clk`` as 308.2 ps at SS, 229.0 ps at TT and 183.5 ps at FF, its skew as 28.7 ps, and the worst port register 12.2 ps from the mean at SS, against 40 ps (5% of 800 ps). Release 1.3 had means of 302.8 ps (SS) and 179.1 ps (FF) at the registers.
 
 ``make clock-insertion`` runs ``flow/clock_insertion.tcl`` in the router, one corner in each session, on the routed database (``6_final.odb``) with sign-off's parasitics (``INSERTION_SIGNOFF``, the run of ``make signoff`` by default) and the ``func`` SDC, and writes ``build/insertion/insertion.txt``. The clock pins are driven by the SDC's ``BUFx4_ASAP7_75t_L``, as in sign-off, and the register means agree with sign-off's to 0.1 ps.
 
@@ -116,7 +116,7 @@ Resets
 =============  ==================================================
 Reset          Minimum length
 =============  ==================================================
-``rst_n``      100 ns (5 ``cfg_clk`` cycles, 115 ``clk`` cycles)
+``rst_n``      100 ns (5 ``cfg_clk`` cycles, 125 ``clk`` cycles)
 ``cfg_rst_n``  80 ns (4 ``cfg_clk`` cycles)
 =============  ==================================================
 
@@ -124,7 +124,7 @@ Both resets are active low and may be asserted and released asynchronously to th
 
 Two consequences of that behaviour concern the chip. The requester on the register port must be reset by ``cfg_rst_n`` as well, because a request held high across a reset of the port alone is taken again as a new access, and a write that the core had already performed is then performed twice. An access that the core performed just before ``rst_n`` fell can still be acknowledged, with data from before the reset, up to three ``cfg_clk`` cycles after the fall, because the core's acknowledge can reach the port's synchronizer ahead of the core-in-reset flag.
 
-Each reset pin is bounded to one period of the fastest clock in its mode (869.5 ps in ``func``, 10 ns in ``shift``) from the pin to its synchronizer, so the chip's reset tree only has to meet the minimum length and reach the pin.
+Each reset pin is bounded to one period of the fastest clock in its mode (800 ps in ``func``, 10 ns in ``shift``) from the pin to its synchronizer, so the chip's reset tree only has to meet the minimum length and reach the pin.
 
 Port timing
 -----------
@@ -134,8 +134,8 @@ The budgets are the specification's. They are counted from the mean arrival of t
 ===================  ===========  ========  =======  =========
 Ports                Clock        Period    Outside  Inside
 ===================  ===========  ========  =======  =========
-``vertex_*``         ``clk``      869.5 ps  350 ps   493.5 ps
-``union_*``          ``clk``      869.5 ps  390 ps   453.5 ps
+``vertex_*``         ``clk``      800 ps    350 ps   424 ps
+``union_*``          ``clk``      800 ps    390 ps   384 ps
 ``cfg_*``            ``cfg_clk``  20 ns     8 ns     11.974 ns
 ``scan_*`` in shift  each clock   10 ns     4 ns     5.974 ns
 ===================  ===========  ========  =======  =========
@@ -211,7 +211,7 @@ VDD    1.94% (13.6 mV)                  1.06% (7.4 mV)
 VSS    2.23% (15.6 mV)                  0.77% (5.4 mV)
 =====  ===============================  ==========================
 
-The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 180.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above. These figures are of release 1.2; release 1.3 draws 124.3 mW on the workload (81.1 mW memories), and sign-off reads its static drop as 1.45% on VDD (10.2 mV) and 1.36% on VSS (9.5 mV), which leaves the chip's grid 1.55% and 1.64% (record 16).
+The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 180.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above. These figures are of release 1.2; release 1.3 draws 124.3 mW on the workload (81.1 mW memories), and sign-off reads its static drop as 1.45% on VDD (10.2 mV) and 1.36% on VSS (9.5 mV), which leaves the chip's grid 1.55% and 1.64% (record 16). Release 2.0 draws 135.0 mW on the workload at 800 ps (88.9 mW memories, with 3.3 and 6.6 mW added a memory), and sign-off reads its static drop as 1.34% on VDD (9.37 mV) and 1.35% on VSS (9.47 mV), both worst at active-list macro 0 (188.6, 130.0 um), which leaves the chip's grid 1.66% and 1.65% (record 19).
 
 Scan
 ----
@@ -223,23 +223,46 @@ Chain   Clock        Length     Ports
 ======  ===========  =========  ==================================
 0       ``clk``      944        ``scan_in[0]``, ``scan_out[0]``
 1       ``clk``      944        ``scan_in[1]``, ``scan_out[1]``
-2       ``clk``      944        ``scan_in[2]``, ``scan_out[2]``
+2       ``clk``      945        ``scan_in[2]``, ``scan_out[2]``
 3       ``clk``      944        ``scan_in[3]``, ``scan_out[3]``
 4       ``clk``      944        ``scan_in[4]``, ``scan_out[4]``
-5       ``clk``      944        ``scan_in[5]``, ``scan_out[5]``
+5       ``clk``      945        ``scan_in[5]``, ``scan_out[5]``
 6       ``clk``      944        ``scan_in[6]``, ``scan_out[6]``
-7       ``clk``      945        ``scan_in[7]``, ``scan_out[7]``
-8       ``clk``      943        ``scan_in[8]``, ``scan_out[8]``
-9       ``clk``      944        ``scan_in[9]``, ``scan_out[9]``
+7       ``clk``      944        ``scan_in[7]``, ``scan_out[7]``
+8       ``clk``      944        ``scan_in[8]``, ``scan_out[8]``
+9       ``clk``      945        ``scan_in[9]``, ``scan_out[9]``
 10      ``clk``      944        ``scan_in[10]``, ``scan_out[10]``
-11      ``clk``      944        ``scan_in[11]``, ``scan_out[11]``
+11      ``clk``      945        ``scan_in[11]``, ``scan_out[11]``
 12      ``clk``      944        ``scan_in[12]``, ``scan_out[12]``
-13      ``clk``      945        ``scan_in[13]``, ``scan_out[13]``
+13      ``clk``      944        ``scan_in[13]``, ``scan_out[13]``
 14      ``clk``      945        ``scan_in[14]``, ``scan_out[14]``
 15      ``cfg_clk``  84         ``scan_in[15]``, ``scan_out[15]``
 ======  ===========  =========  ==================================
 
-The chains hold all 14,246 registers of release 1.3 (the 14,194 of release 1.2, the 20 enable registers of the memory clock gates and the 32 spare registers), as the scan stitch and the re-order after the clock tree of the layout of record 16 left them (``scan/scan_chains.txt`` and the scan connections of the hand-off netlist). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan/scan_chains.txt``.
+The chains hold all 14,249 registers of release 2.0 (the 14,195 of the RTL's function, the 20 enable registers of the memory clock gates and the 34 spare registers), as the scan stitch and the re-order after the clock tree of the layout of record 19 left them (``scan/scan_chains.txt`` and the scan connections of the hand-off netlist). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan/scan_chains.txt``.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new layout of the same block for the same place in the chip, at 800 ps. Its outline, its pins' shapes and layers and their order along each edge are those of release 1.3, as sign-off's frozen check holds them against release 1.3's final DEF (``ports``, ``pins``, ``pin_order``, ``outline``), so the chip's floorplan is unchanged. Every cell, wire and chain is new.
+
+=====================  =========================================================================================================
+Item                   Change
+=====================  =========================================================================================================
+clock                  ``clk`` at 800 ps (1.25 GHz) in ``func``; ``cfg_clk`` and scan shift unchanged
+port timing            the outside shares are unchanged (350 ps vertex, 390 ps union, 8 ns register port), so the block keeps
+                       424 and 384 ps inside; the port registers lie within 12.3 ps of the mean arrival at SS
+Liberty views          written at 800 ps, one corner a session; ``make handoff-check`` holds them within 0.03 ps of sign-off
+                       on every mode and corner, with no port-arc fault in 1,788 arcs (record 19)
+register map           that of release 1.4 (STATUS bit 3, OUTPUT_STALL), now in the RTL
+power and drop         135.0 mW on the workload at 800 ps, 88.9 mW of it in the memories (an estimate); static drop 1.35%
+                       on the worst rail
+clock insertion        308.1 ps mean at the registers at SS, 183.4 ps at FF (5.3 and 4.3 ps later than 1.3)
+scan                   new chains, 944 or 945 registers on chains 0 to 14 and 84 on chain 15; patterns must be generated
+                       again
+spares                 391 cells in 17 clusters, c16 the second one of the register file (section Spare cells); all free
+Vt                     5,887 SLVT cells of 83,854 placed (7.0% of instances), against 465 in 1.3
+=====================  =========================================================================================================
 
 Changes in release 1.4
 ----------------------
@@ -288,7 +311,7 @@ cells and area         84,715 placed cells (87,676), 11,919 um2 of cells (12,089
 Spare cells
 -----------
 
-The block holds 368 spare cells for metal-only changes in 16 clusters, placed and fixed before the logic. Each cluster holds two scan flip-flops ``SDFHx1_ASAP7_75t_L``, three each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, two ``BUFx2``, one each of ``XOR2x1``, ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and ``OAI22x1`` (all ``_ASAP7_75t_L``), and one ``TIELOx1_ASAP7_75t_L``, in a block four rows high at the site below. The cells are named ``spare_<cluster>_<kind><n>`` (for example ``spare_c09_nand0``), the tie cell ``spare_<cluster>_tie0`` and its net ``spare_<cluster>_tie_lo``. Every input of a gate is on the tie net and every output is open; a change reconnects them in metal. The spare flip-flops are clocked by ``clk``, take the scan enable, have D on the tie net and sit on the scan chains like other registers, so a change that uses one also takes it out of its chain or leaves it there. ``make spare-list`` writes the list of every spare with its master and place from the final DEF (``build/spares/spares.rst``).
+The block holds 391 spare cells for metal-only changes in 17 clusters, placed and fixed before the logic. Clusters c00 to c15 stand where release 1.3 placed them, and c16 is the register file's second cluster, 9.0 um from the centroid of ``u_registers`` and 12.1 um from c15. Each cluster holds two scan flip-flops ``SDFHx1_ASAP7_75t_L``, three each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, two ``BUFx2``, one each of ``XOR2x1``, ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and ``OAI22x1`` (all ``_ASAP7_75t_L``), and one ``TIELOx1_ASAP7_75t_L``, in a block four rows high at the site below. The cells are named ``spare_<cluster>_<kind><n>`` (for example ``spare_c09_nand0``), the tie cell ``spare_<cluster>_tie0`` and its net ``spare_<cluster>_tie_lo``. Every input of a gate is on the tie net and every output is open; a change reconnects them in metal. The spare flip-flops are clocked by ``clk``, take the scan enable, have D on the tie net and sit on the scan chains like other registers, so a change that uses one also takes it out of its chain or leaves it there. ``make spare-list`` writes the list of every spare with its master and place from the final DEF (``build/spares/spares.rst``).
 
 =======  ===================  ==========  ==========  ======================================
 Cluster  Unit                 x (um)      y (um)      Serves
@@ -309,6 +332,7 @@ c12      ``u_sweep``          252.990     67.230      u_sweep
 c13      ``u_sweep``          262.224     90.990      sweep control
 c14      ``u_sweep``          288.036     66.150      u_sweep
 c15      ``u_registers``      294.462     18.900      register file (``u_registers``, ``u_cfg_port``)
+c16      ``u_registers``      297.702     30.510      register file, second cluster
 =======  ===================  ==========  ==========  ======================================
 
 Gates and tie cells are ``dont_touch`` in the database, so repair left them as placed. A change that needs more than a cluster's cells nearby, such as the patch of release 1.2 (196 cells with 33 registers), needs a functional ECO and not the spares.

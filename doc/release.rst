@@ -1,5 +1,64 @@
-Torun-PBE release 1.4
+Torun-PBE release 2.0
 =====================
+
+Release 2.0 is the block's 1.25 GHz speed grade: ``clk`` at 800 ps at SS, 0.63 V, 100 C, in place of 869.5 ps, with the function of release 1.4, the outline, pins and pin order of release 1.3, and every other target of the specification as before (plan, Speed grade of release 2.0). It is a new layout of the same block for the same place in the chip. Its whole run (record 19, commit 55acd54) ended in ``SIGNOFF OPEN torun_pbe (not signed off): 28 passed; open: mutants``, with the five survivors of release 1.3 as the only miss. @RELEASE@
+
+Changes from 1.4
+----------------
+
+- ``clk`` runs at 800 ps (1.25 GHz). The port budgets outside the block stay at 350 ps (vertex) and 390 ps (union), so 424 and 384 ps are left inside; the reset pins and the register port's crossings are bounded to 800 ps.
+- OUTPUT_STALL (STATUS bit 3) is in ``rtl/``, with release 1.4's function; the testbench of release 1.4 is the locked one.
+- Synthesis maps in LVT and SLVT: 10,006 SLVT cells synthesized, 5,887 placed after repair and power recovery (7.0% of instances), against 465 in 1.3.
+- Synthesis and placement keep 65 ps over the 26 ps of uncertainty (30 ps before), so that every stage reads within 20 ps of sign-off at 800 ps.
+- A 17th spare cluster, c16, within 9 um of the register file's centroid: 391 spare cells in all (integration, Spare cells). The spare cells of 1.4's change are free again, since the change is in the RTL.
+- The chains, the placement and every wire are new; test patterns must be generated again.
+- The metal-only change's files leave main, and the stage stays as a reusable step (flow, Metal-only change). Releases 1.3 and 1.4 build from their commits (``make release-1.3``, ``make release-1.4``).
+
+======================================  ======================  ======================
+Figure                                  1.3 / 1.4               2.0
+======================================  ======================  ======================
+core clock at SS                        869.5 ps                800 ps
+setup WNS, func SS / FF                 +15.5 / +242.7 ps       +13.3 / +187.9 ps
+hold WNS, func SS / FF                  +18.9 / +7.3 ps         +11.9 / +4.5 ps
+setup WNS, shift SS / FF                +5,583.4 / +5,763.2 ps  +5,620.7 / +5,777.9 ps
+release 1.3's layout at 800 ps          WNS -54.3 ps, TNS       --
+                                        -6,841 ps, 364
+                                        endpoints below 0
+gating setup / hold of the memory       +572.0 / +105.8 ps      +386.9 / +115.8 ps (SS),
+gates, func                             (SS), +704.0 / +55.2    +586.0 / +54.7 ps (FF)
+                                        ps (FF)
+workload power                          124.3 mW                135.0 mW
+memories / clock tree                   81.1 / 12.5 mW          88.9 / 12.9 mW
+registers / logic / leakage             23.0 / 7.7 / 2.7 mW     24.9 / 8.3 / 2.7 mW
+placed cells (sign-off)                 84,715                  83,854
+SLVT cells, placed / share              465 / 0.5%              5,887 / 7.0%
+hold cells                              2,721                   2,435
+spare cells                             368 (1.4: 359 free)     391
+cell area                               11,919 um2              11,864 um2
+utilization, routed                     64.8%                   64.7%
+static IR drop (worst rail)             1.45%                   1.35%
+clock insertion, registers, SS mean     302.8 ps                308.1 ps
+overflow, first global route            67 edges                59 edges
+wire-delay error, mean                  7.8%                    7.5%
+router DRC violations                   0                       0
+mutants caught                          25 of 30, 14 of 20      25 of 30, 14 of 20
+line / branch coverage                  99.6% / 99.4%           99.6% / 99.4%
+======================================  ======================  ======================
+
+Figures of 2.0 come from its whole run (record 19, commit 55acd54); the gating slacks from ``make gate-checks`` and the insertion from ``make clock-insertion`` on that run's parasitics. The memory power and the drop are estimates on the typical-only views. The workload power of 135.0 mW compares with the plan's 135.8 mW by parts and the goal of 140 mW, and sign-off now adds 3.3 and 6.6 mW a memory, where 1.3 had 3 and 6.
+
+Building release 2.0
+--------------------
+
+From a clean checkout of its commit, ``make signoff`` builds the layout (about 6 minutes on 8 threads), builds release 1.3's final DEF from commit 50dd635 for the frozen check (``make release-1.3``, about 5 minutes), and signs off with the own checks, the correlation, the re-timing, equivalence and the hand-off set.
+
+Open items and limitations of 2.0
+---------------------------------
+
+Four rows stand in ``signoff/pending``. The mutant bar (``torun_pbe:mutants:all``, 25 of 30 against 26) keeps the five survivors of release 1.3, since the draw follows each expression's text and neither the speed grade nor OUTPUT_STALL changed a drawn line; no survivor is in the OUTPUT_STALL logic. ``placed_cells`` (83,854 against about 82,000), ``wire_delay_error`` (7.5% against 5%) and ``global_route_overflow`` (59 edges) have the causes given for release 1.3. The worst vertex input path carries hold cells that take setup time from the smaller port budget (``make retime``: +93.7 ps with two hold cells of 84.8 ps on the release layout, +14.8 ps with four of 165.3 ps on a trial layout). Hold at FF has 4.5 ps, less than the 7.3 ps of 1.3. The known limitations of 1.3 and 1.0 below stand.
+
+Release 1.4
+===========
 
 Release 1.4 is the layout of release 1.3 with a metal-only change: STATUS bit 3, OUTPUT_STALL, a sticky flag of back-pressure from the rasterizer (interface, Register map), made on nine spare cells of cluster c15 with every base layer of 1.3 unchanged (plan, Metal-only change of release 1.4). Its release run (record 17: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 7d42071) rebuilt release 1.3's final DEF and the changed DEF byte for byte and ended in ``SIGNOFF FAIL torun_pbe (not signed off): 29 passed; failed: mutants`` and ``SIGNOFF FAIL torun_pbe_eco (not signed off): 29 passed; failed: mutants``. Each configuration fails only on its listed mutant row (``signoff/pending``), with the five survivors of 1.3 and none in the changed logic, so release 1.4 is released and not signed off. Release 1.2 (314b2f3) remains the last release at SIGNOFF PASS.
 
@@ -91,6 +150,10 @@ Each release builds from its own commit in a clean checkout with ``make final`` 
 =======  =======  ==========================================================================================
 Release  Commit   Build
 =======  =======  ==========================================================================================
+2.0      @RELCOMMIT@  ``make signoff``; ``make release-1.3`` first builds release 1.3's final DEF, which the frozen
+                  check compares the pins and outline with, from commit 50dd635 (about 5 minutes)
+1.4      7d42071  ``make signoff`` builds release 1.3's layout and the change on it; ``make release-1.4`` on a
+                  later commit builds the changed layout from 7d42071 in a folder of its own
 1.3      50dd635  ``make signoff``; ``make release-start`` first builds release 1.2's final DEF, which the
                   frozen check compares the pins and outline with, from commit 314b2f3 (about 8 minutes)
 1.2      314b2f3  ``make final`` builds release 1.1, ``make eco-final`` the changed block on it, ``make signoff``

@@ -324,19 +324,19 @@ Before design work the plan was reviewed against the specification by reviewers 
      - serious
      - Every bench run takes its clock from ``design.json``, which gives ``clk`` at 0.8 ns, and sign-off adds it to every run. The plan says so (Power and IR drop), and the gating benches take the same period.
      - sign-off ``power`` and ``ir`` of the whole run
-     - open
+     - passed: ``period/clk`` reads 0.8 ns, 135.0 mW and 1.35% (record 19)
    * - J2
      - The margin schedule did not step down: synthesis 56 ps, placement 81 ps, then 26 and 26. Its placement setting came from trial B, and on trial C, the flow it set, the same rule gives 64.1 ps, which rounds to 65 ps and not 55 ps.
      - serious
      - Synthesis and placement both take 65 ps (margins 91, 91, 26, 26 ps). Trial D, built with it, reads synthesis -8.3, placement +14.3, clock tree -0.8 and global route -3.6 ps against sign-off. A setting of 80 ps from trial D's own excess would not settle, since the faster netlist raises the placement's slack again.
      - ``make rc-correlation`` on trial D and on the final layout
-     - open
+     - passed: every stage within 15 ps of sign-off on the final layout (record 19)
    * - J3
      - The input port paths carry hold cells that come out of the smaller port budgets, and the plan budgeted none of them. On release 1.3 the ``vertex_valid`` path into the skid register carried 83 ps of delay cells; on trial C the worst vertex path carried four of 166 ps and read +15.0 ps at sign-off. The plan also named only ``union_ready`` in the port group, whose worst endpoint is the TILES counter, and kept 1.3's budgets of 493.5 and 453.5 ps.
      - minor
      - The plan gives the 800 ps budgets (424 ps for the vertex ports, 384 ps for the union ports, about 364 and 322 ps for the input logic after the clock and setup, 40 ps for the port registers) and counts the hold cells in them. ``make retime`` reports the worst path of each input port group with the hold cells on it.
      - ``make retime`` on the final layout
-     - open
+     - passed: vertex +93.7 ps with two hold cells of 84.8 ps, ``union_ready`` +31.1 ps with two of 66.2 ps (record 19)
    * - J4
      - The group table put the winding carry at over 60 ps, where it has +27.0 ps, gave the sweep control's merge-select endpoints only the scanline add as their fix, rounded the gains to the nearest picosecond rather than up, and miscounted the cells of the worst paths and the SLVT share.
      - minor
@@ -354,7 +354,7 @@ Before design work the plan was reviewed against the specification by reviewers 
      - minor
      - Plan corrected. The rest of the excess is the power recovery of the tree's repair, which gives back all slack over its margin, and the placement setting is taken as measured.
      - ``make rc-correlation`` on the final layout
-     - open
+     - passed: placement +14.3 ps against sign-off (record 19)
    * - J7
      - The interface gave the core reset's minimum as 100 ns, 5 ``cfg_clk`` cycles or 115 ``clk`` cycles. At 800 ps 115 cycles are 92 ns, 4.6 ``cfg_clk`` cycles, too short for the core-in-reset flag to cross.
      - minor
@@ -366,16 +366,16 @@ Before design work the plan was reviewed against the specification by reviewers 
      - minor
      - Plan corrected (135.8 mW expected, 4.2 mW in hand, about 0.07 mW of leakage from the SLVT cells at TT).
      - sign-off ``power`` and ``goals`` of the whole run
-     - open
+     - passed: 135.0 mW against the goal of 140 mW (record 19)
    * - J9
      - Release 1.3's bounds of 7.4% wire-delay error and 77 overflowing edges were neither carried over nor dropped, and trial C's correlation run failed on its wire-delay row, whose pending figure was 1.3's 7.8%.
      - minor
      - The plan holds the error against the specification's 5% and reports the overflow with 0 as the aim, and drops 1.3's own bounds with its reason. The pending row takes the release's figure.
      - ``make rc-correlation`` on the final layout with ``signoff/pending``
-     - open
+     - passed with the row at 7.5% (record 19)
    * - J10
      - With OUTPUT_STALL in the RTL, c15 is whole again, so the reason given for c16, that release 1.4 used 9 of c15's cells, does not hold for release 2.0.
      - minor
      - Reason restated: the register file is where changes come, two changes of 1.4's size would use up c15, and c14 is 47 um away. The 23 cells count in the placed cells.
      - ``make spare-list`` on the final layout
-     - open
+     - passed: 391 spare cells in 17 clusters, all free (record 19)

@@ -84,6 +84,26 @@ stages against sign-off (ps)            synthesis -1.5,         synthesis -8.3,
 router DRC / sign-off DRC, LVS          0 / pass                0 / pass
 ======================================  ======================  ======================
 
+By group, release 1.3's layout and the release layout at 800 ps on their own sign-off parasitics (``make retime``, the release layout with ``ENDPOINT_SLACK=60`` to list the endpoints within 60 ps):
+
+==========================  ===================  ===================  ===================
+Group                       1.3: below 0         1.3: WNS, TNS (ps)   2.0: WNS (ps),
+                                                                      within 60 ps
+==========================  ===================  ===================  ===================
+lane x and merge            120                  -54.3, -2,531        +14.9, 81
+insertion sorter            33                   -52.5, -1,420        +29.5, 19
+sweep control               22                   -49.2, -247          +16.0, 38
+edge sort                   31                   -45.2, -337          +30.1, 38
+solvers                     48                   -44.8, -872          +27.2, 36
+memory reads and writes     37                   -41.3, -517          +50.6, 10
+union output                45                   -34.8, -625          +21.6, 23
+edge builder                5                    -15.0, -27           +13.2, 28
+memory clock gate enables   19                   -14.9, -249          +34.0, 4
+port paths                  4                    -6.3, -16            +31.1, 54
+compare-and-swap, register  0                    +6.3 and over        over 60
+file, winding count
+==========================  ===================  ===================  ===================
+
 The 1.3 column is record 16's whole run, with the WNS at 800 ps from ``make retime`` on that layout; the cells by kind come from ``make cell-kinds`` on the two final DEFs. The SLVT cells of the release layout by unit: lanes and solvers 1,077, the sweep's own logic 691, the insertion sorter 598, the union output 431, the sweep control 383, the edge table 364, the edge sort 302, the edge builder 192, the register file 93, and 1,250 setup repair cells. They cost about 0.05 mW of leakage at TT, sign-off's power corner (2.73 against 2.69 mW for the whole block).
 
 Not run: the release run with ``--release`` (its record follows), scan capture patterns, and any timing of the block inside the chip.

@@ -1,7 +1,7 @@
 Torun-PBE release 2.0
 =====================
 
-Release 2.0 is the block's 1.25 GHz speed grade: ``clk`` at 800 ps at SS, 0.63 V, 100 C, in place of 869.5 ps, with the function of release 1.4, the outline, pins and pin order of release 1.3, and every other target of the specification as before (plan, Speed grade of release 2.0). It is a new layout of the same block for the same place in the chip. Its whole run (record 19, commit 55acd54) ended in ``SIGNOFF OPEN torun_pbe (not signed off): 28 passed; open: mutants``, with the five survivors of release 1.3 as the only miss. @RELEASE@
+Release 2.0 is the block's 1.25 GHz speed grade: ``clk`` at 800 ps at SS, 0.63 V, 100 C, in place of 869.5 ps, with the function of release 1.4, the outline, pins and pin order of release 1.3, and every other target of the specification as before (plan, Speed grade of release 2.0). It is a new layout of the same block for the same place in the chip. Its whole run (record 19, commit 55acd54) ended in ``SIGNOFF OPEN torun_pbe (not signed off): 28 passed; open: mutants``, with the five survivors of release 1.3 as the only miss. The release run on a clean clone of commit d1b171e (``make signoff SIGNOFF_ARGS=--release``, record 19) rebuilt the same layout and ended in ``SIGNOFF FAIL torun_pbe (not signed off): 29 passed; failed: mutants``, failing on the listed mutant row alone, so release 2.0 is released and not signed off, as release 1.4 was.
 
 Changes from 1.4
 ----------------
@@ -150,7 +150,7 @@ Each release builds from its own commit in a clean checkout with ``make final`` 
 =======  =======  ==========================================================================================
 Release  Commit   Build
 =======  =======  ==========================================================================================
-2.0      @RELCOMMIT@  ``make signoff``; ``make release-1.3`` first builds release 1.3's final DEF, which the frozen
+2.0      d1b171e  ``make signoff``; ``make release-1.3`` first builds release 1.3's final DEF, which the frozen
                   check compares the pins and outline with, from commit 50dd635 (about 5 minutes)
 1.4      7d42071  ``make signoff`` builds release 1.3's layout and the change on it; ``make release-1.4`` on a
                   later commit builds the changed layout from 7d42071 in a folder of its own

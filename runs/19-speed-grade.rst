@@ -106,5 +106,13 @@ file, winding count
 
 The 1.3 column is record 16's whole run, with the WNS at 800 ps from ``make retime`` on that layout; the cells by kind come from ``make cell-kinds`` on the two final DEFs. The SLVT cells of the release layout by unit: lanes and solvers 1,077, the sweep's own logic 691, the insertion sorter 598, the union output 431, the sweep control 383, the edge table 364, the edge sort 302, the edge builder 192, the register file 93, and 1,250 setup repair cells. They cost about 0.05 mW of leakage at TT, sign-off's power corner (2.73 against 2.69 mW for the whole block).
 
-Not run: the release run with ``--release`` (its record follows), scan capture patterns, and any timing of the block inside the chip.
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit d1b171e rebuilt the layout byte for byte (final netlist MD5 ``659bf4fe``, final DEF ``5921a8a7``, as in the main checkout) and built release 1.3's DEF from its commit for the frozen check::
+
+    FAIL  mutants      1 of 2 items passed, 989 s
+    SIGNOFF FAIL torun_pbe (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+Under the release bars the listed mutant row fails, and every other check passes with the figures of the whole run above, so release 2.0 is released and not signed off. Not run: scan capture patterns, and any timing of the block inside the chip.
 

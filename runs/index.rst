@@ -65,6 +65,7 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 19         46cd363  4              sign-off timing     +13.6     0      +7.7      68        0      83,910   --            C: placement margin 55 ps
 19         46cd363  4              sign-off timing     +13.3     0      +4.5      59        0      83,854   --            D: both margins 65 ps, kept
 19         55acd54  4              whole sign-off      +13.3     0      +4.5      59        0      83,854   29,325        SIGNOFF OPEN, mutants
+19         d1b171e  4              release run         +13.3     0      +4.5      59        0      83,854   29,325        SIGNOFF FAIL, mutants alone
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded. The WNS and hold of the detailed-route rows of record 14 are the flow's own estimates of the routed layout. The trial rows of record 16 come from sign-off's parasitics and slack checks alone on each trial's layout, with the wire-delay error of ``make rc-correlation`` on them.

@@ -24,8 +24,10 @@ $(BENCH_DIR)/fakeram_256x64.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x
 	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
+# The testbench's largest function took about ten minutes to compile at the default -Os and takes under one at
+# -O0, for runs that are up to ten times slower and still far inside their limits.
 $(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_DIR)/fakeram_256x64.v $(BENCH_DIR)/files.txt
-	verilator --binary --timing --timescale 1ns/1ps -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	verilator --binary --timing --timescale 1ns/1ps -j 8 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
 		-Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(filter-out $(BENCH_DIR)/files.txt,$^)
 
 # every run of design.json, as sign-off runs them, from the project's root

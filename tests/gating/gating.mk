@@ -4,7 +4,8 @@ GATING_RELEASE := f6ac66b
 # release 1.2's RTL, whose memories are clocked in every cycle, shift included
 GATING_UNGATED := 3276a48
 GATING_JOBS ?= 4
-GATING_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(GATING_JOBS) -Wno-fatal -Wno-lint -Wno-style
+# -O0, as for the testbench (tb/bench.mk)
+GATING_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(GATING_JOBS) -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style
 GATING_MODELS = $(BENCH_MODELS) $(BENCH_DIR)/fakeram_256x64.v
 GATING_RUN := python3 tests/gating/run_gating.py
 GATING_CHECKER := tests/gating/memory_clock_check.sv

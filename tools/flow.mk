@@ -24,6 +24,12 @@ define synthesis_slack
 endef
 
 
+# summary lines of a detailed route: the script's own lines by pattern, the violation count, the wire
+# length, and the faults that the router does not count as violations
+define route_summary
+	grep -E '$(2)|Number of violations|Total wire length|DRT-9916' $(1) | cut -c1-200
+endef
+
 # the logic of a change alone: netlist, top module, clock period and setup margin in ps, sources, log
 define run_patch_synthesis
 	$(SYNTHESIS) tools/synth_patch.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 || (tail -30 $(6); false)

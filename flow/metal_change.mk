@@ -99,7 +99,7 @@ $(ECO_WORK)/routed.def: $(ECO_WORK)/connected.def flow/metal_route.tcl
 	$(ECO_SESSION) CHANGE_MARGIN_UM=$(ECO_MARGIN_UM) CHANGE_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) \
 	    CHANGE_TOP_LAYER=$(ECO_TOP_LAYER) CHANGE_DRC=$(ECO_WORK)/route_drc.rpt CHANGE_ROUTED_DEF=$@.new \
 	    $(call run_router,flow/metal_route.tcl,$(ECO_WORK)/route.log)
-	grep -E '^metal route|Number of violations|Total wire length|DRT-9916' $(ECO_WORK)/route.log | cut -c1-200
+	$(call route_summary,$(ECO_WORK)/route.log,^metal route)
 	@if [ -s $(ECO_WORK)/route_drc.rpt ]; then echo "eco: router violations, see $(ECO_WORK)/route_drc.rpt"; exit 1; fi
 	mv $@.new $@
 

@@ -1,10 +1,7 @@
 Trial synthesis at eight lanes
 ==============================
 
-The first synthesis of the whole RTL ran at 869.5 ps on the slow corner with ``LANES`` = 8, at commit 34c42c8 (``make synth``, counted per unit by ``scripts/unit_cells.py``). It gave 83,240 cells, 17,425 of them registers, and 29,389 um2 of cell area, and the synthesis estimate of the layout missed the clock by 9 ps::
-
-    Note: [FLOW-040] 83260 cells, 17425 of them registers, area 29389.2; the clock of 870 ps is
-    missed by 9 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
+The first synthesis of the whole RTL ran at 869.5 ps on the slow corner with ``LANES`` = 8, at commit 34c42c8 (``make synth``, counted per unit by ``scripts/unit_cells.py``). It gave 83,240 cells, 17,425 of them registers, and 29,389 um2 of cell area. Synthesis's estimate of the layout, with wires, clock tree and port buffers, missed the clock by 9 ps. Its log counts 83,260 cells, the 20 memories included (``tools/README.rst``, Trial synthesis at eight lanes).
 
 ======================  =======  =========
 Unit                    Cells    Registers

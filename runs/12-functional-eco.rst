@@ -6,10 +6,8 @@ Release 1.2 adds the register STALL_CYCLES to the routed database of release 1.1
 First trial
 -----------
 
-The first run of the stage (commit c8b868e) inserted the 182 cells that the patch synthesized at 100 ps of extra margin, with five leaf buffers under the register file's parent ``clknet_8_198`` and the scan enable of the nearest scan flop. The router took the incremental route of 273 nets with no violation in about a second. Its repair round was then the flow's own last fix (``flow/eco.tcl``), which the counter's carry set off at -15.1 ps on the flow's extraction::
+The first run of the stage (commit c8b868e) inserted the 182 cells that the patch synthesized at 100 ps of extra margin, with five leaf buffers under the register file's parent ``clknet_8_198`` and the scan enable of the nearest scan flop. The router took the incremental route of 273 nets with no violation in about a second. Its repair round was then the flow's own last fix (``flow/eco.tcl``), which the counter's carry set off at -15.1 ps on the flow's extraction. The repair found 18 endpoints with hold violations and inserted 3,075 hold buffers (log lines in ``tools/README.rst``, Functional ECO of release 1.2), and the stage reported::
 
-    [INFO RSZ-0046] Found 18 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 3075 hold buffers.
     eco: 13266 nets routed again
 
 The release has 7.0 ps of hold at the fast corner on the flow's extraction and 8.9 ps at sign-off, so the flow's hold margin of 10 ps made that round buffer the release's own paths. The ECO's repair (``flow/change_repair.tcl``) now runs without margins and repairs hold only where it fails; it then sized three cells of the carry and reached +4.0 ps. The frozen check of this trial gave cells_added 227, cells_removed 0, cells_resized 1 (``rebuffer12356``, sized by the fanout repair), cells_moved 0 and nets_rerouted 292. Two items of the first frozen table were wrong, not the layout: ``layers`` names the layers that must stay, so it now holds the grid's layers V7 to M9, and an exception for fill cells matched nothing, since the check leaves fill out of every figure.

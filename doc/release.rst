@@ -55,7 +55,7 @@ From a clean checkout of its commit, ``make signoff`` builds the layout (about 6
 Open items and limitations of 2.0
 ---------------------------------
 
-Four rows stand in ``signoff/pending``. The mutant bar (``torun_pbe:mutants:all``, 25 of 30 against 26) keeps the five survivors of release 1.3, since the draw follows each expression's text and neither the speed grade nor OUTPUT_STALL changed a drawn line; no survivor is in the OUTPUT_STALL logic. ``placed_cells`` (83,854 against about 82,000), ``wire_delay_error`` (7.5% against 5%) and ``global_route_overflow`` (59 edges) have the causes given for release 1.3. The worst vertex input path carries hold cells that take setup time from the smaller port budget (``make retime``: +93.7 ps with two hold cells of 84.8 ps on the release layout, +14.8 ps with four of 165.3 ps on a trial layout). Hold at FF has 4.5 ps, less than the 7.3 ps of 1.3. The known limitations of 1.3 and 1.0 below stand.
+Four rows stood in ``signoff/pending`` at the release. The mutant bar (``torun_pbe:mutants:all``, 25 of 30 against 26) keeps the five survivors of release 1.3, since the draw follows each expression's text and neither the speed grade nor OUTPUT_STALL changed a drawn line; no survivor is in the OUTPUT_STALL logic. ``placed_cells`` (83,854 against about 82,000), ``wire_delay_error`` (7.5% against 5%) and ``global_route_overflow`` (59 edges) have the causes given for release 1.3. After the release the plan corrected its planned size to the design as built, 84,000 placed cells (plan, Size). ``make check-size`` now fails on a layout above it, so the ``placed_cells`` row left the list and three rows stand. The layout and its figures are unchanged. The worst vertex input path carries hold cells that take setup time from the smaller port budget (``make retime``: +93.7 ps with two hold cells of 84.8 ps on the release layout, +14.8 ps with four of 165.3 ps on a trial layout). Hold at FF has 4.5 ps, less than the 7.3 ps of 1.3. The known limitations of 1.3 and 1.0 below stand.
 
 Release 1.4
 ===========

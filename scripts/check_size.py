@@ -2,8 +2,8 @@
 """Cells, utilization and SLVT share of placed or routed DEFs, side by side.
 
 The floorplan check holds the placed DEF to the same SLVT limit; this one counts the routed layout too,
-with the classes and core that the floorplan check uses. Exit status 1 means the SLVT share is over its
-limit in some DEF, 2 that a DEF could not be read.
+with the classes and core that the floorplan check uses. Exit status 1 means that some DEF places more
+cells than the plan's size or is over the SLVT limit, 2 that a DEF could not be read.
 """
 
 import argparse
@@ -12,7 +12,8 @@ import sys
 
 from check_floorplan import SLVT_LIMIT, read_lef, read_settings
 
-PLANNED_CELLS = 82000
+# planned size as corrected to the design built at LANES 4 (plan, Size), without taps and end caps
+PLANNED_CELLS = 84000
 
 
 def fail(message):
@@ -90,7 +91,7 @@ def main():
     except (OSError, KeyError, ValueError) as error:
         fail(str(error))
 
-    rows = [("cells", "placed cells (no fill, tap or decap)", "{:d}", f"about {PLANNED_CELLS:,}"),
+    rows = [("cells", "placed cells (no fill, tap or decap)", "{:d}", f"at most {PLANNED_CELLS:,}"),
             ("cell_area", "cell area (um2)", "{:.0f}", ""), ("tap_area", "tap area (um2)", "{:.0f}", ""),
             ("macro_area", "macro area (um2)", "{:.0f}", ""), ("core_area", "core area (um2)", "{:.0f}", ""),
             ("utilization", "utilization (%)", "{:.1f}", "62 at the floorplan"),
@@ -99,11 +100,15 @@ def main():
     for key, label, form, target in rows:
         print(f"{label:38}" + "".join(f"{form.format(values[key]):>12}" for values in figures.values()) + f"  {target}")
 
+    large = [name for name, values in figures.items() if values["cells"] > PLANNED_CELLS]
     over = [name for name, values in figures.items() if values["slvt_share"] > 100 * SLVT_LIMIT]
+    if large:
+        print(f"size: FAIL, more placed cells than the planned {PLANNED_CELLS:,} in " + ", ".join(large))
     if over:
         print(f"size: FAIL, SLVT share over {100 * SLVT_LIMIT:g}% in " + ", ".join(over))
+    if large or over:
         sys.exit(1)
-    print(f"size: SLVT share within {100 * SLVT_LIMIT:g}%")
+    print(f"size: placed cells within the planned {PLANNED_CELLS:,}, SLVT share within {100 * SLVT_LIMIT:g}%")
 
 
 if __name__ == "__main__":

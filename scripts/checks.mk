@@ -58,6 +58,14 @@ check-size-fails:
 	python3 scripts/check_size.py bad=tests/cases/bad_size.def --config flow/config.mk --lef $(LEFS); \
 	    if [ $$? -eq 1 ]; then echo "check-size-fails: 40% SLVT failed, as it must"; \
 	    else echo "check-size-fails: 40% SLVT was not caught"; exit 1; fi
+	mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/over_size.py $(CHECKS_DIR)/over_size.def
+	python3 scripts/check_size.py over=$(CHECKS_DIR)/over_size.def --config flow/config.mk --lef $(LEFS) \
+	    > $(CHECKS_DIR)/over_size.txt; \
+	    status=$$?; tail -2 $(CHECKS_DIR)/over_size.txt; \
+	    if [ $$status -eq 1 ] && grep -q 'more placed cells than the planned' $(CHECKS_DIR)/over_size.txt; then \
+	        echo "check-size-fails: one cell over the planned size failed, as it must"; \
+	    else echo "check-size-fails: one cell over the planned size was not caught"; exit 1; fi
 
 # clock trees of the routed database at both corners, on the final parasitics
 CLOCK_REPORT = timeout 900 env LAYOUT_ODB=$(FINAL_ODB) LAYOUT_SPEF=$(FINAL_SPEF) LAYOUT_SDC=constraints/func.sdc

@@ -1,7 +1,7 @@
 Trial synthesis at eight lanes
 ==============================
 
-The first synthesis of the whole RTL ran at 869.5 ps on the slow corner with ``LANES`` = 8, at commit 34c42c8 (``make synth``, counted per unit by ``scripts/unit_cells.py``). It gave 83,240 cells, 17,425 of them registers, and 29,389 um2 of cell area. Synthesis's estimate of the layout, with wires, clock tree and port buffers, missed the clock by 9 ps. Its log counts 83,260 cells, the 20 memories included (``tools/README.rst``, Trial synthesis at eight lanes).
+The first synthesis of the whole RTL ran at 869.5 ps on the slow corner with ``LANES`` = 8, at commit 34c42c8 (``make synth``, counted per unit by ``scripts/unit_cells.py``). It gave 83,240 cells, 17,425 of them registers, and 29,389 um2 of cell area. The synthesis estimate of the layout (wires, clock tree and port buffers) missed the clock by 9 ps. Its log counts 83,260 cells, the 20 memories included (``tools/README.rst``, Trial synthesis at eight lanes).
 
 ======================  =======  =========
 Unit                    Cells    Registers

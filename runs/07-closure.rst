@@ -64,7 +64,7 @@ Whole run
              setup_slack_ns=0.049231 hold_slack_ns=0.009216 ... die_aspect=1.9667
     SIGNOFF PASS torun_pbe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The own checks, the four-state reset check, the correlation check (its two misses listed with their figures), the hand-off set with its re-timing (largest difference 0.21 ps) and the equivalence of the routed netlist (``EQUIVALENT``) passed after it.
+The own checks, the four-state reset check, the correlation check (its two misses listed with their figures), the hand-off set with its re-timing (largest difference 0.21 ps) and the equivalence of the routed netlist (proved) passed after it.
 
 =======  ======  ============  ============  ============  ============
 Mode     Corner  Setup WNS     Setup TNS     Hold WNS      Hold TNS

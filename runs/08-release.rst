@@ -33,7 +33,7 @@ Its failing case, the ``func`` FF SDC with a hold uncertainty of 12 ps in place 
 Repeat on a replacement machine and the margin table
 ----------------------------------------------------
 
-Commit 14ce2bd, which records the run above, was cloned into an empty folder on the replacement of the machine that ran it, with the same installation, and built with ``make signoff`` (32.6 minutes). The final DEF equals that of the continuous-integration run of the same commit byte for byte, and every figure of the run above came out again: ``SIGNOFF PASS torun_pbe: 28 passed``, the correlation check with its two listed misses, the hand-off re-timing within 0.21 ps, and ``EQUIVALENT``.
+Commit 14ce2bd, which records the run above, was cloned into an empty folder on the replacement of the machine that ran it, with the same installation, and built with ``make signoff`` (32.6 minutes). The final DEF equals that of the continuous-integration run of the same commit byte for byte, and every figure of the run above came out again: ``SIGNOFF PASS torun_pbe: 28 passed``, the correlation check with its two listed misses, the hand-off re-timing within 0.21 ps, and equivalence proved.
 
 Reading the hand-off set of that run showed one wrong file. ``margins.txt`` gave the synthesis margin as 0 ps (26 ps with the uncertainty), while ``flow/config.mk`` sets ``SYNTH_SETUP_MARGIN`` to 30 ps (56 ps) and the correlation report of the same set counts 56 ps. The assembly script took the synthesis row as the uncertainty alone, as it stood before the synthesis margin was written into the schedule. Commit f7a97ef reads the row from ``SYNTH_SETUP_MARGIN`` like the other stages, and fails on a configuration without it (seen on a copy of ``flow/config.mk`` with the line removed). The fix touches no other file of the set.
 
@@ -49,4 +49,4 @@ Release 1.0 is therefore commit f7a97ef. It was cloned into an empty folder and 
              setup_slack_ns=0.049231 hold_slack_ns=0.009216 ... die_aspect=1.9667
     SIGNOFF PASS torun_pbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The own checks with their failing cases, the four-state reset check, the correlation check (``wire_delay_error`` 12.1% and ``synthesis_margin`` -45.2 ps, both missed and listed), the hand-off re-timing (the table above, figure for figure, largest difference -0.21 ps at ``func`` FF setup) with its failing case, and the equivalence of the routed netlist (``EQUIVALENT``) passed after it. ``margins.txt`` of its hand-off set gives synthesis and placement 30 ps over the uncertainty (56 ps), the clock tree and global route the uncertainty alone (26 ps), and every stage 10 ps over the hold uncertainty (18 ps). The GDS files of the two runs differ only in the creation date of the library header. Nothing failed in the run, and the three rows of ``signoff/pending`` stand.
+The own checks with their failing cases, the four-state reset check, the correlation check (``wire_delay_error`` 12.1% and ``synthesis_margin`` -45.2 ps, both missed and listed), the hand-off re-timing (the table above, figure for figure, largest difference -0.21 ps at ``func`` FF setup) with its failing case, and the equivalence of the routed netlist (proved) passed after it. ``margins.txt`` of its hand-off set gives synthesis and placement 30 ps over the uncertainty (56 ps), the clock tree and global route the uncertainty alone (26 ps), and every stage 10 ps over the hold uncertainty (18 ps). The GDS files of the two runs differ only in the creation date of the library header. Nothing failed in the run, and the three rows of ``signoff/pending`` stand.

@@ -10,7 +10,7 @@ Commit 18ae345 was cloned into an empty folder and built with ``make signoff SIG
              setup_slack_ns=0.049231 hold_slack_ns=0.009216 ...
     SIGNOFF PASS torun_pbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The own checks with their failing cases, the four-state reset check and the equivalence of the routed netlist (``EQUIVALENT``) passed after it. The correlation check reported its two listed misses, with the new split of the wire-delay error by the fanout of the driving net::
+The own checks with their failing cases, the four-state reset check and the equivalence of the routed netlist (proved) passed after it. The correlation check reported its two listed misses, with the new split of the wire-delay error by the fanout of the driving net::
 
     mean wire-delay error 12.1% (signed +9.0%), limit 5%
     mean wire-delay error with the signed mean taken out: 10.2% (each path's error less +9.0%); with every estimate divided by 1.090: 9.4%

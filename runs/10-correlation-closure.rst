@@ -6,7 +6,7 @@ Release 1.0.1 signed off with two correlation targets missed: the wire-delay err
 Candidate 1: fanout limit of 8
 ------------------------------
 
-Synthesis gets the flow's fanout limit on signal nets (``set_max_fanout`` from ``MAX_FANOUT`` in its script, buffer trees that the flow keeps with ``hand_over 0``, and pin trees from 8 register and macro pins), and every repair stage the same limit of 8 (``MAX_FANOUT``, from 16). Clock nets keep the tree's own limits. Commit 55e5305 (layout built in an empty folder).
+Synthesis gets the flow's fanout limit on signal nets (``set_max_fanout`` from ``MAX_FANOUT`` in its script, buffer trees that the flow keeps, and pin trees from 8 register and macro pins), and every repair stage the same limit of 8 (``MAX_FANOUT``, from 16). Clock nets keep the tree's own limits. Commit 55e5305 (layout built in an empty folder).
 
 - Synthesis: 74,563 cells against 65,629 (+8,934), area 27,073 against 26,715 um2 (+1.3%), estimate +34 ps.
 - Layout: 87,938 placed cells (final DEF) against 78,418, cell area 12,035 against 11,580 um2 (+3.9%), utilization 65.1% against 64.1%; 11,110 buffers and 25,048 inverters against 8,622 and 18,165. Global-route wire 937,055 um against 892,410 um. Overflow at the first global route: 80 gcell edges (83 in the congestion report), against 55.

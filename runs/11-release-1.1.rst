@@ -21,7 +21,7 @@ shift  SS      +5,383.1   +21.3 ps   0
 shift  FF      +5,667.1   +8.9 ps    0
 =====  ======  =========  =========  =========
 
-The electrical check passed with the worst slew 238.7 ps at ``remap10872/A2`` (SS, limit 320 ps, the flow's 288 ps) and the worst load 13.46 fF at ``hold14060/Y`` (FF, limit 23.04 fF, 10% in hand at 20.7 fF). The static drop is 1.94% on VDD and 2.23% on VSS, and the workload power 180.5 mW, of which 137.4 mW are the memories. The mutant draw is caught at 26 of 30 and 15 of 20, and the coverage is 99.6% of lines and 99.4% of branches. The own checks with their failing cases (port registers within 9.1 ps of the mean arrival; 87,434 cells, 65.1% routed utilization, 0.4% SLVT), the four-state reset check and the equivalence of the routed netlist (``EQUIVALENT``) passed after it. The correlation check::
+The electrical check passed with the worst slew 238.7 ps at ``remap10872/A2`` (SS, limit 320 ps, the flow's 288 ps) and the worst load 13.46 fF at ``hold14060/Y`` (FF, limit 23.04 fF, 10% in hand at 20.7 fF). The static drop is 1.94% on VDD and 2.23% on VSS, and the workload power 180.5 mW, of which 137.4 mW are the memories. The mutant draw is caught at 26 of 30 and 15 of 20, and the coverage is 99.6% of lines and 99.4% of branches. The own checks with their failing cases (port registers within 9.1 ps of the mean arrival; 87,434 cells, 65.1% routed utilization, 0.4% SLVT), the four-state reset check and the equivalence of the routed netlist (proved) passed after it. The correlation check::
 
     mean wire-delay error 7.4% (signed -2.9%), limit 5%
     global-route estimate 10.5 ps, sign-off 14.5 ps: -4.0 ps
@@ -44,4 +44,4 @@ Release 1.1 is commit 87f1140, which adds the documents and the recorded figures
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS torun_pbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The own checks with their failing cases, the four-state reset check, the correlation check (``wire_delay_error`` 7.4%, missed and listed; every stage and global route met), ``make handoff-check`` (1,788 port arcs passed; setup and hold within -0.34 ps of sign-off) with both failing cases, and the equivalence of the routed netlist (``EQUIVALENT``) passed after it. Nothing failed in the run. ``signoff/pending`` keeps two rows: ``wire_delay_error`` and ``global_route_overflow``.
+The own checks with their failing cases, the four-state reset check, the correlation check (``wire_delay_error`` 7.4%, missed and listed; every stage and global route met), ``make handoff-check`` (1,788 port arcs passed; setup and hold within -0.34 ps of sign-off) with both failing cases, and the equivalence of the routed netlist (proved) passed after it. Nothing failed in the run. ``signoff/pending`` keeps two rows: ``wire_delay_error`` and ``global_route_overflow``.

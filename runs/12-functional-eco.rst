@@ -72,7 +72,7 @@ shift  FF      +5,667.1 / +5,666.9 ps  +8.9 / +8.9 ps
 
 The paths of the change itself have +93.3 ps of setup at SS (``count_q[0]`` to ``count_q[31]``), +13.0 ps of hold into the new registers (the scan input of ``count_q[25]``) and +15.0 ps out of them at FF, on sign-off's parasitics in a separate session. The workload power is 180.6 mW against 180.5 mW, the static drop 1.94% on VDD and 2.23% on VSS as before, and the cell area 12,089 against 12,060 um2. The mutant draw of the patched design catches 26 of 30 and 15 of 20; one of its mutants falls in the new logic (the reset value of ``stall_q``) and is caught by the resets run, and the survivors lie in the release's logic. Coverage is 99.6% of lines and 99.4% of branches.
 
-The own checks passed on the changed block: ``make eco-equiv`` (``EQUIVALENT``, with the patched RTL), ``eco-own-checks`` (scan shift through all 16 chains, chain 14 now 972 registers; 87,676 cells placed, 65.2% routed utilization, 0.4% SLVT; port registers within 9.1 ps of the mean arrival, as in the release; the read-to-port latency of 8 cycles on the patched testbench; the four-state reset; the floorplan and scan targets; the new registers within the register file's spread) with every failing case, and ``eco-rc-correlation``, which reads the same 7.4% wire-delay error and -4.0 ps global-route difference as the release, since none of the 1,000 worst paths touches the change. The wrap of the counter at 2^32, which no bench run reaches, is proved without bound (``make stall-wrap-proof``, PDR in under a second), and a saturating copy fails the proof.
+The own checks passed on the changed block: ``make eco-equiv`` (proved equal to the patched RTL), ``eco-own-checks`` (scan shift through all 16 chains, chain 14 now 972 registers; 87,676 cells placed, 65.2% routed utilization, 0.4% SLVT; port registers within 9.1 ps of the mean arrival, as in the release; the read-to-port latency of 8 cycles on the patched testbench; the four-state reset; the floorplan and scan targets; the new registers within the register file's spread) with every failing case, and ``eco-rc-correlation``, which reads the same 7.4% wire-delay error and -4.0 ps global-route difference as the release, since none of the 1,000 worst paths touches the change. The wrap of the counter at 2^32, which no bench run reaches, is proved without bound (``make stall-wrap-proof``, PDR in under a second), and a saturating copy fails the proof.
 
 Not run or not met
 ------------------

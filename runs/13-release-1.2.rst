@@ -21,7 +21,7 @@ Commit 314b2f3 was cloned into an empty folder and built with ``make signoff SIG
     SIGNOFF PASS torun_pbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS torun_pbe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-After each sign-off the own checks with their failing cases, the four-state reset check with its failing case, the correlation check (the wire-delay error of 7.4% listed as pending, every other row met) and the equivalence of the routed netlist with its RTL (``EQUIVALENT``, the patched RTL for the changed block) passed. The ECO's own checks included the floorplan and scan targets, scan shift through all 16 chains and the clock group with its failing case.
+After each sign-off the own checks with their failing cases, the four-state reset check with its failing case, the correlation check (the wire-delay error of 7.4% listed as pending, every other row met) and the equivalence of the routed netlist with its RTL (proved, the patched RTL for the changed block) passed. The ECO's own checks included the floorplan and scan targets, scan shift through all 16 chains and the clock group with its failing case.
 
 ``make eco-handoff`` built the hand-off of the changed block (32 files, ``BLOCK.txt`` naming release 1.2, the chain lengths and order under ``scan/``) and held it to sign-off:
 

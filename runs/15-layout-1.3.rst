@@ -11,7 +11,7 @@ Commit 6e7eb7f was cloned into an empty folder and built with ``make signoff`` (
 
 The figures, from ``report.json``: setup +17.9 ps (func SS) and +234.2 ps (FF), hold +9.8 ps (SS) and +3.1 ps (FF), the same in shift with setup +5,556.3 and +5,754.7 ps; 84,644 placed cells, 11,918.8 um2 of cells, 64.8% utilization; 124.3 mW on the workload (memories 81.1, clock 12.5, registers 22.9, logic 7.7 mW); drop 1.42%; clock skew 27.5 ps, port registers within 8.9 ps of the mean; router DRC 0; coverage 99.6% of lines and 99.4% of branches; mutants 25 of 30 and 14 of 20. The run wrote these figures to ``runs/signoff.csv``.
 
-After it the own checks passed with their failing cases: scan shift through all 16 chains with no memory clock edge in shift (and the failing cases of a broken chain and of a gate opened in shift), the spare list (368 cells, and a DEF with one missing), size (0.4% SLVT routed), clocks (port registers within 9.3 ps at SS, 5.4 ps at FF) and latency. The four-state reset check passed, equivalence of the routed netlist with the RTL gave ``EQUIVALENT`` (scan_en held at 0, 20 memories compared at their pins), and ``make handoff`` built 31 files, whose check held every port arc to the flat timing (1,788 arcs, optimism at most 0.1 ps) and setup and hold to sign-off within 0.3 ps, with both failing cases failing. The correlation check::
+After it the own checks passed with their failing cases: scan shift through all 16 chains with no memory clock edge in shift (and the failing cases of a broken chain and of a gate opened in shift), the spare list (368 cells, and a DEF with one missing), size (0.4% SLVT routed), clocks (port registers within 9.3 ps at SS, 5.4 ps at FF) and latency. The four-state reset check passed, equivalence of the routed netlist with the RTL was proved (scan_en held at 0, 20 memories compared at their pins), and ``make handoff`` built 31 files, whose check held every port arc to the flat timing (1,788 arcs, optimism at most 0.1 ps) and setup and hold to sign-off within 0.3 ps, with both failing cases failing. The correlation check::
 
     mean wire-delay error 8.2% (signed -3.1%), limit 5%
     sign-off setup slack 17.9 ps, global-route estimate -8.2 ps from it, limit 20 ps

@@ -88,7 +88,7 @@ router DRC violations                  0                           0
 mutants caught                         25 of 30, 14 of 20          25 of 30, 14 of 20
 =====================================  ==========================  ==========================
 
-The stages are synthesis, placement, clock tree and global route, each as its slack less its margin against sign-off's; the memory gates' figures come from ``make gate-checks`` on the run's parasitics (in shift every gate is held closed, so no check applies). After the sign-off command every step of ``make signoff`` passed with its failing cases: the own checks (scan shift through all 16 chains with no memory clock edge in shift; 368 spare cells; SLVT 0.5% routed; port registers within 8.5 ps of the mean at SS and 6.1 ps at FF; latency at most 8 cycles), the four-state reset check, the memory gate checks, the correlation (wire-delay error 7.8%, missed and listed; global route and every stage met), equivalence of the routed netlist with the RTL (``EQUIVALENT``) and the hand-off set (31 files; 1,788 port arcs with optimism at most 0.1 ps; setup and hold of the hand-off files within 0.37 ps of sign-off). ``make clock-insertion`` on the run gave the integration notes' insertion table. The run wrote its figures to ``runs/signoff.csv``.
+The stages are synthesis, placement, clock tree and global route, each as its slack less its margin against sign-off's; the memory gates' figures come from ``make gate-checks`` on the run's parasitics (in shift every gate is held closed, so no check applies). After the sign-off command every step of ``make signoff`` passed with its failing cases: the own checks (scan shift through all 16 chains with no memory clock edge in shift; 368 spare cells; SLVT 0.5% routed; port registers within 8.5 ps of the mean at SS and 6.1 ps at FF; latency at most 8 cycles), the four-state reset check, the memory gate checks, the correlation (wire-delay error 7.8%, missed and listed; global route and every stage met), equivalence of the routed netlist with the RTL (proved) and the hand-off set (31 files; 1,788 port arcs with optimism at most 0.1 ps; setup and hold of the hand-off files within 0.37 ps of sign-off). ``make clock-insertion`` on the run gave the integration notes' insertion table. The run wrote its figures to ``runs/signoff.csv``.
 
 The mutant bar stays missed with the same five survivors, so the layout is not signed off.
 

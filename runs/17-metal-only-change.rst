@@ -89,7 +89,7 @@ Before the change the spare flop's paths were to its tied input and its scan out
 Own checks
 ----------
 
-``make eco-spare-list`` reported 9 used, 343 free and 16 tie cells, each used spare on the net of the table, and its failing case (the first spare inverter taken out) failed with one fault. ``make eco-equiv`` (the project's own equivalence run) ended ``INCONCLUSIVE (exit 2)`` three times: with the patched RTL's synthesis stages as hints after 1,800 s, with release 1.3's after about 1,000 s, and with the two resets named after 1,589 s. Each time it found no relation for the new register, which has the spare's name (``spare_c15_flop0``) and not the RTL's (``output_stall_q``). It is therefore run apart and is not in ``make signoff``; sign-off's ``equiv`` (with the patched RTL's synthesis) and ``rtl`` passed on the changed netlist. The release run below gives the remaining own checks.
+``make eco-spare-list`` reported 9 used, 343 free and 16 tie cells, each used spare on the net of the table, and its failing case (the first spare inverter taken out) failed with one fault. ``make eco-equiv`` (the project's own equivalence run) ended without an answer (exit 2) three times: with the patched RTL's synthesis stages as hints after 1,800 s, with release 1.3's after about 1,000 s, and with the two resets named after 1,589 s. Each time it found no relation for the new register, which has the spare's name (``spare_c15_flop0``) and not the RTL's (``output_stall_q``). It is therefore run apart and is not in ``make signoff``; sign-off's ``equiv`` (with the patched RTL's synthesis) and ``rtl`` passed on the changed netlist. The release run below gives the remaining own checks.
 
 Release run
 -----------
@@ -104,7 +104,7 @@ release 1.2's final DEF from 314b2f3                     5 min 25 s   MD5 ``5c61
 (``make release-start``)
 sign-off of ``torun_pbe`` with the release bars          22 min 30 s  ``SIGNOFF FAIL torun_pbe (not signed off): 29 passed;
                                                                       failed: mutants``
-own checks, reset-x, memory gates, correlation,          5 min 20 s   passed; ``wire_delay_error`` 7.8% pending; ``EQUIVALENT``
+own checks, reset-x, memory gates, correlation,          5 min 20 s   passed; ``wire_delay_error`` 7.8% pending; equivalence proved
 equivalence of 1.3
 ``make eco-base-check``, the change stage                30 s         the changed final DEF has MD5 ``853af248``, equal to the
 (``make eco-final``)                                                  one built in the working tree

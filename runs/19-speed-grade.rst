@@ -36,7 +36,7 @@ D      B, synthesis and placement settings 65 ps        +70.0     +13.3     +4.5
 Setup and hold are sign-off's at SS and FF in ``func``; SLVT cells are counted in the routed netlist; Error is the mean wire-delay error of the 1,000 worst setup paths. Overflow at the first global route: 78, 54, 68 and 59 gcell edges.
 
 - A met 800 ps at once, and closed the question of whether any group needs more than the netlist rebuilt for the clock: none does. Its synthesis, in LVT alone, missed its aim by 40 ps (its estimate of the layout missed 800 ps by 10 ps), and the tree's repair made up the rest, so synthesis read 50 ps under sign-off, a miss of the 20 ps correlation that no margin can mend, since a margin under 0 is not allowed.
-- B gave synthesis the SLVT libraries (its estimate met 800 ps with 40 ps, 9,561 SLVT cells of 74,156). Synthesis then read within 12.3 ps of sign-off, and the placement still 23.5 ps over its margin.
+- B gave synthesis the SLVT libraries (its estimate met 800 ps with 40 ps to spare, 9,561 SLVT cells of 74,156). Synthesis then read within 12.3 ps of sign-off, and the placement still 23.5 ps over its margin.
 - C set the placement setting to B's excess (53.5 ps, rounded up). Every stage read within 10 ps, but the margins rose from synthesis (56 ps) to placement (81 ps), which the design review (J2) found, and on C itself the placement's excess was 64.1 ps.
 - D gave synthesis and placement that excess, rounded up to 65 ps, so that the schedule steps down (91, 91, 26 and 26 ps). Synthesis then met its aim with 70 ps to spare, and every stage read within 15 ps of sign-off. D's own excess (79.3 ps) would ask for 80 ps, but from C to D the faster netlist raised the placement's slack by as much as the setting, so the schedule was fixed at 65 ps. D is the release's flow (commit 1c68c91), and the main checkout rebuilt it exactly: the same stage reports and the same final netlist (MD5 ``659bf4fe``).
 
@@ -50,7 +50,7 @@ Whole run of the release layout
     PASS  frozen       4 of 4 items passed, 251 s
     PASS  ir           2 of 2 items passed, 943 s
 
-The mutant row is the listed one, with the five survivors of release 1.3 (1, 4, 9, 11 and 15); the new RTL gives the same draw, since no drawn line changed. The own checks passed with their failing cases (scan shift through all 16 chains, spare list and sites, size and SLVT share, clocks, latency), as did the four-state reset, the memory gate checks, equivalence (``EQUIVALENT (exit 0)``) and the hand-off check (31 files, within 0.03 ps of sign-off, 0 port-arc faults). ``make rc-correlation`` failed in that run on its wire-delay row alone, whose pending figure was still 1.3's 7.8%; with the row at the release's 7.5% it passed on the same run's parasitics. ``make retime`` found no endpoint below 0, and gave the worst vertex input path at +93.7 ps with two hold cells of 84.8 ps and ``union_ready`` at +31.1 ps with two of 66.2 ps.
+The mutant row is the listed one, with the five survivors of release 1.3 (1, 4, 9, 11 and 15); the new RTL gives the same draw, since no drawn line changed. The own checks passed with their failing cases (scan shift through all 16 chains, spare list and sites, size and SLVT share, clocks, latency), as did the four-state reset, the memory gate checks, equivalence (proved, exit 0) and the hand-off check (31 files, within 0.03 ps of sign-off, 0 port-arc faults). ``make rc-correlation`` failed in that run on its wire-delay row alone, whose pending figure was still 1.3's 7.8%; with the row at the release's 7.5% it passed on the same run's parasitics. ``make retime`` found no endpoint below 0, and gave the worst vertex input path at +93.7 ps with two hold cells of 84.8 ps and ``union_ready`` at +31.1 ps with two of 66.2 ps.
 
 ======================================  ======================  ======================
 Figure                                  1.3 / 1.4               2.0

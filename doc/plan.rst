@@ -181,7 +181,7 @@ The specification's 82,000 cells is an estimate, so the planned size is correcte
 - The 391 spare cells of the 17 clusters (integration, Spare cells).
 - The 5,934 taps and end caps, at both ends of every row segment and every 25 um along it, those of the short rows in the memories' pin channels included.
 
-The rest of release 2.0's count is repair and clock: 7,548 setup and design repair cells, 2,435 hold cells, 2,765 clock tree cells and 280 scan enable, scan and port buffers (``make cell-kinds`` on the final DEF). ``make check-size`` fails where a layout places more than the planned 84,000, and ``make check-size-fails`` shows it failing on a DEF of 84,001 cells.
+The rest of release 2.0's count is repair and clock: 7,548 setup and design repair cells, 2,435 hold cells, 2,765 clock tree cells and 280 scan enable, scan and port buffers (``make cell-kinds`` on the final DEF). ``make check-size`` fails where the placed or the routed layout holds more than the planned 84,000, and ``make check-size-fails`` shows it failing on a DEF of 84,001 cells. Run after the release on release 2.0's layout (final DEF MD5 ``5921a8a7``), it reads 79,992 cells after placement and 83,854 routed.
 
 The core is sized at 62% utilization, counting cells, taps and macros, from the netlist at the floorplan. The mean logic cell is taken as 0.14 um2, an estimate, and every register as the kit's scan flip-flop ``SDFHx1_ASAP7_75t_L`` (1.35 x 0.27 um). The macro sizes are those of the kit's LEF.
 
@@ -353,7 +353,7 @@ Script                          Holds
 scan shift                      a pattern shifted through every one of the 16 chains of the routed netlist
 four-state reset                no control output unknown after both resets, in a four-state simulation
 utilization                     cells, taps and macros over the core, 62% at the floorplan
-placed cells                    at most the planned 84,000 in the final layout
+placed cells                    at most the planned 84,000, placed and routed
 SLVT share                      at most 35% of instances
 clock skew and insertion delay  port registers within 30 ps of the mean arrival, and the tree's insertion delay
 keep-out and pin sides          no cell or M1 to M7 shape in the keep-out, every pin on its edge, no signal above M7

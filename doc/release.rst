@@ -1,7 +1,7 @@
 Torun-PBE release 2.0
 =====================
 
-Release 2.0 is the block's 1.25 GHz speed grade: ``clk`` at 800 ps at SS, 0.63 V, 100 C, in place of 869.5 ps, with the function of release 1.4, the outline, pins and pin order of release 1.3, and every other target of the specification as before (plan, Speed grade of release 2.0). It is a new layout of the same block for the same place in the chip. Its whole run (record 19, commit 55acd54) ended in ``SIGNOFF OPEN torun_pbe (not signed off): 28 passed; open: mutants``, with the five survivors of release 1.3 as the only miss. The release run on a clean clone of commit d1b171e (``make signoff SIGNOFF_ARGS=--release``, record 19) rebuilt the same layout and ended in ``SIGNOFF FAIL torun_pbe (not signed off): 29 passed; failed: mutants``, failing on the listed mutant row alone, so release 2.0 is released and not signed off, as release 1.4 was. After the whole run the own checks, the four-state reset, the memory gate checks, equivalence and the hand-off check passed, and ``make rc-correlation`` passed against ``signoff/pending`` once its wire-delay row took the release's figure.
+Release 2.0 is the block's 1.25 GHz speed grade: ``clk`` at 800 ps at SS, 0.63 V, 100 C, in place of 869.5 ps, with the function of release 1.4, the outline, pins and pin order of release 1.3, and every other target of the specification as before (plan, Speed grade of release 2.0). It is a new layout of the same block for the same place in the chip. Its whole run (record 19, commit 55acd54) ended in ``SIGNOFF OPEN torun_pbe (not signed off): 28 passed; open: mutants``, with the five survivors of release 1.3 as the only miss. The release run on a clean clone of commit d1b171e (``make signoff SIGNOFF_ARGS=--release``, record 19) rebuilt the same layout and ended in ``SIGNOFF FAIL torun_pbe (not signed off): 29 passed; failed: mutants``, failing on the listed mutant row alone, so release 2.0 is released and not signed off, as release 1.4 was. After the whole run the project's own checks, the four-state reset, the memory gate checks, equivalence and the hand-off check passed, and ``make rc-correlation`` passed against ``signoff/pending`` once its wire-delay row took the release's figure.
 
 Changes from 1.4
 ----------------
@@ -56,11 +56,11 @@ Release 1.3's layout re-timed at 800 ps on its sign-off parasitics (``make retim
 Trial  Change                                      Outcome
 ====== =========================================== ============================================================
 A      release 1.3's flow at 800 ps                sign-off met with +10.0 ps, synthesis 50 ps under sign-off
-B      synthesis in LVT and SLVT                   synthesis within 12.3 ps, placement 23.5 ps over its margin
-C      placement margin 55 ps                      every stage within 10 ps, margins rising from synthesis to
+B      A, synthesis in LVT and SLVT                synthesis within 12.3 ps, placement 23.5 ps over its margin
+C      B, placement setting 55 ps                  every stage within 10 ps, margins rising from synthesis to
                                                    placement (design review, J2)
-D      synthesis and placement margins of 65 ps    every stage within 15 ps, margins stepping down 91, 91, 26
-                                                   and 26 ps; the release's flow
+D      B, synthesis and placement settings 65 ps   every stage within 15 ps, margins stepping down 91, 91, 26
+                                                   and 26 ps (the release's flow)
 ====== =========================================== ============================================================
 
 The release layout has no endpoint below 0. Its stages read against sign-off at synthesis -8.3 ps, placement +14.3 ps, clock tree -0.8 ps and global route -3.6 ps. The hold cells fell from 2,721 to 2,435. The worst slew at sign-off is 236.6 ps against 320 ps (``rebuffer8733/A``, SS) and the worst load 13.0 fF against 23.0 fF (``hold16821/Y``, FF). The router leaves no DRC violation, and the sign-off DRC and LVS pass.
@@ -70,16 +70,16 @@ Building release 2.0
 
 From a clean checkout of its commit, ``make signoff`` builds the layout (about 6 minutes on 8 threads) and builds release 1.3's final DEF from commit 50dd635 for the frozen check if it is missing (``make release-1.3``, about 5 minutes). It then runs, in this order:
 
-- the whole sign-off command on the layout;
-- the project's own checks, each with its failing case: scan shift through every chain with no memory clock edge, spare cells and their sites, size and SLVT share, clock skew at the port registers, and latency;
-- the four-state reset check and the memory gate checks;
-- the correlation of each stage's estimate with the run's parasitics (``make rc-correlation``) and the re-timing by group (``make retime``);
-- the equivalence check of the routed netlist with the RTL;
-- last, the hand-off set and its re-timing (``make handoff handoff-check``).
+- the whole sign-off command on the layout
+- the project's own checks, each with its failing case (scan shift through every chain with no memory clock edge, spare cells and their sites, size and SLVT share, clock skew at the port registers, latency)
+- the four-state reset check and the memory gate checks
+- the correlation of each stage's estimate with the run's parasitics (``make rc-correlation``) and the re-timing by group (``make retime``)
+- the equivalence check of the routed netlist with the RTL
+- the hand-off set and its re-timing (``make handoff handoff-check``)
 
-``make ci``, the test command, checks the model, the committed vectors, the lock, the design description, every testbench run, coverage and the mutants through ``signoff`` (the mutant bar is listed as pending). It runs the memory clock gating checks, each with its failing case: every access clocked, no memory clock in shift or in reset, and a lockstep comparison of every output with the RTL of release 1.4. It then synthesizes, places and routes the full design, and holds the placed layout to the floorplan and scan targets. It runs ``signoff run --early`` and the placed sign-off checks, and fails on negative slack or a router violation that ``signoff/pending`` does not list. It proves the routed netlist equal to the RTL and the stall counter's wrap, and shows the RC fit, the correlation check, the re-timing and the cell count failing on bad inputs. Last come the project's own checks above.
+``make ci``, the test command, checks the model, the committed vectors, the lock, the design description, every testbench run, coverage and the mutants through ``signoff`` (the mutant bar is listed as pending). It runs the memory clock gating checks, each with its failing case: every access clocked, no memory clock in shift or in reset, and a lockstep comparison of every output with the RTL of release 1.4. It then synthesizes, places and routes the full design, and holds the placed layout to the floorplan and scan targets. It runs ``signoff run --early`` and the placed sign-off checks, and fails on negative slack or a router violation that ``signoff/pending`` does not list. It proves the routed netlist equal to the RTL, proves that the stall counter wraps at 2^32, and shows the RC fit, the correlation check, the re-timing and the cell count failing on bad inputs. Last come the four-state reset check and the project's own checks above.
 
-Other targets: ``make bench`` runs the testbench alone. ``make rc-fit`` and ``make rc-correlation`` run the wire calibration against a sign-off run's parasitics. ``make spare-list`` lists the spare cells of the final DEF, ``make cell-kinds`` counts the placed cells by kind against release 1.3, and ``make clock-insertion`` gives the clock insertion table of the integration notes. The metal-only change of release 1.4 stays as a reusable step (``flow/metal_change.mk``; flow, Metal-only change).
+``make bench`` runs the testbench alone. ``make rc-fit`` and ``make rc-correlation`` run the wire calibration against a sign-off run's parasitics. ``make spare-list`` lists the spare cells of the final DEF, ``make cell-kinds`` counts the placed cells by kind against release 1.3, and ``make clock-insertion`` gives the clock insertion table of the integration notes. The metal-only change of release 1.4 stays as a reusable step in ``flow/metal_change.mk`` (flow, Metal-only change).
 
 Open items and limitations of 2.0
 ---------------------------------
@@ -228,8 +228,8 @@ mutants caught                          26 of 30, 15 of 20      26 of 30, 15 of 
 line / branch coverage                  99.6% / 99.4%           99.6% / 99.4%
 ======================================  ======================  ======================
 
-Building each release
----------------------
+Building release 1.2
+--------------------
 
 ``make final`` builds the layout of release 1.1 into ``build/flow/final``, and ``signoff run signoff/torun_pbe.toml`` signs it off. ``make eco-final`` applies the change to that layout and writes the block of release 1.2 into ``build/eco/final``, and ``signoff run signoff/torun_pbe_eco.toml`` signs it off. ``make signoff`` runs both with the own checks, and builds the hand-off of 1.2 (``make handoff`` with the changed block's files).
 

@@ -12,7 +12,7 @@ import sys
 
 from check_floorplan import SLVT_LIMIT, read_lef, read_settings
 
-# planned size as corrected to the design built at LANES 4 (plan, Size), without taps and end caps
+# placed cells as built at LANES 4, without taps and end caps
 PLANNED_CELLS = 84000
 
 

@@ -70,7 +70,8 @@
       "+test=resets +case=random1 +seed=9 +output_stall",
       "+test=reset_sweep +access=read +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_sweep +access=write +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=workload"
+      "+test=workload",
+      "+test=stream +case=read_latency +seed=13 +ready_percent=100 +gap_percent=0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -298,6 +298,15 @@ def edge_limit():
     return stream
 
 
+# four rectangles whose closing edges fill both chunks of one pass
+def read_latency():
+    stream = Stream()
+    for left, top in ((0, 40), (20, 40), (40, 40), (60, 90)):
+        stream.polygon(rectangle(left, 0, left + 10, top))
+    stream.end_tile("read latency")
+    return stream
+
+
 # sustained workload
 
 def workload():
@@ -327,6 +336,7 @@ def cases():
         ("contract_active", active_limit()),
         ("contract_edges", edge_limit()),
         ("workload", workload()),
+        ("read_latency", read_latency()),
     ]
 
 

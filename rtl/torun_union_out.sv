@@ -58,7 +58,6 @@ module torun_union_out #(
   // emission slots
   logic [LANES-1:0] pending_q;
   logic [73:0]      segment_q [LANES];
-  logic [LANES-1:0] bounded_q;
   logic [15:0]      stamp_q;
   logic             stall_q;
   logic             room_q;
@@ -98,45 +97,24 @@ module torun_union_out #(
   assign stall_next = !room_next || (advance ? emit_count > 4'd2
                                              : pending_total > (room_q ? 4'd4 : 4'd2));
 
-  // the first two records of a chunk are the ones held to the read latency bound
-  logic [LANES-1:0] first_two;
-
-  always_comb begin
-    logic [1:0] seen;
-    seen = '0;
-    first_two = '0;
-    for (int i = 0; i < LANES; i++) begin
-      if (chunk_emit[i] && seen != 2'd2) begin
-        first_two[i] = 1'b1;
-        seen = seen + 2'd1;
-      end
-    end
-  end
-
   // selected records
   logic        select_valid_q [2];
   logic        select_end_q   [2];
   logic [73:0] select_q       [2];
   logic [9:0]  select_gap0_q  [2];
   logic [9:0]  select_gap1_q  [2];
-  logic        select_bounded_q [2];
   logic [15:0] select_stamp_q [2];
   logic [73:0] chosen [2];
-  logic        chosen_bounded [2];
 
   always_comb begin
     chosen[0] = '0;
     chosen[1] = '0;
-    chosen_bounded[0] = 1'b0;
-    chosen_bounded[1] = 1'b0;
     for (int i = 0; i < LANES; i++) begin
       if (take_first[i]) begin
         chosen[0] = segment_q[i];
-        chosen_bounded[0] = bounded_q[i];
       end
       if (take_second[i]) begin
         chosen[1] = segment_q[i];
-        chosen_bounded[1] = bounded_q[i];
       end
     end
   end
@@ -152,19 +130,18 @@ module torun_union_out #(
   logic [27:0] product0_high_q [2];
   logic [27:0] product1_low_q  [2];
   logic [27:0] product1_high_q [2];
-  logic        product_bounded_q [2];
   logic [15:0] product_stamp_q [2];
 
   // finished records
   logic        record_valid_q [2];
   logic        record_end_q   [2];
   logic [63:0] record_q       [2];
-  logic        record_bounded_q [2];
   logic [15:0] record_stamp_q [2];
 
   // output queue, skid and port registers
   logic [63:0] queue_q     [DEPTH];
   logic        queue_end_q [DEPTH];
+  logic [15:0] queue_stamp_q [DEPTH];
   logic [3:0]  queue_count_q;
   logic        skid_valid_q;
   logic [127:0] skid_data_q;
@@ -177,19 +154,14 @@ module torun_union_out #(
   logic [15:0] segment_count_q;
   logic [16:0] segment_sum;
   logic [63:0] end_record_q;
-  logic        drained;
 
   assign inject = end_valid && pending_q == '0 && room_q && !select_valid_q[0];
   assign end_accept = inject;
   assign segment_sum = 17'(segment_count_q) + 17'(emit_count);
-  assign drained = pending_q == '0 && !select_valid_q[0] && !select_valid_q[1]
-                   && !product_valid_q[0] && !product_valid_q[1]
-                   && !record_valid_q[0] && !record_valid_q[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= '0;
-      bounded_q <= '0;
       stall_q <= 1'b0;
       segment_count_q <= '0;
     end else begin
@@ -200,10 +172,6 @@ module torun_union_out #(
           segment_q[i] <= chunk_segment[i * 74 +: 74];
         end
         stamp_q <= chunk_stamp;
-        bounded_q <= '0;
-        if (drained && queue_count_q == '0 && !skid_valid_q) begin
-          bounded_q <= first_two;
-        end
       end
       if (advance) begin
         segment_count_q <= segment_sum[16] ? 16'hFFFF : segment_sum[15:0];
@@ -234,8 +202,6 @@ module torun_union_out #(
         select_gap0_q[s] <= chosen[s][52:43] - chosen[s][62:53];
         select_gap1_q[s] <= chosen[s][52:43] - chosen[s][72:63];
       end
-      select_bounded_q[0] <= chosen_bounded[0] && !inject;
-      select_bounded_q[1] <= chosen_bounded[1];
       select_stamp_q[0] <= stamp_q;
       select_stamp_q[1] <= stamp_q;
     end
@@ -259,7 +225,6 @@ module torun_union_out #(
         product0_high_q[s] <= slope * 28'(select_gap0_q[s][9:5]);
         product1_low_q[s] <= slope * 28'(select_gap1_q[s][4:0]);
         product1_high_q[s] <= slope * 28'(select_gap1_q[s][9:5]);
-        product_bounded_q[s] <= select_bounded_q[s];
         product_stamp_q[s] <= select_stamp_q[s];
       end
     end
@@ -283,7 +248,6 @@ module torun_union_out #(
           record_q[s] <= {2'd1, 7'd0, product_sign_q[s], product_y1_q[s], product_y0_q[s],
                           half_unit(x1), half_unit(x0)};
         end
-        record_bounded_q[s] <= product_bounded_q[s];
         record_stamp_q[s] <= product_stamp_q[s];
       end
     end
@@ -293,7 +257,6 @@ module torun_union_out #(
   // an end-of-tile record closes its beat, so a beat never holds two tiles
   logic [63:0] source [2];
   logic        source_end [2];
-  logic        source_bounded [2];
   logic [15:0] source_stamp [2];
   logic [2:0]  source_count;
   logic [1:0]  record_count;
@@ -314,20 +277,19 @@ module torun_union_out #(
     source_end[0] = queue_end_q[queue_read_q];
     source[1] = queue_q[next_read];
     source_end[1] = queue_end_q[next_read];
-    source_bounded[0] = 1'b0;
-    source_bounded[1] = 1'b0;
-    source_stamp[0] = record_stamp_q[0];
-    source_stamp[1] = record_stamp_q[1];
+    source_stamp[0] = queue_stamp_q[queue_read_q];
+    source_stamp[1] = queue_stamp_q[next_read];
     if (queue_count_q == '0) begin
       source[0] = record_q[0];
       source_end[0] = record_end_q[0];
       source[1] = record_q[1];
       source_end[1] = record_end_q[1];
-      source_bounded[0] = record_bounded_q[0];
-      source_bounded[1] = record_bounded_q[1];
+      source_stamp[0] = record_stamp_q[0];
+      source_stamp[1] = record_stamp_q[1];
     end else if (queue_count_q == 4'd1) begin
       source[1] = record_q[0];
       source_end[1] = record_end_q[0];
+      source_stamp[1] = record_stamp_q[0];
     end
     source_count = queue_count_q > 4'd1 ? 3'd2 : 3'(queue_count_q) + 3'(record_count);
   end
@@ -362,10 +324,12 @@ module torun_union_out #(
       if (record_count > from_records) begin
         queue_q[queue_write_q] <= from_records == 2'd0 ? record_q[0] : record_q[1];
         queue_end_q[queue_write_q] <= from_records == 2'd0 ? record_end_q[0] : record_end_q[1];
+        queue_stamp_q[queue_write_q] <= from_records == 2'd0 ? record_stamp_q[0] : record_stamp_q[1];
       end
       if (record_count == 2'd2 && from_records == 2'd0) begin
         queue_q[queue_write_q + 3'd1] <= record_q[1];
         queue_end_q[queue_write_q + 3'd1] <= record_end_q[1];
+        queue_stamp_q[queue_write_q + 3'd1] <= record_stamp_q[1];
       end
     end
   end
@@ -415,6 +379,7 @@ module torun_union_out #(
   // checks
   logic late;
   logic [15:0] late_cycles;
+  logic [15:0] ready_run_q;
 
   // checks start after two cycles of reset, because the state is random before
   /* verilator lint_off PROCASSINIT */
@@ -427,12 +392,23 @@ module torun_union_out #(
     end
   end
 
-  // a record that went straight to the port arrives within 8 cycles of its chunk's read
+  // cycles in a row with union_ready high, before this one
+  always_ff @(posedge clk) begin
+    if (!rst_n || !union_ready) begin
+      ready_run_q <= '0;
+    end else if (ready_run_q != 16'hFFFF) begin
+      ready_run_q <= ready_run_q + 16'd1;
+    end
+  end
+
+  // a segment record reaches the port within 8 cycles of its chunk's read, when union_ready was high throughout
   always_comb begin
     late = 1'b0;
     late_cycles = '0;
     for (int b = 0; b < 2; b++) begin
-      if (32'(b) < 32'(beat_count) && source_bounded[b] && 16'(cycle_stamp + 16'd1 - source_stamp[b]) > 16'd8) begin
+      if (32'(b) < 32'(beat_count) && !source_end[b] && union_ready
+          && 16'(cycle_stamp - source_stamp[b]) <= ready_run_q
+          && 16'(cycle_stamp + 16'd1 - source_stamp[b]) > 16'd8) begin
         late = 1'b1;
         late_cycles = 16'(cycle_stamp + 16'd1 - source_stamp[b]);
       end

@@ -80,9 +80,9 @@ Bits     Name              Meaning
 =======  ================  ====================================================
 11:0     edges             edges accepted into the tile, at most 2,048
 12       edge_overflow     the tile had more than 2,048 edges
-13       active_overflow   more than 512 edges were active on one scanline
+13       active_overflow   more than 512 edges were active on one scanline, judged on the 2,048 edges kept when edge_overflow is set
 15:14    zero              always 0
-31:16    records           boundary segments of the tile, saturating at 65,535
+31:16    records           boundary segments of the tile, saturating at 65,535, 0 when either overflow bit is set
 47:32    tile              tile number, counted from 0 after the core reset, modulo 65,536
 61:48    zero              always 0
 63:62    kind              2
@@ -117,10 +117,12 @@ Throughput
 
 The sweep moves up to one active edge a cycle in each lane, four a cycle with the four lanes that the block is built with. The counters ``EDGES_MOVED`` and ``SWEEP_CYCLES`` give the sustained rate. A pass over n chunks, of one record for each lane, takes about n + 8 cycles when it is clean, because the next pass waits for its last compare, and about n cycles otherwise, so the rate depends on the length of the list. The sustained workload is a tile whose active list holds at least 360 edges on average over the sweep's passes, and on it the rate is at least 90% of the lane count, with ``union_ready`` held high. With four lanes a list of 80 edges reaches about 69% of the lane count and one of 128 edges about 81%. At 800 ps the four lanes move at most 5.0 x 10^9 active edges a second, and at least 4.5 x 10^9 on the sustained workload. The read latency bound of 8 cycles is 6.4 ns at 800 ps.
 
+These figures are those of the four-lane block. No rate is given for another lane count.
+
 Register port
 -------------
 
-A requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid, and holds all four unchanged until it sees ``cfg_ack`` high. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle per access, and for a read ``cfg_rdata`` holds the data in that cycle. For a write ``cfg_rdata`` is 0. The requester then lowers ``cfg_req`` for at least one cycle before the next access. The port takes a new access only after it has seen ``cfg_req`` low since the last acknowledge, so a request that stays high is performed once.
+A requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid, and holds all four unchanged until it sees ``cfg_ack`` high. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle per access, and for a read ``cfg_rdata`` holds the data in that cycle. For a write ``cfg_rdata`` is 0. The requester then lowers ``cfg_req`` for at least one cycle before the next access. The port takes a request at the first rising edge of ``cfg_clk`` at which it samples ``cfg_req`` high, once it has sampled it low since the last acknowledge, so a request that stays high is performed once.
 
 An access is performed in the ``clk`` domain, after the request has crossed through a synchronizer, about three ``clk`` cycles after the ``cfg_clk`` edge that takes the request. ``cfg_ack`` is high at the fourth rising edge of ``cfg_clk`` after that edge. Address and write data are captured on ``cfg_clk`` when the port takes the request and are held while they cross. Read data are sampled in the ``clk`` cycle in which the access is performed.
 
@@ -134,10 +136,10 @@ Address  Name            Access  Reset        Fields
 =======  ==============  ======  ===========  ===========================================================
 0x000    ID              RO      0x5042_0004  bits 7:0 the lane count, bits 31:8 0x504200
 0x004    CONTROL         RW      0x0000_0001  bit 0 ENABLE, bit 1 COUNTER_CLEAR (write 1 clears the three counters, reads 0)
-0x008    STATUS          RO/W1C  0x0000_0000  bits 0 EDGE_OVERFLOW, 1 ACTIVE_OVERFLOW and 3 OUTPUT_STALL (sticky, write 1 to clear), bit 2 BUSY (read only)
-0x00C    TILES           RO      0            tiles whose end-of-tile record has been sent, modulo 2^32
-0x010    LAST_EDGES      RO      0            bits 11:0 the edges field of the last end-of-tile record
-0x014    LAST_RECORDS    RO      0            bits 15:0 the records field of the last end-of-tile record
+0x008    STATUS          RO/W1C  0x0000_0000  bits 0 EDGE_OVERFLOW and 1 ACTIVE_OVERFLOW (sticky, write 1 to clear, set when the end-of-tile record that carries the bit is transferred), bit 2 BUSY (read only), bit 3 OUTPUT_STALL (sticky, write 1 to clear)
+0x00C    TILES           RO      0            tiles whose end-of-tile record has been transferred, modulo 2^32
+0x010    LAST_EDGES      RO      0            bits 11:0 the edges field of the last end-of-tile record transferred
+0x014    LAST_RECORDS    RO      0            bits 15:0 the records field of the last end-of-tile record transferred
 0x018    PEAK_ACTIVE     RO      0            bits 9:0 the largest number of edges active on one scanline of the last tile, saturating at 512 (bit 9 then set alone), 0 after a tile with edge_overflow
 0x01C    EDGES_MOVED     RO      0            active edges moved through the lanes since the last clear, modulo 2^32
 0x020    SWEEP_CYCLES    RO      0            cycles with a tile in the sweep since the last clear, modulo 2^32
@@ -145,14 +147,14 @@ Address  Name            Access  Reset        Fields
 0x028    STALL_CYCLES    RO      0            cycles with ``union_valid`` high and ``union_ready`` low since the last clear, modulo 2^32 (release 1.2)
 =======  ==============  ======  ===========  ===========================================================
 
-ENABLE is sampled when the first slot of a tile, the first slot that is not empty after an end-of-tile slot, reaches the edge builder. While it is 0, the engine finishes the tile in progress and then holds ``vertex_ready`` low. Up to two beats of the next tile may already have been taken, and they wait inside until ENABLE is 1 again. BUSY is 1 while any vertex, edge or record of an unfinished tile is in the engine. SWEEP_CYCLES counts the cycles in which the sweep holds a tile that it has started to sweep, except cycles in which the output is stalled by ``union_ready``. EDGES_MOVED counts each active edge each time it passes through a lane, so the ratio of the two is the sweep's rate in edges a cycle.
+ENABLE is sampled when the first slot of a tile, the first slot that is not empty after an end-of-tile slot, reaches the edge builder. While it is 0, the engine finishes the tile in progress and then holds ``vertex_ready`` low. Up to two beats of the next tile, counting a beat that it shares with the tile before, may already have been taken, and they wait inside until ENABLE is 1 again. BUSY rises one ``clk`` cycle after the first beat of a tile is taken, and it is 1 while any vertex, edge or record of an unfinished tile is in the engine. SWEEP_CYCLES counts the cycles in which the sweep holds a tile that it has started to sweep, except cycles with ``union_valid`` high and ``union_ready`` low. EDGES_MOVED counts each active edge each time it passes through a lane, so with ``union_ready`` held high the ratio of the two is the sweep's rate in edges a cycle.
 
 STALL_CYCLES counts the rising edges of ``clk`` at which ``union_valid`` is high and ``union_ready`` is low, that is the cycles in which the output offers a beat that is not taken. It counts in every state of the engine, and only the core reset and COUNTER_CLEAR clear it, not ``cfg_rst_n``. Because ``union_ready`` arrives late in the cycle, the condition is registered first, and a stall sampled at edge e is added at edge e + 1. The register was added in release 1.2.
 
-OUTPUT_STALL is set by every rising edge of ``clk`` at which ``union_valid`` is high and ``union_ready`` is low, the same stalls that STALL_CYCLES counts, and it stays set until a write to STATUS with bit 3 set or a core reset clears it. COUNTER_CLEAR and ``cfg_rst_n`` leave it alone. Unlike STALL_CYCLES it is not registered first, so a read whose access takes effect at edge a returns 1 exactly when a stall was sampled at some edge from k to a - 1, where k is the later of the edge at which the last clear took effect and the last edge of the core reset. Where the two clock edges nearly coincide, the clear's edge k can be one edge later, as an access's edge can. A write to STATUS with bit 3 set clears the bit, so a write of 0xFFFF_FFFF or 0xFFFF_FFF8, which left STATUS of release 1.3 as it was apart from bits 0 and 1, now clears OUTPUT_STALL too. A stall sampled at the edge of the clear keeps the bit set, as for the other sticky bits. The bit was added in release 1.4, so that firmware can see back-pressure from the rasterizer between two reads of one bit.
+OUTPUT_STALL is set by every rising edge of ``clk`` at which ``union_valid`` is high and ``union_ready`` is low, the same stalls that STALL_CYCLES counts, and it stays set until a write to STATUS with bit 3 set or a core reset clears it. COUNTER_CLEAR and ``cfg_rst_n`` leave it alone. Unlike STALL_CYCLES it is not registered first, so a read whose access takes effect at edge a returns 1 exactly when a stall was sampled at some edge from k to a - 1, where k is the later of the edge at which the last clear took effect and the last edge of the core reset. The clear's edge k can be one edge later, as an access's edge can (Counters and the edge of an access). A write to STATUS with bit 3 set clears the bit, so a write of 0xFFFF_FFFF or 0xFFFF_FFF8, which left STATUS of release 1.3 as it was apart from bits 0 and 1, now clears OUTPUT_STALL too. A stall sampled at the edge of the clear keeps the bit set, as for the other sticky bits. The bit was added in release 1.4, so that firmware can see back-pressure from the rasterizer between two reads of one bit.
 
 Counters and the edge of an access
-    An access takes effect at the third rising edge of ``clk`` after the ``cfg_clk`` edge that takes the request: the counters are cleared at that edge, and a read returns the value that the register holds just before it. The synchronizer can take one edge more when the two clock edges nearly coincide. For an access at edge a and a clear at an earlier edge k:
+    An access takes effect at the third rising edge of ``clk`` after the ``cfg_clk`` edge that takes the request: the counters are cleared at that edge, and a read returns the value that the register holds just before it. The synchronizer can take one edge more when the first ``clk`` edge after the ``cfg_clk`` edge follows it by less than the request's delay into the synchronizer, which the constraints bound to 800 ps. That bound is one ``clk`` period, so a netlist can take the fourth edge at any phase of the two clocks, while the RTL always takes the third. For an access at edge a and a clear at an earlier edge k:
 
     ============  =============================================  ============================
     Counter       Read at edge a returns the events sampled at   Clear at edge k drops
@@ -169,7 +171,7 @@ Requests that meet
 
 - A write of 1 to a STATUS bit in the cycle in which the engine sets the same bit leaves the bit set.
 - A write of COUNTER_CLEAR in the cycle in which a counter counts leaves the counter at 0. For STALL_CYCLES this holds for a stall sampled in that cycle and in the cycle before, which is still in its input register.
-- A read of a last-tile register in the cycle in which it changes returns either the old or the new value, and the order is free. A read of a counter returns the value that the table of counters gives for the edge at which the access takes effect, which may be one edge later than the third after the request is taken when the clock edges nearly coincide.
+- A read of a last-tile register in the cycle in which it changes returns either the old or the new value, and the order is free. A read of a counter returns the value that the table of counters gives for the edge at which the access takes effect, which may be one edge later than the third after the request is taken (Counters and the edge of an access).
 - CONTROL.ENABLE written to 0 while a tile is being loaded takes effect at the next tile.
 
 Resets
@@ -186,7 +188,7 @@ Reset          Minimum length                              Reason
 
 The minimum of ``rst_n`` is a time. It was 115 ``clk`` cycles at the 869.5 ps of releases up to 1.4, and a reset counted in cycles of the faster clock would be too short.
 
-From the second rising edge of ``clk`` after ``rst_n`` falls until two cycles after it rises, ``vertex_ready`` and ``union_valid`` are low. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
+``vertex_ready`` and ``union_valid`` are low at every rising edge of ``clk`` from the third after ``rst_n`` falls to the second after it rises. The core reset empties every stream, pipeline and queue of the core, sets every register to its reset value and restarts the tile count at 0. The memories are not cleared, and no stale content is used, because tile state restarts empty.
 
 Register access and the core reset
     While the core is in reset the register port takes no new request and holds ``cfg_ack`` low. A request that the port had taken is dropped and not acknowledged, with one exception: an access that the core performed before ``rst_n`` fell can still be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles and four ``clk`` cycles of the fall, or one ``cfg_clk`` cycle more when a synchronizer resolves late, because its acknowledge may already be crossing. When the core leaves reset, a ``cfg_req`` that is still high is taken as a new access, with the address and data present then, and is performed once and acknowledged. A write that the core had performed before its reset is undone by the reset, so every write is seen exactly once or not at all, and a read returns the values after the reset.

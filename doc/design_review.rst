@@ -116,9 +116,9 @@ Before design work the plan was reviewed against the specification by reviewers 
      - tile ``abutting clockwise`` (four segments, as stated)
      - passed
    * - F3
-     - The core performs a read just before ``rst_n`` falls. Its acknowledge level can already be in the ``cfg_clk`` synchronizer when the core-in-reset flag arrives, so ``cfg_ack`` can come out up to three ``cfg_clk`` cycles into the reset, while the port is meant to hold it low during a core reset.
+     - The core performs a read just before ``rst_n`` falls. Its acknowledge level can already be in the ``cfg_clk`` synchronizer when the core-in-reset flag arrives, so ``cfg_ack`` can come out after the fall, while the port is meant to hold it low during a core reset.
      - minor
-     - An access that the core performed before ``rst_n`` fell may be acknowledged, with data from before the reset, within three ``cfg_clk`` cycles of the fall (interface, Resets).
+     - An access that the core performed before ``rst_n`` fell may be acknowledged, with data from before the reset, within the bound that the interface gives after the fall (interface, Resets).
      - reset sweep of the testbench over every ``clk`` cycle of a read
      - passed
    * - F4

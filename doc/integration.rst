@@ -122,7 +122,7 @@ Reset          Minimum length
 
 Both resets are active low and may be asserted and released asynchronously to the clocks. Each reset acts through a two-stage synchronizer of its own clock, and the register port's handshake spans both domains, so both clocks must run during either reset. The resets may be asserted alone, together or in either order. The length of ``rst_n`` is set by the core-in-reset flag, which must cross into ``cfg_clk`` before the core leaves reset. The behaviour of the ports around each reset is given in the interface document, section Resets.
 
-Two consequences of that behaviour concern the chip. The requester on the register port must be reset by ``cfg_rst_n`` as well, because a request held high across a reset of the port alone is taken again as a new access, and a write that the core had already performed is then performed twice. An access that the core performed just before ``rst_n`` fell can still be acknowledged, with data from before the reset, up to three ``cfg_clk`` cycles after the fall, because the core's acknowledge can reach the port's synchronizer ahead of the core-in-reset flag.
+Two consequences of that behaviour concern the chip. The requester on the register port must be reset by ``cfg_rst_n`` as well, because a request held high across a reset of the port alone is taken again as a new access, and a write that the core had already performed is then performed twice. An access that the core performed just before ``rst_n`` fell can still be acknowledged after the fall, with data from before the reset and within the bound that the interface gives (interface, Resets), because the core's acknowledge can reach the port's synchronizer ahead of the core-in-reset flag.
 
 Each reset pin is bounded to one period of the fastest clock in its mode (800 ps in ``func``, 10 ns in ``shift``) from the pin to its synchronizer, so the chip's reset tree only has to meet the minimum length and reach the pin.
 

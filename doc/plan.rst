@@ -64,7 +64,7 @@ The in-place edge sort is not stable, and it need not be: new edges with equal k
 Tile contract
 ~~~~~~~~~~~~~
 
-A tile has at most 1,024 scanlines, 2,048 edges and 512 edges active on one scanline. The 2,049th edge sets edge_overflow. The edge builder then drops the rest of the tile's edges. The front end still hands the first 2,048 edges over in order, and the sweep's segments of that tile are not defined, so the testbench discards them. A pass whose output would hold more than 512 records sets active_overflow. The sweep then stops merging and emitting, drains the rest of the tile's edges, and sends the end-of-tile record. Both bits are also set in STATUS.
+A tile has at most 1,024 scanlines, 2,048 edges and 512 edges active on one scanline. The 2,049th edge sets edge_overflow. The edge builder then drops the rest of the tile's edges. The front end still hands the first 2,048 edges over in order, and the sweep's segments of that tile are not defined, so the testbench discards them. A pass whose output would hold more than 512 records sets active_overflow. The sweep then stops merging and emitting, drains the rest of the tile's edges, and sends the end-of-tile record. Both bits are also set in STATUS (interface, Register map).
 
 Units and data flow
 -------------------

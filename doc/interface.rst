@@ -147,7 +147,7 @@ Address  Name            Access  Reset        Fields
 0x028    STALL_CYCLES    RO      0            cycles with ``union_valid`` high and ``union_ready`` low since the last clear, modulo 2^32 (release 1.2)
 =======  ==============  ======  ===========  ===========================================================
 
-ENABLE is sampled when the first slot of a tile, the first slot that is not empty after an end-of-tile slot, reaches the edge builder. While it is 0, the engine finishes the tile in progress and then holds ``vertex_ready`` low. Up to two beats of the next tile, counting a beat that it shares with the tile before, may already have been taken, and they wait inside until ENABLE is 1 again. BUSY rises one ``clk`` cycle after the first beat of a tile is taken, and it is 1 while any vertex, edge or record of an unfinished tile is in the engine. SWEEP_CYCLES counts the cycles in which the sweep holds a tile that it has started to sweep, except cycles with ``union_valid`` high and ``union_ready`` low. EDGES_MOVED counts each active edge each time it passes through a lane, so with ``union_ready`` held high the ratio of the two is the sweep's rate in edges a cycle.
+ENABLE is sampled when the first slot of a tile, the first slot that is not empty after an end-of-tile slot, reaches the edge builder. While it is 0, the engine finishes the tile in progress and then holds ``vertex_ready`` low. Up to two beats of the next tile, besides a beat that it shares with the tile before, may already have been taken, and they wait inside until ENABLE is 1 again. BUSY rises one ``clk`` cycle after the first beat of a tile is taken, and it is 1 while any vertex, edge or record of an unfinished tile is in the engine. SWEEP_CYCLES counts the cycles in which the sweep holds a tile that it has started to sweep, except cycles with ``union_valid`` high and ``union_ready`` low. EDGES_MOVED counts each active edge each time it passes through a lane, so with ``union_ready`` held high the ratio of the two is the sweep's rate in edges a cycle.
 
 STALL_CYCLES counts the rising edges of ``clk`` at which ``union_valid`` is high and ``union_ready`` is low, that is the cycles in which the output offers a beat that is not taken. It counts in every state of the engine, and only the core reset and COUNTER_CLEAR clear it, not ``cfg_rst_n``. Because ``union_ready`` arrives late in the cycle, the condition is registered first, and a stall sampled at edge e is added at edge e + 1. The register was added in release 1.2.
 

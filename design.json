@@ -59,9 +59,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=stream +case=directed +seed=1 +sweep_cycles=66794",
+      "+test=stream +case=directed +seed=1 +sweep_cycles=66719",
       "+test=stream +case=random1 +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=stream +case=random2 +seed=3",
+      "+test=stream +case=read_latency +seed=3 +ready_percent=100 +gap_percent=0",
       "+test=stream +case=random3 +seed=4 +verilator+rand+reset+2 +verilator+seed+4 +output_stall",
       "+test=stream +case=random4 +seed=5",
       "+test=stream +case=contract_active +seed=6",
@@ -70,8 +70,7 @@
       "+test=resets +case=random1 +seed=9 +output_stall",
       "+test=reset_sweep +access=read +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_sweep +access=write +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=workload",
-      "+test=stream +case=read_latency +seed=13 +ready_percent=100 +gap_percent=0"
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",

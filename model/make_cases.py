@@ -298,12 +298,15 @@ def edge_limit():
     return stream
 
 
-# four rectangles whose closing edges fill both chunks of one pass
+# four rectangles whose closing edges fill both chunks of one pass, then the tiles of random2
 def read_latency():
     stream = Stream()
     for left, top in ((0, 40), (20, 40), (40, 40), (60, 90)):
         stream.polygon(rectangle(left, 0, left + 10, top))
     stream.end_tile("read latency")
+    random = random_tiles(102, 3, 20, (1000, 100, 9000, 1023))
+    stream.slots += random.slots
+    stream.tiles += random.tiles
     return stream
 
 

@@ -32,8 +32,9 @@ module torun_sweep #(
     $error("LANES must be 8 or 4");
   end
 
-  logic                      advance;
-  logic                      stall_next;
+  logic                      read_ok;
+  logic [3:0]                step_records;
+  logic [3:0]                read_records;
 
   logic                      read_enable;
   logic                      read_copy;
@@ -110,8 +111,7 @@ module torun_sweep #(
   ) u_control (
     .clk                (clk),
     .rst_n              (rst_n),
-    .advance            (advance),
-    .stall_next         (stall_next),
+    .read_ok            (read_ok),
     .head_valid         (head_valid),
     .head_record        (head_record),
     .head_x             (head_x),
@@ -153,6 +153,8 @@ module torun_sweep #(
     .emit_enable        (emit_enable),
     .cycle_stamp        (cycle_stamp),
     .chunk_stamp        (chunk_stamp),
+    .step_records       (step_records),
+    .read_records       (read_records),
     .head_active        (head_active),
     .head_active_x      (head_active_x),
     .head_before        (head_before),
@@ -214,7 +216,6 @@ module torun_sweep #(
   ) u_winding (
     .clk          (clk),
     .rst_n        (rst_n),
-    .advance      (advance),
     .chunk_valid  (chunk_valid),
     .chunk_first  (chunk_first),
     .record_valid (step_valid),
@@ -227,7 +228,7 @@ module torun_sweep #(
 
     torun_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (advance && lane_enable)),
+      .enable      (!rst_n || lane_enable),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -296,8 +297,9 @@ module torun_sweep #(
     .chunk_segment (emit_segment),
     .chunk_stamp   (chunk_stamp),
     .cycle_stamp   (cycle_stamp),
-    .advance       (advance),
-    .stall_next    (stall_next),
+    .step_records  (step_records),
+    .read_records  (read_records),
+    .read_ok       (read_ok),
     .end_valid     (end_valid),
     .end_record    (end_record),
     .end_accept    (end_accept),

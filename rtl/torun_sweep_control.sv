@@ -3,8 +3,7 @@ module torun_sweep_control #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   advance,
-  input  logic                   stall_next,
+  input  logic                   read_ok,
 
   // insertion sorter
   input  logic                   head_valid,
@@ -52,6 +51,8 @@ module torun_sweep_control #(
   output logic                   emit_enable,
   output logic [15:0]            cycle_stamp,
   output logic [15:0]            chunk_stamp,
+  output logic [3:0]             step_records,
+  output logic [3:0]             read_records,
 
   // lanes, merge and realignment
   output logic [53:16]           head_active,
@@ -261,7 +262,7 @@ module torun_sweep_control #(
   logic             issuing;
   logic             pass_start;
 
-  assign issuing = (state_q == ISSUE || launch) && !stall_next;
+  assign issuing = state_q == ISSUE || launch;
 
   always_comb begin
     issue_read = 1'b0;
@@ -270,7 +271,7 @@ module torun_sweep_control #(
     issue_last = 1'b0;
     if (issuing) begin
       if (source_ready) begin
-        issue_read = 1'b1;
+        issue_read = read_ok;
         issue_last = chunk_is_last;
         if (chunk_is_last) begin
           for (int i = 0; i < LANES; i++) begin
@@ -292,7 +293,7 @@ module torun_sweep_control #(
   assign issue_end = issue_tail || (issue_read && issue_last && (launch ? pass_dirty : !pass_apply_q && !pass_merge_ok_q));
 
   assign issue = issuing
-                 && (source_ready || (source_complete && (source_chunks == '0 || issue_chunk >= source_chunks)));
+                 && ((source_ready && read_ok) || (source_complete && (source_chunks == '0 || issue_chunk >= source_chunks)));
   assign read_enable = issue_read;
   assign read_copy = issue_chunk[0] ^ issue_seq[0];
   assign read_word = issue_chunk[WORD_BITS-1:0];
@@ -333,26 +334,24 @@ module torun_sweep_control #(
         slot_end_q[s] <= 1'b0;
       end
     end else begin
-      if (advance) begin
-        for (int s = 1; s < STAGES; s++) begin
-          slot_valid_q[s] <= slot_valid_q[s - 1];
-          slot_tail_q[s] <= slot_tail_q[s - 1];
-          slot_end_q[s] <= slot_end_q[s - 1];
-          slot_mask_q[s] <= slot_mask_q[s - 1];
-          slot_last_q[s] <= slot_last_q[s - 1];
-          slot_first_q[s] <= slot_first_q[s - 1];
-          slot_seq_q[s] <= slot_seq_q[s - 1];
-          slot_apply_q[s] <= slot_apply_q[s - 1];
-          slot_merge_q[s] <= slot_merge_q[s - 1];
-          slot_y_q[s] <= slot_y_q[s - 1];
-          slot_y_prev_q[s] <= slot_y_prev_q[s - 1];
-          slot_stamp_q[s] <= slot_stamp_q[s - 1];
-        end
-        slot_mask_q[2] <= slot_mask_q[1] & step_alive;
-        slot_rank_q <= alive_rank;
-        slot_count_q <= alive_total;
-        slot_valid_q[0] <= 1'b0;
+      for (int s = 1; s < STAGES; s++) begin
+        slot_valid_q[s] <= slot_valid_q[s - 1];
+        slot_tail_q[s] <= slot_tail_q[s - 1];
+        slot_end_q[s] <= slot_end_q[s - 1];
+        slot_mask_q[s] <= slot_mask_q[s - 1];
+        slot_last_q[s] <= slot_last_q[s - 1];
+        slot_first_q[s] <= slot_first_q[s - 1];
+        slot_seq_q[s] <= slot_seq_q[s - 1];
+        slot_apply_q[s] <= slot_apply_q[s - 1];
+        slot_merge_q[s] <= slot_merge_q[s - 1];
+        slot_y_q[s] <= slot_y_q[s - 1];
+        slot_y_prev_q[s] <= slot_y_prev_q[s - 1];
+        slot_stamp_q[s] <= slot_stamp_q[s - 1];
       end
+      slot_mask_q[2] <= slot_mask_q[1] & step_alive;
+      slot_rank_q <= alive_rank;
+      slot_count_q <= alive_total;
+      slot_valid_q[0] <= 1'b0;
       if (issue) begin
         slot_valid_q[0] <= 1'b1;
         slot_tail_q[0] <= issue_tail;
@@ -379,6 +378,10 @@ module torun_sweep_control #(
   assign step_apply = slot_apply_q[1];
   assign emit_enable = slot_valid_q[2] && !slot_tail_q[2] && !overflow_q;
   assign chunk_stamp = slot_stamp_q[2];
+
+  // records that the chunks of the step and read stages can emit at most
+  assign step_records = chunk_valid ? count_ones(slot_mask_q[1]) : 4'd0;
+  assign read_records = slot_valid_q[0] && !slot_tail_q[0] ? count_ones(slot_mask_q[0]) : 4'd0;
 
   // merge decision, on the x registers
   logic [63:0]      head_entry;
@@ -465,10 +468,8 @@ module torun_sweep_control #(
   end
 
   // merge buffer, filled from the sorter while the tile sweeps
-  logic consume;
   logic [1:0] buffer_count;
 
-  assign consume = merge && advance;
   assign buffer_count = 2'(buffer_valid_q[0]) + 2'(buffer_valid_q[1]);
   assign head_pop = (state_q == DRAIN && head_valid && !tile_end)
                     || ((state_q == ISSUE || state_q == WAIT) && !overflow_q && head_valid && next_valid
@@ -482,14 +483,14 @@ module torun_sweep_control #(
       buffer_valid_q[0] <= 1'b0;
       buffer_valid_q[1] <= 1'b0;
     end else begin
-      if (consume) begin
+      if (merge) begin
         buffer_valid_q[0] <= buffer_valid_q[1];
         buffer_record_q[0] <= buffer_record_q[1];
         buffer_x_q[0] <= buffer_x_q[1];
         buffer_valid_q[1] <= 1'b0;
       end
       if (head_pop) begin
-        if (!buffer_valid_q[0] || (consume && !buffer_valid_q[1])) begin
+        if (!buffer_valid_q[0] || (merge && !buffer_valid_q[1])) begin
           buffer_valid_q[0] <= 1'b1;
           buffer_record_q[0] <= head_record;
           buffer_x_q[0] <= head_x;
@@ -538,7 +539,7 @@ module torun_sweep_control #(
       chunk_end_min_q <= 10'h3FF;
       merged_end_q <= 10'h3FF;
       end_min_q <= 10'h3FF;
-    end else if (advance) begin
+    end else begin
       chunk_end_min_q <= end_tree[LEVELS][0];
       merged_end_q <= merge ? head_entry[25:16] : 10'h3FF;
       end_min_q <= end_min_next;
@@ -551,7 +552,7 @@ module torun_sweep_control #(
       residue_q <= '0;
       realign_out_q <= 1'b0;
       prev_valid_q <= 1'b0;
-    end else if (advance) begin
+    end else begin
       realign_out_q <= 1'b0;
       realign_last_q <= 1'b0;
       if (slot_valid_q[3] && slot_tail_q[3]) begin
@@ -597,7 +598,7 @@ module torun_sweep_control #(
     if (!rst_n) begin
       out_index_q <= '0;
       order_out_q <= 1'b0;
-    end else if (advance) begin
+    end else begin
       order_out_q <= realign_out_q;
       order_count_q <= realign_count_q;
       order_index_q <= out_index_q;
@@ -648,7 +649,7 @@ module torun_sweep_control #(
 
   assign pair_push = pair_valid_q && (arrival || order_tail || pair_last_q);
   assign end_only = order_tail && !arrival && !pair_valid_q;
-  assign push = advance && (pair_push || end_only);
+  assign push = pair_push || end_only;
   assign push_chunk = pair_push && pair_index_q < INDEX_BITS'(CHUNKS);
   assign push_end = end_only || (pair_push && (pair_last_q || (order_tail && !arrival)));
   assign push_pass = pair_push ? pair_seq_q[0] : slot_seq_q[5][0];
@@ -659,7 +660,7 @@ module torun_sweep_control #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid_q <= 1'b0;
-    end else if (advance) begin
+    end else begin
       if (arrival) begin
         pair_valid_q <= 1'b1;
         pair_last_q <= order_last_q;
@@ -706,7 +707,7 @@ module torun_sweep_control #(
     if (!rst_n) begin
       chunk_bound_q <= 11'd1024;
       running_bound_q <= 11'd1024;
-    end else if (advance) begin
+    end else begin
       chunk_bound_q <= lane_bound_min;
       running_bound_q <= tail_done ? 11'd1024 : final_bound;
     end
@@ -726,24 +727,22 @@ module torun_sweep_control #(
       result_ended_q <= 1'b0;
       summary_valid_q <= 1'b0;
     end else begin
-      if (advance) begin
-        if (capture) begin
-          result_ended_q <= 1'b1;
-          result_seq_q <= slot_seq_q[5];
-          result_dirty_q <= pass_dirty_now;
-          result_end_min_q <= pass_end_min_now;
-          result_records_q <= pass_records_now;
-          dirty_q <= 1'b0;
-          records_q <= '0;
-        end else begin
-          dirty_q <= pass_dirty_now;
-          records_q <= pass_records_now;
-        end
-        if (tail_done) begin
-          summary_valid_q <= 1'b1;
-          summary_bound_q <= final_bound;
-          summary_seq_q <= slot_seq_q[7];
-        end
+      if (capture) begin
+        result_ended_q <= 1'b1;
+        result_seq_q <= slot_seq_q[5];
+        result_dirty_q <= pass_dirty_now;
+        result_end_min_q <= pass_end_min_now;
+        result_records_q <= pass_records_now;
+        dirty_q <= 1'b0;
+        records_q <= '0;
+      end else begin
+        dirty_q <= pass_dirty_now;
+        records_q <= pass_records_now;
+      end
+      if (tail_done) begin
+        summary_valid_q <= 1'b1;
+        summary_bound_q <= final_bound;
+        summary_seq_q <= slot_seq_q[7];
       end
       if (pass_start) begin
         summary_valid_q <= 1'b0;
@@ -882,7 +881,7 @@ module torun_sweep_control #(
     end
 
     // a pass whose output holds more than the list's 512 records
-    if (advance && realign_out_q && out_index_q == INDEX_BITS'(CHUNKS)) begin
+    if (realign_out_q && out_index_q == INDEX_BITS'(CHUNKS)) begin
       overflow_next = 1'b1;
     end
     if (state_q == WAIT && overflow_q) begin
@@ -949,7 +948,7 @@ module torun_sweep_control #(
         written_done_q[!pass_seq_q[0]] <= 1'b0;
       end
 
-      if (advance && capture && pass_records_now > peak_q) begin
+      if (capture && pass_records_now > peak_q) begin
         peak_q <= pass_records_now > 10'd512 ? 10'd512 : pass_records_now;
       end
       if (tile_empty) begin
@@ -1001,7 +1000,7 @@ module torun_sweep_control #(
       moved <= '0;
       sweep_cycle <= 1'b0;
     end else begin
-      moved <= advance && chunk_valid ? count_ones(slot_mask_q[1]) : 4'd0;
+      moved <= step_records;
       sweep_cycle <= state_q != IDLE && !output_stalled;
     end
   end
@@ -1044,10 +1043,6 @@ module torun_sweep_control #(
       if (sorter_batch && next_seen_q) begin
         start_order : assert (next_y >= last_next_y_q)
           else $error("insertion sorter start scanline went back from %0d to %0d", last_next_y_q, next_y);
-      end
-      if (slot_valid_q[0]) begin
-        slot_moves : assert (advance)
-          else $error("read data arrived while the sweep was stalled");
       end
       if (merge_slot && slot_end_q[3]) begin
         aligned_end : assert (residue_q == '0 && !merge)

@@ -8,8 +8,9 @@ module torun_union_out #(
   input  logic [LANES*74-1:0] chunk_segment,
   input  logic [15:0]         chunk_stamp,
   input  logic [15:0]         cycle_stamp,
-  output logic                advance,
-  output logic                stall_next,
+  input  logic [3:0]          step_records,
+  input  logic [3:0]          read_records,
+  output logic                read_ok,
 
   input  logic                end_valid,
   input  logic [63:0]         end_record,
@@ -28,7 +29,10 @@ module torun_union_out #(
 
   assign union_valid = valid_q && rst_n;
 
-  localparam int DEPTH = 8;
+  // three records a lane, in a bank for each lane
+  localparam int DEPTH = 3 * LANES;
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
   function automatic logic [3:0] count_ones(input logic [LANES-1:0] mask);
     logic [3:0] sum [LANES];
@@ -55,69 +59,35 @@ module torun_union_out #(
     end
   endfunction
 
-  // emission slots
-  logic [LANES-1:0] pending_q;
-  logic [73:0]      segment_q [LANES];
-  logic [15:0]      stamp_q;
-  logic             stall_q;
-  logic             room_q;
-
-  logic [LANES-1:0] take_first;
-  logic [LANES-1:0] take_second;
-  logic [LANES-1:0] remaining;
-  logic [LANES-1:0] pending_next;
-  logic             room_next;
+  // pending records: x_end 15:0, slope 42:16, y_end 52:43, and the distances of y0 62:53 and y1 72:63 from it,
+  // sign 73
+  logic [73:0] lane_record [LANES];
 
   always_comb begin
-    take_first = '0;
-    take_second = '0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (pending_q[i]) begin
-        take_second = take_first;
-        take_first = '0;
-        take_first[i] = 1'b1;
-      end
-    end
-    if (!room_q) begin
-      take_first = '0;
-      take_second = '0;
-    end
-  end
-
-  assign remaining = pending_q & ~take_first & ~take_second;
-  assign advance = !stall_q;
-  assign pending_next = advance ? chunk_emit : remaining;
-
-  // counted on registers only, so the stall is known early in the cycle
-  logic [3:0] emit_count;
-  logic [3:0] pending_total;
-
-  assign emit_count = count_ones(chunk_emit);
-  assign pending_total = count_ones(pending_q);
-  assign stall_next = !room_next || (advance ? emit_count > 4'd2
-                                             : pending_total > (room_q ? 4'd4 : 4'd2));
-
-  // selected records
-  logic        select_valid_q [2];
-  logic        select_end_q   [2];
-  logic [73:0] select_q       [2];
-  logic [9:0]  select_gap0_q  [2];
-  logic [9:0]  select_gap1_q  [2];
-  logic [15:0] select_stamp_q [2];
-  logic [73:0] chosen [2];
-
-  always_comb begin
-    chosen[0] = '0;
-    chosen[1] = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (take_first[i]) begin
-        chosen[0] = segment_q[i];
-      end
-      if (take_second[i]) begin
-        chosen[1] = segment_q[i];
-      end
+      logic [73:0] segment;
+      segment = chunk_segment[i * 74 +: 74];
+      lane_record[i] = {segment[73], segment[52:43] - segment[72:63], segment[52:43] - segment[62:53],
+                        segment[52:0]};
     end
   end
+
+  // segment queue, older than the records emitted in this cycle; position p is row p / LANES of bank p % LANES
+  logic [73:0]             queue_q [LANES][3];
+  logic [15:0]             queue_stamp_q [DEPTH];
+  logic [POINTER_BITS-1:0] queue_read_q;
+  logic [POINTER_BITS-1:0] queue_write_q;
+  logic [5:0]              queue_count_q;
+
+  function automatic logic [POINTER_BITS-1:0] queue_step(input logic [POINTER_BITS-1:0] position,
+                                                       input logic [3:0] count);
+    logic [POINTER_BITS:0] sum;
+    sum = (POINTER_BITS + 1)'(position) + (POINTER_BITS + 1)'(count);
+    if (sum >= (POINTER_BITS + 1)'(DEPTH)) begin
+      sum = sum - (POINTER_BITS + 1)'(DEPTH);
+    end
+    queue_step = sum[POINTER_BITS-1:0];
+  endfunction
 
   // products of slope and distance from the end scanline, in two halves
   logic        product_valid_q [2];
@@ -132,50 +102,141 @@ module torun_union_out #(
   logic [27:0] product1_high_q [2];
   logic [15:0] product_stamp_q [2];
 
-  // finished records
-  logic        record_valid_q [2];
-  logic        record_end_q   [2];
-  logic [63:0] record_q       [2];
-  logic [15:0] record_stamp_q [2];
+  // port register and a skid of two beats
+  logic [1:0]   skid_count_q;
+  logic [127:0] skid_data_q  [2];
+  logic [1:0]   skid_end_q   [2];
+  logic [1:0]   port_end_q;
+  logic [15:0]  skid_stamp_q [2][2];
 
-  // output queue, skid and port registers
-  logic [63:0] queue_q     [DEPTH];
-  logic        queue_end_q [DEPTH];
-  logic [15:0] queue_stamp_q [DEPTH];
-  logic [3:0]  queue_count_q;
-  logic        skid_valid_q;
-  logic [127:0] skid_data_q;
-  logic [1:0]  skid_end_q;
-  logic [1:0]  port_end_q;
+  // rank of each emitted record in lane order
+  logic [3:0] emit_count;
+  logic [3:0] emit_rank [LANES];
 
-  logic [3:0]  inflight_next;
-  logic [3:0]  queue_count_next;
-  logic        inject;
+  always_comb begin
+    logic [3:0] seen;
+    seen = '0;
+    for (int i = 0; i < LANES; i++) begin
+      emit_rank[i] = seen;
+      seen = seen + 4'(chunk_emit[i]);
+    end
+  end
+
+  assign emit_count = count_ones(chunk_emit);
+
+  // A beat can leave the products only into the port or the skid, so two are taken while the skid will still
+  // have room for them when union_ready falls.
+  logic       select_ok;
+  logic [1:0] from_queue;
+  logic [1:0] from_lanes;
+  logic       inject;
+
+  assign select_ok = skid_count_q == 2'd0 || (skid_count_q == 2'd1 && !product_valid_q[0]);
+  assign from_queue = !select_ok ? 2'd0 : queue_count_q > 6'd1 ? 2'd2 : 2'(queue_count_q);
+  assign from_lanes = !select_ok ? 2'd0 : 4'(2'd2 - from_queue) < emit_count ? 2'd2 - from_queue : 2'(emit_count);
+  assign inject = end_valid && select_ok && queue_count_q == '0 && chunk_emit == '0;
+  assign end_accept = inject;
+
+  // the first two emitted records
+  logic [73:0] lane_first;
+  logic [73:0] lane_second;
+
+  always_comb begin
+    lane_first = '0;
+    lane_second = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (chunk_emit[i] && emit_rank[i] == 4'd0) begin
+        lane_first = lane_record[i];
+      end
+      if (chunk_emit[i] && emit_rank[i] == 4'd1) begin
+        lane_second = lane_record[i];
+      end
+    end
+  end
+
+  // the two oldest queued records, each bank read at its row
+  logic [POINTER_BITS-1:0] queue_next_read;
+  logic [73:0]             bank_head [LANES];
+  logic [73:0]             queue_first;
+  logic [73:0]             queue_second;
+
+  assign queue_next_read = queue_step(queue_read_q, 4'd1);
+
+  always_comb begin
+    for (int b = 0; b < LANES; b++) begin
+      logic [POINTER_BITS-1:0] position;
+      position = LANE_BITS'(b) == queue_read_q[LANE_BITS-1:0] ? queue_read_q : queue_next_read;
+      bank_head[b] = queue_q[b][position[POINTER_BITS-1:LANE_BITS]];
+    end
+    queue_first = bank_head[queue_read_q[LANE_BITS-1:0]];
+    queue_second = bank_head[queue_next_read[LANE_BITS-1:0]];
+  end
+
+  // the queue in order, then the lanes in order
+  logic [73:0] chosen       [2];
+  logic [15:0] chosen_stamp [2];
+
+  always_comb begin
+    chosen[0] = queue_first;
+    chosen_stamp[0] = queue_stamp_q[queue_read_q];
+    chosen[1] = queue_second;
+    chosen_stamp[1] = queue_stamp_q[queue_next_read];
+    if (queue_count_q == '0) begin
+      chosen[0] = lane_first;
+      chosen_stamp[0] = chunk_stamp;
+      chosen[1] = lane_second;
+      chosen_stamp[1] = chunk_stamp;
+    end else if (queue_count_q == 6'd1) begin
+      chosen[1] = lane_first;
+      chosen_stamp[1] = chunk_stamp;
+    end
+  end
+
+  // Emitted records that were not taken join the queue in lane order. Bank b takes the one at its offset from
+  // the write position, so each bank is written from one lane at most.
+  logic [5:0] queue_count_next;
+
+  assign queue_count_next = queue_count_q + 6'(emit_count) - 6'(from_queue) - 6'(from_lanes);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count_q <= '0;
+      queue_read_q <= '0;
+      queue_write_q <= '0;
+    end else begin
+      queue_count_q <= queue_count_next;
+      queue_read_q <= queue_step(queue_read_q, 4'(from_queue));
+      queue_write_q <= queue_step(queue_write_q, emit_count - 4'(from_lanes));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < LANES; b++) begin
+      logic [LANE_BITS-1:0]    offset;
+      logic [POINTER_BITS-1:0] position;
+      offset = LANE_BITS'(b) - queue_write_q[LANE_BITS-1:0];
+      position = queue_step(queue_write_q, 4'(offset));
+      for (int i = 0; i < LANES; i++) begin
+        if (chunk_emit[i] && emit_rank[i] == 4'(from_lanes) + 4'(offset)) begin
+          queue_q[b][position[POINTER_BITS-1:LANE_BITS]] <= lane_record[i];
+          queue_stamp_q[position] <= chunk_stamp;
+        end
+      end
+    end
+  end
+
+  // segments of the tile, for its end-of-tile record
   logic [15:0] segment_count_q;
   logic [16:0] segment_sum;
   logic [63:0] end_record_q;
 
-  assign inject = end_valid && pending_q == '0 && room_q && !select_valid_q[0];
-  assign end_accept = inject;
   assign segment_sum = 17'(segment_count_q) + 17'(emit_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_q <= '0;
-      stall_q <= 1'b0;
       segment_count_q <= '0;
     end else begin
-      pending_q <= pending_next;
-      stall_q <= stall_next;
-      if (advance) begin
-        for (int i = 0; i < LANES; i++) begin
-          segment_q[i] <= chunk_segment[i * 74 +: 74];
-        end
-        stamp_q <= chunk_stamp;
-      end
-      if (advance) begin
-        segment_count_q <= segment_sum[16] ? 16'hFFFF : segment_sum[15:0];
-      end
+      segment_count_q <= segment_sum[16] ? 16'hFFFF : segment_sum[15:0];
       if (inject) begin
         segment_count_q <= '0;
         end_record_q <= end_record;
@@ -186,198 +247,138 @@ module torun_union_out #(
     end
   end
 
-  // selection stage
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_valid_q[0] <= 1'b0;
-      select_valid_q[1] <= 1'b0;
-    end else begin
-      select_valid_q[0] <= take_first != '0 || inject;
-      select_valid_q[1] <= take_second != '0;
-      select_end_q[0] <= inject;
-      select_end_q[1] <= 1'b0;
-      select_q[0] <= chosen[0];
-      select_q[1] <= chosen[1];
-      for (int s = 0; s < 2; s++) begin
-        select_gap0_q[s] <= chosen[s][52:43] - chosen[s][62:53];
-        select_gap1_q[s] <= chosen[s][52:43] - chosen[s][72:63];
-      end
-      select_stamp_q[0] <= stamp_q;
-      select_stamp_q[1] <= stamp_q;
-    end
-  end
-
+  // products, whose data need no reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid_q[0] <= 1'b0;
       product_valid_q[1] <= 1'b0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        logic [27:0] slope;
-        slope = 28'(signed'(select_q[s][42:16]));
-        product_valid_q[s] <= select_valid_q[s];
-        product_end_q[s] <= select_end_q[s];
-        product_x_end_q[s] <= select_q[s][15:0];
-        product_y0_q[s] <= select_q[s][62:53];
-        product_y1_q[s] <= select_q[s][72:63];
-        product_sign_q[s] <= select_q[s][73];
-        product0_low_q[s] <= slope * 28'(select_gap0_q[s][4:0]);
-        product0_high_q[s] <= slope * 28'(select_gap0_q[s][9:5]);
-        product1_low_q[s] <= slope * 28'(select_gap1_q[s][4:0]);
-        product1_high_q[s] <= slope * 28'(select_gap1_q[s][9:5]);
-        product_stamp_q[s] <= select_stamp_q[s];
-      end
+      product_valid_q[0] <= from_queue != '0 || from_lanes != '0 || inject;
+      product_valid_q[1] <= 3'(from_queue) + 3'(from_lanes) == 3'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_valid_q[0] <= 1'b0;
-      record_valid_q[1] <= 1'b0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        logic [27:9] x0;
-        logic [27:9] x1;
-        x0 = 19'(({2'd0, product_x_end_q[s], 10'd256} - product0_low_q[s] - (product0_high_q[s] << 5)) >> 9);
-        x1 = 19'(({2'd0, product_x_end_q[s], 10'd256} - product1_low_q[s] - (product1_high_q[s] << 5)) >> 9);
-        record_valid_q[s] <= product_valid_q[s];
-        record_end_q[s] <= product_end_q[s];
-        if (product_end_q[s]) begin
-          record_q[s] <= end_record_q;
-        end else begin
-          record_q[s] <= {2'd1, 7'd0, product_sign_q[s], product_y1_q[s], product_y0_q[s],
-                          half_unit(x1), half_unit(x0)};
-        end
-        record_stamp_q[s] <= product_stamp_q[s];
-      end
+    product_end_q[0] <= inject;
+    product_end_q[1] <= 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      logic [27:0] slope;
+      logic [9:0]  gap0;
+      logic [9:0]  gap1;
+      slope = 28'(signed'(chosen[s][42:16]));
+      gap0 = chosen[s][62:53];
+      gap1 = chosen[s][72:63];
+      product_x_end_q[s] <= chosen[s][15:0];
+      product_y0_q[s] <= chosen[s][52:43] - gap0;
+      product_y1_q[s] <= chosen[s][52:43] - gap1;
+      product_sign_q[s] <= chosen[s][73];
+      product0_low_q[s] <= slope * 28'(gap0[4:0]);
+      product0_high_q[s] <= slope * 28'(gap0[9:5]);
+      product1_low_q[s] <= slope * 28'(gap1[4:0]);
+      product1_high_q[s] <= slope * 28'(gap1[9:5]);
+      product_stamp_q[s] <= chosen_stamp[s];
     end
   end
 
-  // beat forming: the queue in order, then the records of this cycle
-  // an end-of-tile record closes its beat, so a beat never holds two tiles
-  logic [63:0] source [2];
-  logic        source_end [2];
-  logic [15:0] source_stamp [2];
-  logic [2:0]  source_count;
-  logic [1:0]  record_count;
-  logic [1:0]  beat_count;
-  logic [1:0]  from_queue;
-  logic [1:0]  from_records;
-  logic        beat_offer;
+  // finished records, one beat; an end-of-tile record travels alone, so a beat never holds two tiles
+  logic [63:0]  record [2];
+  logic         beat_valid;
   logic [127:0] beat_data;
-  logic [1:0]  beat_end;
-  logic [2:0]  queue_read_q;
-  logic [2:0]  queue_write_q;
+  logic [1:0]   beat_end;
 
   always_comb begin
-    logic [2:0] next_read;
-    next_read = queue_read_q + 3'd1;
-    record_count = 2'(record_valid_q[0]) + 2'(record_valid_q[1]);
-    source[0] = queue_q[queue_read_q];
-    source_end[0] = queue_end_q[queue_read_q];
-    source[1] = queue_q[next_read];
-    source_end[1] = queue_end_q[next_read];
-    source_stamp[0] = queue_stamp_q[queue_read_q];
-    source_stamp[1] = queue_stamp_q[next_read];
-    if (queue_count_q == '0) begin
-      source[0] = record_q[0];
-      source_end[0] = record_end_q[0];
-      source[1] = record_q[1];
-      source_end[1] = record_end_q[1];
-      source_stamp[0] = record_stamp_q[0];
-      source_stamp[1] = record_stamp_q[1];
-    end else if (queue_count_q == 4'd1) begin
-      source[1] = record_q[0];
-      source_end[1] = record_end_q[0];
-      source_stamp[1] = record_stamp_q[0];
+    for (int s = 0; s < 2; s++) begin
+      logic [27:9] x0;
+      logic [27:9] x1;
+      x0 = 19'(({2'd0, product_x_end_q[s], 10'd256} - product0_low_q[s] - (product0_high_q[s] << 5)) >> 9);
+      x1 = 19'(({2'd0, product_x_end_q[s], 10'd256} - product1_low_q[s] - (product1_high_q[s] << 5)) >> 9);
+      record[s] = {2'd1, 7'd0, product_sign_q[s], product_y1_q[s], product_y0_q[s], half_unit(x1), half_unit(x0)};
     end
-    source_count = queue_count_q > 4'd1 ? 3'd2 : 3'(queue_count_q) + 3'(record_count);
-  end
-
-  always_comb begin
-    beat_offer = !skid_valid_q && source_count != '0;
-    if (!beat_offer) begin
-      beat_count = 2'd0;
-    end else if (source_count == 3'd1 || source_end[0]) begin
-      beat_count = 2'd1;
-    end else begin
-      beat_count = 2'd2;
-    end
-    beat_data = {beat_count == 2'd2 ? source[1] : 64'd0, source[0]};
-    beat_end = {beat_count == 2'd2 && source_end[1], source_end[0]};
-    from_queue = queue_count_q < 4'(beat_count) ? 2'(queue_count_q) : beat_count;
-    from_records = beat_count - from_queue;
-  end
-
-  assign queue_count_next = queue_count_q + 4'(record_count) - 4'(beat_count);
-
-  // the records of this cycle that the beat did not take are queued
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_count_q <= '0;
-      queue_read_q <= '0;
-      queue_write_q <= '0;
-    end else begin
-      queue_count_q <= queue_count_next;
-      queue_read_q <= queue_read_q + 3'(from_queue);
-      queue_write_q <= queue_write_q + 3'(record_count - from_records);
-      if (record_count > from_records) begin
-        queue_q[queue_write_q] <= from_records == 2'd0 ? record_q[0] : record_q[1];
-        queue_end_q[queue_write_q] <= from_records == 2'd0 ? record_end_q[0] : record_end_q[1];
-        queue_stamp_q[queue_write_q] <= from_records == 2'd0 ? record_stamp_q[0] : record_stamp_q[1];
-      end
-      if (record_count == 2'd2 && from_records == 2'd0) begin
-        queue_q[queue_write_q + 3'd1] <= record_q[1];
-        queue_end_q[queue_write_q + 3'd1] <= record_end_q[1];
-        queue_stamp_q[queue_write_q + 3'd1] <= record_stamp_q[1];
-      end
+    if (product_end_q[0]) begin
+      record[0] = end_record_q;
     end
   end
 
-  // skid buffer in front of the port registers, so union_ready reaches only their enables
+  assign beat_valid = product_valid_q[0];
+  assign beat_data = {product_valid_q[1] ? record[1] : 64'd0, record[0]};
+  assign beat_end = {1'b0, product_end_q[0]};
+
+  // skid behind the port registers, so union_ready reaches only their enables
+  logic port_load;
+
+  assign port_load = !valid_q || union_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      skid_count_q <= '0;
       port_end_q <= '0;
       union_data <= '0;
-    end else if (!valid_q || union_ready) begin
-      if (skid_valid_q) begin
-        valid_q <= 1'b1;
-        union_data <= skid_data_q;
-        port_end_q <= skid_end_q;
-        skid_valid_q <= 1'b0;
-      end else begin
-        valid_q <= beat_offer;
-        union_data <= beat_data;
-        port_end_q <= beat_offer ? beat_end : 2'b00;
+    end else if (port_load && skid_count_q != '0) begin
+      valid_q <= 1'b1;
+      union_data <= skid_data_q[0];
+      port_end_q <= skid_end_q[0];
+      if (!beat_valid) begin
+        skid_count_q <= skid_count_q - 2'd1;
       end
-    end else if (beat_offer) begin
-      skid_valid_q <= 1'b1;
-      skid_data_q <= beat_data;
-      skid_end_q <= beat_end;
+    end else if (port_load) begin
+      valid_q <= beat_valid;
+      union_data <= beat_data;
+      port_end_q <= beat_valid ? beat_end : 2'b00;
+    end else if (beat_valid) begin
+      skid_count_q <= skid_count_q + 2'd1;
+    end
+  end
+
+  // skid entries in order, with no reset
+  always_ff @(posedge clk) begin
+    if (port_load && skid_count_q != '0) begin
+      skid_data_q[0] <= skid_data_q[1];
+      skid_end_q[0] <= skid_end_q[1];
+      skid_stamp_q[0] <= skid_stamp_q[1];
+      if (beat_valid) begin
+        skid_data_q[skid_count_q[1]] <= beat_data;
+        skid_end_q[skid_count_q[1]] <= beat_end;
+        skid_stamp_q[skid_count_q[1]] <= product_stamp_q;
+      end
+    end else if (!port_load && beat_valid) begin
+      skid_data_q[skid_count_q[0]] <= beat_data;
+      skid_end_q[skid_count_q[0]] <= beat_end;
+      skid_stamp_q[skid_count_q[0]] <= product_stamp_q;
     end
   end
 
   assign tile_done = valid_q && union_ready && port_end_q != 2'b00;
   assign tile_record = port_end_q[1] ? union_data[127:64] : union_data[63:0];
 
-  // room for two more records, counting every record in flight and none leaving
-  assign inflight_next = 4'(take_first != '0 || inject) + 4'(take_second != '0)
-                         + 4'(select_valid_q[0]) + 4'(select_valid_q[1])
-                         + 4'(product_valid_q[0]) + 4'(product_valid_q[1]);
-  assign room_next = 5'(queue_count_next) + 5'(inflight_next) + 5'd2 <= 5'(DEPTH);
+  // A chunk is read only when its records, and every record ahead of them, can reach the port within 8 cycles of
+  // the read with union_ready high from now on. Positions count records in port order, two a cycle from the next
+  // cycle. Queued and emitted records can leave from position 2, the chunks in the step and read stages from 4 and
+  // 6 with at most their lane count, and the chunk read now from 8 with all its lanes, which must end by position
+  // 16. The queue must also hold all of them that are not taken in this cycle, should union_ready fall.
+  logic [2:0] beats_ahead;
+  logic [5:0] position_emitted;
+  logic [5:0] position_step;
+  logic [5:0] position_read;
+  logic [6:0] queue_need;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room_q <= 1'b0;
-    end else begin
-      room_q <= room_next;
+  assign beats_ahead = 3'(skid_count_q) + 3'(product_valid_q[0]);
+
+  always_comb begin
+    position_emitted = 6'(beats_ahead) * 6'd2;
+    if (position_emitted < 6'd2) begin
+      position_emitted = 6'd2;
     end
+    position_emitted = position_emitted + queue_count_q + 6'(emit_count);
+    position_step = (position_emitted < 6'd4 ? 6'd4 : position_emitted) + 6'(step_records);
+    position_read = (position_step < 6'd6 ? 6'd6 : position_step) + 6'(read_records);
   end
 
+  assign queue_need = 7'(queue_count_next) + 7'(step_records) + 7'(read_records) + 7'(LANES);
+  assign read_ok = position_read <= 6'(16 - LANES) && queue_need <= 7'(DEPTH);
+
   // checks
-  logic late;
+  logic        late;
   logic [15:0] late_cycles;
   logic [15:0] ready_run_q;
 
@@ -401,13 +402,20 @@ module torun_union_out #(
     end
   end
 
-  // a segment record reaches the port within 8 cycles of its chunk's read, when union_ready was high throughout
+  // a segment record reaches the port within 8 cycles of its chunk's read when union_ready was high throughout
   always_comb begin
+    logic [15:0] source_stamp [2];
+    logic [1:0]  source_records;
+    source_stamp = product_stamp_q;
+    source_records = product_end_q[0] ? 2'd0 : 2'(product_valid_q[0]) + 2'(product_valid_q[1]);
+    if (skid_count_q != '0) begin
+      source_stamp = skid_stamp_q[0];
+      source_records = skid_end_q[0] != '0 ? 2'd0 : skid_data_q[0][127:64] != '0 ? 2'd2 : 2'd1;
+    end
     late = 1'b0;
     late_cycles = '0;
     for (int b = 0; b < 2; b++) begin
-      if (32'(b) < 32'(beat_count) && !source_end[b] && union_ready
-          && 16'(cycle_stamp - source_stamp[b]) <= ready_run_q
+      if (port_load && 2'(b) < source_records && union_ready && 16'(cycle_stamp - source_stamp[b]) <= ready_run_q
           && 16'(cycle_stamp + 16'd1 - source_stamp[b]) > 16'd8) begin
         late = 1'b1;
         late_cycles = 16'(cycle_stamp + 16'd1 - source_stamp[b]);
@@ -417,14 +425,12 @@ module torun_union_out #(
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen[1]) begin
-      drained_on_advance : assert (!advance || remaining == '0)
-        else $error("emission slots overwritten before they were taken");
-      queue_room : assert (5'(queue_count_next) <= 5'(DEPTH))
+      queue_room : assert (queue_count_next <= 6'(DEPTH))
         else $error("union output queue overflow");
-      if ((!valid_q || union_ready) && !skid_valid_q && beat_offer) begin
-        read_to_port : assert (!late)
-          else $error("segment reached union_data %0d cycles after its read", late_cycles);
-      end
+      skid_room : assert (skid_count_q != 2'd2 || !beat_valid || port_load)
+        else $error("union output skid overflow");
+      read_to_port : assert (!late)
+        else $error("segment reached union_data %0d cycles after its read", late_cycles);
     end
   end
 

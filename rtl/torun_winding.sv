@@ -3,7 +3,6 @@ module torun_winding #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             advance,
 
   input  logic             chunk_valid,
   input  logic             chunk_first,
@@ -65,7 +64,7 @@ module torun_winding #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_q <= 12'sd0;
-    end else if (advance && chunk_valid) begin
+    end else if (chunk_valid) begin
       carry_q <= count_after[LANES - 1];
     end
   end

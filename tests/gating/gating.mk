@@ -34,13 +34,22 @@ $(GATING_DIR)/ungated/files.txt:
 	sed 's|^|$(GATING_DIR)/ungated/|' $@.tmp > $@
 	rm $@.tmp
 
-$(GATING_DIR)/released/suffixed.txt: $(GATING_DIR)/released/files.txt
-	mkdir -p $(GATING_DIR)/released/suffixed
+# the new RTL with both memory wrappers' clock gates held open, and a copy of it with every module renamed
+$(GATING_DIR)/open/files.txt: $(RTL_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	sed -i "s/\.enable *(gate_enable_q && !scan_en),/.enable      (1'b1),/" $(@D)/rtl/torun_sram_active.sv $(@D)/rtl/torun_sram_edge.sv
+	test $$(grep -c "\.enable      (1'b1)," $(@D)/rtl/torun_sram_active.sv $(@D)/rtl/torun_sram_edge.sv | grep -c ':1$$') -eq 2
+	for file in $(RTL_FILES); do echo $(@D)/rtl/$$(basename $$file); done > $@
+
+$(GATING_DIR)/open/suffixed.txt: $(GATING_DIR)/open/files.txt
+	mkdir -p $(GATING_DIR)/open/suffixed
 	names=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $$(cat $<)); \
-	rename=$$(for name in $$names; do printf -- "-e s/\\\\b%s\\\\b/%s_released/g " $$name $$name; done); \
-	for file in $$(cat $<); do sed $$rename $$file > $(GATING_DIR)/released/suffixed/$$(basename $$file) || exit 1; done; \
-	test $$(grep -h '^module ' $(GATING_DIR)/released/suffixed/*.sv | grep -c '_released') -eq $$(echo $$names | wc -w)
-	ls $(GATING_DIR)/released/suffixed/*.sv > $@
+	rename=$$(for name in $$names; do printf -- "-e s/\\\\b%s\\\\b/%s_open/g " $$name $$name; done); \
+	for file in $$(cat $<); do sed $$rename $$file > $(GATING_DIR)/open/suffixed/$$(basename $$file) || exit 1; done; \
+	test $$(grep -h '^module ' $(GATING_DIR)/open/suffixed/*.sv | grep -c '_open') -eq $$(echo $$names | wc -w)
+	ls $(GATING_DIR)/open/suffixed/*.sv > $@
 
 # copies of the new RTL with one fault each
 # access: the active-list gate closes at every write edge
@@ -70,7 +79,7 @@ $(GATING_DIR)/bad/reset/files.txt: $(RTL_FILES)
 	! diff -q rtl/torun_edge_builder.sv $(@D)/rtl/torun_edge_builder.sv
 	for file in $(RTL_FILES); do echo $(@D)/rtl/$$(basename $$file); done > $@
 
-# binaries: locked testbench with the checker, shift bench, lockstep of new and released
+# binaries: locked testbench with the checker, shift bench, lockstep of gated and open
 $(GATING_DIR)/check/obj/torun_pbe_tb: $(RTL_FILES) $(GATING_MODELS) $(BENCH_FILES) $(GATING_CHECKER)
 	mkdir -p $(@D)
 	$(GATING_VERILATOR) --top-module torun_pbe_tb -Mdir $(@D) -o torun_pbe_tb $^ > $(@D)/../build.log 2>&1 || (tail -n 20 $(@D)/../build.log; exit 1)
@@ -79,9 +88,9 @@ $(GATING_DIR)/shift/obj/shift_tb: $(RTL_FILES) $(GATING_MODELS) $(GATING_SHIFT)
 	mkdir -p $(@D)
 	$(GATING_VERILATOR) --top-module shift_tb -Mdir $(@D) -o shift_tb $^ > $(@D)/../build.log 2>&1 || (tail -n 20 $(@D)/../build.log; exit 1)
 
-$(GATING_DIR)/lockstep/obj/lockstep_tb: $(RTL_FILES) $(GATING_MODELS) tests/gating/lockstep_tb.sv $(GATING_DIR)/released/suffixed.txt
+$(GATING_DIR)/lockstep/obj/lockstep_tb: $(RTL_FILES) $(GATING_MODELS) tests/gating/lockstep_tb.sv $(GATING_DIR)/open/suffixed.txt
 	mkdir -p $(@D)
-	$(GATING_VERILATOR) --top-module lockstep_tb -Mdir $(@D) -o lockstep_tb $(filter-out %.txt,$^) $$(cat $(GATING_DIR)/released/suffixed.txt) \
+	$(GATING_VERILATOR) --top-module lockstep_tb -Mdir $(@D) -o lockstep_tb $(filter-out %.txt,$^) $$(cat $(GATING_DIR)/open/suffixed.txt) \
 		> $(@D)/../build.log 2>&1 || (tail -n 20 $(@D)/../build.log; exit 1)
 
 $(GATING_DIR)/%/check/obj/torun_pbe_tb: $(GATING_DIR)/%/files.txt $(GATING_MODELS) $(BENCH_FILES) $(GATING_CHECKER)
@@ -94,10 +103,10 @@ $(GATING_DIR)/%/shift/obj/shift_tb: $(GATING_DIR)/%/files.txt $(GATING_MODELS) $
 	$(GATING_VERILATOR) --top-module shift_tb -Mdir $(@D) -o shift_tb $$(cat $<) $(filter-out %.txt,$^) \
 		> $(@D)/../build.log 2>&1 || (tail -n 20 $(@D)/../build.log; exit 1)
 
-$(GATING_DIR)/%/lockstep/obj/lockstep_tb: $(GATING_DIR)/%/files.txt $(GATING_MODELS) tests/gating/lockstep_tb.sv $(GATING_DIR)/released/suffixed.txt
+$(GATING_DIR)/%/lockstep/obj/lockstep_tb: $(GATING_DIR)/%/files.txt $(GATING_MODELS) tests/gating/lockstep_tb.sv $(GATING_DIR)/open/suffixed.txt
 	mkdir -p $(@D)
 	$(GATING_VERILATOR) --top-module lockstep_tb -Mdir $(@D) -o lockstep_tb $$(cat $<) $(filter-out %.txt,$^) \
-		$$(cat $(GATING_DIR)/released/suffixed.txt) > $(@D)/../build.log 2>&1 || (tail -n 20 $(@D)/../build.log; exit 1)
+		$$(cat $(GATING_DIR)/open/suffixed.txt) > $(@D)/../build.log 2>&1 || (tail -n 20 $(@D)/../build.log; exit 1)
 
 .PRECIOUS: $(GATING_DIR)/%/files.txt $(GATING_DIR)/%/check/obj/torun_pbe_tb $(GATING_DIR)/%/shift/obj/shift_tb \
 	$(GATING_DIR)/%/lockstep/obj/lockstep_tb

@@ -26,61 +26,61 @@ module lockstep_tb;
   logic [15:0] scan_in = '0;
 
   // outputs of both designs
-  logic new_vertex_ready;
-  logic new_union_valid;
-  logic [127:0] new_union_data;
-  logic new_cfg_ack;
-  logic [31:0] new_cfg_rdata;
-  logic [15:0] new_scan_out;
-  logic old_vertex_ready;
-  logic old_union_valid;
-  logic [127:0] old_union_data;
-  logic old_cfg_ack;
-  logic [31:0] old_cfg_rdata;
-  logic [15:0] old_scan_out;
+  logic gated_vertex_ready;
+  logic gated_union_valid;
+  logic [127:0] gated_union_data;
+  logic gated_cfg_ack;
+  logic [31:0] gated_cfg_rdata;
+  logic [15:0] gated_scan_out;
+  logic open_vertex_ready;
+  logic open_union_valid;
+  logic [127:0] open_union_data;
+  logic open_cfg_ack;
+  logic [31:0] open_cfg_rdata;
+  logic [15:0] open_scan_out;
 
-  torun_pbe new_design (
+  torun_pbe gated_design (
     .clk          (clk),
     .rst_n        (rst_n),
     .vertex_valid (vertex_valid),
-    .vertex_ready (new_vertex_ready),
+    .vertex_ready (gated_vertex_ready),
     .vertex_data  (vertex_data),
-    .union_valid  (new_union_valid),
+    .union_valid  (gated_union_valid),
     .union_ready  (union_ready),
-    .union_data   (new_union_data),
+    .union_data   (gated_union_data),
     .cfg_clk      (cfg_clk),
     .cfg_rst_n    (cfg_rst_n),
     .cfg_req      (cfg_req),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
-    .cfg_ack      (new_cfg_ack),
-    .cfg_rdata    (new_cfg_rdata),
+    .cfg_ack      (gated_cfg_ack),
+    .cfg_rdata    (gated_cfg_rdata),
     .scan_en      (scan_en),
     .scan_in      (scan_in),
-    .scan_out     (new_scan_out)
+    .scan_out     (gated_scan_out)
   );
 
-  torun_pbe_released released_design (
+  torun_pbe_open open_design (
     .clk          (clk),
     .rst_n        (rst_n),
     .vertex_valid (vertex_valid),
-    .vertex_ready (old_vertex_ready),
+    .vertex_ready (open_vertex_ready),
     .vertex_data  (vertex_data),
-    .union_valid  (old_union_valid),
+    .union_valid  (open_union_valid),
     .union_ready  (union_ready),
-    .union_data   (old_union_data),
+    .union_data   (open_union_data),
     .cfg_clk      (cfg_clk),
     .cfg_rst_n    (cfg_rst_n),
     .cfg_req      (cfg_req),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
-    .cfg_ack      (old_cfg_ack),
-    .cfg_rdata    (old_cfg_rdata),
+    .cfg_ack      (open_cfg_ack),
+    .cfg_rdata    (open_cfg_rdata),
     .scan_en      (scan_en),
     .scan_in      (scan_in),
-    .scan_out     (old_scan_out)
+    .scan_out     (open_scan_out)
   );
 
   // clocks
@@ -113,28 +113,28 @@ module lockstep_tb;
   function automatic void compare(input string clock_name);
     string differ;
     differ = "";
-    if (new_vertex_ready !== old_vertex_ready) differ = {differ, " vertex_ready"};
-    if (new_union_valid !== old_union_valid) differ = {differ, " union_valid"};
-    if (new_union_data !== old_union_data) differ = {differ, " union_data"};
-    if (new_cfg_ack !== old_cfg_ack) differ = {differ, " cfg_ack"};
-    if (new_cfg_rdata !== old_cfg_rdata) differ = {differ, " cfg_rdata"};
-    if (new_scan_out !== old_scan_out) differ = {differ, " scan_out"};
+    if (gated_vertex_ready !== open_vertex_ready) differ = {differ, " vertex_ready"};
+    if (gated_union_valid !== open_union_valid) differ = {differ, " union_valid"};
+    if (gated_union_data !== open_union_data) differ = {differ, " union_data"};
+    if (gated_cfg_ack !== open_cfg_ack) differ = {differ, " cfg_ack"};
+    if (gated_cfg_rdata !== open_cfg_rdata) differ = {differ, " cfg_rdata"};
+    if (gated_scan_out !== open_scan_out) differ = {differ, " scan_out"};
     if (differ != "") begin
       mismatches++;
       if (mismatches <= mismatch_limit) begin
         $display("LOCKSTEP MISMATCH at %s fall, clk cycle %0d, %0.3f ns:%s", clock_name, cycle, $realtime, differ);
-        $display("  new  vertex_ready %b union_valid %b union_data %032h cfg_ack %b cfg_rdata %08h scan_out %04h",
-                 new_vertex_ready, new_union_valid, new_union_data, new_cfg_ack, new_cfg_rdata, new_scan_out);
-        $display("  old  vertex_ready %b union_valid %b union_data %032h cfg_ack %b cfg_rdata %08h scan_out %04h",
-                 old_vertex_ready, old_union_valid, old_union_data, old_cfg_ack, old_cfg_rdata, old_scan_out);
+        $display("  gated vertex_ready %b union_valid %b union_data %032h cfg_ack %b cfg_rdata %08h scan_out %04h",
+                 gated_vertex_ready, gated_union_valid, gated_union_data, gated_cfg_ack, gated_cfg_rdata, gated_scan_out);
+        $display("  open  vertex_ready %b union_valid %b union_data %032h cfg_ack %b cfg_rdata %08h scan_out %04h",
+                 open_vertex_ready, open_union_valid, open_union_data, open_cfg_ack, open_cfg_rdata, open_scan_out);
       end
     end
   endfunction
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (vertex_valid && new_vertex_ready) beats_in <= beats_in + 1;
-    if (new_union_valid && union_ready) beats_out <= beats_out + 1;
+    if (vertex_valid && gated_vertex_ready) beats_in <= beats_in + 1;
+    if (gated_union_valid && union_ready) beats_out <= beats_out + 1;
   end
 
   always @(negedge clk) begin
@@ -144,7 +144,7 @@ module lockstep_tb;
 
   always @(negedge cfg_clk) begin
     compare("cfg_clk");
-    if (new_cfg_ack) acks++;
+    if (gated_cfg_ack) acks++;
   end
 
   // vertex source
@@ -214,8 +214,8 @@ module lockstep_tb;
   bit taken = 1'b0;
 
   always @(posedge clk) begin
-    taken <= vertex_valid && new_vertex_ready;
-    if (vertex_valid && new_vertex_ready) begin
+    taken <= vertex_valid && gated_vertex_ready;
+    if (vertex_valid && gated_vertex_ready) begin
       position <= position + 1;
     end
   end
@@ -246,7 +246,7 @@ module lockstep_tb;
     if (cfg_write && address[11:2] == 10'd1) cfg_wdata[0] = $urandom_range(0, 7) != 0;
     cfg_req = 1'b1;
     waited = 0;
-    while (!new_cfg_ack && waited < AckTimeout && rst_n && cfg_rst_n) begin
+    while (!gated_cfg_ack && waited < AckTimeout && rst_n && cfg_rst_n) begin
       @(posedge cfg_clk);
       #1.0;
       waited++;

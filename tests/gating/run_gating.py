@@ -34,7 +34,7 @@ def run(binary, plusargs, log, timeout):
 
 
 def short_name(path):
-    return re.sub(r"^[^.]+\.(dut|new_design)\.", "", path)
+    return re.sub(r"^[^.]+\.(dut|gated_design)\.", "", path)
 
 
 def sort_key(name):

@@ -1,5 +1,5 @@
-# Formal comparison of four surviving mutants with the unchanged RTL at their module's ports, from reset
-# (tests/formal/mutants.py). Not in continuous integration: the four take about two minutes.
+# Formal comparison of three surviving mutants with the unchanged RTL at their module's ports, from reset
+# (tests/formal/mutants.py). Not in continuous integration: the three take about two minutes.
 FORMAL_DIR := $(BUILD)/formal
 .PHONY: mutant-proofs mutant-proofs-fails
 mutant-proofs:

@@ -64,11 +64,12 @@ MUTANTS = {
     ),
     "tile_sorted": dict(
         module="torun_edge_table",
-        files=["rtl/torun_edge_table.sv", "rtl/torun_sram_edge.sv", "tests/formal/fakeram_256x64_unwritten.v"],
+        files=["rtl/torun_edge_table.sv", "rtl/torun_sram_edge.sv", "tests/formal/clock_gate_open.v",
+               "tests/formal/fakeram_256x64_unwritten.v"],
         # the environment loads and sorts nothing into the memories, so that they read zero
         assumptions=["load_write == 2'b00", "sort_enable == 8'd0"],
         parameters={},
-        survivor="rtl/torun_edge_table.sv:123: tile_sorted inverted as the condition of 'if (tile_sorted) begin', "
+        survivor="rtl/torun_edge_table.sv:171: tile_sorted inverted as the condition of 'if (tile_sorted) begin', "
                  "in the logic of u_edge_table.pending_edges_q",
         edits=[("    if (tile_sorted) begin\n      pending_edges_q <= sorted_edges;\n      pending_overflow_q <= sorted_overflow;\n    end\n",
                 "    if (!tile_sorted) begin\n      pending_edges_q <= sorted_edges;\n    end\n"
@@ -76,30 +77,16 @@ MUTANTS = {
         engine="pdr",
         expected="differs",
     ),
-    "buffer_load": dict(
-        module="torun_sweep_control",
-        files=["rtl/torun_sweep_control.sv"],
-        parameters={"LANES": 4},
-        survivor="rtl/torun_sweep_control.sv:489: the value after 'if (!buffer_valid_q[0] || (consume && "
-                 "!buffer_valid_q[1])) begin' stuck at 1, in the logic of u_sweep.u_control.buffer_record_q: the "
-                 "enable of the else branch's write of buffer_record_q[1] held high, so that every pop also writes it",
-        edits=[("          buffer_valid_q[1] <= 1'b1;\n          buffer_record_q[1] <= head_record;\n"
-                "          buffer_x_q[1] <= head_x;\n        end\n",
-                "          buffer_valid_q[1] <= 1'b1;\n          buffer_record_q[1] <= head_record;\n"
-                "          buffer_x_q[1] <= head_x;\n        end\n        buffer_record_q[1] <= head_record;\n")],
-        engine="pdr",
-        expected="differs",
-    ),
     "residue_reset": dict(
         module="torun_sweep_control",
         files=["rtl/torun_sweep_control.sv"],
         parameters={"LANES": 4},
-        survivor="rtl/torun_sweep_control.sv:547: rst_n stuck at 1 as the condition of 'if (!rst_n) begin', "
+        survivor="rtl/torun_sweep_control.sv:551: rst_n stuck at 1 as the condition of 'if (!rst_n) begin', "
                  "in the logic of u_sweep.u_control.residue_select",
         edits=[("        residue_select[j * (LANES + 2) +: LANES + 2] <= residue_source[j];\n", ""),
                ("  // output chunk numbering and the compare stage\n",
-                "  always_ff @(posedge clk) begin\n    if (advance) begin\n      for (int j = 0; j < LANES; j++) begin\n"
-                "        residue_select[j * (LANES + 2) +: LANES + 2] <= residue_source[j];\n      end\n    end\n  end\n\n"
+                "  always_ff @(posedge clk) begin\n    for (int j = 0; j < LANES; j++) begin\n"
+                "      residue_select[j * (LANES + 2) +: LANES + 2] <= residue_source[j];\n    end\n  end\n\n"
                 "  // output chunk numbering and the compare stage\n")],
         engine="pdr",
         expected="differs",

@@ -74,10 +74,17 @@ module torun_union_out #(
 
   // segment queue, older than the records emitted in this cycle; position p is row p / LANES of bank p % LANES
   logic [73:0]             queue_q [LANES][3];
-  logic [15:0]             queue_stamp_q [DEPTH];
+  logic [15:0]             queue_stamp_q [2**POINTER_BITS];
   logic [POINTER_BITS-1:0] queue_read_q;
   logic [POINTER_BITS-1:0] queue_write_q;
   logic [5:0]              queue_count_q;
+
+  // a position past the last row, which no pointer reaches from reset, reads and writes the last row
+  function automatic logic [1:0] queue_row(input logic [POINTER_BITS-1:0] position);
+    logic [POINTER_BITS-LANE_BITS-1:0] row;
+    row = position[POINTER_BITS-1:LANE_BITS];
+    queue_row = row > 2 ? 2'd2 : 2'(row);
+  endfunction
 
   function automatic logic [POINTER_BITS-1:0] queue_step(input logic [POINTER_BITS-1:0] position,
                                                        input logic [3:0] count);
@@ -91,7 +98,7 @@ module torun_union_out #(
 
   // products of slope and distance from the end scanline, in two halves
   logic        product_valid_q [2];
-  logic        product_end_q   [2];
+  logic        product_end_q;
   logic [15:0] product_x_end_q [2];
   logic [9:0]  product_y0_q    [2];
   logic [9:0]  product_y1_q    [2];
@@ -105,8 +112,8 @@ module torun_union_out #(
   // port register and a skid of two beats
   logic [1:0]   skid_count_q;
   logic [127:0] skid_data_q  [2];
-  logic [1:0]   skid_end_q   [2];
-  logic [1:0]   port_end_q;
+  logic         skid_end_q   [2];
+  logic         port_end_q;
   logic [15:0]  skid_stamp_q [2][2];
 
   // rank of each emitted record in lane order
@@ -166,7 +173,7 @@ module torun_union_out #(
     for (int b = 0; b < LANES; b++) begin
       logic [POINTER_BITS-1:0] position;
       position = LANE_BITS'(b) == queue_read_q[LANE_BITS-1:0] ? queue_read_q : queue_next_read;
-      bank_head[b] = queue_q[b][position[POINTER_BITS-1:LANE_BITS]];
+      bank_head[b] = queue_q[b][queue_row(position)];
     end
     queue_first = bank_head[queue_read_q[LANE_BITS-1:0]];
     queue_second = bank_head[queue_next_read[LANE_BITS-1:0]];
@@ -218,7 +225,7 @@ module torun_union_out #(
       position = queue_step(queue_write_q, 4'(offset));
       for (int i = 0; i < LANES; i++) begin
         if (chunk_emit[i] && emit_rank[i] == 4'(from_lanes) + 4'(offset)) begin
-          queue_q[b][position[POINTER_BITS-1:LANE_BITS]] <= lane_record[i];
+          queue_q[b][queue_row(position)] <= lane_record[i];
           queue_stamp_q[position] <= chunk_stamp;
         end
       end
@@ -259,8 +266,7 @@ module torun_union_out #(
   end
 
   always_ff @(posedge clk) begin
-    product_end_q[0] <= inject;
-    product_end_q[1] <= 1'b0;
+    product_end_q <= inject;
     for (int s = 0; s < 2; s++) begin
       logic [27:0] slope;
       logic [9:0]  gap0;
@@ -284,7 +290,7 @@ module torun_union_out #(
   logic [63:0]  record [2];
   logic         beat_valid;
   logic [127:0] beat_data;
-  logic [1:0]   beat_end;
+  logic         beat_end;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -294,14 +300,14 @@ module torun_union_out #(
       x1 = 19'(({2'd0, product_x_end_q[s], 10'd256} - product1_low_q[s] - (product1_high_q[s] << 5)) >> 9);
       record[s] = {2'd1, 7'd0, product_sign_q[s], product_y1_q[s], product_y0_q[s], half_unit(x1), half_unit(x0)};
     end
-    if (product_end_q[0]) begin
+    if (product_end_q) begin
       record[0] = end_record_q;
     end
   end
 
   assign beat_valid = product_valid_q[0];
   assign beat_data = {product_valid_q[1] ? record[1] : 64'd0, record[0]};
-  assign beat_end = {1'b0, product_end_q[0]};
+  assign beat_end = product_end_q;
 
   // skid behind the port registers, so union_ready reaches only their enables
   logic port_load;
@@ -324,7 +330,7 @@ module torun_union_out #(
     end else if (port_load) begin
       valid_q <= beat_valid;
       union_data <= beat_data;
-      port_end_q <= beat_valid ? beat_end : 2'b00;
+      port_end_q <= beat_valid && beat_end;
     end else if (beat_valid) begin
       skid_count_q <= skid_count_q + 2'd1;
     end
@@ -348,8 +354,8 @@ module torun_union_out #(
     end
   end
 
-  assign tile_done = valid_q && union_ready && port_end_q != 2'b00;
-  assign tile_record = port_end_q[1] ? union_data[127:64] : union_data[63:0];
+  assign tile_done = valid_q && union_ready && port_end_q;
+  assign tile_record = union_data[63:0];
 
   // A chunk is read only when its records, and every record ahead of them, can reach the port within 8 cycles of
   // the read with union_ready high from now on. Positions count records in port order, two a cycle from the next
@@ -407,10 +413,10 @@ module torun_union_out #(
     logic [15:0] source_stamp [2];
     logic [1:0]  source_records;
     source_stamp = product_stamp_q;
-    source_records = product_end_q[0] ? 2'd0 : 2'(product_valid_q[0]) + 2'(product_valid_q[1]);
+    source_records = product_end_q ? 2'd0 : 2'(product_valid_q[0]) + 2'(product_valid_q[1]);
     if (skid_count_q != '0) begin
       source_stamp = skid_stamp_q[0];
-      source_records = skid_end_q[0] != '0 ? 2'd0 : skid_data_q[0][127:64] != '0 ? 2'd2 : 2'd1;
+      source_records = skid_end_q[0] ? 2'd0 : skid_data_q[0][127:64] != '0 ? 2'd2 : 2'd1;
     end
     late = 1'b0;
     late_cycles = '0;

@@ -13,7 +13,7 @@ import sys
 from check_floorplan import SLVT_LIMIT, read_lef, read_settings
 
 # placed cells as built at LANES 4, without taps and end caps
-PLANNED_CELLS = 84000
+PLANNED_CELLS = 88000
 
 
 def fail(message):

@@ -6,7 +6,7 @@ HANDOFF_ODB ?= $(RESULTS)/6_final.odb
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/torun_pbe
 HANDOFF_CORRELATION ?= $(RC_WORK)/correlation.txt
 HANDOFF_CHAINS ?= $(RESULTS)/scan_chains.txt
-HANDOFF_BLOCK ?= Torun-PBE release 2.0, the 1.25 GHz speed grade
+HANDOFF_BLOCK ?= Torun-PBE release 2.1, the 1.25 GHz speed grade
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECK_CORNERS := SS FF
@@ -18,20 +18,23 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),torun_pbe_$(corner).lib)
 
 .PHONY: handoff handoff-inputs handoff-check handoff-check-fails
 
-# the layout and the sign-off run are only read, never remade here
+# the layout and the sign-off run are only read, never remade here, and every file made from them is made
+# again when either is newer
+HANDOFF_SOURCES = $(HANDOFF_ODB) $(HANDOFF_SIGNOFF)/report.json
+
 handoff-inputs:
 	$(HANDOFF_PY) inputs --final $(HANDOFF_FINAL) --odb $(HANDOFF_ODB) --signoff $(HANDOFF_SIGNOFF) \
 	    --correlation $(HANDOFF_CORRELATION) --corners $(HANDOFF_CORNERS)
 
 # netlists for timing and for LVS
-$(HANDOFF_WORK)/torun_pbe.v: flow/handoff_netlist.tcl | handoff-inputs
+$(HANDOFF_WORK)/torun_pbe.v: flow/handoff_netlist.tcl $(HANDOFF_SOURCES) | handoff-inputs
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_NETLIST=$@ HANDOFF_LVS_NETLIST=$(HANDOFF_WORK)/torun_pbe_lvs.v \
 	    $(call run_router,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist.log)
 
 # One SDC a mode and corner: the port delays count from the register nearest the mean clock arrival, which
 # differs between corners.
-$(HANDOFF_WORK)/sdc/torun_pbe_%.sdc: flow/views.tcl constraints/func.sdc constraints/shift.sdc scripts/handoff.py | handoff-inputs
+$(HANDOFF_WORK)/sdc/torun_pbe_%.sdc: flow/views.tcl constraints/func.sdc constraints/shift.sdc scripts/handoff.py $(HANDOFF_SOURCES) | handoff-inputs
 	mkdir -p $(HANDOFF_WORK)/sdc
 	VIEW=constraints VIEW_LIBS="$(VIEW_LIBS_$(lastword $(subst _, ,$*)))" VIEW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
 	    VIEW_OUTPUT=$@.written VIEW_ODB=$(HANDOFF_ODB) VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef \
@@ -40,17 +43,17 @@ $(HANDOFF_WORK)/sdc/torun_pbe_%.sdc: flow/views.tcl constraints/func.sdc constra
 
 # Liberty and abstract by the rules of make views, each in a folder of its own, on sign-off's parasitics
 # of the corner
-handoff_views = $(MAKE) --no-print-directory -o $(HANDOFF_FINAL)/torun_pbe.gds $(HANDOFF_WORK)/views-$(1)/$(2) \
+handoff_views = rm -f $(HANDOFF_WORK)/views-$(1)/$(2) && $(MAKE) --no-print-directory -o $(HANDOFF_FINAL)/torun_pbe.gds $(HANDOFF_WORK)/views-$(1)/$(2) \
     VIEWS=$(HANDOFF_WORK)/views-$(1) FINAL=$(HANDOFF_FINAL) ROUTER_THREADS=$(HANDOFF_THREADS) \
     VIEW_SESSION="VIEW_ODB=$(HANDOFF_ODB) VIEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(1).spef"
 
-$(HANDOFF_WORK)/views/torun_pbe_%.lib: flow/views.tcl flow/port_clocks.tcl constraints/func.sdc scripts/handoff.py | handoff-inputs
+$(HANDOFF_WORK)/views/torun_pbe_%.lib: flow/views.tcl flow/port_clocks.tcl constraints/func.sdc scripts/handoff.py $(HANDOFF_SOURCES) | handoff-inputs
 	$(call handoff_views,$*,torun_pbe_$*.lib)
 	mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/views-$*/torun_pbe_$*.lib $@
 	cp $(HANDOFF_WORK)/views-$*/torun_pbe_$*.lib.written $@.written
 
-$(HANDOFF_WORK)/views/torun_pbe.lef: flow/views.tcl | handoff-inputs
+$(HANDOFF_WORK)/views/torun_pbe.lef: flow/views.tcl $(HANDOFF_SOURCES) | handoff-inputs
 	$(call handoff_views,SS,torun_pbe.lef)
 	mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/views-SS/torun_pbe.lef $@
@@ -61,7 +64,7 @@ HANDOFF_LIBS_SS = $(KIT_SLOW_LIBS) $(KIT_MACRO_LIBS)
 HANDOFF_LIBS_TT = $(KIT_TYPICAL_LIBS) $(KIT_MACRO_LIBS)
 HANDOFF_LIBS_FF = $(KIT_FAST_LIBS) $(KIT_MACRO_LIBS)
 
-$(HANDOFF_WORK)/arcs/%.tsv: $(HANDOFF_WORK)/torun_pbe.v flow/handoff_arcs.tcl flow/port_clocks.tcl constraints/func.sdc
+$(HANDOFF_WORK)/arcs/%.tsv: $(HANDOFF_WORK)/torun_pbe.v flow/handoff_arcs.tcl flow/port_clocks.tcl constraints/func.sdc $(HANDOFF_SOURCES)
 	mkdir -p $(HANDOFF_WORK)/arcs
 	CHECK_LIBS="$(HANDOFF_LIBS_$*)" CHECK_NETLIST=$< CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef CHECK_FACTS=$@.part \
 	    CHECK_SDC=constraints/func.sdc sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_arcs.tcl > $@.log 2>&1 \

@@ -1,7 +1,7 @@
 Torun-PBE design review
 =======================
 
-Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Rows G1 to G12 come from a review of the power and area recovery of release 1.3 (plan, Power and area recovery) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL, the flow scripts and the first layout of the 1.3 RTL. Rows J1 to J10 come from a review of the speed grade of release 2.0 (plan, Speed grade of release 2.0) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on release 1.3's layout re-timed at 800 ps and on the plan's trial C. Rows H1 to H14 come from a review of the metal-only change of release 1.4 (interface, Register map; plan, Metal-only change of release 1.4) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on the connection table, the two netlists and DEFs, and the patched RTL and testbench. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
+Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Rows G1 to G12 come from a review of the power and area recovery of release 1.3 (plan, Power and area recovery) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL, the flow scripts and the first layout of the 1.3 RTL. Rows J1 to J10 come from a review of the speed grade of release 2.0 (plan, Speed grade of release 2.0) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on release 1.3's layout re-timed at 800 ps and on the plan's trial C. Rows K1 to K4 come from a review of the union output's read check (plan, Sweep pipeline) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL of the union output alone. Rows H1 to H14 come from a review of the metal-only change of release 1.4 (interface, Register map; plan, Metal-only change of release 1.4) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on the connection table, the two netlists and DEFs, and the patched RTL and testbench. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,8 @@ Before design work the plan was reviewed against the specification by reviewers 
    * - R2
      - The last edge of a chunk is compared with the next chunk's first edge a cycle late and reached ``union_data`` at cycle 9. Four rectangles closing in one chunk leave over cycles 8 to 11, because a beat carries two records.
      - serious
-     - Emission moved to cycle 3, ahead of the compare. The bound of 8 cycles is stated for the first two records of a chunk, with the output queue empty and ``union_ready`` high (interface, Read latency bound).
-     - latency assertion in the sweep; testbench scoreboard on every record; tiles ``ninth edge``, ``four close together``
+     - Emission moved to cycle 3, ahead of the compare. The union output takes two records a cycle from cycle 3, oldest first, through a queue of 12, and the sweep control reads a chunk only when its records and every record ahead of them can reach ``union_data`` within 8 cycles (plan, Sweep pipeline), so every record meets the bound while ``union_ready`` is high (interface, Read latency bound).
+     - latency assertion ``read_to_port`` on every segment record whose ``union_ready`` stayed high from its chunk's read; stream run ``read_latency`` (this case, then the tiles of ``random2``); ``make check-latency``; testbench scoreboard on every record; tiles ``ninth edge``, ``four close together``
      - passed
    * - R3
      - An 8-bit x fraction stepped once a scanline drifted by almost four grid units along a long edge, and a 15-bit slope with 12 fraction bits cannot hold a slope of 10.
@@ -185,7 +185,7 @@ Before design work the plan was reviewed against the specification by reviewers 
      - A stopped memory holds its read data where its model went unknown, so a consumer that read ``rd_out`` outside the cycle after a read would no longer be exposed by the testbench.
      - low
      - Every consumer was found qualified or loading only in the cycle after a read; no assertion of that rule is in the RTL, which is listed as a weakness.
-     - ``make gating-lockstep`` (every output equal to the RTL of release 1.2 for 1,000,000 cycles)
+     - ``make gating-lockstep`` (every output equal for 1,000,000 cycles to that of the same RTL with the memory clock gates held open, whose memories are clocked in every cycle as release 1.2's were; to the RTL of release 1.2 itself at release 1.3)
      - passed
    * - G5
      - The smallest gate driving the memory's 25 fF clock pin took 159 ps at SS, so the memories were clocked about 150 ps after their registers, and hold repair put 974 cells on memory inputs.
@@ -379,3 +379,27 @@ Before design work the plan was reviewed against the specification by reviewers 
      - Reason restated: the register file is where changes come, two changes of 1.4's size would use up c15, and c14 is 47 um away. The 23 cells count in the placed cells.
      - ``make spare-list`` on the final layout
      - passed: 391 spare cells in 17 clusters, all free (record 19)
+   * - K1
+     - The read check's room for the queue counted the records that leave the union output in the same cycle. In the middle of a pass of full chunks, each emitting one record, every chunk that emitted held back one read: three reads in four cycles, and one emitting chunk in nine reads would leave the sweep at 90% before any other loss.
+     - minor
+     - The room is counted after the cycle's two records are taken, which is safe because a taken record always has room in the products.
+     - directed stream run (``SWEEP_CYCLES`` exact) and the workload run
+     - passed: workload at 96.0%, 255,192 cycles
+   * - K2
+     - The plan let two records be taken while the skid had room, and a single record or the end-of-tile record could then be taken into a product with nowhere to go.
+     - minor
+     - Plan corrected to the RTL: nothing is taken, the end-of-tile record included, unless the skid will have room for the beat.
+     - assertion ``skid_room`` in every testbench run
+     - passed
+   * - K3
+     - At 8 lanes the read check allows one read in three cycles with no emission at all, 2.67 edges a cycle, fewer than four lanes move.
+     - minor
+     - The interface gives no rate for another lane count, and the plan states the limit. The block is built with four lanes.
+     - none, no 8-lane build is run
+     - open
+   * - K4
+     - The read check also held issue cycles that read nothing, the tail cycle of a pass and the issue of an empty list, and so could delay the next pass by a cycle.
+     - minor
+     - The sweep control gates only its reads with the check.
+     - directed stream run (``SWEEP_CYCLES`` exact)
+     - passed

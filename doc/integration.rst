@@ -3,7 +3,7 @@ Torun-PBE integration
 
 Torun-PBE is hardened once as the level ``torun_pbe`` and placed sixteen times on the chip, one block for each writer stripe. The block is a rectangle of 305.856 x 155.520 um. Its vertex stream enters on the west edge and its union stream leaves on the east edge, and every other port is on the south edge. It has one supply pair, ``VDD`` and ``VSS``, with pins on M9, and the 30 x 30 um square at its northeast corner is left free for the chip's process and thermal monitor. The ports and registers are specified in the interface document.
 
-Release 2.0 hands over a new layout of the block at the 1.25 GHz speed grade: ``clk`` at 800 ps, with the function of release 1.4 and the outline, pins and pin order of release 1.3 (section Changes in release 2.0). The chip team re-times the engines with its views: the pins and outline are unchanged, and the port budgets outside the block are as before. Unless a row names another source, the figures below come from the layout of commit 55acd54 and its whole sign-off run (``make signoff``, run record 19), which ended SIGNOFF OPEN with the mutant bar as its one listed miss, so release 2.0 is not signed off; release 1.2 (314b2f3) remains the last signed-off release. Sections Changes in release 1.4 to 1.2 describe the earlier releases, whose own figures name their runs.
+Release 2.1 hands over a new layout of the block at the 1.25 GHz speed grade, with every segment record held to the read-to-emit bound of 8 cycles (section Changes in release 2.1). The clock, the function at the ports apart from the cycles of the union records, the outline, the pins and pin order are those of release 2.0. The chip team re-times the engines with its views: the pins and outline are unchanged, and the port budgets outside the block are as before. Unless a row names another source, the figures below come from the layout of commit 87ed985 and its whole sign-off run (``make signoff``, run record 20), which ended in SIGNOFF PASS. Sections Changes in release 2.0 to 1.2 describe the earlier releases, whose own figures name their runs.
 
 Hand-off views
 --------------
@@ -37,25 +37,25 @@ Every port arc of each Liberty view is bounded by the flat timing of the same pa
 
 The writer gives the clock-to-output arcs without the constraints' derates, leaves part of the output net out of them (after the derate alone, the late arcs of the union outputs of release 1.0.1 still read up to 4.6 ps short at SS), and takes the resets, which the constraints bound by a max delay that ignores clock latency, as setup checks at their synchronizers, crediting the clock tree's insertion delay to the port. The flow therefore scales each output's late delay tables by the late derate (1.05) and its early ones by the early derate (0.95), which the constraints set alike for cells and nets, then shifts each table so that the arc equals the flat arrival of the view session at 10 fF and zero clock slew, and raises the setup of ``rst_n`` and ``cfg_rst_n`` to the delay from the port that their max delay holds (``scripts/handoff.py derate``, with the reason in its text; the written view stays beside the corrected one as ``.lib.written``). The input setup and hold arcs are the writer's own. No port path passes through a memory.
 
-Worst optimism and largest pessimism by port group and corner, hand-off set of release 2.0 (record 19) (positive optimism is a view kinder than the flat figure; the share is the most by which the derates move that arc):
+Worst optimism and largest pessimism by port group and corner, hand-off set of release 2.1 (record 20) (positive optimism is a view kinder than the flat figure; the share is the most by which the derates move that arc):
 
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 Corner  Port group     Arcs   Optimism  Worst arc                        Pessimism  Most pessimistic arc             Share
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
-SS      vertex          116       +0.1  ``vertex_ready`` delay                11.9  ``vertex_data[71]`` hold          20.5
-SS      union           260       +0.1  ``union_data[48]`` min_delay           0.7  ``union_ready`` hold              20.8
-SS      register port   155       +0.0  ``cfg_rdata[1]`` min_delay             0.3  ``cfg_req`` setup                 14.3
-SS      scan             64       +0.1  ``scan_out[14]`` delay                 0.1  ``scan_in[8]`` setup              19.6
-SS      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.5
-TT      vertex          116       +0.0  ``vertex_ready`` min_delay             9.6  ``vertex_data[83]`` hold          15.4
-TT      union           260       +0.1  ``union_data[126]`` min_delay          0.1  ``union_data[101]`` delay         16.4
-TT      register port   155       +0.0  ``cfg_rdata[3]`` min_delay             0.2  ``cfg_req`` setup                 10.1
-TT      scan             64       +0.1  ``scan_in[8]`` hold                    0.1  ``scan_out[12]`` delay            19.3
-TT      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.1
-FF      vertex          116       +0.0  ``vertex_valid`` hold                  7.2  ``vertex_data[21]`` hold          12.2
-FF      union           260       +0.1  ``union_valid`` delay                  0.9  ``union_ready`` hold              12.6
-FF      register port   155       +0.0  ``cfg_rdata[1]`` min_delay             0.2  ``cfg_req`` setup                  7.8
-FF      scan             64       +0.1  ``scan_in[9]`` hold                    0.1  ``scan_out[3]`` min_delay         12.6
+SS      vertex          116       +0.1  ``vertex_ready`` delay                 5.7  ``vertex_data[74]`` hold          21.1
+SS      union           260       +0.1  ``union_data[38]`` min_delay           5.0  ``union_ready`` hold              20.0
+SS      register port   155       +0.0  ``cfg_rdata[6]`` min_delay             0.5  ``cfg_req`` hold                   5.1
+SS      scan             64       +0.1  ``scan_out[3]`` min_delay              0.1  ``scan_out[4]`` min_delay         25.1
+SS      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.7
+TT      vertex          116       +0.1  ``vertex_ready`` min_delay             4.4  ``vertex_data[74]`` hold          15.6
+TT      union           260       +0.1  ``union_data[50]`` min_delay           3.9  ``union_ready`` hold              15.1
+TT      register port   155       +0.0  ``cfg_rdata[11]`` min_delay            0.4  ``cfg_req`` hold                   3.8
+TT      scan             64       +0.1  ``scan_out[5]`` min_delay              0.2  ``scan_out[0]`` delay             15.5
+TT      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    1.2
+FF      vertex          116       +0.0  ``vertex_data[11]`` setup              3.9  ``vertex_data[74]`` hold          12.5
+FF      union           260       +0.1  ``union_data[49]`` min_delay           3.3  ``union_ready`` hold              12.3
+FF      register port   155       +0.0  ``cfg_rdata[4]`` min_delay             0.2  ``cfg_req`` hold                   3.0
+FF      scan             64       +0.1  ``scan_out[14]`` min_delay             0.1  ``scan_out[5]`` delay             14.7
 FF      reset             1       +0.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 
@@ -81,7 +81,7 @@ FF      scan             64      +25.6  ``scan_out[9]`` delay                  2
 FF      reset             1     +159.0  ``rst_n`` setup                        0.0  ``rst_n`` setup                    0.9
 ======  =============  ====  =========  ==============================  ==========  ==============================  ======
 
-The largest pessimism left is 11.9 ps, on the hold of ``vertex_data[71]`` at SS, within that arc's 20.5 ps share: the input arcs keep the derates of both the data and the clock path, as the flat figure does. A chip that times the block from its Liberty views times it no more kindly than the flat netlist with SPEF does, at the point where the check reads the arcs; at other loads and slews the tables keep the writer's shape with the derate's share.
+The largest pessimism left is 5.7 ps, on the hold of ``vertex_data[74]`` at SS, within that arc's 21.1 ps share: the input arcs keep the derates of both the data and the clock path, as the flat figure does. A chip that times the block from its Liberty views times it no more kindly than the flat netlist with SPEF does, at the point where the check reads the arcs; at other loads and slews the tables keep the writer's shape with the derate's share.
 
 Clocks
 ------
@@ -98,15 +98,15 @@ The block's clock trees start at its clock pins, and the chip's tree must be bal
 =====================  ======  =======  ========  =========  ========  ========
 Clock, sinks           Corner  Pins     Earliest  Mean       Latest    Spread
 =====================  ======  =======  ========  =========  ========  ========
-``clk``, registers     SS      14,165   280.5 ps  308.1 ps   351.5 ps  71.0 ps
-``clk``, registers     FF      14,165   167.1 ps  183.4 ps   206.5 ps  39.4 ps
-``clk``, memories      SS      20       310.1 ps  342.5 ps   376.3 ps  66.2 ps
-``clk``, memories      FF      20       182.1 ps  200.4 ps   220.2 ps  38.1 ps
-``cfg_clk``            SS      84       54.5 ps   59.6 ps    64.8 ps   10.3 ps
-``cfg_clk``            FF      84       32.2 ps   35.1 ps    38.0 ps   5.8 ps
+``clk``, registers     SS      14,058   285.4 ps  313.3 ps   359.3 ps  73.9 ps
+``clk``, registers     FF      14,058   168.0 ps  187.4 ps   212.7 ps  44.7 ps
+``clk``, memories      SS      20       315.4 ps  346.6 ps   386.8 ps  71.4 ps
+``clk``, memories      FF      20       184.4 ps  203.6 ps   227.4 ps  43.0 ps
+``cfg_clk``            SS      84       55.2 ps   60.4 ps    65.6 ps   10.4 ps
+``cfg_clk``            FF      84       32.6 ps   35.5 ps    38.6 ps   6.0 ps
 =====================  ======  =======  ========  =========  ========  ========
 
-The table is that of release 2.0 (record 19, commit 55acd54): ``make clock-insertion`` on the final layout and the parasitics of its whole sign-off run. The register sinks include the 34 spare flops and the 20 enable registers of the memory clock gates. The memories hang on the ``clk`` tree through their clock gates, each gate in the place of a leaf buffer near its memory, and their clock pins are not balanced with the registers; the chip does not see them, since no port path passes through a memory. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival of ``clk`` as 308.2 ps at SS, 229.0 ps at TT and 183.5 ps at FF, its skew as 28.7 ps, and the worst port register 12.2 ps from the mean at SS, against 40 ps (5% of 800 ps). Release 1.3 had means of 302.8 ps (SS) and 179.1 ps (FF) at the registers.
+The table is that of release 2.1 (record 20, commit 87ed985): ``make clock-insertion`` on the final layout and the parasitics of its whole sign-off run. The register sinks include the 34 spare flops and the 20 enable registers of the memory clock gates. The memories hang on the ``clk`` tree through their clock gates, each gate in the place of a leaf buffer near its memory, and their clock pins are not balanced with the registers; the chip does not see them, since no port path passes through a memory. The earliest arrival is early-derated and the latest late-derated, so the spread holds the 5% on-chip variation as well as the skew. Sign-off reads the mean arrival of ``clk`` as 313.3 ps at SS, 233.4 ps at TT and 187.4 ps at FF, its skew as 30.6 ps, and the worst port register 8.8 ps from the mean at SS, against 40 ps (5% of 800 ps). Release 2.0 had means of 308.1 ps (SS) and 183.4 ps (FF) at the registers.
 
 ``make clock-insertion`` runs ``flow/clock_insertion.tcl`` in the router, one corner in each session, on the routed database (``6_final.odb``) with sign-off's parasitics (``INSERTION_SIGNOFF``, the run of ``make signoff`` by default) and the ``func`` SDC, and writes ``build/insertion/insertion.txt``. The clock pins are driven by the SDC's ``BUFx4_ASAP7_75t_L``, as in sign-off, and the register means agree with sign-off's to 0.1 ps.
 
@@ -211,7 +211,7 @@ VDD    1.94% (13.6 mV)                  1.06% (7.4 mV)
 VSS    2.23% (15.6 mV)                  0.77% (5.4 mV)
 =====  ===============================  ==========================
 
-The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 180.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above. These figures are of release 1.2; release 1.3 draws 124.3 mW on the workload (81.1 mW memories), and sign-off reads its static drop as 1.45% on VDD (10.2 mV) and 1.36% on VSS (9.5 mV), which leaves the chip's grid 1.55% and 1.64% (record 16). Release 2.0 draws 135.0 mW on the workload at 800 ps (88.9 mW memories, with 3.3 and 6.6 mW added a memory), and sign-off reads its static drop as 1.34% on VDD (9.37 mV) and 1.35% on VSS (9.47 mV), both worst at active-list macro 0 (188.6, 130.0 um), which leaves the chip's grid 1.66% and 1.65% (record 19).
+The worst point of both rails is the clock buffer of edge-table bank 5, at (108.7, 153.1) um in the pin channel at the north core edge. The drop is computed with the block's power on the sustained workload at TT, 180.5 mW of which 137.4 mW are the memories, and it is an estimate because the memories' power rests on their typical-only views and the added figures above. These figures are of release 1.2; release 1.3 draws 124.3 mW on the workload (81.1 mW memories), and sign-off reads its static drop as 1.45% on VDD (10.2 mV) and 1.36% on VSS (9.5 mV), which leaves the chip's grid 1.55% and 1.64% (record 16). Release 2.0 draws 135.0 mW on the workload at 800 ps (88.9 mW memories, with 3.3 and 6.6 mW added a memory), and sign-off reads its static drop as 1.34% on VDD (9.37 mV) and 1.35% on VSS (9.47 mV), both worst at active-list macro 0 (188.6, 130.0 um), which leaves the chip's grid 1.66% and 1.65% (record 19). Release 2.1 draws 135.5 mW on the workload (88.9 mW memories), and sign-off reads its static drop as 1.53% on VDD (10.7 mV, at 237.9, 128.8 um) and 1.55% on VSS (10.8 mV, at 237.2, 144.2 um), which leaves the chip's grid 1.47% and 1.45% (record 20).
 
 Scan
 ----
@@ -221,25 +221,50 @@ The block has full scan with muxed scan flip-flops in 16 chains. In scan shift b
 ======  ===========  =========  ==================================
 Chain   Clock        Length     Ports
 ======  ===========  =========  ==================================
-0       ``clk``      944        ``scan_in[0]``, ``scan_out[0]``
-1       ``clk``      944        ``scan_in[1]``, ``scan_out[1]``
-2       ``clk``      945        ``scan_in[2]``, ``scan_out[2]``
-3       ``clk``      944        ``scan_in[3]``, ``scan_out[3]``
-4       ``clk``      944        ``scan_in[4]``, ``scan_out[4]``
-5       ``clk``      945        ``scan_in[5]``, ``scan_out[5]``
-6       ``clk``      944        ``scan_in[6]``, ``scan_out[6]``
-7       ``clk``      944        ``scan_in[7]``, ``scan_out[7]``
-8       ``clk``      944        ``scan_in[8]``, ``scan_out[8]``
-9       ``clk``      945        ``scan_in[9]``, ``scan_out[9]``
-10      ``clk``      944        ``scan_in[10]``, ``scan_out[10]``
-11      ``clk``      945        ``scan_in[11]``, ``scan_out[11]``
-12      ``clk``      944        ``scan_in[12]``, ``scan_out[12]``
-13      ``clk``      944        ``scan_in[13]``, ``scan_out[13]``
-14      ``clk``      945        ``scan_in[14]``, ``scan_out[14]``
+0       ``clk``      937        ``scan_in[0]``, ``scan_out[0]``
+1       ``clk``      937        ``scan_in[1]``, ``scan_out[1]``
+2       ``clk``      937        ``scan_in[2]``, ``scan_out[2]``
+3       ``clk``      937        ``scan_in[3]``, ``scan_out[3]``
+4       ``clk``      938        ``scan_in[4]``, ``scan_out[4]``
+5       ``clk``      937        ``scan_in[5]``, ``scan_out[5]``
+6       ``clk``      937        ``scan_in[6]``, ``scan_out[6]``
+7       ``clk``      937        ``scan_in[7]``, ``scan_out[7]``
+8       ``clk``      936        ``scan_in[8]``, ``scan_out[8]``
+9       ``clk``      938        ``scan_in[9]``, ``scan_out[9]``
+10      ``clk``      937        ``scan_in[10]``, ``scan_out[10]``
+11      ``clk``      937        ``scan_in[11]``, ``scan_out[11]``
+12      ``clk``      937        ``scan_in[12]``, ``scan_out[12]``
+13      ``clk``      938        ``scan_in[13]``, ``scan_out[13]``
+14      ``clk``      938        ``scan_in[14]``, ``scan_out[14]``
 15      ``cfg_clk``  84         ``scan_in[15]``, ``scan_out[15]``
 ======  ===========  =========  ==================================
 
-The chains hold all 14,249 registers of release 2.0 (the 14,195 of the RTL's function, the 20 enable registers of the memory clock gates and the 34 spare registers), as the scan stitch and the re-order after the clock tree of the layout of record 19 left them (``scan/scan_chains.txt`` and the scan connections of the hand-off netlist). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan/scan_chains.txt``.
+The chains hold all 14,142 registers of release 2.1 (the 14,088 of the RTL's function, the 20 enable registers of the memory clock gates and the 34 spare registers), as the scan stitch and the re-order after the clock tree of the layout of record 20 left them (``scan/scan_chains.txt`` and the scan connections of the hand-off netlist). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan/scan_chains.txt``.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 is a new layout of the same block for the same place in the chip, at 800 ps, whose union output holds every segment record to the read-to-emit bound (interface, Read latency bound). Its outline, pins and pin order are those of release 1.3, as sign-off's frozen check holds them (``ports``, ``pins``, ``pin_order``, ``outline``), so the chip's floorplan is unchanged. Every cell, wire and chain is new.
+
+=====================  =========================================================================================================
+Item                   Change
+=====================  =========================================================================================================
+read latency           every segment record reaches ``union_data`` within 8 cycles (6.4 ns) of its chunk's read while
+                       ``union_ready`` is high; release 2.0 held only the first two records of a chunk, up to 11 cycles
+Liberty views          written at 800 ps, one corner a session; ``make handoff-check`` holds them within 0.19 ps of sign-off
+                       on every mode and corner, with no port-arc fault in 1,788 arcs (record 20)
+union stream           the records and their order are as before; a record can leave 5 cycles after its read, so the
+                       cycles of the beats differ from 2.0's, and a read waits where the sweep stalled before
+port timing            the outside shares are unchanged (350 ps vertex, 390 ps union, 8 ns register port); the port
+                       registers lie within 8.8 ps of the mean arrival at SS
+register map           that of release 2.0; ``SWEEP_CYCLES`` of a tile can differ from 2.0's by a few cycles
+power and drop         135.5 mW on the workload at 800 ps, 88.9 mW of it in the memories (an estimate); static drop 1.55%
+                       on the worst rail
+clock insertion        313.3 ps mean at the registers at SS, 187.4 ps at FF (5.2 and 4.0 ps later than 2.0)
+scan                   new chains of 14,142 registers; patterns must be generated again
+spares                 391 cells in 17 clusters, in the places of release 2.0 (section Spare cells); all free
+Vt                     12,797 SLVT cells of 87,316 placed (14.7% of instances), against 5,887 in 2.0
+=====================  =========================================================================================================
 
 Changes in release 2.0
 ----------------------

@@ -110,7 +110,7 @@ The order of the segment records within a tile is free. The records of one tile 
 Read latency bound
 ~~~~~~~~~~~~~~~~~~
 
-A segment record whose active-list chunk is read at cycle c reaches ``union_data`` at cycle c + 8 at the latest, provided the output queue is empty, ``union_ready`` is high, and the record is one of the first two that its chunk emits. Further records of the same chunk follow at two a beat while the sweep waits.
+A segment record whose active-list chunk is read at cycle c reaches ``union_data`` at cycle c + 8 at the latest, when ``union_ready`` is high in every cycle from c until then. This holds for every record of every chunk. The sweep reads a chunk only when the bound can still be kept for its records and for all records ahead of them, so a read can wait a cycle after a chunk that emits more than two records. No bound is given for a record that sees ``union_ready`` low after its chunk's read.
 
 Throughput
 ~~~~~~~~~~

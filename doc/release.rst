@@ -1,5 +1,69 @@
-Torun-PBE release 2.0
+Torun-PBE release 2.1
 =====================
+
+Release 2.1 holds every segment record to the read-to-emit bound of the specification: a record whose chunk is read at cycle c reaches ``union_data`` by cycle c + 8 while ``union_ready`` is high (interface, Read latency bound). Release 2.0 held only the first two records of a chunk, and with ``union_ready`` high its stream runs gave up to 11 cycles. The clock, the outline, the pins and pin order, the register map and every other target are those of release 2.0. It is a new layout of the same block for the same place in the chip. Its whole run (record 20, commit 87ed985) ended in ``SIGNOFF PASS torun_pbe: 29 passed``.
+
+Changes from 2.0
+----------------
+
+- The sweep no longer stalls after a read. The union output takes two records a cycle from the lanes, the oldest first, through a queue of 12, and the sweep control reads a chunk only when the union output's read check allows it (plan, Sweep pipeline). A record can now be in ``union_data`` 5 cycles after its read.
+- The order of the records is as before, and their cycles at the port differ from 2.0's. ``SWEEP_CYCLES`` of a tile can differ from 2.0's by a few cycles, since reads now wait on the read check where the sweep stalled before.
+- The union output holds 3,063 cells more in synthesis. The layout places 87,316 cells, and the plan's planned size is 88,000 (plan, Size).
+- The bench's ``random2`` run gives way to ``read_latency``, the case of four rectangles whose closing edges fill both chunks of one pass, followed by ``random2``'s tiles, with ``union_ready`` held high. The bench holds twelve runs at most.
+- Sign-off's mutant draw follows the new RTL and meets both bars (26 of 30, 15 of 20), so the release carries no pending row of sign-off's own checks.
+- The memory-gating lockstep compares the RTL with the same RTL whose memory clock gates are held open (``make gating-lockstep``).
+- The chains, the placement and every wire are new; test patterns must be generated again.
+
+======================================  ======================  ======================
+Figure                                  2.0                     2.1
+======================================  ======================  ======================
+worst read-to-emit latency, bounded     11 cycles               8 cycles
+records, with ``union_ready`` high
+setup WNS, func SS / FF                 +13.3 / +187.9 ps       +15.5 / +186.4 ps
+hold WNS, func SS / FF                  +11.9 / +4.5 ps         +26.2 / +9.4 ps
+setup WNS, shift SS                     +5,620.7 ps             +5,623.6 ps
+gating setup / hold of the memory       +386.9 / +115.8 ps      +494.2 / +108.5 ps (SS),
+gates, func                             (SS), +586.0 / +54.7    +620.6 / +53.9 ps (FF)
+                                        ps (FF)
+workload power / leakage                135.0 / 2.7 mW          135.5 / 2.8 mW
+workload rate                           3.84 edges a cycle      3.84 edges a cycle
+placed cells (sign-off)                 83,854                  87,316
+SLVT cells, routed / share              5,887 / 7.0%            12,797 / 14.7%
+hold cells                              2,435                   2,543
+utilization, routed                     64.7%                   65.5%
+static IR drop (worst rail)             1.35%                   1.55%
+overflow, first global route            59 edges                29 edges
+wire-delay error, mean                  7.5%                    8.3%
+router DRC violations                   0                       0
+mutants caught                          25 of 30, 14 of 20      26 of 30, 15 of 20
+line / branch coverage                  99.6% / 99.4%           99.5% / 99.4%
+======================================  ======================  ======================
+
+Figures of 2.1 come from its whole run (record 20, commit 87ed985); the gating slacks from ``make gate-checks`` on that run's parasitics. The memory power and the drop are estimates on the typical-only views.
+
+Building release 2.1
+--------------------
+
+From a clean checkout of its commit, ``make signoff`` builds the layout (about 6 minutes on 8 threads) and builds release 1.3's final DEF from commit 50dd635 for the frozen check if it is missing (``make release-1.3``, about 5 minutes). It then runs, in this order:
+
+- the whole sign-off command on the layout
+- the project's own checks, each with its failing case (scan shift through every chain with no memory clock edge, spare cells and their sites, size and SLVT share, clock skew at the port registers, latency)
+- the four-state reset check and the memory gate checks
+- the correlation of each stage's estimate with the run's parasitics (``make rc-correlation``) and the re-timing by group (``make retime``)
+- the equivalence check of the routed netlist with the RTL
+- the hand-off set and its re-timing (``make handoff handoff-check``)
+
+``make ci``, the test command, checks the model, the committed vectors, the lock, the design description, every testbench run, coverage and the mutants through ``signoff``. It runs the memory clock gating checks, each with its failing case: every access clocked, no memory clock in shift or in reset, and a lockstep comparison of every output with the same RTL whose memory clock gates are held open. It then synthesizes, places and routes the full design, and holds the placed layout to the floorplan and scan targets. It runs ``signoff run --early`` and the placed sign-off checks, and fails on negative slack or a router violation that ``signoff/pending`` does not list. It proves the routed netlist equal to the RTL, proves that the stall counter wraps at 2^32, and shows the RC fit, the correlation check, the re-timing and the cell count failing on bad inputs. Last come the four-state reset check and the project's own checks above.
+
+``make bench`` runs the testbench alone, and ``make check-latency`` holds its stream and workload runs to the read-to-emit bound. ``make rc-fit`` and ``make rc-correlation`` run the wire calibration against a sign-off run's parasitics. ``make spare-list`` lists the spare cells of the final DEF, ``make cell-kinds`` counts the placed cells by kind against release 1.3, and ``make clock-insertion`` gives the clock insertion table of the integration notes. ``make mutant-proofs`` compares three survivors of the mutant draw with the unchanged modules (plan, Verification). The metal-only change of release 1.4 stays as a reusable step in ``flow/metal_change.mk`` (flow, Metal-only change).
+
+Open items and limitations of 2.1
+---------------------------------
+
+Two rows stand in ``signoff/pending``, both of the project's own checks: ``wire_delay_error`` (8.3% against 5%) and ``global_route_overflow`` (29 edges after the first global route, 59 at 2.0, with detailed routing ending clean). Their causes are those given for release 1.3, and the overflow read 88 and 125 edges on two other layouts of the same union output, so it moves with the placement. The SLVT share rose from 7.0% to 14.7% of the routed cells, within the 35% limit, for a cause not traced (record 20). The read check costs throughput only where the records come faster than the port's two a cycle, or where a record waits while full chunks are in flight. The sustained workload keeps 96%, and no rate is measured on denser cases. The known limitations of 2.0, 1.3 and 1.0 below stand, apart from the read latency bound and the mutant bar.
+
+Release 2.0
+===========
 
 Release 2.0 is the block's 1.25 GHz speed grade: ``clk`` at 800 ps at SS, 0.63 V, 100 C, in place of 869.5 ps, with the function of release 1.4, the outline, pins and pin order of release 1.3, and every other target of the specification as before (plan, Speed grade of release 2.0). It is a new layout of the same block for the same place in the chip. Its whole run (record 19, commit 55acd54) ended in ``SIGNOFF OPEN torun_pbe (not signed off): 28 passed; open: mutants``, with the five survivors of release 1.3 as the only miss. The release run on a clean clone of commit d1b171e (``make signoff SIGNOFF_ARGS=--release``, record 19) rebuilt the same layout and ended in ``SIGNOFF FAIL torun_pbe (not signed off): 29 passed; failed: mutants``, failing on the listed mutant row alone, so release 2.0 is released and not signed off, as release 1.4 was. After the whole run the project's own checks, the four-state reset, the memory gate checks, equivalence and the hand-off check passed, and ``make rc-correlation`` passed against ``signoff/pending`` once its wire-delay row took the release's figure.
 

@@ -1,22 +1,22 @@
 name,figure,value
-torun_pbe,bench_cycles,255194
-torun_pbe,bench_edges_per_cycle,3.84
+torun_pbe,bench_cycles,255192
+torun_pbe,bench_edges_per_cycle,3.841
 torun_pbe,bench_lanes,4
-torun_pbe,cell_area_um2,11864.4
+torun_pbe,cell_area_um2,12221.2
 torun_pbe,core_area_um2,45592.2
 torun_pbe,die_area_um2,47566.7
 torun_pbe,die_aspect,1.96667
 torun_pbe,excepted_endpoints,608
 torun_pbe,exceptions,18
-torun_pbe,hold_slack_ns,0.004456
-torun_pbe,lane_throughput,0.96
+torun_pbe,hold_slack_ns,0.009366
+torun_pbe,lane_throughput,0.96025
 torun_pbe,max_delays_ns,10.8
 torun_pbe,period_ns,0.8
-torun_pbe,power_mw,134.951
-torun_pbe,setup_slack_ns,0.013311
-torun_pbe,synth_cells,74205
-torun_pbe,timed_endpoints,59536
-torun_pbe,wire_length_um,740252
+torun_pbe,power_mw,135.507
+torun_pbe,setup_slack_ns,0.015477
+torun_pbe,synth_cells,77630
+torun_pbe,timed_endpoints,59108
+torun_pbe,wire_length_um,779236
 torun_pbe_eco,bench_cycles,255194
 torun_pbe_eco,bench_edges_per_cycle,3.84
 torun_pbe_eco,bench_lanes,4

@@ -1,7 +1,7 @@
 Torun-PBE release 2.1
 =====================
 
-Release 2.1 holds every segment record to the read-to-emit bound of the specification: a record whose chunk is read at cycle c reaches ``union_data`` by cycle c + 8 while ``union_ready`` is high (interface, Read latency bound). Release 2.0 held only the first two records of a chunk, and with ``union_ready`` high its stream runs gave up to 11 cycles. The clock, the outline, the pins and pin order, the register map and every other target are those of release 2.0. It is a new layout of the same block for the same place in the chip. Its whole run (record 20, commit 87ed985) ended in ``SIGNOFF PASS torun_pbe: 29 passed``.
+Release 2.1 holds every segment record to the read-to-emit bound of the specification: a record whose chunk is read at cycle c reaches ``union_data`` by cycle c + 8 while ``union_ready`` is high (interface, Read latency bound). Release 2.0 held only the first two records of a chunk, and with ``union_ready`` high its stream runs gave up to 11 cycles. The clock, the outline, the pins and pin order, the register map and every other target are those of release 2.0. It is a new layout of the same block for the same place in the chip. Its whole run (record 20, commit 87ed985) ended in ``SIGNOFF PASS torun_pbe: 29 passed``. The release run on a clean clone of commit bb31a94 (``make signoff SIGNOFF_ARGS=--release``, record 20) rebuilt the same layout byte for byte (final DEF MD5 ``03b1ea70``) and ended in ``SIGNOFF PASS torun_pbe: 30 passed``, so release 2.1 is signed off. After it the project's own checks, the four-state reset, the memory gate checks, the correlation check, the re-timing, equivalence and the hand-off check passed.
 
 Changes from 2.0
 ----------------

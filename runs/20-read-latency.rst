@@ -106,3 +106,14 @@ The mutant draw follows the RTL's text, so the new union output gives a new draw
 The own checks passed with their failing cases (scan shift through all 16 chains, spare list and sites, size and SLVT share against the planned 88,000, clocks with every port register within 8.1 ps of the mean, latency with 9,746 bounded records and a worst of 8 cycles, and the bound of 6 reported). The four-state reset and the memory gate checks passed. ``make rc-correlation`` failed on its wire-delay row alone, whose pending figure was still trial 3's 7.9%; with the row at 8.3% it passes on the same run's parasitics. ``make retime`` found no endpoint below 0, with the worst vertex input path at +81.8 ps behind three hold cells of 99.8 ps and ``union_ready`` at +30.8 ps behind one of 27.7 ps.
 
 The run's hand-off check failed: the main checkout still held the hand-off netlist, constraints and views of trial 3's layout, which no rule made again for the new one, and read against trial 4's parasitics they gave setup -349.8 ps at SS against sign-off's +15.5 ps. The hand-off rules now follow the routed database and the sign-off run (commit a5791c4). With the files made again from trial 4, ``make handoff handoff-check handoff-check-fails handoff-arcs-fails`` passed: 1,788 port arcs with no fault, every mode and corner within 0.19 ps of sign-off, and both failing cases failing. A clean checkout, as in continuous integration and a release run, starts with none of these files.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit bb31a94 with its own empty ``build`` folder, 8 threads, beside a run of ``make ci`` on another clone (31 passed, 0 failed, 34 min). It built release 1.3's final DEF for the frozen check and the layout, whose final DEF equals that of the whole run above byte for byte (MD5 ``03b1ea70``), and ended::
+
+    SIGNOFF PASS torun_pbe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+
+The own checks, the four-state reset, the memory gate checks, ``make rc-correlation`` against ``signoff/pending``, ``make retime``, equivalence (proved) and the hand-off check with its failing cases passed after it. Release 2.1 is commit bb31a94.
+

@@ -71,6 +71,7 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 20         --       4              detailed route      +0.4      0      +4.4      88        0      89,314   --            queue of 12: size, not kept
 20         15ef708  4              whole sign-off      +24.6     0      +3.1      125       0      87,818   29,806        PASS, equivalence no answer
 20         87ed985  4              whole sign-off      +15.5     0      +9.4      29        0      87,316   29,681        SIGNOFF PASS
+20         bb31a94  4              release run         +15.5     0      +9.4      29        0      87,316   29,681        SIGNOFF PASS, release 2.1
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded. The WNS and hold of the detailed-route rows of record 14 are the flow's own estimates of the routed layout. The trial rows of record 16 come from sign-off's parasitics and slack checks alone on each trial's layout, with the wire-delay error of ``make rc-correlation`` on them. The detailed-route rows of record 20 are the flow's own estimates of the routed layout, and their cells those of ``make check-size``.

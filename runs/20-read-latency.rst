@@ -54,11 +54,7 @@ Trial  Union output                                       Synth.      Placed    
 
 Route WNS is the flow's own extraction. Trial 1 put a 16-way select and the distance subtraction in front of the multipliers, and synthesis read the union output at 15,640 cells with the multipliers widened for the path. Computing the distances before the queue took that subtraction off the path (union output 14,319 cells), and keeping the end scanline in place of both end points narrowed each entry from 84 to 74 bits (13,346). Loading the products, the queue and the skid without a reset term removed the enable of each register (12,757), and the reviewed check adds a little logic to the read decision.
 
-Trial 3 passed the whole sign-off command (``SIGNOFF PASS torun_pbe: 29 passed``, setup +24.6 ps, hold +3.1 ps, 135.8 mW). The project's equivalence check of its routed netlist ended without an answer after 15 minutes, and that of its synthesized netlist after 2::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
-
-The same job proves release 2.0's RTL against its synthesized netlist in about a minute on this machine. The union output alone gave the cause: the skid's second end bit, which is always 0 because an end-of-tile record travels alone in the low half of its beat, differed in a state that the netlist can reach from power-up, and a queue position past the last row indexed outside the array. With a one-bit end flag and the last row taking such positions, the union output alone and the whole synthesized netlist were proved, and trial 4 is the layout of that RTL.
+Trial 3 passed the whole sign-off command (``SIGNOFF PASS torun_pbe: 29 passed``, setup +24.6 ps, hold +3.1 ps, 135.8 mW). The project's equivalence check of its routed netlist ended without an answer after 15 minutes, and that of its synthesized netlist after 2, having found no relation between the registers of the two (``tools/README.rst``, Union output of release 2.1, gives the lines). The same job proves release 2.0's RTL against its synthesized netlist in about a minute on this machine. The union output alone gave the cause: the skid's second end bit, which is always 0 because an end-of-tile record travels alone in the low half of its beat, differed in a state that the netlist can reach from power-up, and a queue position past the last row indexed outside the array. With a one-bit end flag and the last row taking such positions, the union output alone and the whole synthesized netlist were proved, and trial 4 is the layout of that RTL.
 
 Whole run of release 2.1
 ------------------------
@@ -69,7 +65,8 @@ Whole run of release 2.1
     figures: ... synth_cells=77630 ... power_mw=135.51 period_ns=0.8 setup_slack_ns=0.015477 hold_slack_ns=0.009366 ...
     PASS  mutants      2 of 2 items passed, 1202 s
     PASS  goals        6 of 6 items passed, 0 s
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+``make equiv`` proved the routed netlist equal to the RTL in the same run.
 
 ======================================  ======================  ======================
 Figure                                  2.0 (record 19)         2.1 (record 20)

@@ -14,7 +14,7 @@ The assertion was first restored to the interface's rule alone: every segment re
     test=stream,case=read_latency,...      FAIL    segment reached union_data 9 cycles after its read
     latency: 9612 bounded segments, worst 11 cycles from read to union_data, bound 8
 
-On the four-rectangle tile the first two records of chunk 0 arrived at 8 cycles, its next two at 9, and the two records of chunk 1 at 10, 9 cycles after their own read, as the failing case had it.
+On the four-rectangle tile alone (the case before it took ``random2``'s tiles), the run with the bound at 0 reported 4 bounded records, the worst at 9 cycles. The cycle of each record was not traced one by one.
 
 The mend
 --------

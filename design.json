@@ -16,6 +16,7 @@
     "rtl/torun_solver.sv",
     "rtl/torun_sweep_lane.sv",
     "rtl/torun_sweep_control.sv",
+    "rtl/torun_emit_bound.sv",
     "rtl/torun_union_out.sv",
     "rtl/torun_sweep.sv",
     "rtl/torun_cfg_port.sv",

@@ -310,6 +310,19 @@ def read_latency():
     return stream
 
 
+# 200 tall rectangles and 512 one-scanline rectangles to their right: 400 or 402 edges active on every scanline,
+# an event on every scanline and no crossing, so every pass is clean and emits at most the small rectangles' records
+def lane_rate():
+    stream = Stream()
+    for k in range(200):
+        stream.polygon(rectangle(100 + 280 * k, 0, 200 + 280 * k, 1023))
+    for j in range(512):
+        left = 61000 + 1000 * (j % 4)
+        stream.polygon(rectangle(left, 2 * j, left + 500, 2 * j + 1))
+    stream.end_tile("lane rate")
+    return stream
+
+
 # sustained workload
 
 def workload():
@@ -340,6 +353,7 @@ def cases():
         ("contract_edges", edge_limit()),
         ("workload", workload()),
         ("read_latency", read_latency()),
+        ("lane_rate", lane_rate()),
     ]
 
 

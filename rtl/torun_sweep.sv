@@ -35,6 +35,11 @@ module torun_sweep #(
   logic                      read_ok;
   logic [3:0]                step_records;
   logic [3:0]                read_records;
+  logic [3:0]                step_bound;
+  logic [3:0]                read_bound;
+  logic [3:0]                issue_bound;
+  logic [9:0]                read_y;
+  logic                      read_apply;
 
   logic                      read_enable;
   logic                      read_copy;
@@ -178,7 +183,9 @@ module torun_sweep #(
     .peak_active        (peak_active),
     .moved              (moved),
     .sweep_cycle        (sweep_cycle),
-    .sweep_busy         (sweep_busy)
+    .sweep_busy         (sweep_busy),
+    .read_y             (read_y),
+    .read_apply         (read_apply)
   );
 
   torun_active_list #(
@@ -288,6 +295,37 @@ module torun_sweep #(
     end
   end
 
+  // With eight lanes the read check counts each chunk at the records that it can emit, known from the pass that
+  // wrote it; four lanes count every record of a chunk.
+  if (LANES == 8) begin : g_emit_bound
+    torun_emit_bound #(
+      .LANES (LANES)
+    ) u_emit_bound (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .push         (push),
+      .push_chunk   (push_chunk),
+      .push_end     (push_end),
+      .push_copy    (push_copy),
+      .push_word    (push_word),
+      .push_data    (push_data),
+      .push_records (push_records),
+      .read_copy    (read_copy),
+      .read_word    (read_word),
+      .read_y       (read_y),
+      .read_apply   (read_apply),
+      .read_enable  (read_enable),
+      .issue_bound  (issue_bound),
+      .read_bound   (read_bound),
+      .step_bound   (step_bound),
+      .chunk_emit   (emit_enable ? emit : '0)
+    );
+  end else begin : g_lane_count
+    assign issue_bound = '0;
+    assign read_bound = '0;
+    assign step_bound = '0;
+  end
+
   torun_union_out #(
     .LANES (LANES)
   ) u_union (
@@ -299,6 +337,9 @@ module torun_sweep #(
     .cycle_stamp   (cycle_stamp),
     .step_records  (step_records),
     .read_records  (read_records),
+    .step_bound    (step_bound),
+    .read_bound    (read_bound),
+    .issue_bound   (issue_bound),
     .read_ok       (read_ok),
     .end_valid     (end_valid),
     .end_record    (end_record),

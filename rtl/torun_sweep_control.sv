@@ -84,7 +84,11 @@ module torun_sweep_control #(
   output logic [9:0]             peak_active,
   output logic [3:0]             moved,
   output logic                   sweep_cycle,
-  output logic                   sweep_busy
+  output logic                   sweep_busy,
+
+  // scanline and boundary step of the pass that issues in this cycle
+  output logic [9:0]             read_y,
+  output logic                   read_apply
 );
 
   localparam int STAGES = 8;
@@ -235,6 +239,8 @@ module torun_sweep_control #(
   assign issue_y_prev = launch ? new_y_prev : pass_y_prev_q;
   assign issue_apply = launch ? new_apply : pass_apply_q;
   assign issue_merge_ok = launch ? new_merge_ok : pass_merge_ok_q;
+  assign read_y = issue_y;
+  assign read_apply = issue_apply;
 
   // source list of that pass
   logic       source;

@@ -10,6 +10,9 @@ module torun_union_out #(
   input  logic [15:0]         cycle_stamp,
   input  logic [3:0]          step_records,
   input  logic [3:0]          read_records,
+  input  logic [3:0]          step_bound,
+  input  logic [3:0]          read_bound,
+  input  logic [3:0]          issue_bound,
   output logic                read_ok,
 
   input  logic                end_valid,
@@ -380,8 +383,22 @@ module torun_union_out #(
     position_read = (position_step < 6'd6 ? 6'd6 : position_step) + 6'(read_records);
   end
 
-  assign queue_need = 7'(queue_count_next) + 7'(step_records) + 7'(read_records) + 7'(LANES);
-  assign read_ok = position_read <= 6'(16 - LANES) && queue_need <= 7'(DEPTH);
+  if (LANES == 8) begin : g_bound_check
+    // with eight lanes the chunks count at the records that the emission bound allows them
+    logic [5:0] bound_step;
+    logic [5:0] bound_read;
+
+    always_comb begin
+      bound_step = (position_emitted < 6'd4 ? 6'd4 : position_emitted) + 6'(step_bound);
+      bound_read = (bound_step < 6'd6 ? 6'd6 : bound_step) + 6'(read_bound);
+    end
+
+    assign queue_need = 7'(queue_count_next) + 7'(step_bound) + 7'(read_bound) + 7'(issue_bound);
+    assign read_ok = bound_read + 6'(issue_bound) <= 6'd16 && queue_need <= 7'(DEPTH);
+  end else begin : g_lane_check
+    assign queue_need = 7'(queue_count_next) + 7'(step_records) + 7'(read_records) + 7'(LANES);
+    assign read_ok = position_read <= 6'(16 - LANES) && queue_need <= 7'(DEPTH);
+  end
 
   // checks
   logic        late;

@@ -30,6 +30,10 @@ step cases make cases-check
 # lock, design, testbench, coverage and mutants through sign-off
 step signoff-function signoff run signoff/torun_pbe.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# the eight-lane build: every testbench run, and the lane-rate tile held to eight lanes' rate
+step bench-lanes8 make bench-lanes8
+step lane-rate-fails make check-lane-rate-fails
+
 # memory clock gating: every access clocked, no memory clock in shift, ports as the released RTL
 step gating-check make gating-check
 step gating-shift make gating-shift

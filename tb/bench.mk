@@ -51,3 +51,62 @@ bench: $(BENCH_BINARY)
 		fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$status
+
+# The eight-lane build, which is not laid out: the RTL with the top's LANES at 8, the same testbench, every run of
+# design.json without the four-lane build's frozen SWEEP_CYCLES, and the lane-rate tile held to a rate that only
+# eight lanes reach.
+BENCH8_DIR := build/bench8
+BENCH8_BINARY := $(BENCH8_DIR)/obj/$(BENCH_TOP)
+BENCH8_RTL := $(patsubst rtl/torun_pbe.sv,$(BENCH8_DIR)/torun_pbe.sv,$(RTL_FILES))
+LANE_RATE_RUN := +test=workload +case=lane_rate
+LANE_RATE_MIN := 6.5
+
+.PHONY: bench-lanes8 check-lane-rate check-lane-rate-fails
+
+$(BENCH8_DIR)/torun_pbe.sv: rtl/torun_pbe.sv
+	mkdir -p $(@D)
+	sed 's/^  parameter int LANES = 4$$/  parameter int LANES = 8/' $< > $@
+	grep -q '^  parameter int LANES = 8$$' $@
+
+$(BENCH8_BINARY): $(BENCH8_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_DIR)/fakeram_256x64.v
+	mkdir -p $(BENCH8_DIR)/obj
+	verilator --binary --timing --timescale 1ns/1ps -j 8 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+		-Mdir $(BENCH8_DIR)/obj -o $(BENCH_TOP) $^
+
+# runs each plusargs line of the file $(3) on the binary $(1), with logs in $(2)
+define bench_runs
+	status=0; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+		$(1) $$plusargs +period_ns=$(PERIOD_NS) > $(2)/$$name.log 2>&1 < /dev/null; \
+		code=$$?; \
+		last=$$(grep -v '^- ' $(2)/$$name.log | tail -n 1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$name.log; then \
+			printf 'pass  %s  %s\n' "$$name" "$$(grep -m 1 '^workload:' $(2)/$$name.log)"; \
+		else \
+			printf 'FAIL  %s: %s\n' "$$name" "$$(grep -m 1 -E 'BENCH FAIL|%Error' $(2)/$$name.log)"; \
+			status=1; \
+		fi; \
+	done < $(3); \
+	exit $$status
+endef
+
+bench-lanes8: $(BENCH8_BINARY)
+	mkdir -p $(BENCH8_DIR)/runs
+	python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))' \
+		| sed 's/ *+sweep_cycles=[0-9]*//' > $(BENCH8_DIR)/runs.txt
+	$(call bench_runs,$(BENCH8_BINARY),$(BENCH8_DIR)/runs,$(BENCH8_DIR)/runs.txt)
+	$(MAKE) --no-print-directory check-lane-rate
+
+check-lane-rate: $(BENCH8_BINARY)
+	mkdir -p $(BENCH8_DIR)/lane-rate
+	$(BENCH8_BINARY) $(LANE_RATE_RUN) +period_ns=$(PERIOD_NS) > $(BENCH8_DIR)/lane-rate/run.log 2>&1 < /dev/null; \
+	    python3 scripts/check_lane_rate.py $(BENCH8_DIR)/lane-rate/run.log --lanes 8 --min $(LANE_RATE_MIN)
+
+# the four-lane build on the same tile, which cannot reach the eight-lane rate
+check-lane-rate-fails: $(BENCH_BINARY)
+	mkdir -p $(BENCH_DIR)/lane-rate
+	$(BENCH_BINARY) $(LANE_RATE_RUN) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/lane-rate/run.log 2>&1 < /dev/null; \
+	    python3 scripts/check_lane_rate.py $(BENCH_DIR)/lane-rate/run.log --lanes 4 --min $(LANE_RATE_MIN); \
+	    if [ $$? -eq 1 ]; then echo "check-lane-rate-fails: the four-lane build failed the eight-lane rate, as it must"; \
+	    else echo "check-lane-rate-fails: the four-lane build was not caught"; exit 1; fi

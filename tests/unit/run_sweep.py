@@ -21,6 +21,7 @@ SOURCES = [
     "rtl/torun_sweep_lane.sv",
     "rtl/torun_solver.sv",
     "rtl/torun_winding.sv",
+    "rtl/torun_emit_bound.sv",
     "rtl/torun_union_out.sv",
     "rtl/torun_clock_gate.sv",
     "tb/models/ICGx1_ASAP7_75t_L.sv",

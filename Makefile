@@ -322,6 +322,15 @@ include model/model.mk
 include tb/bench.mk
 include tests/gating/gating.mk
 
+# first synthesis of the eight-lane build, for its size alone, since it is not laid out
+SYNTH8 := $(BUILD)/synth8
+.PHONY: synth-lanes8
+synth-lanes8: $(BENCH8_DIR)/torun_pbe.sv $(KIT)/kit.mk tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+	mkdir -p $(SYNTH8)
+	printf '%s\n' $(BENCH8_RTL) > $(SYNTH8)/files.f
+	$(call run_synthesis,$(SYNTH8)/torun_pbe.v,$(SYNTH8)/stages,constraints/func.sdc,$(SYNTH8)/files.f,,$(SYNTH8)/synth.log)
+	python3 scripts/unit_cells.py $(SYNTH8)/torun_pbe.v | tee $(SYNTH8)/unit_cells.txt
+
 # continuous integration, as the README gives it
 .PHONY: ci
 ci:

@@ -13,11 +13,17 @@ module torun_emit_bound #(
   input  logic [LANES*64-1:0]           push_data,
   input  logic [9:0]                    push_records,
 
-  // the chunk that the sweep control may read in this cycle, with its pass's scanline and boundary step
-  input  logic                          read_copy,
-  input  logic [$clog2(512/LANES)-1:0]  read_word,
-  input  logic [9:0]                    read_y,
-  input  logic                          read_apply,
+  // issue state of the sweep control, for the chunk that it may read in the next cycle
+  input  logic [$clog2(512/LANES)-1:0]  chunk,
+  input  logic                          seq,
+  input  logic [9:0]                    pass_y,
+  input  logic                          pass_apply,
+  input  logic [9:0]                    start_y,
+  input  logic                          start_apply,
+  input  logic                          issuing,
+  input  logic                          start,
+  input  logic                          start_read,
+  input  logic                          advance,
   input  logic                          read_enable,
 
   // records that the chunk read now, and the chunks in the read and step stages, can emit at most
@@ -110,51 +116,120 @@ module torun_emit_bound #(
     .on_boundary  (on_boundary)
   );
 
-  // per chunk: records that leave the boundary, the smallest y_end, and the records at it that can emit on ending
+  // first half: records that leave the boundary, records that may emit on ending, and the smallest y_end
   logic [LANES-1:0] leave;
-  logic [LANES-1:0] at_end;
+  logic [LANES-1:0] ending_kind;
   logic [9:0]       end_min;
 
   always_comb begin
     end_min = 10'h3FF;
     for (int i = 0; i < LANES; i++) begin
       leave[i] = write_mask[i] && write_join_q[i] != write_y_end_q[i] && !on_boundary[i];
+      ending_kind[i] = write_mask[i] && (on_boundary[i] || write_join_q[i] != write_y_end_q[i]);
       if (write_mask[i] && write_y_end_q[i] < end_min) begin
         end_min = write_y_end_q[i];
       end
     end
-    for (int i = 0; i < LANES; i++) begin
-      at_end[i] = write_mask[i] && write_y_end_q[i] == end_min
-                  && (on_boundary[i] || write_join_q[i] != write_y_end_q[i]);
-    end
   end
 
-  // one entry for each word of each copy, since a pass reads a word from one copy while it writes the other
-  logic [3:0] table_leave_q [ENTRIES];
-  logic [3:0] table_end_q   [ENTRIES];
-  logic [9:0] table_y_end_q [ENTRIES];
+  logic                   entry_valid_q;
+  logic [WORD_BITS:0]     entry_index_q;
+  logic [3:0]             entry_leave_q;
+  logic [LANES-1:0]       entry_kind_q;
+  logic [9:0]             entry_y_end_q [LANES];
+  logic [9:0]             entry_min_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid_q <= 1'b0;
+    end else begin
+      entry_valid_q <= write_valid_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (write_valid_q) begin
-      table_leave_q[{write_copy_q, write_word_q}] <= count_ones(leave);
-      table_end_q[{write_copy_q, write_word_q}] <= count_ones(at_end);
-      table_y_end_q[{write_copy_q, write_word_q}] <= end_min;
+      entry_index_q <= {write_copy_q, write_word_q};
+      entry_leave_q <= count_ones(leave);
+      entry_kind_q <= ending_kind;
+      entry_y_end_q <= write_y_end_q;
+      entry_min_q <= end_min;
     end
   end
 
-  // bound of the chunk that may be read now
-  logic [3:0] entry_leave;
-  logic [3:0] entry_end;
-  logic [9:0] entry_y_end;
-  logic [3:0] ending;
-  logic [4:0] bound_sum;
+  // second half: the records at the smallest y_end, then the table
+  logic [LANES-1:0] at_min;
+  logic [3:0]       entry_ending;
 
-  assign entry_leave = table_leave_q[{read_copy, read_word}];
-  assign entry_end = table_end_q[{read_copy, read_word}];
-  assign entry_y_end = table_y_end_q[{read_copy, read_word}];
-  assign ending = read_y > entry_y_end ? 4'(LANES) : read_y == entry_y_end ? entry_end : 4'd0;
-  assign bound_sum = (read_apply ? 5'(entry_leave) : 5'd0) + 5'(ending);
-  assign issue_bound = bound_sum > 5'(LANES) ? 4'(LANES) : bound_sum[3:0];
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      at_min[i] = entry_kind_q[i] && entry_y_end_q[i] == entry_min_q;
+    end
+  end
+
+  assign entry_ending = count_ones(at_min);
+
+  // one entry for each word of each copy, since a pass reads a word from one copy while it writes the other
+  logic [3:0] table_leave_q [ENTRIES];
+  logic [3:0] table_ending_q [ENTRIES];
+  logic [9:0] table_y_end_q [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (entry_valid_q) begin
+      table_leave_q[entry_index_q] <= entry_leave_q;
+      table_ending_q[entry_index_q] <= entry_ending;
+      table_y_end_q[entry_index_q] <= entry_min_q;
+    end
+  end
+
+  // bound of one entry at a pass's scanline and boundary step, all lanes while the entry is still being made
+  function automatic logic [3:0] bound_of(input logic [WORD_BITS:0] index, input logic [9:0] y, input logic apply);
+    logic [3:0] leaving;
+    logic [3:0] ending;
+    logic [9:0] y_end;
+    logic [4:0] sum;
+    leaving = table_leave_q[index];
+    ending = table_ending_q[index];
+    y_end = table_y_end_q[index];
+    if (entry_valid_q && entry_index_q == index) begin
+      leaving = entry_leave_q;
+      ending = entry_ending;
+      y_end = entry_min_q;
+    end
+    sum = (apply ? 5'(leaving) : 5'd0) + (y > y_end ? 5'(LANES) : y == y_end ? 5'(ending) : 5'd0);
+    if (sum > 5'(LANES) || (write_valid_q && {write_copy_q, write_word_q} == index)) begin
+      sum = 5'(LANES);
+    end
+    bound_of = sum[3:0];
+  endfunction
+
+  // The chunk read in the next cycle is the current one, the one after it, or chunk 0 or 1 of a pass that starts
+  // now. Each is looked up from registers, and the choice is made last. A launch reads chunk 0 at all lanes,
+  // since its scanline is decided in its own cycle.
+  logic [WORD_BITS-1:0] chunk_next;
+  logic [3:0]           bound_same;
+  logic [3:0]           bound_after;
+  logic [3:0]           bound_first;
+  logic [3:0]           bound_second;
+  logic [3:0]           bound_q;
+
+  assign chunk_next = chunk + WORD_BITS'(1);
+  assign bound_same = bound_of({chunk[0] ^ seq, chunk}, pass_y, pass_apply);
+  assign bound_after = bound_of({chunk_next[0] ^ seq, chunk_next}, pass_y, pass_apply);
+  assign bound_first = bound_of({!seq, WORD_BITS'(0)}, start_y, start_apply);
+  assign bound_second = bound_of({seq, WORD_BITS'(1)}, start_y, start_apply);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !issuing) begin
+      bound_q <= 4'(LANES);
+    end else if (start) begin
+      bound_q <= start_read ? bound_second : bound_first;
+    end else begin
+      bound_q <= advance ? bound_after : bound_same;
+    end
+  end
+
+  assign issue_bound = bound_q;
 
   // the bounds follow their chunks through the read and step stages to the emit stage
   logic [3:0] read_bound_q;

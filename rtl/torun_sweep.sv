@@ -38,8 +38,16 @@ module torun_sweep #(
   logic [3:0]                step_bound;
   logic [3:0]                read_bound;
   logic [3:0]                issue_bound;
-  logic [9:0]                read_y;
-  logic                      read_apply;
+  logic [$clog2(512/LANES)-1:0] prefetch_chunk;
+  logic                      prefetch_seq;
+  logic [9:0]                prefetch_y;
+  logic                      prefetch_apply;
+  logic [9:0]                prefetch_start_y;
+  logic                      prefetch_start_apply;
+  logic                      prefetch_issuing;
+  logic                      prefetch_start;
+  logic                      prefetch_start_read;
+  logic                      prefetch_advance;
 
   logic                      read_enable;
   logic                      read_copy;
@@ -184,8 +192,16 @@ module torun_sweep #(
     .moved              (moved),
     .sweep_cycle        (sweep_cycle),
     .sweep_busy         (sweep_busy),
-    .read_y             (read_y),
-    .read_apply         (read_apply)
+    .prefetch_chunk        (prefetch_chunk),
+    .prefetch_seq          (prefetch_seq),
+    .prefetch_y            (prefetch_y),
+    .prefetch_apply        (prefetch_apply),
+    .prefetch_start_y      (prefetch_start_y),
+    .prefetch_start_apply  (prefetch_start_apply),
+    .prefetch_issuing      (prefetch_issuing),
+    .prefetch_start        (prefetch_start),
+    .prefetch_start_read   (prefetch_start_read),
+    .prefetch_advance      (prefetch_advance)
   );
 
   torun_active_list #(
@@ -310,10 +326,16 @@ module torun_sweep #(
       .push_word    (push_word),
       .push_data    (push_data),
       .push_records (push_records),
-      .read_copy    (read_copy),
-      .read_word    (read_word),
-      .read_y       (read_y),
-      .read_apply   (read_apply),
+      .chunk        (prefetch_chunk),
+      .seq          (prefetch_seq),
+      .pass_y       (prefetch_y),
+      .pass_apply   (prefetch_apply),
+      .start_y      (prefetch_start_y),
+      .start_apply  (prefetch_start_apply),
+      .issuing      (prefetch_issuing),
+      .start        (prefetch_start),
+      .start_read   (prefetch_start_read),
+      .advance      (prefetch_advance),
       .read_enable  (read_enable),
       .issue_bound  (issue_bound),
       .read_bound   (read_bound),

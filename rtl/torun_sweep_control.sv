@@ -86,9 +86,17 @@ module torun_sweep_control #(
   output logic                   sweep_cycle,
   output logic                   sweep_busy,
 
-  // scanline and boundary step of the pass that issues in this cycle
-  output logic [9:0]             read_y,
-  output logic                   read_apply
+  // issue state for the emission bound of the next cycle's read
+  output logic [$clog2(512/LANES)-1:0] prefetch_chunk,
+  output logic                   prefetch_seq,
+  output logic [9:0]             prefetch_y,
+  output logic                   prefetch_apply,
+  output logic [9:0]             prefetch_start_y,
+  output logic                   prefetch_start_apply,
+  output logic                   prefetch_issuing,
+  output logic                   prefetch_start,
+  output logic                   prefetch_start_read,
+  output logic                   prefetch_advance
 );
 
   localparam int STAGES = 8;
@@ -239,8 +247,6 @@ module torun_sweep_control #(
   assign issue_y_prev = launch ? new_y_prev : pass_y_prev_q;
   assign issue_apply = launch ? new_apply : pass_apply_q;
   assign issue_merge_ok = launch ? new_merge_ok : pass_merge_ok_q;
-  assign read_y = issue_y;
-  assign read_apply = issue_apply;
 
   // source list of that pass
   logic       source;
@@ -913,6 +919,17 @@ module torun_sweep_control #(
       overflow_next = 1'b0;
     end
   end
+
+  assign prefetch_chunk = issue_chunk_q[WORD_BITS-1:0];
+  assign prefetch_seq = pass_seq_q[0];
+  assign prefetch_y = pass_y_q;
+  assign prefetch_apply = pass_apply_q;
+  assign prefetch_start_y = new_y;
+  assign prefetch_start_apply = new_apply;
+  assign prefetch_issuing = state_next == ISSUE;
+  assign prefetch_start = pass_start;
+  assign prefetch_start_read = launch && issue;
+  assign prefetch_advance = issue;
 
   always_ff @(posedge clk) begin
     state_q <= state_next;

@@ -8,14 +8,12 @@ module torun_emit_bound #(
   input  logic                          push,
   input  logic                          push_chunk,
   input  logic                          push_end,
-  input  logic                          push_copy,
   input  logic [$clog2(512/LANES)-1:0]  push_word,
   input  logic [LANES*64-1:0]           push_data,
   input  logic [9:0]                    push_records,
 
   // issue state of the sweep control, for the chunk that it may read in the next cycle
   input  logic [$clog2(512/LANES)-1:0]  chunk,
-  input  logic                          seq,
   input  logic [9:0]                    pass_y,
   input  logic                          pass_apply,
   input  logic [9:0]                    start_y,
@@ -36,7 +34,7 @@ module torun_emit_bound #(
 );
 
   localparam int WORD_BITS = $clog2(512 / LANES);
-  localparam int ENTRIES = 2 * (512 / LANES);
+  localparam int WORDS = 512 / LANES;
 
   function automatic logic [3:0] count_ones(input logic [LANES-1:0] mask);
     logic [3:0] sum [LANES];
@@ -52,15 +50,14 @@ module torun_emit_bound #(
   endfunction
 
   // The pass after a chunk is written reads it in the same lanes and counts winding over it in the same order, so
-  // the boundary state that it applies is known here. A record of that pass emits only if it is marked and leaves
-  // the boundary, which needs a pass that applies the boundary, or if it ends while marked or on the boundary. It
-  // ends only at a scanline not below its y_end, and the pass's scanline is never above the list's smallest
-  // y_end, so only the records at the chunk's smallest y_end can end, and only when that is the pass's scanline.
+  // the boundary state that it applies is known here. Only a pass that applies the boundary can emit: a marked
+  // record that leaves the boundary, or a record on the boundary that ends. A pass steps at most to the list's
+  // smallest y_end, and a pass at the same scanline reads no record that ends there, so only the records at the
+  // chunk's smallest y_end can end, and only when that is the pass's scanline.
 
   // write register, one cycle after the push, as the memory is written
   logic                   write_valid_q;
   logic                   write_end_q;
-  logic                   write_copy_q;
   logic [WORD_BITS-1:0]   write_word_q;
   logic [9:0]             write_records_q;
   logic [LANES-1:0]       write_sign_q;
@@ -78,7 +75,6 @@ module torun_emit_bound #(
   always_ff @(posedge clk) begin
     if (push && push_chunk) begin
       write_end_q <= push_end;
-      write_copy_q <= push_copy;
       write_word_q <= push_word;
       write_records_q <= push_records;
       for (int i = 0; i < LANES; i++) begin
@@ -116,16 +112,16 @@ module torun_emit_bound #(
     .on_boundary  (on_boundary)
   );
 
-  // first half: records that leave the boundary, records that may emit on ending, and the smallest y_end
+  // first half: records that leave the boundary, records on it, and the smallest y_end
   logic [LANES-1:0] leave;
-  logic [LANES-1:0] ending_kind;
+  logic [LANES-1:0] staying;
   logic [9:0]       end_min;
 
   always_comb begin
     end_min = 10'h3FF;
     for (int i = 0; i < LANES; i++) begin
       leave[i] = write_mask[i] && write_join_q[i] != write_y_end_q[i] && !on_boundary[i];
-      ending_kind[i] = write_mask[i] && (on_boundary[i] || write_join_q[i] != write_y_end_q[i]);
+      staying[i] = write_mask[i] && on_boundary[i];
       if (write_mask[i] && write_y_end_q[i] < end_min) begin
         end_min = write_y_end_q[i];
       end
@@ -133,9 +129,9 @@ module torun_emit_bound #(
   end
 
   logic                   entry_valid_q;
-  logic [WORD_BITS:0]     entry_index_q;
+  logic [WORD_BITS-1:0]   entry_word_q;
   logic [3:0]             entry_leave_q;
-  logic [LANES-1:0]       entry_kind_q;
+  logic [LANES-1:0]       entry_staying_q;
   logic [9:0]             entry_y_end_q [LANES];
   logic [9:0]             entry_min_q;
 
@@ -149,9 +145,9 @@ module torun_emit_bound #(
 
   always_ff @(posedge clk) begin
     if (write_valid_q) begin
-      entry_index_q <= {write_copy_q, write_word_q};
+      entry_word_q <= write_word_q;
       entry_leave_q <= count_ones(leave);
-      entry_kind_q <= ending_kind;
+      entry_staying_q <= staying;
       entry_y_end_q <= write_y_end_q;
       entry_min_q <= end_min;
     end
@@ -163,44 +159,50 @@ module torun_emit_bound #(
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      at_min[i] = entry_kind_q[i] && entry_y_end_q[i] == entry_min_q;
+      at_min[i] = entry_staying_q[i] && entry_y_end_q[i] == entry_min_q;
     end
   end
 
   assign entry_ending = count_ones(at_min);
 
-  // one entry for each word of each copy, since a pass reads a word from one copy while it writes the other
-  logic [3:0] table_leave_q [ENTRIES];
-  logic [3:0] table_ending_q [ENTRIES];
-  logic [9:0] table_y_end_q [ENTRIES];
+  // One entry a word serves both copies, because a pass forms output chunk j no earlier than it reads chunk j.
+  logic [3:0] table_leave_q [WORDS];
+  logic [3:0] table_ending_q [WORDS];
+  logic [9:0] table_y_end_q [WORDS];
 
   always_ff @(posedge clk) begin
     if (entry_valid_q) begin
-      table_leave_q[entry_index_q] <= entry_leave_q;
-      table_ending_q[entry_index_q] <= entry_ending;
-      table_y_end_q[entry_index_q] <= entry_min_q;
+      table_leave_q[entry_word_q] <= entry_leave_q;
+      table_ending_q[entry_word_q] <= entry_ending;
+      table_y_end_q[entry_word_q] <= entry_min_q;
     end
   end
 
+  // smallest y_end of one entry, with the second stage's
+  function automatic logic [9:0] y_end_of(input logic [WORD_BITS-1:0] word);
+    y_end_of = entry_valid_q && entry_word_q == word ? entry_min_q : table_y_end_q[word];
+  endfunction
+
   // bound of one entry at a pass's scanline and boundary step, all lanes while the entry is still being made
-  function automatic logic [3:0] bound_of(input logic [WORD_BITS:0] index, input logic [9:0] y, input logic apply);
+  function automatic logic [3:0] bound_of(input logic [WORD_BITS-1:0] word, input logic [9:0] y, input logic apply);
     logic [3:0] leaving;
     logic [3:0] ending;
     logic [9:0] y_end;
-    logic [4:0] sum;
-    leaving = table_leave_q[index];
-    ending = table_ending_q[index];
-    y_end = table_y_end_q[index];
-    if (entry_valid_q && entry_index_q == index) begin
+    leaving = table_leave_q[word];
+    ending = table_ending_q[word];
+    y_end = table_y_end_q[word];
+    if (entry_valid_q && entry_word_q == word) begin
       leaving = entry_leave_q;
       ending = entry_ending;
       y_end = entry_min_q;
     end
-    sum = (apply ? 5'(leaving) : 5'd0) + (y > y_end ? 5'(LANES) : y == y_end ? 5'(ending) : 5'd0);
-    if (sum > 5'(LANES) || (write_valid_q && {write_copy_q, write_word_q} == index)) begin
-      sum = 5'(LANES);
+    if (write_valid_q && write_word_q == word) begin
+      bound_of = 4'(LANES);
+    end else if (!apply) begin
+      bound_of = 4'd0;
+    end else begin
+      bound_of = leaving + (y == y_end ? ending : 4'd0);
     end
-    bound_of = sum[3:0];
   endfunction
 
   // The chunk read in the next cycle is the current one, the one after it, or chunk 0 or 1 of a pass that starts
@@ -214,10 +216,10 @@ module torun_emit_bound #(
   logic [3:0]           bound_q;
 
   assign chunk_next = chunk + WORD_BITS'(1);
-  assign bound_same = bound_of({chunk[0] ^ seq, chunk}, pass_y, pass_apply);
-  assign bound_after = bound_of({chunk_next[0] ^ seq, chunk_next}, pass_y, pass_apply);
-  assign bound_first = bound_of({!seq, WORD_BITS'(0)}, start_y, start_apply);
-  assign bound_second = bound_of({seq, WORD_BITS'(1)}, start_y, start_apply);
+  assign bound_same = bound_of(chunk, pass_y, pass_apply);
+  assign bound_after = bound_of(chunk_next, pass_y, pass_apply);
+  assign bound_first = bound_of(WORD_BITS'(0), start_y, start_apply);
+  assign bound_second = bound_of(WORD_BITS'(1), start_y, start_apply);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !issuing) begin
@@ -227,6 +229,22 @@ module torun_emit_bound #(
     end else begin
       bound_q <= advance ? bound_after : bound_same;
     end
+  end
+
+  // scanline, boundary step and smallest y_end behind the bound, for the check
+  logic                 check_known_q;
+  logic [WORD_BITS-1:0] check_word;
+  logic [9:0]           check_y_q;
+  logic                 check_apply_q;
+  logic [9:0]           check_y_end_q;
+
+  assign check_word = start ? WORD_BITS'(start_read) : advance ? chunk_next : chunk;
+
+  always_ff @(posedge clk) begin
+    check_known_q <= rst_n && issuing && !(write_valid_q && write_word_q == check_word);
+    check_y_q <= start ? start_y : pass_y;
+    check_apply_q <= start ? start_apply : pass_apply;
+    check_y_end_q <= y_end_of(check_word);
   end
 
   assign issue_bound = bound_q;
@@ -266,6 +284,10 @@ module torun_emit_bound #(
     if (rst_n && reset_seen[1]) begin
       emit_within_bound : assert (count_ones(chunk_emit) <= emit_bound_q)
         else $error("a chunk emitted %0d records against a bound of %0d", count_ones(chunk_emit), emit_bound_q);
+      if (read_enable && check_known_q) begin
+        read_below_end : assert (check_y_q < check_y_end_q || (check_apply_q && check_y_q == check_y_end_q))
+          else $error("chunk read at scanline %0d with its smallest y_end at %0d", check_y_q, check_y_end_q);
+      end
     end
   end
 

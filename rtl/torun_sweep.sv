@@ -39,7 +39,6 @@ module torun_sweep #(
   logic [3:0]                read_bound;
   logic [3:0]                issue_bound;
   logic [$clog2(512/LANES)-1:0] prefetch_chunk;
-  logic                      prefetch_seq;
   logic [9:0]                prefetch_y;
   logic                      prefetch_apply;
   logic [9:0]                prefetch_start_y;
@@ -193,7 +192,6 @@ module torun_sweep #(
     .sweep_cycle        (sweep_cycle),
     .sweep_busy         (sweep_busy),
     .prefetch_chunk        (prefetch_chunk),
-    .prefetch_seq          (prefetch_seq),
     .prefetch_y            (prefetch_y),
     .prefetch_apply        (prefetch_apply),
     .prefetch_start_y      (prefetch_start_y),
@@ -322,12 +320,10 @@ module torun_sweep #(
       .push         (push),
       .push_chunk   (push_chunk),
       .push_end     (push_end),
-      .push_copy    (push_copy),
       .push_word    (push_word),
       .push_data    (push_data),
       .push_records (push_records),
       .chunk        (prefetch_chunk),
-      .seq          (prefetch_seq),
       .pass_y       (prefetch_y),
       .pass_apply   (prefetch_apply),
       .start_y      (prefetch_start_y),

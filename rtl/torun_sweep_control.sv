@@ -88,7 +88,6 @@ module torun_sweep_control #(
 
   // issue state for the emission bound of the next cycle's read
   output logic [$clog2(512/LANES)-1:0] prefetch_chunk,
-  output logic                   prefetch_seq,
   output logic [9:0]             prefetch_y,
   output logic                   prefetch_apply,
   output logic [9:0]             prefetch_start_y,
@@ -921,7 +920,6 @@ module torun_sweep_control #(
   end
 
   assign prefetch_chunk = issue_chunk_q[WORD_BITS-1:0];
-  assign prefetch_seq = pass_seq_q[0];
   assign prefetch_y = pass_y_q;
   assign prefetch_apply = pass_apply_q;
   assign prefetch_start_y = new_y;

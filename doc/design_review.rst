@@ -1,7 +1,7 @@
 Torun-PBE design review
 =======================
 
-Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Rows G1 to G12 come from a review of the power and area recovery of release 1.3 (plan, Power and area recovery) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL, the flow scripts and the first layout of the 1.3 RTL. Rows J1 to J10 come from a review of the speed grade of release 2.0 (plan, Speed grade of release 2.0) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on release 1.3's layout re-timed at 800 ps and on the plan's trial C. Rows K1 to K4 come from a review of the union output's read check (plan, Sweep pipeline) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL of the union output alone. Rows H1 to H14 come from a review of the metal-only change of release 1.4 (interface, Register map; plan, Metal-only change of release 1.4) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on the connection table, the two netlists and DEFs, and the patched RTL and testbench. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
+Before design work the plan was reviewed against the specification by reviewers who had no part in it (R1 to R9), and a second review added six cases (S1 to S6). Rows F1 to F4 were found afterwards by working cases through the interface document and the plan, and every fix is given as those two documents now settle it. Rows E1 to E6 come from a review of the functional ECO of release 1.2 (interface, STALL_CYCLES; plan, Functional ECO of release 1.2) by a reviewer who had no part in it and read only the specification, the interface and the plan. Rows G1 to G12 come from a review of the power and area recovery of release 1.3 (plan, Power and area recovery) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL, the flow scripts and the first layout of the 1.3 RTL. Rows J1 to J10 come from a review of the speed grade of release 2.0 (plan, Speed grade of release 2.0) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on release 1.3's layout re-timed at 800 ps and on the plan's trial C. Rows K1 to K4 come from a review of the union output's read check (plan, Sweep pipeline) by a reviewer who had no part in it, who read the specification and the plan and worked the cases on the RTL of the union output alone. Rows L1 to L4 come from a review of the first eight-lane emission bound (commit 41b6677) by a reviewer who had no part in it, who read the specification, the plan and the interface, ran the testbench and the sweep's unit testbench at eight lanes on 5,693 runs of generated stress tiles, and synthesized the eight-lane sweep. L1 had also been found by the first synthesis of the eight-lane build. Rows H1 to H14 come from a review of the metal-only change of release 1.4 (interface, Register map; plan, Metal-only change of release 1.4) by a reviewer who had no part in it, who read the specification, the interface and the plan and worked the cases on the connection table, the two netlists and DEFs, and the patched RTL and testbench. Directed cases are tiles of ``tests/cases/directed``, each checked against the reference model. A state is passed once its test has run and passed in every run of the testbench and, where named, the unit testbenches. It stays open until then. R9 was judged by the first whole sign-off run on the routed layout of commit 178d235.
 
 .. list-table::
    :header-rows: 1
@@ -394,12 +394,36 @@ Before design work the plan was reviewed against the specification by reviewers 
    * - K3
      - At 8 lanes the read check allows one read in three cycles with no emission at all, 2.67 edges a cycle, fewer than four lanes move.
      - minor
-     - The interface gives no rate for another lane count, and the plan states the limit. The block is built with four lanes.
-     - none, no 8-lane build is run
-     - open
+     - With eight lanes each chunk counts at a bound on the records that it can emit, kept from the pass that wrote it, in place of its edge count (plan, Sweep pipeline). The tile ``lane_rate`` moves 6.64 edges a cycle through eight lanes, against 2.51 before and 3.63 through four.
+     - ``make bench-lanes8``: every testbench run at eight lanes with the assertion ``emit_within_bound``, and ``make check-lane-rate`` at 6.5 edges a cycle; ``make check-lane-rate-fails``
+     - passed
    * - K4
      - The read check also held issue cycles that read nothing, the tail cycle of a pass and the issue of an empty list, and so could delay the next pass by a cycle.
      - minor
      - The sweep control gates only its reads with the check.
      - directed stream run (``SWEEP_CYCLES`` exact)
+     - passed
+   * - L1
+     - With the table read in the cycle of the read, the path from the pass's sequence bit through the table's 128-way read, the bound, ``read_ok`` and the issue into the active list's chip enables misses 800 ps in a synthesis of the eight-lane sweep (-104 ps, against +48 ps before).
+     - serious for an eight-lane layout
+     - The counts are made in two cycles after the memory write, and the bound of the next cycle's read is prepared a cycle ahead from the sweep control's registered issue state (plan, Sweep pipeline).
+     - ``make synth-lanes8``: 800 ps met by synthesis's estimate with 47 ps to spare
+     - passed
+   * - L2
+     - A record that leaves the boundary and ends in the same pass was counted both as leaving and as ending, since ending records counted when marked or on the boundary. The bound reached 1.5 times the emitted records on a tile of small rectangles covered by a larger one that ends with them.
+     - minor
+     - Records at the smallest y_end count only when on the boundary, and a pass that does not apply the boundary has a bound of 0.
+     - ``make bench-lanes8`` with ``emit_within_bound``; the review's stress tiles through the sweep's unit testbench
+     - passed
+   * - L3
+     - The reasoning that a pass's scanline never lies above a chunk's smallest y_end was not stated, and the RTL kept an unreachable branch for it. Two copies of the table were kept, though a register table has no port conflict.
+     - minor
+     - The plan gives the reason (Sweep pipeline), the branch is replaced by the assertion ``read_below_end``, and one entry a word serves both copies, because a pass forms output chunk j no earlier than it reads chunk j.
+     - ``make bench-lanes8`` with ``read_below_end``
+     - passed
+   * - L4
+     - The plan still gave one read in three cycles for eight lanes, and its unit and assertion tables lacked the new unit and assertion. The mutant figures could change with the RTL's text.
+     - minor
+     - Plan updated (Sweep pipeline, Size, Units and data flow, Verification), and the mutant figures are those of the whole run of the RTL.
+     - whole run of record 21
      - passed

@@ -3,7 +3,7 @@ Torun-PBE integration
 
 Torun-PBE is hardened once as the level ``torun_pbe`` and placed sixteen times on the chip, one block for each writer stripe. The block is a rectangle of 305.856 x 155.520 um. Its vertex stream enters on the west edge and its union stream leaves on the east edge, and every other port is on the south edge. It has one supply pair, ``VDD`` and ``VSS``, with pins on M9, and the 30 x 30 um square at its northeast corner is left free for the chip's process and thermal monitor. The ports and registers are specified in the interface document.
 
-Release 2.1 hands over a new layout of the block at the 1.25 GHz speed grade, with every segment record held to the read-to-emit bound of 8 cycles (section Changes in release 2.1). The clock, the function at the ports apart from the cycles of the union records, the outline, the pins and pin order are those of release 2.0. The chip team re-times the engines with its views: the pins and outline are unchanged, and the port budgets outside the block are as before. Unless a row names another source, the figures below come from the layout of commit 87ed985 and its whole sign-off run (``make signoff``, run record 20), which ended in SIGNOFF PASS. Sections Changes in release 2.0 to 1.2 describe the earlier releases, whose own figures name their runs.
+Release 2.2 hands over the block of release 2.1 unchanged: the layout, netlist, views and every figure below are those of release 2.1, rebuilt byte for byte from the RTL of release 2.2, which changes only a build with eight lanes (section Changes in release 2.2). Release 2.1 is a new layout of the block at the 1.25 GHz speed grade, with every segment record held to the read-to-emit bound of 8 cycles (section Changes in release 2.1). The clock, the function at the ports apart from the cycles of the union records, the outline, the pins and pin order are those of release 2.0. The chip team re-times the engines with its views: the pins and outline are unchanged, and the port budgets outside the block are as before. Unless a row names another source, the figures below come from the layout of commit 87ed985 and its whole sign-off run (``make signoff``, run record 20), which ended in SIGNOFF PASS. Sections Changes in release 2.0 to 1.2 describe the earlier releases, whose own figures name their runs.
 
 Hand-off views
 --------------
@@ -240,6 +240,11 @@ Chain   Clock        Length     Ports
 ======  ===========  =========  ==================================
 
 The chains hold all 14,142 registers of release 2.1 (the 14,088 of the RTL's function, the 20 enable registers of the memory clock gates and the 34 spare registers), as the scan stitch and the re-order after the clock tree of the layout of record 20 left them (``scan/scan_chains.txt`` and the scan connections of the hand-off netlist). No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan flip-flops have only an inverted output, so the polarity of the data alternates along a chain. The order of every chain is given by the scan connections of the hand-off netlist, and its first and last registers by ``scan/scan_chains.txt``.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 changes the union output's read check for a build with ``LANES`` = 8, which is not laid out (plan, Sweep pipeline). With four lanes, as the block is built, its RTL synthesizes to release 2.1's netlist byte for byte, and the flow rebuilds release 2.1's layout byte for byte (final DEF MD5 ``03b1ea70``, run record 21). The hand-off files name release 2.2, and their netlist, constraints and views are otherwise those of release 2.1. The chip needs no change.
 
 Changes in release 2.1
 ----------------------

@@ -110,7 +110,7 @@ The order of the segment records within a tile is free. The records of one tile 
 Read latency bound
 ~~~~~~~~~~~~~~~~~~
 
-A segment record whose active-list chunk is read at cycle c reaches ``union_data`` at cycle c + 8 at the latest, when ``union_ready`` is high in every cycle from c until then. This holds for every record of every chunk. The sweep reads a chunk only when the bound can still be kept for its records and for all records ahead of them, so a read can wait a cycle after a chunk that emits more than two records. No bound is given for a record that sees ``union_ready`` low after its chunk's read.
+A segment record whose active-list chunk is read at cycle c reaches ``union_data`` at cycle c + 8 at the latest, when ``union_ready`` is high in every cycle from c until then. This holds for every record of every chunk. The sweep reads a chunk only when the bound can still be kept for its records and for all records ahead of them, each chunk not yet emitted counted at the most records that it can emit, so a read waits only while the records emitted and still to be emitted could come faster than the port's two a cycle. No bound is given for a record that sees ``union_ready`` low after its chunk's read.
 
 Throughput
 ~~~~~~~~~~

@@ -84,6 +84,7 @@ Unit                       Function
 ``torun_solver``           one lane: the crossing bound of its pair
 ``torun_winding``          winding prefix across the lanes with the carry from the previous chunk
 ``torun_union_out``        takes two records a cycle, oldest first, queue of 12, slope products, port and skid, read check
+``torun_emit_bound``       eight lanes only: the most records that each chunk can emit, kept from the pass that wrote it
 ``torun_cfg_port``         ``cfg_clk`` side of the register port
 ``torun_registers``        register file and counters in the ``clk`` domain
 ``torun_sram_edge``        wrapper of one ``fakeram_256x64``
@@ -137,7 +138,9 @@ Cycle       Stage
 
 An emitted record can be taken in cycle 3, in which the slope is multiplied by the distances of its end points from the end scanline. It is rounded in cycle 4 and is in the ``union_data`` register at the end of that cycle, three cycles inside the 8-cycle read-to-emit bound. Two records a cycle are taken, the oldest first, and the others wait in a queue of 12 records, three in each of four banks, so that the records of a chunk are written into different banks. Nothing after the read ever stalls.
 
-The union output instead decides in each cycle whether the sweep control may read a chunk. It counts the records that leave in port order, two a cycle from the next cycle: the beats in the skid and the products, then the queued and emitted records, then the chunks in cycles 2 and 1 at one record for each of their edges, and the new chunk at four. Each group can leave no earlier than the cycle in which it reaches the union output. A read goes ahead when the new chunk's last record is then in ``union_data`` by the end of cycle 7, and when the queue could hold every one of these records that is not taken in the cycle, should ``union_ready`` fall. A chunk of three or four records therefore holds back one read, and while full chunks are in cycles 1 and 2 any queued or emitted record holds back a read. The products leave only into the port or the two-beat skid, so no record, the end-of-tile record included, is taken unless the skid will still have room for its beat. The check holds back only cycles that read a chunk, not the tail cycle of a pass. With eight lanes the same rule allows one read in three cycles, 2.7 edges a cycle, so ``LANES`` = 8 gives no more throughput than four lanes.
+The union output instead decides in each cycle whether the sweep control may read a chunk. It counts the records that leave in port order, two a cycle from the next cycle: the beats in the skid and the products, then the queued and emitted records, then the chunks in cycles 2 and 1 at one record for each of their edges, and the new chunk at four. Each group can leave no earlier than the cycle in which it reaches the union output. A read goes ahead when the new chunk's last record is then in ``union_data`` by the end of cycle 7, and when the queue could hold every one of these records that is not taken in the cycle, should ``union_ready`` fall. A chunk of three or four records therefore holds back one read, and while full chunks are in cycles 1 and 2 any queued or emitted record holds back a read. The products leave only into the port or the two-beat skid, so no record, the end-of-tile record included, is taken unless the skid will still have room for its beat. The check holds back only cycles that read a chunk, not the tail cycle of a pass.
+
+With eight lanes, chunks counted at one record for each edge would allow one read in three cycles, 2.5 edges a cycle, so the eight-lane build counts each chunk at a bound on the records that it can emit, which ``torun_emit_bound`` keeps from the pass that wrote the chunk. The next pass counts winding over the chunks in the order in which they were written, so the unit counts it the same way as each chunk is written back and knows the boundary state that the next pass will apply. Only a pass that applies the boundary can emit: a marked record that leaves the boundary, or a record on the boundary that ends. A pass steps at most to the smallest y_end of the list that it reads, and a pass at the same scanline reads no record that ends there, so a record ends only if its y_end equals the pass's scanline, and then so does the smallest y_end of its chunk. For each word the unit keeps the records that leave, the chunk's smallest y_end, and the records at that y_end that are on the boundary. One entry a word serves both copies, because a pass forms output chunk j no earlier than it reads chunk j. A chunk's bound is 0 in a pass that does not apply the boundary, and otherwise the first count, plus the second if the pass's scanline equals the smallest y_end. The counts are made in two cycles after the memory write, and the bound of the next cycle's read is prepared a cycle ahead from the sweep control's issue state, so that the check reads a register. A chunk whose counts are not yet complete, and chunk 0 of a pass that launches in the cycle of its read, count at all eight lanes. A clean pass whose chunks emit nothing then reads a chunk every cycle. On the ``lane_rate`` tile, 400 or 402 active edges on every scanline with an event on each, eight lanes move 6.64 edges a cycle and four lanes 3.63, and on the sustained workload eight lanes move 7.34 edges a cycle (91.8%) (``make bench-lanes8``).
 
 A new edge is merged into a chunk only if the last record before that chunk is not greater than it and some record of the chunk is, or the chunk is the last. It is not merged if the chunk is full and ``LANES`` - 1 merged records already wait for realignment, and it then waits for the next pass at the same scanline. Every pair bound is at least 1.
 
@@ -175,7 +178,7 @@ total at eight lanes                         63,400          17,200             
 
 The insertion sorter is the largest departure from the estimate: its 32 entries each hold a record, its key and a comparator, 15,100 cells. The union output holds four products of 27 x 10 bits for the segment end points, which the estimate left out.
 
-Scan replaces flip-flops without adding cells. Timing repair brought the placed design to about 90,500 cells, and the clock tree and hold repair to about 99,500 in the first routed layout, so eight lanes end about 17,500 cells above the specification's 82,000. With four lanes the lanes lose about 12,400 cells and the merge and output networks about 3,900, about 67,000 synthesized and, with the same growth, about 80,000 routed. Four lanes therefore come nearer to 82,000, and ``LANES`` is 4. Synthesis at four lanes gave 64,937 cells, and 65,609 in the final netlist. The first routed layout held 74,314 (sign-off ``placement``, layout of commit 178d235), and the final layout of release 1.0 held 78,418 (sign-off ``placement``, layout of commit 937ae9c), 4% under the specification's 82,000. The design is neither padded nor cut to reach the figure. Under the union output's read check (Sweep pipeline) eight lanes would move no more edges a cycle than four, and with four lanes the sustained workload reaches 96% of the lane count (3.84 edges a cycle).
+Scan replaces flip-flops without adding cells. Timing repair brought the placed design to about 90,500 cells, and the clock tree and hold repair to about 99,500 in the first routed layout, so eight lanes end about 17,500 cells above the specification's 82,000. With four lanes the lanes lose about 12,400 cells and the merge and output networks about 3,900, about 67,000 synthesized and, with the same growth, about 80,000 routed. Four lanes therefore come nearer to 82,000, and ``LANES`` is 4. Synthesis at four lanes gave 64,937 cells, and 65,609 in the final netlist. The first routed layout held 74,314 (sign-off ``placement``, layout of commit 178d235), and the final layout of release 1.0 held 78,418 (sign-off ``placement``, layout of commit 937ae9c), 4% under the specification's 82,000. The design is neither padded nor cut to reach the figure. With four lanes the sustained workload reaches 96% of the lane count (3.84 edges a cycle). The eight-lane build with the emission bound (Sweep pipeline) synthesizes to 123,757 cells, 19,426 of them registers, and meets 800 ps by synthesis's estimate with 47 ps to spare (``make synth-lanes8``, commit 60109d0), against 116,833 cells, 17,962 registers and 67 ps for the RTL of release 2.1 at eight lanes. It is not laid out.
 
 The specification's 82,000 cells is an estimate, so the planned size follows the design as built at ``LANES`` = 4: at most 88,000 placed cells, counted as sign-off's ``placed_cells`` counts them (without fill, taps and end caps), and about 94,000 with the taps and end caps. Release 2.0 placed 83,854 (whole run of record 19). The union output's read check (Sweep pipeline) added 3,063 cells to the union output, 12,871 against 9,808 in a first synthesis of each RTL (commit 87ed985 against release 2.0's), for the queue of 12 records with its writes in lane order, the skid and the check, and release 2.1 places 87,316 (whole run of record 20). Three parts of the design lie outside the estimate:
 
@@ -311,7 +314,9 @@ resets         each reset alone and both together at their minimum length, from 
 register port  the unit testbench of ``torun_cfg_port``, with requests held across each reset
 =============  ==========================================================================================================================================================================================================
 
-The same runs are repeated on the synthesized and the routed netlists. Together they reach 99.5% of the RTL's lines and 99.4% of its branches, with no exclusion (the sign-off command's coverage check, whole run of record 20, commit 87ed985).
+The same runs are repeated on the synthesized and the routed netlists. Together they reach 99.5% of the RTL's lines and 99.4% of its branches, with no exclusion (the sign-off command's coverage check, whole run of record 21, commit 60109d0).
+
+The eight-lane build is not laid out, and its RTL is tested with the same testbench. ``make bench-lanes8`` builds the testbench on a copy of the RTL whose top has ``LANES`` = 8 and runs every run above, without the four-lane ``SWEEP_CYCLES`` of the directed run. It then runs ``make check-lane-rate``, the ``lane_rate`` tile (200 rectangles 1,023 scanlines high and 512 one-scanline rectangles to their right) as a workload run, which ``scripts/check_lane_rate.py`` holds to 6.5 edges a cycle through eight lanes. ``make check-lane-rate-fails`` shows the four-lane build failing that rate. The sweep's unit testbench (``tests/unit/run_sweep.py``) takes either lane count.
 
 The block is one level with no hardened partition inside it, so the sign-off timing of the routed layout is already flat timing, and no separate flat run is made.
 
@@ -323,10 +328,11 @@ RTL assertion            Checks
 ``torun_insert_sorter``  start scanlines never decrease
 union output             every segment record reaches ``union_data`` within 8 cycles of its chunk's read while ``union_ready`` is high (``read_to_port``), and neither the queue nor the skid overflows
 sweep                    an edge that ends on the boundary emits exactly one closing segment
+emission bound           with eight lanes, no chunk emits more records than its bound (``emit_within_bound``), and no chunk is read at a scanline above its smallest y_end, or at it in a pass that does not apply the boundary (``read_below_end``)
 elaboration              ``LANES`` is 8 or 4
 =======================  ===========================================================================================================
 
-The sign-off command draws its mutants from the RTL's text, so every change of a drawn line gives a new draw. The RTL with the union output's read check is caught at 26 of 30 over all modules and 15 of 20 in control logic, which meets both bars (``signoff run --only lock,design,bench,coverage,mutants`` on commits 15ef708 and 87ed985, and the whole run of record 20). The nine survivors are listed with the reason no test at the ports reaches them. Three of them rested on random runs of a harness that was not committed; ``make mutant-proofs`` (``tests/formal/mutants.py``, not in continuous integration, about two minutes) compares each of the three with the unchanged module at the module's ports from reset, both modules starting from the same free register values, and gives a proof or a trace of the difference. One is proved equal. Two differ at their module's ports; for these the reason the difference does not reach the block's ports is reasoning over the RTL, not a proof, and no directed case was added, because no input sequence at the block's ports was found that shows them. ``make mutant-proofs-fails`` shows the proof refusing a false claim (``head_present_q`` stuck at 0, claimed equal). The text changes that the script applies reproduce the sign-off command's mutants as its mutated netlist gives them.
+The sign-off command draws its mutants from the RTL's text, so every change of a drawn line gives a new draw. The RTL with the union output's read check is caught at 26 of 30 over all modules and 15 of 20 in control logic, which meets both bars (``signoff run --only lock,design,bench,coverage,mutants`` on commits 15ef708 and 87ed985, and the whole runs of records 20 and 21). The eight-lane unit is not in the drawn design, which has four lanes, and the RTL of release 2.2 gives the same draw and the same nine survivors. The nine survivors are listed with the reason no test at the ports reaches them. Three of them rested on random runs of a harness that was not committed; ``make mutant-proofs`` (``tests/formal/mutants.py``, not in continuous integration, about two minutes) compares each of the three with the unchanged module at the module's ports from reset, both modules starting from the same free register values, and gives a proof or a trace of the difference. One is proved equal. Two differ at their module's ports; for these the reason the difference does not reach the block's ports is reasoning over the RTL, not a proof, and no directed case was added, because no input sequence at the block's ports was found that shows them. ``make mutant-proofs-fails`` shows the proof refusing a false claim (``head_present_q`` stuck at 0, claimed equal). The text changes that the script applies reproduce the sign-off command's mutants as its mutated netlist gives them.
 
 ==========================================================  ==============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Survivor                                                    Reason

@@ -1,5 +1,28 @@
-Torun-PBE release 2.1
+Torun-PBE release 2.2
 =====================
+
+Release 2.2 mends the union output's read check for a build with eight lanes. Each chunk in flight is counted at a bound on the records that it can emit, kept from the pass that wrote it, in place of its edge count (plan, Sweep pipeline), so an eight-lane build again moves the edges that its lane count sets while every segment record keeps the read-to-emit bound. The block as built has four lanes, and at four lanes the RTL synthesizes to release 2.1's netlist byte for byte and the flow rebuilds its layout byte for byte (final DEF MD5 ``03b1ea70``). The chip sees no change: ports, timing, views, layout and every figure of the block are those of release 2.1. Its whole run (record 21, commit 60109d0) ended in ``SIGNOFF PASS torun_pbe: 29 passed``, with every figure equal to release 2.1's.
+
+Changes from 2.1
+----------------
+
+- A new unit, ``torun_emit_bound``, is built only with ``LANES`` = 8. With four lanes nothing of it is synthesized, and the read check is unchanged.
+- The eight-lane build moves 6.64 edges a cycle on the ``lane_rate`` tile (2.51 in release 2.1, 3.63 with four lanes) and 7.34 on the sustained workload (91.8% of its lanes, 32.7% in release 2.1). Its first synthesis meets 800 ps by the estimate with 47 ps to spare, at 123,757 cells (``make synth-lanes8``). It is not laid out.
+- ``make bench-lanes8`` runs the testbench on the RTL with ``LANES`` = 8, and ``make check-lane-rate`` holds the ``lane_rate`` tile to 6.5 edges a cycle through eight lanes. ``make ci`` runs both, and ``make check-lane-rate-fails``.
+- The hand-off set names release 2.2. Its netlist, constraints and views are those of release 2.1.
+
+Building release 2.2
+--------------------
+
+As release 2.1 (section Building release 2.1). ``make ci`` also runs every testbench run at eight lanes and the lane-rate check with its failing case.
+
+Open items and limitations of 2.2
+---------------------------------
+
+Those of release 2.1 stand. The eight-lane build is tested in simulation alone: its RTL runs every testbench run and the unit testbench, and its timing rests on synthesis's estimate. It has no layout, gate-level run, coverage or mutant draw of its own. The emission bound adds 1,464 registers to the eight-lane synthesis.
+
+Release 2.1
+===========
 
 Release 2.1 holds every segment record to the read-to-emit bound of the specification: a record whose chunk is read at cycle c reaches ``union_data`` by cycle c + 8 while ``union_ready`` is high (interface, Read latency bound). Release 2.0 held only the first two records of a chunk, and with ``union_ready`` high its stream runs gave up to 11 cycles. The clock, the outline, the pins and pin order, the register map and every other target are those of release 2.0. It is a new layout of the same block for the same place in the chip. Its whole run (record 20, commit 87ed985) ended in ``SIGNOFF PASS torun_pbe: 29 passed``. The release run on a clean clone of commit bb31a94 (``make signoff SIGNOFF_ARGS=--release``, record 20) rebuilt the same layout byte for byte (final DEF MD5 ``03b1ea70``) and ended in ``SIGNOFF PASS torun_pbe: 30 passed``, so release 2.1 is signed off. After it the project's own checks, the four-state reset, the memory gate checks, the correlation check, the re-timing, equivalence and the hand-off check passed.
 

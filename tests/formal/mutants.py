@@ -81,7 +81,7 @@ MUTANTS = {
         module="torun_sweep_control",
         files=["rtl/torun_sweep_control.sv"],
         parameters={"LANES": 4},
-        survivor="rtl/torun_sweep_control.sv:551: rst_n stuck at 1 as the condition of 'if (!rst_n) begin', "
+        survivor="rtl/torun_sweep_control.sv:562: rst_n stuck at 1 as the condition of 'if (!rst_n) begin', "
                  "in the logic of u_sweep.u_control.residue_select",
         edits=[("        residue_select[j * (LANES + 2) +: LANES + 2] <= residue_source[j];\n", ""),
                ("  // output chunk numbering and the compare stage\n",

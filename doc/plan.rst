@@ -316,7 +316,7 @@ register port  the unit testbench of ``torun_cfg_port``, with requests held acro
 
 The same runs are repeated on the synthesized and the routed netlists. Together they reach 99.5% of the RTL's lines and 99.4% of its branches, with no exclusion (the sign-off command's coverage check, whole run of record 21, commit 60109d0).
 
-The eight-lane build is not laid out, and its RTL is tested with the same testbench. ``make bench-lanes8`` builds the testbench on a copy of the RTL whose top has ``LANES`` = 8 and runs every run above, without the four-lane ``SWEEP_CYCLES`` of the directed run. It then runs ``make check-lane-rate``, the ``lane_rate`` tile (200 rectangles 1,023 scanlines high and 512 one-scanline rectangles to their right) as a workload run, which ``scripts/check_lane_rate.py`` holds to 6.5 edges a cycle through eight lanes. ``make check-lane-rate-fails`` shows the four-lane build failing that rate. The sweep's unit testbench (``tests/unit/run_sweep.py``) takes either lane count.
+The eight-lane build is not laid out, and its RTL is tested with the same testbench. ``make bench-lanes8`` builds the testbench on a copy of the RTL whose top has ``LANES`` = 8 and runs every run above, without the four-lane ``SWEEP_CYCLES`` of the directed run. It then runs ``make check-lane-rate``, the ``lane_rate`` tile (200 rectangles 1,023 scanlines high and 512 one-scanline rectangles to their right) as a workload run, which ``scripts/check_lane_rate.py`` holds to 6.5 edges a cycle through eight lanes. ``make check-lane-rate-fails`` shows the four-lane build failing that rate. ``make sim-bench-lanes8`` runs the same runs in the team's simulator, in four states. The sweep's unit testbench (``tests/unit/run_sweep.py``) takes either lane count.
 
 The block is one level with no hardened partition inside it, so the sign-off timing of the routed layout is already flat timing, and no separate flat run is made.
 

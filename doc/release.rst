@@ -8,13 +8,13 @@ Changes from 2.1
 
 - A new unit, ``torun_emit_bound``, is built only with ``LANES`` = 8. With four lanes nothing of it is synthesized, and the read check is unchanged.
 - The eight-lane build moves 6.64 edges a cycle on the ``lane_rate`` tile (2.51 in release 2.1, 3.63 with four lanes) and 7.34 on the sustained workload (91.8% of its lanes, 32.7% in release 2.1). Its first synthesis meets 800 ps by the estimate with 47 ps to spare, at 123,757 cells (``make synth-lanes8``). It is not laid out.
-- ``make bench-lanes8`` runs the testbench on the RTL with ``LANES`` = 8, and ``make check-lane-rate`` holds the ``lane_rate`` tile to 6.5 edges a cycle through eight lanes. ``make ci`` runs both, and ``make check-lane-rate-fails``.
+- ``make bench-lanes8`` runs the testbench on the RTL with ``LANES`` = 8, and ``make check-lane-rate`` holds the ``lane_rate`` tile to 6.5 edges a cycle through eight lanes. ``make sim-bench-lanes8`` runs the same in the team's simulator. ``make ci`` runs all three, and ``make check-lane-rate-fails``.
 - The hand-off set names release 2.2. Its netlist, constraints and views are those of release 2.1.
 
 Building release 2.2
 --------------------
 
-As release 2.1 (section Building release 2.1). ``make ci`` also runs every testbench run at eight lanes and the lane-rate check with its failing case.
+As release 2.1 (section Building release 2.1). ``make ci`` also runs every testbench run at eight lanes in both simulators and the lane-rate check with its failing case.
 
 Open items and limitations of 2.2
 ---------------------------------

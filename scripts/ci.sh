@@ -32,6 +32,7 @@ step signoff-function signoff run signoff/torun_pbe.toml --only lock,design,benc
 
 # the eight-lane build: every testbench run, and the lane-rate tile held to eight lanes' rate
 step bench-lanes8 make bench-lanes8
+step sim-lanes8 make sim-bench-lanes8
 step lane-rate-fails make check-lane-rate-fails
 
 # memory clock gating: every access clocked, no memory clock in shift, ports as the released RTL

@@ -1,7 +1,7 @@
 Torun-PBE release 2.2
 =====================
 
-Release 2.2 mends the union output's read check for a build with eight lanes. Each chunk in flight is counted at a bound on the records that it can emit, kept from the pass that wrote it, in place of its edge count (plan, Sweep pipeline), so an eight-lane build again moves the edges that its lane count sets while every segment record keeps the read-to-emit bound. The block as built has four lanes, and at four lanes the RTL synthesizes to release 2.1's netlist byte for byte and the flow rebuilds its layout byte for byte (final DEF MD5 ``03b1ea70``). The chip sees no change: ports, timing, views, layout and every figure of the block are those of release 2.1. Its whole run (record 21, commit 60109d0) ended in ``SIGNOFF PASS torun_pbe: 29 passed``, with every figure equal to release 2.1's.
+Release 2.2 mends the union output's read check for a build with eight lanes. Each chunk in flight is counted at a bound on the records that it can emit, kept from the pass that wrote it, in place of its edge count (plan, Sweep pipeline), so an eight-lane build again moves the edges that its lane count sets while every segment record keeps the read-to-emit bound. The block as built has four lanes, and at four lanes the RTL synthesizes to release 2.1's netlist byte for byte and the flow rebuilds its layout byte for byte (final DEF MD5 ``03b1ea70``). The chip sees no change: ports, timing, views, layout and every figure of the block are those of release 2.1. Its whole run (record 21, commit 60109d0) ended in ``SIGNOFF PASS torun_pbe: 29 passed``, with every figure equal to release 2.1's. The release run on a clean clone of commit 2013842 (``make signoff SIGNOFF_ARGS=--release``, record 21) rebuilt the same layout and ended in ``SIGNOFF PASS torun_pbe: 30 passed``, so release 2.2 is signed off. After it the project's own checks, the four-state reset, the memory gate checks, the correlation check, the re-timing, equivalence and the hand-off check passed.
 
 Changes from 2.1
 ----------------

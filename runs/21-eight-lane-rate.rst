@@ -33,7 +33,7 @@ synthesized registers                  17,962            20,466            20,58
 800 ps by synthesis's estimate         met, 67 ps        missed, 183 ps    met, 65 ps        met, 47 ps
 =====================================  ================  ================  ================  ================
 
-Release 2.0's eight-lane build moved 6.64 edges a cycle on the same tile (104,828 cycles), so the mend returns that rate. Every run of ``make bench-lanes8`` passes, with the latency, queue-room and emission-bound assertions, and so does the sweep's unit testbench at eight lanes on ten cases and, with ``union_ready`` high half the time, on six.
+Release 2.0's eight-lane build moved 6.64 edges a cycle on the same tile (104,828 cycles), so the mend returns that rate. Every run of ``make bench-lanes8`` passes, with the latency, queue-room and emission-bound assertions, and ``make sim-bench-lanes8`` runs the same 13 runs in the team's simulator in four states, all passing (on release 2.1's RTL its lane-rate check fails at 2.514), and so does the sweep's unit testbench at eight lanes on ten cases and, with ``union_ready`` high half the time, on six.
 
 Each term of the bound was taken out in a copy of the RTL, and ``make bench-lanes8`` was run on it:
 
@@ -65,4 +65,13 @@ A whole run of commit 04dd37b before it (the emission bound before the review) a
 Not run
 -------
 
-The eight-lane build has no layout, so its timing rests on synthesis's estimate alone. It has no gate-level simulation, coverage figure or mutant draw, since sign-off draws from the design as built, with four lanes, and runs only its testbench runs. The unchanged four-lane layout was not run through a new release run before this record; the release run follows below.
+The eight-lane build has no layout, so its timing rests on synthesis's estimate alone. Its RTL runs in both simulators, but it has no gate-level simulation, coverage figure or mutant draw, since sign-off draws from the design as built, with four lanes. No formal proof covers the emission bound; it rests on the reasoning in the plan, the assertions and the simulations above.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 2013842 with its own empty ``build`` folder, 8 threads, 47 min, beside a run of ``make ci`` on another clean clone with an empty HOME (34 passed, 0 failed, 38 min). It built release 1.3's final DEF for the frozen check and the layout, whose final DEF equals that of the whole run above and of release 2.1 byte for byte (MD5 ``03b1ea70``), and ended::
+
+    SIGNOFF PASS torun_pbe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks, the four-state reset, the memory gate checks, ``make rc-correlation`` against ``signoff/pending``, ``make retime``, equivalence (proved) and the hand-off check with its failing cases passed after it. Release 2.2 is commit 2013842.

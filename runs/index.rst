@@ -78,6 +78,7 @@ Record     Commit   Lanes          Stage reached       WNS (ps)  TNS    Hold    
 21         04dd37b  4              whole sign-off      +15.5     0      +9.4      29        0      87,316   29,681        SIGNOFF PASS, layout of 2.1
 21         60109d0  8              synthesis           +47 est.  --     --        --        --     123,757  --            review mended, kept
 21         60109d0  4              whole sign-off      +15.5     0      +9.4      29        0      87,316   29,681        SIGNOFF PASS, layout of 2.1
+21         2013842  4              release run         +15.5     0      +9.4      29        0      87,316   29,681        SIGNOFF PASS, release 2.2
 =========  =======  =============  ==================  ========  =====  ========  ========  =====  =======  ============  ==============================
 
 The figures of ``runs/signoff.csv`` are written by ``make signoff`` (``signoff run --record``) and come from the last whole run. The synthesis figure of record 01 is the synthesis tool's own estimate of the layout. The eight-lane layout's cell area was not recorded. The WNS and hold of the detailed-route rows of record 14 are the flow's own estimates of the routed layout. The trial rows of record 16 come from sign-off's parasitics and slack checks alone on each trial's layout, with the wire-delay error of ``make rc-correlation`` on them. The detailed-route rows of record 20 are the flow's own estimates of the routed layout, and their cells those of ``make check-size``. The eight-lane rows of record 21 are first syntheses of the eight-lane build (``make synth-lanes8``), with synthesis's own estimate of the layout, and its RTL simulation row is ``make check-lane-rate``.
